@@ -1,0 +1,345 @@
+Konin-MRC interface
+===================
+
+Konin-MRC combines the uplink resource elements (REs) of the 16 remotes of one sector into one stream. This
+manual defines what is seen at the ports of the top level (mrc_top) and of the hardened partition (mrc_part),
+the configuration registers, the arithmetic, and the outcome wherever two requests can meet on one resource.
+It is the reference for the testbench and the reference model.
+
+There is one clock, clk, at 153.6 MHz (6.5104 ns), and one reset, rst_n. A cycle is the interval between two
+rising edges of clk. "Edge n" counts rising edges after a named event.
+
+Element format
+--------------
+
+Every stream element is 40 bits wide.
+
+======== ========= =================================================================
+bits     field     meaning
+======== ========= =================================================================
+[15:0]   I         in-phase sample, two's complement
+[31:16]  Q         quadrature sample, two's complement
+[33:32]  carrier   carrier index 0 to 3
+[37:34]  symbol    symbol number 0 to 13 within the subframe
+[38]     sos       start of symbol, set on the first element of a symbol
+[39]     ref       reference symbol, set on every element of a reference symbol
+======== ========= =================================================================
+
+Bits [39:32] are the tag. Within a symbol every remote sends the REs of the enabled carriers interleaved in
+carrier order, RE index ascending: RE 0 of every enabled carrier, then RE 1 of every enabled carrier, and so on.
+Each enabled carrier carries exactly 12 x RB_COUNT REs per symbol, grouped in resource blocks (RBs) of 12 REs.
+The first element of a symbol has sos set and belongs to the lowest enabled carrier. All remotes send the same
+RE sequence, so the n-th element of every remote belongs to the same RE. Symbol numbers 14 and 15 are never
+carried by REs. They mark configuration read responses in the output stream.
+
+Top-level ports
+---------------
+
+=================== ===== ====== ===================================================================
+port                dir   width  function
+=================== ===== ====== ===================================================================
+clk                 in    1      clock, 153.6 MHz in functional mode, 50 MHz in scan shift
+rst_n               in    1      reset, active low, asserted asynchronously, released synchronously
+scan_en             in    1      scan shift enable, 0 in functional mode
+test_mode           in    1      scan test mode, bypasses the reset synchronizer, 0 in functional mode
+scan_in             in    8      scan chain inputs
+scan_out            out   8      scan chain outputs
+rem_data            in    640    element of remote r in [40r+39:40r]
+rem_valid           in    16     element valid, one bit per remote
+rem_ready           out   16     element accepted when valid and ready are both high at a rising edge
+out_data            out   40     combined element or read response
+out_valid           out   1      out_data valid
+out_ready           in    1      the framer takes out_data when out_valid and out_ready are high
+cfg_data            in    32     configuration word
+cfg_valid           in    1      cfg_data valid
+cfg_ready           out   1      cfg_data accepted when valid and ready are both high
+=================== ===== ====== ===================================================================
+
+Both streams follow the usual valid/ready rules. A source keeps valid and data stable until the transfer, and
+valid never waits for ready. Konin-MRC holds out_valid and out_data stable while out_ready is low.
+
+Remote streams
+--------------
+
+Each remote accepts at most one element every two cycles. Remotes 0, 2, 4 and so on accept in even cycles and the
+odd remotes in odd cycles, where the parity is counted from the release of reset. rem_ready also falls when the
+remote holds 130 elements that are not yet combined, and it paces the remote so that two elements of one lane are
+accepted at least four cycles apart. The lane of an element is its carrier modulo LANES. For the pacing, the next
+element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in the
+enabled-carrier order, or the lowest enabled carrier after an element with sos. rem_ready does not depend on
+rem_valid or rem_data in the same cycle.
+
+An element of a remote that is disabled is accepted and discarded. An element of a carrier that is not enabled is
+kept and combined like any other, but its combined element is not sent, so the FFT block is expected to send only
+the enabled carriers. At the LTE rate with four carriers every remote sends 0.4375 elements per cycle, and the
+remote streams absorb a skew of 128 elements between remotes without rem_ready falling for any reason other than
+the two-cycle rule and the lane pacing.
+
+Joining the sector
+------------------
+
+A remote contributes to the combined stream only while it is joined. A remote is enabled in the REMOTE_EN
+register, and joins at a start of symbol 0. Before that, its elements are accepted and discarded.
+
+* The join of one or more enabled remotes that are not joined is armed once the combiner reads the first RE of
+  symbol 7, or at once when no remote of the sector is joined (after reset, for example).
+* Once armed, each such remote discards elements up to its next element that has sos set and symbol 0. That
+  element and every later one are kept.
+* The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote holds its first
+  kept element. The start of symbol 0 is then read with all armed remotes joined.
+
+So every joined remote contributes the same RE, whichever partition holds it, and the sector waits for a late
+joiner instead of pairing different subframes. A remote that is enabled and never sends stops the sector at the
+next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
+REs of seven symbols, which holds for RB_COUNT of 6 and more.
+
+A remote that is disabled leaves the sector at once. Its buffered elements are discarded, it no longer limits
+reading, and REs read from the cycle after REMOTE_EN changes are combined without it. REs of the symbol in which
+the disable is written may therefore be combined with or without it.
+
+Each kept element is checked against the first element of the same RE that any joined remote of the same
+partition delivered. If the sos or symbol field differ, the remote is dropped from the sector, its STATUS bit
+REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
+Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
+remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
+symbol and the rejoin are combined without the dropped remotes.
+
+Combining
+---------
+
+For every RE read, each joined remote r contributes x_r, its element, and the combiner forms
+
+    Y = sum over joined remotes r of x_r * conj(w_r[c, b])
+
+where w_r[c, b] is the remote's weight for the RE's carrier c and RB b, and
+
+    P = sum over joined remotes r of |w_r[c, b]|^2
+
+The output sample is Y / P scaled by OUT_SCALE, computed exactly as below. An RE is sent only when its carrier is
+enabled and at least one remote had a valid weight for its carrier and RB when the weights of that RB were read. Other REs, for example
+every RE of a carrier before its first channel estimate, are discarded and free their output entry.
+
+Fixed-point definition, with all operations on exact integers:
+
+=========================== =====================================================================================
+step                        definition
+=========================== =====================================================================================
+product, per remote         re = xI*wI + xQ*wQ, im = xQ*wI - xI*wQ (29 bits signed each)
+partition sum               sum of the four products of a partition (31 bits signed each), 0 for a remote not joined
+total Y                     sum of the four partition sums (33 bits signed each)
+power, per remote           wI*wI + wQ*wQ (24 bits unsigned), 0 for a remote whose weight is not valid or who is not joined
+P                           sum over the 16 remotes (28 bits unsigned)
+exponent e                  0 if P is 0, else the position of P's leading one (0 to 27)
+table address a             ((P << (27 - e)) >> 19) & 255, the eight bits below the leading one
+gain G                      (RECIP[a] * OUT_SCALE) >> 16 (16 bits unsigned), 0 if P is 0
+z                           Y * G (49 bits signed), for I and Q separately
+output                      sat16((z + h) >> e), with h = 2^(e-1) for e > 0 and 0 for e = 0, arithmetic shift
+=========================== =====================================================================================
+
+sat16 limits to -32768 and 32767. The combined element carries the tag of its RE unchanged. RECIP holds 256
+entries of 16 bits loaded by configuration. Loading RECIP[a] = min(65535, round(2^24 / (256 + a + 0.5))) makes the
+output approximately Y / P * OUT_SCALE.
+
+Channel estimation
+------------------
+
+On every RE of a reference symbol (ref set), each joined remote's element is multiplied by the conjugate of the
+reference element, which is the element of the carrier's reference remote for the same RE, and accumulated per
+remote, carrier and RB:
+
+    H_r[c, b] = sum over the 12 REs k of RB b of x_r[k] * conj(x_ref[k])
+
+with re = xI*refI + xQ*refQ and im = xQ*refI - xI*refQ (33 bits signed each), summed to 37 bits. At the end of the RB
+the weight is
+
+    w_r[c, b] = sat12((H + h) >> WEIGHT_SHIFT), with h = 2^(WEIGHT_SHIFT-1) for WEIGHT_SHIFT > 0, else 0
+
+for I and Q separately, with sat12 limiting to -2048 and 2047, and written to the remote's weight store. A remote
+that is not joined gets no weight written. If the reference remote is not joined for any RE of the RB, no weight
+of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the carrier is set.
+
+Weights written during a reference symbol are used from the next symbol on. Each remote has a valid bit for each
+carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
+of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written. While it is
+clear, the weight and its power are taken as 0.
+
+Latency
+-------
+
+Latency is counted in rising edges from the edge at which the latest remote's element of an RE is accepted to the
+edge at which the combined element first appears on out_data with out_valid high. Without backpressure (out_ready
+high) it is 13 edges when the RE's lane is free and at most 17 in every case.
+
+Configuration stream
+--------------------
+
+A packet is one header word, followed by one data word for a write.
+
+========= =============================================================================
+bits      header field
+========= =============================================================================
+[31:28]   opcode, 1 for a write, 2 for a read, other values are discarded with BAD_PACKET set
+[27:26]   tag, returned with a read response
+[25:12]   reserved, written as 0
+[11:0]    register address
+========= =============================================================================
+
+A write of an address that is not in the map, or to a read-only register, is discarded and sets BAD_PACKET. A read
+returns one response in the output stream. cfg_ready is low while a read response waits, so at most one read is
+outstanding, and during reset.
+
+Read responses
+--------------
+
+A response is one element on out_data with tag[1:0] in bits [33:32], symbol 14 in bits [37:34] for a register in
+the map or 15 for an address that is not in the map, bits [39:38] at 0, and the register value in bits [31:0] (0
+for an address that is not in the map).
+
+Registers
+---------
+
+Settings marked "symbol" take effect at the first start of symbol that the combiner reads at least 8 cycles after
+the write is accepted. All parts of the design switch on that same RE. Settings marked "at once" take effect within
+4 cycles. Reset values are in the last column.
+
+========= ================= ====== ======== ==================================================================== =====
+address   name              access effect   contents                                                             reset
+========= ================= ====== ======== ==================================================================== =====
+0x000     ID                RO              0x4D524301                                                           
+0x001     REMOTE_EN         RW     at once  [15:0] enable of remote r in bit r                                   0
+0x002     CARRIER           RW     symbol   [3:0] enable of carrier c in bit c, [14:8] RB_COUNT (6 to 100)       0x6400
+0x003     REF_REMOTE        RW     symbol   reference remote of carrier c in bits [8c+3:8c]                      0
+0x004     WEIGHT_SHIFT      RW     symbol   [4:0] right shift of the channel estimate                            0
+0x005     OUT_SCALE         RW     symbol   [15:0] output scale                                                  0
+0x006     STATUS            RW1C            [15:0] REMOTE_MISALIGNED, [19:16] ESTIMATE_SKIPPED per carrier,      0
+                                            [20] BAD_PACKET; sticky, a 1 written clears the bit
+0x007     JOINED            RO              [15:0] remote r joined in bit r                                      0
+0x100+a   RECIP             RW     at once  [15:0] reciprocal table entry a, 0 to 255                            
+========= ================= ====== ======== ==================================================================== =====
+
+RECIP entries have no reset value. A read of RECIP returns the entry as written.
+
+Reset
+-----
+
+rst_n low resets the whole design, which has one clock domain. While reset is asserted, and until it is released
+internally, rem_ready, cfg_ready and out_valid are low, so no port accepts a transfer. The release is synchronized
+by two register stages. rem_ready and cfg_ready may be high from the third rising edge after rst_n rises, and a
+transfer at that edge is accepted. After release every register holds its reset value, the alignment buffers and
+the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared.
+A remote enabled after reset joins as described above.
+
+Requests that meet
+------------------
+
+================================================== ==============================================================
+case                                               outcome
+================================================== ==============================================================
+alignment write and read of one remote's buffer    an element is read only after it is written, and the macro never
+                                                   reads and writes one word in the same cycle
+weight prefetch and weight write on one macro      the prefetch goes first and the write follows in a later cycle,
+                                                   so a prefetch of the word being written returns the old weight
+RECIP write and a lane's table read                the lane's read goes first and the write follows, so the read
+                                                   returns the old entry
+RECIP read and a lane's table read                 the lane's read goes first and the configuration read follows
+combined elements and read responses at the output elements are sent in RE order; a waiting response takes the
+                                                   next free output entry before a new RE can, so it is never
+                                                   starved and never takes an entry promised to an RE in flight
+configuration change and traffic                   the change applies from one RE, a start of symbol, at every
+                                                   stage; REs before it use the old setting
+two writes to one register before a start of symbol the last one applies
+remote disable and traffic                         see Joining the sector
+================================================== ==============================================================
+
+Partition ports
+---------------
+
+The partition (mrc_part, LANES = 2) serves four remotes. Its outputs are registered except align_adv, which is
+registered from the same cycle's rem_valid and rem_ready. Its inputs land in registers except align_go, which
+drives the read enable of the alignment buffers.
+
+=================== ===== ========== ================================================================================
+port                dir   width      function
+=================== ===== ========== ================================================================================
+clk, rst_n          in    1          clock and synchronized reset from the top
+scan_en, test_mode  in    1          scan controls
+scan_in, scan_out   in/out 8         scan chain segment
+rem_data            in    160        elements of the four local remotes
+rem_valid           in    4
+rem_ready           out   4
+align_go            in    1          read one RE from every joined local remote
+align_join          in    1          with align_go: the RE read is the join point, armed remotes join on it
+align_arm           in    1          a join is armed
+align_commit        in    1          apply the settings on pcfg_* from the RE read with this align_go, or at
+                                         once when align_go is low (the top does so while no remote is joined)
+align_adv           out   1          one credit: one more RE is held by every joined local remote
+align_active        out   1          at least one local remote is joined
+align_pend          out   1          at least one local remote is enabled and not joined
+align_ready         out   1          every enabled local remote that is not joined holds its first kept element
+align_head          out   8          tag of the next RE to be read
+refo_valid          out   1          reference element of the RE read, from a local reference remote
+refo_carrier        out   2
+refo_data           out   32
+refi_valid          in    1          broadcast reference element
+refi_carrier        in    2
+refi_data           in    32
+psum_valid          out   LANES      partial sum of one RE, per lane
+psum_tag            out   8 x LANES  tag of that RE
+psum_first          out   LANES      the RE is the first of its RB
+psum_commit         out   LANES      the configuration was applied from this RE
+psum_i, psum_q      out   31 x LANES partial sums, two's complement
+pwr_valid           out   LANES      power of the next RB of one carrier, per lane
+pwr_carrier         out   2 x LANES
+pwr_wvalid          out   LANES      at least one local remote has a valid weight
+pwr_data            out   26 x LANES sum of the local remotes' weight power
+pcfg_remote_en      in    4          local remote enables
+pcfg_carrier_en     in    4          carrier enables
+pcfg_rb_count       in    7          RB_COUNT
+pcfg_ref_sel        in    12         per carrier c: bit 3c+2 the reference remote is local, bits [3c+1:3c] which one
+pcfg_weight_shift   in    5          WEIGHT_SHIFT
+pcfg_joined         out   4          local remote joined
+pcfg_misaligned     out   4          one-cycle pulse when a local remote is dropped by the alignment check
+pcfg_skipped        out   4          one-cycle pulse when an estimate of a carrier is skipped
+=================== ===== ========== ================================================================================
+
+pcfg_carrier_en, pcfg_rb_count, pcfg_ref_sel and pcfg_weight_shift are loaded into the partition's working copy
+by align_commit. pcfg_remote_en acts at once.
+
+Partition timing
+----------------
+
+The top issues align_go from one register to all four partitions. If align_go is high in cycle t, the partition
+shows the tag of the following RE on align_head in cycle t+1, and its credits, joined state and align_ready are
+updated by cycle t+1. Successive align_go are at least two cycles apart, and at least four apart for REs of the same
+lane.
+
+For an RE whose align_go is high in cycle t, counting the edge that ends cycle t as edge 1:
+
+======= ===================================================================================================
+edge    event
+======= ===================================================================================================
+1 to 4  the alignment buffers sample the reads of remotes 0 to 3, one per edge, macro 0 first
+2 to 5  read data registers of remotes 0 to 3, one per edge
+6       the lane's product register for remote 3, and the refo register, which holds the reference element
+        to the slot after remote 3 whichever remote it comes from
+7       psum register of the RE's lane, and the top's reference register
+8       refi register in every partition
+======= ===================================================================================================
+
+The reference element of an RE therefore reaches refi exactly 8 edges after its align_go, in every partition, so the
+lane pairs it with the RE's elements by a fixed delay. refo_valid is low for an RE whose reference remote is not
+joined, and for REs that are not on a reference symbol.
+
+pwr for RB b+1 of a carrier is sent after psum of the first RE of RB b of that carrier, and at least 24 cycles
+before psum of the first RE of RB b+1. After the last RB of a symbol, it gives RB 0 of the next symbol.
+
+Credits
+-------
+
+A partition sends one credit on align_adv for each RE that every joined local remote holds, at most one per cycle,
+in RE order. It counts the credits sent, so a jump in the least count of held elements, when a lagging remote is
+disabled for example, is sent as one credit per cycle. While a join is armed, a partition with armed remotes sends
+the credit of the next RE with sos and symbol 0 only once every armed remote holds its first kept element. A
+partition with no joined remote sends no credit; it is read only at a join. The top issues align_go when every
+partition with a joined remote has credit, the output FIFO has room, and the RE's lane is free. At the join point
+it also waits for align_ready from every partition whose align_pend is high, and sets align_join.
