@@ -63,17 +63,18 @@ Remote streams
 
 Each remote accepts at most one element every two cycles. Remotes 0, 2, 4 and so on accept in even cycles and the
 odd remotes in odd cycles, where the parity is counted from the release of reset. rem_ready also falls when the
-remote holds 130 elements that are not yet combined, and it paces the remote so that two elements of one lane are
+remote holds 130 elements that the combiner has not yet read, and it paces the remote so that two elements of one lane are
 accepted at least four cycles apart. The lane of an element is its carrier modulo LANES. For the pacing, the next
-element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in the
-enabled-carrier order, or the lowest enabled carrier after an element with sos. rem_ready does not depend on
-rem_valid or rem_data in the same cycle.
+element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in cyclic
+enabled-carrier order. rem_ready does not depend on rem_valid or rem_data in the same cycle. A read counts as
+freeing its place from the cycle in which it is issued.
 
-An element of a remote that is disabled is accepted and discarded. An element of a carrier that is not enabled is
-kept and combined like any other, but its combined element is not sent, so the FFT block is expected to send only
-the enabled carriers. At the LTE rate with four carriers every remote sends 0.4375 elements per cycle, and the
-remote streams absorb a skew of 128 elements between remotes without rem_ready falling for any reason other than
-the two-cycle rule and the lane pacing.
+An element of a remote that is disabled is accepted and discarded. The FFT block must send exactly the carriers
+enabled in CARRIER, and a change of CARRIER must take effect in the FFT block at the same start of symbol as in the
+combiner. The combiner takes the symbol number and the ref flag of every RE from the element with sos that starts its
+symbol, and its carrier from its position in the symbol. At the LTE rate every remote sends 0.109375 elements per
+cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes without
+rem_ready falling for any reason other than the two-cycle rule and the lane pacing.
 
 Joining the sector
 ------------------
@@ -98,7 +99,8 @@ reading, and REs read from the cycle after REMOTE_EN changes are combined withou
 the disable is written may therefore be combined with or without it.
 
 Each kept element is checked against the first element of the same RE that any joined remote of the same
-partition delivered. If the sos or symbol field differ, the remote is dropped from the sector, its STATUS bit
+partition delivered. If the sos field differs, or the symbol field of an element with sos, the remote is dropped
+from the sector, its STATUS bit
 REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
@@ -107,11 +109,11 @@ symbol and the rejoin are combined without the dropped remotes.
 Combining
 ---------
 
-For every RE read, each joined remote r contributes x_r, its element, and the combiner forms
+For every RE read, each joined remote r contributes x_r, its element, and the combiner forms::
 
     Y = sum over joined remotes r of x_r * conj(w_r[c, b])
 
-where w_r[c, b] is the remote's weight for the RE's carrier c and RB b, and
+where w_r[c, b] is the remote's weight for the RE's carrier c and RB b, and::
 
     P = sum over joined remotes r of |w_r[c, b]|^2
 
@@ -137,7 +139,8 @@ output                      sat16((z + h) >> e), with h = 2^(e-1) for e > 0 and 
 =========================== =====================================================================================
 
 sat16 limits to -32768 and 32767. The combined element carries the tag of its RE unchanged. RECIP holds 256
-entries of 16 bits loaded by configuration. Loading RECIP[a] = min(65535, round(2^24 / (256 + a + 0.5))) makes the
+entries of 16 bits loaded by configuration. The top holds two copies of the table, one for each carrier with LANES = 1
+(one for each lane with LANES = 2), and a write of RECIP writes both. Loading RECIP[a] = min(65535, round(2^24 / (256 + a + 0.5))) makes the
 output approximately Y / P * OUT_SCALE.
 
 Channel estimation
@@ -145,12 +148,12 @@ Channel estimation
 
 On every RE of a reference symbol (ref set), each joined remote's element is multiplied by the conjugate of the
 reference element, which is the element of the carrier's reference remote for the same RE, and accumulated per
-remote, carrier and RB:
+remote, carrier and RB::
 
     H_r[c, b] = sum over the 12 REs k of RB b of x_r[k] * conj(x_ref[k])
 
 with re = xI*refI + xQ*refQ and im = xQ*refI - xI*refQ (33 bits signed each), summed to 37 bits. At the end of the RB
-the weight is
+the weight is::
 
     w_r[c, b] = sat12((H + h) >> WEIGHT_SHIFT), with h = 2^(WEIGHT_SHIFT-1) for WEIGHT_SHIFT > 0, else 0
 
@@ -166,8 +169,8 @@ clear, the weight and its power are taken as 0.
 Latency
 -------
 
-Latency is counted in rising edges from the edge at which the latest remote's element of an RE is accepted to the
-edge at which the combined element first appears on out_data with out_valid high. Without backpressure (out_ready
+Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
+to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure (out_ready
 high) it is 13 edges when the RE's lane is free and at most 17 in every case.
 
 Configuration stream
@@ -185,7 +188,8 @@ bits      header field
 ========= =============================================================================
 
 A write of an address that is not in the map, or to a read-only register, is discarded and sets BAD_PACKET. A read
-returns one response in the output stream. cfg_ready is low while a read response waits, so at most one read is
+returns one response in the output stream. cfg_ready is low for at most 4 cycles while a RECIP access waits for the tables. It is low while a read response
+waits, so at most one read is
 outstanding, and during reset.
 
 Read responses
@@ -200,7 +204,8 @@ Registers
 
 Settings marked "symbol" take effect at the first start of symbol that the combiner reads at least 8 cycles after
 the write is accepted. All parts of the design switch on that same RE. Settings marked "at once" take effect within
-4 cycles. Reset values are in the last column.
+4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply. Reset values are
+in the last column.
 
 ========= ================= ====== ======== ==================================================================== =====
 address   name              access effect   contents                                                             reset
@@ -217,15 +222,17 @@ address   name              access effect   contents                            
 0x100+a   RECIP             RW     at once  [15:0] reciprocal table entry a, 0 to 255                            
 ========= ================= ====== ======== ==================================================================== =====
 
-RECIP entries have no reset value. A read of RECIP returns the entry as written.
+RECIP entries have no reset value, so RECIP must be loaded before a carrier is enabled. Until then the output of an
+enabled carrier is undefined. A read of RECIP returns the entry as written.
 
 Reset
 -----
 
 rst_n low resets the whole design, which has one clock domain. While reset is asserted, and until it is released
 internally, rem_ready, cfg_ready and out_valid are low, so no port accepts a transfer. The release is synchronized
-by two register stages. rem_ready and cfg_ready may be high from the third rising edge after rst_n rises, and a
-transfer at that edge is accepted. After release every register holds its reset value, the alignment buffers and
+by two register stages. Counting the first rising edge after rst_n rises as edge 1, rem_ready and cfg_ready are low
+up to edge 3 and may be high in the cycle that follows it, so the first transfer can be accepted at edge 4. That cycle
+is even for the remote streams. After release every register holds its reset value, the alignment buffers and
 the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared.
 A remote enabled after reset joins as described above.
 
@@ -242,28 +249,33 @@ weight prefetch and weight write on one macro      the prefetch goes first and t
 RECIP write and a lane's table read                the lane's read goes first and the write follows, so the read
                                                    returns the old entry
 RECIP read and a lane's table read                 the lane's read goes first and the configuration read follows
-combined elements and read responses at the output elements are sent in RE order; a waiting response takes the
+elements and read responses at the output          elements are sent in RE order, and a waiting response takes the
                                                    next free output entry before a new RE can, so it is never
                                                    starved and never takes an entry promised to an RE in flight
 configuration change and traffic                   the change applies from one RE, a start of symbol, at every
                                                    stage; REs before it use the old setting
-two writes to one register before a start of symbol the last one applies
+two writes of one setting before it applies        the last one applies
 remote disable and traffic                         see Joining the sector
 ================================================== ==============================================================
 
 Partition ports
 ---------------
 
-The partition (mrc_part, LANES = 2) serves four remotes. Its outputs are registered except align_adv, which is
-registered from the same cycle's rem_valid and rem_ready. Its inputs land in registers except align_go, which
-drives the read enable of the alignment buffers.
+The partition (mrc_part) serves four remotes. It is built with LANES = 1, the smaller of the two sizes that the
+requirements accept. Its one lane takes carriers 0 and 1, and carriers 2 and 3 are not available, so the sector
+carries two carriers of every remote. With LANES = 2, carrier c goes to lane c mod 2 and all four carriers are
+available. The partition's outputs are registered except align_adv and align_ready, which are registered from the
+same cycle's rem_valid and rem_ready. Its inputs land in registers except align_go, align_join and align_arm, which
+act in the cycle in which they arrive. align_arm stays high through the cycle of the align_go that carries
+align_join and falls after it.
 
 =================== ===== ========== ================================================================================
 port                dir   width      function
 =================== ===== ========== ================================================================================
 clk, rst_n          in    1          clock and synchronized reset from the top
 scan_en, test_mode  in    1          scan controls
-scan_in, scan_out   in/out 8         scan chain segment
+scan_in             in    8          scan chain segment input
+scan_out            out   8          scan chain segment output
 rem_data            in    160        elements of the four local remotes
 rem_valid           in    4
 rem_ready           out   4
@@ -271,7 +283,7 @@ align_go            in    1          read one RE from every joined local remote
 align_join          in    1          with align_go: the RE read is the join point, armed remotes join on it
 align_arm           in    1          a join is armed
 align_commit        in    1          apply the settings on pcfg_* from the RE read with this align_go, or at
-                                         once when align_go is low (the top does so while no remote is joined)
+                                     once when align_go is low (the top does so while no remote is joined)
 align_adv           out   1          one credit: one more RE is held by every joined local remote
 align_active        out   1          at least one local remote is joined
 align_pend          out   1          at least one local remote is enabled and not joined
@@ -290,7 +302,7 @@ psum_commit         out   LANES      the configuration was applied from this RE
 psum_i, psum_q      out   31 x LANES partial sums, two's complement
 pwr_valid           out   LANES      power of the next RB of one carrier, per lane
 pwr_carrier         out   2 x LANES
-pwr_wvalid          out   LANES      at least one local remote has a valid weight
+pwr_wvalid          out   LANES      at least one joined local remote has a valid weight
 pwr_data            out   26 x LANES sum of the local remotes' weight power
 pcfg_remote_en      in    4          local remote enables
 pcfg_carrier_en     in    4          carrier enables
