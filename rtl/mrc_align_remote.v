@@ -1,0 +1,186 @@
+module mrc_align_remote #(
+  parameter STAGES = 2
+) (
+  input             clk,
+  input             rst_n,
+  input             enable,
+  input             arm,
+  input             any_joined,
+  input             turn,
+  input             in_valid,
+  input      [7:0]  in_tag,
+  input      [31:0] in_data,
+  input      [4:0]  port_field,
+  input             mismatch,
+  input             pace,
+  input             go,
+  input             join_go,
+  input             read,
+  input      [1:0]  reads_after,
+  input             read_next,
+  input             read_early,
+  input             accept,
+  input             credit,
+  input      [7:0]  credits_out,
+  input      [7:0]  head_slot,
+  output reg        ready,
+  output reg        joined,
+  output reg        kept,
+  output reg        tracked,
+  output            joined_next,
+  output            indexed,
+  output            first,
+  output     [7:0]  slot,
+  output            limits,
+  output            holds_credit,
+  output            joinable_next,
+  output            catching,
+  output            joining,
+  output            leaving,
+  output            macro_write,
+  output     [6:0]  macro_address,
+  output     [31:0] macro_data,
+  output     [6:0]  read_address
+);
+
+  reg [7:0]  next_slot;
+  reg [7:0]  held;
+  reg [1:0]  staged;
+  reg [31:0] stage [0:STAGES-1];
+  reg [7:0]  write_pointer;
+  reg [7:0]  read_pointer;
+  reg [7:0]  credit_lead;
+  reg [7:0]  remaining;
+
+  // element in the pair input register
+  assign first = in_tag[6] && in_tag[5:2] == 4'd0;
+
+  wire keep = turn && in_valid && enable && !leaving && (joined || (arm && (kept || first)));
+
+  assign indexed = keep && (tracked || (!any_joined && arm && !kept && first));
+  assign slot = tracked ? next_slot : head_slot;
+
+  // join, drop and flush
+  assign limits = joined && enable;
+  assign leaving = remaining != 8'd0;
+  assign holds_credit = credit_lead != 8'd0;
+  wire joinable = kept && held >= credits_out;
+  assign joining = join_go && enable && !joined && joinable;
+
+  // a dropped remote is still read for the res it holds ahead of the misplaced element
+  wire drop = mismatch && limits;
+  wire flush_armed = (kept && !arm) || (kept && !tracked && !any_joined) || (join_go && kept && !joinable);
+  wire flush;
+
+  assign flush = !enable || (mismatch && !joined) || flush_armed || (leaving && !any_joined);
+
+  wire store = keep && !flush && !mismatch;
+
+  // stage and macro write
+  wire occupied = staged != 2'd0;
+  wire full = (write_pointer ^ read_pointer) == 8'h80;
+
+  assign macro_write = turn && !flush && (occupied || store) && !full;
+  assign macro_data = occupied ? stage[0] : in_data;
+  assign macro_address = write_pointer[6:0];
+  assign read_address = read_pointer[6:0];
+
+  wire       pop = macro_write && occupied;
+  wire       push = store && !(macro_write && !occupied);
+  wire [1:0] push_index = staged - {1'b0, pop};
+
+  integer e;
+
+  always @(posedge clk) begin
+    for (e = 0; e < STAGES; e = e + 1) begin
+      if (turn && push && push_index == e)
+        stage[e] <= in_data;
+      else if (turn && pop && e < STAGES - 1)
+        stage[e] <= stage[e+1];
+    end
+  end
+
+  // counts
+  wire [7:0] lead_at_join = held + {7'd0, store} + {7'd0, accept} - credits_out;
+  // an element accepted at the next edge is written one edge later, so the read at the next edge already frees its word;
+  // a read issued earlier and sampled later is counted too, and the extra stage entry of remotes 2 and 3 holds the element meanwhile
+  wire [8:0] held_after = {1'b0, held} + {8'd0, turn && in_valid} - {8'd0, read} - {8'd0, read_next} - {8'd0, read_early};
+
+  wire [8:0] slot_sum = {1'b0, head_slot} + {1'b0, held} + {8'd0, store};
+  wire [7:0] slot_at_join = slot_sum >= 9'd130 ? slot_sum[7:0] - 8'd130 : slot_sum[7:0];
+  wire [7:0] slot_following = slot == 8'd129 ? 8'd0 : slot + 8'd1;
+
+  wire [7:0] remaining_at_drop = credit_lead + credits_out - 8'd1 - {7'd0, go};
+
+  assign joined_next = !flush && !drop && (joined || joining);
+
+  // first kept element in this cycle's transfer, seen as the credits are
+  assign catching = accept && enable && !joined && !leaving && arm && !kept && port_field == 5'b10000;
+
+  wire [7:0] held_next = flush ? {6'd0, reads_after} : held + {7'd0, store} - {7'd0, read};
+  wire kept_next = !flush && !joining && (kept || (keep && !joined));
+  assign joinable_next = kept_next && held_next >= credits_out;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      joined <= 1'b0;
+      kept <= 1'b0;
+      tracked <= 1'b0;
+      next_slot <= 8'd0;
+      held <= 8'd0;
+      staged <= 2'd0;
+      write_pointer <= 8'd0;
+      read_pointer <= 8'd0;
+      credit_lead <= 8'd0;
+      remaining <= 8'd0;
+    end else begin
+      ready <= turn && !pace && held_after <= 9'd129;
+      joined <= joined_next;
+      kept <= kept_next;
+
+      if (flush || drop)
+        tracked <= 1'b0;
+      else if (joining && !tracked)
+        tracked <= 1'b1;
+      else if (indexed)
+        tracked <= 1'b1;
+
+      if (joining && !tracked)
+        next_slot <= slot_at_join;
+      else if (indexed)
+        next_slot <= slot_following;
+
+      // reads already issued complete after a flush, so the buffer empties behind them
+      held <= held_next;
+
+      if (flush)
+        staged <= 2'd0;
+      else if (turn)
+        staged <= staged + {1'b0, push} - {1'b0, pop};
+
+      if (flush)
+        write_pointer <= read_pointer + {7'd0, read} + {6'd0, reads_after};
+      else if (macro_write)
+        write_pointer <= write_pointer + 8'd1;
+
+      if (read)
+        read_pointer <= read_pointer + 8'd1;
+
+      if (flush || drop)
+        credit_lead <= 8'd0;
+      else if (joining)
+        credit_lead <= lead_at_join;
+      else if (limits)
+        credit_lead <= credit_lead + {7'd0, accept} - {7'd0, credit};
+
+      if (flush)
+        remaining <= 8'd0;
+      else if (drop)
+        remaining <= remaining_at_drop;
+      else if (leaving && go)
+        remaining <= remaining - 8'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,298 @@
+module mrc_wstore #(
+  parameter LANES = 2
+) (
+  input                       clk,
+  input                       rst_n,
+  input      [3:0]            joined,
+  input      [3:0]            remote_en,
+  input      [3:0]            dropped,
+  input      [LANES-1:0]      prefetch_request,
+  input      [LANES-1:0]      prefetch_slot,
+  input      [7*LANES-1:0]    prefetch_rb,
+  output reg [LANES-1:0]      prefetch_grant,
+  input      [LANES-1:0]      write_request,
+  input      [LANES-1:0]      write_slot,
+  input      [7*LANES-1:0]    write_rb,
+  input      [4*LANES-1:0]    write_mask,
+  input      [96*LANES-1:0]   write_data,
+  output reg [LANES-1:0]      write_grant,
+  output     [192*LANES-1:0]  next_weight,
+  output reg [LANES-1:0]      pwr_valid,
+  output reg [2*LANES-1:0]    pwr_carrier,
+  output reg [LANES-1:0]      pwr_wvalid,
+  output reg [26*LANES-1:0]   pwr_data
+);
+
+  integer l;
+  integer r;
+
+  // arbitration, prefetches ahead of writes and lower lanes first
+  reg [2:0]  prefetch_spacing;
+  reg        access;
+  reg        access_write;
+  reg        access_lane;
+  reg        access_slot;
+  reg [6:0]  access_rb;
+
+  always @(*) begin
+    access = 1'b0;
+    access_write = 1'b0;
+    access_lane = 1'b0;
+    access_slot = 1'b0;
+    access_rb = 7'd0;
+    prefetch_grant = {LANES{1'b0}};
+    write_grant = {LANES{1'b0}};
+    for (l = LANES - 1; l >= 0; l = l - 1) begin
+      if (write_request[l]) begin
+        access = 1'b1;
+        access_write = 1'b1;
+        access_lane = l[0];
+        access_slot = write_slot[l];
+        access_rb = write_rb[7 * l +: 7];
+      end
+    end
+    for (l = LANES - 1; l >= 0; l = l - 1) begin
+      if (prefetch_request[l] && prefetch_spacing == 3'd0) begin
+        access = 1'b1;
+        access_write = 1'b0;
+        access_lane = l[0];
+        access_slot = prefetch_slot[l];
+        access_rb = prefetch_rb[7 * l +: 7];
+      end
+    end
+    if (access && access_write)
+      write_grant[access_lane] = 1'b1;
+    if (access && !access_write)
+      prefetch_grant[access_lane] = 1'b1;
+  end
+
+  // prefetches are six cycles apart, so the power of one is summed before the next arrives
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      prefetch_spacing <= 3'd0;
+    else if (access && !access_write)
+      prefetch_spacing <= 3'd5;
+    else if (prefetch_spacing != 3'd0)
+      prefetch_spacing <= prefetch_spacing - 3'd1;
+  end
+
+  wire [1:0] access_carrier = (LANES == 1) ? {1'b0, access_slot} : {access_slot, access_lane};
+
+  // weight valid bits per carrier and remote, at 4 * carrier + remote
+  reg  [3:0]  remote_en_previous;
+  reg  [15:0] valid;
+  reg  [15:0] pending;
+
+  wire [3:0]  clear = dropped | (remote_en & ~remote_en_previous);
+  wire [3:0]  write_enable = write_mask[4 * access_lane +: 4] & joined & ~clear;
+  wire        rb_zero = access_rb == 7'd0;
+  wire [3:0]  valid_now = rb_zero ? pending[4 * access_carrier +: 4] : valid[4 * access_carrier +: 4];
+  wire [3:0]  read_gate = valid_now & joined & ~clear;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remote_en_previous <= 4'd0;
+      valid <= 16'd0;
+      pending <= 16'd0;
+    end else begin
+      remote_en_previous <= remote_en;
+      for (r = 0; r < 4; r = r + 1) begin
+        if (access && !access_write && rb_zero)
+          valid[4 * access_carrier + r] <= pending[4 * access_carrier + r];
+        if (access && access_write && rb_zero && write_enable[r])
+          pending[4 * access_carrier + r] <= 1'b1;
+        if (clear[r]) begin
+          valid[r] <= 1'b0;
+          valid[4 + r] <= 1'b0;
+          valid[8 + r] <= 1'b0;
+          valid[12 + r] <= 1'b0;
+          pending[r] <= 1'b0;
+          pending[4 + r] <= 1'b0;
+          pending[8 + r] <= 1'b0;
+          pending[12 + r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // macros, one per remote; a write replaces the carrier's half of the word
+  wire [7:0]  address = {access_carrier[0], access_rb};
+  wire [47:0] half_mask = access_carrier[1] ? {24'hffffff, 24'h000000} : {24'h000000, 24'hffffff};
+  wire [95:0] lane_data = write_data[96 * access_lane +: 96];
+  wire [47:0] read_data [0:3];
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : remote
+      mrc_sram_1p256x48 u_sram (
+        .clk        (clk),
+        .enable     (access_write ? write_enable[g] : access && read_gate[g]),
+        .write      (access_write),
+        .read       (!access_write),
+        .address    (address),
+        .write_data ({2{lane_data[24 * g +: 24]}}),
+        .write_mask (half_mask),
+        .read_data  (read_data[g])
+      );
+    end
+  endgenerate
+
+  // read pipeline
+  reg        issue_valid;
+  reg        issue_lane;
+  reg        issue_slot;
+  reg        issue_half;
+  reg [3:0]  issue_gate;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      issue_valid <= 1'b0;
+    else
+      issue_valid <= access && !access_write;
+  end
+
+  always @(posedge clk) begin
+    issue_lane <= access_lane;
+    issue_slot <= access_slot;
+    issue_half <= access_carrier[1];
+    issue_gate <= read_gate;
+  end
+
+  reg        data_valid;
+  reg        data_lane;
+  reg        data_slot;
+  reg        data_half;
+  reg [3:0]  data_gate;
+  reg [47:0] data [0:3];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      data_valid <= 1'b0;
+    else
+      data_valid <= issue_valid;
+  end
+
+  always @(posedge clk) begin
+    data_lane <= issue_lane;
+    data_slot <= issue_slot;
+    data_half <= issue_half;
+    data_gate <= issue_gate;
+    for (r = 0; r < 4; r = r + 1)
+      data[r] <= read_data[r];
+  end
+
+  // gated weights of the next rb
+  reg [23:0] weight [0:3];
+
+  always @(*) begin
+    for (r = 0; r < 4; r = r + 1)
+      weight[r] = data_gate[r] ? (data_half ? data[r][47:24] : data[r][23:0]) : 24'd0;
+  end
+
+  reg [23:0] next [0:2*LANES-1][0:3];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (l = 0; l < 2 * LANES; l = l + 1)
+        for (r = 0; r < 4; r = r + 1)
+          next[l][r] <= 24'd0;
+    end else if (data_valid) begin
+      for (r = 0; r < 4; r = r + 1)
+        next[2 * data_lane + data_slot][r] <= weight[r];
+    end
+  end
+
+  generate
+    for (g = 0; g < 2 * LANES; g = g + 1) begin : slot
+      assign next_weight[96 * g +: 96] = {next[g][3], next[g][2], next[g][1], next[g][0]};
+    end
+  endgenerate
+
+  // power of the next rb, one remote per cycle, accumulated in the output register
+  reg        power_busy;
+  reg [1:0]  power_remote;
+  reg        power_lane;
+  reg        power_slot;
+  reg        power_wvalid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_busy <= 1'b0;
+      power_remote <= 2'd0;
+    end else if (data_valid) begin
+      power_busy <= 1'b1;
+      power_remote <= 2'd0;
+    end else if (power_busy) begin
+      power_busy <= power_remote != 2'd3;
+      power_remote <= power_remote + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (data_valid) begin
+      power_lane <= data_lane;
+      power_slot <= data_slot;
+      power_wvalid <= |data_gate;
+    end
+  end
+
+  reg        square_valid;
+  reg        square_first;
+  reg        square_last;
+  reg [23:0] square_weight;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      square_valid <= 1'b0;
+    else
+      square_valid <= power_busy;
+  end
+
+  always @(posedge clk) begin
+    square_first <= power_remote == 2'd0;
+    square_last <= power_remote == 2'd3;
+    square_weight <= next[2 * power_lane + power_slot][power_remote];
+  end
+
+  reg        term_valid;
+  reg        term_first;
+  reg        term_last;
+  reg [23:0] term;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      term_valid <= 1'b0;
+    else
+      term_valid <= square_valid;
+  end
+
+  always @(posedge clk) begin
+    term_first <= square_first;
+    term_last <= square_last;
+    term <= $signed(square_weight[11:0]) * $signed(square_weight[11:0]) +
+            $signed(square_weight[23:12]) * $signed(square_weight[23:12]);
+  end
+
+  wire [25:0] power_sum = (term_first ? 26'd0 : pwr_data[26 * power_lane +: 26]) + {2'b00, term};
+
+  always @(posedge clk) begin
+    if (term_valid)
+      pwr_data[26 * power_lane +: 26] <= power_sum;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pwr_valid <= {LANES{1'b0}};
+      pwr_carrier <= {2*LANES{1'b0}};
+      pwr_wvalid <= {LANES{1'b0}};
+    end else begin
+      pwr_valid <= {LANES{1'b0}};
+      if (term_valid && term_last) begin
+        pwr_valid[power_lane] <= 1'b1;
+        pwr_carrier[2 * power_lane +: 2] <= (LANES == 1) ? {1'b0, power_slot} : {power_slot, power_lane};
+        pwr_wvalid[power_lane] <= power_wvalid;
+      end
+    end
+  end
+
+endmodule

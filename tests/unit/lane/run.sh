@@ -1,0 +1,49 @@
+#!/bin/sh
+# usage: run.sh [build folder]
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${1:-$root/build/unit/lane}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rtl=$root/rtl
+mkdir -p "$build"
+
+models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+options="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN"
+part="$rtl/mrc_part.v $rtl/mrc_lane.v $rtl/mrc_wstore.v $rtl/mrc_part_cfg.v $rtl/mrc_clock_gate.v $rtl/mrc_sram_1p256x48.v"
+
+passed=0
+failed=0
+
+run() {
+  name=$1
+  shift
+  if ! verilator $options --Mdir "$build/$name" -o sim "$@" >"$build/$name.build.log" 2>&1; then
+    echo "$name: build failed, see $build/$name.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  "$build/$name/sim" >"$build/$name.log" 2>&1
+  status=$?
+  grep -e FAIL -e "passed," "$build/$name.log"
+  line=$(grep "passed," "$build/$name.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "$name: no result line"
+    failed=$((failed + 1))
+    return
+  fi
+  p=$(echo "$line" | sed 's/.*: \([0-9]*\) passed, \([0-9]*\) failed.*/\1/')
+  f=$(echo "$line" | sed 's/.*: \([0-9]*\) passed, \([0-9]*\) failed.*/\2/')
+  passed=$((passed + p))
+  failed=$((failed + f))
+  if [ "$status" -ne 0 ] && [ "$f" -eq 0 ]; then
+    failed=$((failed + 1))
+  fi
+}
+
+run wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv"
+run part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv"
+run part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
