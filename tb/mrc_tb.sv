@@ -1,0 +1,967 @@
+`timescale 1ns/1ps
+
+module mrc_tb;
+
+  localparam int REMOTES = 16;
+  localparam int MAX_RES = 16384;
+  localparam int MAX_EXPECTED = 16384;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_SYMBOLS = 64;
+  localparam int RING = 1024;
+  localparam int HISTORY = 32;
+  localparam int CFG_DEPTH = 1024;
+  localparam int STALL_LIMIT = 5000;
+  localparam int QUIET_CYCLES = 300;
+  localparam int RESPONSE_WAIT_LIMIT = 48;
+  localparam int LATENCY_BOUND = 17;
+  localparam int GUARD_HISTORY = 24;
+  localparam logic [31:0] NO_GUARD = 32'hffffffff;
+
+  // triggers
+  localparam int T_NOW = 0;
+  localparam int T_POS = 1;
+  localparam int T_CYCLES = 2;
+  localparam int T_OUT = 3;
+  localparam int T_CFG_IDLE = 4;
+
+  // actions
+  localparam int A_END = 0;
+  localparam int A_WRITE = 1;
+  localparam int A_READ = 2;
+  localparam int A_RAW = 3;
+  localparam int A_RATE = 4;
+  localparam int A_DELAY = 5;
+  localparam int A_CAP = 6;
+  localparam int A_LIMIT = 7;
+  localparam int A_OUT_READY = 8;
+  localparam int A_RESET = 9;
+  localparam int A_READY_CHECK = 10;
+  localparam int A_FALL = 11;
+  localparam int A_LATENCY = 12;
+  localparam int A_DRAIN = 13;
+  localparam int A_THROUGHPUT = 14;
+  localparam int A_PACE_CHECK = 15;
+  localparam int A_RECIP = 16;
+  localparam int A_WAIT_CFG = 17;
+  localparam int A_FREEZE = 18;
+
+  // clock and reset
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  int reset_left;
+  int reset_asked;
+  int reset_served;
+
+  // ports
+  logic [639:0] rem_data;
+  logic [15:0] rem_valid;
+  wire [15:0] rem_ready;
+  wire [39:0] out_data;
+  wire out_valid;
+  logic out_ready;
+  logic [31:0] cfg_data;
+  logic cfg_valid;
+  wire cfg_ready;
+  wire [7:0] scan_out;
+
+  mrc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .rem_data(rem_data),
+    .rem_valid(rem_valid),
+    .rem_ready(rem_ready),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .cfg_data(cfg_data),
+    .cfg_valid(cfg_valid),
+    .cfg_ready(cfg_ready)
+  );
+
+  // case files
+  string test_name;
+  string folder;
+  logic [31:0] params [0:15];
+  logic [15:0] symbols [0:MAX_SYMBOLS-1];
+  logic [31:0] samples [0:1023];
+  logic [15:0] noise [0:511];
+  logic [31:0] gains [0:REMOTES-1];
+  logic [15:0] recip [0:255];
+  logic [47:0] anomalies [0:63];
+  logic [287:0] events [0:MAX_EVENTS-1];
+  logic [55:0] expected [0:MAX_EXPECTED-1];
+  logic [39:0] responses [0:255];
+  logic [47:0] latency_masks [0:255];
+
+  int stream_length;
+  int max_cycles;
+  int event_count;
+  int expected_count;
+  int response_count;
+  int latency_mask_count;
+  int anomaly_count;
+  int symbol_count;
+  int sample_count;
+  int noise_count;
+
+  logic [7:0] tag_of [0:MAX_RES-1];
+  logic carrier_change [0:MAX_RES-1];
+  int skip_at [REMOTES];
+  int sos_at [REMOTES];
+
+  // remote drivers
+  int position [REMOTES];
+  int delay [REMOTES];
+  int limit [REMOTES];
+  int accept_time [REMOTES][RING];
+  int accept_index [REMOTES][RING];
+  int position_history [REMOTES][HISTORY];
+  int last_lane_accept [REMOTES][2];
+  logic [15:0] held;
+  int produced;
+  int rate_mode;
+  int burst_left;
+  int burst_on;
+  int cap;
+  logic [15:0] cap_mask;
+  int parity;
+  logic pace_check;
+  logic [15:0] ready_mask;
+  logic [15:0] fall_mask;
+  logic [15:0] fell;
+
+  // configuration driver
+  logic [31:0] cfg_word [CFG_DEPTH];
+  logic cfg_guarded [CFG_DEPTH];
+  logic cfg_is_read [CFG_DEPTH];
+  int cfg_event [CFG_DEPTH];
+  int cfg_head;
+  int cfg_tail;
+  int reads_waiting;
+  int read_accept_elements [4];
+
+  // output sink
+  int ready_mode;
+  int ready_left;
+  int expected_pointer;
+  int response_pointer;
+  int latency_pointer;
+  int elements_seen;
+  int head_since;
+  logic previous_valid;
+  logic previous_transfer;
+  logic [39:0] previous_data;
+  int latency_mode;
+  int latency_max;
+  int latency_min;
+  int latency_count;
+  int late_count;
+  int carrier_count [4];
+  int throughput_start;
+  int throughput_counts [4];
+
+  // run state
+  int cycle;
+  int since_release;
+  int event_pointer;
+  int event_fired;
+  int event_phase;
+  int event_wait;
+  logic events_done;
+  int quiet;
+  int last_progress;
+  int errors;
+  int access_check;
+  int access_edge [REMOTES];
+  int access_cfg_edge;
+  logic verbose;
+  int error_limit;
+  int seed;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish(0);
+    end
+  endtask
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767) return 16'h7fff;
+    if (value < -32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [39:0] element(input int remote, input int index);
+    logic [31:0] sample;
+    logic [31:0] g;
+    logic [15:0] n;
+    longint si;
+    longint sq;
+    longint gi;
+    longint gq;
+    longint ni;
+    longint nq;
+    longint i;
+    longint q;
+    sample = samples[index % sample_count];
+    g = gains[remote];
+    n = noise[(index + 37 * remote) % noise_count];
+    si = longint'($signed(sample[15:0]));
+    sq = longint'($signed(sample[31:16]));
+    gi = longint'($signed(g[15:0]));
+    gq = longint'($signed(g[31:16]));
+    ni = longint'($signed(n[7:0]));
+    nq = longint'($signed(n[15:8]));
+    i = ((gi * si - gq * sq + 2048) >>> 12) + ni;
+    q = ((gi * sq + gq * si + 2048) >>> 12) + nq;
+    return {tag_of[index], sat16(q), sat16(i)};
+  endfunction
+
+  function automatic int min_position(input logic [15:0] mask);
+    int result;
+    result = 32'h7fffffff;
+    for (int r = 0; r < REMOTES; r++)
+      if (mask[r] && position[r] < result)
+        result = position[r];
+    return result;
+  endfunction
+
+  function automatic int max_position(input logic [15:0] mask);
+    int result;
+    result = 0;
+    for (int r = 0; r < REMOTES; r++)
+      if (mask[r] && position[r] > result)
+        result = position[r];
+    return result;
+  endfunction
+
+  function automatic int old_min_position(input logic [15:0] mask);
+    int result;
+    int slot;
+    result = 32'h7fffffff;
+    slot = cycle < GUARD_HISTORY ? 0 : (cycle - GUARD_HISTORY) % HISTORY;
+    for (int r = 0; r < REMOTES; r++)
+      if (mask[r] && position_history[r][slot] < result)
+        result = position_history[r][slot];
+    return result;
+  endfunction
+
+  function automatic logic pacing_allows(input int remote);
+    int lane;
+    if (((cycle + remote) & 1) != parity)
+      return 1'b0;
+    if (position[remote] >= stream_length)
+      return 1'b0;
+    lane = int'(tag_of[position[remote]][0]);
+    return cycle - last_lane_accept[remote][lane] >= 4;
+  endfunction
+
+  task automatic push_word(input logic [31:0] word, input logic guarded, input logic is_read);
+    if (cfg_tail - cfg_head >= CFG_DEPTH)
+      fail("configuration queue overflow");
+    cfg_word[cfg_tail % CFG_DEPTH] = word;
+    cfg_guarded[cfg_tail % CFG_DEPTH] = guarded;
+    cfg_is_read[cfg_tail % CFG_DEPTH] = is_read;
+    cfg_event[cfg_tail % CFG_DEPTH] = event_pointer;
+    cfg_tail = cfg_tail + 1;
+  endtask
+
+  // load
+  initial begin
+    int n;
+    int symbol_start;
+    logic [15:0] symbol_word;
+    int rb;
+    errors = 0;
+    cycle = 0;
+    clk = 1'b0;
+    rst_n = 1'b1;
+    reset_left = 10;
+    reset_asked = 0;
+    reset_served = 0;
+    period_ns = 6.5104;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("period_ns not given, using %0.4f", period_ns);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish(0);
+    end
+    folder = {"tests/cases/", test_name};
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("errors=%d", error_limit))
+      error_limit = 10;
+    params[10] = 0;
+    $readmemh({folder, "/params.mem"}, params);
+    if (params[10] == 0) begin
+      $display("BENCH FAIL cannot read %s/params.mem", folder);
+      $finish(0);
+    end
+    stream_length = params[0];
+    max_cycles = params[2];
+    event_count = params[3];
+    expected_count = params[4];
+    response_count = params[5];
+    latency_mask_count = params[6];
+    anomaly_count = params[7];
+    symbol_count = params[8];
+    sample_count = params[9];
+    noise_count = params[10];
+    seed = int'(params[1]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $readmemh({folder, "/symbols.mem"}, symbols);
+    $readmemh({folder, "/samples.mem"}, samples);
+    $readmemh({folder, "/noise.mem"}, noise);
+    $readmemh({folder, "/gains.mem"}, gains);
+    $readmemh({folder, "/recip.mem"}, recip);
+    $readmemh({folder, "/anomalies.mem"}, anomalies);
+    $readmemh({folder, "/events.mem"}, events);
+    $readmemh({folder, "/expected.mem"}, expected);
+    if (response_count > 0)
+      $readmemh({folder, "/responses.mem"}, responses);
+    $readmemh({folder, "/latency.mem"}, latency_masks);
+
+    // the first elements after a change of carriers are paced by the old carrier order
+    n = 0;
+    for (int s = 0; s < symbol_count; s++) begin
+      symbol_word = symbols[s];
+      rb = int'(symbol_word[15:9]);
+      symbol_start = n;
+      for (int k = 0; k < 12 * rb; k++)
+        for (int c = 0; c < 4; c++)
+          if (symbol_word[c]) begin
+            tag_of[n] = {symbol_word[8], n == symbol_start, symbol_word[7:4], c[1:0]};
+            carrier_change[n] = s > 0 && symbols[s - 1][3:0] != symbol_word[3:0] &&
+                                n - symbol_start < 32;
+            n = n + 1;
+          end
+    end
+    if (n != stream_length) begin
+      $display("BENCH FAIL stream length %0d, parameters say %0d", n, stream_length);
+      $finish(0);
+    end
+    for (int r = 0; r < REMOTES; r++)
+    begin
+      skip_at[r] = -1;
+      sos_at[r] = -1;
+    end
+    for (int a = 0; a < anomaly_count; a++)
+      if (anomalies[a][7:0] == 8'd1)
+        skip_at[int'(anomalies[a][47:40])] = int'(anomalies[a][39:8]);
+      else
+        sos_at[int'(anomalies[a][47:40])] = int'(anomalies[a][39:8]);
+
+    // driver state
+    for (int r = 0; r < REMOTES; r++) begin
+      position[r] = 0;
+      delay[r] = 0;
+      limit[r] = 32'h7fffffff;
+      last_lane_accept[r][0] = -1000;
+      last_lane_accept[r][1] = -1000;
+      for (int h = 0; h < HISTORY; h++)
+        position_history[r][h] = 0;
+      for (int k = 0; k < RING; k++)
+        accept_index[r][k] = -1;
+    end
+    held = '0;
+    rem_valid = '0;
+    rem_data = '0;
+    cfg_valid = 1'b0;
+    cfg_data = '0;
+    out_ready = 1'b1;
+    produced = 0;
+    rate_mode = 0;
+    burst_left = 0;
+    burst_on = 0;
+    cap = 32'h7fffffff;
+    cap_mask = '0;
+    parity = -1;
+    pace_check = 1'b0;
+    ready_mask = '0;
+    fall_mask = '0;
+    fell = '0;
+    cfg_head = 0;
+    cfg_tail = 0;
+    reads_waiting = 0;
+    ready_mode = 0;
+    ready_left = 0;
+    expected_pointer = 0;
+    response_pointer = 0;
+    latency_pointer = 0;
+    elements_seen = 0;
+    head_since = 0;
+    previous_valid = 1'b0;
+    previous_transfer = 1'b0;
+    previous_data = '0;
+    latency_mode = 0;
+    latency_max = 0;
+    latency_min = 1000000;
+    latency_count = 0;
+    late_count = 0;
+    for (int c = 0; c < 4; c++) begin
+      carrier_count[c] = 0;
+      throughput_counts[c] = 0;
+    end
+    throughput_start = 0;
+    since_release = 0;
+    event_pointer = 0;
+    event_fired = 0;
+    event_phase = 0;
+    event_wait = 0;
+    events_done = 1'b0;
+    quiet = 0;
+    last_progress = 0;
+    access_check = 0;
+    $display("test %s: %0d REs, %0d expected elements, %0d responses, %0d events, period %0.4f ns",
+             test_name, stream_length, expected_count, response_count, event_count, period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reset is changed between edges
+  always @(negedge clk) begin
+    if (reset_served != reset_asked) begin
+      reset_served = reset_asked;
+      reset_left = 16;
+    end
+    if (reset_left > 0) begin
+      rst_n <= 1'b0;
+      reset_left = reset_left - 1;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > max_cycles) begin
+      $display("BENCH FAIL watchdog: %0d cycles, %0d of %0d elements and %0d of %0d responses seen",
+               cycle, expected_pointer, expected_count, response_pointer, response_count);
+      $finish(0);
+    end
+    if (cycle - last_progress > STALL_LIMIT) begin
+      $display("BENCH FAIL stalled since cycle %0d: %0d of %0d elements, %0d of %0d responses, event %0d",
+               last_progress, expected_pointer, expected_count, response_pointer, response_count,
+               event_pointer);
+      $finish(0);
+    end
+  end
+
+  // output element and response checks
+  task automatic check_output(input logic [39:0] data);
+    logic [55:0] entry;
+    int index;
+    int latest;
+    int slot;
+    logic [15:0] mask;
+    int latency;
+    logic measurable;
+    if (data[37:34] >= 4'd14) begin
+      if (response_pointer >= response_count) begin
+        fail($sformatf("unexpected response %010h", data));
+      end else begin
+        if (data !== responses[response_pointer])
+          fail($sformatf("response %0d: expected %010h, seen %010h", response_pointer,
+                         responses[response_pointer], data));
+        if (reads_waiting == 0) begin
+          fail("response without a read");
+        end else begin
+          if (elements_seen - read_accept_elements[0] > RESPONSE_WAIT_LIMIT)
+            fail($sformatf("response %0d waited behind %0d elements", response_pointer,
+                           elements_seen - read_accept_elements[0]));
+          for (int k = 0; k < 3; k++)
+            read_accept_elements[k] = read_accept_elements[k + 1];
+          reads_waiting = reads_waiting - 1;
+        end
+        response_pointer = response_pointer + 1;
+      end
+      return;
+    end
+    if (expected_pointer >= expected_count) begin
+      fail($sformatf("element beyond the expected list: %010h", data));
+      return;
+    end
+    entry = expected[expected_pointer];
+    index = int'(entry[53:40]);
+    if (data[39:32] !== entry[39:32])
+      fail($sformatf("element %0d (RE %0d): tag expected %02h, seen %02h (data %010h)",
+                     expected_pointer, index, entry[39:32], data[39:32], data));
+    else if (entry[54] && data[31:0] !== entry[31:0])
+      fail($sformatf("element %0d (RE %0d, tag %02h): expected Q %0d I %0d, seen Q %0d I %0d",
+                     expected_pointer, index, entry[39:32], $signed(entry[31:16]),
+                     $signed(entry[15:0]), $signed(data[31:16]), $signed(data[15:0])));
+    carrier_count[data[33:32]] = carrier_count[data[33:32]] + 1;
+
+    // latency from the latest contributing remote
+    while (latency_pointer + 1 < latency_mask_count &&
+           int'(latency_masks[latency_pointer + 1][47:16]) <= index)
+      latency_pointer = latency_pointer + 1;
+    mask = latency_masks[latency_pointer][15:0];
+    if (latency_mode != 0 && entry[54]) begin
+      latest = -1;
+      measurable = 1'b1;
+      slot = index % RING;
+      for (int r = 0; r < REMOTES; r++)
+        if (mask[r]) begin
+          if (accept_index[r][slot] != index)
+            measurable = 1'b0;
+          else if (accept_time[r][slot] > latest)
+            latest = accept_time[r][slot];
+        end
+      if (!measurable || latest < 0) begin
+        if (latency_mode == 2)
+          fail($sformatf("latency of RE %0d cannot be measured", index));
+      end else begin
+        latency = head_since - 1 - latest;
+        latency_count = latency_count + 1;
+        if (verbose && latency_count <= 3)
+          $display("RE %0d: latest element accepted at edge %0d, first seen at edge %0d (%0t), latency %0d",
+                   index, latest, head_since, $time, latency);
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency_mode == 2 && latency > LATENCY_BOUND) begin
+          late_count = late_count + 1;
+          if (late_count <= 3)
+            fail($sformatf("latency of RE %0d is %0d edges", index, latency));
+        end
+        if (latency < 1)
+          fail($sformatf("RE %0d appeared %0d edges after its latest element", index, latency));
+      end
+    end
+    expected_pointer = expected_pointer + 1;
+    elements_seen = elements_seen + 1;
+  endtask
+
+  // guard of a configuration packet whose last word is accepted now
+  task automatic check_guard(input int number);
+    logic [287:0] e;
+    logic [15:0] mask;
+    int lo;
+    int hi;
+    int hi2;
+    int now;
+    int earlier;
+    e = events[number];
+    mask = e[271:256];
+    lo = int'(e[191:160]);
+    hi = int'(e[159:128]);
+    hi2 = int'(e[127:96]);
+    if (e[159:128] == NO_GUARD)
+      return;
+    now = min_position(mask);
+    earlier = old_min_position(mask);
+    if (now > hi || earlier < lo || (e[127:96] != NO_GUARD && max_position(mask) > hi2))
+      fail($sformatf("event %0d accepted outside its window %0d..%0d: position %0d, %0d cycles before %0d, highest %0d",
+                     number, lo, hi, now, GUARD_HISTORY, earlier, max_position(mask)));
+  endtask
+
+  // events
+  function automatic logic triggered(input logic [287:0] e);
+    int kind;
+    int value;
+    kind = int'(e[287:280]);
+    value = int'(e[223:192]);
+    case (kind)
+      T_NOW: return 1'b1;
+      T_POS: return min_position(e[271:256]) >= value;
+      T_CYCLES: return cycle - event_fired >= value;
+      T_OUT: return elements_seen >= value;
+      T_CFG_IDLE: return cfg_head == cfg_tail && reads_waiting == 0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_events();
+    logic [287:0] e;
+    int action;
+    logic [15:0] mask;
+    int arg;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    int low;
+    real rate;
+    real lowest;
+    for (int guard = 0; guard < 64; guard++) begin
+      if (events_done)
+        return;
+      e = events[event_pointer];
+      action = int'(e[279:272]);
+      mask = e[255:240];
+      arg = int'(e[95:64]);
+      word0 = e[63:32];
+      word1 = e[31:0];
+
+      // blocking actions
+      if (event_phase == 1) begin
+        case (action)
+          A_WAIT_CFG: begin
+            if (cfg_head != cfg_tail || reads_waiting != 0)
+              return;
+          end
+          A_DRAIN: begin
+            if (cycle < event_wait)
+              return;
+            low = min_position(mask);
+            if (expected_pointer < expected_count &&
+                int'(expected[expected_pointer][53:40]) < low)
+              fail($sformatf("sector did not drain: RE %0d still waiting %0d cycles after event %0d, remotes at %0d",
+                             int'(expected[expected_pointer][53:40]), arg, event_pointer, low));
+            else
+              $display("drain: every RE below %0d out by cycle %0d", low, cycle);
+          end
+          A_RESET: begin
+            if (access_check != 0)
+              return;
+          end
+          default: ;
+        endcase
+        event_phase = 0;
+        event_fired = cycle;
+        event_pointer = event_pointer + 1;
+        continue;
+      end
+
+      if (!triggered(e))
+        return;
+      event_fired = cycle;
+      case (action)
+        A_END: begin
+          events_done = 1'b1;
+          return;
+        end
+        A_WRITE: begin
+          push_word(word0, 1'b0, 1'b0);
+          push_word(word1, 1'b1, 1'b0);
+        end
+        A_READ: push_word(word0, 1'b1, 1'b1);
+        A_RAW: push_word(word0, 1'b0, 1'b0);
+        A_RATE: rate_mode = arg;
+        A_DELAY: begin
+          for (int r = 0; r < REMOTES; r++)
+            if (mask[r])
+              delay[r] = arg;
+        end
+        A_CAP: begin
+          cap_mask = mask;
+          cap = arg < 0 ? 32'h7fffffff : arg;
+        end
+        A_LIMIT: begin
+          for (int r = 0; r < REMOTES; r++)
+            if (mask[r])
+              limit[r] = arg < 0 ? 32'h7fffffff : arg;
+        end
+        A_FREEZE: begin
+          for (int r = 0; r < REMOTES; r++)
+            if (mask[r])
+              limit[r] = position[r] + (held[r] ? 1 : 0);
+        end
+        A_OUT_READY: begin
+          ready_mode = arg;
+          ready_left = 0;
+        end
+        A_RESET: begin
+          if (cfg_head != cfg_tail || reads_waiting != 0)
+            fail("reset requested with configuration traffic pending");
+          reset_asked = reset_asked + 1;
+          push_word(word0, 1'b0, 1'b0);
+          push_word(word1, 1'b0, 1'b0);
+          access_check = 1;
+          event_phase = 1;
+          return;
+        end
+        A_READY_CHECK: ready_mask = arg[15:0];
+        A_FALL: begin
+          if (arg == 0) begin
+            fall_mask = mask;
+            fell = '0;
+          end else begin
+            if ((fell & mask) != mask)
+              fail($sformatf("rem_ready never fell for remotes %04h (fell %04h)", mask, fell));
+            else
+              $display("backpressure reached rem_ready of remotes %04h", mask);
+            fall_mask = '0;
+          end
+        end
+        A_LATENCY: latency_mode = arg;
+        A_DRAIN: begin
+          event_wait = cycle + arg;
+          event_phase = 1;
+          continue;
+        end
+        A_THROUGHPUT: begin
+          if (arg == 0) begin
+            throughput_start = cycle;
+            for (int c = 0; c < 4; c++)
+              throughput_counts[c] = carrier_count[c];
+          end else begin
+            lowest = 1.0e9;
+            for (int c = 0; c < 4; c++) begin
+              rate = 1000.0 * real'(carrier_count[c] - throughput_counts[c]) /
+                     real'(cycle - throughput_start);
+              $display("carrier %0d: %0d REs in %0d cycles, %0.3f per 1000 cycles", c,
+                       carrier_count[c] - throughput_counts[c], cycle - throughput_start, rate);
+              if (rate < lowest)
+                lowest = rate;
+            end
+            $display("FIGURE carrier_re_per_kcycle %0.3f", lowest);
+            if (lowest < 109.375)
+              fail($sformatf("combined REs per carrier per 1000 cycles %0.3f, below 109.375",
+                             lowest));
+          end
+        end
+        A_PACE_CHECK: pace_check = arg != 0;
+        A_RECIP: begin
+          for (int a = 0; a < 256; a++) begin
+            push_word({4'd1, 2'd0, 14'd0, 12'h100 + a[11:0]}, 1'b0, 1'b0);
+            push_word({16'd0, recip[a]}, 1'b0, 1'b0);
+          end
+        end
+        A_WAIT_CFG: begin
+          event_phase = 1;
+          continue;
+        end
+        default: fail($sformatf("unknown action %0d in event %0d", action, event_pointer));
+      endcase
+      event_pointer = event_pointer + 1;
+    end
+  endtask
+
+  // bench clock process
+  always @(posedge clk) begin
+    logic [15:0] accepted;
+    logic transfer;
+    int slot;
+    int lane;
+    logic allowed;
+    int low;
+    logic [15:0] late;
+    cycle = cycle + 1;
+
+    if (!rst_n)
+      since_release = 0;
+    else
+      since_release = since_release + 1;
+
+    // nothing is accepted in reset and in the first two edges after it
+    if (cycle > 1 && (!rst_n || since_release < 3)) begin
+      if (rem_ready != 0)
+        fail($sformatf("rem_ready %04h in reset or %0d edges after release", rem_ready, since_release));
+      if (cfg_ready)
+        fail($sformatf("cfg_ready in reset or %0d edges after release", since_release));
+      if (out_valid)
+        fail($sformatf("out_valid in reset or %0d edges after release", since_release));
+    end
+
+    // remote transfers
+    accepted = rem_valid & rem_ready;
+    if (accepted != 0)
+      last_progress = cycle;
+    for (int r = 0; r < REMOTES; r++) begin
+      if (accepted[r]) begin
+        if (parity < 0)
+          parity = (cycle + r) & 1;
+        else if (((cycle + r) & 1) != parity)
+          fail($sformatf("remote %0d accepted in a cycle of the wrong parity", r));
+        lane = int'(tag_of[position[r]][0]);
+        if (pace_check && position[r] != skip_at[r] + 1 && !carrier_change[position[r]] &&
+            cycle - last_lane_accept[r][lane] < 4)
+          fail($sformatf("remote %0d: two elements of lane %0d accepted %0d cycles apart", r, lane,
+                         cycle - last_lane_accept[r][lane]));
+        last_lane_accept[r][lane] = cycle;
+        slot = position[r] % RING;
+        accept_time[r][slot] = cycle;
+        accept_index[r][slot] = position[r];
+        position[r] = position[r] + 1;
+        if (position[r] == skip_at[r])
+          position[r] = position[r] + 1;
+        held[r] = 1'b0;
+      end
+    end
+
+    // expected rem_ready
+    for (int r = 0; r < REMOTES; r++) begin
+      if (parity >= 0 && rst_n && since_release > 2 && (ready_mask[r] || fall_mask[r])) begin
+        allowed = pacing_allows(r);
+        if (allowed && !rem_ready[r]) begin
+          if (ready_mask[r])
+            fail($sformatf("rem_ready of remote %0d low where only the two-cycle and lane rules apply (position %0d)",
+                           r, position[r]));
+          fell[r] = 1'b1;
+        end
+      end
+    end
+
+    // first access after a reset
+    if (access_check != 0 && rst_n && since_release >= 3 && since_release <= 8) begin
+      if (since_release == 3) begin
+        access_cfg_edge = 0;
+        for (int r = 0; r < REMOTES; r++)
+          access_edge[r] = 0;
+        if (rem_valid != 16'hffff)
+          fail($sformatf("first access after reset: only remotes %04h were offering", rem_valid));
+        if (!cfg_valid)
+          fail("first access after reset: no configuration word offered");
+      end
+      for (int r = 0; r < REMOTES; r++)
+        if (accepted[r] && access_edge[r] == 0)
+          access_edge[r] = since_release;
+      if (cfg_valid && cfg_ready && access_cfg_edge == 0)
+        access_cfg_edge = since_release;
+      if (since_release == 8) begin
+        $display("first access after reset: configuration accepted at edge %0d, remotes 0 and 1 at edges %0d and %0d",
+                 access_cfg_edge, access_edge[0], access_edge[1]);
+        if (access_cfg_edge != 3)
+          fail($sformatf("configuration word offered from the release accepted at edge %0d, not at the third edge",
+                         access_cfg_edge));
+        late = '0;
+        for (int r = 0; r < REMOTES; r++)
+          if (access_edge[r] != access_edge[r & 1] || access_edge[r] < 3 || access_edge[r] > 6 ||
+              access_edge[0] == access_edge[1] || ((access_edge[0] ^ access_edge[1]) & 1) == 0)
+            late[r] = 1'b1;
+        if (late != 0)
+          fail($sformatf("remotes %04h offering from the release not accepted in the first two slots of their parity (edges 3 to 6); remote 0 at edge %0d, remote 1 at edge %0d",
+                         late, access_edge[0], access_edge[1]));
+        access_check = 0;
+      end
+    end
+
+    // configuration transfers
+    if (cfg_valid && cfg_ready) begin
+      last_progress = cycle;
+      slot = cfg_head % CFG_DEPTH;
+      if (cfg_guarded[slot])
+        check_guard(cfg_event[slot]);
+      if (cfg_is_read[slot]) begin
+        if (reads_waiting >= 4)
+          fail("more than four reads accepted without a response");
+        else
+          read_accept_elements[reads_waiting] = elements_seen;
+        reads_waiting = reads_waiting + 1;
+        if (verbose && reads_waiting > 1)
+          $display("cycle %0d: read accepted while %0d responses are outstanding", cycle,
+                   reads_waiting - 1);
+      end
+      cfg_head = cfg_head + 1;
+    end
+
+    // output transfers
+    transfer = out_valid && out_ready;
+    if (previous_valid && !previous_transfer) begin
+      if (!out_valid || out_data !== previous_data)
+        fail($sformatf("out_data changed from %010h to %010h (valid %0b) while out_ready was low",
+                       previous_data, out_data, out_valid));
+    end
+    if (out_valid && (!previous_valid || previous_transfer))
+      head_since = cycle;
+    if (transfer) begin
+      last_progress = cycle;
+      check_output(out_data);
+    end
+    previous_valid = out_valid && rst_n;
+    previous_transfer = transfer;
+    previous_data = out_data;
+
+    // at reset the old traffic ends: the outputs so far must be a prefix
+    if (!rst_n && access_check != 0) begin
+      while (expected_pointer < expected_count && expected[expected_pointer][55])
+        expected_pointer = expected_pointer + 1;
+      previous_valid = 1'b0;
+      parity = -1;
+      reads_waiting = 0;
+      for (int r = 0; r < REMOTES; r++) begin
+        last_lane_accept[r][0] = -1000;
+        last_lane_accept[r][1] = -1000;
+      end
+    end
+
+    // events
+    if (rst_n && since_release > 2)
+      run_events();
+    else if (!rst_n && event_phase == 1)
+      run_events();
+
+    // production of the elements the remotes may send
+    case (rate_mode)
+      1: if ($urandom % 16 < 7) produced = produced + 1;
+      2: produced = produced + 1;
+      3: begin
+        if (burst_left == 0) begin
+          burst_on = 1 - burst_on;
+          burst_left = burst_on != 0 ? 16 + $urandom % 81 : 8 + $urandom % 41;
+        end
+        burst_left = burst_left - 1;
+        if (burst_on != 0 && (cycle & 1) != 0)
+          produced = produced + 1;
+      end
+      default: ;
+    endcase
+
+    // remote drivers
+    low = min_position(cap_mask);
+    for (int r = 0; r < REMOTES; r++) begin
+      if (!held[r] && position[r] < stream_length && position[r] < limit[r] &&
+          position[r] < produced - delay[r] && (cap_mask == 0 || position[r] + 1 - low <= cap)) begin
+        held[r] = 1'b1;
+        rem_data[40 * r +: 40] <= element(r, position[r]) | (position[r] == sos_at[r] ? 40'h40_0000_0000 : 40'h0);
+      end
+      position_history[r][cycle % HISTORY] = position[r];
+    end
+    rem_valid <= held;
+
+    // configuration driver
+    if (cfg_head != cfg_tail) begin
+      cfg_valid <= 1'b1;
+      cfg_data <= cfg_word[cfg_head % CFG_DEPTH];
+    end else begin
+      cfg_valid <= 1'b0;
+      cfg_data <= '0;
+    end
+
+    // out_ready pattern
+    case (ready_mode)
+      0: out_ready <= 1'b1;
+      2: out_ready <= 1'b0;
+      default: begin
+        if (ready_left == 0) begin
+          out_ready <= !out_ready;
+          ready_left = 8 + $urandom % 33;
+        end else begin
+          ready_left = ready_left - 1;
+        end
+      end
+    endcase
+
+    if (verbose && cycle % 1000 == 0)
+      $display("cycle %0d: remotes %0d..%0d, produced %0d, elements %0d, responses %0d, event %0d, rem_ready %04h, configuration words %0d",
+               cycle, min_position(16'hffff), max_position(16'hffff), produced, elements_seen,
+               response_pointer, event_pointer, rem_ready, cfg_head);
+
+    // end of run
+    if (events_done && expected_pointer == expected_count && response_pointer == response_count &&
+        cfg_head == cfg_tail) begin
+      quiet = quiet + 1;
+      last_progress = cycle;
+      if (quiet == QUIET_CYCLES) begin
+        $display("%0d elements and %0d responses checked in %0d cycles, %0d latencies measured, %0d to %0d edges",
+                 expected_count, response_count, cycle, latency_count, latency_min, latency_max);
+        $display("FIGURE max_latency_cycles %0d", latency_max);
+        if (latency_count == 0)
+          fail("no latency was measured");
+        if (late_count > 3)
+          fail($sformatf("%0d REs in all over %0d edges of latency", late_count, LATENCY_BOUND));
+        if (errors == 0)
+          $display("BENCH PASS");
+        $finish(0);
+      end
+    end
+  end
+
+endmodule

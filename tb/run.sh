@@ -1,0 +1,38 @@
+#!/bin/sh
+# usage: [RUNS="workload skew"] tb/run.sh [+verbose], from the repository root
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/h_tb
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+period=${PERIOD_NS:-6.5104}
+runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes disabled config reset"}
+
+mkdir -p "$build"
+cd "$root"
+
+verilator --binary --timing -j 3 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module mrc_tb -Mdir "$build/obj" -o mrc_tb \
+  tb/mrc_tb.sv rtl/*.v \
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+status=0
+extra="$*"
+for run in $runs; do
+  start=$(date +%s.%N)
+  "$build/obj/mrc_tb" +test=$run $extra +period_ns=$period > "$build/$run.log" 2>&1 || true
+  end=$(date +%s.%N)
+  last=$(grep -v '^- ' "$build/$run.log" | tail -1)
+  figures=$(grep '^FIGURE' "$build/$run.log" | tr '\n' ' ')
+  printf '%-13s %6.1f s  %s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$last" "$figures"
+  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/$run.log"; then
+    status=1
+  fi
+done
+exit $status
