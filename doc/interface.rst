@@ -72,7 +72,8 @@ freeing its place from the cycle in which it is issued.
 An element of a remote that is disabled is accepted and discarded. The FFT block must send exactly the carriers
 enabled in CARRIER, and a change of CARRIER must take effect in the FFT block at the same start of symbol as in the
 combiner. The combiner takes the symbol number and the ref flag of every RE from the element with sos that starts its
-symbol, and its carrier from its position in the symbol. At the LTE rate every remote sends 0.109375 elements per
+symbol. The first RE of a symbol takes its carrier from that element, and every later RE takes the enabled carrier
+that follows its predecessor's in cyclic enabled-carrier order. At the LTE rate every remote sends 0.109375 elements per
 cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes without
 rem_ready falling for any reason other than the two-cycle rule and the lane pacing.
 
@@ -105,6 +106,12 @@ REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a la
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
 symbol and the rejoin are combined without the dropped remotes.
+
+A partition keeps the starts of symbol of at most four symbols that it has not finished reading. A start of symbol
+that finds them all in use drops the remote that delivers it, as a misplaced one does, which happens only with
+symbols shorter than 72 REs. Elements that a remote keeps before it joins are not checked. If it joins ahead of every
+joined remote of its partition, it defines the REs that it holds beyond them, from the start of symbol 0 and at most
+one later start of symbol.
 
 Combining
 ---------
@@ -171,7 +178,9 @@ Latency
 
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure (out_ready
-high) it is 13 edges when the RE's lane is free and at most 17 in every case.
+high) it is 13 edges when the RE's lane is free and at most 17 in every case. With LANES = 2, REs in the symbol after
+a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
+order.
 
 Configuration stream
 --------------------
@@ -188,9 +197,9 @@ bits      header field
 ========= =============================================================================
 
 A write of an address that is not in the map, or to a read-only register, is discarded and sets BAD_PACKET. A read
-returns one response in the output stream. cfg_ready is low for at most 4 cycles while a RECIP access waits for the tables. It is low while a read response
-waits, so at most one read is
-outstanding, and during reset.
+returns one response in the output stream. cfg_ready is low from the acceptance of a read header until its response
+has entered the output FIFO, so at most one read is outstanding. It is also low for at most 4 cycles while a RECIP
+access waits for the tables, and during reset.
 
 Read responses
 --------------
@@ -230,9 +239,10 @@ Reset
 
 rst_n low resets the whole design, which has one clock domain. While reset is asserted, and until it is released
 internally, rem_ready, cfg_ready and out_valid are low, so no port accepts a transfer. The release is synchronized
-by two register stages. Counting the first rising edge after rst_n rises as edge 1, rem_ready and cfg_ready are low
-up to edge 3 and may be high in the cycle that follows it, so the first transfer can be accepted at edge 4. That cycle
-is even for the remote streams. After release every register holds its reset value, the alignment buffers and
+by two register stages. Counting the first rising edge after rst_n rises as edge 1, cfg_ready is high from the cycle after
+edge 2, so the first configuration word can be accepted at edge 3. rem_ready of the odd remotes can be high from the
+cycle after edge 3 and that of the even remotes from the cycle after edge 4, so the first elements can be accepted at
+edges 4 and 5. After release every register holds its reset value, the alignment buffers and
 the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared.
 A remote enabled after reset joins as described above.
 

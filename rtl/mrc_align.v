@@ -98,6 +98,11 @@ module mrc_align #(
   wire [3:0]  indexed;
   wire [3:0]  first;
   wire [31:0] slot;
+  wire [3:0]  misplaced;
+  wire [3:0]  early;
+  wire [31:0] offset;
+  wire [31:0] lead;
+  wire [3:0]  candidate;
   wire [3:0]  limits;
   wire [3:0]  holds_credit;
   wire [3:0]  joinable_next;
@@ -160,6 +165,11 @@ module mrc_align #(
         .indexed       (indexed[r]),
         .first         (first[r]),
         .slot          (slot[8*r +: 8]),
+        .misplaced     (misplaced[r]),
+        .early         (early[r]),
+        .offset        (offset[8*r +: 8]),
+        .lead          (lead[8*r +: 8]),
+        .candidate     (candidate[r]),
         .limits        (limits[r]),
         .holds_credit  (holds_credit[r]),
         .joinable_next (joinable_next[r]),
@@ -174,89 +184,132 @@ module mrc_align #(
     end
   endgenerate
 
-  // tag ring, checked for the two remotes of this cycle's turn
+  // start-of-symbol records, checked for the two remotes of this cycle's turn
   wire       indexed_x = phase ? indexed[0] : indexed[1];
   wire       indexed_y = phase ? indexed[2] : indexed[3];
-  wire [7:0] slot_x = phase ? slot[7:0] : slot[15:8];
-  wire [7:0] slot_y = phase ? slot[23:16] : slot[31:24];
+  wire [7:0] index_x = phase ? slot[7:0] : slot[15:8];
+  wire [7:0] index_y = phase ? slot[23:16] : slot[31:24];
   wire       first_x = phase ? first[0] : first[1];
   wire       first_y = phase ? first[2] : first[3];
-  wire       known_x;
-  wire       known_y;
-  wire       known_credit;
-  wire [4:0] field_x;
-  wire [4:0] field_y;
-  wire [7:0] ring_head;
-  reg  [7:0] next_slot;
-  reg  [7:0] credit_slot;
-
+  wire       early_x = phase ? early[0] : early[1];
+  wire       early_y = phase ? early[2] : early[3];
+  wire [7:0] offset_x = phase ? offset[7:0] : offset[15:8];
+  wire [7:0] offset_y = phase ? offset[23:16] : offset[31:24];
   wire [7:0] tag_x = in_x[39:32];
   wire [7:0] tag_y = in_y[39:32];
-  reg        parked;
-  reg  [7:0] parked_slot;
-  reg  [7:0] parked_tag;
+  wire [6:0] record_x = {tag_x[7], tag_x[5:0]};
+  wire [6:0] record_y = {tag_y[7], tag_y[5:0]};
 
-  // a tag waiting for the ring's write port answers the checks and the head
-  wire       parked_x = parked && parked_slot == slot_x;
-  wire       parked_y = parked && parked_slot == slot_y;
-  wire [4:0] expect_x = parked_x ? parked_tag[6:2] : field_x;
-  wire [4:0] expect_y = parked_y ? parked_tag[6:2] : field_y;
+  wire       full;
+  wire       spare;
+  wire       match_x;
+  wire       match_y;
+  wire [3:0] symbol_x;
+  wire [3:0] symbol_y;
+  wire [7:0] head_tag;
+  wire [7:0] following_tag;
+  reg  [7:0] front;
+  reg  [7:0] credit_slot;
 
-  wire same_slot = slot_x == slot_y;
-  wire first_write_x = indexed_x && !known_x;
-  wire first_write_y = indexed_y && !known_y && !(first_write_x && same_slot);
-  wire mismatch_x = indexed_x && known_x && expect_x != tag_x[6:2];
-  wire mismatch_y = indexed_y && (known_y ? expect_y != tag_y[6:2] : first_write_x && same_slot && tag_x[6:2] != tag_y[6:2]);
+  // front is the first re that no tracked remote has delivered
+  wire       any_tracked = tracked != 4'd0;
+  wire [7:0] front_now = any_tracked ? front : head_slot;
+  wire [7:0] next_slot = head_slot + 8'd1;
 
-  // two new tags while one waits: the tag of pair y is lost and its element goes unchecked
-  wire write_x = first_write_x;
-  wire write_y = first_write_y && !(parked && first_write_x);
-  wire port_x = !parked && write_x;
-  wire port_y = !parked && !write_x && write_y;
-  wire hold_y = write_x && write_y && !parked;
-  wire hold_x = parked && write_x;
-  wire hold_y_late = parked && !write_x && write_y;
+  // the first deliverer of an re defines it, pair x first when both deliver it
+  wire at_front_x = indexed_x && index_x == front_now;
+  wire at_front_y = indexed_y && index_y == front_now;
+  wire reject_x = tag_x[6] && full;
+  wire reject_y = tag_y[6] && full;
+  wire differ_x = tag_x[6] ? !match_x || symbol_x != tag_x[5:2] : match_x;
+  wire differ_y = tag_y[6] ? !match_y || symbol_y != tag_y[5:2] : match_y;
+  wire differ_pair = tag_y[6] != tag_x[6] || (tag_y[6] && tag_y[5:2] != tag_x[5:2]);
+  wire mismatch_x = indexed_x && (at_front_x ? reject_x : differ_x);
+  wire mismatch_y = indexed_y && (at_front_y ? (at_front_x ? differ_pair || reject_x : reject_y) : differ_y);
+
+  wire       define_x = at_front_x && !reject_x;
+  wire       define_y = at_front_y && !at_front_x && !reject_y;
+  wire       define = (define_x && tag_x[6]) || (define_y && tag_y[6]);
+  wire [6:0] define_record = define_x ? record_x : record_y;
+  wire [7:0] front_next = front_now + {7'd0, define_x || define_y};
 
   assign mismatch = {mismatch_y && !phase, mismatch_y && phase, mismatch_x && !phase, mismatch_x && phase};
 
+  // a start of symbol kept before the join, for the res a leading joiner holds beyond the front
+  reg        early_valid;
+  reg  [7:0] early_offset;
+  reg  [6:0] early_record;
+
+  wire waiting = |(kept & ~tracked);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parked <= 1'b0;
-      parked_slot <= 8'd0;
-      parked_tag <= 8'd0;
+      early_valid <= 1'b0;
+      early_offset <= 8'd0;
+      early_record <= 7'd0;
     end else begin
-      parked <= tracked != 4'd0 && (hold_x || hold_y || hold_y_late);
-      if (hold_x) begin
-        parked_slot <= slot_x;
-        parked_tag <= tag_x;
-      end else if (hold_y || hold_y_late) begin
-        parked_slot <= slot_y;
-        parked_tag <= tag_y;
+      if (!waiting || join_go) begin
+        early_valid <= 1'b0;
+      end else if (!early_valid && early_x && tag_x[6]) begin
+        early_valid <= 1'b1;
+        early_offset <= offset_x;
+        early_record <= record_x;
+      end else if (!early_valid && early_y && tag_y[6]) begin
+        early_valid <= 1'b1;
+        early_offset <= offset_y;
+        early_record <= record_y;
       end
     end
   end
 
+  // the joiner that leads furthest moves the front to its next element
+  wire [7:0] lead_0 = candidate[0] ? lead[7:0] : 8'd0;
+  wire [7:0] lead_1 = candidate[1] ? lead[15:8] : 8'd0;
+  wire [7:0] lead_2 = candidate[2] ? lead[23:16] : 8'd0;
+  wire [7:0] lead_3 = candidate[3] ? lead[31:24] : 8'd0;
+  wire [7:0] lead_01 = lead_0 > lead_1 ? lead_0 : lead_1;
+  wire [7:0] lead_23 = lead_2 > lead_3 ? lead_2 : lead_3;
+  wire [7:0] lead_most = lead_01 > lead_23 ? lead_01 : lead_23;
+  // compared with both fronts so that the delivery of this cycle only selects
+  wire       delivered = define_x || define_y;
+  wire [7:0] known = front_now - head_slot;
+  wire [7:0] known_after = known + 8'd1;
+  wire       ahead = delivered ? lead_most > known_after : lead_most > known;
+  wire       beyond = delivered ? early_offset >= known_after : early_offset >= known;
+  wire       insert = join_go && ahead && early_valid && beyond && early_offset < lead_most && (define ? spare : !full);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      front <= 8'd0;
+    else if (join_go && ahead)
+      front <= head_slot + lead_most;
+    else
+      front <= front_next;
+  end
+
   mrc_align_tags u_tags (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear_all    (tracked == 4'd0),
-    .clear        (go),
-    .clear_slot   (head_slot),
-    .set_x        (write_x),
-    .slot_x       (slot_x),
-    .set_y        (write_y),
-    .slot_y       (slot_y),
-    .write        (parked || port_x || port_y),
-    .write_slot   (parked ? parked_slot : port_x ? slot_x : slot_y),
-    .write_tag    (parked ? parked_tag : port_x ? tag_x : tag_y),
-    .credit_slot  (credit_slot),
-    .head_slot    (next_slot),
-    .known_x      (known_x),
-    .field_x      (field_x),
-    .known_y      (known_y),
-    .field_y      (field_y),
-    .known_credit (known_credit),
-    .head_tag     (ring_head)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (!any_tracked),
+    .head          (head_slot),
+    .go            (go),
+    .carrier_en    (carrier_en),
+    .define        (define),
+    .define_index  (front_now),
+    .define_record (define_record),
+    .insert        (insert),
+    .insert_index  (head_slot + early_offset),
+    .insert_record (early_record),
+    .index_x       (index_x),
+    .index_y       (index_y),
+    .full          (full),
+    .spare         (spare),
+    .match_x       (match_x),
+    .symbol_x      (symbol_x),
+    .match_y       (match_y),
+    .symbol_y      (symbol_y),
+    .head_tag      (head_tag),
+    .following_tag (following_tag)
   );
 
   // credits
@@ -270,9 +323,9 @@ module mrc_align #(
   wire lacking = align_arm && |(remote_en & ~joined & ~leaving & ~kept & ~catching);
   wire all_held = &(~limits | holds_credit);
   wire all_hold = &(~limits | holds_credit | accept);
-  wire credit_x = indexed_x && slot_x == credit_slot;
-  wire credit_y = indexed_y && slot_y == credit_slot;
-  wire tag_here = known_credit || credit_x || credit_y;
+  wire credit_x = indexed_x && index_x == credit_slot;
+  wire credit_y = indexed_y && index_y == credit_slot;
+  wire tag_here = credit_slot != front_now || credit_x || credit_y;
   wire symbol0_here = (symbol0_valid && symbol0_slot == credit_slot) || (credit_x && first_x) || (credit_y && first_y);
   wire withhold = hold_join || join_go || (symbol0_here && lacking);
 
@@ -293,47 +346,42 @@ module mrc_align #(
 
       if (!any_joined)
         credits <= 8'd0;
-      else
-        credits <= credits + {7'd0, credit} - {7'd0, go};
+      else if (credit && !go)
+        credits <= credits + 8'd1;
+      else if (go && !credit)
+        credits <= credits - 8'd1;
 
       if (!any_joined)
         credit_slot <= go ? next_slot : head_slot;
       else if (credit)
-        credit_slot <= slot_following(credit_slot);
+        credit_slot <= credit_slot + 8'd1;
 
       if (join_go || !align_arm || !pending)
         hold_join <= 1'b0;
       else if (credit && symbol0_here)
         hold_join <= 1'b1;
 
-      if (write_x && first_x) begin
+      if (define_x && first_x) begin
         symbol0_valid <= 1'b1;
-        symbol0_slot <= slot_x;
-      end else if (write_y && first_y) begin
+        symbol0_slot <= index_x;
+      end else if (define_y && first_y) begin
         symbol0_valid <= 1'b1;
-        symbol0_slot <= slot_y;
-      end else if (tracked == 4'd0 || (credit && symbol0_here) || (go && symbol0_slot == head_slot)) begin
+        symbol0_slot <= index_y;
+      end else if (!any_tracked || (credit && symbol0_here) || (go && symbol0_slot == head_slot)) begin
         symbol0_valid <= 1'b0;
       end
     end
   end
 
-  // head of the ring, with the writes of this cycle passed through
-  // pair x goes first when both write one slot
-  wire [7:0] head_now = write_x && slot_x == head_slot ? tag_x : write_y && slot_y == head_slot ? tag_y : align_head;
-  wire [7:0] head_following = write_x && slot_x == next_slot ? tag_x : write_y && slot_y == next_slot ? tag_y : parked && parked_slot == next_slot ? parked_tag : ring_head;
-
+  // head
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_slot <= 8'd0;
-      next_slot <= 8'd1;
       align_head <= 8'd0;
     end else begin
-      if (go) begin
+      if (go)
         head_slot <= next_slot;
-        next_slot <= slot_following(next_slot);
-      end
-      align_head <= go ? head_following : head_now;
+      align_head <= go ? following_tag : head_tag;
     end
   end
 
@@ -348,7 +396,7 @@ module mrc_align #(
       align_active <= joined_next != 4'd0;
       align_pend <= |(remote_en & ~joined_next);
       align_ready <= &(~(remote_en & ~joined_next & ~leaving) | joinable_next | catching);
-      dropped <= mismatch & remote_en;
+      dropped <= misplaced & remote_en;
     end
   end
 

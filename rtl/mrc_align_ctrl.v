@@ -9,6 +9,7 @@ module mrc_align_ctrl #(
   input  wire [3:0]  align_ready,
   input  wire [31:0] align_head,
   input  wire        room,
+  input  wire        line_busy,
   input  wire        commit_eligible,
   input  wire        commit_pending,
   output reg         align_go,
@@ -67,9 +68,11 @@ module mrc_align_ctrl #(
   wire issue = !align_go && lane_free && room && credits_ready && ready_to_read;
   wire issue_join = issue && join_point;
 
-  // symbol settings apply from a start of symbol, or at once with no remote joined
+  // Symbol settings apply from a start of symbol, or at once with no remote joined. An at-once commit waits
+  // while an RE read earlier is still ahead of the top's switch of gain and enables, so that RE keeps the old
+  // setting.
   assign commit_at_once = !any_active;
-  assign commit_issue = any_active ? (issue && head_sos && commit_eligible) : commit_pending;
+  assign commit_issue = any_active ? (issue && head_sos && commit_eligible) : (commit_pending && !align_go && !line_busy);
 
   // the arm stays high through the cycle of the join read
   wire arm_event = !any_active || (issue && head_symbol7);

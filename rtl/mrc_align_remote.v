@@ -31,6 +31,11 @@ module mrc_align_remote #(
   output            indexed,
   output            first,
   output     [7:0]  slot,
+  output reg        misplaced,
+  output            early,
+  output     [7:0]  offset,
+  output     [7:0]  lead,
+  output            candidate,
   output            limits,
   output            holds_credit,
   output            joinable_next,
@@ -64,17 +69,19 @@ module mrc_align_remote #(
   assign limits = joined && enable;
   assign leaving = remaining != 8'd0;
   assign holds_credit = credit_lead != 8'd0;
-  wire joinable = kept && held >= credits_out;
+  wire joinable = kept && held >= credits_out && !misplaced;
   assign joining = join_go && enable && !joined && joinable;
 
+  // the misplaced element is not stored, the drop follows a cycle later
   // a dropped remote is still read for the res it holds ahead of the misplaced element
-  wire drop = mismatch && limits;
+  wire drop = misplaced && limits;
   wire flush_armed = (kept && !arm) || (kept && !tracked && !any_joined) || (join_go && kept && !joinable);
   wire flush;
 
-  assign flush = !enable || (mismatch && !joined) || flush_armed || (leaving && !any_joined);
+  assign flush = !enable || (misplaced && !joined) || flush_armed || (leaving && !any_joined);
 
-  wire store = keep && !flush && !mismatch;
+  wire store_early = keep && !flush;
+  wire store = store_early && !mismatch;
 
   // stage and macro write
   wire occupied = staged != 2'd0;
@@ -101,14 +108,15 @@ module mrc_align_remote #(
   end
 
   // counts
-  wire [7:0] lead_at_join = held + {7'd0, store} + {7'd0, accept} - credits_out;
+  // a joiner without an index is never checked, so its store does not wait for the check
+  wire [7:0] lead_at_join = held + {7'd0, store_early} + {7'd0, accept} - credits_out;
   // an element accepted at the next edge is written one edge later, so the read at the next edge already frees its word;
   // a read issued earlier and sampled later is counted too, and the extra stage entry of remotes 2 and 3 holds the element meanwhile
   wire [8:0] held_after = {1'b0, held} + {8'd0, turn && in_valid} - {8'd0, read} - {8'd0, read_next} - {8'd0, read_early};
 
-  wire [8:0] slot_sum = {1'b0, head_slot} + {1'b0, held} + {8'd0, store};
-  wire [7:0] slot_at_join = slot_sum >= 9'd130 ? slot_sum[7:0] - 8'd130 : slot_sum[7:0];
-  wire [7:0] slot_following = slot == 8'd129 ? 8'd0 : slot + 8'd1;
+  assign lead = held + {7'd0, turn && in_valid};
+  wire [7:0] slot_at_join = head_slot + lead;
+  wire [7:0] slot_following = slot + 8'd1;
 
   wire [7:0] remaining_at_drop = credit_lead + credits_out - 8'd1 - {7'd0, go};
 
@@ -119,11 +127,20 @@ module mrc_align_remote #(
 
   wire [7:0] held_next = flush ? {6'd0, reads_after} : held + {7'd0, store} - {7'd0, read};
   wire kept_next = !flush && !joining && (kept || (keep && !joined));
-  assign joinable_next = kept_next && held_next >= credits_out;
+
+  // elements kept before the join in a partition with joined remotes carry no index
+  assign early = store && kept && !tracked;
+  assign offset = held;
+  assign candidate = enable && !joined && !tracked && joinable;
+  // a mismatch is seen through misplaced a cycle later
+  wire [7:0] held_early = held + {7'd0, store_early} - {7'd0, read};
+
+  assign joinable_next = kept_next && (flush ? {6'd0, reads_after} : held_early) >= credits_out;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      misplaced <= 1'b0;
       joined <= 1'b0;
       kept <= 1'b0;
       tracked <= 1'b0;
@@ -136,6 +153,7 @@ module mrc_align_remote #(
       remaining <= 8'd0;
     end else begin
       ready <= turn && !pace && held_after <= 9'd129;
+      misplaced <= mismatch && !flush;
       joined <= joined_next;
       kept <= kept_next;
 
@@ -171,8 +189,10 @@ module mrc_align_remote #(
         credit_lead <= 8'd0;
       else if (joining)
         credit_lead <= lead_at_join;
-      else if (limits)
-        credit_lead <= credit_lead + {7'd0, accept} - {7'd0, credit};
+      else if (limits && accept && !credit)
+        credit_lead <= credit_lead + 8'd1;
+      else if (limits && credit && !accept)
+        credit_lead <= credit_lead - 8'd1;
 
       if (flush)
         remaining <= 8'd0;

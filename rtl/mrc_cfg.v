@@ -1,6 +1,4 @@
-module mrc_cfg #(
-  parameter LANES = 2
-) (
+module mrc_cfg (
   input  wire             clk,
   input  wire             rst_n,
   input  wire [31:0]      cfg_data,
@@ -19,11 +17,11 @@ module mrc_cfg #(
   output reg  [4:0]       weight_shift,
   output reg  [15:0]      out_scale,
   output reg  [47:0]      ref_sel,
-  output reg  [LANES-1:0] recip_request,
+  output reg  [1:0]       recip_request,
   output reg              recip_write,
   output reg  [7:0]       recip_address,
   output reg  [15:0]      recip_write_data,
-  input  wire [LANES-1:0] recip_grant,
+  input  wire [1:0]       recip_grant,
   input  wire [15:0]      recip_read_data,
   output reg              response_valid,
   output reg  [39:0]      response_data,
@@ -43,7 +41,6 @@ module mrc_cfg #(
   reg [15:0] ref_shadow;
   reg [4:0] shift_shadow;
   reg [15:0] scale_shadow;
-  reg [15:0] ref_remote;
   reg [15:0] status_misaligned;
   reg [3:0] status_skipped;
   reg status_bad;
@@ -140,7 +137,7 @@ module mrc_cfg #(
       scale_shadow <= 16'd0;
       carrier_en <= 4'd0;
       rb_count <= 7'd100;
-      ref_remote <= 16'd0;
+      ref_sel <= {36'd0, 12'o4444};
       weight_shift <= 5'd0;
       out_scale <= 16'd0;
     end else begin
@@ -165,7 +162,7 @@ module mrc_cfg #(
         rb_count <= rb_shadow;
       end
       if (load[1]) begin
-        ref_remote <= ref_shadow;
+        ref_sel <= ref_decoded;
       end
       if (load[2]) begin
         weight_shift <= shift_shadow;
@@ -176,12 +173,14 @@ module mrc_cfg #(
     end
   end
 
-  // reference remote of each carrier, seen from each partition
+  // reference remote of each carrier, seen from each partition, decoded ahead of its register
+  reg [47:0] ref_decoded;
+
   always @* begin
     for (p = 0; p < 4; p = p + 1) begin
       for (c = 0; c < 4; c = c + 1) begin
-        ref_sel[12*p + 3*c + 2] = (ref_remote[4*c+2 +: 2] == p[1:0]);
-        ref_sel[12*p + 3*c +: 2] = ref_remote[4*c +: 2];
+        ref_decoded[12*p + 3*c + 2] = (ref_shadow[4*c+2 +: 2] == p[1:0]);
+        ref_decoded[12*p + 3*c +: 2] = ref_shadow[4*c +: 2];
       end
     end
   end
@@ -213,14 +212,14 @@ module mrc_cfg #(
   // reciprocal table access, written into both tables, read from the first
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_request <= {LANES{1'b0}};
+      recip_request <= 2'b00;
       recip_write <= 1'b0;
     end else begin
       if (write_table) begin
-        recip_request <= {LANES{1'b1}};
+        recip_request <= 2'b11;
         recip_write <= 1'b1;
       end else if (read_table) begin
-        recip_request <= {{(LANES-1){1'b0}}, 1'b1};
+        recip_request <= 2'b01;
         recip_write <= 1'b0;
       end else begin
         recip_request <= recip_request & ~recip_grant;

@@ -4,8 +4,10 @@ module mrc_combine #(
   input  wire                 clk,
   input  wire                 rst_n,
   input  wire                 align_go,
+  input  wire [3:0]           align_active,
   input  wire [1:0]           read_carrier,
   input  wire [3:0]           read_source,
+  input  wire [4*LANES-1:0]   psum_valid,
   input  wire [32*LANES-1:0]  psum_tag,
   input  wire [4*LANES-1:0]   psum_first,
   input  wire [4*LANES-1:0]   psum_commit,
@@ -18,32 +20,38 @@ module mrc_combine #(
   input  wire                 carrier_load,
   input  wire [3:0]           carrier_enable,
   input  wire [15:0]          out_scale,
-  input  wire [LANES-1:0]     recip_request,
+  input  wire [1:0]           recip_request,
   input  wire                 recip_write,
   input  wire [7:0]           recip_address,
   input  wire [15:0]          recip_write_data,
-  output wire [LANES-1:0]     recip_grant,
+  output wire [1:0]           recip_grant,
   output wire [15:0]          recip_read_data,
+  output wire                 line_busy,
   output wire                 result_slot,
   output wire                 result_keep,
   output wire [39:0]          result_data
 );
 
+  // one lane carries carriers 0 and 1 only
+  localparam CARRIERS = (LANES == 1) ? 2 : 4;
+  localparam [1:0] CARRIER_MASK = CARRIERS - 1;
+
   integer p;
   integer l;
   integer c;
   integer b;
+  integer t;
   genvar k;
 
   // per carrier gain state, next RB and current RB
-  reg [15:0] recip_next [0:3];
-  reg [4:0] exponent_next [0:3];
-  reg [3:0] weighted_next;
-  reg [27:0] power_next [0:3];
-  reg [15:0] gain_current [0:3];
-  reg [4:0] exponent_current [0:3];
-  reg [3:0] weighted_current;
-  reg [3:0] carrier_current;
+  reg [15:0] recip_next [0:CARRIERS-1];
+  reg [4:0] exponent_next [0:CARRIERS-1];
+  reg [CARRIERS-1:0] weighted_next;
+  reg [27:0] power_next [0:CARRIERS-1];
+  reg [15:0] gain_current [0:CARRIERS-1];
+  reg [4:0] exponent_current [0:CARRIERS-1];
+  reg [CARRIERS-1:0] weighted_current;
+  reg [CARRIERS-1:0] carrier_current;
 
   // read line, align_go to psum
   reg [6:0] line_slot;
@@ -59,13 +67,27 @@ module mrc_combine #(
   end
 
   always @(posedge clk) begin
-    line_carrier <= {line_carrier[11:0], read_carrier};
+    line_carrier <= {line_carrier[11:0], read_carrier & CARRIER_MASK};
     line_source <= {line_source[23:0], read_source};
   end
 
-  // gain for an RE that opens an RB, prepared one cycle ahead of its psum
+  // an RE is on its way to the switch of gain and enables
+  assign line_busy = |line_slot[5:0];
+
+  // gain for an RE that opens an RB, multiplied in two cycles ahead of its psum
+  wire [1:0] early_carrier = line_carrier[9:8];
   wire [1:0] next_carrier = line_carrier[11:10];
-  wire [31:0] scaled_recip = recip_next[next_carrier] * out_scale;
+  wire [15:0] early_recip = recip_next[early_carrier];
+
+  reg [23:0] scaled_low;
+  reg [23:0] scaled_high;
+
+  always @(posedge clk) begin
+    scaled_low <= early_recip * out_scale[7:0];
+    scaled_high <= early_recip * out_scale[15:8];
+  end
+
+  wire [31:0] scaled_recip = {8'd0, scaled_low} + {scaled_high, 8'd0};
 
   reg [15:0] switch_gain;
   reg [4:0] switch_exponent;
@@ -90,22 +112,28 @@ module mrc_combine #(
   wire [3:0] sum_source = line_source[27:24];
   wire [1:0] sum_lane = sum_carrier % LANES;
 
+  reg [3:0] sum_valid;
+  reg [3:0] sum_part;
   reg signed [30:0] part_i [0:3];
   reg signed [30:0] part_q [0:3];
   reg [7:0] sum_tag;
   reg sum_first;
   reg sum_commit;
 
+  // A partition whose last remote leaves in the cycle of align_go reads nothing and keeps its old psum, so
+  // only a psum that is valid enters the sum.
   always @* begin
     for (p = 0; p < 4; p = p + 1) begin
-      part_i[p] = sum_source[p] ? psum_i[31*(p*LANES + sum_lane) +: 31] : 31'd0;
-      part_q[p] = sum_source[p] ? psum_q[31*(p*LANES + sum_lane) +: 31] : 31'd0;
+      sum_valid[p] = psum_valid[p*LANES + sum_lane];
+      sum_part[p] = sum_source[p] && sum_valid[p];
+      part_i[p] = sum_part[p] ? psum_i[31*(p*LANES + sum_lane) +: 31] : 31'd0;
+      part_q[p] = sum_part[p] ? psum_q[31*(p*LANES + sum_lane) +: 31] : 31'd0;
     end
     sum_tag = psum_tag[8*(3*LANES + sum_lane) +: 8];
     sum_first = psum_first[3*LANES + sum_lane];
     sum_commit = psum_commit[3*LANES + sum_lane];
     for (p = 2; p >= 0; p = p - 1) begin
-      if (sum_source[p]) begin
+      if (sum_part[p]) begin
         sum_tag = psum_tag[8*(p*LANES + sum_lane) +: 8];
         sum_first = psum_first[p*LANES + sum_lane];
         sum_commit = psum_commit[p*LANES + sum_lane];
@@ -119,28 +147,44 @@ module mrc_combine #(
   wire [15:0] gain = sum_first ? switch_gain : gain_current[sum_carrier];
   wire [4:0] exponent = sum_first ? switch_exponent : exponent_current[sum_carrier];
   wire weighted = sum_first ? switch_weighted : weighted_current[sum_carrier];
-  wire [3:0] enable = sum_commit ? carrier_enable : carrier_current;
+  wire [CARRIERS-1:0] enable = sum_commit ? carrier_enable[CARRIERS-1:0] : carrier_current;
   wire keep = sum_slot && enable[sum_carrier] && weighted;
-  wire [3:0] switch_rb = (sum_slot && sum_first) ? (4'd1 << sum_carrier) : 4'd0;
+  wire [CARRIERS-1:0] switch_rb = (sum_slot && sum_first) ? ({{(CARRIERS-1){1'b0}}, 1'b1} << sum_carrier) : {CARRIERS{1'b0}};
+
+  // the partitions deliver psum exactly 7 edges after align_go
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        for (l = 0; l < LANES; l = l + 1) begin
+          if (psum_valid[p*LANES + l]) begin
+            assert (sum_slot && sum_source[p] && (sum_lane == l));
+          end
+        end
+        if (sum_slot && sum_source[p] && align_active[p]) begin
+          assert (sum_valid[p]);
+        end
+      end
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted_current <= 4'd0;
-      carrier_current <= 4'd0;
+      weighted_current <= {CARRIERS{1'b0}};
+      carrier_current <= {CARRIERS{1'b0}};
     end else begin
-      for (c = 0; c < 4; c = c + 1) begin
+      for (c = 0; c < CARRIERS; c = c + 1) begin
         if (switch_rb[c]) begin
           weighted_current[c] <= switch_weighted;
         end
       end
       if (carrier_load || (sum_slot && sum_commit)) begin
-        carrier_current <= carrier_enable;
+        carrier_current <= carrier_enable[CARRIERS-1:0];
       end
     end
   end
 
   always @(posedge clk) begin
-    for (c = 0; c < 4; c = c + 1) begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
       if (switch_rb[c]) begin
         gain_current[c] <= switch_gain;
         exponent_current[c] <= switch_exponent;
@@ -240,7 +284,7 @@ module mrc_combine #(
   reg [27:0] term [0:3];
   reg [LANES-1:0] arrive_valid;
   reg [2*LANES-1:0] arrive_carrier;
-  reg [28*LANES-1:0] arrive_power;
+  reg [54*LANES-1:0] arrive_pairs;
   reg [LANES-1:0] arrive_weighted;
 
   always @* begin
@@ -256,12 +300,15 @@ module mrc_combine #(
           arrive_weighted[l] = arrive_weighted[l] | pwr_wvalid[p*LANES + l];
         end
       end
-      arrive_power[28*l +: 28] = (term[0] + term[1]) + (term[2] + term[3]);
+      arrive_pairs[54*l +: 27] = term[0][26:0] + term[1][26:0];
+      arrive_pairs[54*l + 27 +: 27] = term[2][26:0] + term[3][26:0];
     end
   end
 
+  // the pairs are added after their register, since the power is needed only for the next RB
   reg [LANES-1:0] power_valid;
   reg [2*LANES-1:0] power_carrier;
+  reg [54*LANES-1:0] power_pairs;
   reg [28*LANES-1:0] power_sum;
   reg [LANES-1:0] power_weighted;
 
@@ -277,17 +324,26 @@ module mrc_combine #(
 
   always @(posedge clk) begin
     power_carrier <= arrive_carrier;
-    power_sum <= arrive_power;
+    power_pairs <= arrive_pairs;
+  end
+
+  always @* begin
+    for (l = 0; l < LANES; l = l + 1) begin
+      power_sum[28*l +: 28] = {1'b0, power_pairs[54*l +: 27]} + {1'b0, power_pairs[54*l + 27 +: 27]};
+    end
   end
 
   // accumulate per carrier, restarted when the carrier opens its RB
-  reg [3:0] power_hit;
-  reg [27:0] accumulated [0:3];
+  // the restart of an RB comes late from the partitions and selects between two finished sums
+  reg [CARRIERS-1:0] power_hit;
+  reg [27:0] power_term [0:CARRIERS-1];
+  reg [27:0] accumulated [0:CARRIERS-1];
 
   always @* begin
-    for (c = 0; c < 4; c = c + 1) begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
       power_hit[c] = power_valid[c % LANES] && (power_carrier[2*(c % LANES) +: 2] == c);
-      accumulated[c] = (switch_rb[c] ? 28'd0 : power_next[c]) + (power_hit[c] ? power_sum[28*(c % LANES) +: 28] : 28'd0);
+      power_term[c] = power_hit[c] ? power_sum[28*(c % LANES) +: 28] : 28'd0;
+      accumulated[c] = switch_rb[c] ? power_term[c] : (power_next[c] + power_term[c]);
     end
   end
 
@@ -297,10 +353,10 @@ module mrc_combine #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted_next <= 4'd0;
+      weighted_next <= {CARRIERS{1'b0}};
       lookup_valid <= {LANES{1'b0}};
     end else begin
-      for (c = 0; c < 4; c = c + 1) begin
+      for (c = 0; c < CARRIERS; c = c + 1) begin
         weighted_next[c] <= (weighted_next[c] && !switch_rb[c]) || (power_hit[c] && power_weighted[c % LANES]);
       end
       lookup_valid <= power_valid;
@@ -308,14 +364,14 @@ module mrc_combine #(
   end
 
   always @(posedge clk) begin
-    for (c = 0; c < 4; c = c + 1) begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
       if (power_hit[c] || switch_rb[c]) begin
         power_next[c] <= accumulated[c];
       end
     end
     for (l = 0; l < LANES; l = l + 1) begin
       lookup_carrier[2*l +: 2] <= power_carrier[2*l +: 2];
-      lookup_power[28*l +: 28] <= accumulated[(power_carrier[2*l +: 2] / LANES) * LANES + l];
+      lookup_power[28*l +: 28] <= accumulated[((power_carrier[2*l +: 2] & CARRIER_MASK) / LANES) * LANES + l];
     end
   end
 
@@ -337,19 +393,30 @@ module mrc_combine #(
     end
   end
 
-  // reciprocal tables, a lane's lookup goes ahead of a configuration access
-  wire [16*LANES-1:0] table_read_data;
+  // reciprocal tables, table k serves carrier k with one lane and lane k with two
+  reg [1:0] table_lookup;
+  reg [7:0] table_address [0:1];
 
-  assign recip_grant = recip_request & ~lookup_valid;
+  always @* begin
+    for (t = 0; t < 2; t = t + 1) begin
+      table_lookup[t] = lookup_valid[t % LANES] && ((LANES != 1) || (lookup_carrier[0] == t[0]));
+      table_address[t] = table_lookup[t] ? normalized[t % LANES][26:19] : recip_address;
+    end
+  end
+
+  // a lookup goes ahead of a configuration access
+  assign recip_grant = recip_request & ~table_lookup;
+
+  wire [31:0] table_read_data;
 
   generate
-    for (k = 0; k < LANES; k = k + 1) begin : recip
+    for (k = 0; k < 2; k = k + 1) begin : recip
       mrc_sram_1p256x16 u_table (
         .clk(clk),
-        .select(lookup_valid[k] | recip_request[k]),
+        .select(table_lookup[k] | recip_request[k]),
         .write(recip_grant[k] & recip_write),
-        .read(lookup_valid[k] | ~recip_write),
-        .address(lookup_valid[k] ? normalized[k][26:19] : recip_address),
+        .read(table_lookup[k] | ~recip_write),
+        .address(table_address[k]),
         .write_data(recip_write_data),
         .read_data(table_read_data[16*k +: 16])
       );
@@ -364,7 +431,7 @@ module mrc_combine #(
   reg [2*LANES-1:0] held_carrier;
   reg [5*LANES-1:0] held_exponent;
   reg [LANES-1:0] held_zero;
-  reg [16*LANES-1:0] table_data;
+  reg [31:0] table_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,9 +453,9 @@ module mrc_combine #(
     held_carrier <= table_carrier;
     held_exponent <= table_exponent;
     held_zero <= table_zero;
-    for (c = 0; c < 4; c = c + 1) begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
       if (held_valid[c % LANES] && (held_carrier[2*(c % LANES) +: 2] == c)) begin
-        recip_next[c] <= held_zero[c % LANES] ? 16'd0 : table_data[16*(c % LANES) +: 16];
+        recip_next[c] <= held_zero[c % LANES] ? 16'd0 : table_data[16*(c % 2) +: 16];
         exponent_next[c] <= held_exponent[5*(c % LANES) +: 5];
       end
     end

@@ -4,6 +4,7 @@ module mrc_lane #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             el_valid,
   input      [1:0]  el_remote,
   input      [31:0] el_data,
@@ -140,21 +141,7 @@ module mrc_lane #(
   assign prefetch_rb = prefetch_rb_slot[prefetch_slot];
 
   // current weights, taken from the prefetched ones at the first re of an rb
-  reg [23:0] current [0:7];
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (k = 0; k < 8; k = k + 1)
-        current[k] <= 24'd0;
-    end else begin
-      for (s = 0; s < 2; s = s + 1) begin
-        for (k = 0; k < 4; k = k + 1) begin
-          if (take && first_now && tag_slot == s[0])
-            current[4 * s + k] <= next_weight[96 * s + 24 * k +: 24];
-        end
-      end
-    end
-  end
+  wire [191:0] current;
 
   // element attributes
   wire element_slot = el_first ? tag_slot : ctx_slot;
@@ -188,26 +175,26 @@ module mrc_lane #(
 
   always @(posedge clk) begin
     if (go_seen)
-      weight <= (go_sos || re_index[go_slot] == 4'd0) ? next_weight[96 * go_slot +: 24] : current[{go_slot, 2'd0}];
+      weight <= (go_sos || re_index[go_slot] == 4'd0) ? next_weight[96 * go_slot +: 24] : current[96 * go_slot +: 24];
     else if (el_first && first_now && tag_in_lane)
       weight <= next_weight[96 * tag_slot + 24 +: 24];
     else
-      weight <= current[{element_slot, remote_following}];
+      weight <= current[96 * element_slot + 24 * remote_following +: 24];
   end
 
-  // product x * conj(w)
+  // products x * conj(w), one multiply each
   wire signed [15:0] x_i = el_data[15:0];
   wire signed [15:0] x_q = el_data[31:16];
   wire signed [11:0] w_i = weight[11:0];
   wire signed [11:0] w_q = weight[23:12];
-  wire signed [28:0] product_re = x_i * w_i + x_q * w_q;
-  wire signed [28:0] product_im = x_q * w_i - x_i * w_q;
 
   reg               product_valid;
   reg               product_start;
   reg               product_end;
-  reg signed [28:0] product_i;
-  reg signed [28:0] product_q;
+  reg signed [27:0] product_ii;
+  reg signed [27:0] product_qq;
+  reg signed [27:0] product_qi;
+  reg signed [27:0] product_iq;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,20 +209,20 @@ module mrc_lane #(
   end
 
   always @(posedge clk) begin
-    product_i <= product_re;
-    product_q <= product_im;
+    product_ii <= x_i * w_i;
+    product_qq <= x_q * w_q;
+    product_qi <= x_q * w_i;
+    product_iq <= x_i * w_q;
   end
 
   // partial sum of the four remotes, accumulated in the output register
+  wire signed [30:0] psum_i_base = product_start ? 31'sd0 : $signed(psum_i);
+  wire signed [30:0] psum_q_base = product_start ? 31'sd0 : $signed(psum_q);
+
   always @(posedge clk) begin
     if (product_valid) begin
-      if (product_start) begin
-        psum_i <= {{2{product_i[28]}}, product_i};
-        psum_q <= {{2{product_q[28]}}, product_q};
-      end else begin
-        psum_i <= psum_i + {{2{product_i[28]}}, product_i};
-        psum_q <= psum_q + {{2{product_q[28]}}, product_q};
-      end
+      psum_i <= psum_i_base + product_ii + product_qq;
+      psum_q <= psum_q_base + product_qi - product_iq;
     end
   end
 
@@ -264,6 +251,7 @@ module mrc_lane #(
   reg        delay_first  [1:DELAY];
   reg        delay_last   [1:DELAY];
   reg [31:0] delay_data   [1:DELAY];
+  reg signed [16:0] delay_sum;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,6 +270,7 @@ module mrc_lane #(
     delay_first[1] <= element_first;
     delay_last[1] <= element_last;
     delay_data[1] <= el_data;
+    delay_sum <= $signed(delay_data[DELAY - 1][15:0]) + $signed(delay_data[DELAY - 1][31:16]);
     for (k = 2; k <= DELAY; k = k + 1) begin
       delay_remote[k] <= delay_remote[k - 1];
       delay_slot[k] <= delay_slot[k - 1];
@@ -295,8 +284,10 @@ module mrc_lane #(
   wire       land = delay_valid[DELAY - 1] && delay_remote[DELAY - 1] == 2'd0;
   wire [1:0] land_carrier = (LANES == 1) ? {1'b0, delay_slot[DELAY - 1]} : {delay_slot[DELAY - 1], LANE[0]};
 
-  reg        reference_ok;
-  reg [31:0] reference;
+  reg               reference_ok;
+  reg signed [15:0] reference_i;
+  reg signed [16:0] reference_sum;
+  reg signed [16:0] reference_difference;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -306,8 +297,11 @@ module mrc_lane #(
   end
 
   always @(posedge clk) begin
-    if (land)
-      reference <= refi_data;
+    if (land) begin
+      reference_i <= refi_data[15:0];
+      reference_sum <= $signed(refi_data[15:0]) + $signed(refi_data[31:16]);
+      reference_difference <= $signed(refi_data[15:0]) - $signed(refi_data[31:16]);
+    end
   end
 
   // missing reference within the rb
@@ -320,21 +314,19 @@ module mrc_lane #(
       missing[delay_slot[DELAY]] <= (!delay_first[DELAY] && missing[delay_slot[DELAY]]) || !reference_ok;
   end
 
-  // estimation product x * conj(ref)
+  // estimation product x * conj(ref) from three multiplies:
+  // re = ref_i * (x_i + x_q) - x_q * (ref_i - ref_q), im = ref_i * (x_i + x_q) - x_i * (ref_i + ref_q)
   wire signed [15:0] e_x_i = delay_data[DELAY][15:0];
   wire signed [15:0] e_x_q = delay_data[DELAY][31:16];
-  wire signed [15:0] r_i = reference[15:0];
-  wire signed [15:0] r_q = reference[31:16];
-  wire signed [32:0] estimate_re = e_x_i * r_i + e_x_q * r_q;
-  wire signed [32:0] estimate_im = e_x_q * r_i - e_x_i * r_q;
 
   reg               estimate_valid;
   reg [1:0]         estimate_remote;
   reg               estimate_slot;
   reg               estimate_first;
   reg               estimate_last;
-  reg signed [32:0] estimate_i;
-  reg signed [32:0] estimate_q;
+  reg signed [32:0] estimate_common;
+  reg signed [32:0] estimate_x_q;
+  reg signed [32:0] estimate_x_i;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -348,31 +340,19 @@ module mrc_lane #(
     estimate_slot <= delay_slot[DELAY];
     estimate_first <= delay_first[DELAY];
     estimate_last <= delay_last[DELAY];
-    estimate_i <= estimate_re;
-    estimate_q <= estimate_im;
+    estimate_common <= reference_i * delay_sum;
+    estimate_x_q <= e_x_q * reference_difference;
+    estimate_x_i <= e_x_i * reference_sum;
   end
 
   // accumulation, one ring of four remotes per carrier; remote k is at the head when its element comes
-  reg signed [36:0] ring_i [0:7];
-  reg signed [36:0] ring_q [0:7];
+  wire [73:0] head [0:1];
+  wire [73:0] total [0:1];
 
-  wire signed [36:0] head_i = estimate_slot ? ring_i[4] : ring_i[0];
-  wire signed [36:0] head_q = estimate_slot ? ring_q[4] : ring_q[0];
-  wire signed [36:0] sum_i = (estimate_first ? 37'sd0 : head_i) + {{4{estimate_i[32]}}, estimate_i};
-  wire signed [36:0] sum_q = (estimate_first ? 37'sd0 : head_q) + {{4{estimate_q[32]}}, estimate_q};
-
-  always @(posedge clk) begin
-    for (s = 0; s < 2; s = s + 1) begin
-      if (estimate_valid && estimate_slot == s[0]) begin
-        for (k = 0; k < 3; k = k + 1) begin
-          ring_i[4 * s + k] <= ring_i[4 * s + k + 1];
-          ring_q[4 * s + k] <= ring_q[4 * s + k + 1];
-        end
-        ring_i[4 * s + 3] <= sum_i;
-        ring_q[4 * s + 3] <= sum_q;
-      end
-    end
-  end
+  wire signed [36:0] head_i = estimate_slot ? head[1][36:0] : head[0][36:0];
+  wire signed [36:0] head_q = estimate_slot ? head[1][73:37] : head[0][73:37];
+  wire signed [36:0] sum_i = (estimate_first ? 37'sd0 : head_i) + estimate_common - estimate_x_q;
+  wire signed [36:0] sum_q = (estimate_first ? 37'sd0 : head_q) + estimate_common - estimate_x_i;
 
   reg       round_valid;
   reg [1:0] round_remote;
@@ -401,34 +381,38 @@ module mrc_lane #(
     end
   end
 
-  wire signed [36:0] total_i = round_slot ? ring_i[7] : ring_i[3];
-  wire signed [36:0] total_q = round_slot ? ring_q[7] : ring_q[3];
+  wire signed [36:0] total_i = round_slot ? total[1][36:0] : total[0][36:0];
+  wire signed [36:0] total_q = round_slot ? total[1][73:37] : total[0][73:37];
   wire        [4:0]  shift = shift_written[round_slot];
-  wire signed [37:0] scaled_i = $signed({total_i, 1'b0}) >>> shift;
-  wire signed [37:0] scaled_q = $signed({total_q, 1'b0}) >>> shift;
-  wire signed [37:0] rounded_i = (scaled_i + 38'sd1) >>> 1;
-  wire signed [37:0] rounded_q = (scaled_q + 38'sd1) >>> 1;
 
-  function [11:0] saturate;
-    input signed [37:0] value;
+  // the total is shifted by one less than the weight shift and halved after adding one; only 13 bits of the
+  // shifted value are formed, and bits above them that differ from the sign saturate
+  function [11:0] round_weight;
+    input signed [36:0] total;
+    input        [4:0]  amount;
+    reg          [37:0] extended;
+    reg          [37:0] above;
+    reg          [12:0] low;
+    reg          [13:0] rounded;
+    reg                 overflow;
     begin
-      if (value > 38'sd2047)
-        saturate = 12'h7ff;
-      else if (value < -38'sd2048)
-        saturate = 12'h800;
+      extended = {total, 1'b0};
+      above = {38{1'b1}} << ({1'b0, amount} + 6'd12);
+      overflow = |((extended ^ {38{total[36]}}) & above);
+      low = $signed(extended) >>> amount;
+      rounded = {low[12], low} + 14'd1;
+      if (overflow)
+        round_weight = total[36] ? 12'h800 : 12'h7ff;
+      else if (low == 13'h0fff)
+        round_weight = 12'h7ff;
       else
-        saturate = value[11:0];
+        round_weight = rounded[12:1];
     end
   endfunction
 
-  reg [23:0] weight_buffer [0:7];
-  reg [1:0]  write_pending;
-  reg [3:0]  mask_written [0:1];
-
-  always @(posedge clk) begin
-    if (round_valid)
-      weight_buffer[{round_slot, round_remote}] <= {saturate(rounded_q), saturate(rounded_i)};
-  end
+  wire [191:0] weight_buffer;
+  reg  [1:0]   write_pending;
+  reg  [3:0]   mask_written [0:1];
 
   wire round_done = round_valid && round_remote == 2'd3;
 
@@ -459,8 +443,75 @@ module mrc_lane #(
   assign write_slot = !write_pending[0];
   assign write_rb = rb_written[write_slot];
   assign write_mask = mask_written[write_slot];
-  assign write_data = {weight_buffer[{write_slot, 2'd3}], weight_buffer[{write_slot, 2'd2}],
-                       weight_buffer[{write_slot, 2'd1}], weight_buffer[{write_slot, 2'd0}]};
+  assign write_data = weight_buffer[96 * write_slot +: 96];
+
+  // banks of one carrier slot, each on its own gated clock: the current weights, the estimate ring and the
+  // rounded weights, shifted in one remote at a time
+  wire [23:0] rounded = {round_weight(total_q, shift), round_weight(total_i, shift)};
+
+  genvar g;
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : bank
+      wire current_clock;
+      wire ring_clock;
+      wire buffer_clock;
+
+      mrc_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (take && first_now && tag_slot == g),
+        .test_enable (scan_en),
+        .gated_clock (current_clock)
+      );
+
+      mrc_clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (estimate_valid && estimate_slot == g),
+        .test_enable (scan_en),
+        .gated_clock (ring_clock)
+      );
+
+      mrc_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (round_valid && round_slot == g),
+        .test_enable (scan_en),
+        .gated_clock (buffer_clock)
+      );
+
+      reg [95:0] weights;
+
+      always @(posedge current_clock or negedge rst_n) begin
+        if (!rst_n)
+          weights <= 96'd0;
+        else
+          weights <= next_weight[96 * g +: 96];
+      end
+
+      assign current[96 * g +: 96] = weights;
+
+      reg [73:0] ring [0:3];
+
+      always @(posedge ring_clock) begin
+        ring[0] <= ring[1];
+        ring[1] <= ring[2];
+        ring[2] <= ring[3];
+        ring[3] <= {sum_q, sum_i};
+      end
+
+      assign head[g] = ring[0];
+      assign total[g] = ring[3];
+
+      reg [23:0] buffer [0:3];
+
+      always @(posedge buffer_clock) begin
+        buffer[0] <= buffer[1];
+        buffer[1] <= buffer[2];
+        buffer[2] <= buffer[3];
+        buffer[3] <= rounded;
+      end
+
+      assign weight_buffer[96 * g +: 96] = {buffer[3], buffer[2], buffer[1], buffer[0]};
+    end
+  endgenerate
 
   // work in flight keeps the lane clock running
   reg delay_busy;

@@ -1,5 +1,5 @@
 module mrc_part #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input                   clk,
   input                   rst_n,
@@ -183,6 +183,7 @@ module mrc_part #(
       ) u_lane (
         .clk              (lane_clock),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .el_valid         (el_valid[g]),
         .el_remote        (el_remote[2 * g +: 2]),
         .el_data          (el_data[32 * g +: 32]),

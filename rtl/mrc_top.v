@@ -1,6 +1,4 @@
-module mrc_top #(
-  parameter LANES = 2
-) (
+module mrc_top (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -17,6 +15,9 @@ module mrc_top #(
   input  wire         cfg_valid,
   output wire         cfg_ready
 );
+
+  // lanes per partition, the partition's own default
+  localparam LANES = 1;
 
   wire rst_sync_n;
 
@@ -38,6 +39,7 @@ module mrc_top #(
   wire [1:0] read_carrier;
   wire [3:0] read_source;
   wire room;
+  wire line_busy;
   wire commit_issue;
   wire commit_at_once;
   wire commit_eligible;
@@ -52,6 +54,7 @@ module mrc_top #(
   wire [31:0] refi_data;
 
   // partial sums and power
+  wire [4*LANES-1:0] psum_valid;
   wire [32*LANES-1:0] psum_tag;
   wire [4*LANES-1:0] psum_first;
   wire [4*LANES-1:0] psum_commit;
@@ -72,11 +75,11 @@ module mrc_top #(
   wire [15:0] joined;
   wire [15:0] misaligned;
   wire [15:0] skipped;
-  wire [LANES-1:0] recip_request;
+  wire [1:0] recip_request;
   wire recip_write;
   wire [7:0] recip_address;
   wire [15:0] recip_write_data;
-  wire [LANES-1:0] recip_grant;
+  wire [1:0] recip_grant;
   wire [15:0] recip_read_data;
 
   // output
@@ -86,6 +89,7 @@ module mrc_top #(
   wire response_valid;
   wire [39:0] response_data;
   wire response_taken;
+  wire carrier_load;
 
   mrc_reset_sync u_reset_sync (
     .clk(clk),
@@ -94,9 +98,7 @@ module mrc_top #(
     .rst_sync_n(rst_sync_n)
   );
 
-  mrc_part #(
-    .LANES(LANES)
-  ) u_part0 (
+  mrc_part u_part0 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -121,7 +123,7 @@ module mrc_top #(
     .refi_valid(refi_valid),
     .refi_carrier(refi_carrier),
     .refi_data(refi_data),
-    .psum_valid(),
+    .psum_valid(psum_valid[0*LANES +: LANES]),
     .psum_tag(psum_tag[0*8*LANES +: 8*LANES]),
     .psum_first(psum_first[0*LANES +: LANES]),
     .psum_commit(psum_commit[0*LANES +: LANES]),
@@ -141,9 +143,7 @@ module mrc_top #(
     .pcfg_skipped(skipped[3:0])
   );
 
-  mrc_part #(
-    .LANES(LANES)
-  ) u_part1 (
+  mrc_part u_part1 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -168,7 +168,7 @@ module mrc_top #(
     .refi_valid(refi_valid),
     .refi_carrier(refi_carrier),
     .refi_data(refi_data),
-    .psum_valid(),
+    .psum_valid(psum_valid[1*LANES +: LANES]),
     .psum_tag(psum_tag[1*8*LANES +: 8*LANES]),
     .psum_first(psum_first[1*LANES +: LANES]),
     .psum_commit(psum_commit[1*LANES +: LANES]),
@@ -188,9 +188,7 @@ module mrc_top #(
     .pcfg_skipped(skipped[7:4])
   );
 
-  mrc_part #(
-    .LANES(LANES)
-  ) u_part2 (
+  mrc_part u_part2 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -215,7 +213,7 @@ module mrc_top #(
     .refi_valid(refi_valid),
     .refi_carrier(refi_carrier),
     .refi_data(refi_data),
-    .psum_valid(),
+    .psum_valid(psum_valid[2*LANES +: LANES]),
     .psum_tag(psum_tag[2*8*LANES +: 8*LANES]),
     .psum_first(psum_first[2*LANES +: LANES]),
     .psum_commit(psum_commit[2*LANES +: LANES]),
@@ -235,9 +233,7 @@ module mrc_top #(
     .pcfg_skipped(skipped[11:8])
   );
 
-  mrc_part #(
-    .LANES(LANES)
-  ) u_part3 (
+  mrc_part u_part3 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -262,7 +258,7 @@ module mrc_top #(
     .refi_valid(refi_valid),
     .refi_carrier(refi_carrier),
     .refi_data(refi_data),
-    .psum_valid(),
+    .psum_valid(psum_valid[3*LANES +: LANES]),
     .psum_tag(psum_tag[3*8*LANES +: 8*LANES]),
     .psum_first(psum_first[3*LANES +: LANES]),
     .psum_commit(psum_commit[3*LANES +: LANES]),
@@ -293,6 +289,7 @@ module mrc_top #(
     .align_ready(align_ready),
     .align_head(align_head),
     .room(room),
+    .line_busy(line_busy),
     .commit_eligible(commit_eligible),
     .commit_pending(commit_pending),
     .align_go(align_go),
@@ -316,14 +313,19 @@ module mrc_top #(
     .refi_data(refi_data)
   );
 
+  // settings applied at once, with no RE read
+  assign carrier_load = align_commit & ~align_go;
+
   mrc_combine #(
     .LANES(LANES)
   ) u_combine (
     .clk(clk),
     .rst_n(rst_sync_n),
     .align_go(align_go),
+    .align_active(align_active),
     .read_carrier(read_carrier),
     .read_source(read_source),
+    .psum_valid(psum_valid),
     .psum_tag(psum_tag),
     .psum_first(psum_first),
     .psum_commit(psum_commit),
@@ -333,7 +335,7 @@ module mrc_top #(
     .pwr_carrier(pwr_carrier),
     .pwr_wvalid(pwr_wvalid),
     .pwr_data(pwr_data),
-    .carrier_load(align_commit & ~align_go),
+    .carrier_load(carrier_load),
     .carrier_enable(carrier_en),
     .out_scale(out_scale),
     .recip_request(recip_request),
@@ -342,6 +344,7 @@ module mrc_top #(
     .recip_write_data(recip_write_data),
     .recip_grant(recip_grant),
     .recip_read_data(recip_read_data),
+    .line_busy(line_busy),
     .result_slot(result_slot),
     .result_keep(result_keep),
     .result_data(result_data)
@@ -363,9 +366,7 @@ module mrc_top #(
     .out_ready(out_ready)
   );
 
-  mrc_cfg #(
-    .LANES(LANES)
-  ) u_cfg (
+  mrc_cfg u_cfg (
     .clk(clk),
     .rst_n(rst_sync_n),
     .cfg_data(cfg_data),

@@ -78,15 +78,50 @@ module mrc_wstore #(
 
   wire [1:0] access_carrier = (LANES == 1) ? {1'b0, access_slot} : {access_slot, access_lane};
 
-  // weight valid bits per carrier and remote, at 4 * carrier + remote
+  // macro command, registered
+  reg        command_read;
+  reg        command_write;
+  reg [3:0]  command_enable;
+  reg [7:0]  command_address;
+  reg        command_half;
+  reg        command_lane;
+  reg        command_slot;
+  reg        command_rb_zero;
+  reg [23:0] command_data [0:3];
+
   reg  [3:0]  remote_en_previous;
+  wire [3:0]  clear = dropped | (remote_en & ~remote_en_previous);
+  wire [95:0] lane_data = write_data[96 * access_lane +: 96];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_read <= 1'b0;
+      command_write <= 1'b0;
+      command_enable <= 4'd0;
+    end else begin
+      command_read <= access && !access_write;
+      command_write <= access && access_write;
+      command_enable <= access_write ? write_mask[4 * access_lane +: 4] & joined & ~clear : {4{access}};
+    end
+  end
+
+  always @(posedge clk) begin
+    command_address <= {access_carrier[0], access_rb};
+    command_half <= access_carrier[1];
+    command_lane <= access_lane;
+    command_slot <= access_slot;
+    command_rb_zero <= access_rb == 7'd0;
+    for (r = 0; r < 4; r = r + 1)
+      command_data[r] <= lane_data[24 * r +: 24];
+  end
+
+  wire [1:0] command_carrier = (LANES == 1) ? {1'b0, command_slot} : {command_slot, command_lane};
+
+  // weight valid bits per carrier and remote, at 4 * carrier + remote
   reg  [15:0] valid;
   reg  [15:0] pending;
 
-  wire [3:0]  clear = dropped | (remote_en & ~remote_en_previous);
-  wire [3:0]  write_enable = write_mask[4 * access_lane +: 4] & joined & ~clear;
-  wire        rb_zero = access_rb == 7'd0;
-  wire [3:0]  valid_now = rb_zero ? pending[4 * access_carrier +: 4] : valid[4 * access_carrier +: 4];
+  wire [3:0]  valid_now = command_rb_zero ? pending[4 * command_carrier +: 4] : valid[4 * command_carrier +: 4];
   wire [3:0]  read_gate = valid_now & joined & ~clear;
 
   always @(posedge clk or negedge rst_n) begin
@@ -97,10 +132,10 @@ module mrc_wstore #(
     end else begin
       remote_en_previous <= remote_en;
       for (r = 0; r < 4; r = r + 1) begin
-        if (access && !access_write && rb_zero)
-          valid[4 * access_carrier + r] <= pending[4 * access_carrier + r];
-        if (access && access_write && rb_zero && write_enable[r])
-          pending[4 * access_carrier + r] <= 1'b1;
+        if (command_read && command_rb_zero)
+          valid[4 * command_carrier + r] <= pending[4 * command_carrier + r];
+        if (command_write && command_rb_zero && command_enable[r])
+          pending[4 * command_carrier + r] <= 1'b1;
         if (clear[r]) begin
           valid[r] <= 1'b0;
           valid[4 + r] <= 1'b0;
@@ -116,9 +151,7 @@ module mrc_wstore #(
   end
 
   // macros, one per remote; a write replaces the carrier's half of the word
-  wire [7:0]  address = {access_carrier[0], access_rb};
-  wire [47:0] half_mask = access_carrier[1] ? {24'hffffff, 24'h000000} : {24'h000000, 24'hffffff};
-  wire [95:0] lane_data = write_data[96 * access_lane +: 96];
+  wire [47:0] half_mask = (LANES == 2 && command_half) ? {24'hffffff, 24'h000000} : {24'h000000, 24'hffffff};
   wire [47:0] read_data [0:3];
 
   genvar g;
@@ -126,18 +159,20 @@ module mrc_wstore #(
     for (g = 0; g < 4; g = g + 1) begin : remote
       mrc_sram_1p256x48 u_sram (
         .clk        (clk),
-        .enable     (access_write ? write_enable[g] : access && read_gate[g]),
-        .write      (access_write),
-        .read       (!access_write),
-        .address    (address),
-        .write_data ({2{lane_data[24 * g +: 24]}}),
+        .enable     (command_enable[g]),
+        .write      (command_write),
+        .read       (command_read),
+        .address    (command_address),
+        .write_data ({2{command_data[g]}}),
         .write_mask (half_mask),
         .read_data  (read_data[g])
       );
     end
   endgenerate
 
-  // read pipeline
+  // read pipeline; a one-lane store uses the lower half of each word only
+  localparam WIDTH = (LANES == 1) ? 24 : 48;
+
   reg        issue_valid;
   reg        issue_lane;
   reg        issue_slot;
@@ -148,22 +183,22 @@ module mrc_wstore #(
     if (!rst_n)
       issue_valid <= 1'b0;
     else
-      issue_valid <= access && !access_write;
+      issue_valid <= command_read;
   end
 
   always @(posedge clk) begin
-    issue_lane <= access_lane;
-    issue_slot <= access_slot;
-    issue_half <= access_carrier[1];
+    issue_lane <= command_lane;
+    issue_slot <= command_slot;
+    issue_half <= command_half;
     issue_gate <= read_gate;
   end
 
-  reg        data_valid;
-  reg        data_lane;
-  reg        data_slot;
-  reg        data_half;
-  reg [3:0]  data_gate;
-  reg [47:0] data [0:3];
+  reg             data_valid;
+  reg             data_lane;
+  reg             data_slot;
+  reg             data_half;
+  reg [3:0]       data_gate;
+  reg [WIDTH-1:0] data [0:3];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -178,7 +213,7 @@ module mrc_wstore #(
     data_half <= issue_half;
     data_gate <= issue_gate;
     for (r = 0; r < 4; r = r + 1)
-      data[r] <= read_data[r];
+      data[r] <= read_data[r][WIDTH-1:0];
   end
 
   // gated weights of the next rb
@@ -186,7 +221,7 @@ module mrc_wstore #(
 
   always @(*) begin
     for (r = 0; r < 4; r = r + 1)
-      weight[r] = data_gate[r] ? (data_half ? data[r][47:24] : data[r][23:0]) : 24'd0;
+      weight[r] = data_gate[r] ? ((LANES == 2 && data_half) ? data[r][WIDTH-1:WIDTH-24] : data[r][23:0]) : 24'd0;
   end
 
   reg [23:0] next [0:2*LANES-1][0:3];
@@ -257,7 +292,8 @@ module mrc_wstore #(
   reg        term_valid;
   reg        term_first;
   reg        term_last;
-  reg [23:0] term;
+  reg [22:0] term_i;
+  reg [22:0] term_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -269,11 +305,12 @@ module mrc_wstore #(
   always @(posedge clk) begin
     term_first <= square_first;
     term_last <= square_last;
-    term <= $signed(square_weight[11:0]) * $signed(square_weight[11:0]) +
-            $signed(square_weight[23:12]) * $signed(square_weight[23:12]);
+    term_i <= $signed(square_weight[11:0]) * $signed(square_weight[11:0]);
+    term_q <= $signed(square_weight[23:12]) * $signed(square_weight[23:12]);
   end
 
-  wire [25:0] power_sum = (term_first ? 26'd0 : pwr_data[26 * power_lane +: 26]) + {2'b00, term};
+  wire [25:0] power_base = term_first ? 26'd0 : pwr_data[26 * power_lane +: 26];
+  wire [25:0] power_sum = power_base + term_i + term_q;
 
   always @(posedge clk) begin
     if (term_valid)

@@ -7,7 +7,7 @@ build=${1:-$root/build/unit_align}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
-verilator --binary --timing -j 2 -CFLAGS -O0 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 -CFLAGS -O0 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_align -Mdir "$build" \
   "$here/tb_align.sv" \
   "$root/rtl/mrc_align.v" "$root/rtl/mrc_align_remote.v" "$root/rtl/mrc_align_tags.v" \

@@ -3,7 +3,6 @@
 module tb_align;
 
   localparam LANES = 2;
-  localparam RES_PER_CARRIER = 24;
   localparam START_SYMBOL = 3;
   localparam LAST_LEAD = 128;
 
@@ -62,6 +61,9 @@ module tb_align;
   integer burst;
   integer misplace_remote;
   integer misplace_index;
+  integer misplace_symbol;
+  integer res_per_carrier;
+  integer model_off;
 
   // results
   integer passed = 0;
@@ -131,7 +133,10 @@ module tb_align;
   integer join_count;
   integer drop_count;
   integer trace;
-  integer parked_cycles;
+  integer most_records;
+  integer first_drop;
+  reg [3:0] joined_at_drop;
+  integer inserts;
 
   // in-flight reads
   integer flight_cycle [0:15];
@@ -165,6 +170,8 @@ module tb_align;
   endfunction
 
   task automatic fail(input integer check, input string text);
+    if (model_off && check != 3 && check != 4)
+      return;
     if (errors[check] < 5)
       $display("  cycle %0d: %s: %s", cycle, check_name[check], text);
     errors[check] = errors[check] + 1;
@@ -295,11 +302,18 @@ module tb_align;
         end
       end
 
-      if (dut.parked)
-        parked_cycles = parked_cycles + 1;
+      if (dut.insert)
+        inserts = inserts + 1;
+      if (dut.u_tags.count > most_records)
+        most_records = dut.u_tags.count;
       for (r = 0; r < 4; r = r + 1)
-        if (dropped[r])
+        if (dropped[r]) begin
           drop_count = drop_count + 1;
+          if (first_drop < 0) begin
+            first_drop = r;
+            joined_at_drop = joined;
+          end
+        end
 
       // handshakes of this cycle
       for (r = 0; r < 4; r = r + 1) begin
@@ -372,8 +386,12 @@ module tb_align;
       // sources present the next element when its time has come
       for (r = 0; r < 4; r = r + 1) begin
         tag = tag_of(next_index[r]);
-        if (r == misplace_remote && next_index[r] == misplace_index)
-          tag[6] = !tag[6];
+        if (r == misplace_remote && next_index[r] == misplace_index) begin
+          if (misplace_symbol)
+            tag[5:2] = tag[5:2] + 4'd1;
+          else
+            tag[6] = !tag[6];
+        end
         element = {tag, sample_of(r, next_index[r])};
         rem_data[40*r +: 40] <= element;
         rem_valid[r] <= source_on[r] != 0 && cycle + 1 >= schedule(r, next_index[r]);
@@ -414,7 +432,9 @@ module tb_align;
     flight_count = 0;
     join_count = 0;
     drop_count = 0;
-    parked_cycles = 0;
+    most_records = 0;
+    first_drop = -1;
+    inserts = 0;
     for (c = 0; c < 4; c = c + 1) begin
       next_index[c] = 0;
       last_accept[c] = -10;
@@ -424,7 +444,7 @@ module tb_align;
       enable_change[c] = -100;
       leave_until[c] = -1;
     end
-    symbol_length = carriers * RES_PER_CARRIER;
+    symbol_length = carriers * res_per_carrier;
     rst_n <= 1'b1;
   endtask
 
@@ -442,7 +462,7 @@ module tb_align;
       end
     end
     for (c = 0; c < 8; c = c + 1) begin
-      if (check_name[c] != "") begin
+      if (check_name[c] != "" && !(model_off && c != 3 && c != 4)) begin
         if (errors[c] == 0) begin
           passed = passed + 1;
           $display("  pass %s: %s", name, check_name[c]);
@@ -452,7 +472,7 @@ module tb_align;
         end
       end
     end
-    $display("  %0d reads, %0d joins, %0d drops, %0d cycles with a parked tag, next elements %0d %0d %0d %0d", reads, join_count, drop_count, parked_cycles, next_index[0], next_index[1], next_index[2], next_index[3]);
+    $display("  %0d reads, %0d joins, %0d drops, at most %0d records, next elements %0d %0d %0d %0d", reads, join_count, drop_count, most_records, next_index[0], next_index[1], next_index[2], next_index[3]);
   endtask
 
   task automatic set_enable(input integer remote, input integer value);
@@ -488,6 +508,9 @@ module tb_align;
     remote_en = 4'hf;
     misplace_remote = -1;
     misplace_index = -1;
+    misplace_symbol = 0;
+    res_per_carrier = 24;
+    model_off = 0;
     burst = 0;
 
     // skew of 128 with each remote leading in turn
@@ -598,6 +621,86 @@ module tb_align;
     run_cycles(400);
     expect_value(6, credited == min_written && reads == credited - first_symbol0(), $sformatf("credited %0d, read %0d, least written %0d", credited, reads, min_written));
     finish("three_carriers_burst", 0);
+
+    // a start of symbol with the wrong symbol number in a remote that does not lead
+    carrier_en = 4'hf;
+    carriers = 4;
+    lead[0] = 0;
+    lead[1] = 50;
+    lead[2] = 5;
+    lead[3] = 25;
+    burst = 0;
+    misplace_remote = 3;
+    misplace_index = 16 * 96;
+    misplace_symbol = 1;
+    start("wrong_symbol");
+    run_cycles(12000);
+    expect_value(3, drop_count == 1 && first_drop == 3 && joined == 4'hf && join_count == 2, $sformatf("drops %0d first %0d joins %0d joined %b", drop_count, first_drop, join_count, joined));
+    for (r = 0; r < 4; r = r + 1)
+      source_on[r] = 0;
+    run_cycles(400);
+    expect_value(6, credited == min_written, $sformatf("credited %0d, least written %0d", credited, min_written));
+    finish("wrong_symbol", 0);
+    misplace_remote = -1;
+    misplace_symbol = 0;
+
+    // one carrier of 72 res: two starts of symbol lie in the window at 128 skew
+    carrier_en = 4'b0001;
+    carriers = 1;
+    res_per_carrier = 72;
+    lead[0] = 128;
+    lead[1] = 0;
+    lead[2] = 40;
+    lead[3] = 100;
+    burst = 0;
+    start("two_symbols");
+    run_cycles(9000);
+    for (r = 0; r < 4; r = r + 1)
+      source_on[r] = 0;
+    run_cycles(400);
+    expect_value(6, credited == min_written && reads == credited - first_symbol0(), $sformatf("credited %0d, read %0d, least written %0d", credited, reads, min_written));
+    expect_value(3, most_records == 3 && drop_count == 0, $sformatf("at most %0d records, %0d drops", most_records, drop_count));
+    finish("two_symbols", 1);
+
+    // remote 3 rejoins 128 ahead, so the start of symbol it holds beyond the others comes from before its join;
+    // then every other remote leaves and remote 3 alone defines the tags
+    lead[0] = 0;
+    lead[1] = 10;
+    lead[2] = 20;
+    lead[3] = 128;
+    start("join_leading");
+    run_cycles(3000);
+    set_enable(3, 0);
+    run_cycles(600);
+    set_enable(3, 1);
+    run_cycles(5000);
+    expect_value(3, joined == 4'hf && join_count == 2 && drop_count == 0, $sformatf("joined %b, joins %0d, drops %0d", joined, join_count, drop_count));
+    expect_value(3, inserts == 1, $sformatf("%0d records from before the join", inserts));
+    set_enable(0, 0);
+    set_enable(1, 0);
+    set_enable(2, 0);
+    run_cycles(3000);
+    for (r = 0; r < 4; r = r + 1)
+      source_on[r] = 0;
+    run_cycles(400);
+    expect_value(6, credited == min_written, $sformatf("credited %0d, least written %0d", credited, min_written));
+    expect_value(3, drop_count == 0 && joined == 4'b1000, $sformatf("drops %0d, joined %b", drop_count, joined));
+    finish("join_leading", 0);
+
+    // symbols of 24 res break the limit of the specification: the leader finds the record queue full and is
+    // dropped while the others stay joined; what follows its rejoin is not checked
+    res_per_carrier = 24;
+    lead[0] = 0;
+    lead[1] = 0;
+    lead[2] = 0;
+    lead[3] = 128;
+    model_off = 1;
+    start("records_full");
+    run_cycles(3000);
+    expect_value(3, first_drop == 3 && joined_at_drop == 4'b0111, $sformatf("first drop %0d, joined %b then", first_drop, joined_at_drop));
+    expect_value(3, most_records == 4, $sformatf("at most %0d records", most_records));
+    finish("records_full", 0);
+    model_off = 0;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -9,23 +9,29 @@ rtl=$root/rtl
 mkdir -p "$build"
 
 models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-options="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN"
+options="--binary --timing -j 1 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN"
 part="$rtl/mrc_part.v $rtl/mrc_lane.v $rtl/mrc_wstore.v $rtl/mrc_part_cfg.v $rtl/mrc_clock_gate.v $rtl/mrc_sram_1p256x48.v"
 
 passed=0
 failed=0
 
-run() {
+build() {
   name=$1
   shift
-  if ! verilator $options --Mdir "$build/$name" -o sim "$@" >"$build/$name.build.log" 2>&1; then
+  verilator $options --Mdir "$build/$name" -o sim "$@" >"$build/$name.build.log" 2>&1
+  echo $? >"$build/$name.build.status"
+}
+
+run() {
+  name=$1
+  if [ "$(cat "$build/$name.build.status")" -ne 0 ]; then
     echo "$name: build failed, see $build/$name.build.log"
     failed=$((failed + 1))
     return
   fi
   "$build/$name/sim" >"$build/$name.log" 2>&1
   status=$?
-  grep -e FAIL -e "passed," "$build/$name.log"
+  grep -e FAIL -e "passed," -e "^pwr at" "$build/$name.log"
   line=$(grep "passed," "$build/$name.log" | tail -1)
   if [ -z "$line" ]; then
     echo "$name: no result line"
@@ -41,9 +47,15 @@ run() {
   fi
 }
 
-run wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv"
-run part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv"
-run part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv"
+# the three benches build side by side, one thread each
+build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv" &
+build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
+build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
+wait
+
+run wstore
+run part2
+run part1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

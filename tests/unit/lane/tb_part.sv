@@ -207,6 +207,10 @@ module tb_part;
   psum_t psum_expected [2][$];
   pwr_t  pwr_expected [2][$];
   int    psum_cycle [int];
+  int    go_cycle [int];
+  int    pwr_after_go_least = 1000;
+  int    pwr_after_go_most = 0;
+  int    pwr_lead_least = 1000;
   int    pwr_cycle [4];
   int    re_count = 0;
 
@@ -271,6 +275,7 @@ module tb_part;
     reference_data[31:16] = $signed(reference_data[31:16]) >>> ($urandom % 6);
 
     s_go[t] = 1'b1;
+    go_cycle[re_count] = t;
     s_head[t] = tag;
     s_commit_go[t] = commit;
     for (int k = 0; k < 4; k++) begin
@@ -426,9 +431,14 @@ module tb_part;
                 $sformatf("psum of re %0d, lane %0d: %0d %0d, expected %0d %0d", p.id, l,
                           $signed(psum_i[31 * l +: 31]), $signed(psum_q[31 * l +: 31]), p.i, p.q));
           psum_cycle[p.id] = cycle;
-          if (p.first && pwr_cycle[p.tag[1:0]] >= 0)
+          check(cycle - go_cycle[p.id] == 7, $sformatf("psum of re %0d at edge %0d after its align_go", p.id,
+                cycle - go_cycle[p.id]));
+          if (p.first && pwr_cycle[p.tag[1:0]] >= 0) begin
             check(cycle - pwr_cycle[p.tag[1:0]] >= 24,
                   $sformatf("pwr %0d cycles ahead of psum of re %0d", cycle - pwr_cycle[p.tag[1:0]], p.id));
+            if (cycle - pwr_cycle[p.tag[1:0]] < pwr_lead_least)
+              pwr_lead_least = cycle - pwr_cycle[p.tag[1:0]];
+          end
         end
       end
       if (pwr_valid[l]) begin
@@ -442,6 +452,10 @@ module tb_part;
                           pwr_wvalid[l], pwr_data[26 * l +: 26], w.carrier, w.wvalid, w.data));
           check(psum_cycle.exists(w.id) && psum_cycle[w.id] < cycle, $sformatf("pwr after psum of re %0d", w.id));
           pwr_cycle[w.carrier] = cycle;
+          if (cycle - go_cycle[w.id] < pwr_after_go_least)
+            pwr_after_go_least = cycle - go_cycle[w.id];
+          if (cycle - go_cycle[w.id] > pwr_after_go_most)
+            pwr_after_go_most = cycle - go_cycle[w.id];
         end
       end
     end
@@ -585,6 +599,8 @@ module tb_part;
             skipped_seen[c], skipped_expected[c]));
     check(skipped_expected[1] == 1, "the skip case was planned");
 
+    $display("pwr at edge %0d to %0d after the align_go of the first re of the rb before, at least %0d cycles ahead of its psum",
+             pwr_after_go_least, pwr_after_go_most, pwr_lead_least);
     $display("tb_part LANES=%0d: %0d passed, %0d failed", LANES, passed, failed);
     if (failed != 0)
       $fatal(1, "tb_part failed");

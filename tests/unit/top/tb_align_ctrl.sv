@@ -15,6 +15,8 @@ module tb_align_ctrl (
   logic [3:0] align_ready = '0;
   logic [31:0] align_head;
   logic room = 1'b1;
+  logic line_busy;
+  logic [5:0] line_model = '0;
   logic commit_eligible = 1'b0;
   logic commit_pending = 1'b0;
   wire align_go;
@@ -26,7 +28,7 @@ module tb_align_ctrl (
   wire commit_issue;
   wire commit_at_once;
 
-  mrc_align_ctrl #(.LANES(2)) dut (
+  mrc_align_ctrl #(.LANES(1)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .align_adv(align_adv),
@@ -35,6 +37,7 @@ module tb_align_ctrl (
     .align_ready(align_ready),
     .align_head(align_head),
     .room(room),
+    .line_busy(line_busy),
     .commit_eligible(commit_eligible),
     .commit_pending(commit_pending),
     .align_go(align_go),
@@ -47,8 +50,8 @@ module tb_align_ctrl (
     .commit_at_once(commit_at_once)
   );
 
-  // RE sequence: carriers 0, 1 and 2, one RB, 14 symbols per subframe
-  localparam int PER_SYMBOL = 36;
+  // RE sequence: carriers 0 and 1 of the one lane, one RB, 14 symbols per subframe
+  localparam int PER_SYMBOL = 24;
   localparam int LENGTH = 14 * PER_SYMBOL * 4;
   logic [7:0] tags [0:LENGTH-1];
 
@@ -58,7 +61,7 @@ module tb_align_ctrl (
       int index;
       symbol = (n / PER_SYMBOL) % 14;
       index = n % PER_SYMBOL;
-      tags[n] = {1'b0, index == 0, symbol[3:0], 2'(index % 3)};
+      tags[n] = {1'b0, index == 0, symbol[3:0], 2'(index % 2)};
     end
   end
 
@@ -66,7 +69,7 @@ module tb_align_ctrl (
   int held [4];
   int sent [4];
   int last_go = -100;
-  int last_lane_go [2] = '{-100, -100};
+  int last_lane_go [1] = '{-100};
   int cycle = 0;
   bit room_before = 1'b1;
   int fill_rate = 100;
@@ -76,6 +79,14 @@ module tb_align_ctrl (
   int gos = 0;
   int symbol7_arm_seen = 0;
   int stalled_join = 0;
+  int held_commits = 0;
+
+  // REs between align_go and the combine's switch of gain, as the combine counts them
+  assign line_busy = |line_model;
+
+  always @(posedge clk) begin
+    line_model <= {line_model[4:0], align_go};
+  end
 
   assign align_head = {4{tags[rd]}};
 
@@ -95,7 +106,7 @@ module tb_align_ctrl (
       if (align_go) begin
         int lane;
         gos++;
-        lane = tags[rd][0];
+        lane = 0;
         expect_true(read_carrier == tags[rd][1:0], "read_carrier is the head carrier");
         expect_true(cycle - last_go >= 2, "two cycles between align_go");
         expect_true(cycle - last_lane_go[lane] >= 4, "four cycles between align_go of one lane");
@@ -126,6 +137,13 @@ module tb_align_ctrl (
         rd <= rd + 1;
       end else if (align_commit) begin
         expect_true(align_active == 0, "commit without align_go only with no remote joined");
+      end
+      if (!align_active && (align_go || line_busy)) begin
+        expect_true(!commit_issue, "no commit at once while an RE is in flight");
+        if (commit_pending) held_commits++;
+      end
+      if (commit_issue && commit_at_once) begin
+        commit_pending <= 1'b0;
       end
       room_before = room;
       for (int p = 0; p < 4; p++) begin
@@ -168,6 +186,7 @@ module tb_align_ctrl (
     expect_true(gos == 0, "join waits for every pending partition");
     align_ready = 4'b0011;
     wait (align_go);
+    commit_pending = 1'b1;
     @(posedge clk);
     @(negedge clk);
     expect_true(joins == 1, "first read is a join");
@@ -180,6 +199,8 @@ module tb_align_ctrl (
     end
     @(negedge clk);
     expect_true(!align_arm, "arm cleared at the join");
+    expect_true(held_commits > 0 && commit_pending, "a setting written at the join waits for the joined state");
+    commit_pending = 1'b0;
 
     // steady traffic, random fill and room
     repeat (600) begin
@@ -229,7 +250,7 @@ module tb_align_ctrl (
       int start_gos;
       start_gos = gos;
       repeat (400) @(negedge clk);
-      expect_true(gos - start_gos >= 140, "full rate reaches three REs per eight cycles");
+      expect_true(gos - start_gos >= 98, "full rate reaches one RE per four cycles");
       $display("align_ctrl: %0d REs in 400 cycles at full rate", gos - start_gos);
     end
 

@@ -40,7 +40,7 @@ module tb_cfg (
   // the alignment control commits at a start of symbol, or at once
   assign commit_issue = commit_at_once ? commit_pending : (start_of_symbol && commit_eligible);
 
-  mrc_cfg #(.LANES(2)) dut (
+  mrc_cfg dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_data(cfg_data),
@@ -91,7 +91,8 @@ module tb_cfg (
     if (read_stage_valid) begin
       recip_read_data <= read_stage;
     end
-    lane_busy <= 2'($urandom_range(3));
+    // a table is looked up at most every other cycle
+    lane_busy <= 2'($urandom_range(3)) & ~lane_busy;
     if (cfg_valid && cfg_ready) begin
       last_write_cycle = cycle;
     end
@@ -160,6 +161,7 @@ module tb_cfg (
     check_read(12'h007, 32'h0000_00f3, 4'd14, "JOINED");
     check_read(12'h0ff, 32'h0, 4'd15, "unmapped read");
     expect_true(carrier_en == 4'h0 && rb_count == 7'd100, "CARRIER reset applied");
+    expect_true(ref_sel == {36'd0, 12'o4444}, "REF_REMOTE reset selects remote 0 of partition 0");
 
     // at once while no remote is joined
     write_register(12'h001, 32'hffff_a5c3);
@@ -235,7 +237,15 @@ module tb_cfg (
 
     // reciprocal table in both lanes
     for (int a = 0; a < 256; a += 37) begin
+      int low_cycles;
       write_register(12'h100 + 12'(a), 32'h0000_0000 | (16'(a) * 16'd257));
+      low_cycles = 0;
+      @(negedge clk);
+      while (!cfg_ready && low_cycles < 10) begin
+        low_cycles++;
+        @(negedge clk);
+      end
+      expect_true(low_cycles >= 1 && low_cycles <= 4, "cfg_ready low for 1 to 4 cycles after a RECIP write");
     end
     repeat (5) @(negedge clk);
     for (int a = 0; a < 256; a += 37) begin

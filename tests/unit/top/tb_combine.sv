@@ -9,12 +9,15 @@ module tb_combine (
 
   always #5 clk = ~clk;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
+  localparam int CARRIERS = 2;
   localparam int RBS = 2;
 
   logic align_go = 1'b0;
   logic [1:0] read_carrier = '0;
   logic [3:0] read_source = '0;
+  logic [3:0] align_active = 4'hf;
+  logic [4*LANES-1:0] psum_valid;
   logic [32*LANES-1:0] psum_tag;
   logic [4*LANES-1:0] psum_first;
   logic [4*LANES-1:0] psum_commit;
@@ -27,12 +30,13 @@ module tb_combine (
   logic carrier_load = 1'b0;
   logic [3:0] carrier_enable = 4'hf;
   logic [15:0] out_scale = 16'd4096;
-  logic [LANES-1:0] recip_request = '0;
+  logic [1:0] recip_request = '0;
   logic recip_write = 1'b0;
   logic [7:0] recip_address = '0;
   logic [15:0] recip_write_data = '0;
-  wire [LANES-1:0] recip_grant;
+  wire [1:0] recip_grant;
   wire [15:0] recip_read_data;
+  wire line_busy;
   wire result_slot;
   wire result_keep;
   wire [39:0] result_data;
@@ -41,8 +45,10 @@ module tb_combine (
     .clk(clk),
     .rst_n(rst_n),
     .align_go(align_go),
+    .align_active(align_active),
     .read_carrier(read_carrier),
     .read_source(read_source),
+    .psum_valid(psum_valid),
     .psum_tag(psum_tag),
     .psum_first(psum_first),
     .psum_commit(psum_commit),
@@ -61,6 +67,7 @@ module tb_combine (
     .recip_write_data(recip_write_data),
     .recip_grant(recip_grant),
     .recip_read_data(recip_read_data),
+    .line_busy(line_busy),
     .result_slot(result_slot),
     .result_keep(result_keep),
     .result_data(result_data)
@@ -68,13 +75,26 @@ module tb_combine (
 
   int cycle = 0;
 
-  logic [LANES-1:0] granted = '0;
+  logic [1:0] granted = '0;
   bit read_granted = 1'b0;
+  int table_lookups [2] = '{0, 0};
 
   always @(posedge clk) begin
     cycle++;
     granted <= recip_grant;
     read_granted <= recip_grant[0] && !recip_write;
+  end
+
+  // table k is read for carrier k only
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        if (dut.table_lookup[k]) begin
+          table_lookups[k]++;
+          expect_true(dut.lookup_carrier[1:0] == 2'(k), "table of the carrier looked up");
+        end
+      end
+    end
   end
 
   task automatic expect_true(bit condition, string what);
@@ -122,6 +142,7 @@ module tb_combine (
     logic [7:0] tag;
     bit first;
     bit commit;
+    logic [3:0] present;
     logic [30:0] part_i [4];
     logic [30:0] part_q [4];
   } re_record;
@@ -195,6 +216,8 @@ module tb_combine (
   always @(negedge clk) begin
     if (rst_n && traffic) begin
       // psum of the RE read 7 cycles ago
+      psum_valid = '0;
+      align_active = 4'hf;
       for (int p = 0; p < 4; p++) begin
         for (int l = 0; l < LANES; l++) begin
           psum_i[31*(p*LANES+l) +: 31] = 31'($urandom);
@@ -212,7 +235,11 @@ module tb_combine (
         for (int p = 0; p < 4; p++) begin
           psum_i[31*(p*LANES+l) +: 31] = record.part_i[p];
           psum_q[31*(p*LANES+l) +: 31] = record.part_q[p];
-          if (record.source[p]) begin
+          if (record.source[p] && !record.present[p]) begin
+            align_active[p] = 1'b0;
+          end
+          if (record.present[p]) begin
+            psum_valid[p*LANES+l] = 1'b1;
             psum_tag[8*(p*LANES+l) +: 8] = record.tag;
             psum_first[p*LANES+l] = record.first;
             psum_commit[p*LANES+l] = record.commit;
@@ -288,8 +315,8 @@ module tb_combine (
         int carrier;
         int lane;
         int rb;
-        k = re_count / 4;
-        carrier = re_count % 4;
+        k = re_count / CARRIERS;
+        carrier = re_count % CARRIERS;
         lane = carrier % LANES;
         rb = (k / 12) % RBS;
         if (cycle - last_lane_go[lane] >= 4) begin
@@ -305,6 +332,14 @@ module tb_combine (
           record.valid = 1'b1;
           record.carrier = 2'(carrier);
           record.source = 4'($urandom_range(1, 15));
+          record.present = record.source;
+
+          // now and then a partition's last remote leaves as the RE is read
+          if ($countones(record.source) > 1 && $urandom_range(19) == 0) begin
+            int gone;
+            do gone = $urandom_range(3); while (!record.source[gone]);
+            record.present[gone] = 1'b0;
+          end
           record.tag = {1'b0, sos, 4'(symbol), 2'(carrier)};
           record.first = (k % 12) == 0;
           record.commit = commit;
@@ -336,7 +371,7 @@ module tb_combine (
             plan_power(cycle + 8 + $urandom_range(1), 2'(carrier));
           end
           for (int p = 0; p < 4; p++) begin
-            if (record.source[p]) begin
+            if (record.present[p]) begin
               y_i += longint'($signed(record.part_i[p]));
               y_q += longint'($signed(record.part_q[p]));
             end
@@ -394,7 +429,7 @@ module tb_combine (
     recip_request = '0;
 
     // power of RB 0 of every carrier, then traffic
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CARRIERS; c++) begin
       plan_power(cycle + 2 + 3 * c, 2'(c));
     end
     next_go = cycle + 20;
@@ -403,6 +438,8 @@ module tb_combine (
     traffic = 1'b0;
     $display("combine: %0d REs, %0d kept (%0d saturated), %0d dropped", re_count, kept, saturated, dropped);
     expect_true(kept > 1000 && dropped > 100, "traffic covers kept and dropped REs");
+    expect_true(table_lookups[0] > 20 && table_lookups[1] > 20, "both tables looked up");
+    $display("combine: table lookups %0d and %0d", table_lookups[0], table_lookups[1]);
     done = 1'b1;
   end
 
