@@ -17,17 +17,24 @@ NO_GUARD = 0xFFFFFFFF
 FOREVER = 0xFFFFFFFF
 SAMPLE_COUNT = 1021
 NOISE_COUNT = 509
+HELD_LIMIT = 130
+MARGIN = 8
 
 # bench triggers and actions, as decoded by the testbench
 T_NOW, T_POS, T_CYCLES, T_OUT, T_CFG_IDLE = range(5)
 ACTIONS = ['end', 'write', 'read', 'raw', 'rate', 'delay', 'cap', 'limit', 'out_ready',
-           'reset', 'ready_check', 'fall', 'latency', 'drain', 'throughput', 'pace_check',
-           'recip', 'wait_cfg', 'freeze']
+           'reset', 'ready_check', 'fall', 'latency', 'drain', 'throughput', 'recip',
+           'wait_cfg', 'freeze', 'count', 'hold', 'resync']
 ACTION = {name: code for code, name in enumerate(ACTIONS)}
 RATE_STOP, RATE_LTE, RATE_FULL, RATE_BURST = range(4)
 READY_HIGH, READY_BURSTS, READY_LOW = range(3)
+
+# remote anomalies: a skipped element, or tag bits inverted
 SKIP = 1
-FALSE_SOS = 2
+TAG_ERROR = 2
+TAG_SOS = 0x40
+TAG_REF = 0x80
+TAG_SYMBOL_LSB = 0x04
 
 
 def header(opcode, address, tag=0):
@@ -36,7 +43,7 @@ def header(opcode, address, tag=0):
 
 class Case:
     def __init__(self, name, symbols, seed, out_scale=1100, weight_shift=17,
-                 refs=(0, 5, 10, 15), carrier_mask=0xF, gain_low=0.3):
+                 refs=(0, 5, 10, 15), gain_low=0.3):
         self.name = name
         self.rng = random.Random(seed)
         self.seed = seed
@@ -61,9 +68,9 @@ class Case:
         self.refs = refs
         self.out_scale = out_scale
         self.weight_shift = weight_shift
-        self.carrier_mask = carrier_mask
         self.quiet_at = 0
         self.read_tag = 0
+        self.delays = [0] * m.REMOTES
 
     # positions in the stream
 
@@ -79,6 +86,10 @@ class Case:
     def span(self, index):
         mask = self.symbols[self.stream.symbol_of[index]][2]
         return m.RE_PER_RB * bin(mask).count('1')
+
+    def carrier_word(self, symbol_index):
+        _, _, mask, rb_count = self.symbols[symbol_index]
+        return (rb_count << 8) | mask
 
     # event encoding
 
@@ -99,6 +110,26 @@ class Case:
                 if symbol is None or self.stream.symbol[start] == symbol:
                     raise ValueError('%s: window %d..%d meets the start of symbol at %d'
                                      % (self.name, lo, hi, start))
+
+    def set_delays(self, delays):
+        for r, d in enumerate(delays):
+            self.delays[r] = d
+            self.bench('delay', mask=1 << r, arg=d)
+
+    def random_delays(self, low, high):
+        self.set_delays([self.rng.randint(low, high) for _ in range(m.REMOTES)])
+
+    def catch_up(self, remote, joined):
+        # REs over which the combiner catches up when the slowest remote leaves: it reads one RE
+        # in four cycles and the remotes send 0.21875 elements per cycle on average, so eight REs
+        # per element of lead, doubled for the spread of the random production
+        rest = [self.delays[r] for r in range(m.REMOTES) if joined >> r & 1 and r != remote]
+        return 16 * max(0, self.delays[remote] - max(rest))
+
+    def lead(self, remote, joined):
+        # elements by which a remote is ahead of the combiner, which waits for the slowest
+        return max(self.delays[r] for r in range(m.REMOTES) if joined >> r & 1) - \
+            self.delays[remote]
 
     # configuration
 
@@ -122,7 +153,7 @@ class Case:
             for a in range(256):
                 self.model(kind='write', at=self.quiet_at, address=m.ADDR_RECIP + a,
                            value=self.recip[a], apply_from=0)
-        self.write_now(m.ADDR_CARRIER, (RB_COUNT << 8) | self.carrier_mask)
+        self.write_now(m.ADDR_CARRIER, self.carrier_word(0))
         refs = sum(r << (8 * c) for c, r in enumerate(self.refs))
         self.write_now(m.ADDR_REF_REMOTE, refs)
         self.write_now(m.ADDR_WEIGHT_SHIFT, self.weight_shift)
@@ -139,21 +170,24 @@ class Case:
         self.model(kind='write', at=lo, address=address, value=value, apply_from=lo)
         return lo, hi
 
-    def read_at(self, address, value_at, mask, guard=True):
+    def read_at(self, address, value_at, mask, guard=True, at=None):
         tag = self.next_tag()
         lo, hi = self.window(value_at)
         if guard:
             self.bench('read', T_POS, value_at, mask, lo, hi, word0=header(2, address, tag))
         else:
             self.bench('read', T_POS, value_at, mask, word0=header(2, address, tag))
-        self.model(kind='read', at=hi, address=address, tag=tag)
+        self.model(kind='read', at=hi if at is None else at, address=address, tag=tag)
+
+    def read_next(self, address, at):
+        tag = self.next_tag()
+        self.bench('read', word0=header(2, address, tag))
+        self.model(kind='read', at=at, address=address, tag=tag)
 
     def reads_at(self, addresses, value_at, mask):
         first = True
-        tags = []
         for address in addresses:
             tag = self.next_tag()
-            tags.append(tag)
             if first:
                 self.bench('read', T_POS, value_at, mask, word0=header(2, address, tag))
                 first = False
@@ -185,17 +219,16 @@ class Case:
                    apply_from=lo)
 
     def carrier_plan(self, mask):
-        # one CARRIER write in the symbol ahead of every change of the stream's carriers
-        previous = None
-        for index, (number, ref, carriers, rb_count) in enumerate(self.symbols):
-            if previous is not None and carriers != previous:
-                start = self.stream.symbol_start[index]
-                before = self.stream.symbol_start[index - 1]
-                value_at = before + 30
-                room = min(40, start - 8 - value_at)
-                self.write_at(m.ADDR_CARRIER, (RB_COUNT << 8) | carriers, value_at, mask,
-                              room=room)
-            previous = carriers
+        # one CARRIER write in the symbol ahead of every change of the stream's carriers or RBs
+        for index in range(1, len(self.symbols)):
+            word = self.carrier_word(index)
+            if word == self.carrier_word(index - 1):
+                continue
+            start = self.stream.symbol_start[index]
+            before = self.stream.symbol_start[index - 1]
+            value_at = before + 30
+            room = min(40, start - 8 - value_at)
+            self.write_at(m.ADDR_CARRIER, word, value_at, mask, room=room)
 
     def recip_write_at(self, value_at, mask, new_value):
         lo, hi = self.window(value_at)
@@ -222,19 +255,46 @@ class Case:
         model.run(self.model_events)
         return model.addresses
 
+    # remote anomalies
+
+    def end_of_symbol(self, index):
+        return self.stream.symbol_range(index)[1]
+
     def skip(self, remote, index):
-        self.anomalies.append((remote, index, SKIP))
+        self.anomalies.append((remote, index, SKIP, 0))
         after = self.stream.next_sos(index + 1)
         self.model(kind='shift', at=index, remote=remote, by=1)
         self.model(kind='drop', at=after - 1, remote=remote,
                    unchecked=[(index, after + 2 * self.span(after))])
         return after
 
-    def false_sos(self, remote, index, lead):
-        # elements the remote holds ahead of the sector are discarded with it
-        self.anomalies.append((remote, index, FALSE_SOS))
-        self.model(kind='drop', at=index - lead, remote=remote,
-                   unchecked=[(index - lead, index + 2 * self.span(index))])
+    def harmless(self, remote, index, bits):
+        # fields that the combiner takes from the symbol's sos element or from the position
+        assert not self.stream.sos[index] and not bits & TAG_SOS
+        self.anomalies.append((remote, index, TAG_ERROR, bits))
+
+    def drop_by_tag(self, remote, index, bits, joined):
+        # a trailing remote whose sos field, or symbol field on a start of symbol, differs
+        assert bits & TAG_SOS or (self.stream.sos[index] and bits & 0x3C)
+        self.anomalies.append((remote, index, TAG_ERROR, bits))
+        at = index - self.lead(remote, joined)
+        self.model(kind='drop', at=at, remote=remote,
+                   unchecked=[(at - MARGIN, index + 2 * self.span(index) + MARGIN)],
+                   untimed=[(index, index + self.catch_up(remote, joined) + 2 * MARGIN)])
+
+    def leading_false_sos(self, leader, index, others, joined):
+        # the leader defines the partition's tags, so the others are dropped instead
+        assert not self.stream.sos[index] and (index - self.stream.symbol_range(index)[0]) % 2 == 0
+        self.anomalies.append((leader, index, TAG_ERROR, TAG_SOS))
+        first = index
+        for r in others:
+            assert self.delays[r] > self.delays[leader] + 4
+            at = index - self.lead(r, joined)
+            first = min(first, at)
+            self.model(kind='drop', at=at, remote=r)
+        end = self.end_of_symbol(index)
+        self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + 2 * self.span(end) +
+                                                      MARGIN)], open_sos=[index])
 
     # output
 
@@ -264,10 +324,15 @@ class Case:
 
         expected = []
         for entry in model.expected:
-            flags = (1 if entry['checked'] else 0) | (2 if entry['segment'] < model.segment else 0)
+            flags = ((1 if entry['checked'] else 0) |
+                     (2 if entry['segment'] < model.segment else 0) |
+                     (4 if entry['timed'] else 0) |
+                     (8 if entry['open_sos'] else 0))
             iq = m.pack_iq(*entry['iq']) if entry['checked'] else 0
-            assert entry['index'] < 1 << 14
-            expected.append('%04x%02x%08x' % ((flags << 14) | entry['index'], entry['tag'], iq))
+            assert entry['index'] < 1 << 20
+            expected.append('%01x%05x%02x%08x' % (flags, entry['index'], entry['tag'], iq))
+        assert len(self.stream) <= 16384 and len(expected) <= 16384
+        assert len(self.events) < 1024 and len(self.anomalies) <= 64
         put('expected.mem', expected)
         put('responses.mem', ['%010x' % r for r in model.responses])
         put('latency.mem', ['%08x%04x' % (index, mask) for index, mask in model.latency_masks])
@@ -277,7 +342,8 @@ class Case:
         put('noise.mem', ['%02x%02x' % (q & 0xFF, i & 0xFF) for i, q in self.noise])
         put('gains.mem', ['%08x' % m.pack_iq(i, q) for i, q in self.gains])
         put('recip.mem', ['%04x' % v for v in self.recip])
-        put('anomalies.mem', ['%02x%08x%02x' % a for a in self.anomalies] or ['0000000000'])
+        put('anomalies.mem', ['%02x%08x%02x%02x' % a for a in self.anomalies] or
+            ['00000000000000'])
         lines = []
         for e in self.events + [(T_NOW, ACTION['end'], 0, 0, 0, 0, NO_GUARD, NO_GUARD, 0, 0, 0)]:
             trigger, action, tmask, mask, value, lo, hi, hi2, arg, word0, word1 = e
@@ -290,159 +356,169 @@ class Case:
                   len(self.symbols), SAMPLE_COUNT, NOISE_COUNT]
         put('params.mem', ['%08x' % p for p in params])
         checked = sum(1 for e in model.expected if e['checked'])
+        timed = sum(1 for e in model.expected if e['timed'])
         iq = [v for e in model.expected if e['checked'] for v in e['iq']]
         saturated = sum(1 for v in iq if v in (32767, -32768))
         peak = max((abs(v) for v in iq), default=0)
-        print('%-13s REs %6d  sent %6d  checked %6d  responses %3d  peak %5d  saturated %d'
-              % (self.name, len(self.stream), len(expected), checked, len(model.responses),
-                 peak, saturated))
+        print('%-13s REs %6d  sent %6d  checked %6d  timed %6d  responses %3d  peak %5d  '
+              'saturated %d' % (self.name, len(self.stream), len(expected), checked, timed,
+                                len(model.responses), peak, saturated))
 
 
-def subframes(count, masks=None, refs=(3, 10), symbols=None):
+def subframes(count, masks=None, refs=(3, 10), symbols=None, rb_count=RB_COUNT):
     result = []
     for subframe in range(count):
         for symbol in range(14):
             if symbols is not None and len(result) >= symbols:
                 return result
-            mask = 0xF if masks is None else masks(subframe, symbol)
-            result.append((symbol, int(symbol in refs), mask, RB_COUNT))
+            mask = m.CARRIER_MASK if masks is None else masks(subframe, symbol)
+            result.append((symbol, int(symbol in refs), mask, rb_count))
     return result
 
 
-def delays(case, remotes, low, high):
+def without(mask, *remotes):
     for r in remotes:
-        case.bench('delay', mask=1 << r, arg=case.rng.randint(low, high))
+        mask &= ~(1 << r)
+    return mask
 
 
 # runs
 
 def workload():
     case = Case('workload', subframes(2), 101)
-    delays(case, range(16), 0, 40)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.random_delays(0, 40)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
-    case.read_at(m.ADDR_ID, case.sos(0, 5) + 100, ALL)
-    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 100, ALL)
-    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 100, ALL)
-    return case, 60000
-
-
-def capacity():
-    case = Case('capacity', subframes(2, symbols=21), 102)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
-    case.setup(ALL)
-    case.bench('rate', arg=RATE_FULL)
-    case.bench('throughput', T_OUT, 400, arg=0)
-    case.bench('throughput', T_OUT, 4000, arg=1)
+    case.read_at(m.ADDR_ID, case.sos(0, 5) + 60, ALL)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 60, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 60, ALL)
     return case, 40000
 
 
+def capacity():
+    case = Case('capacity', subframes(2), 102)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_FULL)
+    case.bench('throughput', T_OUT, 200, arg=0)
+    case.bench('throughput', T_OUT, 3200, arg=1)
+    return case, 30000
+
+
 def carriers():
-    plan = {(0, 0): 0x1, (0, 7): 0x5, (1, 0): 0x7, (1, 7): 0xA, (2, 0): 0x3, (2, 7): 0x8}
+    plan = {(0, 0): 0x1, (0, 7): 0x3, (1, 0): 0x2, (1, 7): 0x3, (2, 0): 0x1, (2, 7): 0x2}
 
     def masks(subframe, symbol):
         return plan[(subframe, 0 if symbol < 7 else 7)]
 
-    case = Case('carriers', subframes(3, masks), 103, carrier_mask=0x1)
-    delays(case, range(16), 0, 6)
-    case.bench('latency', arg=2)
-    case.bench('pace_check', arg=1)
+    case = Case('carriers', subframes(3, masks), 103)
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_BURST)
     case.carrier_plan(ALL)
-    return case, 80000
+    case.read_at(m.ADDR_CARRIER, case.sos(2, 9) + 30, ALL)
+    return case, 60000
 
 
 def skew():
     case = Case('skew', subframes(2), 104)
-    case.bench('delay', mask=1 << 0, arg=0)
-    case.bench('delay', mask=1 << 15, arg=128)
-    delays(case, range(1, 15), 0, 128)
+    delays = [0] + [case.rng.randint(0, 128) for _ in range(14)] + [128]
+    case.set_delays(delays)
     case.bench('cap', mask=ALL, arg=128)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
     case.bench('ready_check', T_POS, 200, ALL, arg=ALL)
-    case.read_at(m.ADDR_JOINED, case.sos(0, 9) + 100, ALL)
+    case.read_at(m.ADDR_JOINED, case.sos(0, 9) + 60, ALL)
     case.bench('ready_check', T_POS, case.sos(1, 6), ALL, arg=0)
     case.bench('cap', mask=ALL, arg=FOREVER)
     case.bench('delay', mask=1 << 15, arg=170)
     case.bench('fall', mask=1 << 0, arg=0)
     case.bench('fall', T_POS, case.sos(1, 12), ALL, mask=1 << 0, arg=1)
-    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 100, ALL)
-    return case, 60000
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 60, ALL)
+    return case, 40000
 
 
 def credit():
     case = Case('credit', subframes(2, symbols=24), 105)
     case.bench('delay', mask=1 << 7, arg=300)
-    case.bench('latency', arg=2)
-    case.bench('pace_check', arg=1)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_FULL)
-    others = ALL & ~(1 << 6)
+
+    # remote 6 stops: the sector waits and every other remote fills up to the limit
+    others = without(ALL, 6)
     stop = case.sos(1, 0) + 10
     case.bench('limit', mask=1 << 6, arg=stop)
     case.bench('wait_cfg', T_POS, stop, others)
-    case.bench('limit', T_CYCLES, 600, mask=1 << 6, arg=FOREVER)
-    return case, 60000
+    case.bench('count', T_CYCLES, 800, mask=others, arg=stop + HELD_LIMIT)
+    case.bench('count', mask=1 << 6, arg=stop)
+    case.bench('limit', mask=1 << 6, arg=FOREVER)
+    return case, 40000
 
 
 def backpressure():
-    case = Case('backpressure', subframes(2, symbols=21), 106)
-    delays(case, range(16), 0, 30)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case = Case('backpressure', subframes(2), 106)
+    case.random_delays(0, 30)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
     case.read_at(m.ADDR_ID, case.sos(0, 5) + 20, ALL)
     case.bench('latency', T_POS, case.sos(0, 6), ALL, arg=0)
     case.bench('out_ready', arg=READY_BURSTS)
-    case.read_at(m.ADDR_RECIP + 3, case.sos(0, 6) + 150, ALL, guard=False)
-    case.read_at(m.ADDR_ID, case.sos(0, 7) + 150, ALL, guard=False)
+    case.read_at(m.ADDR_RECIP + 3, case.sos(0, 6) + 60, ALL, guard=False)
+    case.read_at(m.ADDR_ID, case.sos(0, 7) + 60, ALL, guard=False)
+
+    # out_ready low: the output entries fill, then the remotes up to their limit
     case.bench('out_ready', T_POS, case.sos(0, 8), ALL, arg=READY_LOW)
     case.bench('fall', mask=ALL, arg=0)
-    case.read_at(m.ADDR_RECIP + 200, case.sos(0, 8) + 20, ALL, guard=False)
-    case.bench('fall', T_CYCLES, 700, mask=ALL, arg=1)
+    case.bench('hold', T_CYCLES, 1500, mask=ALL)
+
+    # a read now finds no free entry, so the next word waits until out_ready rises
+    case.read_next(m.ADDR_RECIP + 200, case.sos(0, 9))
+    case.read_next(m.ADDR_ID, case.sos(0, 9))
+    case.bench('fall', T_CYCLES, 200, mask=ALL, arg=1)
     case.bench('out_ready', arg=READY_BURSTS)
     case.read_at(m.ADDR_STATUS, case.sos(0, 10) + 50, ALL, guard=False)
     case.read_at(m.ADDR_JOINED, case.sos(0, 11) + 50, ALL, guard=False)
+
+    # the remotes pause until the backlog has drained, then latency is bounded again
     case.bench('out_ready', T_POS, case.sos(1, 2), ALL, arg=READY_HIGH)
-    return case, 80000
+    case.bench('resync', mask=ALL)
+    case.bench('rate', arg=RATE_STOP)
+    case.bench('drain', mask=ALL, arg=800)
+    case.bench('resync', mask=ALL)
+    case.bench('rate', arg=RATE_LTE)
+    case.bench('latency', arg=1)
+    return case, 50000
 
 
 def remotes():
     refs = (1, 8, 11, 14)
     case = Case('remotes', subframes(3), 107, refs=refs)
-    for r in range(16):
-        case.bench('delay', mask=1 << r, arg=[0, 10, 50, 20, 5, 3, 0, 0, 15, 25, 8, 12, 30, 18,
-                                              6, 4][r])
+    case.set_delays([0, 10, 50, 20, 5, 3, 0, 0, 15, 25, 8, 12, 30, 18, 6, 4])
     case.bench('limit', mask=(1 << 6) | (1 << 7), arg=0)
-    stop = case.sos(0, 8) + 100
+    stop = case.sos(0, 8) + 50
     case.bench('limit', mask=1 << 13, arg=stop)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.bench('latency', arg=1)
     joined = 0x0F | 0xFF00
     case.setup(joined)
-
     case.bench('rate', arg=RATE_LTE)
 
     # a start of symbol in the middle of symbol 2 of remote 3, which trails remote 0
-    case.false_sos(3, case.sos(0, 2) + 100, 64)
-    joined &= ~(1 << 3)
-    case.enable_at(joined | (1 << 3) | (1 << 4), case.sos(0, 5) + 100, joined)
+    case.drop_by_tag(3, case.sos(0, 2) + 50, TAG_SOS, joined)
+    joined = without(joined, 3)
+    case.enable_at(joined | (1 << 3) | (1 << 4), case.sos(0, 5) + 50, joined)
     enabled = joined | (1 << 3) | (1 << 4)
 
     # remote 13 stops, the sector waits, then it is disabled
     case.bench('latency', T_POS, stop - 20, 1 << 13, arg=0)
     case.bench('wait_cfg', T_POS, stop, 1 << 13)
-    case.bench('rate', T_POS, stop + 10, joined & ~(1 << 13), arg=RATE_STOP)
+    case.bench('rate', T_POS, stop + 10, without(joined, 13), arg=RATE_STOP)
     case.bench('wait_cfg', T_CYCLES, 700)
-    enabled &= ~(1 << 13)
+    enabled = without(enabled, 13)
     lo, hi = case.window(stop)
     case.bench('write', T_NOW, 0, joined, lo, hi, word0=header(1, m.ADDR_REMOTE_EN),
                word1=enabled)
@@ -451,55 +527,116 @@ def remotes():
                unchecked=[(lo, end)])
     case.bench('wait_cfg')
     case.bench('rate', arg=RATE_LTE)
-    joined &= ~(1 << 13)
+    joined = without(joined, 13)
     case.read_at(m.ADDR_JOINED, case.sos(0, 12) + 50, joined)
-    case.bench('latency', T_POS, case.sos(0, 11), joined, arg=2)
+    case.bench('latency', T_POS, case.sos(0, 11), joined, arg=1)
     joined |= (1 << 3) | (1 << 4)
 
     # remote 2 drops a sample, so its next start of symbol is misplaced
     case.bench('latency', T_POS, case.sos(1, 1) + 20, joined, arg=0)
-    after = case.skip(2, case.sos(1, 1) + 50)
-    joined &= ~(1 << 2)
-    case.read_at(m.ADDR_STATUS, case.sos(1, 3) + 100, joined)
-    case.bench('latency', T_POS, case.sos(1, 3) + 150, joined, arg=2)
+    case.skip(2, case.sos(1, 1) + 50)
+    joined = without(joined, 2)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 3) + 50, joined)
 
-    # remote 9 lags until the others hold 130 elements, then it is disabled
-    case.bench('latency', T_POS, case.sos(1, 4), joined, arg=0)
+    # remote 9 lags until the others hold their limit, then it is disabled
     case.bench('delay', T_POS, case.sos(1, 4) + 20, joined, mask=1 << 9, arg=260)
-    freeze_at = case.sos(1, 4) + 60
-    case.bench('freeze', T_POS, freeze_at, 1 << 9, mask=joined & ~(1 << 9))
+    freeze_at = case.sos(1, 4) + 40
+    case.bench('freeze', T_POS, freeze_at, 1 << 9, mask=without(joined, 9))
     case.bench('rate', arg=RATE_STOP)
-    enabled &= ~(1 << 9)
+    enabled = without(enabled, 9)
     case.disable_at(enabled, freeze_at, joined)
-    joined &= ~(1 << 9)
-    case.bench('drain', mask=joined, arg=400)
+    joined = without(joined, 9)
+    case.bench('drain', mask=joined, arg=700)
     case.bench('limit', mask=joined, arg=FOREVER)
+    case.bench('resync', mask=joined)
     case.bench('rate', arg=RATE_LTE)
-    case.bench('latency', T_POS, case.sos(1, 10), joined, arg=2)
+    case.bench('latency', T_POS, case.sos(1, 10), joined, arg=1)
     case.read_at(m.ADDR_JOINED, case.sos(1, 11) + 50, joined)
     joined |= 1 << 2
     case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
 
     # the leading remote leaves
-    enabled &= ~1
-    case.disable_at(enabled, case.sos(2, 5) + 100, joined)
-    joined &= ~1
+    enabled = without(enabled, 0)
+    case.disable_at(enabled, case.sos(2, 5) + 40, joined)
+    joined = without(joined, 0)
     case.read_at(m.ADDR_STATUS, case.sos(2, 8) + 50, joined)
     case.read_at(m.ADDR_JOINED, case.sos(2, 9) + 50, joined)
-    return case, 120000
+    return case, 60000
+
+
+def tags():
+    case = Case('tags', subframes(3), 111, refs=(0, 5, 10, 15))
+    case.set_delays([0, 6, 12, 18, 2, 40, 8, 14, 0, 10, 16, 22, 4, 26, 30, 9])
+    case.bench('latency', arg=1)
+    joined = ALL
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+
+    # symbol, carrier and ref fields off the start of symbol change nothing, in leaders as well
+    case.harmless(0, case.sos(0, 2) + 31, TAG_SYMBOL_LSB)
+    case.harmless(0, case.sos(0, 2) + 40, 0x01)
+    case.harmless(0, case.sos(0, 2) + 52, TAG_REF)
+    case.harmless(0, case.sos(0, 3) + 21, TAG_REF)
+    case.harmless(8, case.sos(0, 3) + 64, TAG_REF | TAG_SYMBOL_LSB)
+    case.harmless(12, case.sos(0, 4) + 11, 0x02)
+    case.harmless(7, case.sos(0, 4) + 70, 0x3C)
+
+    # a misplaced start of symbol in the leader of partition 2 drops remotes 9 to 11
+    case.leading_false_sos(8, case.sos(0, 4) + 40, (9, 10, 11), joined)
+    joined = without(joined, 9, 10, 11)
+
+    # a start of symbol with another symbol number in remote 14, which trails remote 12
+    case.drop_by_tag(14, case.sos(0, 5), TAG_SYMBOL_LSB, joined)
+    joined = without(joined, 14)
+    case.read_at(m.ADDR_STATUS, case.sos(0, 12) + 50, joined)
+    joined |= (1 << 9) | (1 << 10) | (1 << 11) | (1 << 14)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 1) + 40, joined)
+    case.write_at(m.ADDR_STATUS, 0x1FFFFF, case.sos(1, 1) + 80, joined)
+
+    # remote 2 sends a start of symbol without sos
+    case.drop_by_tag(2, case.sos(1, 2), TAG_SOS, joined)
+    joined = without(joined, 2)
+
+    # The reference remote of carrier 1, the slowest, leaves in RB 2 of a reference symbol, so
+    # RBs 2 to 5 of carrier 1 keep their weights of the symbol before.
+    case.drop_by_tag(5, case.sos(1, 3) + 58, TAG_SOS, joined)
+    joined = without(joined, 5)
+
+    # remote 13 leaves in the middle of that reference symbol as well
+    case.drop_by_tag(13, case.sos(1, 3) + 70, TAG_SOS, joined)
+    joined = without(joined, 13)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
+    joined |= (1 << 2) | (1 << 5) | (1 << 13)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 6) + 50, joined)
+    return case, 60000
+
+
+def wide():
+    symbols = [(0, 0, 3, 6), (1, 1, 3, 6), (2, 0, 3, 6), (3, 1, 3, 25), (4, 0, 3, 25),
+               (5, 1, 3, 100), (6, 0, 3, 100)]
+    case = Case('wide', symbols, 112, refs=(7, 12, 0, 0))
+    case.random_delays(0, 20)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    case.carrier_plan(ALL)
+    case.read_at(m.ADDR_CARRIER, case.sos(0, 4) + 300, ALL)
+    case.read_at(m.ADDR_CARRIER, case.sos(0, 6) + 1000, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(0, 6) + 2000, ALL)
+    return case, 50000
 
 
 def disabled():
     refs = (0, 5, 10, 3)
 
     def masks(subframe, symbol):
-        return 0x5 if subframe == 1 and 5 <= symbol < 8 else 0xF
+        return 0x1 if subframe == 1 and 5 <= symbol < 8 else 0x3
 
     case = Case('disabled', subframes(2, masks), 108, refs=refs)
-    delays(case, range(16), 0, 20)
+    case.random_delays(0, 20)
     case.bench('limit', mask=(1 << 14) | (1 << 15), arg=0)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.bench('latency', arg=1)
     enabled = 0x0FFF
     case.setup(enabled)
     case.bench('rate', arg=RATE_LTE)
@@ -507,26 +644,25 @@ def disabled():
 
     # the reference remote of carrier 1 is out over symbol 10
     joined = enabled
-    case.disable_at(enabled & ~(1 << 5), case.sos(0, 5) + 60, joined)
-    joined &= ~(1 << 5)
-    case.enable_at(enabled, case.sos(0, 6) + 100, joined)
+    case.disable_at(without(enabled, 5), case.sos(0, 5) + 40, joined)
+    joined = without(joined, 5)
+    case.enable_at(enabled, case.sos(0, 6) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(0, 12) + 50, joined)
     joined = enabled
     case.read_at(m.ADDR_JOINED, case.sos(1, 1) + 50, joined)
 
-    # lane 1 carriers off for three symbols
+    # carrier 1 off for three symbols
     case.carrier_plan(joined)
     case.write_at(m.ADDR_STATUS, 1 << 17, case.sos(1, 11) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
-    return case, 60000
+    return case, 40000
 
 
 def config():
     refs = (0, 5, 10, 15)
     case = Case('config', subframes(2), 109, refs=refs)
-    delays(case, range(16), 0, 12)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.random_delays(0, 12)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
 
@@ -535,9 +671,9 @@ def config():
                    m.ADDR_RECIP + 5], case.sos(0, 1) + 20, ALL)
 
     # two writes ahead of one start of symbol, the last applies
-    case.write_at(m.ADDR_OUT_SCALE, 700, case.sos(0, 5) + 100, ALL)
-    case.write_at(m.ADDR_OUT_SCALE, 3300, case.sos(0, 5) + 150, ALL)
-    case.write_at(m.ADDR_WEIGHT_SHIFT, 16, case.sos(0, 7) + 100, ALL)
+    case.write_at(m.ADDR_OUT_SCALE, 700, case.sos(0, 5) + 40, ALL)
+    case.write_at(m.ADDR_OUT_SCALE, 3300, case.sos(0, 5) + 80, ALL)
+    case.write_at(m.ADDR_WEIGHT_SHIFT, 16, case.sos(0, 7) + 50, ALL)
     case.read_at(m.ADDR_OUT_SCALE, case.sos(0, 8) + 50, ALL)
 
     # reference of carrier 0 moves from partition 0 to partition 3 just ahead of symbol 10
@@ -546,8 +682,8 @@ def config():
                   start - 34, ALL, room=28)
 
     # table write during traffic, then read back
-    address = case.recip_write_at(case.sos(1, 1) + 100, ALL, 40000)
-    case.read_at(m.ADDR_RECIP + address, case.sos(1, 2) + 100, ALL)
+    address = case.recip_write_at(case.sos(1, 1) + 50, ALL, 40000)
+    case.read_at(m.ADDR_RECIP + address, case.sos(1, 2) + 50, ALL)
 
     # bad packets
     at = case.sos(1, 4) + 40
@@ -568,20 +704,19 @@ def config():
     case.model(kind='read', at=at + 67, address=m.ADDR_STATUS, tag=0)
     case.read_at(m.ADDR_REF_REMOTE, case.sos(1, 6) + 50, ALL)
     case.read_at(m.ADDR_WEIGHT_SHIFT, case.sos(1, 7) + 50, ALL)
-    return case, 60000
+    return case, 40000
 
 
 def reset():
     case = Case('reset', subframes(2), 110)
-    delays(case, range(16), 0, 100)
-    case.bench('pace_check', arg=1)
-    case.bench('latency', arg=2)
+    case.random_delays(0, 100)
+    case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
-    cut = case.sos(0, 8) + 100
+    cut = case.sos(0, 8) + 50
     case.bench('latency', T_POS, cut - 40, ALL, arg=0)
-    case.bench('reset', T_POS, cut, ALL, arg=5,
-               word0=header(1, m.ADDR_OUT_SCALE), word1=case.out_scale)
+    case.bench('reset', T_POS, cut, ALL, word0=header(1, m.ADDR_OUT_SCALE),
+               word1=case.out_scale)
     case.quiet_at = cut + 300
     case.model(kind='reset', at=case.quiet_at)
     case.model(kind='write', at=case.quiet_at, address=m.ADDR_OUT_SCALE, value=case.out_scale,
@@ -589,13 +724,13 @@ def reset():
     case.read_now(m.ADDR_CARRIER)
     case.read_now(m.ADDR_REMOTE_EN)
     case.read_now(m.ADDR_RECIP + 17)
-    case.write_now(m.ADDR_CARRIER, (RB_COUNT << 8) | 0xF)
+    case.write_now(m.ADDR_CARRIER, case.carrier_word(0))
     refs = sum(r << (8 * c) for c, r in enumerate(case.refs))
     case.write_now(m.ADDR_REF_REMOTE, refs)
     case.write_now(m.ADDR_WEIGHT_SHIFT, case.weight_shift)
     case.bench('wait_cfg')
-    case.bench('latency', arg=2)
-    value_at = case.sos(0, 11) + 150
+    case.bench('latency', arg=1)
+    value_at = case.sos(0, 12) + 50
     hi2 = case.sos(1, 0) - 20
     lo, hi = case.window(value_at)
     case.bench('write', T_POS, value_at, ALL, lo, hi, hi2, word0=header(1, m.ADDR_REMOTE_EN),
@@ -603,11 +738,11 @@ def reset():
     case.model(kind='write', at=case.quiet_at, address=m.ADDR_REMOTE_EN, value=ALL,
                apply_from=case.quiet_at, join_hint=hi2)
     case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, ALL)
-    return case, 60000
+    return case, 40000
 
 
-RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, disabled, config,
-        reset]
+RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
+        config, reset]
 
 
 if __name__ == '__main__':

@@ -2,7 +2,10 @@ import sys
 
 REMOTES = 16
 CARRIERS = 4
-LANES = 2
+LANES = 1
+
+# one lane serves carriers 0 and 1, carriers 2 and 3 are not available
+CARRIER_MASK = 0x3 if LANES == 1 else 0xF
 RE_PER_RB = 12
 
 ID_VALUE = 0x4D524301
@@ -169,6 +172,8 @@ class Stream:
         self.symbol_end = []
         self.symbol_of = []
         for index, (symbol, ref, mask, rb_count) in enumerate(symbols):
+            assert mask and not mask & ~CARRIER_MASK, (index, mask)
+            assert 6 <= rb_count <= 100, (index, rb_count)
             start = len(self.tags)
             carriers = [c for c in range(CARRIERS) if mask >> c & 1]
             for k in range(RE_PER_RB * rb_count):
@@ -218,8 +223,10 @@ class Channel:
 
 
 # Each event carries the RE index ('at') at which the combiner sees it. Symbol settings
-# apply at the first start of symbol at or after 'apply_from', and 'unchecked' lists the
-# index ranges whose values the specification leaves open.
+# apply at the first start of symbol at or after 'apply_from'. 'unchecked' lists the index
+# ranges in which the specification leaves open which remotes an RE combines, so neither
+# its value nor its latency is checked there. 'untimed' ranges hold REs that wait behind a
+# backlog, and 'open_sos' lists REs whose sos flag is open.
 
 class Model:
     def __init__(self, stream, channel):
@@ -231,6 +238,8 @@ class Model:
         self.expected = []
         self.responses = []
         self.unchecked = []
+        self.open_sos = set()
+        self.untimed = []
         self.segment = 0
         self.latency_masks = []
         self.addresses = {}
@@ -268,12 +277,12 @@ class Model:
         for r in range(REMOTES):
             was = old >> r & 1
             now = new >> r & 1
+            if was != now:
+                self.valid[r] = [False] * CARRIERS
+                self.ref_written[r] = [False] * CARRIERS
             if was and not now:
                 self.joined.discard(r)
                 self.armed.pop(r, None)
-                self.valid[r] = [False] * CARRIERS
-            if now and not was:
-                self.valid[r] = [False] * CARRIERS
         empty = not self.joined
         for r in range(REMOTES):
             if new >> r & 1 and r not in self.joined and r not in self.armed and empty:
@@ -324,12 +333,16 @@ class Model:
         elif kind == 'drop':
             r = event['remote']
             if r in self.joined:
+                # a drop in a reference symbol also cancels the valid bit that its RB 0 would set
                 self.joined.discard(r)
                 self.valid[r] = [False] * CARRIERS
+                self.ref_written[r] = [False] * CARRIERS
                 self.status |= 1 << r
                 self.shift.pop(r, None)
         elif kind == 'shift':
             self.shift[event['remote']] = event['by']
+        elif kind == 'mark':
+            pass
         else:
             raise ValueError(kind)
 
@@ -396,9 +409,8 @@ class Model:
         if stream.last_of_rb[index]:
             first_count = acc['count']
             if acc['ref_missing']:
+                # no weight of this carrier and RB is written, the old ones stay
                 self.status |= 1 << (16 + c)
-                for r in acc['sums']:
-                    self.weight_writes.append((r, c, b, None))
             else:
                 for r, h in acc['sums'].items():
                     if r in acc['partial'] or first_count != RE_PER_RB:
@@ -419,6 +431,7 @@ class Model:
         if not any(self.valid[r][c] for r in self.joined):
             return
         checked = not self.is_unchecked(index)
+        timed = checked and not any(first <= index < last for first, last in self.untimed)
         elements = {}
         weights = {}
         valid = {}
@@ -442,11 +455,14 @@ class Model:
         if not self.latency_masks or self.latency_masks[-1][1] != mask:
             self.latency_masks.append((index, mask))
         self.expected.append({'index': index, 'tag': stream.tags[index], 'iq': iq,
-                              'checked': checked, 'segment': self.segment})
+                              'checked': checked, 'timed': timed,
+                              'open_sos': index in self.open_sos, 'segment': self.segment})
 
     def run(self, events):
         for event in events:
             self.unchecked.extend(event.get('unchecked', []))
+            self.open_sos.update(event.get('open_sos', []))
+            self.untimed.extend(event.get('untimed', []))
         pending = sorted(enumerate(events), key=lambda item: (item[1]['at'], item[0]))
         pending = [e for _, e in pending]
         stream = self.stream

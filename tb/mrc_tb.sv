@@ -3,19 +3,27 @@
 module mrc_tb;
 
   localparam int REMOTES = 16;
+  localparam int CARRIERS = 2;
   localparam int MAX_RES = 16384;
   localparam int MAX_EXPECTED = 16384;
   localparam int MAX_EVENTS = 1024;
   localparam int MAX_SYMBOLS = 64;
+  localparam int MAX_ANOMALIES = 64;
   localparam int RING = 1024;
   localparam int HISTORY = 32;
   localparam int CFG_DEPTH = 1024;
   localparam int STALL_LIMIT = 5000;
   localparam int QUIET_CYCLES = 300;
-  localparam int RESPONSE_WAIT_LIMIT = 48;
+  localparam int LATENCY_NOMINAL = 13;
   localparam int LATENCY_BOUND = 17;
   localparam int GUARD_HISTORY = 24;
+  localparam int PACE = 4;
+  localparam int HELD_LIMIT = 130;
+  localparam int OUTPUT_ENTRIES = 16;
+  localparam int RESPONSE_WAIT_LIMIT = OUTPUT_ENTRIES + 8;
+  localparam int RECIP_WAIT_LIMIT = 4;
   localparam logic [31:0] NO_GUARD = 32'hffffffff;
+  localparam logic [39:0] FILLER = {1'b0, 1'b0, 4'd13, 2'd0, 32'd0};
 
   // triggers
   localparam int T_NOW = 0;
@@ -40,10 +48,16 @@ module mrc_tb;
   localparam int A_LATENCY = 12;
   localparam int A_DRAIN = 13;
   localparam int A_THROUGHPUT = 14;
-  localparam int A_PACE_CHECK = 15;
-  localparam int A_RECIP = 16;
-  localparam int A_WAIT_CFG = 17;
-  localparam int A_FREEZE = 18;
+  localparam int A_RECIP = 15;
+  localparam int A_WAIT_CFG = 16;
+  localparam int A_FREEZE = 17;
+  localparam int A_COUNT = 18;
+  localparam int A_HOLD = 19;
+  localparam int A_RESYNC = 20;
+
+  // anomalies
+  localparam int SKIP = 1;
+  localparam int TAG_ERROR = 2;
 
   // clock and reset
   real period_ns;
@@ -52,6 +66,7 @@ module mrc_tb;
   int reset_left;
   int reset_asked;
   int reset_served;
+  logic reset_seen;
 
   // ports
   logic [639:0] rem_data;
@@ -92,9 +107,9 @@ module mrc_tb;
   logic [15:0] noise [0:511];
   logic [31:0] gains [0:REMOTES-1];
   logic [15:0] recip [0:255];
-  logic [47:0] anomalies [0:63];
+  logic [55:0] anomalies [0:MAX_ANOMALIES-1];
   logic [287:0] events [0:MAX_EVENTS-1];
-  logic [55:0] expected [0:MAX_EXPECTED-1];
+  logic [63:0] expected [0:MAX_EXPECTED-1];
   logic [39:0] responses [0:255];
   logic [47:0] latency_masks [0:255];
 
@@ -110,9 +125,6 @@ module mrc_tb;
   int noise_count;
 
   logic [7:0] tag_of [0:MAX_RES-1];
-  logic carrier_change [0:MAX_RES-1];
-  int skip_at [REMOTES];
-  int sos_at [REMOTES];
 
   // remote drivers
   int position [REMOTES];
@@ -121,16 +133,16 @@ module mrc_tb;
   int accept_time [REMOTES][RING];
   int accept_index [REMOTES][RING];
   int position_history [REMOTES][HISTORY];
-  int last_lane_accept [REMOTES][2];
+  int last_accept [REMOTES];
   logic [15:0] held;
+  logic [15:0] held_filler;
+  logic [15:0] preamble;
   int produced;
   int rate_mode;
   int burst_left;
   int burst_on;
   int cap;
   logic [15:0] cap_mask;
-  int parity;
-  logic pace_check;
   logic [15:0] ready_mask;
   logic [15:0] fall_mask;
   logic [15:0] fell;
@@ -143,7 +155,9 @@ module mrc_tb;
   int cfg_head;
   int cfg_tail;
   int reads_waiting;
-  int read_accept_elements [4];
+  int read_accept_elements [OUTPUT_ENTRIES];
+  int read_accept_cycle;
+  int cfg_stall;
 
   // output sink
   int ready_mode;
@@ -152,6 +166,7 @@ module mrc_tb;
   int response_pointer;
   int latency_pointer;
   int elements_seen;
+  int outputs_seen;
   int head_since;
   logic previous_valid;
   logic previous_transfer;
@@ -160,10 +175,17 @@ module mrc_tb;
   int latency_max;
   int latency_min;
   int latency_count;
-  int late_count;
   int carrier_count [4];
   int throughput_start;
   int throughput_counts [4];
+
+  // output entries held under backpressure
+  logic hold_armed;
+  int hold_target;
+  logic [15:0] hold_mask;
+  int hold_position [REMOTES];
+  logic hold_blocked;
+  logic hold_read;
 
   // run state
   int cycle;
@@ -176,9 +198,7 @@ module mrc_tb;
   int quiet;
   int last_progress;
   int errors;
-  int access_check;
-  int access_edge [REMOTES];
-  int access_cfg_edge;
+  logic access_check;
   logic verbose;
   int error_limit;
   int seed;
@@ -210,6 +230,7 @@ module mrc_tb;
     longint nq;
     longint i;
     longint q;
+    logic [7:0] tag;
     sample = samples[index % sample_count];
     g = gains[remote];
     n = noise[(index + 37 * remote) % noise_count];
@@ -221,7 +242,20 @@ module mrc_tb;
     nq = longint'($signed(n[15:8]));
     i = ((gi * si - gq * sq + 2048) >>> 12) + ni;
     q = ((gi * sq + gq * si + 2048) >>> 12) + nq;
-    return {tag_of[index], sat16(q), sat16(i)};
+    tag = tag_of[index];
+    for (int a = 0; a < anomaly_count; a++)
+      if (int'(anomalies[a][55:48]) == remote && int'(anomalies[a][47:16]) == index &&
+          int'(anomalies[a][15:8]) == TAG_ERROR)
+        tag = tag ^ anomalies[a][7:0];
+    return {tag, sat16(q), sat16(i)};
+  endfunction
+
+  function automatic logic skipped(input int remote, input int index);
+    for (int a = 0; a < anomaly_count; a++)
+      if (int'(anomalies[a][55:48]) == remote && int'(anomalies[a][47:16]) == index &&
+          int'(anomalies[a][15:8]) == SKIP)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int min_position(input logic [15:0] mask);
@@ -253,14 +287,13 @@ module mrc_tb;
     return result;
   endfunction
 
+  // odd remotes take their first element at edge 4 and even ones at edge 5, both then every other edge
+  function automatic logic parity_allows(input int remote);
+    return since_release >= 5 - (remote & 1) && ((since_release + remote) & 1) == 1;
+  endfunction
+
   function automatic logic pacing_allows(input int remote);
-    int lane;
-    if (((cycle + remote) & 1) != parity)
-      return 1'b0;
-    if (position[remote] >= stream_length)
-      return 1'b0;
-    lane = int'(tag_of[position[remote]][0]);
-    return cycle - last_lane_accept[remote][lane] >= 4;
+    return parity_allows(remote) && cycle - last_accept[remote] >= PACE;
   endfunction
 
   task automatic push_word(input logic [31:0] word, input logic guarded, input logic is_read);
@@ -283,9 +316,10 @@ module mrc_tb;
     cycle = 0;
     clk = 1'b0;
     rst_n = 1'b1;
-    reset_left = 10;
+    reset_left = 16;
     reset_asked = 0;
     reset_served = 0;
+    reset_seen = 1'b0;
     period_ns = 6.5104;
     if (!$value$plusargs("period_ns=%f", period_ns))
       $display("period_ns not given, using %0.4f", period_ns);
@@ -328,7 +362,7 @@ module mrc_tb;
       $readmemh({folder, "/responses.mem"}, responses);
     $readmemh({folder, "/latency.mem"}, latency_masks);
 
-    // the first elements after a change of carriers are paced by the old carrier order
+    // tags of the stream
     n = 0;
     for (int s = 0; s < symbol_count; s++) begin
       symbol_word = symbols[s];
@@ -338,8 +372,6 @@ module mrc_tb;
         for (int c = 0; c < 4; c++)
           if (symbol_word[c]) begin
             tag_of[n] = {symbol_word[8], n == symbol_start, symbol_word[7:4], c[1:0]};
-            carrier_change[n] = s > 0 && symbols[s - 1][3:0] != symbol_word[3:0] &&
-                                n - symbol_start < 32;
             n = n + 1;
           end
     end
@@ -347,30 +379,22 @@ module mrc_tb;
       $display("BENCH FAIL stream length %0d, parameters say %0d", n, stream_length);
       $finish(0);
     end
-    for (int r = 0; r < REMOTES; r++)
-    begin
-      skip_at[r] = -1;
-      sos_at[r] = -1;
-    end
-    for (int a = 0; a < anomaly_count; a++)
-      if (anomalies[a][7:0] == 8'd1)
-        skip_at[int'(anomalies[a][47:40])] = int'(anomalies[a][39:8]);
-      else
-        sos_at[int'(anomalies[a][47:40])] = int'(anomalies[a][39:8]);
 
     // driver state
     for (int r = 0; r < REMOTES; r++) begin
       position[r] = 0;
       delay[r] = 0;
       limit[r] = 32'h7fffffff;
-      last_lane_accept[r][0] = -1000;
-      last_lane_accept[r][1] = -1000;
+      last_accept[r] = -1000;
+      hold_position[r] = 0;
       for (int h = 0; h < HISTORY; h++)
         position_history[r][h] = 0;
       for (int k = 0; k < RING; k++)
         accept_index[r][k] = -1;
     end
     held = '0;
+    held_filler = '0;
+    preamble = '1;
     rem_valid = '0;
     rem_data = '0;
     cfg_valid = 1'b0;
@@ -382,20 +406,21 @@ module mrc_tb;
     burst_on = 0;
     cap = 32'h7fffffff;
     cap_mask = '0;
-    parity = -1;
-    pace_check = 1'b0;
     ready_mask = '0;
     fall_mask = '0;
     fell = '0;
     cfg_head = 0;
     cfg_tail = 0;
     reads_waiting = 0;
+    read_accept_cycle = -1000;
+    cfg_stall = 0;
     ready_mode = 0;
     ready_left = 0;
     expected_pointer = 0;
     response_pointer = 0;
     latency_pointer = 0;
     elements_seen = 0;
+    outputs_seen = 0;
     head_since = 0;
     previous_valid = 1'b0;
     previous_transfer = 1'b0;
@@ -404,12 +429,16 @@ module mrc_tb;
     latency_max = 0;
     latency_min = 1000000;
     latency_count = 0;
-    late_count = 0;
     for (int c = 0; c < 4; c++) begin
       carrier_count[c] = 0;
       throughput_counts[c] = 0;
     end
     throughput_start = 0;
+    hold_armed = 1'b0;
+    hold_target = 0;
+    hold_mask = '0;
+    hold_blocked = 1'b0;
+    hold_read = 1'b0;
     since_release = 0;
     event_pointer = 0;
     event_fired = 0;
@@ -418,7 +447,12 @@ module mrc_tb;
     events_done = 1'b0;
     quiet = 0;
     last_progress = 0;
-    access_check = 0;
+
+    // The first reset is checked like a later one: every remote offers a filler element, which is
+    // discarded because no remote is enabled, and the configuration port a write of 0 to STATUS.
+    access_check = 1'b1;
+    push_word({4'd1, 2'd0, 14'd0, 12'h006}, 1'b0, 1'b0);
+    push_word(32'd0, 1'b0, 1'b0);
     $display("test %s: %0d REs, %0d expected elements, %0d responses, %0d events, period %0.4f ns",
              test_name, stream_length, expected_count, response_count, event_count, period_ns);
     forever #(period_ns / 2.0) clk = ~clk;
@@ -455,14 +489,25 @@ module mrc_tb;
 
   // output element and response checks
   task automatic check_output(input logic [39:0] data);
-    logic [55:0] entry;
+    logic [63:0] entry;
     int index;
     int latest;
     int slot;
     logic [15:0] mask;
+    logic [7:0] tag_mask;
     int latency;
     logic measurable;
+    outputs_seen = outputs_seen + 1;
     if (data[37:34] >= 4'd14) begin
+      if (hold_armed && outputs_seen <= hold_target)
+        fail($sformatf("response %0d is output %0d, among the %0d elements held under backpressure",
+                       response_pointer, outputs_seen, OUTPUT_ENTRIES));
+      if (hold_read) begin
+        if (outputs_seen != hold_target + 1)
+          fail($sformatf("response %0d waiting for an output entry is output %0d, expected %0d, the first free entry",
+                         response_pointer, outputs_seen, hold_target + 1));
+        hold_read = 1'b0;
+      end
       if (response_pointer >= response_count) begin
         fail($sformatf("unexpected response %010h", data));
       end else begin
@@ -475,7 +520,7 @@ module mrc_tb;
           if (elements_seen - read_accept_elements[0] > RESPONSE_WAIT_LIMIT)
             fail($sformatf("response %0d waited behind %0d elements", response_pointer,
                            elements_seen - read_accept_elements[0]));
-          for (int k = 0; k < 3; k++)
+          for (int k = 0; k < OUTPUT_ENTRIES - 1; k++)
             read_accept_elements[k] = read_accept_elements[k + 1];
           reads_waiting = reads_waiting - 1;
         end
@@ -488,22 +533,35 @@ module mrc_tb;
       return;
     end
     entry = expected[expected_pointer];
-    index = int'(entry[53:40]);
-    if (data[39:32] !== entry[39:32])
+    index = int'(entry[59:40]);
+    tag_mask = entry[63] ? 8'hbf : 8'hff;
+    if ((data[39:32] & tag_mask) !== (entry[39:32] & tag_mask))
       fail($sformatf("element %0d (RE %0d): tag expected %02h, seen %02h (data %010h)",
                      expected_pointer, index, entry[39:32], data[39:32], data));
-    else if (entry[54] && data[31:0] !== entry[31:0])
+    else if (entry[60] && data[31:0] !== entry[31:0])
       fail($sformatf("element %0d (RE %0d, tag %02h): expected Q %0d I %0d, seen Q %0d I %0d",
                      expected_pointer, index, entry[39:32], $signed(entry[31:16]),
                      $signed(entry[15:0]), $signed(data[31:16]), $signed(data[15:0])));
     carrier_count[data[33:32]] = carrier_count[data[33:32]] + 1;
+
+    // exactly the output entries were held, and every remote held its limit behind them
+    if (hold_armed && outputs_seen == hold_target) begin
+      for (int r = 0; r < REMOTES; r++)
+        if (hold_mask[r] && hold_position[r] != index + 1 + HELD_LIMIT)
+          fail($sformatf("out_ready low: remote %0d had delivered %0d elements while output %0d, the last of %0d held, is RE %0d; expected %0d",
+                         r, hold_position[r], outputs_seen, OUTPUT_ENTRIES, index,
+                         index + 1 + HELD_LIMIT));
+      $display("out_ready low: %0d outputs up to RE %0d held, each remote holding %0d elements behind them",
+               OUTPUT_ENTRIES, index, HELD_LIMIT);
+      hold_armed = 1'b0;
+    end
 
     // latency from the latest contributing remote
     while (latency_pointer + 1 < latency_mask_count &&
            int'(latency_masks[latency_pointer + 1][47:16]) <= index)
       latency_pointer = latency_pointer + 1;
     mask = latency_masks[latency_pointer][15:0];
-    if (latency_mode != 0 && entry[54]) begin
+    if (latency_mode != 0 && entry[62]) begin
       latest = -1;
       measurable = 1'b1;
       slot = index % RING;
@@ -515,25 +573,23 @@ module mrc_tb;
             latest = accept_time[r][slot];
         end
       if (!measurable || latest < 0) begin
-        if (latency_mode == 2)
-          fail($sformatf("latency of RE %0d cannot be measured", index));
+        fail($sformatf("latency of RE %0d cannot be measured", index));
       end else begin
-        latency = head_since - 1 - latest;
+        latency = head_since - latest;
         latency_count = latency_count + 1;
         if (verbose && latency_count <= 3)
-          $display("RE %0d: latest element accepted at edge %0d, first seen at edge %0d (%0t), latency %0d",
-                   index, latest, head_since, $time, latency);
+          $display("RE %0d: latest element accepted at edge %0d, loaded into out_data at edge %0d, latency %0d",
+                   index, latest, head_since - 1, latency);
         if (latency > latency_max)
           latency_max = latency;
         if (latency < latency_min)
           latency_min = latency;
-        if (latency_mode == 2 && latency > LATENCY_BOUND) begin
-          late_count = late_count + 1;
-          if (late_count <= 3)
-            fail($sformatf("latency of RE %0d is %0d edges", index, latency));
-        end
-        if (latency < 1)
-          fail($sformatf("RE %0d appeared %0d edges after its latest element", index, latency));
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("latency of RE %0d is %0d edges, above %0d", index, latency,
+                         LATENCY_BOUND));
+        if (latency < LATENCY_NOMINAL)
+          fail($sformatf("latency of RE %0d is %0d edges, below %0d", index, latency,
+                         LATENCY_NOMINAL));
       end
     end
     expected_pointer = expected_pointer + 1;
@@ -611,14 +667,14 @@ module mrc_tb;
               return;
             low = min_position(mask);
             if (expected_pointer < expected_count &&
-                int'(expected[expected_pointer][53:40]) < low)
+                int'(expected[expected_pointer][59:40]) < low)
               fail($sformatf("sector did not drain: RE %0d still waiting %0d cycles after event %0d, remotes at %0d",
-                             int'(expected[expected_pointer][53:40]), arg, event_pointer, low));
+                             int'(expected[expected_pointer][59:40]), arg, event_pointer, low));
             else
               $display("drain: every RE below %0d out by cycle %0d", low, cycle);
           end
           A_RESET: begin
-            if (access_check != 0)
+            if (access_check)
               return;
           end
           default: ;
@@ -661,7 +717,7 @@ module mrc_tb;
         A_FREEZE: begin
           for (int r = 0; r < REMOTES; r++)
             if (mask[r])
-              limit[r] = position[r] + (held[r] ? 1 : 0);
+              limit[r] = position[r] + (held[r] && !held_filler[r] ? 1 : 0);
         end
         A_OUT_READY: begin
           ready_mode = arg;
@@ -673,7 +729,8 @@ module mrc_tb;
           reset_asked = reset_asked + 1;
           push_word(word0, 1'b0, 1'b0);
           push_word(word1, 1'b0, 1'b0);
-          access_check = 1;
+          preamble = ~held;
+          access_check = 1'b1;
           event_phase = 1;
           return;
         end
@@ -699,11 +756,11 @@ module mrc_tb;
         A_THROUGHPUT: begin
           if (arg == 0) begin
             throughput_start = cycle;
-            for (int c = 0; c < 4; c++)
+            for (int c = 0; c < CARRIERS; c++)
               throughput_counts[c] = carrier_count[c];
           end else begin
             lowest = 1.0e9;
-            for (int c = 0; c < 4; c++) begin
+            for (int c = 0; c < CARRIERS; c++) begin
               rate = 1000.0 * real'(carrier_count[c] - throughput_counts[c]) /
                      real'(cycle - throughput_start);
               $display("carrier %0d: %0d REs in %0d cycles, %0.3f per 1000 cycles", c,
@@ -717,7 +774,6 @@ module mrc_tb;
                              lowest));
           end
         end
-        A_PACE_CHECK: pace_check = arg != 0;
         A_RECIP: begin
           for (int a = 0; a < 256; a++) begin
             push_word({4'd1, 2'd0, 14'd0, 12'h100 + a[11:0]}, 1'b0, 1'b0);
@@ -727,6 +783,28 @@ module mrc_tb;
         A_WAIT_CFG: begin
           event_phase = 1;
           continue;
+        end
+        A_COUNT: begin
+          for (int r = 0; r < REMOTES; r++)
+            if (mask[r] && position[r] != arg)
+              fail($sformatf("remote %0d delivered %0d elements, expected %0d", r, position[r], arg));
+          $display("remotes %04h delivered %0d elements", mask, arg);
+        end
+        A_RESYNC: begin
+          produced = 0;
+          for (int r = 0; r < REMOTES; r++)
+            if (mask[r] && position[r] + delay[r] > produced)
+              produced = position[r] + delay[r];
+        end
+        A_HOLD: begin
+          if (ready_mode != 2 || out_ready)
+            fail("output hold check without out_ready low");
+          hold_armed = 1'b1;
+          hold_blocked = 1'b1;
+          hold_target = outputs_seen + OUTPUT_ENTRIES;
+          hold_mask = mask;
+          for (int r = 0; r < REMOTES; r++)
+            hold_position[r] = position[r];
         end
         default: fail($sformatf("unknown action %0d in event %0d", action, event_pointer));
       endcase
@@ -739,10 +817,6 @@ module mrc_tb;
     logic [15:0] accepted;
     logic transfer;
     int slot;
-    int lane;
-    logic allowed;
-    int low;
-    logic [15:0] late;
     cycle = cycle + 1;
 
     if (!rst_n)
@@ -750,14 +824,39 @@ module mrc_tb;
     else
       since_release = since_release + 1;
 
-    // nothing is accepted in reset and in the first two edges after it
-    if (cycle > 1 && (!rst_n || since_release < 3)) begin
-      if (rem_ready != 0)
-        fail($sformatf("rem_ready %04h in reset or %0d edges after release", rem_ready, since_release));
-      if (cfg_ready)
-        fail($sformatf("cfg_ready in reset or %0d edges after release", since_release));
-      if (out_valid)
-        fail($sformatf("out_valid in reset or %0d edges after release", since_release));
+    // ports closed in reset and until their first edge after release
+    if (reset_seen) begin
+      for (int r = 0; r < REMOTES; r++)
+        if (rem_ready[r] && (!rst_n || !pacing_allows(r)))
+          fail($sformatf("rem_ready of remote %0d high at edge %0d after release, %0d cycles after its last accept (reset %0b)",
+                         r, since_release, cycle - last_accept[r], rst_n));
+      if (cfg_ready && (!rst_n || since_release < 3))
+        fail($sformatf("cfg_ready high at edge %0d after release (reset %0b)", since_release, rst_n));
+      if (out_valid && (!rst_n || since_release < 4))
+        fail($sformatf("out_valid high at edge %0d after release (reset %0b)", since_release, rst_n));
+    end
+
+    // first access after a reset, at the first edge each port may accept
+    if (access_check && reset_seen && rst_n) begin
+      if (since_release == 3) begin
+        if (!cfg_valid)
+          fail("bench: no configuration word offered at the release");
+        else if (!cfg_ready)
+          fail("configuration word offered from the release not accepted at edge 3");
+      end
+      if (since_release == 4 || since_release == 5) begin
+        for (int r = (since_release + 1) & 1; r < REMOTES; r += 2) begin
+          if (!rem_valid[r])
+            fail($sformatf("bench: remote %0d not offering at the release", r));
+          else if (!rem_ready[r])
+            fail($sformatf("remote %0d offering from the release not accepted at edge %0d",
+                           r, since_release));
+        end
+      end
+      if (since_release == 5) begin
+        $display("first access after reset: configuration at edge 3, odd remotes at edge 4, even remotes at edge 5");
+        access_check = 1'b0;
+      end
     end
 
     // remote transfers
@@ -766,88 +865,58 @@ module mrc_tb;
       last_progress = cycle;
     for (int r = 0; r < REMOTES; r++) begin
       if (accepted[r]) begin
-        if (parity < 0)
-          parity = (cycle + r) & 1;
-        else if (((cycle + r) & 1) != parity)
-          fail($sformatf("remote %0d accepted in a cycle of the wrong parity", r));
-        lane = int'(tag_of[position[r]][0]);
-        if (pace_check && position[r] != skip_at[r] + 1 && !carrier_change[position[r]] &&
-            cycle - last_lane_accept[r][lane] < 4)
-          fail($sformatf("remote %0d: two elements of lane %0d accepted %0d cycles apart", r, lane,
-                         cycle - last_lane_accept[r][lane]));
-        last_lane_accept[r][lane] = cycle;
-        slot = position[r] % RING;
-        accept_time[r][slot] = cycle;
-        accept_index[r][slot] = position[r];
-        position[r] = position[r] + 1;
-        if (position[r] == skip_at[r])
+        last_accept[r] = cycle;
+        if (held_filler[r]) begin
+          held_filler[r] = 1'b0;
+          preamble[r] = 1'b0;
+        end else begin
+          slot = position[r] % RING;
+          accept_time[r][slot] = cycle;
+          accept_index[r][slot] = position[r];
           position[r] = position[r] + 1;
+          if (skipped(r, position[r]))
+            position[r] = position[r] + 1;
+        end
         held[r] = 1'b0;
       end
     end
 
-    // expected rem_ready
+    // rem_ready high wherever only the two-cycle rule and the pacing apply
     for (int r = 0; r < REMOTES; r++) begin
-      if (parity >= 0 && rst_n && since_release > 2 && (ready_mask[r] || fall_mask[r])) begin
-        allowed = pacing_allows(r);
-        if (allowed && !rem_ready[r]) begin
-          if (ready_mask[r])
-            fail($sformatf("rem_ready of remote %0d low where only the two-cycle and lane rules apply (position %0d)",
-                           r, position[r]));
-          fell[r] = 1'b1;
-        end
-      end
-    end
-
-    // first access after a reset
-    if (access_check != 0 && rst_n && since_release >= 3 && since_release <= 8) begin
-      if (since_release == 3) begin
-        access_cfg_edge = 0;
-        for (int r = 0; r < REMOTES; r++)
-          access_edge[r] = 0;
-        if (rem_valid != 16'hffff)
-          fail($sformatf("first access after reset: only remotes %04h were offering", rem_valid));
-        if (!cfg_valid)
-          fail("first access after reset: no configuration word offered");
-      end
-      for (int r = 0; r < REMOTES; r++)
-        if (accepted[r] && access_edge[r] == 0)
-          access_edge[r] = since_release;
-      if (cfg_valid && cfg_ready && access_cfg_edge == 0)
-        access_cfg_edge = since_release;
-      if (since_release == 8) begin
-        $display("first access after reset: configuration accepted at edge %0d, remotes 0 and 1 at edges %0d and %0d",
-                 access_cfg_edge, access_edge[0], access_edge[1]);
-        if (access_cfg_edge != 3)
-          fail($sformatf("configuration word offered from the release accepted at edge %0d, not at the third edge",
-                         access_cfg_edge));
-        late = '0;
-        for (int r = 0; r < REMOTES; r++)
-          if (access_edge[r] != access_edge[r & 1] || access_edge[r] < 3 || access_edge[r] > 6 ||
-              access_edge[0] == access_edge[1] || ((access_edge[0] ^ access_edge[1]) & 1) == 0)
-            late[r] = 1'b1;
-        if (late != 0)
-          fail($sformatf("remotes %04h offering from the release not accepted in the first two slots of their parity (edges 3 to 6); remote 0 at edge %0d, remote 1 at edge %0d",
-                         late, access_edge[0], access_edge[1]));
-        access_check = 0;
+      if (rst_n && (ready_mask[r] || fall_mask[r]) && pacing_allows(r) && !rem_ready[r]) begin
+        if (ready_mask[r])
+          fail($sformatf("rem_ready of remote %0d low where only the two-cycle and pacing rules apply (position %0d)",
+                         r, position[r]));
+        fell[r] = 1'b1;
       end
     end
 
     // configuration transfers
+    if (rst_n && cycle == read_accept_cycle + 1 && cfg_ready)
+      fail("cfg_ready high in the cycle after a read header was accepted");
+    if (rst_n && since_release >= 3 && cfg_valid && !cfg_ready && reads_waiting == 0) begin
+      cfg_stall = cfg_stall + 1;
+      if (cfg_stall == RECIP_WAIT_LIMIT + 1)
+        fail($sformatf("cfg_ready low for %0d cycles with no read outstanding", cfg_stall));
+    end else begin
+      cfg_stall = 0;
+    end
     if (cfg_valid && cfg_ready) begin
       last_progress = cycle;
       slot = cfg_head % CFG_DEPTH;
+      if (hold_read && hold_blocked)
+        fail("configuration word accepted while a read response had no free output entry");
       if (cfg_guarded[slot])
         check_guard(cfg_event[slot]);
       if (cfg_is_read[slot]) begin
-        if (reads_waiting >= 4)
-          fail("more than four reads accepted without a response");
+        if (reads_waiting >= OUTPUT_ENTRIES)
+          fail("more reads accepted than the output holds responses");
         else
           read_accept_elements[reads_waiting] = elements_seen;
         reads_waiting = reads_waiting + 1;
-        if (verbose && reads_waiting > 1)
-          $display("cycle %0d: read accepted while %0d responses are outstanding", cycle,
-                   reads_waiting - 1);
+        read_accept_cycle = cycle;
+        if (hold_blocked)
+          hold_read = 1'b1;
       end
       cfg_head = cfg_head + 1;
     end
@@ -863,6 +932,7 @@ module mrc_tb;
       head_since = cycle;
     if (transfer) begin
       last_progress = cycle;
+      hold_blocked = 1'b0;
       check_output(out_data);
     end
     previous_valid = out_valid && rst_n;
@@ -870,16 +940,16 @@ module mrc_tb;
     previous_data = out_data;
 
     // at reset the old traffic ends: the outputs so far must be a prefix
-    if (!rst_n && access_check != 0) begin
-      while (expected_pointer < expected_count && expected[expected_pointer][55])
+    if (!rst_n && access_check && reset_asked > 0) begin
+      while (expected_pointer < expected_count && expected[expected_pointer][61])
         expected_pointer = expected_pointer + 1;
       previous_valid = 1'b0;
-      parity = -1;
       reads_waiting = 0;
-      for (int r = 0; r < REMOTES; r++) begin
-        last_lane_accept[r][0] = -1000;
-        last_lane_accept[r][1] = -1000;
-      end
+      hold_armed = 1'b0;
+      hold_blocked = 1'b0;
+      hold_read = 1'b0;
+      for (int r = 0; r < REMOTES; r++)
+        last_accept[r] = -1000;
     end
 
     // events
@@ -890,7 +960,7 @@ module mrc_tb;
 
     // production of the elements the remotes may send
     case (rate_mode)
-      1: if ($urandom % 16 < 7) produced = produced + 1;
+      1: if ($urandom % 32 < 7) produced = produced + 1;
       2: produced = produced + 1;
       3: begin
         if (burst_left == 0) begin
@@ -905,12 +975,16 @@ module mrc_tb;
     endcase
 
     // remote drivers
-    low = min_position(cap_mask);
     for (int r = 0; r < REMOTES; r++) begin
-      if (!held[r] && position[r] < stream_length && position[r] < limit[r] &&
-          position[r] < produced - delay[r] && (cap_mask == 0 || position[r] + 1 - low <= cap)) begin
+      if (!held[r] && preamble[r]) begin
         held[r] = 1'b1;
-        rem_data[40 * r +: 40] <= element(r, position[r]) | (position[r] == sos_at[r] ? 40'h40_0000_0000 : 40'h0);
+        held_filler[r] = 1'b1;
+        rem_data[40 * r +: 40] <= FILLER;
+      end else if (!held[r] && position[r] < stream_length && position[r] < limit[r] &&
+                   position[r] < produced - delay[r] &&
+                   (cap_mask == 0 || position[r] + 1 - min_position(cap_mask) <= cap)) begin
+        held[r] = 1'b1;
+        rem_data[40 * r +: 40] <= element(r, position[r]);
       end
       position_history[r][cycle % HISTORY] = position[r];
     end
@@ -944,6 +1018,9 @@ module mrc_tb;
                cycle, min_position(16'hffff), max_position(16'hffff), produced, elements_seen,
                response_pointer, event_pointer, rem_ready, cfg_head);
 
+    if (!rst_n)
+      reset_seen = 1'b1;
+
     // end of run
     if (events_done && expected_pointer == expected_count && response_pointer == response_count &&
         cfg_head == cfg_tail) begin
@@ -955,8 +1032,6 @@ module mrc_tb;
         $display("FIGURE max_latency_cycles %0d", latency_max);
         if (latency_count == 0)
           fail("no latency was measured");
-        if (late_count > 3)
-          fail($sformatf("%0d REs in all over %0d edges of latency", late_count, LATENCY_BOUND));
         if (errors == 0)
           $display("BENCH PASS");
         $finish(0);

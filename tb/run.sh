@@ -1,13 +1,13 @@
 #!/bin/sh
-# usage: [RUNS="workload skew"] tb/run.sh [+verbose], from the repository root
+# usage: [RUNS="workload skew"] [TB_BUILD=build/h_tb] tb/run.sh [+verbose], from the repository root
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/h_tb
+build=$root/${TB_BUILD:-build/h_tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=${PERIOD_NS:-6.5104}
-runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes disabled config reset"}
+runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes tags wide disabled config reset"}
 
 mkdir -p "$build"
 cd "$root"
