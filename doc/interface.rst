@@ -56,7 +56,8 @@ cfg_ready           out   1      cfg_data accepted when valid and ready are both
 =================== ===== ====== ===================================================================
 
 Both streams follow the usual valid/ready rules. A source keeps valid and data stable until the transfer, and
-valid never waits for ready. Konin-MRC holds out_valid and out_data stable while out_ready is low.
+valid never waits for ready. Konin-MRC holds out_valid and out_data stable while out_ready is low. With out_ready low
+it holds 16 combined elements and read responses, the one on out_data included.
 
 Remote streams
 --------------
@@ -89,6 +90,8 @@ register, and joins at a start of symbol 0. Before that, its elements are accept
   element and every later one are kept.
 * The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote holds its first
   kept element. The start of symbol 0 is then read with all armed remotes joined.
+* A remote dropped by the alignment check while a join is armed takes part in that join, since it is still within the
+  skew of the sector. Otherwise it joins at the next armed join.
 
 So every joined remote contributes the same RE, whichever partition holds it, and the sector waits for a late
 joiner instead of pairing different subframes. A remote that is enabled and never sends stops the sector at the
@@ -105,7 +108,9 @@ from the sector, its STATUS bit
 REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
-symbol and the rejoin are combined without the dropped remotes.
+symbol and the rejoin are combined without the dropped remotes. After a misplaced start of symbol in the leading remote,
+the REs up to the end of that symbol may be combined with the weights of other RBs, and the RE at which it stands may
+carry sos.
 
 A partition keeps the starts of symbol of at most four symbols that it has not finished reading. A start of symbol
 that finds them all in use drops the remote that delivers it, as a misplaced one does, which happens only with
@@ -170,7 +175,8 @@ of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the ca
 
 Weights written during a reference symbol are used from the next symbol on. Each remote has a valid bit for each
 carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
-of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written. While it is
+of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the remote
+left the sector after that write. While it is
 clear, the weight and its power are taken as 0.
 
 Latency
@@ -178,7 +184,8 @@ Latency
 
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure (out_ready
-high) it is 13 edges when the RE's lane is free and at most 17 in every case. With LANES = 2, REs in the symbol after
+high) it is 13 edges when the RE's lane is free and at most 17 in every other case, except for REs that queue behind a
+backlog left by backpressure or by a remote that left the sector. With LANES = 2, REs in the symbol after
 a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
 order.
 

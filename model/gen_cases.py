@@ -19,6 +19,7 @@ SAMPLE_COUNT = 1021
 NOISE_COUNT = 509
 HELD_LIMIT = 130
 MARGIN = 8
+SATURATING_SCALE = 0xFFFF
 
 # bench triggers and actions, as decoded by the testbench
 T_NOW, T_POS, T_CYCLES, T_OUT, T_CFG_IDLE = range(5)
@@ -528,9 +529,15 @@ def remotes():
     case.bench('wait_cfg')
     case.bench('rate', arg=RATE_LTE)
     joined = without(joined, 13)
+
+    # the reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4
+    # is armed, and take part in it
+    for r in (1, 8, 12):
+        case.drop_by_tag(r, case.sos(0, 12) + 40, TAG_SOS, joined)
     case.read_at(m.ADDR_JOINED, case.sos(0, 12) + 50, joined)
     case.bench('latency', T_POS, case.sos(0, 11), joined, arg=1)
     joined |= (1 << 3) | (1 << 4)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 0) + 60, joined)
 
     # remote 2 drops a sample, so its next start of symbol is misplaced
     case.bench('latency', T_POS, case.sos(1, 1) + 20, joined, arg=0)
@@ -646,6 +653,7 @@ def disabled():
     joined = enabled
     case.disable_at(without(enabled, 5), case.sos(0, 5) + 40, joined)
     joined = without(joined, 5)
+    case.read_at(m.ADDR_JOINED, case.sos(0, 5) + 100, joined)
     case.enable_at(enabled, case.sos(0, 6) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(0, 12) + 50, joined)
     joined = enabled
@@ -653,6 +661,10 @@ def disabled():
 
     # carrier 1 off for three symbols
     case.carrier_plan(joined)
+
+    # the reference remote of carrier 0 is in a partition with no remote joined
+    case.write_at(m.ADDR_REF_REMOTE, (refs[3] << 24) | (refs[2] << 16) | (refs[1] << 8) | 12,
+                  case.sos(1, 8) + 50, joined)
     case.write_at(m.ADDR_STATUS, 1 << 17, case.sos(1, 11) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
     return case, 40000
@@ -660,7 +672,7 @@ def disabled():
 
 def config():
     refs = (0, 5, 10, 15)
-    case = Case('config', subframes(2), 109, refs=refs)
+    case = Case('config', subframes(3), 109, refs=refs)
     case.random_delays(0, 12)
     case.bench('latency', arg=1)
     case.setup(ALL)
@@ -698,13 +710,31 @@ def config():
     case.model(kind='write', at=at + 64, address=m.ADDR_JOINED, value=5, apply_from=at)
     case.bench('read', T_CFG_IDLE, word0=header(2, m.ADDR_STATUS, 3))
     case.model(kind='read', at=at + 65, address=m.ADDR_STATUS, tag=3)
+    case.bench('write', T_CFG_IDLE, word0=header(1, 0x201), word1=0)
+    case.model(kind='write', at=at + 65, address=0x201, value=0, apply_from=at)
+    case.bench('write', T_CFG_IDLE, word0=header(1, 0x305), word1=9)
+    case.model(kind='write', at=at + 65, address=0x305, value=9, apply_from=at)
+    case.bench('read', T_CFG_IDLE, word0=header(2, 0x008, 1))
+    case.model(kind='read', at=at + 65, address=0x008, tag=1)
+    case.bench('read', T_CFG_IDLE, word0=header(2, 0x2FF, 2))
+    case.model(kind='read', at=at + 65, address=0x2FF, tag=2)
+    case.bench('read', T_CFG_IDLE, word0=header(2, 0xF07, 3))
+    case.model(kind='read', at=at + 65, address=0xF07, tag=3)
     case.bench('write', T_CFG_IDLE, word0=header(1, m.ADDR_STATUS), word1=1 << 20)
     case.model(kind='write', at=at + 66, address=m.ADDR_STATUS, value=1 << 20, apply_from=at)
     case.bench('read', T_CFG_IDLE, word0=header(2, m.ADDR_STATUS, 0))
     case.model(kind='read', at=at + 67, address=m.ADDR_STATUS, tag=0)
     case.read_at(m.ADDR_REF_REMOTE, case.sos(1, 6) + 50, ALL)
     case.read_at(m.ADDR_WEIGHT_SHIFT, case.sos(1, 7) + 50, ALL)
-    return case, 40000
+
+    # weight shifts that set every bit both ways, saturating weights at 0, small ones at 24
+    case.write_at(m.ADDR_WEIGHT_SHIFT, 15, case.sos(1, 8) + 50, ALL)
+    case.write_at(m.ADDR_WEIGHT_SHIFT, 0, case.sos(2, 1) + 50, ALL)
+    case.write_at(m.ADDR_OUT_SCALE, SATURATING_SCALE, case.sos(2, 5) + 50, ALL)
+    case.write_at(m.ADDR_WEIGHT_SHIFT, 24, case.sos(2, 8) + 50, ALL)
+    case.write_at(m.ADDR_OUT_SCALE, 40, case.sos(2, 11) + 50, ALL)
+    case.read_at(m.ADDR_OUT_SCALE, case.sos(2, 12) + 50, ALL)
+    return case, 60000
 
 
 def reset():
@@ -733,11 +763,13 @@ def reset():
     value_at = case.sos(0, 12) + 50
     hi2 = case.sos(1, 0) - 20
     lo, hi = case.window(value_at)
+    enabled = without(ALL, 1, 2, 3, 4, 8, 10, 11)
     case.bench('write', T_POS, value_at, ALL, lo, hi, hi2, word0=header(1, m.ADDR_REMOTE_EN),
-               word1=ALL)
-    case.model(kind='write', at=case.quiet_at, address=m.ADDR_REMOTE_EN, value=ALL,
+               word1=enabled)
+    case.model(kind='write', at=case.quiet_at, address=m.ADDR_REMOTE_EN, value=enabled,
                apply_from=case.quiet_at, join_hint=hi2)
     case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, ALL)
+    case.read_at(m.ADDR_REMOTE_EN, case.sos(1, 4) + 50, ALL)
     return case, 40000
 
 

@@ -339,12 +339,21 @@ class Model:
                 self.ref_written[r] = [False] * CARRIERS
                 self.status |= 1 << r
                 self.shift.pop(r, None)
+                self.rearm(r)
         elif kind == 'shift':
             self.shift[event['remote']] = event['by']
         elif kind == 'mark':
             pass
         else:
             raise ValueError(kind)
+
+    def rearm(self, r):
+        # a remote dropped while a join is armed is still within the skew and takes part in it
+        targets = set(self.armed.values())
+        assert len(targets) <= 1, targets
+        assert self.joined or targets, 'drop of the last joined remote'
+        if targets:
+            self.armed[r] = targets.pop()
 
     def is_unchecked(self, index):
         return any(first <= index < last for first, last in self.unchecked)

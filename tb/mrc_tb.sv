@@ -78,14 +78,16 @@ module mrc_tb;
   logic [31:0] cfg_data;
   logic cfg_valid;
   wire cfg_ready;
+  logic [7:0] scan_in;
   wire [7:0] scan_out;
+  logic stitched;
 
   mrc_top dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(8'h00),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .rem_data(rem_data),
     .rem_valid(rem_valid),
@@ -329,6 +331,7 @@ module mrc_tb;
     end
     folder = {"tests/cases/", test_name};
     verbose = $test$plusargs("verbose");
+    stitched = $test$plusargs("stitched");
     if (!$value$plusargs("errors=%d", error_limit))
       error_limit = 10;
     params[10] = 0;
@@ -397,6 +400,7 @@ module mrc_tb;
     preamble = '1;
     rem_valid = '0;
     rem_data = '0;
+    scan_in = '0;
     cfg_valid = 1'b0;
     cfg_data = '0;
     out_ready = 1'b1;
@@ -859,6 +863,11 @@ module mrc_tb;
       end
     end
 
+    // In functional mode the chains of the RTL are not stitched, so scan_out stays low whatever
+    // scan_in does. A netlist with chains is run with +stitched.
+    if (!stitched && scan_out !== 8'h00)
+      fail($sformatf("scan_out %02h in functional mode", scan_out));
+
     // remote transfers
     accepted = rem_valid & rem_ready;
     if (accepted != 0)
@@ -989,6 +998,8 @@ module mrc_tb;
       position_history[r][cycle % HISTORY] = position[r];
     end
     rem_valid <= held;
+
+    scan_in <= 8'(cycle * 37);
 
     // configuration driver
     if (cfg_head != cfg_tail) begin

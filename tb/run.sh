@@ -3,7 +3,11 @@
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/${TB_BUILD:-build/h_tb}
+build=${TB_BUILD:-build/h_tb}
+case $build in
+  /*) ;;
+  *) build=$root/$build ;;
+esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=${PERIOD_NS:-6.5104}
@@ -29,6 +33,9 @@ for run in $runs; do
   "$build/obj/mrc_tb" +test=$run $extra +period_ns=$period > "$build/$run.log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$build/$run.log" | tail -1)
+  if grep -q 'BENCH FAIL' "$build/$run.log"; then
+    last=$(grep -m1 'BENCH FAIL' "$build/$run.log")
+  fi
   figures=$(grep '^FIGURE' "$build/$run.log" | tr '\n' ' ')
   printf '%-13s %6.1f s  %s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$last" "$figures"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/$run.log"; then
