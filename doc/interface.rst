@@ -108,7 +108,8 @@ from the sector, its STATUS bit
 REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
-symbol and the rejoin are combined without the dropped remotes. After a misplaced start of symbol in the leading remote,
+symbol and the rejoin are combined without the dropped remotes. A dropped remote still counts as joined, for the
+combining and as a reference remote, in the REs that it holds ahead of its misplaced element. After a misplaced start of symbol in the leading remote,
 the REs up to the end of that symbol may be combined with the weights of other RBs, and the RE at which it stands may
 carry sos.
 

@@ -109,6 +109,7 @@ module mrc_align #(
   wire [3:0]  catching;
   wire [3:0]  joining;
   wire [3:0]  leaving;
+  wire [3:0]  reading;
   wire [3:0]  macro_write;
   wire [27:0] macro_address;
   wire [127:0] macro_data;
@@ -171,6 +172,7 @@ module mrc_align #(
         .lead          (lead[8*r +: 8]),
         .candidate     (candidate[r]),
         .limits        (limits[r]),
+        .reading       (reading[r]),
         .holds_credit  (holds_credit[r]),
         .joinable_next (joinable_next[r]),
         .catching      (catching[r]),
@@ -410,7 +412,7 @@ module mrc_align #(
   reg  [1:0] stage_ref_remote [3:5];
   reg  [1:0] stage_carrier [3:5];
 
-  wire [3:0] go_mask = limits | joining | leaving;
+  wire [3:0] go_mask = reading;
   wire       go_lane = lane_of(align_head[1:0]);
   wire [1:0] ref_carrier = stage_tag[2][1:0];
   wire       ref_local = ref_sel[3*ref_carrier+2];

@@ -37,6 +37,7 @@ module mrc_align_remote #(
   output     [7:0]  lead,
   output            candidate,
   output            limits,
+  output            reading,
   output            holds_credit,
   output            joinable_next,
   output            catching,
@@ -118,7 +119,12 @@ module mrc_align_remote #(
   wire [7:0] slot_at_join = head_slot + lead;
   wire [7:0] slot_following = slot + 8'd1;
 
-  wire [7:0] remaining_at_drop = credit_lead + credits_out - 8'd1 - {7'd0, go};
+  // the credit of the misplaced element is out before the drop; when no other element is unread, the align_go of
+  // the drop cycle is for that element, which was never stored, so the remote is not read and nothing remains
+  wire drop_alone = misplaced && ((credit_lead == 8'd0 && credits_out == 8'd1) || (credit_lead == 8'd1 && credits_out == 8'd0));
+  wire [7:0] remaining_at_drop = drop_alone ? 8'd0 : credit_lead + credits_out - 8'd1 - {7'd0, go};
+
+  assign reading = (limits && !drop_alone) || joining || leaving;
 
   assign joined_next = !flush && !drop && (joined || joining);
 

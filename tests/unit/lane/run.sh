@@ -11,6 +11,8 @@ mkdir -p "$build"
 models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 options="--binary --timing -j 1 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN"
 part="$rtl/mrc_part.v $rtl/mrc_lane.v $rtl/mrc_wstore.v $rtl/mrc_part_cfg.v $rtl/mrc_clock_gate.v $rtl/mrc_sram_1p256x48.v"
+align="$rtl/mrc_align.v $rtl/mrc_align_tags.v $rtl/mrc_align_remote.v $rtl/mrc_sram_2p256x32.v $rtl/mrc_align_ctrl.v $rtl/mrc_ref_bcast.v"
+buffers="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 passed=0
 failed=0
@@ -53,9 +55,13 @@ build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v
 build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 wait
 
+# the drop bench runs the real alignment unit, read control and reference broadcast around the partition
+build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv"
+
 run wstore
 run part2
 run part1
+run drop1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
