@@ -1,0 +1,32 @@
+# equivalence of a level's last netlist with its RTL, proved by eqcheck
+# $(call equiv_check,top,folder,database,sources,black boxes,libraries,stage hints)
+# The prover refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one folder below. Scan is held off and the scan outputs are left out.
+define equiv_check
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/ref.found $(4) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	EQUIV_DB=$(3) EQUIV_NETLIST=$(2)/in/net.v $(TOP_PNR_EXE) -exit -no_init $(TOP_DIR)/equiv_netlist.tcl \
+	  > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files:"; \
+	  $(foreach lib,$(6),echo "  - '$(lib)'";) \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  $(if $(7),echo "hints: ['$(7)']";) \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(TOP_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict' $(2)/run.log; exit $$status
+endef

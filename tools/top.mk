@@ -1,0 +1,19 @@
+# programs that build the top: gatesyn for synthesis, laypnr for the layout steps
+TOP_PNR_EXE := $(shell command -v laypnr)
+TOP_FLOW_TOOL = OPENROAD_EXE=$(TOP_PNR_EXE)
+
+# the partition stays an instance, timed by its abstract's slow view
+define top_synthesize
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
+	rm -rf $(TOP_RESULTS)/synth_stages
+	SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
+	  SYNTH_STAGES=$(TOP_RESULTS)/synth_stages SYNTH_THREADS=$(TOP_THREADS) \
+	  gatesyn tools/top_synth.tcl > $(TOP_LOGS)/1_1_synth.log 2>&1 || { tail -30 $(TOP_LOGS)/1_1_synth.log; exit 1; }
+	grep -E 'FLOW-04[0-9]' $(TOP_LOGS)/1_1_synth.log || true
+endef
+
+# a DEF of a saved database, which only the layout program reads
+define top_write_def
+	DEF_FROM=$(1) DEF_TO=$(2) $(TOP_PNR_EXE) -exit -no_init -threads $(TOP_THREADS) $(TOP_DIR)/write_def.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
