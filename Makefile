@@ -1,0 +1,111 @@
+include tools/tools.mk
+
+PART = build/mrc_part
+PART_RESULTS = $(PART)/results
+PART_HASH = $(PART)/hash
+PART_FLOW = flow/mrc_part
+PART_SDC = constraints/mrc_part.func.sdc
+LANES ?=
+TOP_ONLY = mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge mrc_cfg mrc_reset_sync mrc_sram_1p256x16
+PART_SOURCES ?= $(filter-out $(TOP_ONLY:%=rtl/%.v),$(sort $(wildcard rtl/*.v)))
+PART_NETLIST = $(PART)/synth/mrc_part.v
+ABSTRACT_STAGE ?= 6_final
+PART_WIDTH ?= 1621.44
+
+PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
+  RESULTS_DIR=$(CURDIR)/$(PART_RESULTS) LOG_DIR=$(CURDIR)/$(PART)/logs \
+  REPORTS_DIR=$(CURDIR)/$(PART)/reports OBJECTS_DIR=$(CURDIR)/$(PART)/objects PART_WIDTH=$(PART_WIDTH)
+
+PART_SETTINGS = $(PART_FLOW)/config.mk $(PART_SDC) tools/tools.mk
+FLOORPLAN_HOOKS = $(addprefix $(PART_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl grid.tcl)
+
+# A stage runs only when the content of its inputs differs from the last run:
+# $(call stage,name,input files,commands,settings that are no files)
+# A dry run (make -n) records no hash.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+define stage
+	@mkdir -p $(PART_HASH)
+	@$(if $(DRY_RUN),echo "$(1): $(3)"; exit 0;) sum=$$( (echo $(2) $(4) '$(strip $(3))'; cat $(2)) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(PART_HASH)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(PART_HASH)/$(1) && $(3) && echo $$sum > $(PART_HASH)/$(1); \
+	fi
+endef
+
+.PHONY: synth-part floorplan-part place-part cts-part route-part final-part abstract-part
+
+synth-part:
+	$(call stage,synth,$(PART_SOURCES) $(SYNTH_SCRIPT) $(PART_SDC) tools/tools.mk,\
+	  $(MAKE) --no-print-directory part-netlist PART_SOURCES="$(PART_SOURCES)" LANES=$(LANES),LANES=$(LANES))
+
+.PHONY: part-netlist
+part-netlist:
+	$(call synthesize,mrc_part,$(PART_SOURCES),$(PART_SDC),$(PART_NETLIST),$(if $(LANES),LANES=$(LANES)))
+
+floorplan-part: synth-part
+	$(call stage,floorplan,$(PART_NETLIST) $(PART_SETTINGS) $(FLOORPLAN_HOOKS),\
+	  $(PART_ORFS) do-yosys do-1_synth do-floorplan,PART_WIDTH=$(PART_WIDTH))
+
+place-part: floorplan-part
+	$(call stage,place,$(PART_RESULTS)/2_floorplan.odb $(PART_SETTINGS) $(PART_FLOW)/global_place.tcl $(PART_FLOW)/read_registers.tcl $(PART_FLOW)/scan_stitch.tcl $(PART_FLOW)/detail_place.tcl,\
+	  $(PART_ORFS) do-place)
+
+cts-part: place-part
+	$(call stage,cts,$(PART_RESULTS)/3_place.odb $(PART_SETTINGS) $(PART_FLOW)/cts_pre.tcl $(PART_FLOW)/cts_post.tcl,\
+	  $(PART_ORFS) do-cts)
+
+route-part: cts-part
+	$(call stage,route,$(PART_RESULTS)/4_cts.odb $(PART_SETTINGS) $(PART_FLOW)/fastroute.tcl,\
+	  $(PART_ORFS) do-route)
+
+final-part: route-part
+	$(call stage,final,$(PART_RESULTS)/5_route.odb $(PART_SETTINGS),\
+	  $(PART_ORFS) do-final do-gds)
+
+# Abstract of the partition: the LEF, and one Liberty per corner, each corner
+# in a session of its own, from the constraints without their driving cells.
+ABSTRACT = $(PART)/abstract
+abstract-part:
+	$(call stage,abstract,$(PART_RESULTS)/$(ABSTRACT_STAGE).odb $(PART_SDC) $(PART_FLOW)/abstract.tcl,\
+	  $(MAKE) --no-print-directory part-abstract ABSTRACT_STAGE=$(ABSTRACT_STAGE),$(ABSTRACT_STAGE))
+
+.PHONY: part-abstract
+part-abstract:
+	mkdir -p $(ABSTRACT)
+	grep -v set_driving_cell $(PART_SDC) > $(ABSTRACT)/mrc_part.abstract.sdc
+	for corner in slow typ fast; do \
+	  ABSTRACT_DB=$(PART_RESULTS)/$(ABSTRACT_STAGE).odb ABSTRACT_SDC=$(ABSTRACT)/mrc_part.abstract.sdc \
+	  ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_SCAN_FREE=1 \
+	  $(PNR_SESSION) $(PART_FLOW)/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# Timing, area and cell counts of one stage in one mode, on extracted wires
+# once the design is routed.
+REPORT_STAGE ?= 3_place
+REPORT_MODE ?= func
+.PHONY: report-part
+report-part:
+	mkdir -p $(PART)/reports
+	REPORT_DB=$(PART_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=constraints/mrc_part.$(REPORT_MODE).sdc \
+	REPORT_TREE=$(if $(filter 2_% 3_%,$(REPORT_STAGE)),0,1) \
+	REPORT_PARASITICS=$(if $(filter 5_% 6_%,$(REPORT_STAGE)),extract,placement) \
+	  $(PNR_SESSION) $(PART_FLOW)/report.tcl > $(PART)/reports/part_$(REPORT_STAGE)_$(REPORT_MODE).txt
+
+# layout picture of the finished partition
+.PHONY: picture-part
+picture-part:
+	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(PART)/mrc_part.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PART_FLOW)/picture.tcl
+
+# delay of a repeated wire in the top's band, for the port budgets
+.PHONY: wire-delay
+wire-delay:
+	mkdir -p $(PART)/wire
+	for layer in Metal3 Metal5; do \
+	  WIRE_CELL=sg13g2_buf_8 WIRE_STEP=500 WIRE_LAYER=$$layer WIRE_DIR=$(PART)/wire \
+	    openroad -no_init -exit $(PART_FLOW)/wire_delay.tcl | grep 'wire delay'; \
+	done
+
+-include flow/mrc_top/top.mk

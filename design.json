@@ -1,0 +1,63 @@
+{
+  "top": "mrc_top",
+  "files": [
+    "rtl/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.5104,
+      "target_ns": 6.5104
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mrc_tb",
+    "files": [
+      "tb/mrc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=carriers",
+      "+test=skew",
+      "+test=credit",
+      "+test=backpressure",
+      "+test=remotes",
+      "+test=disabled",
+      "+test=config",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mrc_model.py",
+  "macros": [
+    "mrc_part",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mrc_top/config.mk",
+    "sdc": [
+      "constraints/mrc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,65 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = mrc_top
+export DESIGN_NICKNAME = mrc_top
+
+export TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_FLOW := $(TOP_HOME)/flow/mrc_top
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PART_VIEWS ?= $(TOP_HOME)/build/mrc_part/abstract
+
+# design
+export VERILOG_FILES = $(sort $(wildcard $(TOP_HOME)/rtl/*.v))
+export SDC_FILE ?= $(TOP_FLOW)/flow.sdc
+export TOP_SDC := $(SDC_FILE)
+export SDC_SCAN_FREE = 1
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+                         $(PART_VIEWS)/mrc_part.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(PART_VIEWS)/mrc_part_slow.lib
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(PART_VIEWS)/mrc_part_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan: four partitions in a row along the north edge above the top's band
+PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/mrc_part.lef 2>/dev/null)
+export PART_WIDTH = $(word 1,$(PART_SIZE))
+export PART_HEIGHT = $(word 2,$(PART_SIZE))
+export TOP_CHANNEL = 30.24
+export TOP_BAND = 158.76
+export TOP_NORTH_MARGIN = 11.34
+export TOP_WIDTH := $(shell awk 'BEGIN { w = 4 * $(PART_WIDTH) + 3 * $(TOP_CHANNEL); n = int(w / 0.48); if (n * 0.48 < w - 1e-6) n++; printf "%.2f", n * 0.48 }')
+export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_BAND) + $(PART_HEIGHT) + $(TOP_NORTH_MARGIN) }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/grid.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/grid_done.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set band $::env(TOP_BAND)
+set channel $::env(TOP_CHANNEL)
+set centre [expr {$die_width / 2}]
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc place_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc instances_of {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# partitions in a row along the north edge, west to east by name
+set partitions [instances_of $block mrc_part]
+if {[llength $partitions] != 4} {
+  error "expected four mrc_part instances, found [llength $partitions]"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+set index 0
+foreach inst $partitions {
+  set x [snap [expr {$index * ($part_width + $channel)}] 0.48]
+  place_at $inst $x $band R0
+  incr index
+}
+
+# reciprocal tables at the south edge on either side of the centre, pins facing north
+set tables [instances_of $block RM_IHPSG13_1P_256x16*]
+if {[llength $tables] != 2} {
+  error "expected two reciprocal table macros, found [llength $tables]"
+}
+set table_width [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}]
+set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
+set table_gap 120.0
+set west_x [snap [expr {$centre - $table_gap / 2 - $table_width}] 0.48]
+set east_x [snap [expr {$centre + $table_gap / 2}] 0.48]
+place_at [lindex $tables 0] $west_x 0 MX
+place_at [lindex $tables 1] $east_x 0 MX
+
+# rows in the band and in the north margin, where the remote ports' buffers stand
+set part_top [expr {$band + $part_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($part_top * $dbu) && [$box yMax] > round($band * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# keep-outs: the partition row with its channels, and a halo around each table
+proc blockage {block dbu x0 y0 x1 y1} {
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+set table_halo 5.0
+blockage $block $dbu 0 $band $die_width $part_top
+foreach inst $tables {
+  set box [$inst getBBox]
+  blockage $block $dbu [expr {[$box xMin] / double($dbu) - $table_halo}] 0 \
+    [expr {[$box xMax] / double($dbu) + $table_halo}] [expr {[$box yMax] / double($dbu) + $table_halo}]
+}
+
+source $::env(TOP_FLOW)/pins.tcl

@@ -1,0 +1,74 @@
+include = "signoff/mrc_part.limits.toml"
+design = "designs/mrc_part.json"
+
+[files]
+synth = "build/mrc_part/synth/mrc_part.v"
+def = "build/mrc_part/results/6_final.def"
+gds = "build/mrc_part/results/6_final.gds"
+
+# alignment buffers
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# weight store
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# reciprocal tables of the top, for the top's bench in which the partition is tested
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_part.shift.sdc"]
+
+# remote streams, under the top's north ports of the same remotes
+[[timing.port]]
+name = ["rem_*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan outputs in functional mode reach only deselected scan inputs
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every other port: the run to the centre of the strip, with two thirds of the period for outputs
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.1, 1.75]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port in scan shift, from the west edge of the strip to the far end of the east partition
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# each chain segment of the partition ends in a lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each partition segment, toward a neighbour clocked apart"

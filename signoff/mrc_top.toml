@@ -1,0 +1,49 @@
+include = "signoff/mrc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+part_views = "build/mrc_part/abstract"
+
+[files]
+synth = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/1_2_yosys.v"
+def = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/6_final.def"
+gds = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/6_final.gds"
+
+# reciprocal tables of the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# memories inside the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# hardened partition, four instances
+[[macro]]
+name = "mrc_part"
+lef = "$part_views/mrc_part.lef"
+gds = "build/mrc_part/results/6_final.gds"
+lib = { slow = "$part_views/mrc_part_slow.lib", typical = "$part_views/mrc_part_typ.lib", fast = "$part_views/mrc_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chain segments are stitched by placement, after the floorplan"
+
+# one lockup latch ends each chain segment of the top
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the top's segment and the third partition's, whose clocks arrive apart"
