@@ -22,7 +22,20 @@
       "tb/mrc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/capacity",
+      "tests/cases/carriers",
+      "tests/cases/skew",
+      "tests/cases/credit",
+      "tests/cases/backpressure",
+      "tests/cases/remotes",
+      "tests/cases/tags",
+      "tests/cases/wide",
+      "tests/cases/disabled",
+      "tests/cases/config",
+      "tests/cases/reset"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -32,6 +45,8 @@
       "+test=credit",
       "+test=backpressure",
       "+test=remotes",
+      "+test=tags",
+      "+test=wide",
       "+test=disabled",
       "+test=config",
       "+test=reset"

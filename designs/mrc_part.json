@@ -39,11 +39,35 @@
       "tb/mrc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/capacity",
+      "tests/cases/carriers",
+      "tests/cases/skew",
+      "tests/cases/credit",
+      "tests/cases/backpressure",
+      "tests/cases/remotes",
+      "tests/cases/tags",
+      "tests/cases/wide",
+      "tests/cases/disabled",
+      "tests/cases/config",
+      "tests/cases/reset"
+    ],
     "instance": "dut.u_part0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=capacity",
+      "+test=carriers",
+      "+test=skew",
+      "+test=credit",
+      "+test=backpressure",
+      "+test=remotes",
+      "+test=tags",
+      "+test=wide",
+      "+test=disabled",
+      "+test=config",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",
