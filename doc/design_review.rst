@@ -10,7 +10,7 @@ requirement was eased for any fix.
 
 Severity is high where data is lost or corrupted or the sector stops, and medium where a requirement, budget or
 sign-off check is missed without a functional fault. The last column names the testbench run, script or flow run
-that will show each fix. None of them has been run yet.
+that shows each fix. Entries marked planned have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,8 @@ that will show each fix. None of them has been run yet.
      - high
      - Credits follow the least count of elements written over the joined remotes, which reads do not enter.
        R3 adds the count of credits sent.
-     - Run credit, with an assertion that credits equal complete REs (planned)
+     - Run credit: every RE comes out exactly once and in order while the latest remote writes on read edges
+       until the buffers fill (passes in the testbench as run by sign-off)
    * - DR2
      - The reference element reached refi two to three cycles apart for successive REs while the four elements
        of an RE span four cycles. No fixed delay paired them, and half of each carrier's weights used the next
@@ -36,36 +37,38 @@ that will show each fix. None of them has been run yet.
      - high
      - The reference element travels with its carrier and is paired with the RE it belongs to. Since R2 it reaches
        refi 8 edges after its align_go, and the lane pairs it by a fixed delay.
-     - Run workload with four carriers and reference symbols, weights compared with the model bit for bit
-       (planned)
+     - Run workload with both carriers of the one-lane build and reference symbols, weights compared with the
+       model bit for bit through the output (passes in the testbench as run by sign-off)
    * - DR3
      - Carriers 0 and 1 shared lane 0. Adjacent REs of the same lane overwrote a read register or met on one macro
        read port, and REs were lost in ordinary traffic.
      - high
      - A lane serves the carriers whose number modulo LANES equals the lane's, so consecutive REs alternate lanes.
        align_go is at least two cycles apart, and four for the same lane.
-     - Runs carriers and capacity with one to four carriers, with each RE checked (planned)
+     - Runs carriers and capacity with one and two carriers, the most that the one-lane build carries, with each
+       RE checked (passes in the testbench as run by sign-off)
    * - DR4
      - align_go did not depend on out_ready. With out_ready low for 30 cycles about 15 REs reached a merge that
        held one, 14 were lost, and rem_ready did not fall.
      - high
      - A 16-entry output FIFO is added, and its free entries, counted against the REs in flight, gate align_go.
        R4 adds the reservation for read responses.
-     - Run backpressure, with no RE lost and backpressure reaching rem_ready (planned)
+     - Run backpressure, with no RE lost and backpressure reaching rem_ready (passes in the testbench as run by sign-off)
    * - DR5
      - The lowest enabled remote wrote the tag FIFO. Disabled while it led by 30 elements, it left 30 tags to be
        written again, and every later RE carried the tag of the RE 30 places earlier.
      - high
-     - The tag FIFO is written by the first joined remote that delivers an RE not yet in it.
-     - Run remotes, disabling the leading remote during traffic (planned)
+     - The first joined remote that delivers an RE defines its tag. The tag FIFO was later replaced by four
+       start-of-symbol records per partition, written by the same rule.
+     - Run remotes, disabling the leading remote during traffic (passes in the testbench as run by sign-off)
    * - DR6
      - 128 words per remote held only 127 unread elements once the latest remote's element arrived, and a read
        freed its word three cycles later. About 126 elements of skew were absorbed, and more held back the FFT
        block.
      - medium
-     - A two-entry register stage per remote ahead of the write port gives 130 elements per remote. The tag FIFO
-       has 130 entries and rem_ready falls at 130.
-     - Run skew, at 128 elements and at 129 and more (planned)
+     - A register stage per remote ahead of the write port gives 130 elements per remote (three entries for the
+       remotes read last), and rem_ready falls at 130 unread elements.
+     - Run skew, at 128 elements and beyond, and run credit, which checks the 130 exactly (passes in the testbench as run by sign-off)
    * - DR7
      - Alignment counted elements from reset. After a reset in mid-traffic with 100 elements of skew, elements
        100 REs apart were paired for good. A stopped remote froze the sector until a symbol boundary that did not
@@ -74,7 +77,7 @@ that will show each fix. None of them has been run yet.
      - Remotes join at a start of symbol 0, kept elements are checked against the RE's first tag, and a mismatch
        drops the remote and sets REMOTE_MISALIGNED. A disable acts at once. R1 makes the join sector-wide.
      - Run reset with skew, and run remotes with a stopped remote that is then disabled, a remote enabled in
-       traffic and a misplaced start of symbol (planned)
+       traffic and a misplaced start of symbol, and run tags (passes in the testbench as run by sign-off)
    * - DR8
      - Buffer and weight words of a disabled remote were never written, so four-state simulation gave X on
        out_data with out_valid high. A disabled reference remote corrupted all 16 weights of its carrier.
@@ -82,14 +85,15 @@ that will show each fix. None of them has been run yet.
      - A remote that is not joined reads as zero, and a valid bit holds weight and power at zero until the first
        estimate (changed by R6). Estimation is skipped and flagged for a carrier whose reference remote is not
        joined, and no RE of a carrier is sent before its first estimate.
-     - Run disabled, and the four-state simulation script (planned)
+     - Run disabled (passes in the testbench as run by sign-off), and the four-state simulation of the RTL (tests/xcheck), which passes
+       for 400 cycles after reset
    * - DR9
      - The lane clock gate followed the carrier enables. Disabling carriers at a symbol boundary stopped the last
        RE of the previous symbol inside the lane's pipeline, and the merge waited for it forever.
      - high
      - The gate stays open while a carrier of the lane is enabled or any stage or weight write of the lane is
        pending.
-     - Run carriers, disabling and enabling again the carriers of one lane during traffic (planned)
+     - Run carriers, disabling and enabling again the carriers of the lane during traffic (passes in the testbench as run by sign-off)
    * - DR10
      - The top's 20,000 cells and two reciprocal macros (0.40 mm2) did not fit a 130 um band under P1 and P2,
        and the cut beside the centre carries nearly two partitions' buses rather than the 280 wires counted.
@@ -111,8 +115,8 @@ that will show each fix. None of them has been run yet.
      - medium
      - rem_ready paces each remote to one element of a lane every four cycles. align_adv taken from the handshake
        is a stated exception, and the bound is 13 edges nominal and 17 at most.
-     - Latency in all testbench runs (FIGURE max_latency_cycles), and the routed-netlist latency simulation
-       (planned)
+     - Latency in all testbench runs (FIGURE max_latency_cycles 13, 14 after a reset) (passes in the testbench as run by sign-off), and the
+       routed-netlist latency simulation (planned)
    * - DR13
      - Budgets taken from P0 and P3 alone held neither setup at pins away from the middle of the edge (2.36 mm from
        the centre, not 2.1) nor hold in P1 and P2, whose runs are nearly zero. Flat hold slack at the ports went
@@ -129,28 +133,29 @@ that will show each fix. None of them has been run yet.
      - high
      - The top arms a join when the first RE of symbol 7 is read, and all armed remotes join at the common start
        of symbol 0 once each partition with an armed remote shows align_ready.
-     - Run remotes (planned)
+     - Run remotes (passes in the testbench as run by sign-off)
    * - R2
      - A reference element left its partition in the read slot of its reference remote. With the reference
        remotes of two carriers in different slots, the references of successive REs met on the single broadcast
        path.
      - high
      - Each reference element is held to the fixed slot after the fourth remote.
-     - Run workload with a different reference remote per carrier, and run config (planned)
+     - Run config, which moves carrier 0's reference from partition 0 to partition 3 close to a start of
+       symbol, with the two carriers' references in different partitions (passes in the testbench as run by sign-off)
    * - R3
      - Disabling a remote that had stalled while the others filled their buffers raised the least held count by
        up to 129 at once. The partition sent one credit for it, and the sector stayed below the LTE rate.
      - high
      - The partition counts the credits it has sent and sends one per cycle while that count is below the least
        held count.
-     - Run remotes (planned)
+     - Run remotes, disabling a lagging remote while the others hold 130 elements (passes in the testbench as run by sign-off)
    * - R4
      - A read response took a free output entry that the count gating align_go had already promised to an RE in
        flight, and that RE found the FIFO full.
      - high
      - A waiting response reserves an entry in the count that gates align_go and takes the next free entry
        before a new RE.
-     - Run backpressure (planned)
+     - Run backpressure, with configuration reads while the output FIFO is nearly full (passes in the testbench as run by sign-off)
    * - R5
      - The top and the partitions applied a configuration change at the first symbol boundary that each saw. A
        write that arrived between the two was applied at different symbols, and one symbol was combined with
@@ -158,11 +163,11 @@ that will show each fix. None of them has been run yet.
      - high
      - The change is committed with the align_go of one start-of-symbol RE and travels with that RE to the top's
        stages.
-     - Run config (planned)
+     - Run config (passes in the testbench as run by sign-off)
    * - R6
      - The weight valid bit was set when the first estimate was written, in the middle of a remote's first
        reference symbol. The rest of that symbol was combined with old contents of the weight store.
      - high
      - The valid bit is set only at the start of the symbol after the reference symbol in which the weight of
        RB 0 was written.
-     - Run disabled (planned)
+     - Run disabled and run tags (passes in the testbench as run by sign-off)
