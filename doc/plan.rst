@@ -8,10 +8,11 @@ weighted by the conjugate of its estimate, into one normalized stream for the up
 between the FFT block to the north and the framer to the south. Four instances of one hardened partition
 (mrc_part) stand in a row along the north edge and serve four remotes each. The top level (mrc_top) below them
 broadcasts the reference element, sums the four partial sums, normalizes the result and decodes configuration.
+Each partition is built with one combining lane, so the sector carries carriers 0 and 1 of every remote.
 
 What is seen at the ports and registers, the arithmetic, and the outcome of requests that meet are defined in
-*Konin-MRC interface*, which this specification does not repeat. Cell counts and cell areas given here are
-estimates and are marked as such. The first synthesis will replace them with measured figures.
+*Konin-MRC interface*, which this specification does not repeat. Cell counts are measured in synthesis at the slow
+corner. Layout figures that are still estimates are marked as such.
 
 Data flow
 ---------
@@ -19,10 +20,10 @@ Data flow
 Each remote delivers its elements on a valid/ready stream at the north edge, directly above its partition. The
 partition writes them into its alignment buffers, which absorb the skew between remotes, and sends the top one
 credit for each RE that all of its joined remotes hold. The top issues align_go when every partition with a joined
-remote has credit, and all four partitions read that RE in the same cycle. In each partition the lane that serves
-the RE's carrier multiplies the four elements by the conjugates of their weights and adds the products into a
-partial sum. The top adds the four partial sums, divides by the summed weight power through a reciprocal table,
-applies the output scale, and passes the combined element to the framer through a 16-entry output FIFO.
+remote has credit, and all four partitions read that RE in the same cycle. In each partition the lane multiplies
+the four elements by the conjugates of their weights and adds the products into a partial sum. The top adds the
+four partial sums, divides by the summed weight power through a reciprocal table, applies the output scale, and
+passes the combined element to the framer through a 16-entry output FIFO.
 
 On a reference symbol the partition that holds the carrier's reference remote sends that remote's element on
 refo_*, and the top returns it on refi_* to all four partitions. There each remote's element is multiplied by the
@@ -42,7 +43,7 @@ clock                               clk, one domain
 reset                               rst_n, active low, synchronized in the top
 modes                               func and shift
 scan                                eight chains, scan_in[7:0] to scan_out[7:0]
-sizing parameter                    LANES, combining lanes per partition, 2 planned, 1 accepted
+sizing parameter                    LANES, combining lanes per partition, 1 as built, 2 available
 sign-off configurations             signoff/mrc_part.toml and signoff/mrc_top.toml
 =================================== ==================================================================
 
@@ -56,37 +57,49 @@ Partition units
    * - unit
      - function
    * - mrc_align
-     - Contains two alignment macros. Each holds the I and Q of two remotes in 128 words per remote, behind a
-       two-entry register stage per remote, so a remote holds up to 130 elements. Port A writes and alternates
-       between its two remotes on even and odd cycles. Port B reads for the lanes, one remote per cycle after
-       align_go, the first macro's two remotes and then the second's. The tag of each RE is kept in a 130-entry
-       register FIFO, written by the first joined local remote that delivers the RE, and later elements of that
-       RE are checked against it. The unit counts the elements written per remote (reads do not enter the count)
-       and the credits it has sent, and sends one credit per cycle while the credits sent are fewer than the
-       least count over its joined remotes. It drives the join handshake and shows the tag of the next RE on
-       align_head. A remote that is not joined reads as zero. The reference remote's element is held in the refo
-       register to the slot after remote 3, whichever remote it comes from.
+     - Contains two alignment macros. Each holds the I and Q of two remotes in 128 words per remote. Remotes 0
+       and 1 write through a register stage of two entries and remotes 2 and 3 through one of three. A read
+       frees its place when it is issued, and the reads of remotes 2 and 3 are sampled last, so their third
+       entry holds an element meanwhile. Every remote holds up to 130 elements. Port A writes and alternates
+       between its two remotes on even and odd cycles. Port B reads for the lane, one remote per cycle after
+       align_go, the first macro's two remotes and then the second's. Instead of a tag per RE, the unit keeps
+       four start-of-symbol records, each the position and the symbol, ref and carrier fields of an element with
+       sos, written by the first joined local remote that delivers it. Later elements are checked against these
+       records. The first RE of a symbol takes its carrier from its record, and every
+       later RE takes the next carrier in the cyclic order of the enabled carriers. The unit counts the elements
+       written per remote (reads do not enter the count) and the credits it has sent, and sends one credit per
+       cycle while the credits sent are fewer than the least count over its joined remotes. It drives the join
+       handshake and shows the tag of the next RE on align_head. A remote that is not joined reads as zero. The
+       reference remote's element is held in the refo register to the slot after remote 3, whichever remote it
+       comes from.
    * - mrc_lane (LANES copies)
-     - Lane l serves the carriers c with c mod LANES = l. With two lanes, consecutive REs alternate lanes and a
-       lane carries at most two carriers. A lane takes one element per cycle, and the four remotes of one RE take
-       four cycles. It multiplies each element by the conjugate of its weight and sums the products into the
-       RE's partial sum. On a reference symbol it also keeps the RE's elements in a delay line until the broadcast
-       reference element arrives, multiplies them by its conjugate, accumulates per remote, carrier and RB, and at
-       the end of each RB rounds and saturates the sums to 12-bit weights for the weight store.
+     - The one lane serves carriers 0 and 1. With two lanes, lane l would serve the carriers c with c mod 2 = l.
+       The lane takes one element per cycle, and the four remotes of one RE take four cycles. Each element's
+       weight is registered a cycle ahead of it. The four real products of element and conjugate weight are
+       registered apart and summed in the accumulate stage, which holds the RE's partial sum in the psum
+       register. The current weights of each carrier are taken from the prefetched ones at the first RE of an
+       RB. On a reference symbol the lane also keeps the RE's elements in a delay line until the broadcast
+       reference element arrives. The product with its conjugate is formed from three multiplies, and the
+       results are accumulated in a ring of four entries per carrier, one per remote. At the end of each RB the
+       sums are rounded and saturated to 12-bit weights into a buffer of four weights per carrier, from which
+       the weight store is written.
    * - mrc_wstore
-     - Contains four weight macros, one per remote. Word {carrier bit 0, RB} holds the weights of carriers c and
-       c+2, and a write replaces one carrier's half through the bit mask. The weights of RB b+1 are read during
-       RB b together with their power, which is summed over the local remotes and sent on pwr_*. A valid bit per
-       remote and carrier holds weight and power at zero. It is cleared by reset, by the remote's enable and by a
-       drop, and set at the first start of symbol after a reference symbol in which the remote's weight of RB 0
-       of that carrier was written.
+     - Contains four weight macros, one per remote. Word {carrier bit 0, RB} holds the weights of carrier c in
+       its lower half, and with two lanes those of carrier c+2 in its upper half, which a write selects through
+       the bit mask. The macro commands are registered, and prefetches go ahead of writes and are at least six
+       cycles apart. The weights of RB b+1 are read during RB b together with their power, which is summed over the
+       local remotes and sent on pwr_* 14 to 16 edges after the align_go of RB b's first RE. A valid bit per
+       remote and carrier holds weight and power at zero, as *Konin-MRC interface*, section Channel estimation,
+       defines. A write of RB 0 sets a pending bit, which becomes the valid bit when RB 0 is next read.
    * - mrc_part_cfg
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
-       act at once.
-   * - mrc_clock_gate (one per lane)
-     - Gates the lane's clock. The gate is open while a carrier of the lane is enabled or any stage or weight
-       write of the lane is pending, and scan_en is its test enable.
+       act at once. The enables of carriers 2 and 3 are held at zero with one lane.
+   * - mrc_clock_gate (seven per lane)
+     - One gate drives the lane's clock. It is open while a carrier of the lane is enabled or any stage or
+       weight write of the lane is pending. Within the lane, the current weights, the estimate ring and the
+       rounded-weight buffer of each carrier have gates of their own, open only in the cycles that load them.
+       scan_en is the test enable of every gate.
 
 Top units
 ---------
@@ -103,26 +116,34 @@ Top units
        lane is taken from align_head. align_go, align_join, align_arm and align_commit leave one register each
        and drive all four partitions. The unit arms a join when the first RE of symbol 7 is read, or at once
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
-       with align_pend high and then issues that RE with align_join. It issues align_commit with the first
-       start-of-symbol RE that is read at least 8 cycles after a setting marked "symbol" was written.
+       with align_pend high and then issues that RE with align_join.
    * - mrc_ref_bcast
      - Takes the reference element from the partition whose refo_valid is high, registers it once near the
        centre and drives refi_*, which reaches the refi registers of all four partitions in the same cycle.
    * - mrc_combine
-     - Adds the four partial sums of each lane in one cycle, in a tree that follows the floorplan. P0 and P1 are
-       added under P1, P2 and P3 under P2, and the final add is at the centre. The unit sums the power partials
-       of each RB, reads the lane's reciprocal table, multiplies the sum by the gain, and rounds, shifts and
-       saturates the product to 16 bits. psum_commit switches the unit's copy of the carrier enables and
-       OUT_SCALE with its RE.
+     - Contains one normalization pipeline, shared by the lanes. It adds the four partial sums of each RE in one
+       cycle, in a tree that follows the floorplan. P0 and P1 are added under P1, P2 and P3 under P2, and the
+       final add is at the centre. A partial sum enters only with its psum_valid. The unit sums the power
+       partials of each RB per carrier and reads the carrier's reciprocal table, one table per carrier with one
+       lane. The entry is multiplied by OUT_SCALE into the gain two cycles ahead of the RB's first partial sum.
+       The sum is multiplied by the gain in two byte-wide products, rounded, and then shifted and saturated to
+       16 bits into out_data.
    * - mrc_out_merge
      - Holds the 16-entry output FIFO ahead of out_*. Each align_go and each waiting read response reserves one
        entry in the count that gates align_go. A waiting response takes the next free entry before a new RE can,
        and an RE that is not sent frees its entry.
    * - mrc_cfg
      - Decodes configuration packets, holds the register file, drives pcfg_*, collects the status pulses and
-       queues one read response. A RECIP write goes to both reciprocal tables.
+       queues one read response. A RECIP write goes to both reciprocal tables, and a RECIP read comes from the
+       first.
    * - mrc_reset_sync
      - Synchronizes the release of rst_n in two registers, bypassed by test_mode.
+
+A setting marked "symbol" is held in mrc_cfg until it is committed. mrc_align_ctrl issues align_commit with the
+first start-of-symbol RE that is read at least 8 cycles after the write, and the partitions load their working
+copies with that RE. mrc_combine switches its carrier enables when that RE's partial sum carries psum_commit, and
+OUT_SCALE enters the gain of each RB as the RB opens. While no remote is joined, align_commit is issued without
+align_go and applies at once, after every RE read earlier has passed the top's switch of gain and enables.
 
 SRAMs, clock gates and synchronizers are used only through these wrappers:
 
@@ -150,19 +171,20 @@ edge        step
 2           alignment macro write, and the top's credit check into the align_go register
 3 to 6      alignment reads of remotes 0 to 3 sampled, with align_go driving the read enable
 4 to 7      read data registers of remotes 0 to 3
-8           product register of remote 3, and the refo register
-9           psum register, and the top's reference register
+5 to 8      product registers of remotes 0 to 3, and at edge 8 the refo register
+9           psum register, the accumulate stage, and the top's reference register
 10          four-way sum register at the centre, and the refi register in each partition
-11 and 12   multiplication by the gain, two stages
-13          rounding, shift and saturation into the out_data register
+11          multiplication by the gain, in two byte-wide products
+12          rounding
+13          shift and saturation into the out_data register
 =========== ==============================================================================================
 
-Two waits can add to the 13 edges when out_ready is high. An RE waits up to 3 cycles for its lane when the
-previous RE of that lane had another latest remote, and up to 1 cycle for the other lane at the merge. The bound
-of 17 edges therefore has no margin. The pacing of rem_ready keeps the latest remote's elements of one lane four
-cycles apart, and the lane wait then occurs only where the latest remote changes. The testbench measures the
-largest latency over all of its runs. Channel estimation is not on this path, since its weights apply from the
-next symbol.
+With out_ready high, an RE can wait for the lane when the previous RE had another latest remote, because two
+align_go of one lane are at least four cycles apart. The pacing of rem_ready keeps the elements of one lane four
+cycles apart in each remote, so the wait occurs only where the latest remote changes. In the sign-off bench group
+every testbench run measures a largest latency of 13 edges, except the reset run, which resets in mid-traffic and
+measures 14. The bound is 17. Channel estimation is not on this path, since its weights apply from the next
+symbol.
 
 Throughput
 ----------
@@ -173,14 +195,15 @@ A carrier brings 1200 subcarriers in 14 symbols per ms, which is 16.8 million RE
 stream                                       elements per cycle limit per cycle
 ============================================ ================== ========================================
 one carrier of one remote                    0.109375           none
-one remote, four carriers                    0.4375             0.5, from the two-cycle rule
-one lane, two carriers of four remotes       0.875              1
-align_go, REs read per cycle                 0.4375             0.5
-combined output                              0.4375             1
+one remote, two carriers                     0.21875            0.25, from the lane pacing
+the lane, two carriers of four remotes       0.875              1
+align_go, REs read per cycle                 0.21875            0.25
+combined output                              0.21875            1
 ============================================ ================== ========================================
 
-A lane is therefore loaded to 87.5%. The sign-off goal is 109.375 combined REs per carrier per 1000 cycles for
-the lowest carrier, and the two-cycle rule allows up to 125.
+The lane is therefore loaded to 87.5%. The sign-off goal is 109.375 combined REs per carrier per 1000 cycles for
+the lowest carrier. The four-cycle spacing of align_go allows up to 125, and the capacity run measures 125 in the
+sign-off bench group.
 
 Memories
 --------
@@ -213,9 +236,9 @@ Clock
 There is one clock domain. clk enters on the west edge and a trunk runs along the band to the four partitions'
 clock pins and to the top's registers. Each partition contains its clock tree, and its insertion delay is read
 from its timing views. The top's tree is balanced against those delays, so that top registers and partition
-registers at the same boundary see the clock together. The only gated clocks are those of the lanes, each behind
-its mrc_clock_gate. Paths between the partitions and the top are timed flat with extracted parasitics of both
-levels as well as against the budgets.
+registers at the same boundary see the clock together. The only gated clocks are in the lanes, behind the seven
+mrc_clock_gate of each lane. Paths between the partitions and the top are timed flat with extracted parasitics of
+both levels as well as against the budgets.
 
 Reset
 -----
@@ -241,7 +264,7 @@ between two clock trees is safe against hold whatever their skew. The segments o
 one register. In the RTL the partition's scan_out is tied low and its scan_in is unread until the chains are
 inserted.
 
-scan_en enables shift in all scan registers and is the test enable of the lane clock gates, and gated lanes shift
+scan_en enables shift in all scan registers and is the test enable of every clock gate, and gated registers shift
 as well. test_mode bypasses the reset synchronizer, so that rst_n controls reset directly during test. The SRAMs are
 not in the chains, and their BIST inputs are tied off.
 
@@ -280,13 +303,13 @@ The budgets of the ready signals follow their streams. The configuration input i
 it from across the die.
 
 Partition ports are budgeted once for all four placements, since the instances are identical and unrotated. The
-maximum delays of a pin come from the farther of P0 and P3 at that pin's offset along the edge. The farthest pin,
-at the west end of P0's cluster, is about 2.15 mm from the centre of the strip. The minimum delays come from the
-nearer of P1 and P2 with no wire, so hold is repaired inside the partition for its shortest placement. A partition
-output register has about a third of the period to reach its pin, and the top keeps the rest for the run to the
-centre. Inputs land in registers, with two exceptions that each save a cycle. align_go drives the read enables of
-the alignment macros directly, and align_adv is registered from the rem_valid and rem_ready of the same cycle.
-Flat timing reports, for each partition port, the flat slack beside the budgeted slack.
+maximum delays of a pin come from the farther of P0 and P3 at that pin's offset along the edge. At the first
+one-lane outline the farthest pin, at the west end of P0's cluster, is about 2.0 mm from the centre of the strip.
+The minimum delays come from the nearer of P1 and P2 with no wire, so hold is repaired inside the partition for
+its shortest placement. A partition output register has about a third of the period to reach its pin, and the top
+keeps the rest for the run to the centre. The exceptions to registered partition ports are listed in *Konin-MRC
+interface*, section Partition ports, and each of them saves a cycle. The budgets are derived again for every
+partition outline. Flat timing reports, for each partition port, the flat slack beside the budgeted slack.
 
 Floorplan
 ---------
@@ -299,24 +322,32 @@ and the top routes no signal over them. All east-west connections of the top the
 Partition core
 ~~~~~~~~~~~~~~
 
-The partition core is sized from its cells and macros at the specification's utilization of 62%.
+The partition outline is derived from the synthesized netlist. The standard-cell area without scan, the growth
+when every register becomes a mux-D scan flip-flop, and the six macros are divided by the specification's
+utilization of 62%. The height of 1100 um is kept, and the core width follows, rounded up to the 0.48 um site. The
+figures below are the first estimate for one lane, and the layout run of the one-lane netlist replaces them.
 
-======================================== ===================================== =============
-item                                     basis                                 area (mm2)
-======================================== ===================================== =============
-standard cells, with scan (estimate)     26,000 cells at 17 um2                0.442
-macros                                   2 x 0.0963 + 4 x 0.0708               0.476
-core needed at 62%                       (0.442 + 0.476) / 0.62                1.481
-core chosen                              2800 sites by 292 rows,               1.483
-                                         1344.00 x 1103.76 um
-======================================== ===================================== =============
+======================================== ============================================ ===============
+item                                     basis                                        area (um2)
+======================================== ============================================ ===============
+standard cells without scan              synthesis of the 21,355-cell netlist         332,682
+scan flip-flops                          3,340 registers, each 14.515 um2 larger      48,480
+macros                                   2 x 96,267 + 4 x 70,850                      475,933
+core needed at 62%                       (332,682 + 48,480 + 475,933) / 0.62          1,382,411
+core chosen                              2639 sites by 289 rows,                      1,383,790
+                                         1266.72 x 1092.42 um
+======================================== ============================================ ===============
 
-The chosen core is at 61.9% utilization. Its width balances two needs. The strip must be at least 4:1, which
-requires partitions of at least 1.29 mm, and a narrower partition gives a smaller strip. At 1344 um the strip is
-8% beyond 4:1, and the centre of the partition keeps about 430 um of width between the macro columns. The outline
-equals the core, because the partition has no power ring and its pins lie on the outline. A margin of one row and
-four sites around the core would add 0.061 mm2 to the strip and leave 0.1% of the area limit. The outline is fixed
-at RTL freeze from the measured cell area.
+The chosen core is at 61.9% utilization. The core is inset from the outline by four sites at the west and east
+edges and by about one row at the south and north edges, which gives an outline of 1270.56 x 1100 um. The pins lie
+on the outline, and the partition has no power ring. The width must stay within two limits set by the strip. It
+must be at least 1247.42 um for the strip to keep 4:1, and at most 1355.16 um for the strip to stay within
+7 mm2. If the layout run needs less area than estimated, the width stays at 1247.42 um or more and the
+utilization falls below 62%.
+
+With two lanes the netlist needed an outline of 1621.44 x 1100 um at the same utilization (runs record "Final
+outline"), and the strip would have been 6576.48 x 1270.10 um, 8.35 mm2, over the specification's 7 mm2. The
+partition is therefore built with one lane.
 
 The six macros are rotated and stand as columns, three at the west side and three at the east side, each with
 its pin edge facing the centre of the partition. The alignment macros form the outer columns and stand against the
@@ -325,7 +356,8 @@ the east. Of the two weight-store columns on each side, one stands against the s
 the north edge, so that each pin edge faces open rows for most of its length. A channel of 40 um between adjacent
 columns holds the input and read data registers of the column whose pins face it. Signals from the outer columns
 reach the centre on Metal5 over the inner ones. The lanes and the estimation logic sit between the inner columns,
-and the south pins are clustered at the middle of the south edge at a pitch of 0.48 um.
+which leave about 357 um of width at the one-lane outline, and the south pins are clustered at the middle of the
+south edge at a pitch of 0.48 um.
 
 Strip
 ~~~~~
@@ -334,11 +366,11 @@ The band is set by its widest cut, just west or east of the centre logic. There 
 in the two horizontal layers, with P0's partial sums already added to P1's under P1.
 
 ============================================================ =======
-wires at the widest cut                                      count
+wires at the widest cut, one lane                            count
 ============================================================ =======
-partial sums of P0 plus P1, I and Q, two lanes               128
-tag, valid, first and commit of both lanes                   22
-power partials of P0 and P1                                  120
+partial sums of P0 plus P1, I and Q                          64
+tag, valid, first and commit                                 11
+power partials of P0 and P1                                  60
 refo_* of P0 and P1                                          70
 refi_*                                                       35
 align_adv, active, pend, ready and head of P0 and P1         24
@@ -347,35 +379,34 @@ pcfg_* inputs of P0 and P1                                   64
 pcfg_* outputs of P0 and P1                                  24
 scan, from P1 to the top and from P3 back to the west edge   16
 clock, reset, scan_en and test_mode                          4
-total                                                        511
+total                                                        376
 ============================================================ =======
 
-At the technology LEF's pitch of 0.42 um on Metal3 and Metal5, 511 wires fill 107 um of band height if all tracks
-are used. The cells in the band and the repeaters need about 30% of those tracks, which gives 153 um. The band is
-42 rows, 158.76 um, and the buses then take 68% of the horizontal tracks. The top's flow must set the horizontal
-tracks of Metal3 and Metal5 to 0.42 um. The kit's default track grid places them at 0.48 um, at which the band
-would need 47 rows and the strip would exceed 7 mm2. The top's logic of 20,000 cells (estimate) and its two
-reciprocal macros cover 0.396 mm2 of the band's 0.868 mm2, which is 46% utilization.
+The band is 42 rows high. The top's flow sets the horizontal tracks of Metal3 and Metal5 to 0.42 um, in place of
+the kit's default of 0.48 um. The router keeps about half of Metal3 and a sixth of Metal5 for the cells' own
+wiring, and a cut of the band then carries about 510 long wires (runs record "Top global route"). The 376 wires
+take 74% of them. If the adds of P0 and P1 are placed at the centre instead of under P1, the partial sums of P0
+and P1 cross separately and the cut carries 447 wires, 88% of its capacity. The top's own logic and its two
+reciprocal macros cover 0.278 mm2 before scan insertion, which is 34% of the band's 0.821 mm2.
 
 ================================ ======================================== ====================
 item                             basis                                    value
 ================================ ======================================== ====================
 channel between partitions       63 sites, within the specification's 40  30.24 um
-strip width                      4 x 1344.00 + 3 x 30.24 um               5466.72 um
-north gap                        room for the wires to the north pins     5.04 um
-strip height                     1103.76 + 158.76 + 5.04 um               1267.56 um
-strip area                       5466.72 x 1267.56 um                     6.929 mm2
-area margin                      7 mm2 less the strip area                0.071 mm2, 1.0%
-aspect ratio                     5466.72 / 1267.56                        4.31:1
+band                             42 rows of 3.78 um                       158.76 um
+north margin                     pin stubs and two rows of port buffers   11.34 um
+strip width                      4 x 1270.56 + 3 x 30.24 um               5172.96 um
+strip height                     158.76 + 1100 + 11.34 um                 1270.10 um
+strip area                       5172.96 x 1270.10 um                     6.570 mm2
+area margin                      7 mm2 less the strip area                0.430 mm2, 6.1%
+aspect ratio                     5172.96 / 1270.10                        4.07:1
+aspect margin                    strip width less 4 x 1270.10 um          92.56 um, 1.8%
 ================================ ======================================== ====================
 
-The strip has no core margin. The gap between the partitions and the north edge holds the top's wires from its
-rem_* pins down to the partition pins. P0 and P3 abut the west and east edges, and the channels hold no cells.
-
-The margin rests on the cell estimate. One row of partition height adds 0.021 mm2 to the strip, and the
-partition's cell area can grow by about 10,800 um2 (2.4%, about 630 cells) before the strip reaches 7 mm2. If the
-first synthesis needs more, the channels can narrow (each 10 um off the three channels saves 0.038 mm2) or LANES
-can go to 1.
+The strip has no core margin. The north margin holds the top's wires from its rem_* pins down to the partition
+pins and the buffers of the remote ports. P0 and P3 abut the west and east edges, and the channels hold no cells.
+The aspect ratio leaves less margin than the area. Each row added to the band or the north margin needs 15.12 um
+more strip width for 4:1, so the margin allows six more rows.
 
 The centre logic (the final adds, normalization, mrc_out_merge, mrc_cfg, mrc_align_ctrl and the reference
 register) sits under the inner halves of P1 and P2, and the adds of P0 and P1, and of P2 and P3, sit under P1 and
@@ -441,32 +472,40 @@ TopMetal2        16 mA/um
 Sizes
 -----
 
-============================ ================== ====================================================
-level                        cells (estimate)   note
-============================ ================== ====================================================
-mrc_part                     26,000             four instances
-mrc_top, own logic           20,000
-whole block                  124,000            with 26 macros
-============================ ================== ====================================================
+Cells are counted in synthesis at the slow corner, macros included.
 
-Cells are counted at the first synthesis, and LANES is then set to the value that comes nearest the partition
-estimate. One lane carries carriers 0 and 1 only and removes about a third of a partition's cells.
+============================== =================== ===============================================================
+level                          cells               source
+============================== =================== ===============================================================
+mrc_part, first RTL, one lane  31,813              first synthesis at the slow corner
+mrc_part, first RTL, two lanes 48,101              first synthesis at the slow corner
+mrc_part, as built, one lane   21,355 to 21,490    synthesis at the slow corner after the reductions
+mrc_part, reduced, two lanes   34,711 to 34,900    the runs table, layout runs of the partition
+mrc_top, own logic             about 16,070        synthesis at the slow corner, with 1,793 registers and the two
+                                                   reciprocal macros
+whole block                    about 101,500       four partitions of 21,355 cells and the top, with 26 macros
+============================== =================== ===============================================================
+
+The first RTL exceeded the planned 26,000 cells per partition at either size. The alignment unit then replaced its
+130-entry tag FIFO with the four start-of-symbol records, and the lane and the weight store were reduced. One lane
+comes nearest the planned size, it is accepted by *Konin-MRC requirements*, section Size, and it keeps the strip
+within 7 mm2 (see Floorplan).
 
 Verification
 ------------
 
 The reference model and *Konin-MRC interface* come before the RTL. The top-level testbench checks all outputs
-against the model, and its runs are the following.
+against the model, and its runs are the following. Every run uses carriers 0 and 1.
 
 ============= ========================================================================================
 run           content
 ============= ========================================================================================
-workload      16 remotes, four carriers at the LTE rate with reference symbols and a different reference
+workload      16 remotes, both carriers at the LTE rate with reference symbols and a different reference
               remote per carrier, which prints FIGURE max_latency_cycles and gives the activity for power
 capacity      all remotes offer an element in every cycle, which prints FIGURE carrier_re_per_kcycle for
               the lowest carrier
-carriers      one, two, three and four carriers with bursts, and the carriers of one lane disabled and
-              enabled again during traffic
+carriers      one and two carriers with bursts, and each carrier disabled and enabled again during
+              traffic
 skew          a skew of 128 elements at the LTE rate with rem_ready falling only for the two-cycle rule and
               the lane pacing, then 129 and more
 credit        the latest remote writing on the same edges as the reads until the buffers are full, with an
@@ -474,21 +513,27 @@ credit        the latest remote writing on the same edges as the reads until the
 backpressure  out_ready held low in bursts during full traffic with read responses, and no RE lost
 remotes       remotes enabled and disabled in traffic, including the leading remote, a stalled remote, a
               remote that is alone in its partition, and a misplaced start of symbol
+tags          misplaced and mismatched starts of symbol, in leading and trailing remotes, and a reference
+              remote lost inside an RB
+wide          RB_COUNT of 25 and 100 besides 6
 disabled      remotes disabled from reset, a disabled reference remote, and the first reference symbol of a
               newly enabled remote
 config        configuration writes and reads during traffic, including changes of the reference remote
 reset         reset in mid-traffic with skew, and a transfer in the first cycle after release
 ============= ========================================================================================
 
-The project's own scripts cover a scan shift simulation through all eight chains, a four-state simulation in which
-no control output is unknown after reset, flat timing across both levels, and latency and reference arrival in a
-simulation of the routed netlist.
+All twelve runs pass in the sign-off bench group, at the top level and for the partition in place. The project's
+own scripts cover a scan shift simulation through all eight chains, a four-state simulation in which no control
+output is unknown after reset, flat timing across both levels, and latency and reference arrival in a simulation
+of the routed netlist.
 
 Risks
 -----
 
 * The read data of the alignment and weight macros takes 80% of the period at the slow corner.
-* The strip's area rests on the estimated cell area of the partition and leaves 1.0% of margin.
-* The band's height is set by routing. The cells of the centre logic compete with the buses for Metal3 under the
-  widest cut, which the first global route of the top must confirm.
-* The latency bound has no margin in its worst case.
+* The layout runs recorded so far used the two-lane netlist. The one-lane outline is a first estimate, and its
+  width must stay between the limits given in Floorplan, with 1.8% of aspect margin.
+* The band's height is set by routing. The first global routes of the top, on the two-lane buses with the
+  four-way add at the centre, stopped with congestion beside the centre (runs record "Top global route").
+* The four-way sum at the centre takes its inputs from the end partitions. On the two-lane abstract it missed
+  setup by 0.352 ns after placement (runs record "Top on the partition's abstract").
