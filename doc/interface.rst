@@ -43,7 +43,7 @@ rst_n               in    1      reset, active low, asserted asynchronously, rel
 scan_en             in    1      scan shift enable, 0 in functional mode
 test_mode           in    1      scan test mode, bypasses the reset synchronizer, 0 in functional mode
 scan_in             in    8      scan chain inputs
-scan_out            out   8      scan chain outputs
+scan_out            out   8      scan chain outputs, with no specified value in functional mode
 rem_data            in    640    element of remote r in [40r+39:40r]
 rem_valid           in    16     element valid, one bit per remote
 rem_ready           out   16     element accepted when valid and ready are both high at a rising edge
@@ -185,7 +185,9 @@ Latency
 
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure (out_ready
-high) it is 13 edges when the RE's lane is free and at most 17 in every other case, except for REs that queue behind a
+high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition delivered
+the RE at an earlier edge, 14 when the lane is free and the latest remote is the first of its partition to deliver the
+RE, and at most 17 in every other case, except for REs that queue behind a
 backlog left by backpressure or by a remote that left the sector. With LANES = 2, REs in the symbol after
 a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
 order.

@@ -219,9 +219,9 @@ class Case:
         self.model(kind='write', at=lo, address=m.ADDR_REMOTE_EN, value=remotes_after,
                    apply_from=lo)
 
-    def carrier_plan(self, mask):
+    def carrier_plan(self, mask, first=1, last=None):
         # one CARRIER write in the symbol ahead of every change of the stream's carriers or RBs
-        for index in range(1, len(self.symbols)):
+        for index in range(first, len(self.symbols) if last is None else last):
             word = self.carrier_word(index)
             if word == self.carrier_word(index - 1):
                 continue
@@ -250,6 +250,22 @@ class Case:
         self.model(kind='write', at=lo, address=m.ADDR_RECIP + best, value=new_value,
                    apply_from=lo)
         return best
+
+    def carry_scale(self, first, last, near):
+        # an OUT_SCALE whose gain, for a table entry in use, takes a carry out of bit 8 of the low
+        # byte's product
+        used = [a for a, uses in self.address_use().items() if any(first <= i < last for i in uses)]
+        best = None
+        for scale in range(near, near + 8192):
+            hits = [a for a in used if (self.recip[a] * scale) & 0xFFFF < 256 and
+                    (self.recip[a] * (scale & 0xFF)) >> 8 & 1]
+            if hits and (best is None or len(hits) > len(best[1])):
+                best = (scale, hits)
+            if best and len(best[1]) >= 3:
+                break
+        if best is None:
+            raise ValueError('%s: no carrying scale near %d' % (self.name, near))
+        return best[0]
 
     def address_use(self):
         model = m.Model(self.stream, self.channel)
@@ -398,7 +414,8 @@ def workload():
 
 
 def capacity():
-    case = Case('capacity', subframes(2), 102)
+    # the sector joins on a reference symbol, so the settings committed at once estimate it
+    case = Case('capacity', subframes(2, refs=(0, 7)), 102)
     case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_FULL)
@@ -415,10 +432,26 @@ def carriers():
 
     case = Case('carriers', subframes(3, masks), 103)
     case.random_delays(0, 6)
+
+    # remote 13, alone in partition 3 and the latest of the sector, defines the tags there
+    delays = list(case.delays)
+    delays[12] = 0
+    delays[13] = 100
+    case.set_delays(delays)
+    enabled = without(ALL, 14, 15)
     case.bench('latency', arg=1)
-    case.setup(ALL)
+    case.setup(enabled)
     case.bench('rate', arg=RATE_BURST)
-    case.carrier_plan(ALL)
+    case.carrier_plan(ALL, last=8)
+
+    # Remote 12 rejoins 100 elements ahead of remote 13, on symbols of 72 REs, so it defines the
+    # start of symbol 1 beyond the front of its partition.
+    others = without(enabled, 12)
+    case.disable_at(others, case.sos(0, 8) + 30, others)
+    case.enable_at(enabled, case.sos(0, 11) + 50, others)
+    case.carrier_plan(ALL, first=8, last=29)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 1) + 30, ALL)
+    case.carrier_plan(ALL, first=29)
     case.read_at(m.ADDR_CARRIER, case.sos(2, 9) + 30, ALL)
     return case, 60000
 
@@ -530,6 +563,9 @@ def remotes():
     case.bench('rate', arg=RATE_LTE)
     joined = without(joined, 13)
 
+    # remote 3 trails every joined remote when it rejoins, so the join waits for its first element
+    case.bench('delay', T_POS, case.sos(0, 11), joined, mask=1 << 3, arg=56)
+
     # the reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4
     # is armed, and take part in it
     for r in (1, 8, 12):
@@ -538,6 +574,7 @@ def remotes():
     case.bench('latency', T_POS, case.sos(0, 11), joined, arg=1)
     joined |= (1 << 3) | (1 << 4)
     case.read_at(m.ADDR_JOINED, case.sos(1, 0) + 60, joined)
+    case.bench('delay', T_POS, case.sos(1, 0) + 90, joined, mask=1 << 3, arg=case.delays[3])
 
     # remote 2 drops a sample, so its next start of symbol is misplaced
     case.bench('latency', T_POS, case.sos(1, 1) + 20, joined, arg=0)
@@ -573,17 +610,17 @@ def remotes():
 
 def tags():
     case = Case('tags', subframes(3), 111, refs=(0, 5, 10, 15))
-    case.set_delays([0, 6, 12, 18, 2, 40, 8, 14, 0, 10, 16, 22, 4, 26, 30, 9])
+    case.set_delays([7, 6, 12, 18, 2, 40, 8, 14, 0, 10, 16, 22, 4, 26, 30, 9])
     case.bench('latency', arg=1)
     joined = ALL
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
 
     # symbol, carrier and ref fields off the start of symbol change nothing, in leaders as well
-    case.harmless(0, case.sos(0, 2) + 31, TAG_SYMBOL_LSB)
-    case.harmless(0, case.sos(0, 2) + 40, 0x01)
-    case.harmless(0, case.sos(0, 2) + 52, TAG_REF)
-    case.harmless(0, case.sos(0, 3) + 21, TAG_REF)
+    case.harmless(1, case.sos(0, 2) + 31, TAG_SYMBOL_LSB)
+    case.harmless(1, case.sos(0, 2) + 40, 0x01)
+    case.harmless(1, case.sos(0, 2) + 52, TAG_REF)
+    case.harmless(1, case.sos(0, 3) + 21, TAG_REF)
     case.harmless(8, case.sos(0, 3) + 64, TAG_REF | TAG_SYMBOL_LSB)
     case.harmless(12, case.sos(0, 4) + 11, 0x02)
     case.harmless(7, case.sos(0, 4) + 70, 0x3C)
@@ -595,8 +632,14 @@ def tags():
     # a start of symbol with another symbol number in remote 14, which trails remote 12
     case.drop_by_tag(14, case.sos(0, 5), TAG_SYMBOL_LSB, joined)
     joined = without(joined, 14)
+
+    # misplaced starts of symbol in remotes 6 and 7, which trail remote 4 and hold REs ahead of them
+    case.drop_by_tag(6, case.sos(0, 6) + 30, TAG_SOS, joined)
+    joined = without(joined, 6)
+    case.drop_by_tag(7, case.sos(0, 8) + 40, TAG_SOS, joined)
+    joined = without(joined, 7)
     case.read_at(m.ADDR_STATUS, case.sos(0, 12) + 50, joined)
-    joined |= (1 << 9) | (1 << 10) | (1 << 11) | (1 << 14)
+    joined |= (1 << 6) | (1 << 7) | (1 << 9) | (1 << 10) | (1 << 11) | (1 << 14)
     case.read_at(m.ADDR_JOINED, case.sos(1, 1) + 40, joined)
     case.write_at(m.ADDR_STATUS, 0x1FFFFF, case.sos(1, 1) + 80, joined)
 
@@ -612,8 +655,14 @@ def tags():
     # remote 13 leaves in the middle of that reference symbol as well
     case.drop_by_tag(13, case.sos(1, 3) + 70, TAG_SOS, joined)
     joined = without(joined, 13)
+
+    # remote 0 trails remote 1, remote 15 trails remote 12
+    case.drop_by_tag(0, case.sos(1, 5) + 30, TAG_SOS, joined)
+    joined = without(joined, 0)
+    case.drop_by_tag(15, case.sos(1, 6) + 60, TAG_SOS, joined)
+    joined = without(joined, 15)
     case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
-    joined |= (1 << 2) | (1 << 5) | (1 << 13)
+    joined |= (1 << 0) | (1 << 2) | (1 << 5) | (1 << 13) | (1 << 15)
     case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(2, 6) + 50, joined)
     return case, 60000
@@ -674,8 +723,14 @@ def config():
     refs = (0, 5, 10, 15)
     case = Case('config', subframes(3), 109, refs=refs)
     case.random_delays(0, 12)
+
+    # remotes 0 and 1 trail every other remote together, so the later one finds the tag of its RE in
+    # the pair register, delivered by the other one edge before
+    delays = list(case.delays)
+    delays[0] = delays[1] = 20
+    case.set_delays(delays)
     case.bench('latency', arg=1)
-    case.setup(ALL)
+    case.setup(without(ALL, 2, 3))
     case.bench('rate', arg=RATE_LTE)
 
     case.reads_at([m.ADDR_ID, m.ADDR_REMOTE_EN, m.ADDR_CARRIER, m.ADDR_REF_REMOTE,
@@ -684,7 +739,8 @@ def config():
 
     # two writes ahead of one start of symbol, the last applies
     case.write_at(m.ADDR_OUT_SCALE, 700, case.sos(0, 5) + 40, ALL)
-    case.write_at(m.ADDR_OUT_SCALE, 3300, case.sos(0, 5) + 80, ALL)
+    scale = case.carry_scale(case.sos(0, 6), case.sos(0, 8), 3300)
+    case.write_at(m.ADDR_OUT_SCALE, scale, case.sos(0, 5) + 80, ALL)
     case.write_at(m.ADDR_WEIGHT_SHIFT, 16, case.sos(0, 7) + 50, ALL)
     case.read_at(m.ADDR_OUT_SCALE, case.sos(0, 8) + 50, ALL)
 
@@ -738,12 +794,18 @@ def config():
 
 
 def reset():
-    case = Case('reset', subframes(2), 110)
-    case.random_delays(0, 100)
+    # carriers 0 and 1 take their references from partition 3, which runs alone at first
+    case = Case('reset', subframes(4), 110, refs=(12, 14, 10, 15))
+    case.random_delays(0, 60)
+    delays = list(case.delays)
+    delays[9] = 100
+    case.set_delays(delays)
     case.bench('latency', arg=1)
-    case.setup(ALL)
+    case.setup(0xF000)
     case.bench('rate', arg=RATE_LTE)
-    cut = case.sos(0, 8) + 50
+    case.enable_at(ALL, case.sos(0, 1) + 50, 0xF000)
+
+    cut = case.sos(1, 8) + 50
     case.bench('latency', T_POS, cut - 40, ALL, arg=0)
     case.bench('reset', T_POS, cut, ALL, word0=header(1, m.ADDR_OUT_SCALE),
                word1=case.out_scale)
@@ -760,17 +822,24 @@ def reset():
     case.write_now(m.ADDR_WEIGHT_SHIFT, case.weight_shift)
     case.bench('wait_cfg')
     case.bench('latency', arg=1)
-    value_at = case.sos(0, 12) + 50
-    hi2 = case.sos(1, 0) - 20
+
+    # Remote 9, the latest, joins alone in partition 2, so that partition gives the tags of the
+    # sector while partitions 0 and 1 have no remote joined.
+    value_at = case.sos(1, 12) + 50
+    hi2 = case.sos(2, 0) - 20
     lo, hi = case.window(value_at)
-    enabled = without(ALL, 1, 2, 3, 4, 8, 10, 11)
+    enabled = (1 << 9) | 0xF000
     case.bench('write', T_POS, value_at, ALL, lo, hi, hi2, word0=header(1, m.ADDR_REMOTE_EN),
                word1=enabled)
     case.model(kind='write', at=case.quiet_at, address=m.ADDR_REMOTE_EN, value=enabled,
                apply_from=case.quiet_at, join_hint=hi2)
-    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, ALL)
-    case.read_at(m.ADDR_REMOTE_EN, case.sos(1, 4) + 50, ALL)
-    return case, 40000
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, enabled)
+
+    # partitions 0 and 1 join a subframe later, armed by the start of symbol 7 that remote 9 delivers
+    case.enable_at(enabled | 0x00FF, case.sos(2, 3) + 50, enabled)
+    case.read_at(m.ADDR_REMOTE_EN, case.sos(2, 4) + 50, enabled)
+    case.read_at(m.ADDR_JOINED, case.sos(3, 2) + 50, ALL)
+    return case, 60000
 
 
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,

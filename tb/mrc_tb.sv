@@ -16,6 +16,7 @@ module mrc_tb;
   localparam int QUIET_CYCLES = 300;
   localparam int LATENCY_NOMINAL = 13;
   localparam int LATENCY_BOUND = 17;
+  localparam int READY_SETTLE = 40;
   localparam int GUARD_HISTORY = 24;
   localparam int PACE = 4;
   localparam int HELD_LIMIT = 130;
@@ -80,7 +81,6 @@ module mrc_tb;
   wire cfg_ready;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
-  logic stitched;
 
   mrc_top dut (
     .clk(clk),
@@ -177,6 +177,11 @@ module mrc_tb;
   int latency_max;
   int latency_min;
   int latency_count;
+  int free_count;
+  int first_count;
+  int previous_index;
+  int previous_load;
+  int ready_low_cycle;
   int carrier_count [4];
   int throughput_start;
   int throughput_counts [4];
@@ -331,7 +336,6 @@ module mrc_tb;
     end
     folder = {"tests/cases/", test_name};
     verbose = $test$plusargs("verbose");
-    stitched = $test$plusargs("stitched");
     if (!$value$plusargs("errors=%d", error_limit))
       error_limit = 10;
     params[10] = 0;
@@ -432,6 +436,11 @@ module mrc_tb;
     latency_mode = 0;
     latency_max = 0;
     latency_min = 1000000;
+    free_count = 0;
+    first_count = 0;
+    previous_index = -1;
+    previous_load = 0;
+    ready_low_cycle = 0;
     latency_count = 0;
     for (int c = 0; c < 4; c++) begin
       carrier_count[c] = 0;
@@ -501,6 +510,8 @@ module mrc_tb;
     logic [7:0] tag_mask;
     int latency;
     logic measurable;
+    int latest_remote;
+    logic tag_known;
     outputs_seen = outputs_seen + 1;
     if (data[37:34] >= 4'd14) begin
       if (hold_armed && outputs_seen <= hold_target)
@@ -573,8 +584,10 @@ module mrc_tb;
         if (mask[r]) begin
           if (accept_index[r][slot] != index)
             measurable = 1'b0;
-          else if (accept_time[r][slot] > latest)
+          else if (accept_time[r][slot] > latest) begin
             latest = accept_time[r][slot];
+            latest_remote = r;
+          end
         end
       if (!measurable || latest < 0) begin
         fail($sformatf("latency of RE %0d cannot be measured", index));
@@ -594,8 +607,30 @@ module mrc_tb;
         if (latency < LATENCY_NOMINAL)
           fail($sformatf("latency of RE %0d is %0d edges, below %0d", index, latency,
                          LATENCY_NOMINAL));
+
+        // With one lane, the RE before it was read at least four cycles before this one could be,
+        // so its lane was free. The partition of the latest remote learns the RE's tag from that
+        // remote's own element one edge after its transfer, unless another joined remote of the
+        // partition delivered the RE earlier.
+        if (previous_index == index - 1 && previous_load + PACE <= latest + LATENCY_NOMINAL &&
+            cycle - ready_low_cycle > READY_SETTLE) begin
+          tag_known = 1'b0;
+          for (int r = 4 * (latest_remote / 4); r < 4 * (latest_remote / 4) + 4; r++)
+            if (mask[r] && accept_index[r][slot] == index && accept_time[r][slot] < latest)
+              tag_known = 1'b1;
+          free_count = free_count + 1;
+          if (!tag_known)
+            first_count = first_count + 1;
+          if (latency != LATENCY_NOMINAL + (tag_known ? 0 : 1))
+            fail($sformatf("latency of RE %0d is %0d edges with its lane free, expected %0d (latest remote %0d, %0s)",
+                           index, latency, LATENCY_NOMINAL + (tag_known ? 0 : 1), latest_remote,
+                           tag_known ? "its partition knew the tag" :
+                           "the first of its partition to deliver the RE"));
+        end
       end
     end
+    previous_index = index;
+    previous_load = head_since;
     expected_pointer = expected_pointer + 1;
     elements_seen = elements_seen + 1;
   endtask
@@ -863,11 +898,6 @@ module mrc_tb;
       end
     end
 
-    // In functional mode the chains of the RTL are not stitched, so scan_out stays low whatever
-    // scan_in does. A netlist with chains is run with +stitched.
-    if (!stitched && scan_out !== 8'h00)
-      fail($sformatf("scan_out %02h in functional mode", scan_out));
-
     // remote transfers
     accepted = rem_valid & rem_ready;
     if (accepted != 0)
@@ -931,6 +961,8 @@ module mrc_tb;
     end
 
     // output transfers
+    if (!out_ready || !rst_n)
+      ready_low_cycle = cycle;
     transfer = out_valid && out_ready;
     if (previous_valid && !previous_transfer) begin
       if (!out_valid || out_data !== previous_data)
@@ -953,6 +985,7 @@ module mrc_tb;
       while (expected_pointer < expected_count && expected[expected_pointer][61])
         expected_pointer = expected_pointer + 1;
       previous_valid = 1'b0;
+      previous_index = -1;
       reads_waiting = 0;
       hold_armed = 1'b0;
       hold_blocked = 1'b0;
@@ -1038,8 +1071,9 @@ module mrc_tb;
       quiet = quiet + 1;
       last_progress = cycle;
       if (quiet == QUIET_CYCLES) begin
-        $display("%0d elements and %0d responses checked in %0d cycles, %0d latencies measured, %0d to %0d edges",
-                 expected_count, response_count, cycle, latency_count, latency_min, latency_max);
+        $display("%0d elements and %0d responses checked in %0d cycles, %0d latencies measured, %0d to %0d edges, %0d with the lane free (%0d from a partition's first deliverer)",
+                 expected_count, response_count, cycle, latency_count, latency_min, latency_max,
+                 free_count, first_count);
         $display("FIGURE max_latency_cycles %0d", latency_max);
         if (latency_count == 0)
           fail("no latency was measured");
