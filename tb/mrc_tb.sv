@@ -322,7 +322,7 @@ module mrc_tb;
     errors = 0;
     cycle = 0;
     clk = 1'b0;
-    rst_n = 1'b1;
+    rst_n = 1'b0;
     reset_left = 16;
     reset_asked = 0;
     reset_served = 0;
@@ -963,7 +963,8 @@ module mrc_tb;
     // output transfers
     if (!out_ready || !rst_n)
       ready_low_cycle = cycle;
-    transfer = out_valid && out_ready;
+    // outputs are judged only once the reset has acted
+    transfer = reset_seen && rst_n && out_valid && out_ready;
     if (previous_valid && !previous_transfer) begin
       if (!out_valid || out_data !== previous_data)
         fail($sformatf("out_data changed from %010h to %010h (valid %0b) while out_ready was low",
@@ -976,7 +977,7 @@ module mrc_tb;
       hold_blocked = 1'b0;
       check_output(out_data);
     end
-    previous_valid = out_valid && rst_n;
+    previous_valid = reset_seen && out_valid && rst_n;
     previous_transfer = transfer;
     previous_data = out_data;
 
