@@ -2,6 +2,8 @@
 # $(call equiv_check,top,folder,database,sources,black boxes,libraries,stage hints)
 # The prover refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Scan is held off and the scan outputs are left out.
+# Datapath registers have no reset, so both designs leave them unset after the reset; the prover
+# takes their power-up values as chosen after the reset, which its pass line names.
 define equiv_check
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
@@ -23,8 +25,9 @@ define equiv_check
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 3"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  $(if $(7),echo "hints: ['$(7)']";) \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 1500"; \
 	  echo "threads: $(TOP_THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml

@@ -1,6 +1,13 @@
 # programs that build the top: gatesyn for synthesis, laypnr for the layout steps
 TOP_PNR_EXE := $(shell command -v laypnr)
-TOP_FLOW_TOOL = OPENROAD_EXE=$(TOP_PNR_EXE)
+
+# laypnr's tree builder balances the top's registers against the partitions' insertion delay from
+# their views, within a skew limit, and gives its wider rule only to half the levels, so that the
+# nets into the partitions' clock pins keep to the tracks of the pin clusters. The flags repeat the
+# cluster size that the cells' fanout limit of 8 needs. After detailed routing, laypnr evens out
+# the tree and repairs timing on extracted wires.
+TOP_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew 0.1 -apply_ndr half
+TOP_FLOW_TOOL = OPENROAD_EXE=$(TOP_PNR_EXE) CTS_ARGS="$(TOP_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(abspath tools/top_route_repair.tcl)
 
 # the partition stays an instance, timed by its abstract's slow view
 define top_synthesize
