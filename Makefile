@@ -10,7 +10,7 @@ TOP_ONLY = mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge mrc_cf
 PART_SOURCES ?= $(filter-out $(TOP_ONLY:%=rtl/%.v),$(sort $(wildcard rtl/*.v)))
 PART_NETLIST = $(PART)/synth/mrc_part.v
 ABSTRACT_STAGE ?= 6_final
-PART_WIDTH ?= 1621.44
+PART_WIDTH ?= 1270.56
 
 PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
   RESULTS_DIR=$(CURDIR)/$(PART_RESULTS) LOG_DIR=$(CURDIR)/$(PART)/logs \
@@ -109,3 +109,18 @@ wire-delay:
 	done
 
 -include flow/mrc_top/top.mk
+-include flow/checks.mk
+
+# every level from the sources to GDS, the whole sign-off of each level, and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-part abstract-part final-top
+	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part
+	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top
+	$(MAKE) --no-print-directory checks-own checks-own-bad
+
+# the layout picture of the README, from the finished top's GDS with the partitions merged
+.PHONY: picture
+picture:
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=doc/pictures/mrc_top.png PICTURE_WIDTH=1200 \
+	  $(PYTHON_EXE) flow/picture_gds.py

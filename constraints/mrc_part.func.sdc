@@ -34,7 +34,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {rem_ready[*]}]
 
 # alignment credit loop
 set align_inputs [get_ports {align_go align_join align_arm align_commit}]
-set_input_delay {*}$outside -max 1.6 $align_inputs
+set_input_delay {*}$outside -max 1.35 $align_inputs
 set_input_delay {*}$outside -min 0.1 $align_inputs
 set align_outputs [get_ports {align_adv align_active align_pend align_ready align_head[*]}]
 set_output_delay {*}$outside -max 4.3 $align_outputs
@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0.0 $align_outputs
 
 # reference candidate and broadcast reference
 set reference_inputs [get_ports {refi_valid refi_carrier[*] refi_data[*]}]
-set_input_delay {*}$outside -max 1.6 $reference_inputs
+set_input_delay {*}$outside -max 1.35 $reference_inputs
 set_input_delay {*}$outside -min 0.1 $reference_inputs
 set reference_outputs [get_ports {refo_valid refo_carrier[*] refo_data[*]}]
 set_output_delay {*}$outside -max 4.3 $reference_outputs
@@ -55,19 +55,20 @@ set_output_delay {*}$outside -min 0.0 $sum_outputs
 
 # configuration and status
 set config_inputs [get_ports {pcfg_remote_en[*] pcfg_carrier_en[*] pcfg_rb_count[*] pcfg_ref_sel[*] pcfg_weight_shift[*]}]
-set_input_delay {*}$outside -max 1.6 $config_inputs
+set_input_delay {*}$outside -max 1.35 $config_inputs
 set_input_delay {*}$outside -min 0.1 $config_inputs
 set status_outputs [get_ports {pcfg_joined[*] pcfg_misaligned[*] pcfg_skipped[*]}]
 set_output_delay {*}$outside -max 4.3 $status_outputs
 set_output_delay {*}$outside -min 0.0 $status_outputs
 
 # reset and scan
-set_input_delay {*}$outside -max 1.6 [get_ports rst_n]
+set_input_delay {*}$outside -max 1.35 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 1.6 $scan_inputs
+set_input_delay {*}$outside -max 1.35 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-# Scan outputs leave the lockup latches half a period late and reach only scan
-# inputs, which functional mode deselects, so they need only reach the pin.
-set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*]}]
+# Scan outputs are held low by scan_en in functional mode. With scan_en free
+# they leave the lockup latches half a period late, so they are given only the
+# top's share of the path, its wire and setup time.
+set_output_delay {*}$outside -max 1.15 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -21,7 +21,7 @@ set outside [at_mean_arrival clk]
 
 # every port, from the west edge of the strip to the far end of the east partition
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 7.7 $shift_inputs
+set_input_delay {*}$outside -max 7.2 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
-set_output_delay {*}$outside -max 7.7 [all_outputs]
+set_output_delay {*}$outside -max 7.2 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

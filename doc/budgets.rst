@@ -36,30 +36,30 @@ Derivation
 ----------
 
 The south pins are clustered about the middle of the edge, in the order of
-the table. The offsets below are those of the outline in use, 1621.44 um wide,
-in a strip of 6.58 mm whose centre lies 3.288 mm from its west end.
+the table. The offsets below are those of the outline in use, 1270.56 um wide,
+in a strip of 5.17 mm whose centre lies 2.586 mm from its west end.
 
 ======================= ============= ========= ========== ========== ===========
 interface               offset (um)   run (mm)  wire (ns)  input max  top's share
                                                            (ns)       of output
                                                                       (ns)
 ======================= ============= ========= ========== ========== ===========
-reset and scan inputs   725 to 730    2.66      1.20       1.60
-configuration inputs    730 to 745    2.66      1.20       1.60
-status outputs          746 to 751    2.64      1.19                  1.39
-alignment inputs        751 to 753    2.64      1.19       1.59
-alignment outputs       753 to 759    2.63      1.19                  1.39
-reference inputs        759 to 775    2.63      1.18       1.58
-reference outputs       776 to 793    2.61      1.18                  1.38
-lane partial sums       793 to 863    2.63      1.18                  1.38
-power partials          863 to 892    2.66      1.20                  1.40
-scan outputs            892 to 895    2.66      1.20                  1.40
+reset and scan inputs   574 to 579    2.11      0.95       1.35
+configuration inputs    580 to 594    2.11      0.95       1.35
+status outputs          595 to 600    2.09      0.94                  1.14
+alignment inputs        601 to 602    2.09      0.94       1.34
+alignment outputs       603 to 608    2.08      0.94                  1.14
+reference inputs        608 to 625    2.08      0.94       1.34
+reference outputs       626 to 642    2.06      0.93                  1.13
+lane partial sums       642 to 677    2.09      0.94                  1.14
+power partials          678 to 691    2.11      0.95                  1.15
+scan outputs            692 to 695    2.11      0.95                  1.15
 ======================= ============= ========= ========== ========== ===========
 
 An input's maximum delay is the clock-to-output plus the wire, and the
 largest of them is taken for every input. An output's share for the top is
 the wire plus the setup time. The budget gives the top two thirds of the
-period, which leaves it 2.9 ns or more for its own logic, such as the adders
+period, which leaves it 3.1 ns or more for its own logic, such as the adders
 of the partial sums.
 
 The set written into the constraints is:
@@ -69,29 +69,32 @@ ports                                  input max  input min  output max output m
                                        (ns)       (ns)       (ns)       (ns)
 ====================================== ========== ========== ========== ==========
 remote streams (rem_*)                 2.8        0.0        2.8        0.0
-alignment, reference, configuration,   1.6        0.1        4.3        0.0
+alignment, reference, configuration,   1.35       0.1        4.3        0.0
 partial sums, power, reset (rst_n)
-scan inputs (scan_en, test_mode,       1.6        0.0
+scan inputs (scan_en, test_mode,       1.35       0.0
 scan_in) in functional mode
-scan outputs (scan_out) in functional                        0.0        0.0
+scan outputs (scan_out) in functional                        1.15       0.0
 mode
-every port in scan shift               7.7        0.0        7.7        0.0
+every port in scan shift               7.2        0.0        7.2        0.0
 ====================================== ========== ========== ========== ==========
 
 The rem_* ports connect straight to the top's north ports above them, so
 their budget is the top's 2.6 ns plus 0.2 ns for the top's port buffer and
 at most 50 um of wire. The scan controls and scan inputs come from the top's
 west-edge ports, not from a register, so their minimum is the top's 0.0 ns.
-In functional mode the scan outputs leave the lockup latches half a period
-late and reach only scan inputs, which that mode deselects, so they need only
-reach the pin. In scan shift every port is given the top's 5.0 ns plus the
-longest run, from the west edge of the strip to the far end of P3 (5.95 mm,
-2.68 ns).
+In functional mode the scan outputs are held low by scan_en. The layout flow
+leaves scan_en free, and the scan outputs then leave the lockup latches half a
+period late, so they are given only the top's share of 1.15 ns, the largest
+in the table above. In scan shift every port is given the top's 5.0 ns plus the
+longest run, from the west edge of the strip to the far end of P3 (4.70 mm,
+2.11 ns), rounded up to 7.2 ns.
 
 Dependence on the outline
 -------------------------
 
 The runs grow with the partition's width, and the constraints are derived
-again whenever the outline changes. For the first estimate of the outline,
-1340.16 um wide in a strip of 5.45 mm, the same method gives runs of 2.19 to
+again whenever the outline changes. For the two-lane outline, 1621.44 um wide
+in a strip of 6.58 mm, the same method gave runs of 2.61 to 2.66 mm, input
+maxima of 1.60 ns and 7.7 ns in scan shift. For the first estimate of the
+outline, 1340.16 um wide in a strip of 5.45 mm, it gave runs of 2.19 to
 2.24 mm, input maxima up to 1.41 ns and 7.23 ns in scan shift.

@@ -12,41 +12,47 @@ place from the partition's outline, so that it follows the abstract without edit
 Outline
 -------
 
-The outline follows from the partition outline, the channels, the band and the north margin. Until the
-partition's abstract is built, the partition outline is the plan's estimate of 1340 x 1100 um, and the
-figures below that rest on it are estimates.
+The outline follows from the partition outline, the channels, the band and the north margin. The
+partition is built with one lane, and its routed abstract measures 1270.56 x 1100 um.
 
 =========================== ============================================================ ============
 item                        derivation                                                   value
 =========================== ============================================================ ============
-partition outline           from the abstract (estimate)                                 1340 x 1100 um
+partition outline           from the abstract                                            1270.56 x 1100 um
 channel                     63 sites of 0.48 um, plain, no cells                         30.24 um
-band                        42 rows of 3.78 um, from the centre cut below                158.76 um
+band                        44 rows of 3.78 um, from the centre cut below                166.32 um
 north margin                pin stubs and two rows of port buffers                       11.34 um
-width                       4 partitions and 3 channels, rounded up to the site grid     5450.88 um
-height                      band, partition and north margin                             1270.10 um
-area                        width times height, within the specification's 7 mm2         6.923 mm2
-aspect                      width over height, at least 4 to 1                           4.29 to 1
+width                       4 partitions and 3 channels, rounded up to the site grid     5172.96 um
+height                      band, partition and north margin                             1277.66 um
+area                        width times height, within the specification's 7 mm2         6.609 mm2
+aspect                      width over height, at least 4 to 1                           4.05 to 1
 =========================== ============================================================ ============
 
 Each partition's x position is a multiple of the 0.48 um site, so the channels measure 29.92 to 30.40 um.
-With the partition's abstract as built, 1845.12 x 1100 um, the same derivation gives a strip of
-7471.20 x 1270.10 um, 9.49 mm2, which is over the specification's 7 mm2.
+The aspect bounds the band. At a width of 5172.96 um the band can be at most 181.9 um high, and each
+10 um less of partition width takes 10 um off that bound.
 
 Band height
 -----------
 
-The band is sized at its widest cut, just west and east of the centre. Each partition has 356 pins on its
-south edge, clustered at the middle of the edge. The lane sums, power partials and reference candidates of
-two partitions, and the broadcasts back to them, cross that cut on the two horizontal signal layers, Metal3
-and Metal5, whose tracks are 0.42 um apart. If nearly all 712 wires of two partitions cross, they fill
-712 x 0.42 / 2 = 150 um of tracks, which sets the band at 42 rows. The cell rows of the band lie under those
-tracks. At 159 um the band leaves 3 um of the height to the 7 mm2 limit unused, since the next row would
-put the strip within 0.2% of it.
+The band is sized at its widest cut, which lies at the centre, between the pins of u_part1 and those of
+u_part2. Each partition has 253 pins on its south edge, clustered at the middle of the edge, and 178 of
+them lead to the top's logic at the centre: 73 of the partial sum, 30 of power, 35 of the reference
+candidate, 12 of alignment status and 28 of configuration and status. Across that cut run the buses of
+two partitions (356 wires), the broadcasts back to all four (reference 35, alignment 4, shared
+configuration 16) and about 20 wires of reset, scan and clock, some 430 in all. The placed design shows
+560 signal nets across the centre and at most 580 just east of it, since the top's own logic spreads
+along the band.
 
-Note that the router derates Metal3 and Metal5 to leave room for the cells' own wiring, so the band carries
-the 712 wires only where the adders of the lane sums are placed near the partitions they serve. The first
-global routes show that this does not hold yet (see the runs table).
+Only Metal3 and Metal5 run along the band, each with a track every 0.42 um. The router keeps 15% of Metal3
+and 5% of Metal5 for the cells' own wiring, which leaves 2.02 and 2.26 tracks per micron of band height,
+4.29 in all. The 580 wires then need 135 um. The turns under the partitions' pin clusters, where 180 wires
+enter the band within 121 um, and the band's top row take the rest of 44 rows. The top row holds no
+cells, since its supply rail would lie on the partitions' edge, and the partition pins are reached
+through it.
+
+A global route of the placed design measured this choice (see the runs table). The remote ports' wires
+stay in the north margin.
 
 Macros
 ------
@@ -54,15 +60,17 @@ Macros
 ================ ======================================== ============== ============== =====================
 macro            master                                   size (um)      orientation    place
 ================ ======================================== ============== ============== =====================
-u_part0 to 3     mrc_part                                 1340 x 1100    R0             north edge, in a row
-reciprocal table RM_IHPSG13_1P_256x16_c2_bm_bist, two     236.8 x 118.78 MX             south edge, beside
-                                                                                        the centre
+u_part0 to 3     mrc_part                                 1270.56 x 1100 R0             north edge, in a row
+reciprocal table RM_IHPSG13_1P_256x16_c2_bm_bist, two     236.8 x 118.78 MX             south edge, east end
 ================ ======================================== ============== ============== =====================
 
-The tables stand on the south edge, one on each side of the centre with 120 um between them for the south
-ports, mirrored so that their pins face the band. Each has a placement blockage 5 um wide on its sides and on its pin edge, which leaves room for the
-read-data registers at the pins. The partition row, including the channels, is a placement blockage too.
-Rows are removed under the partitions and their channels, and the row cutter's halo is zero.
+The tables stand side by side at the east end of the south edge, 20.16 um apart, the east one flush with
+the edge, mirrored so that their pins face the band. Beside the centre they closed three quarters of the
+band's Metal3 at the widest cut, while at the east end fewer than 170 wires cross them. Their read data is
+registered at the pins, so the 2.3 mm to the centre lies on paths between registers. Each has a placement
+blockage 5 um wide on its sides and on its pin edge, which leaves room for the read-data registers at the
+pins, and the rows stop one site short of it. The partition row, including the channels, is a placement
+blockage too. Rows are removed under the partitions and their channels.
 
 Pins
 ----
@@ -72,7 +80,7 @@ ports                          edge        place
 ============================== =========== ================================================================
 rem_data, rem_valid, rem_ready north       straight above the partition pin that each port reaches, so in
                                            remote order from west to east
-cfg_data, cfg_valid, cfg_ready south       at the centre between the tables, Metal2, 1.44 um apart
+cfg_data, cfg_valid, cfg_ready south       at the centre, Metal2, 1.44 um apart
 out_valid, out_ready, out_data south       east of the configuration stream, likewise
 scan_in, scan_en, test_mode,   west        inside the band from y = 30.24 um, Metal3, 5.04 um apart, in
 rst_n, clk, scan_out                       this order from south to north
@@ -100,13 +108,32 @@ The top's TopMetal1 straps stop at the partitions. Obstructions over the partiti
 is built and are then removed. The north margin's rails are fed by the channel straps and the margin's
 TopMetal2 pair.
 
-Routing layers and scan
------------------------
+Routing layers, antennas and scan
+---------------------------------
 
 Signals route on Metal2 to TopMetal1, the clock on Metal3 to Metal5, and TopMetal2 carries only power.
+Global routing keeps 50% of Metal2, 15% of Metal3 and TopMetal1, and 5% of Metal4 and Metal5 for the
+cells' own wiring. The low shares on the two layers along the band follow from the centre cut above, and
+those on the two upright layers from the pin clusters, where each partition's 253 south pins come down
+into the band within 121 um.
+
+The partition's abstract has no antenna values. Before global routing, an sg13g2_antennanp is placed at
+each partition input and beside each top gate that a partition output drives (flow/mrc_top/antennas.tcl).
 
 Every flop of the top is replaced by its mux-D scan twin after the floorplan. After global placement the
 scan flops are dealt west to east into eight segments and stitched along the rows. Segment i starts at
 u_part1's scan_out[i], and ends in a lockup latch (scan_lockup_i, sg13g2_dllrq_1, open while clk is low)
 that drives u_part2's scan_in[i]. scripts/check_floorplan.tcl holds the placed design and the flow settings
 to the figures of this page.
+
+Clock
+-----
+
+clk enters on the west edge inside the band. The tree builder runs a buffered trunk along the band to the
+four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer and 151 um
+between buffers. It takes each partition's insertion delay from the max_clock_tree_path and
+min_clock_tree_path arcs of its timing view and balances the top's registers against the partitions'
+registers, with a skew limit of 0.1 ns. After detailed routing the tree is evened out again on extracted
+wires. scripts/clock_arrivals.tcl
+measures the arrivals at the registers of both levels, adding the view's insertion delay at each
+partition's clock pin, since the sign-off figures count only the top's own registers.

@@ -27,7 +27,26 @@ final-outline  34,711  1621.44 routed       0.507  0      0.093 / 0.000   528   
 hold-margin    34,711  1621.44 routed       0.507  0      0.093 / 0.000   852      0
 netlist-update 34,750  1621.44 finished     0.496  0      -0.001 / -0.036 56       0
 scan-in-delay  34,750  1621.44 finished     0.523  0      0.103 / 0.005   54       0   691,110
+one-lane       21,355  1270.56 placement    0.431  0                                   410,220
+one-lane       21,355  1270.56 clock tree   0.116  0      0.213 / 0.078                432,829
+one-lane       21,355  1270.56 finished                                   65       0   434,810
+lane-budgets   21,262  1270.56 placement    0.435  0                                   417,189
+lane-budgets   21,262  1270.56 clock tree   0.107  0      0.263 / 0.077                439,322
+lane-budgets   21,262  1270.56 finished                                   19       0   440,914
+lockup-net     21,262  1270.56 placement    0.436  0                                   414,614
+lockup-net     21,262  1270.56 clock tree   0.074  0      0.284 / 0.082                437,368
+lockup-net     21,262  1270.56 finished                                   15       0   437,831
+scan-out-gate  21,262  1270.56 placement    0.429  0                                   415,886
+scan-out-gate  21,262  1270.56 clock tree   0.056  0      0.267 / 0.098                439,268
+scan-out-gate  21,262  1270.56 finished     -0.032 -0.064                 40       0   440,313
+setup-margin   21,262  1270.56 placement    0.327  0                                   412,495
+setup-margin   21,262  1270.56 clock tree   0.219  0      0.256 / 0.101                438,000
+setup-margin   21,262  1270.56 finished     0.342  0      0.256 / 0.097   97       0   438,983
 ============== ======= ======= ============ ====== ====== =============== ======== === =========
+
+The finished rows of runs one-lane to lockup-net have no timing, since the
+report script then timed the finished layout without its wires. The
+finished figures of run scan-out-gate are sign-off's.
 
 The records below explain the runs that decided something.
 
@@ -41,4 +60,55 @@ Walls in the power grid              grid-walls, grid-rebuilt
 Hold into the macros                 macro-hold, hold-margin
 Scan inputs                          scan-inputs, netlist-update, scan-in-delay
 Final outline                        final-outline, scan-in-delay
+One-lane partition                   one-lane, lane-budgets, lockup-net,
+                                     scan-out-gate, setup-margin
+==================================== ==========================================
+
+Top runs
+--------
+
+Each row below is one run of the top flow on the one-lane partition, up to top-20 with the stand-in
+abstract of 1260.48 x 1100 um described under "Top on the one-lane partition", and with the tables at
+the east end from top-7 on. A global route alone, without a clock tree, is marked so. Slacks are in ns, setup at the slow
+corner in the functional mode and hold at the fast corner. Up to the tree they are by the flow's
+constraints on placement wires, and routed figures by the sign-off constraints on the flow's extracted
+wires, with the scan outputs left out (see the last record). Overflow is in gcell edges after global
+routing, DRC in markers after detailed routing.
+
+======= ================================== ============= ====== ====== ====== ======== =====
+run     change                             stage         placed tree   routed overflow DRC
+                                                         WNS    WNS    WNS
+======= ================================== ============= ====== ====== ====== ======== =====
+top-6   one lane, band 158.76 um           global route  +0.268                36,934
+top-7   tables at the east end             global route  +0.112                21,483
+top-8   Metal3 and Metal5 keep 30 and 10%  global route                        3,278
+top-9   band 166.32 um; Metal3 keeps 20%   global route  +0.387                501
+top-10  diodes, tree with skew limit       routed        +0.406 +0.121         1,363    120
+top-11  no top row, rows off the tables    routed        +0.397 +0.185         1,199    52
+top-12  placement density 0.45             global route  +0.222                414
+top-13  Metal3 and Metal5 keep 15 and 5%   global route                        9
+top-14  as top-13, whole flow              routed        +0.225 +0.202         61       0
+top-15  tree's wide rule on half levels    routed        +0.225 +0.202         20       0
+top-16  Metal2 and Metal4 keep 50 and 5%   routed        +0.201 +0.046 -0.219  1        0
+top-17  repair on extracted wires          routed        +0.215 +0.139         3        0
+top-18  GDS with the tables and partitions finished      +0.215 +0.139 -0.112  3        0
+top-19  scan outputs' budget in the flow   finished      +0.390 +0.003 +0.006  5        0
+top-20  tree evened on extracted wires     finished      +0.316 +0.110 +0.083  2        0
+top-21  partition's routed abstract,       routed                                      
+        repair margins, slew limit 0.75 ns
+top-22  as top-21, margins as numbers      finished      +0.195 +0.021 -0.102  2        0
+======= ================================== ============= ====== ====== ====== ======== =====
+
+top-21 stopped in the hook after detailed routing, which read a setting that the flow does not pass
+to that step. From top-21 on the top is built on the partition's routed abstract (1270.56 x 1100 um) and
+the strip is 5172.96 um wide.
+
+==================================== ==========================================
+record                               runs
+==================================== ==========================================
+Top placement                        top-1, top-2
+Top global route                     top-3, top-4
+Top on the partition's abstract      top-5
+Top on the one-lane partition        top-6 to top-13
+Top routed                           top-10 to top-22
 ==================================== ==========================================

@@ -63,7 +63,7 @@ result [expr {$low eq "Metal2" && $high eq "TopMetal1"}] routing_layers "signals
 set channel_setting [setting TOP_CHANNEL]
 result [expr {$channel_setting > 0 && $channel_setting <= 40.0}] channel_setting "TOP_CHANNEL $channel_setting um, at most 40"
 set band_setting [setting TOP_BAND]
-result [expr {$band_setting >= 150.0 && $band_setting <= 170.0}] band_setting "TOP_BAND $band_setting um, about 160"
+result [expr {$band_setting >= 150.0 && $band_setting <= 170.0}] band_setting "TOP_BAND $band_setting um, 150 to 170"
 
 # the placed design
 foreach lef $::env(CHECK_LEFS) {
@@ -152,14 +152,14 @@ foreach gap $gaps {
 result $gap_ok channels "[lmap gap $gaps { format %.2f $gap }] um, each above 0 and at most 40"
 result [expr {$band >= 150.0 && $band <= 170.0}] band [format "%.2f um along the south edge" $band]
 
-# reciprocal tables in the band, one on each side of the centre, below the bus rows
+# reciprocal tables side by side at the east end of the band, clear of the centre's bus wires
 set centre [expr {$width / 2}]
 set west [[lindex $tables 0] getBBox]
 set east [[lindex $tables 1] getBBox]
-set table_ok [expr {[$west xMax] / $dbu < $centre && [$east xMin] / $dbu > $centre
-  && [$west yMax] / $dbu < $band - 20.0 && [$east yMax] / $dbu < $band - 20.0
-  && abs($centre - [$west xMax] / $dbu) < 200.0 && abs([$east xMin] / $dbu - $centre) < 200.0}]
-result $table_ok table_places "beside the centre, at least 20 um below the partitions"
+set table_ok [expr {[$west xMax] <= [$east xMin] && $width - [$east xMax] / $dbu < 5.0
+  && [$west xMin] / $dbu > $width - 600.0
+  && [$west yMax] / $dbu < $band - 20.0 && [$east yMax] / $dbu < $band - 20.0}]
+result $table_ok table_places "at the east end, within 600 um of the edge, at least 20 um below the partitions"
 
 # keep-outs: no cell in the partition row, the channels or a table's halo
 set halo 5.0
@@ -186,7 +186,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach table $tables {
     set keep [$table getBBox]
-    if {[$box xMin] <= [$keep xMin] - $halo * $dbu + 1 && [$box xMax] >= [$keep xMax] + $halo * $dbu - 1
+    if {[$box xMin] <= [$keep xMin] - $halo * $dbu + 1 && [$box xMax] >= min([$keep xMax] + $halo * $dbu, [$die xMax]) - 1
         && [$box yMin] <= [$keep yMin] + 1 && [$box yMax] >= [$keep yMax] + $halo * $dbu - 1} {
       incr blocked
     }

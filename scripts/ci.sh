@@ -38,9 +38,13 @@ step() {
   return 1
 }
 
-# sign-off's quick groups, each level in its own folder
-step signoff_part signoff run signoff/mrc_part.toml --only lock,design,bench --out "$out/signoff_part"
-step signoff_top signoff run signoff/mrc_top.toml --only lock,design,bench --out "$out/signoff_top"
+# sign-off's groups that need only the sources, each level in its own folder, beside the layout flow
+quick="lock,design,bench,coverage,mutants"
+signoff run signoff/mrc_part.toml --only $quick --out "$out/signoff_part" > "$out/signoff_part.log" 2>&1 &
+quick_part=$!
+signoff run signoff/mrc_top.toml --only $quick --out "$out/signoff_top" > "$out/signoff_top.log" 2>&1 &
+quick_top=$!
+quick_start=$(date +%s)
 
 # the layout flow at full size, each level as far as it goes; a level that does not route yet
 # passes only where signoff/pending lists its routing
@@ -68,6 +72,16 @@ flow() {
 flow mrc_part part
 step abstract_part make --no-print-directory abstract-part
 flow mrc_top top
+
+# the source groups' verdicts, which end in SIGNOFF OPEN where signoff/pending lists the misses
+for level in part top; do
+  pid=quick_$level
+  if wait "${!pid}"; then
+    result "signoff_$level" pass "$(( $(date +%s) - quick_start )) s, $(tail -1 "$out/signoff_$level.log" | cut -c1-200)"
+  else
+    result "signoff_$level" fail "see $out/signoff_$level.log: $(grep -E '^FAIL' "$out/signoff_$level.log" | tr '\n' ' ' | cut -c1-300)"
+  fi
+done
 
 # flow checks on the last step of each level
 flow_checks() {

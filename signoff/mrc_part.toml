@@ -35,11 +35,19 @@ output_ns = [0.0, 2.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# scan outputs in functional mode reach only deselected scan inputs
+# scan outputs, held low in functional mode, with only the top's share of the path
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.15]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan controls and scan inputs come from the top's west-edge ports through wires only
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 1.35]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -47,7 +55,7 @@ load_ff = 20
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.1, 1.75]
+input_ns = [0.1, 1.35]
 output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -56,8 +64,8 @@ load_ff = 20
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 8.1]
-output_ns = [0.0, 8.1]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -72,3 +80,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of each partition segment, toward a neighbour clocked apart"
+
+# the one-lane partition masks carriers 2 and 3, which have no lane
+[[allow]]
+what = "unread_input"
+names = ["pcfg_carrier_en[2]", "pcfg_carrier_en[3]"]
+reason = "carriers 2 and 3 have no lane in the one-lane partition; the port keeps the width of the two-lane build"
+
+# the reset synchronizer that test_mode bypasses stands in the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer; the port keeps the partition's pins the same as the top's scan controls"

@@ -47,3 +47,9 @@ reason = "the top's chain segments are stitched by placement, after the floorpla
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the top's segment and the third partition's, whose clocks arrive apart"
+
+# reserved bits of the configuration word, which no command reads
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[21]", "cfg_data[22]", "cfg_data[23]"]
+reason = "bits 23 to 21 of the configuration word are reserved in every command, and none reads them"

@@ -29,7 +29,7 @@ export ADDITIONAL_GDS = $(foreach m,$(PART_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 # floorplan
 # The width gives 62% utilization with the scan flops in and is a multiple of
 # the 0.48 um site; the height follows the strip.
-PART_WIDTH ?= 1621.44
+PART_WIDTH ?= 1270.56
 export DIE_AREA = 0 0 $(PART_WIDTH) 1100
 export CORE_AREA = 1.92 3.78 $(shell echo "$(PART_WIDTH) - 1.92" | bc) 1096.2
 export MAKE_TRACKS = $(PART_FLOW)/tracks.tcl
@@ -54,6 +54,9 @@ export POST_CTS_TCL = $(PART_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# flow's extraction, which took a lane product path from 0.10 ns to -0.03 ns.
+export SETUP_SLACK_MARGIN = 0.15
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

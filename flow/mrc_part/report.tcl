@@ -14,7 +14,11 @@ read_db $::env(REPORT_DB)
 set ::clock_tree_built $::env(REPORT_TREE)
 read_sdc $::env(REPORT_SDC)
 source $platform/setRC.tcl
-if {$::env(REPORT_PARASITICS) eq "extract"} {
+# A finished layout is timed on the flow's own extraction, its SPEF.
+set spef [file rootname $::env(REPORT_DB)].spef
+if {$::env(REPORT_PARASITICS) eq "extract" && [file exists $spef]} {
+  read_spef $spef
+} elseif {$::env(REPORT_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -66,18 +66,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Lockup latch, open while the clock is low, so that the next segment's
-  # first flop samples the last bit half a period later.
+  # first flop samples the last bit half a period later. The tie's net is
+  # named apart from the tie, since a netlist can't hold both under one name.
   set last $inst
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$chain"]
   set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_high_$chain"]
-  set high_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
+  set high_net [odb::dbNet_create $block "scan_lockup_high_${chain}_net"]
   [$high findITerm L_HI] connect $high_net
   [$latch findITerm RESET_B] connect $high_net
   [$latch findITerm D] connect $previous
   [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-  [$latch findITerm Q] connect $out
+
+  # The scan output stays low while scan_en is, as the source ties it, and a
+  # buffer drives the port.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_net"]
+  [$latch findITerm Q] connect $latch_net
+  [$gate findITerm A] connect $latch_net
+  [$gate findITerm B] connect [port_net $block scan_en]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $out
   lassign [$last getLocation] x y
-  foreach cell [list $latch $high] {
+  foreach cell [list $latch $high $gate $buffer] {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
   }

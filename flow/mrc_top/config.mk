@@ -23,6 +23,8 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
                         $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(PART_VIEWS)/mrc_part_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+export PART_GDS ?= $(TOP_HOME)/build/mrc_part/results/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds $(PART_GDS)
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan: four partitions in a row along the north edge above the top's band
@@ -30,7 +32,7 @@ PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/
 export PART_WIDTH = $(word 1,$(PART_SIZE))
 export PART_HEIGHT = $(word 2,$(PART_SIZE))
 export TOP_CHANNEL = 30.24
-export TOP_BAND = 158.76
+export TOP_BAND = 166.32
 export TOP_NORTH_MARGIN = 11.34
 export TOP_WIDTH := $(shell awk 'BEGIN { w = 4 * $(PART_WIDTH) + 3 * $(TOP_CHANNEL); n = int(w / 0.48); if (n * 0.48 < w - 1e-6) n++; printf "%.2f", n * 0.48 }')
 export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_BAND) + $(PART_HEIGHT) + $(TOP_NORTH_MARGIN) }')
@@ -59,7 +61,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off takes 12% more wire capacitance at the slow corner than the flow's extraction, which
+# weighs most on the long wires along the band, so repairs keep a margin.
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # routing
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -6,7 +6,6 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set band $::env(TOP_BAND)
 set channel $::env(TOP_CHANNEL)
-set centre [expr {$die_width / 2}]
 
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
@@ -44,24 +43,27 @@ foreach inst $partitions {
   incr index
 }
 
-# reciprocal tables at the south edge on either side of the centre, pins facing north
+# The reciprocal tables stand side by side at the east end of the south edge, pins facing north.
+# Beside the centre they closed three quarters of the band's Metal3 where the most bus wires cross.
 set tables [instances_of $block RM_IHPSG13_1P_256x16*]
 if {[llength $tables] != 2} {
   error "expected two reciprocal table macros, found [llength $tables]"
 }
 set table_width [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
-set table_gap 120.0
-set west_x [snap [expr {$centre - $table_gap / 2 - $table_width}] 0.48]
-set east_x [snap [expr {$centre + $table_gap / 2}] 0.48]
+set table_gap 20.16
+set east_x [expr {floor(($die_width - $table_width) / 0.48) * 0.48}]
+set west_x [snap [expr {$east_x - $table_gap - $table_width}] 0.48]
 place_at [lindex $tables 0] $west_x 0 MX
 place_at [lindex $tables 1] $east_x 0 MX
 
 # rows in the band and in the north margin, where the remote ports' buffers stand
+# The band's top row goes too: its supply rail would lie on the partitions' edge, and the
+# partition pins are reached through the space it leaves.
 set part_top [expr {$band + $part_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($part_top * $dbu) && [$box yMax] > round($band * $dbu)} {
+  if {[$box yMin] < round($part_top * $dbu) && [$box yMax] >= round($band * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -76,7 +78,7 @@ blockage $block $dbu 0 $band $die_width $part_top
 foreach inst $tables {
   set box [$inst getBBox]
   blockage $block $dbu [expr {[$box xMin] / double($dbu) - $table_halo}] 0 \
-    [expr {[$box xMax] / double($dbu) + $table_halo}] [expr {[$box yMax] / double($dbu) + $table_halo}]
+    [expr {min([$box xMax] / double($dbu) + $table_halo, $die_width)}] [expr {[$box yMax] / double($dbu) + $table_halo}]
 }
 
 source $::env(TOP_FLOW)/pins.tcl

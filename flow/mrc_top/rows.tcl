@@ -4,7 +4,8 @@ set saved {}
 foreach row [$block getRows] {
   lappend saved [list [$row getName] [$row getSite] [$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+# rows stop a site short of the tables, so that their rails keep off the tables' Metal1
+cut_rows -halo_width_x 0.48 -halo_width_y 0
 
 # The row cutter also clears the north margin above the partitions, where the remote ports'
 # buffers stand, so its rows are put back whole.

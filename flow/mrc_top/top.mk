@@ -68,7 +68,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
 
 # clock tree and repair
-$(TOP_STAMPS)/cts.sum: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/cts.tcl FORCE
+$(TOP_STAMPS)/cts.sum: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/cts.tcl tools/top.mk FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_cts.odb
@@ -76,7 +76,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) do-cts
 
 # routing
-$(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk FORCE
+$(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/fastroute.tcl $(TOP_DIR)/antennas.tcl tools/top.mk tools/top_route_repair.tcl FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
@@ -88,7 +88,7 @@ $(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $
 	$(top_sum)
 
 $(TOP_RESULTS)/6_final.def: $(TOP_STAMPS)/final.sum
-	$(TOP_ORFS) do-final
+	$(TOP_ORFS) do-final do-gds
 	$(call top_write_def,$(TOP_RESULTS)/6_final.odb,$@)
 
 # placed DEF for the early sign-off run and the floorplan check
@@ -112,11 +112,19 @@ check-floorplan-bad: $(TOP_RESULTS)/3_place.def
 	    && grep -q '^FAIL  routing_layers' $(TOP_REPORTS)/check_floorplan_bad.txt
 
 # timing of the placed design at both corners
-.PHONY: timing-place-top
+.PHONY: timing-place-top timing-final-top
 timing-place-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
 	  REPORT_STEP=3_place > /dev/null
 	sed -n '/^== worst/,/^== paths/p' $(TOP_LOGS)/3_timing.log
+
+# timing of the finished design at both corners, in each mode of the sign-off constraints
+timing-final-top: $(TOP_RESULTS)/6_final.def
+	for mode in func shift; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/report_timing.tcl) RUN_LOG_NAME_STEM=6_timing_$$mode \
+	    REPORT_STEP=6_final REPORT_MODE_SDC=$(abspath constraints/mrc_top.$$mode.sdc) > /dev/null || exit 1; \
+	  echo "== mode $$mode"; sed -n '/^== worst/,/^== paths/p' $(TOP_LOGS)/6_timing_$$mode.log; \
+	done
 
 # equivalence of the last netlist that the flow reached with the RTL
 TOP_LAST_DB = $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))

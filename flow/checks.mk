@@ -1,0 +1,177 @@
+include tools/checks.mk
+
+# inputs, by default the flows' own results; point them elsewhere to check a copy
+CHECK_OUT ?= build/checks
+CHECK_PART ?= build/mrc_part
+CHECK_PART_RESULTS ?= $(CHECK_PART)/results
+CHECK_PART_LOGS ?= $(CHECK_PART)/logs
+CHECK_TOP_RESULTS ?= build/mrc_top/results/ihp-sg13g2/mrc_top/base
+CHECK_TOP_LOGS ?= build/mrc_top/logs/ihp-sg13g2/mrc_top/base
+CHECK_PART_NETLIST ?= $(CHECK_PART_RESULTS)/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_PART_SPEF ?= $(CHECK_PART_RESULTS)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_PART_DEF ?= $(CHECK_PART_RESULTS)/6_final.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_PART_FLOORPLAN ?= $(CHECK_PART_RESULTS)/2_floorplan.odb
+CHECK_IR_PART ?= build/signoff/mrc_part/ir
+CHECK_IR_TOP ?= build/signoff/mrc_top/ir
+
+# cell and memory models
+CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_MODELS = -v $(CHECK_CELLS)/sg13g2_stdcell.v -v $(CHECK_CELLS)/sg13g2_udp.v \
+  $(CHECK_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(CHECK_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CHECK_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(CHECK_SRAMS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+  $(CHECK_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_TOP_RTL = $(addprefix rtl/,$(addsuffix .v,mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge \
+  mrc_cfg mrc_reset_sync mrc_sram_1p256x16))
+CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(sort $(wildcard rtl/*.v)))
+
+.PHONY: checks-own checks-own-bad
+checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
+checks-own-bad: scan-bad xcheck-bad flat-timing-bad gate-sim-bad ir-bad check-partition-bad
+
+# scan shift through every chain, chain lengths from the stitch logs
+.PHONY: scan-part scan-top scan-bad
+scan-part:
+	mkdir -p $(CHECK_OUT)/scan
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_PART_NETLIST)) && \
+	$(call check_gate_sim,$(CHECK_OUT)/scan/part.log,SCAN PASS,--top mrc_scan_tb tests/scan/mrc_scan_tb.sv \
+	  $(CHECK_PART_NETLIST) $(CHECK_MODELS) $$lengths)
+
+scan-top:
+	mkdir -p $(CHECK_OUT)/scan
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_PART_NETLIST) \
+	  $(CHECK_TOP_LOGS)/3_3_place_gp.log $(CHECK_TOP_NETLIST)) && \
+	$(call check_gate_sim,$(CHECK_OUT)/scan/top.log,SCAN PASS,--top mrc_scan_tb +define+SCAN_TOP \
+	  tests/scan/mrc_scan_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_MODELS) $$lengths)
+
+# the partition's netlist with chain 3 cut at its first flop
+scan-bad:
+	mkdir -p $(CHECK_OUT)/scan
+	sed -f tests/cases/scan_cut.sed $(CHECK_PART_NETLIST) > $(CHECK_OUT)/scan/mrc_part_cut.v
+	! cmp -s $(CHECK_PART_NETLIST) $(CHECK_OUT)/scan/mrc_part_cut.v
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_OUT)/scan/mrc_part_cut.v) && \
+	$(call check_gate_sim_fails,$(CHECK_OUT)/scan/cut.log,SCAN FAIL chain 3: pattern never seen,--top mrc_scan_tb \
+	  tests/scan/mrc_scan_tb.sv $(CHECK_OUT)/scan/mrc_part_cut.v $(CHECK_MODELS) $$lengths)
+
+# control outputs known after reset, on the RTL and on the netlists
+.PHONY: xcheck xcheck-bad xcheck-netlist
+xcheck:
+	mkdir -p $(CHECK_OUT)/xcheck
+	$(call check_sim,$(CHECK_OUT)/xcheck/rtl.log,XCHECK PASS,--top mrc_xcheck_tb tests/xcheck/mrc_xcheck_tb.sv \
+	  $(sort $(wildcard rtl/*.v)) $(CHECK_MODELS))
+
+# data outputs are unknown while out_valid is low, so the data check must fail
+xcheck-bad:
+	mkdir -p $(CHECK_OUT)/xcheck
+	$(call check_sim_fails,$(CHECK_OUT)/xcheck/data.log,XCHECK unknown out_data,--top mrc_xcheck_tb +define+XCHECK_DATA \
+	  tests/xcheck/mrc_xcheck_tb.sv $(sort $(wildcard rtl/*.v)) $(CHECK_MODELS))
+
+xcheck-netlist:
+	mkdir -p $(CHECK_OUT)/xcheck
+	$(call check_gate_sim,$(CHECK_OUT)/xcheck/netlist.log,XCHECK PASS,--top mrc_xcheck_tb tests/xcheck/mrc_xcheck_tb.sv \
+	  $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_MODELS))
+
+# Flat timing of both levels beside the partition's budgets, one mode and corner a session. The flows
+# extract one SPEF; a sign-off run leaves one per corner, which these names take.
+CHECK_FLAT_PAIRS = func:slow func:fast shift:slow shift:fast
+CHECK_PART_SPEF_SLOW ?= $(CHECK_PART_SPEF)
+CHECK_PART_SPEF_FAST ?= $(CHECK_PART_SPEF)
+CHECK_TOP_SPEF_SLOW ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_FAST ?= $(CHECK_TOP_SPEF)
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	mkdir -p $(CHECK_OUT)/flat
+	status=0; for pair in $(CHECK_FLAT_PAIRS); do \
+	  mode=$${pair%:*}; corner=$${pair#*:}; \
+	  if [ $$corner = slow ]; then part_spef=$(CHECK_PART_SPEF_SLOW); top_spef=$(CHECK_TOP_SPEF_SLOW); \
+	  else part_spef=$(CHECK_PART_SPEF_FAST); top_spef=$(CHECK_TOP_SPEF_FAST); fi; \
+	  env -u SDC_SCAN_FREE FLAT_ROLE=part FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	    FLAT_PART_SPEF=$$part_spef FLAT_SDC=constraints/mrc_part.$$mode.sdc \
+	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/part_$${mode}_$$corner.txt 2>&1 || status=1; \
+	  env -u SDC_SCAN_FREE FLAT_ROLE=flat FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	    FLAT_PART_SPEF=$$part_spef FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
+	    FLAT_SDC=constraints/mrc_top.$$mode.sdc \
+	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/flat_$${mode}_$$corner.txt 2>&1 || status=1; \
+	done; \
+	python3 scripts/flat_table.py $(CHECK_OUT)/flat $(CHECK_FLAT_PAIRS) > $(CHECK_OUT)/flat/table.txt || status=1; \
+	grep -E '^FAIL|^note|^flat timing|figures;' $(CHECK_OUT)/flat/table.txt | head -50; \
+	grep -h 'FLAT ERROR' $(CHECK_OUT)/flat/*_*.txt; test $$status -eq 0
+
+# a session cut short, with a damaged line, and its flat half missing
+flat-timing-bad:
+	python3 scripts/flat_table.py tests/cases/flat_timing_bad func:slow > $(CHECK_OUT)/flat_bad.txt; \
+	  status=$$?; grep '^FAIL\|^flat timing' $(CHECK_OUT)/flat_bad.txt; \
+	  test $$status -ne 0 && grep -q 'unparsed line' $(CHECK_OUT)/flat_bad.txt && grep -q '^FAIL missing' $(CHECK_OUT)/flat_bad.txt
+
+# The workload on the routed netlists, or the RTL of a level whose netlist is missing: latency, and
+# the cycle in which each partition loads the broadcast reference.
+CHECK_GATE_TOP = $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL))
+CHECK_GATE_PART = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),$(CHECK_PART_RTL))
+CHECK_GATE_PROBES = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),rtl:$(CHECK_LANES))
+CHECK_LANES ?= 1
+.PHONY: gate-sim gate-sim-bad
+gate-sim:
+	mkdir -p $(CHECK_OUT)/gate
+	@echo "gate-sim: top from $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),the RTL (no netlist at $(CHECK_TOP_NETLIST)))"
+	@echo "gate-sim: partitions from $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),the RTL (no netlist at $(CHECK_PART_NETLIST)))"
+	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate/probes.svh
+	$(call check_gate_sim,$(CHECK_OUT)/gate/workload.log,GATE PASS,--top mrc_gate_tb -I $(CHECK_OUT)/gate \
+	  tests/gate/mrc_gate_tb.sv tb/mrc_tb.sv $(CHECK_GATE_TOP) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
+
+# the top with the fourth partition's reference data one cycle late
+gate-sim-bad:
+	mkdir -p $(CHECK_OUT)/gate_bad
+	patch -s -o - rtl/mrc_top.v tests/cases/gate_late_reference/mrc_top.patch > $(CHECK_OUT)/gate_bad/mrc_top.v
+	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate_bad/probes.svh
+	$(call check_gate_sim_fails,$(CHECK_OUT)/gate_bad/workload.log,GATE FAIL the reference registers differ,--top mrc_gate_tb \
+	  -I $(CHECK_OUT)/gate_bad tests/gate/mrc_gate_tb.sv tb/mrc_tb.sv $(CHECK_OUT)/gate_bad/mrc_top.v \
+	  $(filter-out rtl/mrc_top.v,$(CHECK_TOP_RTL)) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
+
+# static drop and supply current after a sign-off run of each level
+CHECK_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_SRAM_LEFS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,$(addsuffix .lef,\
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist))
+CHECK_PART_LEF ?= build/mrc_part/abstract/mrc_part.lef
+.PHONY: ir-part ir-top ir-bad
+ir-part:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/ir_straps.py part $(CHECK_IR_PART) $(CHECK_PART_DEF) $(CHECK_TECH_LEF) $(CHECK_SRAM_LEFS) \
+	  > $(CHECK_OUT)/ir_part.txt; status=$$?; grep -v '^PASS current' $(CHECK_OUT)/ir_part.txt; test $$status -eq 0
+
+ir-top:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/ir_straps.py top $(CHECK_IR_TOP) $(CHECK_TOP_DEF) $(CHECK_TECH_LEF) $(CHECK_SRAM_LEFS) $(CHECK_PART_LEF) \
+	  --with part $(CHECK_IR_PART) > $(CHECK_OUT)/ir_top.txt; status=$$?; grep -v '^PASS current' $(CHECK_OUT)/ir_top.txt; \
+	  test $$status -eq 0
+
+# a drop of 2.7% on VDD, a current file without its current column, and no files of VSS
+ir-bad:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/ir_straps.py part tests/cases/ir_bad $(CHECK_PART_DEF) $(CHECK_TECH_LEF) $(CHECK_SRAM_LEFS) \
+	  > $(CHECK_OUT)/ir_bad.txt; status=$$?; cat $(CHECK_OUT)/ir_bad.txt; test $$status -ne 0 \
+	  && grep -q '^FAIL drop/VDD' $(CHECK_OUT)/ir_bad.txt && grep -q 'lacks the columns Current' $(CHECK_OUT)/ir_bad.txt \
+	  && grep -q 'missing tests/cases/ir_bad/VSS' $(CHECK_OUT)/ir_bad.txt
+
+# The partition's cells and macros over its core after the floorplan, scan flops in, which fixed its outline.
+# Channels and the strip's aspect are the top's floorplan check.
+CHECK_PART_UTILIZATION ?= 62
+CHECK_PART_TOLERANCE ?= 1.5
+define check_partition
+	CHECK_DB=$(CHECK_PART_FLOORPLAN) CHECK_UTILIZATION=$(1) CHECK_TOLERANCE=$(2) \
+	  $(CHECK_PNR) scripts/check_partition.tcl > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL)|rror' $(3)
+endef
+
+.PHONY: check-partition check-partition-bad
+check-partition:
+	mkdir -p $(CHECK_OUT)
+	$(call check_partition,$(CHECK_PART_UTILIZATION),$(CHECK_PART_TOLERANCE),$(CHECK_OUT)/partition.txt); \
+	  test $$status -eq 0
+
+check-partition-bad:
+	mkdir -p $(CHECK_OUT)
+	$(call check_partition,$(shell sed -n 's/^CHECK_PART_UTILIZATION = //p' tests/cases/partition_bad.mk),$\
+	  $(shell sed -n 's/^CHECK_PART_TOLERANCE = //p' tests/cases/partition_bad.mk),$(CHECK_OUT)/partition_bad.txt); \
+	  test $$status -ne 0 && grep -q '^FAIL  partition_utilization' $(CHECK_OUT)/partition_bad.txt
