@@ -98,9 +98,22 @@ if {$routed} {
   puts "CHECK router_drc $markers"
 }
 
-# worst slack at both corners
+# worst slack at both corners, with the committed constraints alone: the flow's
+# own hold margin on the macros' clock pins is taken back to the clock's
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_clocks {*}[get_pins -quiet "[$inst getName]/?_CLK"] }
+}
+if {[llength $macro_clocks] > 0} {
+  set_clock_uncertainty -hold 0.05 $macro_clocks
+}
+
+# the extraction reaches the timer only through a parasitics file
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) ci_checks.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
