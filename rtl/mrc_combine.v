@@ -334,7 +334,18 @@ module mrc_combine #(
   end
 
   // accumulate per carrier, restarted when the carrier opens its RB
-  // the restart of an RB comes late from the partitions and selects between two finished sums
+  // The restart is taken one cycle after the RB's first psum, since psum arrives late from the far
+  // partitions; the power of the next RB arrives at least seven cycles after that psum.
+  reg [CARRIERS-1:0] switch_power;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_power <= {CARRIERS{1'b0}};
+    end else begin
+      switch_power <= switch_rb;
+    end
+  end
+
   reg [CARRIERS-1:0] power_hit;
   reg [27:0] power_term [0:CARRIERS-1];
   reg [27:0] accumulated [0:CARRIERS-1];
@@ -343,7 +354,7 @@ module mrc_combine #(
     for (c = 0; c < CARRIERS; c = c + 1) begin
       power_hit[c] = power_valid[c % LANES] && (power_carrier[2*(c % LANES) +: 2] == c);
       power_term[c] = power_hit[c] ? power_sum[28*(c % LANES) +: 28] : 28'd0;
-      accumulated[c] = switch_rb[c] ? power_term[c] : (power_next[c] + power_term[c]);
+      accumulated[c] = switch_power[c] ? power_term[c] : (power_next[c] + power_term[c]);
     end
   end
 
@@ -357,7 +368,7 @@ module mrc_combine #(
       lookup_valid <= {LANES{1'b0}};
     end else begin
       for (c = 0; c < CARRIERS; c = c + 1) begin
-        weighted_next[c] <= (weighted_next[c] && !switch_rb[c]) || (power_hit[c] && power_weighted[c % LANES]);
+        weighted_next[c] <= (weighted_next[c] && !switch_power[c]) || (power_hit[c] && power_weighted[c % LANES]);
       end
       lookup_valid <= power_valid;
     end
@@ -365,7 +376,7 @@ module mrc_combine #(
 
   always @(posedge clk) begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
-      if (power_hit[c] || switch_rb[c]) begin
+      if (power_hit[c] || switch_power[c]) begin
         power_next[c] <= accumulated[c];
       end
     end
