@@ -3,7 +3,9 @@
 # The prover refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Scan is held off and the scan outputs are left out.
 # Datapath registers have no reset, so both designs leave them unset after the reset; the prover
-# takes their power-up values as chosen after the reset, which its pass line names.
+# takes their power-up values as chosen after the reset, which its pass line names. The RTL reads
+# two-entry tables with two-bit carrier numbers, which the reference gives as x (its findings list
+# them), so an x of the reference may be whatever value serves.
 define equiv_check
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
@@ -19,7 +21,7 @@ define equiv_check
 	  echo "liberty_files:"; \
 	  $(foreach lib,$(6),echo "  - '$(lib)'";) \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
