@@ -28,6 +28,8 @@ core                                   1266.72 x 1092.42 um, 1,383,790 um2
 utilization as synthesized with scan   62.0%
 ====================================== ====================================
 
+With the netlist of the later runs the same basis gives 61.9%.
+
 The strip of four partitions and three channels of 30.24 um is then
 5172.96 um wide, and with the band and north margin 1270.10 um high, which
 is 4.07 to 1 and 6.570 mm2, inside 4 to 1 and 7 mm2. A lower partition was
@@ -130,16 +132,33 @@ scan shift hold WNS      0.116     0.058     0.015
 Sign-off of run setup-margin
 ----------------------------
 
-Every check of that run passed except gatesim, which failed 12 of its 24
-items. All twelve tests fail on the synthesized netlist from the second
-random start state, at an assertion of the top's combiner that psum_valid
-arrives 7 edges after align_go, while the final netlist passes them. The
-RTL bench fails in the same way from that start state, and from another
-one on element tags, so the cause is a register that reset leaves unset in
-the source, not the layout. It stands in the pending list.
+The whole sign-off of that run passed 26 checks, among them slack, drc,
+lvs, antenna, electrical, power and ir, and failed three. Gatesim failed
+12 of its 24 items. All twelve tests failed on the synthesized netlist from
+the second random start state, at an assertion of the top's combiner that
+psum_valid arrives 7 edges after align_go, and the RTL bench failed in the
+same way from that start state. The bench released reset before the first
+edge, so a random psum_valid reached that assertion. With the bench now
+holding reset from time zero, gatesim passes all 24 items in a run of its
+own. Mutants caught 25 of 30 (83.3%, against 85%) on the earlier bench, and
+stands in the pending list. Record found no recorded figures for the
+partition, which were then written by a run of the checks that give them.
+
+================================== ===========
+sign-off figure                    value
+================================== ===========
+cells in the synthesized netlist   21,256
+standard cells (um2)               438,980
+wire length (um)                   1,423,300
+power at the typical corner (mW)   36.8
+setup slack (ns)                   0.261
+hold slack (ns)                    0.015
+================================== ===========
 
 Not run
 -------
 
 The layout flow was not run at the typical corner, and the chains were not
-simulated through a shift.
+simulated through a shift. Mutants were not run again on the changed bench,
+and no whole sign-off followed the recording, so the record check itself
+was not seen to pass.

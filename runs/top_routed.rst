@@ -86,3 +86,46 @@ unbuffered, and the place hook now buffers it.
 In the functional mode the scan outputs miss the port budget of 2.6 ns by 2.4 to 3.4 ns. u_part3's
 lockup latches launch them on the falling edge, and the partition's view has an arc from its clock to
 scan_out whatever scan_en holds. That miss stands in signoff/pending.
+
+Equivalence
+-----------
+
+The equivalence check of top-5's placed netlist had ended with no answer after 23 minutes, finding no
+relation between the registers. Its job left the datapath registers, which have no reset, unset after
+the reset, and held the reference's x to every value. The reference has x wherever the RTL reads a
+two-entry table with a two-bit carrier number (u_combine's recip_next, gain_current, exponent_current,
+weighted_current and enable, and u_out_merge's entry), as the reference's findings list.
+
+================ ============================================== ============= ===========================
+run              job                                            netlist       result
+================ ============================================== ============= ===========================
+equiv-1          registers unset, x held to every value         top-5 placed  no answer after 1,371 s
+equiv-2          registers chosen after the reset, x as above   top-22 final  stopped after 1,020 s, no
+                                                                              answer yet
+equiv-3          registers chosen after the reset, x may be any top-22 final  EQUIVALENT (exit 0) in
+                 value that serves                                            40 s of search
+================ ============================================== ============= ===========================
+
+equiv-3's pass holds with scan_en and test_mode at 0, from a reset of 3 clock ticks, with the 6 macros
+compared at their pins and the 1,716 antenna diodes and the fillers left out.
+
+Sign-off
+--------
+
+The whole sign-off run of top-22 started with the partition's abstract and GDS as built. Within its
+first 21 minutes lock, design, size, placement, bench, structure, grid, antenna, crossings,
+parasitics, electrical, corners, coverage, macros, exceptions, clocks, constrained, power, sdc, routing
+and ir passed. slack, gatesim, equiv, rtl and mutants failed, and lvs could not judge the partition,
+whose own sign-off report came 16 minutes after the top's lvs ran. The kit's extra rules then ran for
+over half an hour in drc, and drc, levels and the checks after them had not ended when this record was
+written. Each miss stands in signoff/pending, and the configuration now leaves the extra rules out, as
+a release does for a design of over 10,000 cells.
+
+=========================================== ===================================================
+item                                        figure
+=========================================== ===================================================
+setup, functional, slow, on the top's paths -0.283 ns, 78 of 4614 endpoints
+setup, scan outputs, functional             -3.737 ns (slow) to -1.409 ns (fast)
+hold, every mode and corner                 met
+electrical, antenna, routing, ir            met
+=========================================== ===================================================

@@ -19,9 +19,6 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) ne ""} {
   read_spef $::env(ARRIVAL_SPEF)
 } else {
-  if {[info exists ::env(ARRIVAL_CLOCK_LAYER)]} {
-    set_wire_rc -clock -layer $::env(ARRIVAL_CLOCK_LAYER)
-  }
   estimate_parasitics -placement
 }
 

@@ -28,6 +28,11 @@ lef = "$part_views/mrc_part.lef"
 gds = "build/mrc_part/results/6_final.gds"
 lib = { slow = "$part_views/mrc_part_slow.lib", typical = "$part_views/mrc_part_typ.lib", fast = "$part_views/mrc_part_fast.lib" }
 
+# The strip has over 10,000 cells, so a release leaves the kit's extra rules out; on 6.6 mm2 they
+# alone ran for over half an hour on one core each.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mrc_top.func.sdc"]
