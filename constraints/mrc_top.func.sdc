@@ -16,6 +16,9 @@ if {![info exists ::env(SDC_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # the reset synchronizer bypass is off in functional mode
   set_case_analysis 0 [get_ports test_mode]
+  # Each partition gates its scan outputs with scan_en, so they are low in functional mode. The
+  # partition's timing view keeps the arc from clk through its lockup latches, which this removes.
+  set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
 }
 
 # drivers and loads
