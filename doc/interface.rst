@@ -67,8 +67,8 @@ odd remotes in odd cycles, where the parity is counted from the release of reset
 remote holds 130 elements that the combiner has not yet read, and it paces the remote so that two elements of one lane are
 accepted at least four cycles apart. The lane of an element is its carrier modulo LANES. For the pacing, the next
 element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in cyclic
-enabled-carrier order. rem_ready does not depend on rem_valid or rem_data in the same cycle. A read counts as
-freeing its place from the cycle in which it is issued.
+enabled-carrier order. rem_ready does not depend on rem_valid or rem_data in the same cycle. A read frees its
+place in the cycle in which it is issued, so rem_ready can be high from the next cycle.
 
 An element of a remote that is disabled is accepted and discarded. The FFT block must send exactly the carriers
 enabled in CARRIER, and a change of CARRIER must take effect in the FFT block at the same start of symbol as in the
@@ -188,7 +188,8 @@ to and including the edge that loads the combined element into out_data with out
 high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition delivered
 the RE at an earlier edge, 14 when the lane is free and the latest remote is the first of its partition to deliver the
 RE, and at most 17 in every other case, except for REs that queue behind a
-backlog left by backpressure or by a remote that left the sector. With LANES = 2, REs in the symbol after
+backlog left by backpressure or by a remote that left the sector. With out_ready high and out_valid low, an RE is
+loaded into out_data at edge 12, counting the edge that ends the cycle of its align_go as edge 1. With LANES = 2, REs in the symbol after
 a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
 order.
 

@@ -25,7 +25,7 @@ SATURATING_SCALE = 0xFFFF
 T_NOW, T_POS, T_CYCLES, T_OUT, T_CFG_IDLE = range(5)
 ACTIONS = ['end', 'write', 'read', 'raw', 'rate', 'delay', 'cap', 'limit', 'out_ready',
            'reset', 'ready_check', 'fall', 'latency', 'drain', 'throughput', 'recip',
-           'wait_cfg', 'freeze', 'count', 'hold', 'resync']
+           'wait_cfg', 'freeze', 'count', 'hold', 'resync', 'limit_check']
 ACTION = {name: code for code, name in enumerate(ACTIONS)}
 RATE_STOP, RATE_LTE, RATE_FULL, RATE_BURST = range(4)
 READY_HIGH, READY_BURSTS, READY_LOW = range(3)
@@ -313,6 +313,17 @@ class Case:
         self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + 2 * self.span(end) +
                                                       MARGIN)], open_sos=[index])
 
+    def records_full(self, leader, index, others, joined):
+        # three misplaced starts of symbol in the leader fill the partition's four records with that of the
+        # current symbol, so a fourth finds no free record and drops the leader as well
+        indices = [index + 2 * k for k in range(4)]
+        self.leading_false_sos(leader, indices[0], others, joined)
+        for at in indices[1:]:
+            assert not self.stream.sos[at]
+            self.anomalies.append((leader, at, TAG_ERROR, TAG_SOS))
+        at = indices[3] - self.lead(leader, joined)
+        self.model(kind='drop', at=at, remote=leader, open_sos=indices[1:])
+
     # output
 
     def build(self):
@@ -490,6 +501,14 @@ def credit():
     case.bench('count', T_CYCLES, 800, mask=others, arg=stop + HELD_LIMIT)
     case.bench('count', mask=1 << 6, arg=stop)
     case.bench('limit', mask=1 << 6, arg=FOREVER)
+
+    # Remote 6 then trails the others by one element less than the limit at the LTE rate, so a leader often
+    # fills its last place just before a read and takes its next element at the first edge that the read allows.
+    case.bench('delay', mask=others, arg=0)
+    case.bench('delay', mask=1 << 6, arg=HELD_LIMIT - 1)
+    case.bench('resync', mask=ALL)
+    case.bench('rate', arg=RATE_LTE)
+    case.bench('limit_check', arg=ALL)
     return case, 40000
 
 
@@ -665,6 +684,16 @@ def tags():
     joined |= (1 << 0) | (1 << 2) | (1 << 5) | (1 << 13) | (1 << 15)
     case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(2, 6) + 50, joined)
+
+    # remote 0 falls back, then the leader of partition 0 sends four misplaced starts of symbol
+    delays = list(case.delays)
+    delays[0] = 14
+    case.bench('delay', T_POS, case.sos(2, 7), joined, mask=1 << 0, arg=delays[0])
+    case.delays = delays
+    case.records_full(1, case.sos(2, 8) + 40, (0, 2, 3), joined)
+    joined = without(joined, 0, 1, 2, 3)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 11) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 12) + 50, joined)
     return case, 60000
 
 

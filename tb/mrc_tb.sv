@@ -23,6 +23,7 @@ module mrc_tb;
   localparam int OUTPUT_ENTRIES = 16;
   localparam int RESPONSE_WAIT_LIMIT = OUTPUT_ENTRIES + 8;
   localparam int RECIP_WAIT_LIMIT = 4;
+  localparam int READ_TO_LOAD = 12;
   localparam logic [31:0] NO_GUARD = 32'hffffffff;
   localparam logic [39:0] FILLER = {1'b0, 1'b0, 4'd13, 2'd0, 32'd0};
 
@@ -55,6 +56,7 @@ module mrc_tb;
   localparam int A_COUNT = 18;
   localparam int A_HOLD = 19;
   localparam int A_RESYNC = 20;
+  localparam int A_LIMIT_CHECK = 21;
 
   // anomalies
   localparam int SKIP = 1;
@@ -134,6 +136,7 @@ module mrc_tb;
   int limit [REMOTES];
   int accept_time [REMOTES][RING];
   int accept_index [REMOTES][RING];
+  int offer_time [REMOTES][RING];
   int position_history [REMOTES][HISTORY];
   int last_accept [REMOTES];
   logic [15:0] held;
@@ -146,6 +149,8 @@ module mrc_tb;
   int cap;
   logic [15:0] cap_mask;
   logic [15:0] ready_mask;
+  logic [15:0] limit_mask;
+  int limit_checks;
   logic [15:0] fall_mask;
   logic [15:0] fell;
 
@@ -172,6 +177,7 @@ module mrc_tb;
   int head_since;
   logic previous_valid;
   logic previous_transfer;
+  logic loaded_idle;
   logic [39:0] previous_data;
   int latency_mode;
   int latency_max;
@@ -415,6 +421,8 @@ module mrc_tb;
     cap = 32'h7fffffff;
     cap_mask = '0;
     ready_mask = '0;
+    limit_mask = '0;
+    limit_checks = 0;
     fall_mask = '0;
     fell = '0;
     cfg_head = 0;
@@ -432,6 +440,7 @@ module mrc_tb;
     head_since = 0;
     previous_valid = 1'b0;
     previous_transfer = 1'b0;
+    loaded_idle = 1'b0;
     previous_data = '0;
     latency_mode = 0;
     latency_max = 0;
@@ -629,10 +638,43 @@ module mrc_tb;
         end
       end
     end
+    if (limit_mask != 0 && loaded_idle && cycle - ready_low_cycle > READY_SETTLE)
+      check_limit(index, mask);
     previous_index = index;
     previous_load = head_since;
     expected_pointer = expected_pointer + 1;
     elements_seen = elements_seen + 1;
+  endtask
+
+  // With the output idle, an RE is loaded into out_data a fixed number of edges after its read, so the read
+  // is dated from the load. The element that the read makes room for must then be accepted at the first edge
+  // after the read that the two-cycle rule, the pacing and the bench's own offer allow, and not before.
+  task automatic check_limit(input int index, input logic [15:0] mask);
+    int read_cycle;
+    int element;
+    int earliest;
+    int accepted;
+    int offset;
+    read_cycle = head_since - READ_TO_LOAD;
+    element = index + HELD_LIMIT;
+    for (int r = 0; r < REMOTES; r++) begin
+      if (!limit_mask[r] || !mask[r] || accept_index[r][element % RING] != element ||
+          accept_index[r][(element - 1) % RING] != element - 1)
+        continue;
+      accepted = accept_time[r][element % RING];
+      limit_checks = limit_checks + 1;
+      earliest = read_cycle + 2;
+      if (offer_time[r][element % RING] + 1 > earliest)
+        earliest = offer_time[r][element % RING] + 1;
+      if (accept_time[r][(element - 1) % RING] + PACE > earliest)
+        earliest = accept_time[r][(element - 1) % RING] + PACE;
+      offset = since_release - cycle;
+      while (((earliest + offset + r) & 1) != 1)
+        earliest = earliest + 1;
+      if (accepted != earliest)
+        fail($sformatf("remote %0d: element %0d accepted at edge %0d, expected %0d, the first allowed after RE %0d was read at edge %0d",
+                       r, element, accepted, earliest, index, read_cycle));
+    end
   endtask
 
   // guard of a configuration packet whose last word is accepted now
@@ -774,6 +816,7 @@ module mrc_tb;
           return;
         end
         A_READY_CHECK: ready_mask = arg[15:0];
+        A_LIMIT_CHECK: limit_mask = arg[15:0];
         A_FALL: begin
           if (arg == 0) begin
             fall_mask = mask;
@@ -970,8 +1013,10 @@ module mrc_tb;
         fail($sformatf("out_data changed from %010h to %010h (valid %0b) while out_ready was low",
                        previous_data, out_data, out_valid));
     end
-    if (out_valid && (!previous_valid || previous_transfer))
+    if (out_valid && (!previous_valid || previous_transfer)) begin
       head_since = cycle;
+      loaded_idle = !previous_valid;
+    end
     if (transfer) begin
       last_progress = cycle;
       hold_blocked = 1'b0;
@@ -1027,6 +1072,7 @@ module mrc_tb;
                    position[r] < produced - delay[r] &&
                    (cap_mask == 0 || position[r] + 1 - min_position(cap_mask) <= cap)) begin
         held[r] = 1'b1;
+        offer_time[r][position[r] % RING] = cycle;
         rem_data[40 * r +: 40] <= element(r, position[r]);
       end
       position_history[r][cycle % HISTORY] = position[r];
@@ -1078,6 +1124,11 @@ module mrc_tb;
         $display("FIGURE max_latency_cycles %0d", latency_max);
         if (latency_count == 0)
           fail("no latency was measured");
+        if (limit_mask != 0) begin
+          $display("%0d accepts checked against the held limit", limit_checks);
+          if (limit_checks == 0)
+            fail("no accept was checked against the held limit");
+        end
         if (errors == 0)
           $display("BENCH PASS");
         $finish(0);
