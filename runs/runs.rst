@@ -97,7 +97,15 @@ top-20  tree evened on extracted wires     finished      +0.316 +0.110 +0.083  2
 top-21  partition's routed abstract,       routed                                      
         repair margins, slew limit 0.75 ns
 top-22  as top-21, margins as numbers      finished      +0.195 +0.021 -0.102  2        0
+top-23  power restart registered, RTL      finished                    +0.024          0
 ======= ================================== ============= ====== ====== ====== ======== =====
+
+top-23 is the top at commit 1a75aba, where the restart of a carrier's power sum acts from a register one cycle
+after the RB's first psum. Sign-off had found -0.283 ns over 78 endpoints on top-22 through that restart. The
+routed figure of top-23 is the CI check's (+0.024 ns setup, +0.076 ns hold, on the flow's extraction with the
+committed constraints); its placed and tree figures were not read. Flat timing of top-23 with the partition's final
+layout passes in both modes at both corners, with the worst partition port at +0.138 ns setup (u_part3/rst_n) and
++0.056 ns hold (u_part3/rem_data[154]).
 
 top-21 stopped in the hook after detailed routing, which read a setting that the flow does not pass
 to that step. From top-21 on the top is built on the partition's routed abstract (1270.56 x 1100 um) and
