@@ -10,7 +10,7 @@ requirement was eased for any fix.
 
 Severity is high where data is lost or corrupted or the sector stops, and medium where a requirement, budget or
 sign-off check is missed without a functional fault. The last column names the testbench run, script or flow run
-that shows each fix. Entries marked planned have not been run yet.
+that shows each fix, with its result.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +100,16 @@ that shows each fix. Entries marked planned have not been run yet.
      - medium
      - The band is derived from the widest cut and the top's cells, and only the centre logic sits at the
        centre. The reciprocal macros stand where no bus passes.
-     - Top placement and global route without overflow, and the sign-off goal die_area_um2 (planned)
+     - Top layout runs (runs table, top-6 to top-23): the band of 166 um routes with no router violation, and
+       the sign-off goal die_area_um2 passes at 6.609 mm2
    * - DR11
      - Rotated SRAMs turn their Metal4 supply pins east-west, parallel to Metal5. A TopMetal1 strap at the stock
        pitch missed the VDD! pins in about half of the placements and left supplies unconnected.
      - medium
      - A grid per macro instance places TopMetal1 straps at offsets from its pin edge over VDD!, VDDARRAY! and
        VSS!, with via stacks to Metal4. An unrotated macro gets Metal5 straps across its pins.
-     - Partition floorplan and grid run, and the sign-off checks grid and macros (planned)
+     - Partition grid runs (record Walls in the power grid), and the sign-off checks grid and macros, which pass
+       at both levels
    * - DR12
      - The lane wait of at most 3 cycles held only with four carriers. With two carriers on one lane, RE k of a
        burst waited 2k cycles, which gave the fourth RE a latency of 19. A registered align_adv at edge 1 also
@@ -116,7 +118,7 @@ that shows each fix. Entries marked planned have not been run yet.
      - rem_ready paces each remote to one element of a lane every four cycles. align_adv taken from the handshake
        is a stated exception, and the bound is 13 edges nominal and 17 at most.
      - Latency in all testbench runs (FIGURE max_latency_cycles 13, 14 after a reset) (passes in the testbench as run by sign-off), and the
-       routed-netlist latency simulation (planned)
+       routed-netlist simulation (make gate-sim), which measures 13 edges over 3,456 REs
    * - DR13
      - Budgets taken from P0 and P3 alone held neither setup at pins away from the middle of the edge (2.36 mm from
        the centre, not 2.1) nor hold in P1 and P2, whose runs are nearly zero. Flat hold slack at the ports went
@@ -125,7 +127,9 @@ that shows each fix. Entries marked planned have not been run yet.
      - Maximum delays come from the farther of P0 and P3 at each pin's offset and minimum delays from the
        nearer of P1 and P2 with no wire. The south pins are clustered at the middle of the edge.
      - Flat timing script with the table of flat against budgeted slack per port, both modes, both corners
-       (planned)
+       (make flat-timing): every port of all four instances non-negative in both modes at the slow and fast
+       corners, worst +0.138 ns setup and +0.056 ns hold. Against the budget itself the top misses refi_data at
+       u_part0 by 0.294 ns at sign-off, which stays open
    * - R1
      - Partitions had no common join point. A remote enabled in traffic as the only enabled remote of its
        partition joined at the next start of symbol 0 in its partition, and its products were added to the partial

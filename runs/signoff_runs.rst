@@ -1,0 +1,59 @@
+Full sign-off runs
+==================
+
+Each level was run once in full by the installed sign-off command, the partition on the layout of the one-lane
+runs (flow at commit eaec854, RTL unchanged since 2c67037) and the top on the layout of top-23 (commit 1a75aba, with
+the functional constraints of 1cf901a). Neither run gave SIGNOFF PASS.
+
+Partition
+---------
+
+SIGNOFF FAIL with 26 checks passed. Slack, DRC, LVS, antenna, electrical, power, IR drop, equivalence and the
+RTL check all pass.
+
+==================== ============================================ ==================================================
+figure               value                                        limit
+==================== ============================================ ==================================================
+setup, func, slow    +0.261 ns                                    0
+hold, shift, fast    +0.015 ns (func fast +0.097 ns)              0
+clock skew           0.157 ns                                     within 2% of the period at port registers
+IR drop              0.05%                                        2%
+power, workload      36.8 mW
+logic cells          20,726                                       52,000
+utilization          66.1% finished (62.0% as synthesized)        62% at the outline
+==================== ============================================ ==================================================
+
+Three checks failed. gatesim failed on the synthesized netlist from random start 2: the bench released rst_n for
+the first clock edge, so a random psum_valid tripped the combiner's timing assertion before reset had acted. The
+bench now holds reset from time zero (commit b19139f), and gatesim alone then passed 24 of 24. mutants caught 25 of
+30 against 26; a check of the 130-element limit at the read that frees a place (commit 6059254) raised it to 26 of 30,
+with control at 20 of 20, in a mutants run alone. record had no row for the partition; runs/signoff.csv was then
+written by a recording run of the checks that give figures. No second full run was made.
+
+Top
+---
+
+SIGNOFF FAIL with 23 checks passed, among them placement, grid, routing, antenna, IR drop, DRC (the kit's main
+rules, as a release does above 10,000 cells), electrical, clocks, power, structure and crossings.
+
+The functional constraints had removed the scan outputs' earlier miss of 3.7 ns (the partitions' timing views keep
+an arc from clk to scan_out, which the partitions gate with scan_en), and the RTL change of top-23 removed the power
+sum's miss of 0.283 ns over 78 endpoints. A different miss remains::
+
+    fail setup/func/slow_1p08V_125C: -0.29426 ns (at least 0), u_ref_bcast.refi_data[8]$_DFF_P_/Q to
+    u_part0/refi_data[8]; 32 of 4594 endpoints miss, by 2.585 ns in all
+
+The reference leaves one register at the centre for all four partitions, and the run to u_part0 is about 2 mm. The
+top is timed against the partition's input budget of 1.35 ns, derived at 0.45 ns per mm on the flow's extraction,
+and sign-off's slow corner adds 12% capacitance. Flat timing of the same two layouts, which sees that the partition
+lands refi in a register at its pin, meets at every port (worst +0.138 ns setup). The fix is to derive again the
+input budget of the ports that land in registers, which leaves the top more of the period; it was not made in this
+run.
+
+gatesim and lvs failed only on pending rows that no longer had a failure under them, and those rows are removed.
+levels failed because the partition's full run said FAIL and predates the change to rtl/mrc_combine.v, which the
+partition's bench reads. equiv and rtl are open on the top's own scan segment between u_part1 and u_part2, which
+[[inserted]] cannot name; make equiv-top proves the final netlist equal to the RTL in its place. mutants caught 23
+of 30 against 26. record had no row for the top; a recording run of placement, slack, clocks and power wrote one.
+
+Not run: a second full run of either level after these fixes.

@@ -14,13 +14,13 @@ The picture is made by `make picture` from the top's GDS at commit 1a75aba, with
 ## Targets and results
 
 Figures name the run that made them. "Sign-off" is the installed `signoff` command; the partition's full run
-was made on the layout built at commit eaec854 (its RTL has not changed since 2c67037), the top's layout at commit
-1a75aba. Figures marked (flow) are the layout flow's own extraction, not sign-off's.
+was made on the layout built at commit eaec854 (its RTL has not changed since 2c67037), the top's on the layout of
+commit 1a75aba with the constraints of 1cf901a.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.261 ns, hold +0.097 ns; top: setup +0.024 ns, hold +0.076 ns (flow) | partition sign-off; top `make checks-top` |
-| clock, scan shift | 20 ns | partition: setup +1.723 ns, hold +0.015 ns | partition sign-off |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.261 ns, hold +0.097 ns; top: setup -0.294 ns at 32 endpoints against the partition's input budget, hold met | sign-off of each level |
+| clock, scan shift | 20 ns | partition: setup +1.723 ns, hold +0.015 ns; top: setup and hold met | sign-off of each level |
 | flat timing across both levels | no violation in either mode | no violation; worst partition port +0.138 ns setup, +0.056 ns hold | `make flat-timing`, flow extraction |
 | partition ports | flat slack non-negative at every port | non-negative at all ports of all four instances | `make flat-timing` |
 | latency | at most 17 cycles | 13 (14 where the latest remote is alone in its partition, or after a reset) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
@@ -30,13 +30,13 @@ was made on the layout built at commit eaec854 (its RTL has not changed since 2c
 | channels between partitions | at most 40 um | 30.24 um | `scripts/check_floorplan.tcl` |
 | strip aspect | at least 4:1 | 4.05:1 (5172.96 x 1277.66 um) | `scripts/check_floorplan.tcl` |
 | outline | at most 7 mm2 | 6.609 mm2 | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.05%; top not yet judged on this layout | partition sign-off |
+| static IR drop | 3% (partition 2%, top 1%) | both levels within their shares (partition 0.05%) | sign-off ir |
 | size | partition about 26,000 cells (ceiling 52,000), top about 20,000 (ceiling 40,000) | partition 20,726 logic cells, top about 16,000 | partition sign-off; top synthesis |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
 | testbench | every run passes | 12 of 12 runs, also from random starts | sign-off bench |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.3% branches; top passes | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 23 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | partition clean; top not yet judged on this layout | partition sign-off |
+| DRC, LVS, antenna | clean | clean at both levels (top: the kit's main rules) | sign-off drc, lvs, antenna |
 
 ## Status
 
@@ -49,6 +49,8 @@ Closed:
 
 - both levels placed, clock-tree built, routed and streamed to GDS at full size, with all 26 SRAMs, no router
   violation, and the partition's abstract and one Liberty view per corner;
+- the top's full sign-off: 23 checks pass, among them placement, grid, routing, antenna, IR drop, DRC, LVS,
+  electrical, clocks and power;
 - the partition's full sign-off: every check passes except three that were fixed after that run (gatesim, by
   holding reset from time zero in the bench; mutants, now 26 of 30; record, now written in runs/signoff.csv), each
   confirmed by a run of that check alone, not by a second full run;
@@ -58,17 +60,18 @@ Closed:
   the routed-netlist simulation of latency and reference arrival;
 - the equivalence of each level's last netlist with its RTL.
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure (runs/signoff_runs.rst gives the causes):
 
-- the top's full sign-off on the final layout was started and had not ended when these figures were taken, so the
-  top's slack, IR drop, DRC and LVS at sign-off are not yet known for commit 1a75aba; on the previous layout it found
-  setup at -0.283 ns, which the RTL change of 1a75aba addresses, and the scan outputs at -3.7 ns in functional mode,
-  which the constraints of 1cf901a address;
+- the top misses setup by 0.294 ns at 32 endpoints at sign-off: the reference from the centre register to u_part0
+  against the partition's input budget of 1.35 ns. Flat timing of the same layouts meets, so the input budget of the
+  ports that land in registers is to be derived again;
+- the top's levels check, since the partition's last full run predates the change of 1a75aba and says FAIL on three
+  checks that were fixed after it (each confirmed alone);
 - the top's mutation score over all modules, 23 of 30 against 26: six survivors change no port under the
   specification and the tool could not prove them;
 - sign-off's equivalence and RTL checks of the top see the top's own scan segment between u_part1 and u_part2,
-  which they cannot be told about; `make equiv-top` stands in;
-- the design is not signed off: no run has yet given SIGNOFF PASS at both levels.
+  which they cannot be told about (`tool:` rows); `make equiv-top` stands in and proves the final netlist equal;
+- the design is not signed off: no run has given SIGNOFF PASS at either level.
 
 Flat timing and the routed-netlist checks use the flow's single extraction for both corners, not sign-off's per
 corner. The figures of this README come from the commits named above; the README itself is at the commit that
