@@ -12,3 +12,10 @@ mrc_part,power_mw,36.7685
 mrc_part,setup_slack_ns,0.260737
 mrc_part,synth_cells,21256
 mrc_part,wire_length_um,1.42329e+06
+mrc_top,cell_area_um2,314878
+mrc_top,core_area_um2,6.60918e+06
+mrc_top,die_area_um2,6.60928e+06
+mrc_top,hold_slack_ns,0.094582
+mrc_top,period_ns,6.5104
+mrc_top,power_mw,171.774
+mrc_top,setup_slack_ns,-0.294259
