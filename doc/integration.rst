@@ -13,16 +13,16 @@ Partition placement
 
 The four instances stand in one row along the north edge of the strip, u_part0 at the west end. All four are
 placed in R0, without mirroring or rotation, so one pin plan, one abstract and one budget set serve all
-four. Their origins follow from the first estimate of the one-lane outline, 1270.56 x 1100 um, and are replaced
-by those of the layout run.
+four. Their origins are those of the layout run, with the one-lane outline of 1270.56 x 1100 um and a band of
+166.32 um.
 
 ========== ============== ============== ======================================
 instance   x origin (um)  y origin (um)  neighbours
 ========== ============== ============== ======================================
-u_part0    0.00           158.76         west edge of the strip, u_part1
-u_part1    1300.80        158.76         u_part0, u_part2
-u_part2    2601.60        158.76         u_part1, u_part3
-u_part3    3902.40        158.76         u_part2, east edge of the strip
+u_part0    0.00           166.32         west edge of the strip, u_part1
+u_part1    1300.80        166.32         u_part0, u_part2
+u_part2    2601.60        166.32         u_part1, u_part3
+u_part3    3902.40        166.32         u_part2, east edge of the strip
 ========== ============== ============== ======================================
 
 The following rules hold for all four placements.

@@ -382,31 +382,32 @@ clock, reset, scan_en and test_mode                          4
 total                                                        376
 ============================================================ =======
 
-The band is 42 rows high. The top's flow sets the horizontal tracks of Metal3 and Metal5 to 0.42 um, in place of
+The band is 44 rows high as built (runs record "Top on the one-lane partition"); 42 rows were the first estimate,
+and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal tracks of Metal3 and Metal5 to 0.42 um, in place of
 the kit's default of 0.48 um. The router keeps about half of Metal3 and a sixth of Metal5 for the cells' own
 wiring, and a cut of the band then carries about 510 long wires (runs record "Top global route"). The 376 wires
 take 74% of them. If the adds of P0 and P1 are placed at the centre instead of under P1, the partial sums of P0
 and P1 cross separately and the cut carries 447 wires, 88% of its capacity. The top's own logic and its two
-reciprocal macros cover 0.278 mm2 before scan insertion, which is 34% of the band's 0.821 mm2.
+reciprocal macros cover 0.278 mm2 before scan insertion, which is 32% of the band's 0.860 mm2.
 
 ================================ ======================================== ====================
 item                             basis                                    value
 ================================ ======================================== ====================
 channel between partitions       63 sites, within the specification's 40  30.24 um
-band                             42 rows of 3.78 um                       158.76 um
+band                             44 rows of 3.78 um                       166.32 um
 north margin                     pin stubs and two rows of port buffers   11.34 um
 strip width                      4 x 1270.56 + 3 x 30.24 um               5172.96 um
-strip height                     158.76 + 1100 + 11.34 um                 1270.10 um
-strip area                       5172.96 x 1270.10 um                     6.570 mm2
-area margin                      7 mm2 less the strip area                0.430 mm2, 6.1%
-aspect ratio                     5172.96 / 1270.10                        4.07:1
-aspect margin                    strip width less 4 x 1270.10 um          92.56 um, 1.8%
+strip height                     166.32 + 1100 + 11.34 um                 1277.66 um
+strip area                       5172.96 x 1277.66 um                     6.609 mm2
+area margin                      7 mm2 less the strip area                0.391 mm2, 5.6%
+aspect ratio                     5172.96 / 1277.66                        4.05:1
+aspect margin                    strip width less 4 x 1277.66 um          62.32 um, 1.2%
 ================================ ======================================== ====================
 
 The strip has no core margin. The north margin holds the top's wires from its rem_* pins down to the partition
 pins and the buffers of the remote ports. P0 and P3 abut the west and east edges, and the channels hold no cells.
 The aspect ratio leaves less margin than the area. Each row added to the band or the north margin needs 15.12 um
-more strip width for 4:1, so the margin allows six more rows.
+more strip width for 4:1, so the margin allows four more rows.
 
 The centre logic (the final adds, normalization, mrc_out_merge, mrc_cfg, mrc_align_ctrl and the reference
 register) sits under the inner halves of P1 and P2, and the adds of P0 and P1, and of P2 and P3, sit under P1 and
