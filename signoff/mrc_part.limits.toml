@@ -24,3 +24,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze by the 62% utilization: 1270.56 x 1100 um, not one site column wider
+[[goal]]
+figure = "die_area_um2"
+max = 1397700
