@@ -33,36 +33,40 @@ set_output_delay {*}$outside -max 2.8 [get_ports {rem_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {rem_ready[*]}]
 
 # alignment credit loop
-set align_inputs [get_ports {align_go align_join align_arm align_commit}]
-set_input_delay {*}$outside -max 1.35 $align_inputs
+set align_inputs [get_ports {align_go align_join align_arm}]
+set_input_delay {*}$outside -max 2.1 $align_inputs
 set_input_delay {*}$outside -min 0.1 $align_inputs
+set_input_delay {*}$outside -max 4.5 [get_ports align_commit]
+set_input_delay {*}$outside -min 0.1 [get_ports align_commit]
 set align_outputs [get_ports {align_adv align_active align_pend align_ready align_head[*]}]
-set_output_delay {*}$outside -max 4.3 $align_outputs
+set_output_delay {*}$outside -max 4.8 $align_outputs
 set_output_delay {*}$outside -min 0.0 $align_outputs
 
 # reference candidate and broadcast reference
-set reference_inputs [get_ports {refi_valid refi_carrier[*] refi_data[*]}]
-set_input_delay {*}$outside -max 1.35 $reference_inputs
-set_input_delay {*}$outside -min 0.1 $reference_inputs
+set reference_tags [get_ports {refi_valid refi_carrier[*]}]
+set_input_delay {*}$outside -max 4.5 $reference_tags
+set_input_delay {*}$outside -min 0.1 $reference_tags
+set_input_delay {*}$outside -max 3.0 [get_ports {refi_data[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {refi_data[*]}]
 set reference_outputs [get_ports {refo_valid refo_carrier[*] refo_data[*]}]
-set_output_delay {*}$outside -max 4.3 $reference_outputs
+set_output_delay {*}$outside -max 4.8 $reference_outputs
 set_output_delay {*}$outside -min 0.0 $reference_outputs
 
 # lane partial sums and power partials
 set sum_outputs [get_ports {psum_* pwr_*}]
-set_output_delay {*}$outside -max 4.3 $sum_outputs
+set_output_delay {*}$outside -max 4.8 $sum_outputs
 set_output_delay {*}$outside -min 0.0 $sum_outputs
 
 # configuration and status
 set config_inputs [get_ports {pcfg_remote_en[*] pcfg_carrier_en[*] pcfg_rb_count[*] pcfg_ref_sel[*] pcfg_weight_shift[*]}]
-set_input_delay {*}$outside -max 1.35 $config_inputs
+set_input_delay {*}$outside -max 4.5 $config_inputs
 set_input_delay {*}$outside -min 0.1 $config_inputs
 set status_outputs [get_ports {pcfg_joined[*] pcfg_misaligned[*] pcfg_skipped[*]}]
-set_output_delay {*}$outside -max 4.3 $status_outputs
+set_output_delay {*}$outside -max 4.8 $status_outputs
 set_output_delay {*}$outside -min 0.0 $status_outputs
 
 # reset and scan
-set_input_delay {*}$outside -max 1.35 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.8 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 1.35 $scan_inputs

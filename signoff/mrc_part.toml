@@ -51,12 +51,36 @@ input_ns = [0.0, 1.35]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# every other port: the run to the centre of the strip, with two thirds of the period for outputs
+# credit loop inputs, with logic on both sides, split by the estimated delays
+[[timing.port]]
+name = ["align_go", "align_join", "align_arm"]
+modes = ["func"]
+input_ns = [0.1, 2.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# reset, from the synchronizer near the west edge through the partition's reset tree
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.1, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# reference element, into the adders of every lane
+[[timing.port]]
+name = ["refi_data*"]
+modes = ["func"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every other port lands in or leaves from a register at the pin, so the top gets most of the period
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.1, 1.35]
-output_ns = [0.0, 4.3]
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
