@@ -8,13 +8,6 @@ set_case_analysis 0 [get_ports test_mode]
 # is none of the flow's business: the shift mode's 20 ns period times it at sign-off
 set_false_path -setup -from [get_ports scan_en]
 
-# The scan outputs are read only in scan shift, whose 20 ns period times them at sign-off. At the
-# functional period they get two cycles and 4.6 ns outside, which leaves their 5 mm from the east
-# partition to the west edge 0.8 ns less than shift does, so that repair buffers them for it.
-set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 4.6 [get_ports {scan_out[*]}]
-
 # Long wires along the band get repeaters where their slew would pass 0.75 ns, well inside the cells'
 # limit of 2.5 ns, since a slow edge over 2 mm costs far more at sign-off's wire capacitance.
 set_max_transition 0.75 [current_design]

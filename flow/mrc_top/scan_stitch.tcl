@@ -1,4 +1,4 @@
-# the top's chain segments, between the second and third partitions, stitched by location
+# the top's chain segments, at the tail of every chain, stitched by location
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 8
@@ -23,35 +23,52 @@ proc centre_y {inst} {
   expr {([$box yMin] + [$box yMax]) / 2}
 }
 
+proc pin_y {block name} {
+  set box [lindex [[$block findBTerm $name] getBPins] 0]
+  expr {([[$box getBBox] yMin] + [[$box getBBox] yMax]) / 2}
+}
+
 set partitions [instances_of $block mrc_part]
-set from [lindex $partitions 1]
-set to [lindex $partitions 2]
+set east [lindex $partitions end]
 set flops [instances_of $block sg13g2_sdfr*]
 if {[llength $flops] < $chains} {
   error "scan: only [llength $flops] scan flops"
 }
 
-# deal the flops into slices west to east, and walk each slice in a snake over the rows
-set flops [lsort -integer -command {apply {{a b} { expr {[centre_x $a] - [centre_x $b]} }}} $flops]
+# Each chain takes one strip of the band, the strips in the order of the
+# scan_out pins from south to north, and walks it from east to west.
+set outputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend outputs [list $chain [pin_y $block "scan_out\[$chain\]"]]
+}
+set outputs [lmap pair [lsort -integer -index 1 $outputs] { lindex $pair 0 }]
+set flops [lsort -integer -command {apply {{a b} { expr {[centre_y $a] - [centre_y $b]} }}} $flops]
 set size [expr {int(ceil([llength $flops] / double($chains)))}]
 set lockup [$db findMaster sg13g2_dllrq_1]
 set tie [$db findMaster sg13g2_tiehi]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set slice [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-  set row_height 3780
-  set slice [lsort -command {apply {{a b} {
-    set ra [expr {[centre_y $a] / 7560}]
-    set rb [expr {[centre_y $b] / 7560}]
-    if {$ra != $rb} { return [expr {$ra - $rb}] }
-    if {$ra % 2} { return [expr {[centre_x $b] - [centre_x $a]}] }
-    expr {[centre_x $a] - [centre_x $b]}
-  }}} $slice]
+set gate [$db findMaster sg13g2_and2_1]
+set enable [[$block findBTerm scan_en] getNet]
+set strip 0
+foreach chain $outputs {
+  set slice [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+  set slice [lsort -integer -decreasing -command {apply {{a b} { expr {[centre_x $a] - [centre_x $b]} }}} $slice]
+  incr strip
 
-  # the second partition's scan_out drives the first flop of the slice
-  set source [[$from findITerm "scan_out\[$chain\]"] getNet]
-  set sink [$to findITerm "scan_in\[$chain\]"]
-  $sink disconnect
-  set net $source
+  # the east partition's scan_out feeds a lockup latch, open while the clock is low
+  set tail [[$east findITerm "scan_out\[$chain\]"] getNet]
+  set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+  set high [odb::dbInst_create $block $tie "scan_lockup_tie_$chain"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
+  [$high findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  set head [odb::dbNet_create $block "scan_segment_$chain"]
+  [$east findITerm "scan_out\[$chain\]"] disconnect
+  [$east findITerm "scan_out\[$chain\]"] connect $head
+  [$latch findITerm D] connect $head
+  [$latch findITerm GATE_N] connect [[$east findITerm clk] getNet]
+  set net [odb::dbNet_create $block "scan_lockup_out_$chain"]
+  [$latch findITerm Q] connect $net
+
   foreach inst $slice {
     [$inst findITerm SCD] connect $net
     set net [[$inst findITerm Q] getNet]
@@ -61,20 +78,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # a lockup latch, open while the clock is low, ends the segment
-  set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-  set high [odb::dbInst_create $block $tie "scan_lockup_tie_$chain"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
-  [$high findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect $net
-  [$latch findITerm GATE_N] connect [[$from findITerm clk] getNet]
-  set out [odb::dbNet_create $block "scan_segment_$chain"]
-  [$latch findITerm Q] connect $out
-  $sink connect $out
+  # The scan output stays low while scan_en is, as the east partition's does.
+  set out_gate [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
+  [$out_gate findITerm A] connect $net
+  [$out_gate findITerm B] connect $enable
+  [$out_gate findITerm X] connect $tail
+
+  set first [lindex $slice 0]
   set last [lindex $slice end]
-  foreach inst [list $latch $high] {
-    $inst setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  foreach {inst anchor} [list $latch $first $high $first $out_gate $last] {
+    $inst setLocation [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]
     $inst setPlacementStatus PLACED
   }
   puts "scan: chain $chain has [llength $slice] flops of the top"
