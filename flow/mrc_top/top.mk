@@ -79,12 +79,51 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 $(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/fastroute.tcl $(TOP_DIR)/antennas.tcl tools/top.mk tools/top_route_repair.tcl FORCE
 	$(top_sum)
 
-$(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) do-route
 
+# ECO rounds on the routed database, each timed with the parasitics of sign-off's extraction, whose
+# result takes the place of the routed database for the final stage
+TOP_ECO_ROUNDS ?= 2
+TOP_EXTRACT_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+  $(PART_VIEWS)/mrc_part.lef
+
+# parasitics at each corner of a saved database: $(call top_extract,database,folder)
+define top_extract
+	mkdir -p $(2)
+	$(call top_write_def,$(1),$(2)/layout.def)
+	EXTRACT_TECH_LEF=$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
+	  EXTRACT_DEF=$(2)/layout.def EXTRACT_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules EXTRACT_DIR=$(2) \
+	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/extract.tcl > $(2)/extract.log 2>&1 \
+	  || { tail -20 $(2)/extract.log; exit 1; }
+endef
+
+$(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
+  flow/extract.tcl FORCE
+	$(top_sum)
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco_0.odb
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory top-eco-step FROM=$$((2 * round - 2)) TO=$$((2 * round - 1)) CORNER=slow || exit 1; \
+	  $(MAKE) --no-print-directory top-eco-step FROM=$$((2 * round - 1)) TO=$$((2 * round)) CORNER=fast || exit 1; \
+	done
+	cp $(TOP_RESULTS)/5_4_eco_$$((2 * $(TOP_ECO_ROUNDS))).odb $@
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+.PHONY: eco-top top-eco-step
+eco-top: $(TOP_RESULTS)/5_4_eco.odb
+
+top-eco-step:
+	$(call top_extract,$(TOP_RESULTS)/5_4_eco_$(FROM).odb,$(TOP_RESULTS)/eco_$(FROM))
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
+	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath constraints/mrc_top.func.sdc) \
+	  ECO_SPEF_DIR=$(abspath $(TOP_RESULTS)/eco_$(FROM)) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 > /dev/null
+	sed -n '/^== eco/,/^worst slack min/p' $(TOP_LOGS)/5_4_eco_$(TO).log
+
 # final database, GDS and DEF
-$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/config.mk FORCE
+$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/config.mk FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/6_final.def: $(TOP_STAMPS)/final.sum
