@@ -93,11 +93,11 @@ report-part:
 	REPORT_PARASITICS=$(if $(filter 5_% 6_%,$(REPORT_STAGE)),extract,placement) \
 	  $(PNR_SESSION) $(PART_FLOW)/report.tcl > $(PART)/reports/part_$(REPORT_STAGE)_$(REPORT_MODE).txt
 
-# layout picture of the finished partition
+# picture of the finished partition for the floorplan page, drawn like the top's below
 .PHONY: picture-part
 picture-part:
-	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(PART)/mrc_part.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit $(PART_FLOW)/picture.tcl
+	PICTURE_GDS=$(PART_RESULTS)/6_final.gds PICTURE_DEF=$(PART_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/pictures/mrc_part.png PICTURE_WIDTH=1200 PICTURE_SCALE_BAR=100 $(PYTHON_EXE) flow/picture_gds.py
 
 # delay of a repeated wire in the top's band, for the port budgets
 .PHONY: wire-delay
@@ -119,8 +119,11 @@ signoff:
 	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top
 	$(MAKE) --no-print-directory checks-own checks-own-bad
 
-# the layout picture of the README, from the finished top's GDS with the partitions merged
+# The layout picture of the README, from the finished top's GDS with the partitions merged. Cells,
+# macros, outlines and pins come from the GDS and the clock wires from the DEF, and the supply grid
+# is left out. The band's centre is drawn again below, magnified.
+PICTURE_DETAIL ?= 2000 0 3173 200
 .PHONY: picture
 picture:
-	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=doc/pictures/mrc_top.png PICTURE_WIDTH=1200 \
-	  $(PYTHON_EXE) flow/picture_gds.py
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=doc/pictures/mrc_top.png \
+	  PICTURE_WIDTH=1200 PICTURE_DETAIL="$(PICTURE_DETAIL)" PICTURE_SCALE_BAR=500 $(PYTHON_EXE) flow/picture_gds.py
