@@ -155,13 +155,24 @@ ir-bad:
 	  && grep -q '^FAIL drop/VDD' $(CHECK_OUT)/ir_bad.txt && grep -q 'lacks the columns Current' $(CHECK_OUT)/ir_bad.txt \
 	  && grep -q 'missing tests/cases/ir_bad/VSS' $(CHECK_OUT)/ir_bad.txt
 
-# The partition's cells and macros over its core after the floorplan, scan flops in, which fixed its outline.
-# Channels and the strip's aspect are the top's floorplan check.
+# The partition's utilization on the basis that fixed its outline, the synthesized netlist with every
+# flop at its scan twin's area and the macros over the core, and beside it, for information, the
+# footprints after the floorplan, placement and the finish. Channels and the strip's aspect are the
+# top's floorplan check.
 CHECK_PART_UTILIZATION ?= 62
 CHECK_PART_TOLERANCE ?= 1.5
+CHECK_PART_SYNTH ?= $(CHECK_PART)/synth/mrc_part.v
+CHECK_PART_PLACED ?= $(CHECK_PART_RESULTS)/3_place.odb
+CHECK_PART_FINISHED ?= $(CHECK_PART_RESULTS)/6_final.odb
+CHECK_PART_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,$(addsuffix _slow_1p08V_125C.lib,\
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist))
 define check_partition
-	CHECK_DB=$(CHECK_PART_FLOORPLAN) CHECK_UTILIZATION=$(1) CHECK_TOLERANCE=$(2) \
-	  $(CHECK_PNR) scripts/check_partition.tcl > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL)|rror' $(3)
+	CHECK_DB=$(CHECK_PART_FLOORPLAN) CHECK_NETLIST=$(CHECK_PART_SYNTH) CHECK_LIBS="$(CHECK_PART_LIBS)" \
+	  CHECK_UTILIZATION=$(1) CHECK_TOLERANCE=$(2) $(CHECK_PNR) scripts/check_partition.tcl > $(3) 2>&1; status=$$?; \
+	CHECK_DB=$(CHECK_PART_PLACED) CHECK_STAGE=placed $(CHECK_PNR) scripts/check_partition.tcl >> $(3) 2>&1 || status=1; \
+	CHECK_DB=$(CHECK_PART_FINISHED) CHECK_STAGE=finished $(CHECK_PNR) scripts/check_partition.tcl >> $(3) 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO)|rror' $(3)
 endef
 
 .PHONY: check-partition check-partition-bad
@@ -174,4 +185,4 @@ check-partition-bad:
 	mkdir -p $(CHECK_OUT)
 	$(call check_partition,$(shell sed -n 's/^CHECK_PART_UTILIZATION = //p' tests/cases/partition_bad.mk),$\
 	  $(shell sed -n 's/^CHECK_PART_TOLERANCE = //p' tests/cases/partition_bad.mk),$(CHECK_OUT)/partition_bad.txt); \
-	  test $$status -ne 0 && grep -q '^FAIL  partition_utilization' $(CHECK_OUT)/partition_bad.txt
+	  test $$status -ne 0 && grep -q '^FAIL  partition_utilization  [0-9.]*% as synthesized' $(CHECK_OUT)/partition_bad.txt
