@@ -322,23 +322,34 @@ and the top routes no signal over them. All east-west connections of the top the
 Partition core
 ~~~~~~~~~~~~~~
 
-The partition outline is derived from the synthesized netlist. The standard-cell area without scan, the growth
-when every register becomes a mux-D scan flip-flop, and the six macros are divided by the specification's
+The partition outline is derived from the synthesized netlist, and its utilization is measured on one basis.
+The basis is the cells of the synthesized netlist at their Liberty areas at the slow corner, with every flip-flop
+counted at the area of its mux-D scan twin, plus the six macros, over the core. The tie cells, port buffers and
+repair buffers that the layout adds are outside it. The core needed is that area divided by the specification's
 utilization of 62%. The height of 1100 um is kept, and the core width follows, rounded up to the 0.48 um site. The
-figures below are the first estimate for one lane, and the layout run of the one-lane netlist replaces them.
+outline was set from the first synthesis of the one-lane netlist.
 
 ======================================== ============================================ ===============
 item                                     basis                                        area (um2)
 ======================================== ============================================ ===============
-standard cells without scan              synthesis of the 21,355-cell netlist         332,682
-scan flip-flops                          3,340 registers, each 14.515 um2 larger      48,480
+cells as synthesized                     21,349 cells of the 21,355-cell netlist      332,683
+scan twins                               3,226 sg13g2_dfrbpq_1, each 14.515 um2       49,308
+                                         larger, and 114 sg13g2_dfrbpq_2, each
+                                         21.773 um2 larger
 macros                                   2 x 96,267 + 4 x 70,850                      475,933
-core needed at 62%                       (332,682 + 48,480 + 475,933) / 0.62          1,382,411
+core needed at 62%                       (332,683 + 49,308 + 475,933) / 0.62          1,383,748
 core chosen                              2639 sites by 289 rows,                      1,383,790
                                          1266.72 x 1092.42 um
 ======================================== ============================================ ===============
 
-The chosen core is at 61.9% utilization. The core is inset from the outline by four sites at the west and east
+The chosen core is at 62.0% on this basis. scripts/check_partition.tcl measures the basis from the synthesized
+netlist and the floorplan's rows and holds it to 62% within 1.5 points. The netlist of runs lane-budgets to
+setup-margin (21,262 cells) measures 61.9%. Beside the basis the check reports the cells' footprints in the
+layout, which include what the layout adds. For run setup-margin they fill 63.65% of the core with the macros
+after the floorplan, 64.2% after placement and 66.1% finished. These figures are for information and are not held
+to the 62%.
+
+The core is inset from the outline by four sites at the west and east
 edges and by about one row at the south and north edges, which gives an outline of 1270.56 x 1100 um. The pins lie
 on the outline, and the partition has no power ring. The width must stay within two limits set by the strip. It
 must be at least 1247.42 um for the strip to keep 4:1, and at most 1355.16 um for the strip to stay within
@@ -357,7 +368,13 @@ the north edge, so that each pin edge faces open rows for most of its length. A 
 columns holds the input and read data registers of the column whose pins face it. Signals from the outer columns
 reach the centre on Metal5 over the inner ones. The lanes and the estimation logic sit between the inner columns,
 which leave about 357 um of width at the one-lane outline, and the south pins are clustered at the middle of the
-south edge at a pitch of 0.48 um.
+south edge at a pitch of 0.48 um (x 574.56 to 695.52 um).
+
+.. figure:: pictures/mrc_part.png
+   :width: 100%
+
+   The finished partition of run setup-margin without its supply grid, drawn by ``make picture-part`` from its
+   GDS and DEF. The darker edge of each SRAM holds its pins.
 
 Strip
 ~~~~~
