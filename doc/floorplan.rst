@@ -28,9 +28,9 @@ area                        width times height, within the specification's 7 mm2
 aspect                      width over height, at least 4 to 1                           4.05 to 1
 =========================== ============================================================ ============
 
-Each partition's x position is a multiple of the 0.48 um site, so the channels measure 29.92 to 30.40 um.
-The aspect bounds the band. At a width of 5172.96 um the band can be at most 181.9 um high, and each
-10 um less of partition width takes 10 um off that bound.
+Each partition's x position is a multiple of the 0.48 um site. A partition and a channel span exactly 2710
+sites (1300.80 um), so every channel measures 30.24 um. The aspect bounds the band. At a width of 5172.96 um
+the band can be at most 181.9 um high, and each 10 um less of partition width takes 10 um off that bound.
 
 Band height
 -----------
@@ -64,13 +64,14 @@ u_part0 to 3     mrc_part                                 1270.56 x 1100 R0     
 reciprocal table RM_IHPSG13_1P_256x16_c2_bm_bist, two     236.8 x 118.78 MX             south edge, east end
 ================ ======================================== ============== ============== =====================
 
-The tables stand side by side at the east end of the south edge, 20.16 um apart, the east one flush with
-the edge, mirrored so that their pins face the band. Beside the centre they closed three quarters of the
-band's Metal3 at the widest cut, while at the east end fewer than 170 wires cross them. Their read data is
-registered at the pins, so the 2.3 mm to the centre lies on paths between registers. Each has a placement
-blockage 5 um wide on its sides and on its pin edge, which leaves room for the read-data registers at the
-pins, and the rows stop one site short of it. The partition row, including the channels, is a placement
-blockage too. Rows are removed under the partitions and their channels.
+The tables stand side by side at the east end of the south edge (x 4679.04 to 5172.64 um), mirrored so that
+their pins face the band. The east one is within a site of the east edge, and the west one is set 20.16 um
+away and then snapped to the site grid, which leaves a gap of 20.0 um. Beside the centre they closed three
+quarters of the band's Metal3 at the widest cut, while at the east end fewer than 170 wires cross them.
+Their read data is registered at the pins, so the 2.3 mm to the centre lies on paths between registers. Each
+has a placement blockage 5 um wide on its sides and on its pin edge, which leaves room for the read-data
+registers at the pins, and the rows stop one site short of it. The partition row, including the channels, is
+a placement blockage too. Rows are removed under the partitions and their channels.
 
 Pins
 ----
@@ -78,8 +79,8 @@ Pins
 ============================== =========== ================================================================
 ports                          edge        place
 ============================== =========== ================================================================
-rem_data, rem_valid, rem_ready north       straight above the partition pin that each port reaches, so in
-                                           remote order from west to east
+rem_data, rem_valid, rem_ready north       straight above the partition pin that each port reaches, on its
+                                           layer (Metal4), so in remote order from west to east
 cfg_data, cfg_valid, cfg_ready south       at the centre, Metal2, 1.44 um apart
 out_valid, out_ready, out_data south       east of the configuration stream, likewise
 scan_in, scan_en, test_mode,   west        inside the band from y = 30.24 um, Metal3, 5.04 um apart, in
@@ -130,7 +131,7 @@ Clock
 -----
 
 clk enters on the west edge inside the band. The tree builder runs a buffered trunk along the band to the
-four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer and 151 um
+four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer and 100 um
 between buffers. It takes each partition's insertion delay from the max_clock_tree_path and
 min_clock_tree_path arcs of its timing view and balances the top's registers against the partitions'
 registers, with a skew limit of 0.1 ns. After detailed routing the tree is evened out again on extracted
