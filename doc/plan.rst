@@ -118,16 +118,15 @@ Top units
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
        with align_pend high and then issues that RE with align_join.
    * - mrc_ref_bcast
-     - Takes the reference element from the partition whose refo_valid is high, registers it once near the
-       centre and drives refi_*, which reaches the refi registers of all four partitions in the same cycle.
+     - Takes the reference element from the partition whose refo_valid is high, registers it once and
+       drives refi_*, which reaches the refi registers of all four partitions in the same cycle.
    * - mrc_combine
      - Contains one normalization pipeline, shared by the lanes. It adds the four partial sums of each RE in one
-       cycle, in a tree that follows the floorplan. P0 and P1 are added under P1, P2 and P3 under P2, and the
-       final add is at the centre. A partial sum enters only with its psum_valid. The unit sums the power
-       partials of each RB per carrier and reads the carrier's reciprocal table, one table per carrier with one
-       lane. The entry is multiplied by OUT_SCALE into the gain two cycles ahead of the RB's first partial sum.
-       The sum is multiplied by the gain in two byte-wide products, rounded, and then shifted and saturated to
-       16 bits into out_data.
+       cycle, in a tree that adds P0 to P1 and P2 to P3 ahead of the final add. A partial sum enters only with its
+       psum_valid. The unit sums the power partials of each RB per carrier and reads the carrier's reciprocal
+       table, one table per carrier with one lane. The entry is multiplied by OUT_SCALE into the gain two cycles
+       ahead of the RB's first partial sum. The sum is multiplied by the gain in two byte-wide products, rounded,
+       and then shifted and saturated to 16 bits into out_data.
    * - mrc_out_merge
      - Holds the 16-entry output FIFO ahead of out_*. Each align_go and each waiting read response reserves one
        entry in the count that gates align_go. A waiting response takes the next free entry before a new RE can,
@@ -349,12 +348,12 @@ layout, which include what the layout adds. For run setup-margin they fill 63.65
 after the floorplan, 64.2% after placement and 66.1% finished. These figures are for information and are not held
 to the 62%.
 
-The core is inset from the outline by four sites at the west and east
-edges and by about one row at the south and north edges, which gives an outline of 1270.56 x 1100 um. The pins lie
-on the outline, and the partition has no power ring. The width must stay within two limits set by the strip. It
-must be at least 1247.42 um for the strip to keep 4:1, and at most 1355.16 um for the strip to stay within
-7 mm2. If the layout run needs less area than estimated, the width stays at 1247.42 um or more and the
-utilization falls below 62%.
+The core is inset from the outline by four sites at the west and east edges and by about one row at the south and
+north edges, which gives an outline of 1270.56 x 1100 um. The pins lie on the outline, and the partition has no
+power ring. The width must stay within two limits set by the strip. With the band and north margin as built (strip
+height 1277.66 um), it must be at least 1254.98 um for the strip to keep 4:1, and at most 1347.01 um for the strip
+to stay within 7 mm2. A netlist that needs less area keeps a width of 1254.98 um or more, and its utilization falls
+below 62%.
 
 With two lanes the netlist needed an outline of 1621.44 x 1100 um at the same utilization (runs record "Final
 outline"), and the strip would have been 6576.48 x 1270.10 um, 8.35 mm2, over the specification's 7 mm2. The
@@ -400,12 +399,12 @@ total                                                        376
 ============================================================ =======
 
 The band is 44 rows high as built (runs record "Top on the one-lane partition"); 42 rows were the first estimate,
-and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal tracks of Metal3 and Metal5 to 0.42 um, in place of
-the kit's default of 0.48 um. The router keeps about half of Metal3 and a sixth of Metal5 for the cells' own
-wiring, and a cut of the band then carries about 510 long wires (runs record "Top global route"). The 376 wires
-take 74% of them. If the adds of P0 and P1 are placed at the centre instead of under P1, the partial sums of P0
-and P1 cross separately and the cut carries 447 wires, 88% of its capacity. The top's own logic and its two
-reciprocal macros cover 0.278 mm2 before scan insertion, which is 32% of the band's 0.860 mm2.
+and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal tracks of Metal3
+and Metal5 to 0.42 um, in place of the kit's default of 0.48 um, and the router keeps 15% of Metal3 and 5% of
+Metal5 for the cells' own wiring. That leaves 4.29 tracks per micron of band height, so the 580 nets need 135 um,
+and the turns under the partitions' pin clusters and the band's empty top row take the rest (*Top floorplan*,
+section Band height). The top's own logic and its two reciprocal macros cover 0.278 mm2 before scan insertion,
+which is 32% of the band's 0.860 mm2.
 
 ================================ ======================================== ====================
 item                             basis                                    value
@@ -426,12 +425,15 @@ pins and the buffers of the remote ports. P0 and P3 abut the west and east edges
 The aspect ratio leaves less margin than the area. Each row added to the band or the north margin needs 15.12 um
 more strip width for 4:1, so the margin allows four more rows.
 
-The centre logic (the final adds, normalization, mrc_out_merge, mrc_cfg, mrc_align_ctrl and the reference
-register) sits under the inner halves of P1 and P2, and the adds of P0 and P1, and of P2 and P3, sit under P1 and
-P2. The two reciprocal macros stand mirrored (MX) with their pins facing north, against the south edge at the
-centre, one on each side of the south pins. The buses end at the centre logic on either side of them, and no bus
-passes over a macro. mrc_reset_sync stands at the west end. The south pins sit at the centre, and the north pins
-directly above their partitions. Pin orders are given in *Konin-MRC integration notes*, section Pin orders.
+The two reciprocal macros stand mirrored (MX) with their pins facing north at the east end of the south edge, 20.0
+um apart, with the east one within a site of the east edge. Beside the centre they had closed most of the band's
+Metal3 where the most bus wires cross. The top's logic has no placement region. In the finished layout the final
+add of the partial sums, the gain products and the rounding stand under the east half of P0 and the west half of P1
+(x 500 to 1930 um). mrc_align_ctrl, the reference register and mrc_out_merge stand under the inner halves of P1 and
+P2 (x 2050 to 3440 um), and mrc_cfg under P2. The power sums, the table lookup and the tables' read-data registers
+stand between the east half of P2 and the tables (x 3470 to 5030 um). mrc_reset_sync stands under P0, about 0.5 mm
+from the west edge. The south pins sit at the centre (x 2532 to 2640 um), and the north pins directly above their
+partitions. Pin orders are given in *Konin-MRC integration notes*, section Pin orders.
 
 Power grid
 ----------
@@ -549,9 +551,9 @@ Risks
 -----
 
 * The read data of the alignment and weight macros takes 80% of the period at the slow corner.
-* The layout runs recorded so far used the two-lane netlist. The one-lane outline is a first estimate, and its
-  width must stay between the limits given in Floorplan, with 1.8% of aspect margin.
+* The strip keeps 1.2% of aspect margin (62.32 um). The partition width must stay between the limits given in
+  Floorplan, and the band and north margin together can grow by four rows at most.
 * The band's height is set by routing. The first global routes of the top, on the two-lane buses with the
   four-way add at the centre, stopped with congestion beside the centre (runs record "Top global route").
-* The four-way sum at the centre takes its inputs from the end partitions. On the two-lane abstract it missed
+* The four-way sum takes its inputs from the end partitions. On the two-lane abstract it missed
   setup by 0.352 ns after placement (runs record "Top on the partition's abstract").
