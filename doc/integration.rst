@@ -124,7 +124,8 @@ South edge
 ~~~~~~~~~~
 
 The south edge carries the configuration stream and the combined output stream in one group at the centre of
-the strip, between the two reciprocal macros. From west to east the order is:
+the strip (x 2532 to 2640 um as built). The two reciprocal macros stand at the east end of the south edge, away
+from the group. From west to east the order is:
 
 #. cfg_data[0] to cfg_data[31], cfg_valid, cfg_ready
 #. out_valid, out_ready, out_data[0] to out_data[39]
