@@ -78,7 +78,7 @@ foreach row [$block getRows] {
 }
 foreach inst $sync_flops {
   place_at $inst $sync_x $sync_y $sync_orient
-  set sync_x [expr {$sync_x + 14.4}]
+  set sync_x [snap [expr {$sync_x + [[$inst getMaster] getWidth] / double($dbu) + 1.92}] 0.48]
 }
 
 # rows in the band and in the north margin, where the remote ports' buffers stand
