@@ -76,9 +76,11 @@ foreach row [$block getRows] {
     set sync_orient [$row getOrient]
   }
 }
+# the step leaves room for the scan flop that takes each flop's place
+set sync_step [expr {[[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth] / double($dbu) + 1.92}]
 foreach inst $sync_flops {
   place_at $inst $sync_x $sync_y $sync_orient
-  set sync_x [snap [expr {$sync_x + [[$inst getMaster] getWidth] / double($dbu) + 1.92}] 0.48]
+  set sync_x [snap [expr {$sync_x + $sync_step}] 0.48]
 }
 
 # rows in the band and in the north margin, where the remote ports' buffers stand
