@@ -9,13 +9,16 @@ CHECK_TOP_RESULTS ?= build/mrc_top/results/ihp-sg13g2/mrc_top/base
 CHECK_TOP_LOGS ?= build/mrc_top/logs/ihp-sg13g2/mrc_top/base
 CHECK_PART_NETLIST ?= $(CHECK_PART_RESULTS)/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
-CHECK_PART_SPEF ?= $(CHECK_PART_RESULTS)/6_final.spef
-CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 CHECK_PART_DEF ?= $(CHECK_PART_RESULTS)/6_final.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
 CHECK_PART_FLOORPLAN ?= $(CHECK_PART_RESULTS)/2_floorplan.odb
 CHECK_IR_PART ?= build/signoff/mrc_part/ir
 CHECK_IR_TOP ?= build/signoff/mrc_top/ir
+
+# the per-corner extraction of the same databases
+EXTRACT_PART_RESULTS ?= $(CHECK_PART_RESULTS)
+EXTRACT_TOP_RESULTS ?= $(CHECK_TOP_RESULTS)
+include flow/extract.mk
 
 # cell and memory models
 CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -74,15 +77,15 @@ xcheck-netlist:
 	$(call check_gate_sim,$(CHECK_OUT)/xcheck/netlist.log,XCHECK PASS,--top mrc_xcheck_tb tests/xcheck/mrc_xcheck_tb.sv \
 	  $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_MODELS))
 
-# Flat timing of both levels beside the partition's budgets, one mode and corner a session. The flows
-# extract one SPEF; a sign-off run leaves one per corner, which these names take.
+# Flat timing of both levels beside the partition's budgets, one mode and corner a session, on the
+# per-corner extraction of the checked databases; a sign-off run's SPEF files can take these names.
 CHECK_FLAT_PAIRS = func:slow func:fast shift:slow shift:fast
-CHECK_PART_SPEF_SLOW ?= $(CHECK_PART_SPEF)
-CHECK_PART_SPEF_FAST ?= $(CHECK_PART_SPEF)
-CHECK_TOP_SPEF_SLOW ?= $(CHECK_TOP_SPEF)
-CHECK_TOP_SPEF_FAST ?= $(CHECK_TOP_SPEF)
+CHECK_PART_SPEF_SLOW ?= $(EXTRACT_PART_DIR)/slow.spef
+CHECK_PART_SPEF_FAST ?= $(EXTRACT_PART_DIR)/fast.spef
+CHECK_TOP_SPEF_SLOW ?= $(EXTRACT_TOP_DIR)/slow.spef
+CHECK_TOP_SPEF_FAST ?= $(EXTRACT_TOP_DIR)/fast.spef
 .PHONY: flat-timing flat-timing-bad
-flat-timing:
+flat-timing: extract-part extract-top
 	mkdir -p $(CHECK_OUT)/flat
 	status=0; for pair in $(CHECK_FLAT_PAIRS); do \
 	  mode=$${pair%:*}; corner=$${pair#*:}; \
@@ -97,14 +100,25 @@ flat-timing:
 	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/flat_$${mode}_$$corner.txt 2>&1 || status=1; \
 	done; \
 	python3 scripts/flat_table.py $(CHECK_OUT)/flat $(CHECK_FLAT_PAIRS) > $(CHECK_OUT)/flat/table.txt || status=1; \
-	grep -E '^FAIL|^note|^flat timing|figures;' $(CHECK_OUT)/flat/table.txt | head -50; \
+	grep -E '^FAIL|^note|^parasitics|^flat timing|figures;' $(CHECK_OUT)/flat/table.txt | head -50; \
 	grep -h 'FLAT ERROR' $(CHECK_OUT)/flat/*_*.txt; test $$status -eq 0
 
-# a session cut short, with a damaged line, and its flat half missing
+# A session cut short, with a damaged line, and its flat half missing; then the parasitics of
+# another database, and the slow extraction given for the fast corner.
+CHECK_FLAT_BAD = tests/cases/flat_parasitics_bad
 flat-timing-bad:
+	mkdir -p $(CHECK_OUT)
 	python3 scripts/flat_table.py tests/cases/flat_timing_bad func:slow > $(CHECK_OUT)/flat_bad.txt; \
 	  status=$$?; grep '^FAIL\|^flat timing' $(CHECK_OUT)/flat_bad.txt; \
 	  test $$status -ne 0 && grep -q 'unparsed line' $(CHECK_OUT)/flat_bad.txt && grep -q '^FAIL missing' $(CHECK_OUT)/flat_bad.txt
+	for corner in slow fast; do \
+	  env -u SDC_SCAN_FREE FLAT_ROLE=part FLAT_MODE=func FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_FLAT_BAD)/mrc_part.v \
+	    FLAT_PART_SPEF=$(CHECK_FLAT_BAD)/slow.spef FLAT_SDC=constraints/mrc_part.func.sdc \
+	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat_bad_$$corner.txt 2>&1; \
+	  test $$? -ne 0 || exit 1; grep 'FLAT ERROR' $(CHECK_OUT)/flat_bad_$$corner.txt || exit 1; \
+	done; \
+	grep -q 'FLAT ERROR .* is extracted from /nowhere/mrc_top/results/6_final.odb' $(CHECK_OUT)/flat_bad_slow.txt \
+	  && grep -q 'FLAT ERROR .* is not the extraction of the fast corner' $(CHECK_OUT)/flat_bad_fast.txt
 
 # The workload on the routed netlists, or the RTL of a level whose netlist is missing: latency, and
 # the cycle in which each partition loads the broadcast reference.
@@ -117,6 +131,7 @@ gate-sim:
 	mkdir -p $(CHECK_OUT)/gate
 	@echo "gate-sim: top from $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),the RTL (no netlist at $(CHECK_TOP_NETLIST)))"
 	@echo "gate-sim: partitions from $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),the RTL (no netlist at $(CHECK_PART_NETLIST)))"
+	@echo "gate-sim: cells without their timing, so no parasitics are read"
 	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate/probes.svh
 	$(call check_gate_sim,$(CHECK_OUT)/gate/workload.log,GATE PASS,--top mrc_gate_tb -I $(CHECK_OUT)/gate \
 	  tests/gate/mrc_gate_tb.sv tb/mrc_tb.sv $(CHECK_GATE_TOP) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)

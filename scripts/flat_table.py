@@ -7,9 +7,10 @@ import sys
 PORT = re.compile(r'^PORT (\S+) (\S+) (input|output|inout) (-?\d+\.\d+|none) (-?\d+\.\d+|none)$')
 HEAD = re.compile(r'^FLAT ROLE (flat|part) MODE (\w+) CORNER (\w+) PORTS (\d+)$')
 WORST = re.compile(r'^FLAT WORST setup (-?\d+\.\d+|none) hold (-?\d+\.\d+|none)$')
+PARASITICS = re.compile(r'^FLAT PARASITICS (part|top) (\S+) C_UNIT (\S+ \S+) DATABASE (\S+)$')
 
 
-def read_session(path, problems, notes=None):
+def read_session(path, problems, notes=None, sources=None):
     try:
         with open(path) as stream:
             lines = stream.read().splitlines()
@@ -19,6 +20,7 @@ def read_session(path, problems, notes=None):
     ports = {}
     head = None
     done = False
+    parasitics = {}
     for number, line in enumerate(lines, 1):
         if line.startswith('PORT '):
             match = PORT.match(line)
@@ -36,6 +38,9 @@ def read_session(path, problems, notes=None):
                 head = HEAD.match(line)
             elif WORST.match(line):
                 pass
+            elif PARASITICS.match(line):
+                role, spef, unit, database = PARASITICS.match(line).groups()
+                parasitics[role] = (spef, unit, database)
             else:
                 problems.append(f'{path}:{number}: unparsed line: {line}')
         elif re.match(r'^Found (\d+) unannotated drivers\.$', line) and notes is not None:
@@ -47,6 +52,12 @@ def read_session(path, problems, notes=None):
     if head is None or not done:
         problems.append(f'{path}: the session did not finish')
         return None
+    expected = {'part', 'top'} if head.group(1) == 'flat' else {'part'}
+    if set(parasitics) != expected:
+        problems.append(f'{path}: no parasitics line for {", ".join(sorted(expected - set(parasitics)))}')
+        return None
+    if sources is not None:
+        sources.update(parasitics)
     return ports
 
 
@@ -63,11 +74,16 @@ def main():
     optimistic = 0
     rows = []
     notes = []
+    used = []
     for mode, corner in pairs:
-        flat = read_session(f'{folder}/flat_{mode}_{corner}.txt', problems, notes)
-        part = read_session(f'{folder}/part_{mode}_{corner}.txt', problems, notes)
+        sources = {}
+        flat = read_session(f'{folder}/flat_{mode}_{corner}.txt', problems, notes, sources)
+        part = read_session(f'{folder}/part_{mode}_{corner}.txt', problems, notes, sources)
         if flat is None or part is None:
             continue
+        used.append(f'parasitics {mode} {corner}: ' + ', '.join(
+            f'{role} {spef} (C_UNIT {unit}' + (f', extracted from {database})' if database != '-' else ')')
+            for role, (spef, unit, database) in sorted(sources.items())))
         instances = sorted({instance for instance, _ in flat})
         if len(instances) != 4:
             problems.append(f'{mode} {corner}: {len(instances)} partition instances in the flat session')
@@ -104,6 +120,8 @@ def main():
     print()
     print(f'{len(rows)} figures; {optimistic} where the flat slack is below the budgeted one; '
           f'{unused} where only the budget has a path (port unused or constant at the top)')
+    for line in used:
+        print(line)
     for line in notes:
         print(f'note {line}')
     for line in problems + misses:

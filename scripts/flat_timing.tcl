@@ -49,11 +49,47 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
   read_liberty $sram/${macro}_$macros.lib
 }
 
+# The report names each SPEF, its capacitance unit, which carries the corner's scale, and the
+# database of an extraction whose notes lie beside it; that database must be the netlist's.
+proc parasitics {role file netlist corner} {
+  set handle [open $file]
+  set unit ""
+  for {set count 0} {$count < 40 && [gets $handle line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value name]} {
+      set unit "$value $name"
+      break
+    }
+  }
+  close $handle
+  if {$unit eq ""} {
+    puts "FLAT ERROR no C_UNIT line in $file"
+    exit 1
+  }
+  set database -
+  set notes [file join [file dirname $file] extraction.txt]
+  if {[file readable $notes]} {
+    set handle [open $notes]
+    regexp -line {^database (\S+)} [read $handle] -> database
+    close $handle
+    if {[file tail $file] ne "$corner.spef"} {
+      puts "FLAT ERROR $file is not the extraction of the $corner corner"
+      exit 1
+    }
+    if {[file dirname $database] ne [file dirname [file normalize $netlist]]} {
+      puts "FLAT ERROR $file is extracted from $database, not from the database of $netlist"
+      exit 1
+    }
+  }
+  puts "FLAT PARASITICS $role $file C_UNIT $unit DATABASE $database"
+}
+
 # netlists and parasitics
 read_verilog $::env(FLAT_PART_NETLIST)
+parasitics part $::env(FLAT_PART_SPEF) $::env(FLAT_PART_NETLIST) $corner
 if {$role eq "flat"} {
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design mrc_top
+  parasitics top $::env(FLAT_TOP_SPEF) $::env(FLAT_TOP_NETLIST) $corner
   read_spef $::env(FLAT_TOP_SPEF)
   set instances {}
   foreach inst [get_cells -filter "ref_name == mrc_part" *] {

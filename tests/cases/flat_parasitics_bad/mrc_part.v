@@ -1,0 +1,2 @@
+module mrc_part ();
+endmodule
