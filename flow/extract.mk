@@ -40,3 +40,36 @@ extract-part:
 
 extract-top:
 	$(call extract_level,$(EXTRACT_TOP_RESULTS)/6_final.odb,$(EXTRACT_TOP_DIR),$(EXTRACT_TOP_LIBS))
+
+# Correlation with a sign-off run: capacitance by layer, and the worst endpoints of the functional
+# mode, setup at the slow corner and hold at the fast one, on sign-off's parasitics, on the flow's
+# own SPEF and on the per-corner extraction.
+RC_SIGNOFF_PART ?= build/signoff/mrc_part/parasitics
+RC_SIGNOFF_TOP ?= build/signoff/mrc_top/parasitics
+RC_OUT ?= build/rc
+RC_COUNT ?= 20
+RC_SIGNOFF_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+# $(call rc_level,level,results,sign-off parasitics,extraction folder)
+define rc_level
+	python3 scripts/rc_compare.py layers $(2)/6_final.def signoff=$(3)/slow_1p08V_125C.spef \
+	  flow=$(2)/6_final.spef extraction=$(4)/slow.spef > $(RC_OUT)/$(1)_layers.txt || status=1; \
+	for pair in $(RC_SIGNOFF_CORNERS); do \
+	  corner=$${pair%:*}; for source in signoff:$(3)/$${pair#*:}.spef flow:$(2)/6_final.spef extraction:$(4)/$$corner.spef; do \
+	    env -u SDC_SCAN_FREE RC_LEVEL=$(1) RC_DB=$(2)/6_final.odb RC_SDC=constraints/mrc_$(1).func.sdc RC_SPEF=$${source#*:} \
+	      RC_CORNER=$$corner RC_PART_LIB=$(EXTRACT_PART_VIEWS)/mrc_part_$$corner.lib \
+	      $(EXTRACT_SESSION) scripts/rc_slacks.tcl > $(RC_OUT)/$(1)_$${corner}_$${source%%:*}.txt 2>&1 || status=1; \
+	  done; \
+	  python3 scripts/rc_compare.py slacks $(RC_COUNT) $(foreach source,signoff flow extraction,$(source)=$(RC_OUT)/$(1)_$${corner}_$(source).txt) \
+	    > $(RC_OUT)/$(1)_$${corner}_slacks.txt || status=1; \
+	done
+endef
+
+.PHONY: rc-correlation
+rc-correlation: extract-part extract-top
+	mkdir -p $(RC_OUT)
+	status=0; \
+	$(call rc_level,part,$(EXTRACT_PART_RESULTS),$(RC_SIGNOFF_PART),$(EXTRACT_PART_DIR)); \
+	$(call rc_level,top,$(EXTRACT_TOP_RESULTS),$(RC_SIGNOFF_TOP),$(EXTRACT_TOP_DIR)); \
+	grep -h -E '^FAIL|^worst slack|less signoff' $(RC_OUT)/*_layers.txt $(RC_OUT)/*_slacks.txt; \
+	grep -h -E 'RC ERROR' $(RC_OUT)/*_*_*.txt; test $$status -eq 0
