@@ -195,7 +195,7 @@ def layers(arguments):
     fits = [fit(wires, sorted(names), nets) for _, nets in spefs]
     for index, layer in enumerate(LAYERS):
         length = sum(wires[name][0][layer] for name in names)
-        if length == 0:
+        if fits[0][index] == 0:
             continue
         line = f'{layer:10} {length:10.0f}'
         for coefficients in fits:
@@ -209,7 +209,8 @@ def layers(arguments):
 def fit(wires, names, nets):
     rows = numpy.array([[wires[name][0][layer] for layer in LAYERS] for name in names])
     totals = numpy.array([nets[name][0] for name in names])
-    used = rows.any(axis=0)
+    # layers with under 1% of the wire make the fit unstable and are left out
+    used = rows.sum(axis=0) >= 0.01 * rows.sum()
     coefficients = numpy.zeros(rows.shape[1])
     solution, *_ = numpy.linalg.lstsq(rows[:, used], totals, rcond=None)
     coefficients[used] = solution
