@@ -119,4 +119,6 @@ Top global route                     top-3, top-4
 Top on the partition's abstract      top-5
 Top on the one-lane partition        top-6 to top-13
 Top routed                           top-10 to top-22, equiv-1 to equiv-3
+Extraction against sign-off          top-23 with the one-lane partition,
+                                     rc-correlation
 ==================================== ==========================================
