@@ -160,7 +160,10 @@ LEF vias, capacitance x1.12 (the extraction)     -0.310    +0.180
 sign-off                                         -0.295    +0.260
 ================================================ ========= ===========
 
-At the top both causes weigh alike, since its long nets carry many vias and much wire. In the
+The second and third rows, and the figures under "Open", come from extra sessions of
+scripts/rc_slacks.tcl on the same copies (the flow's SPEF with its capacitance unit set to 1.12 pF, and
+the extraction's typ.spef). At the top both causes weigh alike, since its long nets carry many vias and
+much wire. In the
 partition the scale decides, and there the engine's extra capacitance on short nets makes the
 extraction pessimistic by 0.06 ns on average.
 
