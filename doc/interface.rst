@@ -59,6 +59,11 @@ Both streams follow the usual valid/ready rules. A source keeps valid and data s
 valid never waits for ready. Konin-MRC holds out_valid and out_data stable while out_ready is low. With out_ready low
 it holds 16 combined elements and read responses, the one on out_data included.
 
+out_data changes only when an element or a read response is loaded into it, which sets out_valid. While out_valid
+is low, out_data keeps the last one loaded. Reset clears out_valid and not out_data, so an element loaded at the
+edge before reset is asserted stays on out_data with out_valid low. Before the first load after power-up out_data
+has no specified value.
+
 Remote streams
 --------------
 

@@ -179,6 +179,9 @@ module mrc_tb;
   logic previous_transfer;
   logic loaded_idle;
   logic [39:0] previous_data;
+  logic [39:0] last_loaded;
+  logic loaded_once;
+  logic reset_previous;
   int latency_mode;
   int latency_max;
   int latency_min;
@@ -442,6 +445,9 @@ module mrc_tb;
     previous_transfer = 1'b0;
     loaded_idle = 1'b0;
     previous_data = '0;
+    last_loaded = '0;
+    loaded_once = 1'b0;
+    reset_previous = 1'b0;
     latency_mode = 0;
     latency_max = 0;
     latency_min = 1000000;
@@ -645,6 +651,19 @@ module mrc_tb;
     expected_pointer = expected_pointer + 1;
     elements_seen = elements_seen + 1;
   endtask
+
+  // the output that the bench expects next
+  function automatic logic next_output(input logic [39:0] data);
+    logic [63:0] entry;
+    logic [7:0] tag_mask;
+    if (data[37:34] >= 4'd14)
+      return response_pointer < response_count && data === responses[response_pointer];
+    if (expected_pointer >= expected_count)
+      return 1'b0;
+    entry = expected[expected_pointer];
+    tag_mask = entry[63] ? 8'hbf : 8'hff;
+    return (data[39:32] & tag_mask) === (entry[39:32] & tag_mask) && (!entry[60] || data[31:0] === entry[31:0]);
+  endfunction
 
   // With the output idle, an RE is loaded into out_data a fixed number of edges after its read, so the read
   // is dated from the load. The element that the read makes room for must then be accepted at the first edge
@@ -1017,6 +1036,19 @@ module mrc_tb;
       head_since = cycle;
       loaded_idle = !previous_valid;
     end
+
+    // With out_valid low, out_data keeps the last element or response loaded, through a reset as well.
+    // A reset asserted just after an edge that loaded the next output leaves it there with out_valid low.
+    if (reset_seen && rst_n && out_valid) begin
+      last_loaded = out_data;
+      loaded_once = 1'b1;
+    end else if (loaded_once && !out_valid && out_data !== last_loaded) begin
+      if (rst_n || !reset_previous || !next_output(out_data))
+        fail($sformatf("out_data changed from %010h to %010h with out_valid low (reset %0b)",
+                       last_loaded, out_data, rst_n));
+      last_loaded = out_data;
+    end
+    reset_previous = rst_n;
     if (transfer) begin
       last_progress = cycle;
       hold_blocked = 1'b0;
