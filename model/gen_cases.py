@@ -833,18 +833,30 @@ def reset():
     case.setup(0xF000)
     case.bench('rate', arg=RATE_LTE)
     case.enable_at(ALL, case.sos(0, 1) + 50, 0xF000)
+    joined = ALL
 
+    # Each field of STATUS has a bit set ahead of the cut. Remote 12, the reference of carrier 0, is
+    # dropped before a reference symbol, and a packet with a bad opcode follows.
+    case.drop_by_tag(12, case.sos(1, 1) + 40, TAG_SOS, joined)
+    joined = without(joined, 12)
+    bad_at = case.sos(1, 5) + 40
+    case.bench('raw', T_POS, bad_at, joined, word0=header(3, m.ADDR_OUT_SCALE))
+    case.model(kind='raw', at=bad_at + 40)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 6) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 6) + 60, joined)
+
+    # the first access after the cut reads STATUS, then every register is read before it is written
     cut = case.sos(1, 8) + 50
-    case.bench('latency', T_POS, cut - 40, ALL, arg=0)
-    case.bench('reset', T_POS, cut, ALL, word0=header(1, m.ADDR_OUT_SCALE),
-               word1=case.out_scale)
+    case.bench('latency', T_POS, cut - 40, joined, arg=0)
+    tag = case.next_tag()
+    case.bench('reset', T_POS, cut, joined, word0=header(2, m.ADDR_STATUS, tag))
     case.quiet_at = cut + 300
     case.model(kind='reset', at=case.quiet_at)
-    case.model(kind='write', at=case.quiet_at, address=m.ADDR_OUT_SCALE, value=case.out_scale,
-               apply_from=case.quiet_at)
-    case.read_now(m.ADDR_CARRIER)
-    case.read_now(m.ADDR_REMOTE_EN)
-    case.read_now(m.ADDR_RECIP + 17)
+    case.model(kind='read', at=case.quiet_at, address=m.ADDR_STATUS, tag=tag)
+    for address in (m.ADDR_ID, m.ADDR_REMOTE_EN, m.ADDR_CARRIER, m.ADDR_REF_REMOTE,
+                    m.ADDR_WEIGHT_SHIFT, m.ADDR_OUT_SCALE, m.ADDR_JOINED, m.ADDR_RECIP + 17):
+        case.read_now(address)
+    case.write_now(m.ADDR_OUT_SCALE, case.out_scale)
     case.write_now(m.ADDR_CARRIER, case.carrier_word(0))
     refs = sum(r << (8 * c) for c, r in enumerate(case.refs))
     case.write_now(m.ADDR_REF_REMOTE, refs)

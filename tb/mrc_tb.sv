@@ -827,8 +827,12 @@ module mrc_tb;
           if (cfg_head != cfg_tail || reads_waiting != 0)
             fail("reset requested with configuration traffic pending");
           reset_asked = reset_asked + 1;
-          push_word(word0, 1'b0, 1'b0);
-          push_word(word1, 1'b0, 1'b0);
+          if (word0[31:28] == 4'd2) begin
+            push_word(word0, 1'b0, 1'b1);
+          end else begin
+            push_word(word0, 1'b0, 1'b0);
+            push_word(word1, 1'b0, 1'b0);
+          end
           preamble = ~held;
           access_check = 1'b1;
           event_phase = 1;
