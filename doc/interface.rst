@@ -120,9 +120,24 @@ carry sos.
 
 A partition keeps the starts of symbol of at most four symbols that it has not finished reading. A start of symbol
 that finds them all in use drops the remote that delivers it, as a misplaced one does, which happens only with
-symbols shorter than 72 REs. Elements that a remote keeps before it joins are not checked. If it joins ahead of every
-joined remote of its partition, it defines the REs that it holds beyond them, from the start of symbol 0 and at most
-one later start of symbol.
+symbols shorter than 72 REs. Elements that a remote keeps before it joins a partition with a joined remote are not
+checked. If it joins ahead of every joined remote of its partition, it defines the REs that it holds beyond them, from
+the start of symbol 0 and at most one later start of symbol. In a partition with no joined remote, the armed remotes
+are checked against each other from their first kept element on, as joined remotes are.
+
+A joiner holds at most 130 elements from its start of symbol 0, and no symbol starts 128 or 129 elements after
+another, so a start of symbol that it holds in its last two places, beyond the skew of 128 elements, is always
+misplaced. The rules above apply to it. If no joined remote of the partition has delivered that RE by the join, the
+joiner defines it with sos set, and each joined remote of the partition is dropped when it delivers the RE, as after a
+misplaced start of symbol in the leading remote. Each of them has its REMOTE_MISALIGNED bit set and its JOINED bit
+cleared, and joins again at the next armed join, while the joiner stays joined. If a joined remote of the partition
+delivered the RE before the join, the RE keeps the tag that this remote gave it, and nothing is dropped.
+
+In a partition with no joined remote, a remote that the check rejects before the join has its REMOTE_MISALIGNED bit
+set and discards elements up to its next start of symbol 0, like a dropped remote. The join waits for it, so the
+sector reads nothing until that remote reaches its next start of symbol 0, a subframe later, and it is then joined
+with the REs of that later subframe. This happens after a misplaced start of symbol in the leading remote of such a
+partition, at an RE that a trailing remote of it delivers before the join.
 
 Combining
 ---------

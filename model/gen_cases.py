@@ -313,6 +313,24 @@ class Case:
         self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + 2 * self.span(end) +
                                                       MARGIN)], open_sos=[index])
 
+    def joining_sos(self, joiner, index, joined):
+        # A joiner defines the REs that it holds beyond every joined remote of its partition, a misplaced
+        # start of symbol among them as well, and those remotes are then dropped as they deliver it. A
+        # misplaced start of symbol that they delivered before the join is theirs to define, and the joiner's
+        # own element there is never checked.
+        start = self.stream.symbol_range(index)[0]
+        assert self.stream.symbol[start] == 0 and start < index < start + HELD_LIMIT
+        base = 4 * (joiner // 4)
+        others = [r for r in range(base, base + 4) if joined >> r & 1 and r != joiner]
+        front = max(min(self.lead(r, joined), HELD_LIMIT) for r in others)
+        held = min(self.lead(joiner, joined), HELD_LIMIT)
+        assert abs(index - start - front) > 4 and index - start < held
+        if index - start < front:
+            self.anomalies.append((joiner, index, TAG_ERROR, TAG_SOS))
+            return []
+        self.leading_false_sos(joiner, index, others, joined)
+        return others
+
     def records_full(self, leader, index, others, joined):
         # three misplaced starts of symbol in the leader fill the partition's four records with that of the
         # current symbol, so a fourth finds no free record and drops the leader as well
@@ -468,8 +486,9 @@ def carriers():
 
 
 def skew():
-    case = Case('skew', subframes(2), 104)
+    case = Case('skew', subframes(3), 104)
     delays = [0] + [case.rng.randint(0, 128) for _ in range(14)] + [128]
+    delays[4] = 0
     case.set_delays(delays)
     case.bench('cap', mask=ALL, arg=128)
     case.bench('latency', arg=1)
@@ -477,13 +496,29 @@ def skew():
     case.bench('rate', arg=RATE_LTE)
     case.bench('ready_check', T_POS, 200, ALL, arg=ALL)
     case.read_at(m.ADDR_JOINED, case.sos(0, 9) + 60, ALL)
-    case.bench('ready_check', T_POS, case.sos(1, 6), ALL, arg=0)
+    joined = without(ALL, 4)
+    case.disable_at(joined, case.sos(1, 2) + 40, ALL)
+    case.bench('ready_check', T_POS, case.sos(1, 6), joined, arg=0)
     case.bench('cap', mask=ALL, arg=FOREVER)
-    case.bench('delay', mask=1 << 15, arg=170)
+
+    # Remote 15 falls 170 elements behind, so remote 0 fills its buffer and drops rem_ready. Remote 6
+    # falls back so that remotes 5 to 7 stay within 128 elements of remote 15.
+    case.delays[15] = 170
+    case.delays[6] = 60
+    case.bench('delay', mask=1 << 15, arg=case.delays[15])
+    case.bench('delay', mask=1 << 6, arg=case.delays[6])
     case.bench('fall', mask=1 << 0, arg=0)
-    case.bench('fall', T_POS, case.sos(1, 12), ALL, mask=1 << 0, arg=1)
-    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 60, ALL)
-    return case, 40000
+
+    # Remote 4 rejoins 170 elements ahead of remote 15, so it holds 130 elements of subframe 2 when the
+    # sector reaches it, the last two beyond the specified skew. It sends a start of symbol at the first of
+    # these, ahead of every joined remote of its partition, defines it at the join and so drops remotes 5 to 7.
+    case.enable_at(ALL, case.sos(1, 6) + 50, joined)
+    case.bench('fall', T_POS, case.sos(1, 12), joined, mask=1 << 0, arg=1)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 60, joined)
+    joined = without(ALL, *case.joining_sos(4, case.sos(2, 0) + HELD_LIMIT - 2, ALL))
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, joined)
+    return case, 60000
 
 
 def credit():
