@@ -121,4 +121,5 @@ Top on the one-lane partition        top-6 to top-13
 Top routed                           top-10 to top-22, equiv-1 to equiv-3
 Extraction against sign-off          top-23 with the one-lane partition,
                                      rc-correlation
+Mutants at the top                   so_mut_top, so_mut_part
 ==================================== ==========================================
