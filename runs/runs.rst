@@ -121,5 +121,6 @@ Top on the one-lane partition        top-6 to top-13
 Top routed                           top-10 to top-22, equiv-1 to equiv-3
 Extraction against sign-off          top-23 with the one-lane partition,
                                      rc-correlation
-Mutants at the top                   so_mut_top, so_mut_part
+Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
+                                     so_gate_part, so_cov_top, so_cov_part
 ==================================== ==========================================
