@@ -15,31 +15,31 @@ EXTRACT_TECH_LEF = $(EXTRACT_PLATFORM)/lef/sg13g2_tech.lef
 # by these factors for maximum and minimum RC (the C_UNIT of its SPEF files).
 EXTRACT_SCALES = slow 1.12 typ 1 fast 0.88
 
-# The layout program splits wires at the pins that the libraries name, so each level reads
-# the Liberty that its flow reads.
-EXTRACT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-EXTRACT_CELLS = $(EXTRACT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-EXTRACT_PART_LIBS = $(EXTRACT_CELLS) $(EXTRACT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(EXTRACT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-EXTRACT_TOP_LIBS = $(EXTRACT_CELLS) $(EXTRACT_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
-  $(EXTRACT_PART_VIEWS)/mrc_part_slow.lib
+# Each level is read from its final DEF with the LEF views that its flow reads.
+EXTRACT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+EXTRACT_CELLS = $(EXTRACT_PLATFORM)/lef/sg13g2_stdcell.lef
+EXTRACT_PART_LEFS = $(EXTRACT_CELLS) $(EXTRACT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(EXTRACT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+EXTRACT_TOP_LEFS = $(EXTRACT_CELLS) $(EXTRACT_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(EXTRACT_PART_VIEWS)/mrc_part.lef
 
-# $(call extract_level,database,folder,libraries)
+# The extraction runs in OpenROAD, as sign-off's does: the layout program's own, with the same
+# rules and cut resistance, found up to 0.11 ns of slack apart from sign-off's in the partition.
+# $(call extract_level,DEF,folder,LEF views)
 define extract_level
 	mkdir -p $(2)
 	rm -f $(2)/*.spef $(2)/extraction.txt
-	EXTRACT_DB=$(1) EXTRACT_DIR=$(2) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
-	  EXTRACT_LIBS="$(3)" EXTRACT_SCALES="$(EXTRACT_SCALES)" \
-	  $(EXTRACT_SESSION) scripts/extract.tcl > $(2)/extract.log 2>&1; status=$$?; \
+	EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) \
+	  EXTRACT_LEFS="$(3)" EXTRACT_SCALES="$(EXTRACT_SCALES)" \
+	  openroad -no_splash -no_init -threads $(EXTRACT_THREADS) -exit scripts/extract.tcl > $(2)/extract.log 2>&1; status=$$?; \
 	  grep -E '^EXTRACT|RCX-0045' $(2)/extract.log; test $$status -eq 0 && grep -q '^EXTRACT DONE' $(2)/extract.log
 endef
 
 .PHONY: extract-part extract-top
 extract-part:
-	$(call extract_level,$(EXTRACT_PART_RESULTS)/6_final.odb,$(EXTRACT_PART_DIR),$(EXTRACT_PART_LIBS))
+	$(call extract_level,$(EXTRACT_PART_RESULTS)/6_final.def,$(EXTRACT_PART_DIR),$(EXTRACT_PART_LEFS))
 
 extract-top:
-	$(call extract_level,$(EXTRACT_TOP_RESULTS)/6_final.odb,$(EXTRACT_TOP_DIR),$(EXTRACT_TOP_LIBS))
+	$(call extract_level,$(EXTRACT_TOP_RESULTS)/6_final.def,$(EXTRACT_TOP_DIR),$(EXTRACT_TOP_LEFS))
 
 # Correlation with a sign-off run: capacitance by layer, and the worst endpoints of the functional
 # mode, setup at the slow corner and hold at the fast one, on sign-off's parasitics, on the flow's

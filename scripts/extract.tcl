@@ -1,14 +1,13 @@
-# usage: EXTRACT_DB EXTRACT_DIR EXTRACT_RULES EXTRACT_TECH_LEF EXTRACT_LIBS EXTRACT_SCALES
-#   (session) scripts/extract.tcl
+# usage: EXTRACT_DEF EXTRACT_DIR EXTRACT_RULES EXTRACT_TECH_LEF EXTRACT_LEFS EXTRACT_SCALES openroad scripts/extract.tcl
 # Writes EXTRACT_DIR/CORNER.spef for each "corner factor" pair of EXTRACT_SCALES, and
 # EXTRACT_DIR/extraction.txt, which names what they were made from.
-foreach name {EXTRACT_DB EXTRACT_DIR EXTRACT_RULES EXTRACT_TECH_LEF EXTRACT_LIBS EXTRACT_SCALES} {
+foreach name {EXTRACT_DEF EXTRACT_DIR EXTRACT_RULES EXTRACT_TECH_LEF EXTRACT_LEFS EXTRACT_SCALES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "EXTRACT ERROR $name is not set"
     exit 1
   }
 }
-foreach file [list $::env(EXTRACT_DB) $::env(EXTRACT_RULES) $::env(EXTRACT_TECH_LEF) {*}$::env(EXTRACT_LIBS)] {
+foreach file [list $::env(EXTRACT_DEF) $::env(EXTRACT_RULES) $::env(EXTRACT_TECH_LEF) {*}$::env(EXTRACT_LEFS)] {
   if {![file readable $file]} {
     puts "EXTRACT ERROR missing $file"
     exit 1
@@ -16,44 +15,17 @@ foreach file [list $::env(EXTRACT_DB) $::env(EXTRACT_RULES) $::env(EXTRACT_TECH_
 }
 file mkdir $::env(EXTRACT_DIR)
 
-foreach lib $::env(EXTRACT_LIBS) {
-  read_liberty $lib
+# The layout is read from its DEF with the technology LEF's own cut resistance.
+read_lef $::env(EXTRACT_TECH_LEF)
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
 }
-read_db $::env(EXTRACT_DB)
-
-# The database keeps the via resistance that the estimates' layer file gave the flow (2 ohm a cut),
-# so each cut layer takes the technology LEF's own value back before the extraction.
-set handle [open $::env(EXTRACT_TECH_LEF)]
-set layer ""
-set cut 0
-set cuts {}
-foreach line [split [read $handle] \n] {
-  set line [string trim [lindex [split $line #] 0]]
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
-    dict set cuts $layer $value
-  } elseif {$layer ne "" && $line eq "END $layer"} {
-    set layer ""
-  }
-}
-close $handle
-set tech [ord::get_db_tech]
+read_def $::env(EXTRACT_DEF)
 set vias {}
-foreach {name value} $cuts {
-  set object [$tech findLayer $name]
-  if {$object eq "NULL"} {
-    continue
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    lappend vias "[$layer getName] [$layer getResistance]"
   }
-  $object setResistance $value
-  lappend vias "$name $value"
-}
-if {[llength $vias] == 0} {
-  puts "EXTRACT ERROR no cut layer resistance in $::env(EXTRACT_TECH_LEF)"
-  exit 1
 }
 
 # one model of the rules at nominal; the corners scale its capacitance as sign-off does
@@ -65,7 +37,7 @@ write_spef $nominal
 set handle [open $nominal]
 set text [read $handle]
 close $handle
-set notes [list "database [file normalize $::env(EXTRACT_DB)] [clock format [file mtime $::env(EXTRACT_DB)] -format {%Y-%m-%d %H:%M:%S} -gmt 1]" \
+set notes [list "database [file normalize $::env(EXTRACT_DEF)] [clock format [file mtime $::env(EXTRACT_DEF)] -format {%Y-%m-%d %H:%M:%S} -gmt 1]" \
   "rules [file normalize $::env(EXTRACT_RULES)] model 0" "vias ohm [join $vias {, }]"]
 foreach {corner factor} $::env(EXTRACT_SCALES) {
   set scaled $text
