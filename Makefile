@@ -16,7 +16,7 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
   RESULTS_DIR=$(CURDIR)/$(PART_RESULTS) LOG_DIR=$(CURDIR)/$(PART)/logs \
   REPORTS_DIR=$(CURDIR)/$(PART)/reports OBJECTS_DIR=$(CURDIR)/$(PART)/objects PART_WIDTH=$(PART_WIDTH)
 
-PART_SETTINGS = $(PART_FLOW)/config.mk $(PART_SDC) tools/tools.mk
+PART_SETTINGS = $(PART_FLOW)/config.mk $(PART_SDC) flow/layer_rc.tcl tools/tools.mk
 FLOORPLAN_HOOKS = $(addprefix $(PART_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl grid.tcl)
 
 # A stage runs only when the content of its inputs differs from the last run:
@@ -60,7 +60,33 @@ route-part: cts-part
 	$(call stage,route,$(PART_RESULTS)/4_cts.odb $(PART_SETTINGS) $(PART_FLOW)/fastroute.tcl,\
 	  $(PART_ORFS) do-route)
 
-final-part: route-part
+# ECO rounds on the routed database, timed with sign-off's extraction, one corner a session; the
+# result takes the place of the routed database for the final stage
+PART_ECO_ROUNDS ?= 1
+eco-part: route-part
+	$(call stage,eco,$(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl,\
+	  $(MAKE) --no-print-directory part-eco,$(PART_ECO_ROUNDS))
+
+.PHONY: eco-part part-eco part-eco-step
+part-eco:
+	cp $(PART_RESULTS)/5_3_fillcell.odb $(PART_RESULTS)/5_4_eco_0.odb
+	for round in $$(seq 1 $(PART_ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory part-eco-step FROM=$$((2 * round - 2)) TO=$$((2 * round - 1)) CORNER=slow || exit 1; \
+	  $(MAKE) --no-print-directory part-eco-step FROM=$$((2 * round - 1)) TO=$$((2 * round)) CORNER=fast || exit 1; \
+	done
+	cp $(PART_RESULTS)/5_4_eco_$$((2 * $(PART_ECO_ROUNDS))).odb $(PART_RESULTS)/5_4_eco.odb
+	cp $(PART_RESULTS)/5_4_eco.odb $(PART_RESULTS)/5_route.odb
+
+part-eco-step:
+	mkdir -p $(PART)/eco_$(FROM)
+	$(call top_write_def,$(PART_RESULTS)/5_4_eco_$(FROM).odb,$(PART)/eco_$(FROM)/layout.def)
+	$(call extract_level,$(PART)/eco_$(FROM)/layout.def,$(PART)/eco_$(FROM),$(EXTRACT_PART_LEFS))
+	$(PART_ORFS) run RUN_SCRIPT=$(abspath $(PART_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
+	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath $(PART_SDC)) \
+	  ECO_SPEF_DIR=$(abspath $(PART)/eco_$(FROM)) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 > /dev/null
+	sed -n '/^== eco/,/^worst slack min/p' $(PART)/logs/5_4_eco_$(TO).log
+
+final-part: eco-part
 	$(call stage,final,$(PART_RESULTS)/5_route.odb $(PART_SETTINGS),\
 	  $(PART_ORFS) do-final do-gds)
 
@@ -68,16 +94,18 @@ final-part: route-part
 # in a session of its own, from the constraints without their driving cells.
 ABSTRACT = $(PART)/abstract
 abstract-part:
-	$(call stage,abstract,$(PART_RESULTS)/$(ABSTRACT_STAGE).odb $(PART_SDC) $(PART_FLOW)/abstract.tcl,\
+	$(call stage,abstract,$(PART_RESULTS)/$(ABSTRACT_STAGE).odb $(PART_SDC) $(PART_FLOW)/abstract.tcl scripts/extract.tcl,\
 	  $(MAKE) --no-print-directory part-abstract ABSTRACT_STAGE=$(ABSTRACT_STAGE),$(ABSTRACT_STAGE))
 
 .PHONY: part-abstract
 part-abstract:
 	mkdir -p $(ABSTRACT)
+	$(call extract_level,$(PART_RESULTS)/$(ABSTRACT_STAGE).def,$(PART)/spef,$(EXTRACT_PART_LEFS))
 	grep -v set_driving_cell $(PART_SDC) > $(ABSTRACT)/mrc_part.abstract.sdc
 	for corner in slow typ fast; do \
 	  ABSTRACT_DB=$(PART_RESULTS)/$(ABSTRACT_STAGE).odb ABSTRACT_SDC=$(ABSTRACT)/mrc_part.abstract.sdc \
 	  ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_SCAN_FREE=1 \
+	  ABSTRACT_SPEF=$(PART)/spef/$$corner.spef \
 	  $(PNR_SESSION) $(PART_FLOW)/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 

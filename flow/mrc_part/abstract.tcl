@@ -16,9 +16,9 @@ read_db $::env(ABSTRACT_DB)
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
-set spef [file rootname $::env(ABSTRACT_DB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
+# each corner's view on that corner's extraction
+if {[string index $stage 0] >= 5} {
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -26,6 +26,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 export ADDITIONAL_GDS = $(foreach m,$(PART_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
+# estimates with the technology LEF's cut resistance
+export LAYER_PARASITICS_FILE = $(PART_ROOT)/flow/layer_rc.tcl
+
 # floorplan
 # The width gives 62% utilization with the scan flops in and is a multiple of
 # the 0.48 um site; the height follows the strip.

@@ -27,6 +27,9 @@ export PART_GDS ?= $(TOP_HOME)/build/mrc_part/results/6_final.gds
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds $(PART_GDS)
 export LOAD_ADDITIONAL_FILES = 0
 
+# estimates with the technology LEF's cut resistance
+export LAYER_PARASITICS_FILE = $(TOP_HOME)/flow/layer_rc.tcl
+
 # floorplan: four partitions in a row along the north edge above the top's band
 PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/mrc_part.lef 2>/dev/null)
 export PART_WIDTH = $(word 1,$(PART_SIZE))

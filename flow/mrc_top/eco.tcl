@@ -27,7 +27,7 @@ report_eco "$corner before"
 remove_fillers
 global_route -start_incremental
 if {$corner eq "slow"} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin [env_var_or_default SLEW_MARGIN 0] -cap_margin [env_var_or_default CAP_MARGIN 0]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

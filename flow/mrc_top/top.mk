@@ -50,7 +50,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
 # floorplan, pins, scan flops, grid
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/config.mk $(TOP_DIR)/tracks.tcl $(TOP_DIR)/fastroute.tcl \
   $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/grid.tcl $(TOP_DIR)/grid_done.tcl $(TOP_DIR)/rows.tcl \
-  $(PART_VIEWS)/mrc_part.lef
+  $(PART_VIEWS)/mrc_part.lef flow/layer_rc.tcl
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(top_sum)
@@ -86,21 +86,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 # ECO rounds on the routed database, each timed with the parasitics of sign-off's extraction, whose
 # result takes the place of the routed database for the final stage
 TOP_ECO_ROUNDS ?= 2
-TOP_EXTRACT_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
-  $(PART_VIEWS)/mrc_part.lef
-
 # parasitics at each corner of a saved database: $(call top_extract,database,folder)
 define top_extract
 	mkdir -p $(2)
 	$(call top_write_def,$(1),$(2)/layout.def)
-	EXTRACT_TECH_LEF=$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
-	  EXTRACT_DEF=$(2)/layout.def EXTRACT_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules EXTRACT_DIR=$(2) \
-	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/extract.tcl > $(2)/extract.log 2>&1 \
-	  || { tail -20 $(2)/extract.log; exit 1; }
+	$(call extract_level,$(2)/layout.def,$(2),$(EXTRACT_TOP_LEFS))
 endef
 
 $(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
-  flow/extract.tcl FORCE
+  scripts/extract.tcl FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum

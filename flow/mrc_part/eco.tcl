@@ -1,0 +1,43 @@
+# A round of repair on the routed database, timed with the parasitics of
+# sign-off's extraction, then routed incrementally. Sign-off times one
+# corner a session, and so does each round: setup, slew and capacitance at
+# the slow corner, hold at the fast one.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# sign-off's functional mode, with the scan controls held and the tree built
+unset -nocomplain ::env(SDC_SCAN_FREE)
+set ::clock_tree_built 1
+set up [string repeat ../ [expr {[llength [file split [file normalize $::env(RESULTS_DIR)]]] - 1}]]
+load_design $::env(ECO_FROM).odb $up[string trimleft [file normalize $::env(ECO_SDC)] /]
+set corner $::env(CORNERS)
+read_spef $::env(ECO_SPEF_DIR)/$corner.spef
+set_propagated_clock [all_clocks]
+
+proc report_eco {stage} {
+  puts "== eco $stage"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 10 -format end -digits 3
+  report_checks -path_delay min -group_path_count 5 -format end -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_eco "$corner before"
+
+remove_fillers
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_design -slew_margin [env_var_or_default SLEW_MARGIN 0] -cap_margin [env_var_or_default CAP_MARGIN 0]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+report_eco "$corner repaired"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
