@@ -45,13 +45,13 @@ sdc = ["constraints/mrc_top.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's chain segments are stitched by placement, after the floorplan"
+reason = "the top's chain segments are stitched by placement at the tail of every chain, after the east partition and before scan_out"
 
 # one lockup latch ends each chain segment of the top
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches between the top's segment and the third partition's, whose clocks arrive apart"
+reason = "lockup latches between the east partition's segment and the top's, whose clocks arrive apart"
 
 # reserved bits of the configuration word, which no command reads
 [[allow]]
