@@ -26,8 +26,13 @@ report_eco "$corner before"
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance are repaired only where sign-off's limits are broken: repair_design on a
+# routed database otherwise buffers every net that it takes for a long wire.
 if {$corner eq "slow"} {
-  repair_design -slew_margin [env_var_or_default SLEW_MARGIN 0] -cap_margin [env_var_or_default CAP_MARGIN 0]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {$limits > 0} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
