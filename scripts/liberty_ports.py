@@ -1,0 +1,276 @@
+"""usage: liberty_ports.py compare LIBERTY PORTS [--load PF] > TABLE
+       liberty_ports.py constant LIBERTY LOG PORT...
+compare sets each input's setup and each output's delay in a timing model beside the same figure
+from a session of scripts/liberty_ports.tcl, the period less the port's slack, grouped by bus.
+constant passes where each named port has no timing group in the model and the model's session
+log shows the port at 0 by case analysis.
+"""
+import re
+import sys
+from collections import defaultdict
+
+PORT = re.compile(r'^PORT (\S+) (input|output|inout) (-?\d+\.\d+|none) (-?\d+\.\d+|none)$')
+HEAD = re.compile(r'^PORTS ROLE (flat|part) CORNER (\w+) PERIOD (-?\d+\.\d+)$')
+
+
+class Group:
+    def __init__(self, kind, name):
+        self.kind = kind
+        self.name = name
+        self.attributes = {}
+        self.groups = []
+
+
+def parse_liberty(path):
+    with open(path) as stream:
+        text = stream.read()
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+    text = text.replace('\\\n', ' ')
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;]*);|(\w+)\s*\(([^)]*)\)\s*;|(\}))')
+    root = Group('root', '')
+    stack = [root]
+    position = 0
+    while position < len(text):
+        match = token.match(text, position)
+        if not match:
+            if text[position:].strip() == '':
+                break
+            line = text.count('\n', 0, position) + 1
+            raise ValueError(f'{path}: unparsed text near line {line}: {text[position:position + 60].strip()!r}')
+        position = match.end()
+        if match.group(1):
+            group = Group(match.group(1), match.group(2).strip().strip('"'))
+            stack[-1].groups.append(group)
+            stack.append(group)
+        elif match.group(3):
+            stack[-1].attributes[match.group(3)] = match.group(4).strip().strip('"')
+        elif match.group(5):
+            stack[-1].attributes[match.group(5)] = match.group(6).strip()
+        else:
+            stack.pop()
+            if not stack:
+                raise ValueError(f'{path}: unbalanced braces')
+    if len(stack) != 1 or len(root.groups) != 1:
+        raise ValueError(f'{path}: not one library')
+    return root.groups[0]
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', '').replace(',', ' ').split()]
+
+
+def table_values(text):
+    rows = re.findall(r'"([^"]*)"', text)
+    return [numbers(row) for row in rows]
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    for index in range(len(axis) - 1):
+        if point <= axis[index + 1] or index == len(axis) - 2:
+            low, high = axis[index], axis[index + 1]
+            weight = (point - low) / (high - low)
+            return values[index] + weight * (values[index + 1] - values[index])
+    raise ValueError('empty axis')
+
+
+def lookup(table, templates, query):
+    template = templates.get(table.name)
+    if template is None:
+        raise ValueError(f'unknown template {table.name}')
+    axes = []
+    for number in (1, 2):
+        variable = template.get(f'variable_{number}')
+        if variable is None:
+            break
+        index = table.attributes.get(f'index_{number}', template.get(f'index_{number}'))
+        axes.append((numbers(index), query[variable]))
+    rows = table_values(table.attributes['values'])
+    if len(axes) == 1:
+        return interpolate(axes[0][0], rows[0] if len(rows) == 1 else [row[0] for row in rows], axes[0][1])
+    column = [interpolate(axes[1][0], row, axes[1][1]) for row in rows]
+    return interpolate(axes[0][0], column, axes[0][1])
+
+
+def model_figures(path, load):
+    library = parse_liberty(path)
+    templates = {}
+    for group in library.groups:
+        if group.kind == 'lu_table_template':
+            templates[group.name] = group.attributes
+    cells = [group for group in library.groups if group.kind == 'cell']
+    if len(cells) != 1:
+        raise ValueError(f'{path}: {len(cells)} cells, not one')
+    query = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0,
+             'input_net_transition': 0.0, 'total_output_net_capacitance': load}
+    figures = {}
+    pins = []
+    for group in cells[0].groups:
+        if group.kind == 'pin':
+            pins.append(group)
+        elif group.kind == 'bus':
+            pins.extend(child for child in group.groups if child.kind == 'pin')
+    for pin in pins:
+        direction = pin.attributes.get('direction')
+        # the model's own pin capacitance counts into its output load
+        query['total_output_net_capacitance'] = load + float(pin.attributes.get('capacitance', 0))
+        worst = None
+        for timing in pin.groups:
+            if timing.kind != 'timing' or timing.attributes.get('related_pin') != 'clk':
+                continue
+            kind = timing.attributes.get('timing_type')
+            if direction == 'input' and kind == 'setup_rising':
+                names = ('rise_constraint', 'fall_constraint')
+            elif direction == 'output' and kind == 'rising_edge' and 'sdf_cond' not in timing.attributes:
+                names = ('cell_rise', 'cell_fall')
+            else:
+                continue
+            for table in timing.groups:
+                if table.kind in names:
+                    value = lookup(table, templates, query)
+                    worst = value if worst is None else max(worst, value)
+        figures[pin.name] = (direction, worst)
+    return figures
+
+
+def session_figures(path):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    head = None
+    done = False
+    figures = {}
+    for number, line in enumerate(lines, 1):
+        if line.startswith('PORT '):
+            match = PORT.match(line)
+            if not match:
+                raise ValueError(f'{path}:{number}: unparsed line: {line}')
+            figures[match.group(1)] = (match.group(2), match.group(3))
+        elif line.startswith('PORTS ERROR'):
+            raise ValueError(f'{path}: {line}')
+        elif line.startswith('PORTS '):
+            if line == 'PORTS DONE':
+                done = True
+            elif HEAD.match(line):
+                head = HEAD.match(line)
+            else:
+                raise ValueError(f'{path}:{number}: unparsed line: {line}')
+        elif re.search(r'\b(ERROR|Error)\b', line):
+            raise ValueError(f'{path}:{number}: {line}')
+    if head is None or not done:
+        raise ValueError(f'{path}: the session did not finish')
+    period = float(head.group(3))
+    return {port: (direction, None if slack == 'none' else period - float(slack))
+            for port, (direction, slack) in figures.items()}
+
+
+def bus(port):
+    return re.sub(r'\[\d+\]$', '', port)
+
+
+def compare(arguments):
+    load = 0.02
+    if '--load' in arguments:
+        at = arguments.index('--load')
+        load = float(arguments[at + 1])
+        del arguments[at:at + 2]
+    model_path, session_path = arguments
+    problems = []
+    try:
+        model = model_figures(model_path, load)
+        session = session_figures(session_path)
+    except (OSError, ValueError, KeyError) as error:
+        print(f'FAIL {error}')
+        return 1
+    groups = defaultdict(list)
+    for port in sorted(set(model) | set(session)):
+        if port == 'clk':
+            continue
+        if port not in model or port not in session:
+            problems.append(f'port {port} stands in only one of the model and the session')
+            continue
+        direction, model_value = model[port]
+        _, session_value = session[port]
+        if (model_value is None) != (session_value is None):
+            side = 'the model' if model_value is None else 'the session'
+            problems.append(f'port {port}: {side} has no path')
+        groups[(direction, bus(port))].append((port, model_value, session_value))
+
+    print(f'model {model_path}, session {session_path}, load {load} pF, ideal input and clock edges')
+    print(f"{'group':18} {'dir':6} {'bits':>4} {'figure':6} {'model':>8} {'session':>8} {'difference':>21} {'ratio':>6}")
+    for (direction, name), rows in sorted(groups.items()):
+        figure = 'setup' if direction == 'input' else 'delay'
+        timed = [(model_value, session_value) for _, model_value, session_value in rows
+                 if model_value is not None and session_value is not None]
+        if not timed:
+            print(f'{name:18} {direction:6} {len(rows):>4} {figure:6} {"none":>8} {"none":>8} {"-":>21} {"-":>6}')
+            continue
+        differences = [model_value - session_value for model_value, session_value in timed]
+        spread = f'{min(differences):+.4f} to {max(differences):+.4f}'
+        model_worst = max(m for m, _ in timed)
+        session_worst = max(s for _, s in timed)
+        ratio = f'{session_worst / model_worst:.3f}' if direction == 'output' and model_worst > 0 else '-'
+        print(f'{name:18} {direction:6} {len(rows):>4} {figure:6} {model_worst:8.4f} '
+              f'{session_worst:8.4f} {spread:>21} {ratio:>6}')
+    print()
+    print('model and session give the worst bit of each group; the difference is the model less the '
+          'session, bit by bit, so a negative one is an optimistic model; ratio is session over model for the worst delays')
+    for line in problems:
+        print(f'FAIL {line}')
+    if problems or not groups:
+        print(f'liberty ports: FAIL, {len(problems)} faults')
+        return 1
+    print('liberty ports: PASS')
+    return 0
+
+
+def constant(arguments):
+    model_path, log_path, *ports = arguments
+    problems = []
+    try:
+        library = parse_liberty(model_path)
+        with open(log_path) as stream:
+            log = stream.read()
+    except (OSError, ValueError) as error:
+        print(f'FAIL {error}')
+        return 1
+    cells = [group for group in library.groups if group.kind == 'cell']
+    pins = {}
+    for cell in cells:
+        for group in cell.groups:
+            if group.kind == 'pin':
+                pins[group.name] = group
+            elif group.kind == 'bus':
+                pins.update((child.name, child) for child in group.groups if child.kind == 'pin')
+    if not ports:
+        problems.append('no ports named')
+    for port in ports:
+        if port not in pins:
+            problems.append(f'{model_path}: no pin {port}')
+            continue
+        arcs = [timing.attributes.get('timing_type', '?') for timing in pins[port].groups if timing.kind == 'timing']
+        if arcs:
+            problems.append(f'{model_path}: pin {port} has arcs {" ".join(sorted(set(arcs)))}')
+        if not re.search(rf'^{re.escape(port)} 0 case=0$', log, re.M):
+            problems.append(f'{log_path}: {port} is not held at 0 by case analysis')
+        print(f'{port}: {len(arcs)} timing groups in the model')
+    for line in problems:
+        print(f'FAIL {line}')
+    if problems:
+        print(f'liberty constants: FAIL, {len(problems)} faults')
+        return 1
+    print('liberty constants: PASS')
+    return 0
+
+
+def main():
+    if len(sys.argv) >= 4 and sys.argv[1] == 'compare':
+        return compare(sys.argv[2:])
+    if len(sys.argv) >= 5 and sys.argv[1] == 'constant':
+        return constant(sys.argv[2:])
+    print(__doc__, file=sys.stderr)
+    return 2
+
+
+if __name__ == '__main__':
+    sys.exit(main())
