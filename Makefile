@@ -138,6 +138,7 @@ wire-delay:
 
 -include flow/mrc_top/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # every level from the sources to GDS, the whole sign-off of each level, and the project's own checks
 .PHONY: signoff

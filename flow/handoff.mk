@@ -1,0 +1,190 @@
+# finished layouts, and the extraction of each level at each corner
+HANDOFF ?= build/handoff
+HANDOFF_PART_RESULTS ?= $(PART_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_PART_SPEF_DIR ?= $(PART)/spef
+HANDOFF_TOP_SPEF_DIR ?= $(TOP_WORK)/spef
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_PART_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_PART_SPEF_DIR)/%.spef)
+HANDOFF_TOP_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_TOP_SPEF_DIR)/%.spef)
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_PART_RESULTS) $(HANDOFF_TOP_RESULTS),$(addprefix $(level)/6_final.,odb def gds)) \
+  $(HANDOFF_PART_SPEFS) $(HANDOFF_TOP_SPEFS)
+
+HANDOFF_THREADS ?= 4
+HANDOFF_PNR = env -u SDC_SCAN_FREE $(PNR) -threads $(HANDOFF_THREADS) -exit -no_init
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CHECKS = $(HANDOFF)/checks
+HANDOFF_BAD ?= build/handoff_bad
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,gds/mrc_top.gds gds/mrc_part.gds lef/mrc_top.lef lef/mrc_part.lef \
+  verilog/mrc_top.v verilog/mrc_part.v pins/north.txt pins/south.txt flat/table.txt) \
+  $(foreach level,mrc_top mrc_part,$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/$(level)_%.lib) \
+    $(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef) $(HANDOFF)/sdc/$(level).func.sdc $(HANDOFF)/sdc/$(level).shift.sdc)
+
+# Every view anew from the finished layouts, its checks, then the manifest. The inputs' sums are
+# taken first, so that a layout rewritten during the build fails the manifest.
+.PHONY: handoff handoff-views handoff-checks
+handoff: $(HANDOFF_INPUTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS)
+	sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_LOGS)/inputs.sha256
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-checks
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LOGS)/inputs.sha256
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# a session of the layout program: $(call handoff_session,log,settings)
+define handoff_session
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(2) $(HANDOFF_PNR) flow/mrc_top/abstract.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	  && grep -q '^ABSTRACT DONE' $(HANDOFF_LOGS)/$(1).log || { tail -20 $(HANDOFF_LOGS)/$(1).log; rm -f $@; exit 1; }
+endef
+
+# GDS as the flow merged it
+$(HANDOFF)/gds/mrc_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/gds/mrc_part.gds: $(HANDOFF_PART_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# parasitics of each corner
+$(HANDOFF)/spef/mrc_top_%.spef: $(HANDOFF_TOP_SPEF_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/spef/mrc_part_%.spef: $(HANDOFF_PART_SPEF_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF and netlist of each level
+$(HANDOFF)/lef/mrc_part.lef $(HANDOFF)/verilog/mrc_part.v &: $(HANDOFF_PART_RESULTS)/6_final.odb flow/mrc_top/abstract.tcl
+	@mkdir -p $(HANDOFF)/verilog
+	$(call handoff_session,mrc_part_layout,ABSTRACT_VIEW=layout ABSTRACT_DESIGN=mrc_part ABSTRACT_CORNER=slow \
+	  ABSTRACT_DB=$< ABSTRACT_LEF=$(HANDOFF)/lef/mrc_part.lef ABSTRACT_NETLIST=$(HANDOFF)/verilog/mrc_part.v)
+
+$(HANDOFF)/lef/mrc_top.lef $(HANDOFF)/verilog/mrc_top.v &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF)/lib/mrc_part_slow.lib flow/mrc_top/abstract.tcl
+	@mkdir -p $(HANDOFF)/verilog
+	$(call handoff_session,mrc_top_layout,ABSTRACT_VIEW=layout ABSTRACT_DESIGN=mrc_top ABSTRACT_CORNER=slow \
+	  ABSTRACT_PART_LIB=$(HANDOFF)/lib/mrc_part_slow.lib ABSTRACT_DB=$< ABSTRACT_LEF=$(HANDOFF)/lef/mrc_top.lef \
+	  ABSTRACT_NETLIST=$(HANDOFF)/verilog/mrc_top.v)
+
+# timing models in functional mode, one corner a session, from constraints without driving cells
+$(HANDOFF_LOGS)/%.func.model.sdc: constraints/%.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/lib/mrc_part_%.lib: $(HANDOFF_PART_RESULTS)/6_final.odb $(HANDOFF_PART_SPEF_DIR)/%.spef \
+  $(HANDOFF_LOGS)/mrc_part.func.model.sdc flow/mrc_top/abstract.tcl
+	$(call handoff_session,mrc_part_model_$*,ABSTRACT_VIEW=model ABSTRACT_DESIGN=mrc_part ABSTRACT_CORNER=$* \
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_LIB=$@)
+
+$(HANDOFF)/lib/mrc_top_%.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF_DIR)/%.spef \
+  $(HANDOFF_LOGS)/mrc_top.func.model.sdc $(HANDOFF)/lib/mrc_part_%.lib flow/mrc_top/abstract.tcl
+	$(call handoff_session,mrc_top_model_$*,ABSTRACT_VIEW=model ABSTRACT_DESIGN=mrc_top ABSTRACT_CORNER=$* \
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_PART_LIB=$(word 4,$^) ABSTRACT_LIB=$@)
+
+# constraints as signed off, written out against the finished layouts at the slow corner
+$(HANDOFF)/sdc/mrc_part.%.sdc: $(HANDOFF_PART_RESULTS)/6_final.odb $(HANDOFF_PART_SPEF_DIR)/slow.spef \
+  constraints/mrc_part.%.sdc flow/mrc_top/abstract.tcl
+	$(call handoff_session,mrc_part_sdc_$*,ABSTRACT_VIEW=sdc ABSTRACT_DESIGN=mrc_part ABSTRACT_CORNER=slow \
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_WRITE_SDC=$@)
+
+$(HANDOFF)/sdc/mrc_top.%.sdc: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF_DIR)/slow.spef \
+  constraints/mrc_top.%.sdc $(HANDOFF)/lib/mrc_part_slow.lib flow/mrc_top/abstract.tcl
+	$(call handoff_session,mrc_top_sdc_$*,ABSTRACT_VIEW=sdc ABSTRACT_DESIGN=mrc_top ABSTRACT_CORNER=slow \
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_PART_LIB=$(word 4,$^) ABSTRACT_WRITE_SDC=$@)
+
+# flat timing of both levels on the hand-off's netlists and parasitics
+$(HANDOFF)/flat/table.txt: $(HANDOFF)/verilog/mrc_top.v $(HANDOFF)/verilog/mrc_part.v \
+  $(addprefix $(HANDOFF)/spef/,mrc_top_slow.spef mrc_top_fast.spef mrc_part_slow.spef mrc_part_fast.spef) \
+  $(wildcard constraints/*.sdc) scripts/flat_timing.tcl scripts/flat_table.py
+	$(MAKE) --no-print-directory flat-timing CHECK_OUT=$(HANDOFF) \
+	  CHECK_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v CHECK_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
+	  CHECK_TOP_SPEF_SLOW=$(HANDOFF)/spef/mrc_top_slow.spef CHECK_TOP_SPEF_FAST=$(HANDOFF)/spef/mrc_top_fast.spef \
+	  CHECK_PART_SPEF_SLOW=$(HANDOFF)/spef/mrc_part_slow.spef CHECK_PART_SPEF_FAST=$(HANDOFF)/spef/mrc_part_fast.spef \
+	  || { rm -f $@; exit 1; }
+
+# pin orders of the north and south edges from the final DEF
+$(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt &: $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_PART_RESULTS)/6_final.def \
+  scripts/pin_orders.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_orders.py $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_PART_RESULTS)/6_final.def $(@D) \
+	  || { rm -f $(@D)/north.txt $(@D)/south.txt; exit 1; }
+
+# Checks of the views. Each supply pin of the strip must hold a TopMetal2 strap over the strip's
+# whole width, a RECT from x 0 to the width of SIZE in the pin's TopMetal2 shapes:
+# $(call handoff_supply_pins,LEF,report)
+define handoff_supply_pins
+	width=$$(awk '$$1 == "SIZE" { print $$2; exit }' $(1)); status=0; \
+	for net in VDD VSS; do \
+	  straps=$$(awk -v net=$$net '$$1 == "PIN" && $$2 == net { inside = 1 } $$1 == "END" && $$2 == net { inside = 0 } \
+	    inside && $$1 == "LAYER" { layer = $$2 } inside && layer == "TopMetal2" && $$1 == "RECT"' $(1) \
+	    | grep -cE "^ *RECT +0 [0-9.]+ $$width [0-9.]+ ;"); \
+	  echo "$$net: $$straps TopMetal2 straps of $$width um in $(1)"; \
+	  [ $$straps -gt 0 ] || status=1; \
+	done > $(2); cat $(2); test $$status -eq 0
+endef
+
+HANDOFF_PORTS = PORTS_CORNER=slow PORTS_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
+  PORTS_PART_SPEF=$(HANDOFF)/spef/mrc_part_slow.spef
+
+handoff-checks: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/check_pin_orders.py doc/integration.rst $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt \
+	  > $(HANDOFF_CHECKS)/pin_orders.txt; status=$$?; cat $(HANDOFF_CHECKS)/pin_orders.txt; test $$status -eq 0
+	$(call handoff_supply_pins,$(HANDOFF)/lef/mrc_top.lef,$(HANDOFF_CHECKS)/supply_pins.txt)
+	status=0; for corner in $(HANDOFF_CORNERS); do for level in mrc_top mrc_part; do \
+	  echo "== $$level $$corner"; python3 scripts/liberty_ports.py constant $(HANDOFF)/lib/$${level}_$$corner.lib \
+	    $(HANDOFF_LOGS)/$${level}_model_$$corner.log scan_en test_mode || status=1; \
+	done; done > $(HANDOFF_CHECKS)/scan_constants.txt; cat $(HANDOFF_CHECKS)/scan_constants.txt; test $$status -eq 0
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/gds/mrc_top.gds $(HANDOFF_TOP_RESULTS)/6_final.def \
+	  $(HANDOFF_PART_RESULTS)/6_final.def > $(HANDOFF_CHECKS)/gds_mrc_top.txt; status=$$?; cat $(HANDOFF_CHECKS)/gds_mrc_top.txt; \
+	  test $$status -eq 0
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/gds/mrc_part.gds $(HANDOFF_PART_RESULTS)/6_final.def \
+	  > $(HANDOFF_CHECKS)/gds_mrc_part.txt; status=$$?; cat $(HANDOFF_CHECKS)/gds_mrc_part.txt; test $$status -eq 0
+	$(HANDOFF_PORTS) PORTS_ROLE=flat PORTS_SDC=$(HANDOFF_LOGS)/mrc_top.func.model.sdc \
+	  PORTS_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v PORTS_TOP_SPEF=$(HANDOFF)/spef/mrc_top_slow.spef \
+	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_top_slow.txt 2>&1
+	$(HANDOFF_PORTS) PORTS_ROLE=part PORTS_SDC=$(HANDOFF_LOGS)/mrc_part.func.model.sdc \
+	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_part_slow.txt 2>&1
+	for level in mrc_top mrc_part; do \
+	  python3 scripts/liberty_ports.py compare $(HANDOFF)/lib/$${level}_slow.lib $(HANDOFF_LOGS)/ports_$${level}_slow.txt \
+	    > $(HANDOFF_CHECKS)/liberty_$${level}_slow.txt || { cat $(HANDOFF_CHECKS)/liberty_$${level}_slow.txt; exit 1; }; \
+	done; cat $(HANDOFF_CHECKS)/liberty_mrc_top_slow.txt
+
+# The checks on bad inputs, each of which must fail as named: pin orders with two pairs swapped and
+# one remote pin over the wrong partition pin, the partition's LEF with its supply on TopMetal1, the
+# flow's partition view written with the scan controls free, and the partition's GDS as the strip's.
+.PHONY: handoff-bad handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad
+handoff-bad: handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad
+
+handoff-pins-bad: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
+	mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/pin_orders_bad/north.sed $(HANDOFF)/pins/north.txt > $(HANDOFF_BAD)/north.txt
+	sed -f tests/cases/pin_orders_bad/south.sed $(HANDOFF)/pins/south.txt > $(HANDOFF_BAD)/south.txt
+	python3 scripts/check_pin_orders.py doc/integration.rst $(HANDOFF_BAD)/north.txt $(HANDOFF_BAD)/south.txt \
+	  > $(HANDOFF_BAD)/pin_orders.txt; status=$$?; cat $(HANDOFF_BAD)/pin_orders.txt; test $$status -ne 0 \
+	  && grep -q '^FAIL north [0-9]*: rem_ready\[5\], the notes give rem_valid\[5\]' $(HANDOFF_BAD)/pin_orders.txt \
+	  && grep -q '^FAIL north [0-9]*: rem_data\[360\] stands above u_part2/rem_data\[41\]' $(HANDOFF_BAD)/pin_orders.txt \
+	  && grep -q '^FAIL south [0-9]*: out_ready, the notes give out_valid' $(HANDOFF_BAD)/pin_orders.txt
+
+handoff-lef-bad: $(HANDOFF)/lef/mrc_part.lef
+	mkdir -p $(HANDOFF_BAD)
+	! ( $(call handoff_supply_pins,$<,$(HANDOFF_BAD)/supply_pins.txt) )
+	grep -q '^VDD: 0 TopMetal2 straps' $(HANDOFF_BAD)/supply_pins.txt
+
+HANDOFF_PART_ABSTRACT ?= $(ABSTRACT)
+handoff-liberty-bad:
+	mkdir -p $(HANDOFF_BAD)
+	python3 scripts/liberty_ports.py constant $(HANDOFF_PART_ABSTRACT)/mrc_part_slow.lib $(HANDOFF_PART_ABSTRACT)/slow.log \
+	  scan_en test_mode > $(HANDOFF_BAD)/scan_constants.txt; status=$$?; cat $(HANDOFF_BAD)/scan_constants.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL .*pin scan_en has arcs' $(HANDOFF_BAD)/scan_constants.txt
+
+handoff-gds-bad: $(HANDOFF)/gds/mrc_part.gds
+	mkdir -p $(HANDOFF_BAD)
+	$(PYTHON_EXE) scripts/check_gds.py $< $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_PART_RESULTS)/6_final.def \
+	  > $(HANDOFF_BAD)/gds.txt; status=$$?; cat $(HANDOFF_BAD)/gds.txt; test $$status -ne 0 \
+	  && grep -q '^FAIL mrc_part: 0 in the GDS, 4 placed' $(HANDOFF_BAD)/gds.txt
