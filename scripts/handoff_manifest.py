@@ -1,12 +1,16 @@
-"""usage: handoff_manifest.py FOLDER INPUTS.sha256
+"""usage: handoff_manifest.py FOLDER INPUTS.sha256 CHECK...
 Writes FOLDER/manifest.txt: the commit that built the hand-off and whether its tree was clean,
-the finished layouts it was built from, and the size and SHA-256 of every file in FOLDER.
-Fails where an input no longer has the sum that INPUTS.sha256 took before the build.
+the finished layouts it was built from, the verdict of each check in FOLDER/checks/CHECK.txt,
+and the size and SHA-256 of every file in FOLDER. Writes none where an input no longer has the
+sum that INPUTS.sha256 took before the build, and fails then or where a check failed.
 """
 import hashlib
 import os
+import re
 import subprocess
 import sys
+
+VERDICT = re.compile(r'^[\w ]+: (PASS|FAIL)\b')
 
 
 def digest(path):
@@ -21,11 +25,25 @@ def git(*arguments):
     return subprocess.run(['git', *arguments], check=True, capture_output=True, text=True).stdout
 
 
+def verdict(path):
+    """PASS where the report has a verdict line and every verdict line and no other line says FAIL"""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        return 'FAIL', [f'no report: {error.strerror}']
+    verdicts = [line for line in lines if VERDICT.match(line)]
+    failed = [line for line in lines if line.startswith('FAIL') or VERDICT.match(line) and ': FAIL' in line]
+    if not verdicts:
+        return 'FAIL', ['no verdict line']
+    return ('FAIL' if failed else 'PASS'), [line for line in failed if line not in verdicts][:3] + verdicts
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 4:
         print(__doc__, file=sys.stderr)
         return 2
-    folder, sums = sys.argv[1:]
+    folder, sums, *checks = sys.argv[1:]
     try:
         commit = git('rev-parse', 'HEAD').strip()
         changes = [line for line in git('status', '--porcelain').splitlines() if line.strip()]
@@ -65,6 +83,8 @@ def main():
     if problems:
         print('manifest: FAIL, none written')
         return 1
+    results = [(name, *verdict(os.path.join(folder, 'checks', f'{name}.txt'))) for name in checks]
+    failed = [name for name, result, _ in results if result == 'FAIL']
     with open(manifest, 'w') as stream:
         print(f'commit {commit}', file=stream)
         if changes:
@@ -78,11 +98,17 @@ def main():
         for size, value, path in rows:
             print(f'{size:>12} {value} {path}', file=stream)
         print(file=stream)
+        print('checks', file=stream)
+        for name, result, lines in results:
+            print(f'  {name} {result}: {"; ".join(dict.fromkeys(lines))}', file=stream)
+        print(f'hand-off: FAIL, {" ".join(failed)} failed' if failed else 'hand-off: PASS', file=stream)
+        print(file=stream)
         print(f'files of {folder} (bytes, SHA-256, path)', file=stream)
         for size, value, path in files:
             print(f'{size:>12} {value} {path}', file=stream)
-    print(f'manifest: {len(files)} files, commit {commit[:12]}, tree {"modified" if changes else "clean"}')
-    return 0
+    print(f'manifest: {len(files)} files, commit {commit[:12]}, tree {"modified" if changes else "clean"}, '
+          + (f'checks {" ".join(failed)} failed' if failed else 'every check passed'))
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':
