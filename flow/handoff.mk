@@ -21,16 +21,17 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,gds/mrc_top.gds gds/mrc_part.gds lef/mrc
   $(foreach level,mrc_top mrc_part,$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/$(level)_%.lib) \
     $(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef) $(HANDOFF)/sdc/$(level).func.sdc $(HANDOFF)/sdc/$(level).shift.sdc)
 
-# Every view anew from the finished layouts, its checks, then the manifest. The inputs' sums are
-# taken first, so that a layout rewritten during the build fails the manifest.
+# Every view anew from the finished layouts, then every check, then the manifest with each check's
+# verdict, which fails where a check failed. The inputs' sums are taken first, so that a layout
+# rewritten during the build fails the manifest.
 .PHONY: handoff handoff-views handoff-checks
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_LOGS)
 	sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_LOGS)/inputs.sha256
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-checks
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LOGS)/inputs.sha256
+	-$(MAKE) --no-print-directory --keep-going handoff-checks
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_LOGS)/inputs.sha256 $(HANDOFF_CHECK_NAMES)
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -114,9 +115,18 @@ $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt &: $(HANDOFF_TOP_RESULTS)/6_
 	python3 scripts/pin_orders.py $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_PART_RESULTS)/6_final.def $(@D) \
 	  || { rm -f $(@D)/north.txt $(@D)/south.txt; exit 1; }
 
-# Checks of the views. Each supply pin of the strip must hold a TopMetal2 strap over the strip's
-# whole width, a RECT from x 0 to the width of SIZE in the pin's TopMetal2 shapes:
-# $(call handoff_supply_pins,LEF,report)
+# Checks of the views, each of which writes checks/NAME.txt ending in its verdict.
+HANDOFF_CHECK_NAMES = pin_orders supply_pins scan_constants gds liberty_ports constraints
+.PHONY: $(HANDOFF_CHECK_NAMES:%=handoff-check-%)
+handoff-checks: $(HANDOFF_CHECK_NAMES:%=handoff-check-%)
+
+handoff-check-pin_orders: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/check_pin_orders.py doc/integration.rst $^ > $(HANDOFF_CHECKS)/pin_orders.txt; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/pin_orders.txt; test $$status -eq 0
+
+# Each supply pin of the strip must hold a TopMetal2 strap over the strip's whole width, a RECT
+# from x 0 to the width of SIZE among the pin's TopMetal2 shapes: $(call handoff_supply_pins,LEF,report)
 define handoff_supply_pins
 	width=$$(awk '$$1 == "SIZE" { print $$2; exit }' $(1)); status=0; \
 	for net in VDD VSS; do \
@@ -125,41 +135,70 @@ define handoff_supply_pins
 	    | grep -cE "^ *RECT +0 [0-9.]+ $$width [0-9.]+ ;"); \
 	  echo "$$net: $$straps TopMetal2 straps of $$width um in $(1)"; \
 	  [ $$straps -gt 0 ] || status=1; \
-	done > $(2); cat $(2); test $$status -eq 0
+	done > $(2); \
+	if [ $$status -eq 0 ]; then echo "supply pins: PASS" >> $(2); else echo "supply pins: FAIL" >> $(2); fi; \
+	cat $(2); test $$status -eq 0
 endef
 
-HANDOFF_PORTS = PORTS_CORNER=slow PORTS_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
-  PORTS_PART_SPEF=$(HANDOFF)/spef/mrc_part_slow.spef
+handoff-check-supply_pins: $(HANDOFF)/lef/mrc_top.lef
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_supply_pins,$<,$(HANDOFF_CHECKS)/supply_pins.txt)
 
-handoff-checks: $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF_CHECKS)
-	python3 scripts/check_pin_orders.py doc/integration.rst $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt \
-	  > $(HANDOFF_CHECKS)/pin_orders.txt; status=$$?; cat $(HANDOFF_CHECKS)/pin_orders.txt; test $$status -eq 0
-	$(call handoff_supply_pins,$(HANDOFF)/lef/mrc_top.lef,$(HANDOFF_CHECKS)/supply_pins.txt)
+handoff-check-scan_constants: $(foreach level,mrc_top mrc_part,$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/$(level)_%.lib))
+	@mkdir -p $(HANDOFF_CHECKS)
 	status=0; for corner in $(HANDOFF_CORNERS); do for level in mrc_top mrc_part; do \
 	  echo "== $$level $$corner"; python3 scripts/liberty_ports.py constant $(HANDOFF)/lib/$${level}_$$corner.lib \
 	    $(HANDOFF_LOGS)/$${level}_model_$$corner.log scan_en test_mode || status=1; \
 	done; done > $(HANDOFF_CHECKS)/scan_constants.txt; cat $(HANDOFF_CHECKS)/scan_constants.txt; test $$status -eq 0
+
+handoff-check-gds: $(HANDOFF)/gds/mrc_top.gds $(HANDOFF)/gds/mrc_part.gds
+	@mkdir -p $(HANDOFF_CHECKS)
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/gds/mrc_top.gds $(HANDOFF_TOP_RESULTS)/6_final.def \
-	  $(HANDOFF_PART_RESULTS)/6_final.def > $(HANDOFF_CHECKS)/gds_mrc_top.txt; status=$$?; cat $(HANDOFF_CHECKS)/gds_mrc_top.txt; \
-	  test $$status -eq 0
+	  $(HANDOFF_PART_RESULTS)/6_final.def > $(HANDOFF_CHECKS)/gds.txt; status=$$?; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/gds/mrc_part.gds $(HANDOFF_PART_RESULTS)/6_final.def \
-	  > $(HANDOFF_CHECKS)/gds_mrc_part.txt; status=$$?; cat $(HANDOFF_CHECKS)/gds_mrc_part.txt; test $$status -eq 0
+	  >> $(HANDOFF_CHECKS)/gds.txt || status=1; cat $(HANDOFF_CHECKS)/gds.txt; test $$status -eq 0
+
+# the strip's and the partition's slow models against sessions of the same layouts
+HANDOFF_PORTS = PORTS_CORNER=slow PORTS_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
+  PORTS_PART_SPEF=$(HANDOFF)/spef/mrc_part_slow.spef
+handoff-check-liberty_ports: $(addprefix $(HANDOFF)/,lib/mrc_top_slow.lib lib/mrc_part_slow.lib verilog/mrc_top.v \
+  verilog/mrc_part.v spef/mrc_top_slow.spef spef/mrc_part_slow.spef)
+	@mkdir -p $(HANDOFF_CHECKS)
 	$(HANDOFF_PORTS) PORTS_ROLE=flat PORTS_SDC=$(HANDOFF_LOGS)/mrc_top.func.model.sdc \
 	  PORTS_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v PORTS_TOP_SPEF=$(HANDOFF)/spef/mrc_top_slow.spef \
-	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_top_slow.txt 2>&1
+	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_top_slow.txt 2>&1; \
 	$(HANDOFF_PORTS) PORTS_ROLE=part PORTS_SDC=$(HANDOFF_LOGS)/mrc_part.func.model.sdc \
-	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_part_slow.txt 2>&1
-	for level in mrc_top mrc_part; do \
+	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_part_slow.txt 2>&1; \
+	status=0; for level in mrc_top mrc_part; do \
 	  python3 scripts/liberty_ports.py compare $(HANDOFF)/lib/$${level}_slow.lib $(HANDOFF_LOGS)/ports_$${level}_slow.txt \
-	    > $(HANDOFF_CHECKS)/liberty_$${level}_slow.txt || { cat $(HANDOFF_CHECKS)/liberty_$${level}_slow.txt; exit 1; }; \
-	done; cat $(HANDOFF_CHECKS)/liberty_mrc_top_slow.txt
+	    || status=1; echo; \
+	done > $(HANDOFF_CHECKS)/liberty_ports.txt; cat $(HANDOFF_CHECKS)/liberty_ports.txt; test $$status -eq 0
+
+# Each flow keeps a copy of the constraints that it read, 1_2_yosys.sdc, which must equal this
+# tree's file: the partition's budgets, and the top's flow constraints, which read the strip's own
+# at run time. A synthesis run after the finished layout replaces the copy.
+# $(call handoff_constraints,file:copy ...,report)
+define handoff_constraints
+	status=0; for pair in $(1); do \
+	  if cmp -s $${pair%%:*} $${pair#*:}; then echo "PASS $${pair#*:} equals $${pair%%:*}"; \
+	  else echo "FAIL $${pair#*:} differs from $${pair%%:*}"; status=1; fi; \
+	done > $(2); \
+	if [ $$status -eq 0 ]; then echo "constraints: PASS" >> $(2); else echo "constraints: FAIL" >> $(2); fi; \
+	cat $(2); test $$status -eq 0
+endef
+HANDOFF_CONSTRAINTS = constraints/mrc_part.func.sdc:$(HANDOFF_PART_RESULTS)/1_2_yosys.sdc \
+  $(TOP_SDC):$(HANDOFF_TOP_RESULTS)/1_2_yosys.sdc
+
+handoff-check-constraints:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_constraints,$(HANDOFF_CONSTRAINTS),$(HANDOFF_CHECKS)/constraints.txt)
 
 # The checks on bad inputs, each of which must fail as named: pin orders with two pairs swapped and
 # one remote pin over the wrong partition pin, the partition's LEF with its supply on TopMetal1, the
-# flow's partition view written with the scan controls free, and the partition's GDS as the strip's.
-.PHONY: handoff-bad handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad
-handoff-bad: handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad
+# flow's partition view written with the scan controls free, the partition's GDS as the strip's, and
+# the top's copy of its constraints against the partition's.
+.PHONY: handoff-bad handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad handoff-constraints-bad
+handoff-bad: handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad handoff-constraints-bad
 
 handoff-pins-bad: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -188,3 +227,8 @@ handoff-gds-bad: $(HANDOFF)/gds/mrc_part.gds
 	$(PYTHON_EXE) scripts/check_gds.py $< $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_PART_RESULTS)/6_final.def \
 	  > $(HANDOFF_BAD)/gds.txt; status=$$?; cat $(HANDOFF_BAD)/gds.txt; test $$status -ne 0 \
 	  && grep -q '^FAIL mrc_part: 0 in the GDS, 4 placed' $(HANDOFF_BAD)/gds.txt
+
+handoff-constraints-bad:
+	mkdir -p $(HANDOFF_BAD)
+	! ( $(call handoff_constraints,constraints/mrc_part.func.sdc:$(HANDOFF_TOP_RESULTS)/1_2_yosys.sdc,$(HANDOFF_BAD)/constraints.txt) )
+	grep -q '^FAIL .*1_2_yosys.sdc differs from constraints/mrc_part.func.sdc' $(HANDOFF_BAD)/constraints.txt
