@@ -63,7 +63,8 @@ def main():
             continue
         if now != expected:
             problems.append(f'input {path} changed while the hand-off was built')
-        rows.append((os.path.getsize(path), now, os.path.realpath(path)))
+        shown = f'{path} -> {os.path.realpath(path)}' if os.path.islink(path) else path
+        rows.append((os.path.getsize(path), now, shown))
     if not rows:
         problems.append('no inputs')
 
