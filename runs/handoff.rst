@@ -17,7 +17,7 @@ files were not there yet, so the flow's one SPEF of each level stood in for all 
       HANDOFF_PART_SPEF_DIR=build/standin/mrc_part/spef HANDOFF_TOP_SPEF_DIR=build/standin/mrc_top/spef
 
 where each stand-in folder held ``slow.spef``, ``typ.spef`` and ``fast.spef`` as links to the
-level's ``6_final.spef``. The run took 87 s with at most four threads.
+level's ``6_final.spef``. The run took 95 s with at most four threads.
 
 Views
 -----
