@@ -10,6 +10,13 @@ HANDOFF_TOP_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_TOP_SPEF_DIR)/%.spef)
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_PART_RESULTS) $(HANDOFF_TOP_RESULTS),$(addprefix $(level)/6_final.,odb def gds)) \
   $(HANDOFF_PART_SPEFS) $(HANDOFF_TOP_SPEFS)
 
+# the flows' own extraction, from their final DEF
+$(PART)/spef/slow.spef $(PART)/spef/typ.spef $(PART)/spef/fast.spef &: $(PART_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory extract-part
+
+$(TOP_WORK)/spef/slow.spef $(TOP_WORK)/spef/typ.spef $(TOP_WORK)/spef/fast.spef &: $(TOP_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory extract-top
+
 HANDOFF_THREADS ?= 4
 HANDOFF_PNR = env -u SDC_SCAN_FREE $(PNR) -threads $(HANDOFF_THREADS) -exit -no_init
 HANDOFF_LOGS = $(HANDOFF)/logs
