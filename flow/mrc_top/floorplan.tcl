@@ -108,3 +108,23 @@ foreach inst $tables {
 }
 
 source $::env(TOP_FLOW)/pins.tcl
+
+# The row along the south edge stays empty under the pin cluster: a cell placed there had its
+# pins shut in by the port shapes at the die's edge, and the router found no way in.
+set south_low {}
+set south_high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] == 0 && [$box xMax] < [[[lindex $tables 0] getBBox] xMin]} {
+      lappend south_low [$box xMin]
+      lappend south_high [$box xMax]
+    }
+  }
+}
+if {[llength $south_low] == 0} {
+  error "no pins on the south edge"
+}
+set south_row [expr {3.78 * $dbu}]
+odb::dbBlockage_create $block [expr {[tcl::mathfunc::min {*}$south_low] - round(5 * $dbu)}] 0 \
+  [expr {[tcl::mathfunc::max {*}$south_high] + round(5 * $dbu)}] [expr {round($south_row)}]
