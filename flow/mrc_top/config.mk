@@ -52,6 +52,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
+# Port buffers stay as placed by later repairs, and the smallest buffer took 0.49 ns to drive
+# cfg_data into the band, so every port gets the SDC's driving cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
