@@ -64,7 +64,7 @@ route-part: cts-part
 # result takes the place of the routed database for the final stage
 PART_ECO_ROUNDS ?= 1
 eco-part: route-part
-	$(call stage,eco,$(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl,\
+	$(call stage,eco,$(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl scripts/spef_opens.py,\
 	  $(MAKE) --no-print-directory part-eco,$(PART_ECO_ROUNDS))
 
 .PHONY: eco-part part-eco part-eco-step
@@ -81,6 +81,7 @@ part-eco-step:
 	mkdir -p $(PART)/eco_$(FROM)
 	$(call top_write_def,$(PART_RESULTS)/5_4_eco_$(FROM).odb,$(PART)/eco_$(FROM)/layout.def)
 	$(call extract_level,$(PART)/eco_$(FROM)/layout.def,$(PART)/eco_$(FROM),$(EXTRACT_PART_LEFS))
+	python3 scripts/spef_opens.py $(PART)/eco_$(FROM)/slow.spef > $(PART)/eco_$(FROM)/opens.txt
 	$(PART_ORFS) run RUN_SCRIPT=$(abspath $(PART_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
 	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath $(PART_SDC)) \
 	  ECO_SPEF_DIR=$(abspath $(PART)/eco_$(FROM)) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 > /dev/null

@@ -24,8 +24,30 @@ proc report_eco {stage} {
 }
 report_eco "$corner before"
 
+# Nets whose extraction left a pin apart from the rest of the net lose their wires and are
+# routed again.
+set reroute {}
+set stream [open $::env(ECO_SPEF_DIR)/opens.txt]
+foreach name [split [string trim [read $stream]] \n] {
+  if {$name ne ""} {
+    lappend reroute $name
+  }
+}
+close $stream
+
 remove_fillers
 global_route -start_incremental
+foreach name $reroute {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: net $name routed again"
+}
 # Slew and capacitance are repaired only where sign-off's limits are broken: repair_design on a
 # routed database otherwise buffers every net that it takes for a long wire.
 if {$corner eq "slow"} {

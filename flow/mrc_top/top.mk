@@ -91,10 +91,11 @@ define top_extract
 	mkdir -p $(2)
 	$(call top_write_def,$(1),$(2)/layout.def)
 	$(call extract_level,$(2)/layout.def,$(2),$(EXTRACT_TOP_LEFS))
+	python3 scripts/spef_opens.py $(2)/slow.spef > $(2)/opens.txt
 endef
 
 $(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
-  scripts/extract.tcl FORCE
+  scripts/extract.tcl scripts/spef_opens.py FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
