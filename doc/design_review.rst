@@ -175,3 +175,82 @@ that shows each fix, with its result.
      - The valid bit is set only at the start of the symbol after the reference symbol in which the weight of
        RB 0 was written.
      - Run disabled and run tags (passes in the testbench as run by sign-off)
+
+Review of the implementation
+----------------------------
+
+The landed layouts were reviewed in the same way once both levels had had a full sign-off run. The findings and
+their fixes are below, with the run that shows each result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The partition's inputs that land in a register at the pin were budgeted at 1.35 ns, the top's register and
+       2 mm of wire with nothing to spare, while the partition kept 5 ns for one flop. Its synthesis then built
+       the reference adders and the credit loop slowly, and the top missed by 0.294 ns over 32 endpoints on
+       refi_data into u_part0.
+     - medium
+     - Budgets by class in *Konin-MRC partition port budgets*: a register at the pin leaves its side about
+       1.5 ns, the reference element, the credit loop and the reset split the period by estimate.
+     - Sign-off slack of the partition alone on the new set, and the top's flat and sign-off timing
+   * - I2
+     - The flow timed its slow corner on nominal capacitance and 2 ohm a cut, where sign-off extracts 12% more
+       capacitance and the LEF's 20 ohm. The top's routed +0.024 ns became -0.294 ns at sign-off.
+     - medium
+     - The flows take the LEF's cut resistance, and the ECO, flat timing, the views and the hand-off use an
+       extraction per corner in OpenROAD, as sign-off's, with capacitance at 1.12 and 0.88 of nominal.
+     - Run rc-correlation: slack of the worst twenty endpoints within 30 ps of sign-off's at the top
+   * - I3
+     - The top's scan segment stood between u_part1 and u_part2, so sign-off's equiv and rtl checks met a rewired
+       instance pin that [[inserted]] cannot name, and every chain ran 4.5 mm back to the west edge without a flop.
+     - medium
+     - The segment is stitched at the tail of every chain, from the east partition's scan_out through a lockup
+       latch and one strip of the band east to west, to scan_out.
+     - Scan shift through all eight chains at both levels, and sign-off's equiv and rtl checks at the top
+   * - I4
+     - Seven mutants of the top survived (23 of 30 against 26), among them the false start of symbol beyond the
+       128-element skew, an error case the specification did not cover.
+     - medium
+     - The error case and the output held while out_valid is low are specified and tested, and the reset run
+       reads every register first after a mid-traffic reset. Six survivors show at no port under a specified
+       input and stay listed.
+     - Runs so_mut_top (24 of 30) and so_mut_part (26 of 30)
+   * - I5
+     - The utilization check compared a netlist with tie cells and port buffers after the floorplan, not the
+       synthesized netlist with scan twins that fixed the outline, and listed 63.65% as a miss.
+     - low
+     - The basis is stated in *Konin-MRC design specification*, section Floorplan, and the check measures it,
+       reporting the placed and finished figures beside it.
+     - make check-partition (62.0% basis) and make check-partition-bad
+   * - I6
+     - The plan put the reciprocal tables at the centre on either side of the south pins, where the layout and
+       the floorplan notes have them at the east end.
+     - low
+     - The plan, the floorplan notes and the integration notes describe the layout as built.
+     - Read against the final DEF
+   * - I7
+     - The README's picture showed mostly the supply straps.
+     - low
+     - Pictures of the strip and of the partition without the supply straps, made by make picture and make
+       picture-part.
+     - doc/pictures
+   * - I8
+     - There was no ECO stage on the routed databases.
+     - medium
+     - flow/mrc_part/eco.tcl and flow/mrc_top/eco.tcl, run by make after routing: sign-off's extraction, setup at
+       the slow corner and hold at the fast one in sessions of their own, incremental routing.
+     - The ECO logs of the final layouts
+   * - I9
+     - The partitions' clock pins sat 2.2 to 2.9 ns behind clk and the registers of both levels 4.1 to 4.2 ns, so
+       5% variation on the branches that two ends do not share cost setup on every path between a partition and
+       the centre.
+     - medium
+     - Measured on the worst paths after I1 (see the runs).
+     - Runs of the top's clock tree
