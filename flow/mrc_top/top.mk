@@ -85,7 +85,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 # ECO rounds on the routed database, each timed with the parasitics of sign-off's extraction, whose
 # result takes the place of the routed database for the final stage
-TOP_ECO_ROUNDS ?= 2
+TOP_ECO_ROUNDS ?= 1
 # parasitics at each corner of a saved database: $(call top_extract,database,folder)
 define top_extract
 	mkdir -p $(2)
