@@ -24,8 +24,8 @@ proc report_eco {stage} {
 }
 report_eco "$corner before"
 
-# Nets whose extraction left a pin apart from the rest of the net lose their wires and are
-# routed again.
+# A net whose extraction left a pin apart from the rest of the net is routed again with its
+# driver two sites to the east, since the router draws the same wires again on the same pins.
 set reroute {}
 set stream [open $::env(ECO_SPEF_DIR)/opens.txt]
 foreach name [split [string trim [read $stream]] \n] {
@@ -42,19 +42,30 @@ foreach name $reroute {
   if {$net eq "NULL"} {
     error "eco: no net $name to route again"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-  puts "eco: net $name routed again"
+  if {$driver eq {}} {
+    error "eco: net $name has no driving cell"
+  }
+  lassign [$driver getLocation] x y
+  $driver setLocation [expr {$x + 960}] $y
+  foreach iterm [$driver getITerms] {
+    set touched [$iterm getNet]
+    if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL" && [$touched getWire] ne "NULL"} {
+      odb::dbWire_destroy [$touched getWire]
+    }
+  }
+  puts "eco: net $name routed again, [$driver getName] moved"
 }
-# Slew and capacitance are repaired only where sign-off's limits are broken: repair_design on a
-# routed database otherwise buffers every net that it takes for a long wire.
+# No repair_design here: on a routed database it judged slew by estimated wires, found 177
+# violations where the extraction had one, and put 3,621 buffers into 3,449 nets.
 if {$corner eq "slow"} {
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  if {$limits > 0} {
-    repair_design
-  }
+  puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
+    [sta::max_fanout_violation_count] fanout violations on the extraction"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
