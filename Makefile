@@ -76,6 +76,7 @@ part-eco:
 	done
 	cp $(PART_RESULTS)/5_4_eco_$$((2 * $(PART_ECO_ROUNDS))).odb $(PART_RESULTS)/5_4_eco.odb
 	cp $(PART_RESULTS)/5_4_eco.odb $(PART_RESULTS)/5_route.odb
+	cp $(PART)/reports/5_4_eco_$$((2 * $(PART_ECO_ROUNDS)))_drc.rpt $(PART)/reports/5_route_drc.rpt
 
 part-eco-step:
 	mkdir -p $(PART)/eco_$(FROM)

@@ -50,12 +50,12 @@ quick_start=$(date +%s)
 # passes only where signoff/pending lists its routing
 flow() {
   local level=$1 suffix=$2 stage reached=""
-  for stage in synth floorplan place cts route final; do
+  for stage in synth floorplan place cts route eco final; do
     local log="$out/flow_${level}_$stage.log" start=$(date +%s)
     if make --no-print-directory "$stage-$suffix" > "$log" 2>&1; then
       result "flow_${level}_$stage" pass "$(( $(date +%s) - start )) s"
       reached=$stage
-    elif [ "$stage" = route ] || [ "$stage" = final ]; then
+    elif [ "$stage" = route ] || [ "$stage" = eco ] || [ "$stage" = final ]; then
       if listed "$level:routing"; then
         result "flow_${level}_$stage" pass "stopped, listed in $pending, see $log"
       else

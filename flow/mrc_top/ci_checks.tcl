@@ -108,8 +108,14 @@ if {[llength $macro_clocks] > 0} {
   set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 
-# the extraction reaches the timer only through a parasitics file
-if {$routed} {
+# A finished level is timed on the extraction of each corner, as sign-off extracts it; other
+# routed steps on the flow's own, which reaches the timer only through a parasitics file.
+if {$routed && [info exists ::env(CHECK_SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CHECK_SPEF_DIR)/$corner.spef
+  }
+  puts "parasitics: $::env(CHECK_SPEF_DIR)/slow.spef and fast.spef"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) ci_checks.spef]
   write_spef $spef

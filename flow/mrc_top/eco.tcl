@@ -25,7 +25,8 @@ proc report_eco {stage} {
 report_eco "$corner before"
 
 # A net whose extraction left a pin apart from the rest of the net is routed again with its
-# driver two sites to the east, since the router draws the same wires again on the same pins.
+# driver one drive strength up, since the router draws the same wires again on the same pins,
+# and the legalizer took a moved driver back to its place.
 set reroute {}
 set stream [open $::env(ECO_SPEF_DIR)/opens.txt]
 foreach name [split [string trim [read $stream]] \n] {
@@ -51,16 +52,32 @@ foreach name $reroute {
   if {$driver eq {}} {
     error "eco: net $name has no driving cell"
   }
-  lassign [$driver getLocation] x y
-  $driver setLocation [expr {$x + 960}] $y
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
+    error "eco: no drive strength in $master"
+  }
+  set stronger NULL
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $strength} {
+      set stronger [[ord::get_db] findMaster $family$candidate]
+      if {$stronger ne "NULL"} {
+        break
+      }
+    }
+  }
+  if {$stronger eq "NULL"} {
+    error "eco: no stronger cell than $master"
+  }
+  $driver swapMaster $stronger
   foreach iterm [$driver getITerms] {
     set touched [$iterm getNet]
     if {$touched ne "NULL" && [$touched getSigType] eq "SIGNAL" && [$touched getWire] ne "NULL"} {
       odb::dbWire_destroy [$touched getWire]
     }
   }
-  puts "eco: net $name routed again, [$driver getName] moved"
+  puts "eco: net $name routed again, [$driver getName] from $master to [$stronger getName]"
 }
+
 # No repair_design here: on a routed database it judged slew by estimated wires, found 177
 # violations where the extraction had one, and put 3,621 buffers into 3,449 nets.
 if {$corner eq "slow"} {

@@ -106,6 +106,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sum
 	done
 	cp $(TOP_RESULTS)/5_4_eco_$$((2 * $(TOP_ECO_ROUNDS))).odb $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_REPORTS)/5_4_eco_$$((2 * $(TOP_ECO_ROUNDS)))_drc.rpt $(TOP_REPORTS)/5_route_drc.rpt
 
 .PHONY: eco-top top-eco-step
 eco-top: $(TOP_RESULTS)/5_4_eco.odb
@@ -179,14 +180,18 @@ PART_LAST_DB = $(lastword $(wildcard $(addprefix $(PART_RESULTS)/,2_floorplan.od
 .PHONY: checks-top checks-part
 checks-top:
 	@test -n "$(TOP_LAST_STEP)" || { echo "checks-top: no database of the top"; exit 1; }
+	$(if $(filter 6_final,$(TOP_LAST_STEP)),$(MAKE) --no-print-directory extract-top)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
-	  CHECK_STEP=$(TOP_LAST_STEP) CHECK_SDC=$(abspath $(TOP_SDC)) CHECK_DRC=$(abspath $(TOP_REPORTS)/5_route_drc.rpt)
+	  CHECK_STEP=$(TOP_LAST_STEP) CHECK_SDC=$(abspath $(TOP_SDC)) CHECK_DRC=$(abspath $(TOP_REPORTS)/5_route_drc.rpt) \
+	  $(if $(filter 6_final,$(TOP_LAST_STEP)),CHECK_SPEF_DIR=$(abspath $(EXTRACT_TOP_DIR)))
 
 checks-part:
 	@test -n "$(PART_LAST_DB)" || { echo "checks-part: no database of the partition"; exit 1; }
+	$(if $(filter 6_final,$(basename $(notdir $(PART_LAST_DB)))),$(MAKE) --no-print-directory extract-part)
 	$(PART_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks SDC_SCAN_FREE=1 \
 	  CHECK_STEP=$(basename $(notdir $(PART_LAST_DB))) CHECK_SDC=$(abspath constraints/mrc_part.func.sdc) \
-	  CHECK_DRC=$(abspath build/mrc_part/reports/5_route_drc.rpt)
+	  CHECK_DRC=$(abspath build/mrc_part/reports/5_route_drc.rpt) \
+	  $(if $(filter 6_final,$(basename $(notdir $(PART_LAST_DB)))),CHECK_SPEF_DIR=$(abspath $(EXTRACT_PART_DIR)))
 
 # equivalence of the partition's last netlist with its RTL
 PART_EQUIV_LIBS = $(shell realpath -m $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
