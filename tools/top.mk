@@ -10,7 +10,8 @@ TOP_PNR_EXE := $(shell command -v laypnr)
 # routing, laypnr evens out the tree and repairs timing on extracted wires.
 TOP_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 1200 -repair_clock_nets -max_skew 0.1 -apply_ndr half \
   -root_buf sg13g2_buf_16
-TOP_FLOW_TOOL = OPENROAD_EXE=$(TOP_PNR_EXE) CTS_ARGS="$(TOP_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(abspath tools/top_route_repair.tcl)
+TOP_FLOW_TOOL = OPENROAD_EXE=$(TOP_PNR_EXE) CTS_ARGS="$(TOP_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(abspath tools/top_route_repair.tcl) \
+  PRE_FLOORPLAN_TCL=$(abspath tools/top_opt_config.tcl)
 
 # the partition stays an instance, timed by its abstract's slow view
 define top_synthesize

@@ -52,7 +52,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/config.mk $(TOP_DIR)/tracks.tcl $(TOP_DIR)/fas
   $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/grid.tcl $(TOP_DIR)/grid_done.tcl $(TOP_DIR)/rows.tcl \
   $(PART_VIEWS)/mrc_part.lef flow/layer_rc.tcl
 
-$(TOP_STAMPS)/floorplan.sum: $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_INPUTS) FORCE
+$(TOP_STAMPS)/floorplan.sum: $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_INPUTS) tools/top.mk \
+  tools/top_opt_config.tcl FORCE
 	$(top_sum)
 
 $(TOP_RESULTS)/2_floorplan.sdc: $(TOP_RESULTS)/2_floorplan.odb
