@@ -23,7 +23,10 @@ read_rtl -top mrc_top -blackbox mrc_part {*}[split $::env(SYNTH_SOURCES)]
 link_design mrc_top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $::env(SYNTH_STAGES)
+# The adders of the partial sums and power partials came out as ripple chains of 30 cells, which no
+# repair after routing can rebuild, so the top is built at high effort for speed; it takes about a
+# minute and the band has room for the area.
+synthesize -effort high -goal speed -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage
 write_netlist $::env(SYNTH_NETLIST)
