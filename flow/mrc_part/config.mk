@@ -46,6 +46,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# Port buffers stay as placed by later repairs, and the smallest buffer drove the top's wire from
+# pwr_data with a 0.68 ns edge, so every port gets the SDC's driving cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/detail_place.tcl
