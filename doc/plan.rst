@@ -305,10 +305,12 @@ Partition ports are budgeted once for all four placements, since the instances a
 maximum delays of a pin come from the farther of P0 and P3 at that pin's offset along the edge. At the first
 one-lane outline the farthest pin, at the west end of P0's cluster, is about 2.0 mm from the centre of the strip.
 The minimum delays come from the nearer of P1 and P2 with no wire, so hold is repaired inside the partition for
-its shortest placement. A partition output register has about a third of the period to reach its pin, and the top
-keeps the rest for the run to the centre. The exceptions to registered partition ports are listed in *Konin-MRC
-interface*, section Partition ports, and each of them saves a cycle. The budgets are derived again for every
-partition outline. Flat timing reports, for each partition port, the flat slack beside the budgeted slack.
+its shortest placement. A port with only a register at the pin on one side leaves that side about 1.5 ns and
+gives the other side the rest of the period, and a port with logic on both sides splits the period by the estimated
+delays of both. The classes, each side's estimate and margin, and the exceptions are derived in *Konin-MRC partition
+port budgets*. The exceptions to registered partition ports are listed in *Konin-MRC interface*, section Partition
+ports, and each of them saves a cycle. The budgets are derived again for every partition outline. Flat timing
+reports, for each partition port, the flat slack beside the budgeted slack.
 
 Floorplan
 ---------
