@@ -1,5 +1,5 @@
-Partition port budgets
-======================
+Konin-MRC partition port budgets
+================================
 
 The four partitions stand in a row along the north edge of the strip, all in
 the same orientation, so one set of port delays in the partition's
