@@ -26,8 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # remote streams, from the top's north ports straight above
+# The top's registers, which its input delay counts from, arrive up to 0.45 ns after the
+# partition's, so 0.3 ns of that skew is kept in the budget.
 set remote_inputs [get_ports {rem_data[*] rem_valid[*]}]
-set_input_delay {*}$outside -max 2.8 $remote_inputs
+set_input_delay {*}$outside -max 3.1 $remote_inputs
 set_input_delay {*}$outside -min 0.0 $remote_inputs
 set_output_delay {*}$outside -max 2.8 [get_ports {rem_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {rem_ready[*]}]

@@ -26,11 +26,11 @@ sdc = ["constraints/mrc_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/mrc_part.shift.sdc"]
 
-# remote streams, under the top's north ports of the same remotes
+# remote streams, under the top's north ports of the same remotes, with the skew of the top's registers
 [[timing.port]]
 name = ["rem_*"]
 modes = ["func"]
-input_ns = [0.0, 2.8]
+input_ns = [0.0, 3.1]
 output_ns = [0.0, 2.8]
 driver = "sg13g2_buf_4"
 load_ff = 20

@@ -86,7 +86,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 # ECO rounds on the routed database, each timed with the parasitics of sign-off's extraction, whose
 # result takes the place of the routed database for the final stage
-TOP_ECO_ROUNDS ?= 1
+TOP_ECO_ROUNDS ?= 2
 # parasitics at each corner of a saved database: $(call top_extract,database,folder)
 define top_extract
 	mkdir -p $(2)
@@ -116,7 +116,7 @@ top-eco-step:
 	$(call top_extract,$(TOP_RESULTS)/5_4_eco_$(FROM).odb,$(TOP_RESULTS)/eco_$(FROM))
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
 	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath constraints/mrc_top.func.sdc) \
-	  ECO_SPEF_DIR=$(abspath $(TOP_RESULTS)/eco_$(FROM)) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 > /dev/null
+	  ECO_SPEF_DIR=$(abspath $(TOP_RESULTS)/eco_$(FROM)) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 > /dev/null
 	sed -n '/^== eco/,/^worst slack min/p' $(TOP_LOGS)/5_4_eco_$(TO).log
 
 # final database, GDS and DEF
