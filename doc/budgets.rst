@@ -104,7 +104,7 @@ The set written into the constraints is:
 ports                                  input max  input min  output max output min
                                        (ns)       (ns)       (ns)       (ns)
 ====================================== ========== ========== ========== ==========
-remote streams (rem_*)                 2.8        0.0        2.8        0.0
+remote streams (rem_*)                 3.1        0.0        2.8        0.0
 configuration, align_commit,           4.5        0.1
 refi_valid, refi_carrier
 reference element (refi_data)          3.0        0.1
@@ -125,7 +125,10 @@ Exceptions
 
 The rem_* ports connect straight to the top's north ports above them, so
 their budget is the top's 2.6 ns plus 0.2 ns for the top's port buffer and
-at most 50 um of wire, and not a share of the period. The scan controls and
+at most 50 um of wire, and not a share of the period. The top's input delay
+counts from the mean arrival at the top's registers, which on the routed
+strip come 0.45 ns after the partitions' registers, so the inputs also keep
+0.3 ns of that skew and are budgeted at 3.1 ns. The scan controls and
 scan inputs come from the top's west-edge ports or the previous partition's
 scan output, not from a register, so their minimum is the top's 0.0 ns. In
 functional mode the scan outputs are held low by scan_en. The layout flow
