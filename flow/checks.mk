@@ -85,17 +85,29 @@ CHECK_PART_SPEF_FAST ?= $(EXTRACT_PART_DIR)/fast.spef
 CHECK_TOP_SPEF_SLOW ?= $(EXTRACT_TOP_DIR)/slow.spef
 CHECK_TOP_SPEF_FAST ?= $(EXTRACT_TOP_DIR)/fast.spef
 .PHONY: flat-timing flat-timing-bad
-flat-timing: extract-part extract-top
+# The flows' final netlists leave out the antenna diodes, whose pins the extraction names, and the
+# nets on them were timed without parasitics; flat timing reads netlists that keep them.
+CHECK_FLAT_PART_NETLIST ?= $(CHECK_PART_RESULTS)/6_final_diodes.v
+CHECK_FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final_diodes.v
+.PHONY: flat-netlists
+flat-netlists:
+	mkdir -p $(CHECK_OUT)/netlist
+	NETLIST_DB=$(CHECK_PART_RESULTS)/6_final.odb NETLIST_OUT=$(CHECK_FLAT_PART_NETLIST) $(CHECK_PNR) scripts/write_netlist.tcl \
+	  > $(CHECK_OUT)/netlist/mrc_part.log 2>&1
+	NETLIST_DB=$(CHECK_TOP_RESULTS)/6_final.odb NETLIST_OUT=$(CHECK_FLAT_TOP_NETLIST) $(CHECK_PNR) scripts/write_netlist.tcl \
+	  > $(CHECK_OUT)/netlist/mrc_top.log 2>&1
+
+flat-timing: extract-part extract-top flat-netlists
 	mkdir -p $(CHECK_OUT)/flat
 	status=0; for pair in $(CHECK_FLAT_PAIRS); do \
 	  mode=$${pair%:*}; corner=$${pair#*:}; \
 	  if [ $$corner = slow ]; then part_spef=$(CHECK_PART_SPEF_SLOW); top_spef=$(CHECK_TOP_SPEF_SLOW); \
 	  else part_spef=$(CHECK_PART_SPEF_FAST); top_spef=$(CHECK_TOP_SPEF_FAST); fi; \
-	  env -u SDC_SCAN_FREE FLAT_ROLE=part FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
+	  env -u SDC_SCAN_FREE FLAT_ROLE=part FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_FLAT_PART_NETLIST) \
 	    FLAT_PART_SPEF=$$part_spef FLAT_SDC=constraints/mrc_part.$$mode.sdc \
 	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/part_$${mode}_$$corner.txt 2>&1 || status=1; \
-	  env -u SDC_SCAN_FREE FLAT_ROLE=flat FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
-	    FLAT_PART_SPEF=$$part_spef FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
+	  env -u SDC_SCAN_FREE FLAT_ROLE=flat FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_NETLIST=$(CHECK_FLAT_PART_NETLIST) \
+	    FLAT_PART_SPEF=$$part_spef FLAT_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	    FLAT_SDC=constraints/mrc_top.$$mode.sdc \
 	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/flat_$${mode}_$$corner.txt 2>&1 || status=1; \
 	done; \
