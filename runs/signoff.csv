@@ -1,17 +1,18 @@
 name,figure,value
 mrc_part,bench_carrier_re_per_kcycle,125
 mrc_part,bench_max_latency_cycles,13
-mrc_part,cell_area_um2,438983
+mrc_part,cell_area_um2,441133
 mrc_part,core_area_um2,1.38379e+06
 mrc_part,die_area_um2,1.39762e+06
 mrc_part,excepted_endpoints,0
 mrc_part,exceptions,3
-mrc_part,hold_slack_ns,0.014521
+mrc_part,hold_slack_ns,0.041477
 mrc_part,period_ns,6.5104
-mrc_part,power_mw,36.7685
-mrc_part,setup_slack_ns,0.260737
-mrc_part,synth_cells,21256
-mrc_part,wire_length_um,1.42329e+06
+mrc_part,power_mw,36.3188
+mrc_part,setup_slack_ns,0.137723
+mrc_part,synth_cells,21503
+mrc_part,timed_endpoints,16244
+mrc_part,wire_length_um,1.38393e+06
 mrc_top,cell_area_um2,314878
 mrc_top,core_area_um2,6.60918e+06
 mrc_top,die_area_um2,6.60928e+06
