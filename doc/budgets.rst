@@ -126,9 +126,11 @@ Exceptions
 The rem_* ports connect straight to the top's north ports above them, so
 their budget is the top's 2.6 ns plus 0.2 ns for the top's port buffer and
 at most 50 um of wire, and not a share of the period. The top's input delay
-counts from the mean arrival at the top's registers, which on the routed
-strip come 0.45 ns after the partitions' registers, so the inputs also keep
-0.3 ns of that skew and are budgeted at 3.1 ns. The scan controls and
+counts from the mean arrival at the top's registers. On rem_valid[0]'s path
+of the routed strip the late arrival at that reference and the early arrival
+at u_part0's registers lay 0.45 ns apart at the slow corner, 0.14 to 0.17 ns
+of it skew and the rest variation, so the inputs keep 0.3 ns of it and are
+budgeted at 3.1 ns. The scan controls and
 scan inputs come from the top's west-edge ports or the previous partition's
 scan output, not from a register, so their minimum is the top's 0.0 ns. In
 functional mode the scan outputs are held low by scan_en. The layout flow
