@@ -97,7 +97,9 @@ flat-netlists:
 	NETLIST_DB=$(CHECK_TOP_RESULTS)/6_final.odb NETLIST_OUT=$(CHECK_FLAT_TOP_NETLIST) $(CHECK_PNR) scripts/write_netlist.tcl \
 	  > $(CHECK_OUT)/netlist/mrc_top.log 2>&1
 
-flat-timing: extract-part extract-top flat-netlists
+# the hand-off gives its own netlists and parasitics and sets this empty
+CHECK_FLAT_INPUTS ?= extract-part extract-top flat-netlists
+flat-timing: $(CHECK_FLAT_INPUTS)
 	mkdir -p $(CHECK_OUT)/flat
 	status=0; for pair in $(CHECK_FLAT_PAIRS); do \
 	  mode=$${pair%:*}; corner=$${pair#*:}; \

@@ -109,8 +109,8 @@ $(HANDOFF)/sdc/mrc_top.%.sdc: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_S
 $(HANDOFF)/flat/table.txt: $(HANDOFF)/verilog/mrc_top.v $(HANDOFF)/verilog/mrc_part.v \
   $(addprefix $(HANDOFF)/spef/,mrc_top_slow.spef mrc_top_fast.spef mrc_part_slow.spef mrc_part_fast.spef) \
   $(wildcard constraints/*.sdc) scripts/flat_timing.tcl scripts/flat_table.py
-	$(MAKE) --no-print-directory flat-timing CHECK_OUT=$(HANDOFF) \
-	  CHECK_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v CHECK_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
+	$(MAKE) --no-print-directory flat-timing CHECK_OUT=$(HANDOFF) CHECK_FLAT_INPUTS= \
+	  CHECK_FLAT_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v CHECK_FLAT_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
 	  CHECK_TOP_SPEF_SLOW=$(HANDOFF)/spef/mrc_top_slow.spef CHECK_TOP_SPEF_FAST=$(HANDOFF)/spef/mrc_top_fast.spef \
 	  CHECK_PART_SPEF_SLOW=$(HANDOFF)/spef/mrc_part_slow.spef CHECK_PART_SPEF_FAST=$(HANDOFF)/spef/mrc_part_fast.spef \
 	  || { rm -f $@; exit 1; }
