@@ -57,32 +57,6 @@ set west_x [snap [expr {$east_x - $table_gap - $table_width}] 0.48]
 place_at [lindex $tables 0] $west_x 0 MX
 place_at [lindex $tables 1] $east_x 0 MX
 
-# The reset synchronizer stands at the centre of the band, so that the reset it releases reaches
-# both end partitions over half the strip, as the partition's reset budget assumes. Placed by the
-# tool, it went to the west port and its reset ran 4 mm to the east partition.
-set sync_flops {}
-foreach inst [instances_of $block sg13g2_df*] {
-  if {[string match {u_reset_sync.*} [$inst getName]]} {
-    lappend sync_flops $inst
-  }
-}
-if {[llength $sync_flops] != 2} {
-  error "expected two reset synchronizer flops, found [llength $sync_flops]"
-}
-set sync_y [expr {22 * 3.78}]
-set sync_x [snap [expr {$die_width / 2}] 0.48]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == round($sync_y * $dbu)} {
-    set sync_orient [$row getOrient]
-  }
-}
-# the step leaves room for the scan flop that takes each flop's place
-set sync_step [expr {[[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth] / double($dbu) + 1.92}]
-foreach inst $sync_flops {
-  place_at $inst $sync_x $sync_y $sync_orient
-  set sync_x [snap [expr {$sync_x + $sync_step}] 0.48]
-}
-
 # rows in the band and in the north margin, where the remote ports' buffers stand
 # The band's top row goes too: its supply rail would lie on the partitions' edge, and the
 # partition pins are reached through the space it leaves.

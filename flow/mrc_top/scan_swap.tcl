@@ -23,20 +23,10 @@ foreach inst [$block getInsts] {
       lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
-  set status [$inst getPlacementStatus]
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $name]
   foreach {pin net} $pins {
     [$flop findITerm $pin] connect $net
-  }
-
-  # a flop placed by the floorplan keeps its place
-  if {$status in {FIRM FIXED LOCKED}} {
-    $flop setOrient $orient
-    $flop setLocation {*}$location
-    $flop setPlacementStatus $status
   }
   [$flop findITerm SCE] connect $enable
   incr swapped
