@@ -296,31 +296,62 @@ proc loads_through_buffers {net} {
   return $found
 }
 
-set from [lindex $partitions 1]
-set to [lindex $partitions 2]
+# whether a net reaches a port of the given name through a few cells of logic and no register;
+# repair rebuilds the gate that holds scan_out low, so the gate is found by its place, not its name
+proc reaches_port {net name depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [string match {sg13g2_[sd][df]*} [$master getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $name [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# each chain leaves the east partition through a lockup latch, walks the band's flops and ends at
+# scan_out through the gate that holds it low
+set from [lindex $partitions end]
 set chained 0
 set chain_ok 1
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set iterm [$from findITerm "scan_out\[$chain\]"]
   set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set latched 0
+  if {$net ne "NULL"} {
+    foreach load [loads_through_buffers $net] {
+      if {[[[$load getInst] getMaster] getName] eq "sg13g2_dllrq_1" && [[$load getMTerm] getName] eq "D"} {
+        set net [[[$load getInst] findITerm Q] getNet]
+        set latched 1
+      }
+    }
+  }
   set length 0
   set ended 0
-  while {$net ne "NULL" && $length <= [llength $scan]} {
+  while {$latched && $net ne "NULL" && $length <= [llength $scan]} {
     set next ""
     foreach load [loads_through_buffers $net] {
-      set pin [[$load getMTerm] getName]
-      set master [[[$load getInst] getMaster] getName]
-      if {$pin eq "SCD"} {
+      if {[[$load getMTerm] getName] eq "SCD"} {
         set next [[[$load getInst] findITerm Q] getNet]
         incr length
-      } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
-        foreach end [loads_through_buffers [[[$load getInst] findITerm Q] getNet]] {
-          if {[$end getInst] eq $to && [[$end getMTerm] getName] eq "scan_in\[$chain\]"} {
-            set ended 1
-          }
-        }
       }
+    }
+    if {$next eq "" && [reaches_port $net "scan_out\[$chain\]" 8]} {
+      set ended 1
     }
     if {$ended || $next eq ""} {
       break
@@ -334,6 +365,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   incr chained $length
 }
 result [expr {$chain_ok && $chained == [llength $scan]}] scan_chains \
-  "segments of $lengths flops from the second partition to lockup latches and the third, $chained of [llength $scan]"
+  "segments of $lengths flops from the east partition's lockup latches to scan_out, $chained of [llength $scan]"
 
 finish

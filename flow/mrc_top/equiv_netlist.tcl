@@ -9,22 +9,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The third partition's scan inputs are joined back to the second partition's scan outputs,
-# as in the RTL. The top's segment between them carries nothing while scan_en is 0.
-set partitions {}
+# The top's lockup latches, which have no partner in the RTL, give way to wires. They only pass
+# the east partition's scan outputs to the band's first scan flops, whose scan inputs carry
+# nothing while scan_en is 0.
+# Their ties stay, since repair has other registers' constant pins on them too.
+set lockups {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mrc_part"} {
-    lappend partitions [list [$inst getName] $inst]
+  if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+    lappend lockups $inst
   }
 }
-set partitions [lmap pair [lsort -dictionary -index 0 $partitions] { lindex $pair 1 }]
-if {[llength $partitions] == 4} {
-  set from [lindex $partitions 1]
-  set to [lindex $partitions 2]
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set sink [$to findITerm "scan_in\[$chain\]"]
-    $sink disconnect
-    $sink connect [[$from findITerm "scan_out\[$chain\]"] getNet]
+foreach inst $lockups {
+  set in [[$inst findITerm D] getNet]
+  set out [[$inst findITerm Q] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in
+    }
   }
+  odb::dbInst_destroy $inst
 }
 write_verilog $::env(EQUIV_NETLIST)
