@@ -86,7 +86,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 # ECO rounds on the routed database, each timed with the parasitics of sign-off's extraction, whose
 # result takes the place of the routed database for the final stage
-TOP_ECO_ROUNDS ?= 2
+# A second round took the worst setup from +0.013 to -0.173 ns on the sum registers, whose wires the
+# incremental route drew anew, so one round is made.
+TOP_ECO_ROUNDS ?= 1
 # parasitics at each corner of a saved database: $(call top_extract,database,folder)
 define top_extract
 	mkdir -p $(2)
@@ -95,7 +97,7 @@ define top_extract
 	python3 scripts/spef_opens.py $(2)/slow.spef > $(2)/opens.txt
 endef
 
-$(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
+$(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl $(TOP_DIR)/top.mk \
   scripts/extract.tcl scripts/spef_opens.py FORCE
 	$(top_sum)
 
