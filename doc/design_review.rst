@@ -199,21 +199,24 @@ their fixes are below, with the run that shows each result.
      - medium
      - Budgets by class in *Konin-MRC partition port budgets*: a register at the pin leaves its side about
        1.5 ns, the reference element, the credit loop and the reset split the period by estimate.
-     - Sign-off slack of the partition alone on the new set, and the top's flat and sign-off timing
+     - Run part-remote: partition sign-off PASS, setup +0.138 ns; run top-34: top sign-off slack passes, flat
+       timing of both levels passes with every partition port non-negative (runs "Closure of both levels")
    * - I2
      - The flow timed its slow corner on nominal capacitance and 2 ohm a cut, where sign-off extracts 12% more
        capacitance and the LEF's 20 ohm. The top's routed +0.024 ns became -0.294 ns at sign-off.
      - medium
      - The flows take the LEF's cut resistance, and the ECO, flat timing, the views and the hand-off use an
        extraction per corner in OpenROAD, as sign-off's, with capacitance at 1.12 and 0.88 of nominal.
-     - Run rc-correlation: slack of the worst twenty endpoints within 30 ps of sign-off's at the top
+     - Run rc-correlation; on top-34 the flows' extraction gave -0.173 ns where sign-off gave -0.171 ns on the
+       same layout (top-33)
    * - I3
      - The top's scan segment stood between u_part1 and u_part2, so sign-off's equiv and rtl checks met a rewired
        instance pin that [[inserted]] cannot name, and every chain ran 4.5 mm back to the west edge without a flop.
      - medium
      - The segment is stitched at the tail of every chain, from the east partition's scan_out through a lockup
        latch and one strip of the band east to west, to scan_out.
-     - Scan shift through all eight chains at both levels, and sign-off's equiv and rtl checks at the top
+     - make scan-part and scan-top: all eight chains shift (1,892 to 1,897 flops at the top); sign-off's equiv
+       and rtl checks of the top pass, and make equiv-top is EQUIVALENT
    * - I4
      - Seven mutants of the top survived (23 of 30 against 26), among them the false start of symbol beyond the
        128-element skew, an error case the specification did not cover.
@@ -246,11 +249,14 @@ their fixes are below, with the run that shows each result.
      - medium
      - flow/mrc_part/eco.tcl and flow/mrc_top/eco.tcl, run by make after routing: sign-off's extraction, setup at
        the slow corner and hold at the fast one in sessions of their own, incremental routing.
-     - The ECO logs of the final layouts
+     - Runs top-24 to top-34: on the release top one round took setup from -0.028 to +0.013 ns; a second round
+       was seen to lose 0.19 ns and is not made
    * - I9
      - The partitions' clock pins sat 2.2 to 2.9 ns behind clk and the registers of both levels 4.1 to 4.2 ns, so
        5% variation on the branches that two ends do not share cost setup on every path between a partition and
        the centre.
      - medium
-     - Measured on the worst paths after I1 (see the runs).
-     - Runs of the top's clock tree
+     - Partly fixed. The tree's cells may stand up to 1200 um apart, from a sg13g2_buf_16 root: 15 levels in
+       place of 41, and the top's registers at 3.9 ns in place of 4.6 ns on the release layout. Variation on the
+       clock paths still costs 0.37 ns on the worst path of the release top; a trunk of its own was not built.
+     - Runs cts-a to cts-c, top-26 and top-34 (runs "Closure of both levels"); still open

@@ -42,11 +42,23 @@ scan-out-gate  21,262  1270.56 finished     -0.032 -0.064                 40    
 setup-margin   21,262  1270.56 placement    0.327  0                                   412,495
 setup-margin   21,262  1270.56 clock tree   0.219  0      0.256 / 0.101                438,000
 setup-margin   21,262  1270.56 finished     0.342  0      0.256 / 0.097   97       0   438,983
+part-budgets   21,587  1270.56 finished     0.256  0      0.021 (shift)            0
+part-vias      21,587  1270.56 finished     0.334  0      0.253 / 0.098            0
+part-ports     21,587  1270.56 finished     0.279  0      0.188 / 0.102            0
+part-remote    21,503  1270.56 finished     0.138  0      0.292 / 0.041            0   441,133
 ============== ======= ======= ============ ====== ====== =============== ======== === =========
 
 The finished rows of runs one-lane to lockup-net have no timing, since the
 report script then timed the finished layout without its wires. The
-finished figures of run scan-out-gate are sign-off's.
+finished figures of run scan-out-gate are sign-off's. From part-budgets on,
+the finished figures are by sign-off's extraction: part-budgets and
+part-remote are sign-off's own (hold at the fast corner in scan shift for
+part-remote, slow / fast in func otherwise), part-vias and part-ports the
+ECO's reading before its first round. part-budgets has the port budgets by
+class, part-vias the LEF's cut resistance and the ECO, part-ports buffers
+of sg13g2_buf_4 at the ports, and part-remote the remote inputs at 3.1 ns;
+part-remote is the release partition, described in "Closure of both
+levels".
 
 The records below explain the runs that decided something.
 
@@ -107,6 +119,9 @@ committed constraints); its placed and tree figures were not read. Flat timing o
 layout passes in both modes at both corners, with the worst partition port at +0.138 ns setup (u_part3/rst_n) and
 +0.056 ns hold (u_part3/rem_data[154]).
 
+Runs top-24 to top-34, with the ECO stage and timed by sign-off's extraction, are tabled in the record
+"Closure of both levels".
+
 top-21 stopped in the hook after detailed routing, which read a setting that the flow does not pass
 to that step. From top-21 on the top is built on the partition's routed abstract (1270.56 x 1100 um) and
 the strip is 5172.96 um wide.
@@ -121,6 +136,8 @@ Top on the one-lane partition        top-6 to top-13
 Top routed                           top-10 to top-22, equiv-1 to equiv-3
 Extraction against sign-off          top-23 with the one-lane partition,
                                      rc-correlation
+Closure of both levels               part-budgets to part-remote, top-24 to
+                                     top-34, cts-a to cts-c, px-1
 Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
                                      so_gate_part, so_cov_top, so_cov_part
 ==================================== ==========================================
