@@ -15,15 +15,15 @@ mrc_part,timed_endpoints,16244
 mrc_part,wire_length_um,1.38393e+06
 mrc_top,bench_carrier_re_per_kcycle,125
 mrc_top,bench_max_latency_cycles,13
-mrc_top,cell_area_um2,322927
+mrc_top,cell_area_um2,327546
 mrc_top,core_area_um2,6.60918e+06
 mrc_top,die_area_um2,6.60928e+06
 mrc_top,excepted_endpoints,0
 mrc_top,exceptions,4
-mrc_top,hold_slack_ns,0.097331
+mrc_top,hold_slack_ns,0.098197
 mrc_top,period_ns,6.5104
-mrc_top,power_mw,169.871
+mrc_top,power_mw,169.954
 mrc_top,setup_slack_ns,0
 mrc_top,synth_cells,15695
 mrc_top,timed_endpoints,9914
-mrc_top,wire_length_um,2.36765e+06
+mrc_top,wire_length_um,2.37663e+06
