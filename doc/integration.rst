@@ -3,18 +3,51 @@ Konin-MRC integration notes
 
 Konin-MRC is delivered as one hard block, a strip that is placed between the FFT block to the north and the
 uplink framer to the south. It contains four instances of the hardened partition mrc_part and the top logic
-mrc_top, and it has one clock and one reset. These notes give what is needed to place and connect the block. Its
-ports are defined in *Konin-MRC interface*, and its sizes and budgets are derived in *Konin-MRC design
-specification*, sections Floorplan and Timing budgets. Figures that come from layout runs are marked as not yet
-measured.
+mrc_top, and it has one clock and one reset. These notes give what is needed to place, connect and time the
+block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
+specification*, section Floorplan. Every figure below names the run that made it. The release layouts are those
+of commit 8b06cf2.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into build/handoff/, from the databases that sign-off
+judged, and writes build/handoff/MANIFEST with the commit and each file's size and SHA-256. Nothing it builds is
+committed.
+
+============ ==================================================================== ===========================
+view         contents                                                             built from
+============ ==================================================================== ===========================
+GDS          the strip with the four partitions and all 26 SRAMs merged, and the  the final GDS of each level
+             partition alone
+LEF          the strip's abstract with its TopMetal2 supply pins, and the         the final database
+             partition's abstract
+Liberty      the strip and the partition in functional mode at the slow, typical  one session a corner, on
+             and fast corners                                                     that corner's extraction
+netlist      routed Verilog of the top with the partitions as instances, and of   the final database
+             the partition
+SPEF         each level at each corner                                            the extraction per corner
+SDC          the strip's constraints for func and shift, and the partition's      constraints/
+             budget set
+flat timing  both levels on extracted parasitics, func and shift, slow and fast,  make flat-timing
+             with the flat slack beside the budgeted slack of every port of all
+             four instances
+pin orders   north (FFT block) and south (framer) pins with layer, centre and     the final DEF
+             order
+============ ==================================================================== ===========================
+
+The extraction per corner reads the final DEF in OpenROAD with the platform's rules and the technology LEF's cut
+resistance, and scales the capacitance to 1.12 of nominal at the slow corner and 0.88 at the fast one, with
+nominal resistance. The pin-order files are compared with the orders of this document by
+``scripts/check_pin_orders.py``, which fails on any difference.
 
 Partition placement
 -------------------
 
 The four instances stand in one row along the north edge of the strip, u_part0 at the west end. All four are
-placed in R0, without mirroring or rotation, so one pin plan, one abstract and one budget set serve all
-four. Their origins are those of the layout run, with the one-lane outline of 1270.56 x 1100 um and a band of
-166.32 um.
+placed in R0, without mirroring or rotation, so one pin plan, one abstract and one budget set serve all four.
+The partition is 1270.56 x 1100 um, the strip 5172.96 x 1277.66 um, and the band below the partitions is
+166.32 um high.
 
 ========== ============== ============== ======================================
 instance   x origin (um)  y origin (um)  neighbours
@@ -25,53 +58,74 @@ u_part2    2601.60        166.32         u_part1, u_part3
 u_part3    3902.40        166.32         u_part2, east edge of the strip
 ========== ============== ============== ======================================
 
-The following rules hold for all four placements.
-
-* Each partition stands a short gap below the north edge of the strip, and its south edge abuts the band.
-* The channels between partitions are plain and hold no cells.
+* Each partition stands 11.34 um below the north edge of the strip, and its south edge abuts the band.
+* The channels between partitions are 30.24 um wide, plain, and hold no cells.
 * The partition obstructs Metal1 to Metal5, and the top routes no signal over it.
-* The partition's south pins are clustered at the middle of its south edge and face the band.
+* The partition's south pins lie 574.56 to 695.52 um from its west side and face the band.
 * The partition's north pins carry its four remote streams and line up with the strip's pins of the same remotes.
 
 Clock
 -----
 
-clk enters on the west edge of the band. A trunk runs along the band to the clock pin of each partition, at the
-middle of its south edge, and to the top's registers. The top's tree is built to deliver the clock to each
-partition pin earlier than to the top's registers by the partition's insertion delay, so registers on both sides of
-a partition port are clocked together. The same pin carries the shift clock in scan.
+clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
+at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
+partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
+carries the shift clock in scan. The figures below are from run top-34 on sign-off's extraction.
 
-========================================================== ==================
-figure                                                     value
-========================================================== ==================
-partition insertion delay, clock pin to registers          not yet measured
-strip insertion delay, clk pin to registers                not yet measured
-spread of clock arrival at the four partition pins         not yet measured
-skew at the registers of partition ports                   not yet measured
-========================================================== ==================
+========================================================== ================ ================
+figure                                                     slow corner      fast corner
+========================================================== ================ ================
+partition insertion delay, clock pin to registers (mean)   1.66    0.71
+clk to the partitions' clock pins                          1.90 to 2.01    0.86 to 0.90
+clk to the top's registers (mean, least to most)           3.91 (3.87 to 3.98)    1.70 (1.66 to 1.73)
+========================================================== ================ ================
+
+The top's registers come later than the partitions' registers by 0.24 to 0.34 ns at the slow corner. The partition's
+budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions).
 
 Reset
 -----
 
 rst_n enters on the west edge and may be asserted at any time. The strip releases it through a two-register
-synchronizer and distributes the synchronized reset along the band to the top's registers and to the rst_n pin of
-each partition. In test_mode the synchronizer is bypassed and rst_n acts directly. While reset is active rem_ready,
-cfg_ready and out_valid are low, so a neighbour may keep its valid high and nothing is taken. The first cycle in
-which a transfer is accepted is given in *Konin-MRC interface*, section Reset.
+synchronizer at the centre of the band and distributes the synchronized reset along the band to the top's
+registers and to the rst_n pin of each partition. In test_mode the synchronizer is bypassed and rst_n acts
+directly. While reset is active rem_ready, cfg_ready and out_valid are low, so a neighbour may keep its valid high
+and nothing is taken. The first cycle in which a transfer is accepted is given in *Konin-MRC interface*, section
+Reset.
 
 Scan
 ----
 
-There are eight chains, and each segment ends in a lockup latch. Chain k passes, in this order:
+There are eight chains of mux-D scan flops on clk. Chain k passes, in this order:
 
 #. scan_in[k] on the west edge
-#. segment k of u_part0, then of u_part1
-#. segment k of the top
-#. segment k of u_part2, then of u_part3
-#. scan_out[k] on the west edge
+#. segment k of u_part0, u_part1, u_part2 and u_part3, each ending in the partition's own lockup latch and a gate
+   that holds its scan_out low while scan_en is low
+#. the top's lockup latch scan_lockup_k beside u_part3's scan pins
+#. one strip of the band's flops, walked from east to west
+#. a gate that holds scan_out[k] low while scan_en is low, then scan_out[k] on the west edge
 
-Shift runs with scan_en and test_mode at 1 and clk at 50 MHz. The chain lengths are not yet measured. The SRAMs are
-not in the chains and their BIST inputs are tied off inside the block.
+The chain lengths below are those of the release layouts, as the scan shift simulation of the routed netlists
+counted them.
+
+====== ============================ ============== =====================
+chain  flops in each partition       flops in the   flops from scan_in to
+       segment                      top's segment  scan_out
+====== ============================ ============== =====================
+0      417                          225            1,893
+1      418                          225            1,897
+2      417                          225            1,893
+3      418                          225            1,897
+4      417                          225            1,893
+5      418                          225            1,897
+6      417                          225            1,893
+7      418                          220            1,892
+====== ============================ ============== =====================
+
+Shift runs with scan_en and test_mode at 1 and clk at 50 MHz: load a chain's bits at scan_in[k] on rising clock
+edges, and the bit loaded first reaches scan_out[k] after as many edges as the chain has flops. Capture runs with
+scan_en at 0 at the shift clock. The SRAMs are not in the chains and their BIST inputs are tied off inside the
+block. ``make scan-part scan-top`` shifts a pattern through every chain of the routed netlists.
 
 Power
 -----
@@ -79,23 +133,22 @@ Power
 The block has one supply pair, VDD and VSS, and no power ring. Its supply pins are TopMetal2 straps that run east
 to west over the whole strip. The chip's grid joins these straps, and the chip routes no signal over the strip.
 Inside the block the TopMetal2 straps are joined by TopVia2 to the partitions' supply pins, which are TopMetal1
-straps over the full height of each partition, and to the TopMetal1 straps of the band. The static drop inside the
-block is shared between the levels as given in *Konin-MRC design specification*, section Power grid, and the
-chip's drop comes on top of that.
+straps over the full height of each partition, and to the TopMetal1 straps of the band. The static drop limit of
+3% is shared out as 2% to the partition and 1% to the top, and the chip's drop comes on top of both.
 
-================================================ ==================
-figure                                           value
-================================================ ==================
-static drop in a partition, VDD and VSS          not yet measured
-static drop in the top, VDD and VSS              not yet measured
-power on the workload run                        not yet measured
-================================================ ==================
+================================================ ================== ===============================
+figure                                           value              run
+================================================ ================== ===============================
+static drop in a partition, worst rail           0.051%        partition sign-off, ir
+static drop in the top, worst rail               0.56%         top sign-off, ir
+power of the strip on the workload run           170.0 mW      top sign-off, power
+power of one partition on the workload run       36.3 mW     partition sign-off, power
+================================================ ================== ===============================
 
 Pin orders
 ----------
 
-Pin layers and exact coordinates are set by the pin scripts and will be read from the delivered LEF. The orders
-below are fixed.
+The pin-order files of the hand-off give each pin's layer and centre. The orders below are fixed.
 
 North edge
 ~~~~~~~~~~
@@ -140,21 +193,67 @@ south to north the order is:
 #. rst_n, clk
 #. scan_out[0] to scan_out[7]
 
-Hand-off views
---------------
+Partition budgets
+-----------------
 
-Every view is built by the repository's Makefile from a clean checkout. None has been built yet.
+One set of port delays in the partition's constraints (constraints/mrc_part.func.sdc and .shift.sdc) serves all
+four placements. It is derived by class in *Konin-MRC partition port budgets*: a port with only a register at
+the pin on one side leaves that side about 1.5 ns, and ports with logic on both sides split the period by their
+estimated delays.
 
-============ ===================================================================================
-view         contents
-============ ===================================================================================
-GDS          the strip with the four partitions and all 26 SRAMs merged
-LEF          the strip's abstract, with its TopMetal2 supply pins, and the partition's abstract
-Liberty      timing models of the strip and of the partition at the slow and fast corners in func
-netlist      the routed Verilog of the top with the partitions as instances, and of the partition
-SPEF         parasitics of each level at each corner
-SDC          the strip's constraints for func and shift, and the partition's budgets
-============ ===================================================================================
+====================================== ========== ========== ========== ==========
+ports                                  input max  input min  output max output min
+                                       (ns)       (ns)       (ns)       (ns)
+====================================== ========== ========== ========== ==========
+remote streams (rem_*)                 3.1        0.0        2.8        0.0
+configuration, align_commit,           4.5        0.1
+refi_valid, refi_carrier
+reference element (refi_data)          3.0        0.1
+credit loop (align_go, align_join,     2.1        0.1
+align_arm)
+reset (rst_n)                          2.8        0.1
+alignment, reference, partial sum,                           4.8        0.0
+power and status outputs
+scan inputs in functional mode         1.35       0.0
+scan outputs in functional mode                              1.15       0.0
+every port in scan shift               7.2        0.0        7.2        0.0
+====================================== ========== ========== ========== ==========
 
-The flat timing reports of both levels in both modes, with the flat slack of each partition port beside its
-budgeted slack, and these pin orders complete the hand-off.
+Flat timing
+-----------
+
+``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
+at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
+flat slack beside the budgeted slack of every port of all four instances (13,472 figures). On the release layouts
+it finds no violation.
+
+============================== ============== =========================================
+figure                         slack (ns)     where
+============================== ============== =========================================
+worst setup, func, slow        +0.102         u_part3/rst_n
+worst hold, func, fast         +0.063         u_part2/rem_data[18]
+worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
+============================== ============== =========================================
+
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,937 of the
+figures, since the top uses less than its share of the budget on most ports and more on a few. The strip's
+Liberty states the output delays without the 5% late derate of the data, so at the slow corner its outputs read
+up to 0.26 ns earlier than flat timing finds them (runs, "Hand-off views").
+
+Open items
+----------
+
+The partition is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the mutants check
+alone, and the items below stay open.
+
+* Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
+  signoff/pending gives each with its reason.
+* The top's setup margin is +0.065 ns at sign-off, and 5% variation on the clock paths costs 0.37 ns on its worst
+  path, since the top's registers sit 3.9 ns behind clk at the slow corner.
+* A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
+  remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector).
+* The strip's timing model gives its output delays without the 5% late derate of the data, up to 0.26 ns earlier
+  than flat timing at the slow corner. Time the strip's outputs with that derate.
+* The strip's LEF obstructions and its TopMetal1 straps reach 0.63 um past the outline at the south and north
+  edges (y -0.63 to 1278.27 um for a height of 1277.66 um).
+* The top's DRC was run with the kit's main rules, not its extra rules.

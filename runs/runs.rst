@@ -136,6 +136,7 @@ Top on the one-lane partition        top-6 to top-13
 Top routed                           top-10 to top-22, equiv-1 to equiv-3
 Extraction against sign-off          top-23 with the one-lane partition,
                                      rc-correlation
+Hand-off views                       handoff-1
 Closure of both levels               part-budgets to part-remote, top-24 to
                                      top-34, cts-a to cts-c, px-1
 Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
