@@ -1,12 +1,39 @@
 Full sign-off runs
 ==================
 
+Release runs
+------------
+
+These runs judged the release layouts, which a clean checkout of commit 8b06cf2 rebuilds exactly: the DEF of
+each level from the continuous-integration run of that commit had the same SHA-256 as the one judged.
+
+=================== ======================= ================================================ =====================
+run                 layout                  verdict                                          figures
+=================== ======================= ================================================ =====================
+part-remote, full   part-remote             SIGNOFF PASS, 29 checks passed                   setup +0.138 ns,
+                                                                                             hold +0.041 ns,
+                                                                                             IR 0.051%, 36.3 mW
+top-32, full        top-32                  SIGNOFF FAIL: DRC (M1.b, M1.e) and LVS at the    setup 0.000 ns
+                                            tables, where a row's rails ran over them;
+                                            mutants open
+top-34, full        top-34                  SIGNOFF OPEN, 29 checks passed; mutants open     setup +0.065 ns,
+                                            (24 of 30 against 26)                            hold +0.098 ns,
+                                                                                             IR 0.56%, 170.0 mW
+=================== ======================= ================================================ =====================
+
+Both release runs were made with --record, which wrote runs/signoff.csv. The top's setup figure of 0.000 ns is
+scan shift, where the lockup latches borrow to the end of their open phase; the functional mode has +0.065 ns.
+The clean-checkout run of ``make signoff`` and the partition's --release run are given in the README.
+
+First runs
+----------
+
 Each level was run once in full by the installed sign-off command, the partition on the layout of the one-lane
 runs (flow at commit eaec854, RTL unchanged since 2c67037) and the top on the layout of top-23 (commit 1a75aba, with
 the functional constraints of 1cf901a). Neither run gave SIGNOFF PASS.
 
 Partition
----------
+~~~~~~~~~
 
 SIGNOFF FAIL with 26 checks passed. Slack, DRC, LVS, antenna, electrical, power, IR drop, equivalence and the
 RTL check all pass.
@@ -31,7 +58,7 @@ with control at 20 of 20, in a mutants run alone. record had no row for the part
 written by a recording run of the checks that give figures. No second full run was made.
 
 Top
----
+~~~
 
 SIGNOFF FAIL with 23 checks passed, among them placement, grid, routing, antenna, IR drop, DRC (the kit's main
 rules, as a release does above 10,000 cells), electrical, clocks, power, structure and crossings.
