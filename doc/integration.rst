@@ -230,15 +230,15 @@ it finds no violation.
 ============================== ============== =========================================
 figure                         slack (ns)     where
 ============================== ============== =========================================
-worst setup, func, slow        +0.102         u_part3/rst_n
-worst hold, func, fast         +0.063         u_part2/rem_data[18]
+worst setup, func, slow        +0.072         u_part3/rst_n
+worst hold, func, fast         +0.068         u_part0/rem_data[18]
 worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
 ============================== ============== =========================================
 
-Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,937 of the
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,938 of the
 figures, since the top uses less than its share of the budget on most ports and more on a few. The strip's
 Liberty states the output delays without the 5% late derate of the data, so at the slow corner its outputs read
-up to 0.26 ns earlier than flat timing finds them (runs, "Hand-off views").
+up to 0.29 ns earlier than flat timing finds them (runs, "Hand-off views").
 
 Open items
 ----------
@@ -252,7 +252,7 @@ alone, and the items below stay open.
   path, since the top's registers sit 3.9 ns behind clk at the slow corner.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector).
-* The strip's timing model gives its output delays without the 5% late derate of the data, up to 0.26 ns earlier
+* The strip's timing model gives its output delays without the 5% late derate of the data, up to 0.29 ns earlier
   than flat timing at the slow corner. Time the strip's outputs with that derate.
 * The strip's LEF obstructions and its TopMetal1 straps reach 0.63 um past the outline at the south and north
   edges (y -0.63 to 1278.27 um for a height of 1277.66 um).

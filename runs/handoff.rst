@@ -178,3 +178,12 @@ Open
 * The models' hold checks and early delays were not compared with flat timing.
 * The GDS check counts macros and empty cells only. DRC and LVS of the views are the sign-off
   command's.
+
+Release hand-off
+----------------
+
+``make handoff`` was run again in the clean checkout of commit 8b06cf2, after its ``make signoff``, on the release
+layouts. Its manifest names that commit with a clean tree, lists 56 files and passes all six checks. At the slow
+corner the strip's model gave the outputs earlier than flat timing of the same layouts: cfg_ready 5.954 ns against
+6.244 ns, out_data 5.031 ns against 5.278 ns and rem_ready 5.311 ns against 5.565 ns, the ratio 1.05 of the late
+derate. The inputs' setup agreed within 0.007 ns.
