@@ -131,10 +131,12 @@ Clock
 -----
 
 clk enters on the west edge inside the band. The tree builder runs a buffered trunk along the band to the
-four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer and 100 um
-between buffers. It takes each partition's insertion delay from the max_clock_tree_path and
+four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer, its cells up
+to 1200 um apart and a sg13g2_buf_16 at the root, in 15 levels. It takes each partition's insertion delay from the max_clock_tree_path and
 min_clock_tree_path arcs of its timing view and balances the top's registers against the partitions'
 registers, with a skew limit of 0.1 ns. After detailed routing the tree is evened out again on extracted
 wires. scripts/clock_arrivals.tcl
 measures the arrivals at the registers of both levels, adding the view's insertion delay at each
-partition's clock pin, since the sign-off figures count only the top's own registers.
+partition's clock pin, since the sign-off figures count only the top's own registers. On the release
+layouts the top's registers are 3.9 ns behind clk at the slow corner and the partitions' registers 0.24
+to 0.34 ns ahead of them (*Konin-MRC integration notes*, section Clock).
