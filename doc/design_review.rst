@@ -101,7 +101,7 @@ that shows each fix, with its result.
      - The band is derived from the widest cut and the top's cells, and only the centre logic sits at the
        centre. The reciprocal macros stand where no bus passes.
      - Top layout runs (runs table, top-6 to top-23): the band of 166 um routes with no router violation, and
-       the sign-off goal die_area_um2 passes at 6.609 mm2
+       the sign-off goal die_area_um2 passes at 6.618 mm2
    * - DR11
      - Rotated SRAMs turn their Metal4 supply pins east-west, parallel to Metal5. A TopMetal1 strap at the stock
        pitch missed the VDD! pins in about half of the placements and left supplies unconnected.

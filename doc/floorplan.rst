@@ -20,12 +20,12 @@ item                        derivation                                          
 =========================== ============================================================ ============
 partition outline           from the abstract                                            1270.56 x 1100 um
 channel                     63 sites of 0.48 um, plain, no cells                         30.24 um
-band                        44 rows of 3.78 um, from the centre cut below                166.32 um
-north margin                pin stubs and two rows of port buffers                       11.34 um
+band                        43 rows of 3.78 um, inset and pin space (centre cut below)   167.16 um
+north margin                pin stubs, two rows of port buffers and the inset            12.16 um
 width                       4 partitions and 3 channels, rounded up to the site grid     5172.96 um
-height                      band, partition and north margin                             1277.66 um
-area                        width times height, within the specification's 7 mm2         6.609 mm2
-aspect                      width over height, at least 4 to 1                           4.05 to 1
+height                      band, partition and north margin                             1279.32 um
+area                        width times height, within the specification's 7 mm2         6.618 mm2
+aspect                      width over height, at least 4 to 1                           4.04 to 1
 =========================== ============================================================ ============
 
 Each partition's x position is a multiple of the 0.48 um site. A partition and a channel span exactly 2710
@@ -47,9 +47,14 @@ along the band.
 Only Metal3 and Metal5 run along the band, each with a track every 0.42 um. The router keeps 15% of Metal3
 and 5% of Metal5 for the cells' own wiring, which leaves 2.02 and 2.26 tracks per micron of band height,
 4.29 in all. The 580 wires then need 135 um. The turns under the partitions' pin clusters, where 180 wires
-enter the band within 121 um, and the band's top row take the rest of 44 rows. The top row holds no
-cells, since its supply rail would lie on the partitions' edge, and the partition pins are reached
-through it.
+enter the band within 121 um, and the space below the partitions take the rest. The band holds 43 rows
+from 0.84 um above the south edge to 163.38 um, and the 2.94 um above them hold no cells, so that no
+supply rail lies on the partitions' edge and the partition pins are reached through that space.
+
+The rows keep 0.84 um, two Metal1 pitches, inside the south and north edges. The rails of the outer rows
+and the via stacks that feed them then stay within the outline, where on rows from the edge they reached
+0.63 um past it. The floorplan would snap the core to whole rows from the die's origin, so
+flow/mrc_top/floorplan.tcl makes the core and its rows again from the inset.
 
 A global route of the placed design measured this choice (see the runs table). The remote ports' wires
 stay in the north margin.

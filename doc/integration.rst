@@ -46,19 +46,19 @@ Partition placement
 
 The four instances stand in one row along the north edge of the strip, u_part0 at the west end. All four are
 placed in R0, without mirroring or rotation, so one pin plan, one abstract and one budget set serve all four.
-The partition is 1270.56 x 1100 um, the strip 5172.96 x 1277.66 um, and the band below the partitions is
-166.32 um high.
+The partition is 1270.56 x 1100 um, the strip 5172.96 x 1279.32 um, and the band below the partitions is
+167.16 um high.
 
 ========== ============== ============== ======================================
 instance   x origin (um)  y origin (um)  neighbours
 ========== ============== ============== ======================================
-u_part0    0.00           166.32         west edge of the strip, u_part1
-u_part1    1300.80        166.32         u_part0, u_part2
-u_part2    2601.60        166.32         u_part1, u_part3
-u_part3    3902.40        166.32         u_part2, east edge of the strip
+u_part0    0.00           167.16         west edge of the strip, u_part1
+u_part1    1300.80        167.16         u_part0, u_part2
+u_part2    2601.60        167.16         u_part1, u_part3
+u_part3    3902.40        167.16         u_part2, east edge of the strip
 ========== ============== ============== ======================================
 
-* Each partition stands 11.34 um below the north edge of the strip, and its south edge abuts the band.
+* Each partition stands 12.16 um below the north edge of the strip, and its south edge abuts the band.
 * The channels between partitions are 30.24 um wide, plain, and hold no cells.
 * The partition obstructs Metal1 to Metal5, and the top routes no signal over it.
 * The partition's south pins lie 574.56 to 695.52 um from its west side and face the band.
@@ -254,6 +254,4 @@ alone, and the items below stay open.
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector).
 * The strip's timing model gives its output delays without the 5% late derate of the data, up to 0.29 ns earlier
   than flat timing at the slow corner. Time the strip's outputs with that derate.
-* The strip's LEF obstructions and its TopMetal1 straps reach 0.63 um past the outline at the south and north
-  edges (y -0.63 to 1278.27 um for a height of 1277.66 um).
 * The top's DRC was run with the kit's main rules, not its extra rules.

@@ -353,8 +353,8 @@ to the 62%.
 The core is inset from the outline by four sites at the west and east edges and by about one row at the south and
 north edges, which gives an outline of 1270.56 x 1100 um. The pins lie on the outline, and the partition has no
 power ring. The width must stay within two limits set by the strip. With the band and north margin as built (strip
-height 1277.66 um), it must be at least 1254.98 um for the strip to keep 4:1, and at most 1347.01 um for the strip
-to stay within 7 mm2. A netlist that needs less area keeps a width of 1254.98 um or more, and its utilization falls
+height 1279.32 um), it must be at least 1256.64 um for the strip to keep 4:1, and at most 1345.23 um for the strip
+to stay within 7 mm2. A netlist that needs less area keeps a width of 1256.64 um or more, and its utilization falls
 below 62%.
 
 With two lanes the netlist needed an outline of 1621.44 x 1100 um at the same utilization (runs record "Final
@@ -400,11 +400,11 @@ clock, reset, scan_en and test_mode                          4
 total                                                        376
 ============================================================ =======
 
-The band is 44 rows high as built (runs record "Top on the one-lane partition"); 42 rows were the first estimate,
+The band is 44 rows and the inset high as built (runs record "Top on the one-lane partition"); 42 rows were the first estimate,
 and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal tracks of Metal3
 and Metal5 to 0.42 um, in place of the kit's default of 0.48 um, and the router keeps 15% of Metal3 and 5% of
 Metal5 for the cells' own wiring. That leaves 4.29 tracks per micron of band height, so the 580 nets need 135 um,
-and the turns under the partitions' pin clusters and the band's empty top row take the rest (*Top floorplan*,
+and the turns under the partitions' pin clusters and the space below the partitions take the rest (*Top floorplan*,
 section Band height). The top's own logic and its two reciprocal macros cover 0.278 mm2 before scan insertion,
 which is 32% of the band's 0.860 mm2.
 
@@ -412,20 +412,21 @@ which is 32% of the band's 0.860 mm2.
 item                             basis                                    value
 ================================ ======================================== ====================
 channel between partitions       63 sites, within the specification's 40  30.24 um
-band                             44 rows of 3.78 um                       166.32 um
-north margin                     pin stubs and two rows of port buffers   11.34 um
+band                             43 rows of 3.78 um, inset and pin space  167.16 um
+north margin                     pin stubs, two rows and the inset        12.16 um
 strip width                      4 x 1270.56 + 3 x 30.24 um               5172.96 um
-strip height                     166.32 + 1100 + 11.34 um                 1277.66 um
-strip area                       5172.96 x 1277.66 um                     6.609 mm2
-area margin                      7 mm2 less the strip area                0.391 mm2, 5.6%
-aspect ratio                     5172.96 / 1277.66                        4.05:1
-aspect margin                    strip width less 4 x 1277.66 um          62.32 um, 1.2%
+strip height                     167.16 + 1100 + 12.16 um                 1279.32 um
+strip area                       5172.96 x 1279.32 um                     6.618 mm2
+area margin                      7 mm2 less the strip area                0.382 mm2, 5.5%
+aspect ratio                     5172.96 / 1279.32                        4.04:1
+aspect margin                    strip width less 4 x 1279.32 um          55.68 um, 1.1%
 ================================ ======================================== ====================
 
-The strip has no core margin. The north margin holds the top's wires from its rem_* pins down to the partition
+The strip's rows keep 0.84 um inside its north and south edges, so that the outer rails stay within the outline,
+and the core has no other margin. The north margin holds the top's wires from its rem_* pins down to the partition
 pins and the buffers of the remote ports. P0 and P3 abut the west and east edges, and the channels hold no cells.
 The aspect ratio leaves less margin than the area. Each row added to the band or the north margin needs 15.12 um
-more strip width for 4:1, so the margin allows four more rows.
+more strip width for 4:1, so the margin allows three more rows.
 
 The two reciprocal macros stand mirrored (MX) with their pins facing north at the east end of the south edge, 20.0
 um apart, with the east one within a site of the east edge. Beside the centre they had closed most of the band's
@@ -553,8 +554,8 @@ Risks
 -----
 
 * The read data of the alignment and weight macros takes 80% of the period at the slow corner.
-* The strip keeps 1.2% of aspect margin (62.32 um). The partition width must stay between the limits given in
-  Floorplan, and the band and north margin together can grow by four rows at most.
+* The strip keeps 1.1% of aspect margin (55.68 um). The partition width must stay between the limits given in
+  Floorplan, and the band and north margin together can grow by three rows at most.
 * The band's height is set by routing. The first global routes of the top, on the two-lane buses with the
   four-way add at the centre, stopped with congestion beside the centre (runs record "Top global route").
 * The four-way sum takes its inputs from the end partitions. On the two-lane abstract it missed

@@ -141,4 +141,5 @@ Closure of both levels               part-budgets to part-remote, top-24 to
                                      top-34, cts-a to cts-c, px-1
 Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
                                      so_gate_part, so_cov_top, so_cov_part
+Rows inside the strip's outline      top-35, top-36
 ==================================== ==========================================

@@ -35,12 +35,18 @@ PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_VIEWS)/
 export PART_WIDTH = $(word 1,$(PART_SIZE))
 export PART_HEIGHT = $(word 2,$(PART_SIZE))
 export TOP_CHANNEL = 30.24
-export TOP_BAND = 166.32
-export TOP_NORTH_MARGIN = 11.34
+# The rows keep two Metal1 pitches inside the north and south edges, so that the outer rails and
+# the via stacks on them stay within the outline. On rows from the edge, the stacks and the
+# TopMetal1 straps over them reached 0.63 um past it. The band and the north margin each grow by
+# about the inset, so that the rails next to the partitions keep a row's distance from them, since
+# the grid put no vias on rails 2.94 um and 0.82 um from the partitions' edges.
+export TOP_ROW_INSET = 0.84
+export TOP_BAND = 167.16
+export TOP_NORTH_MARGIN = 12.16
 export TOP_WIDTH := $(shell awk 'BEGIN { w = 4 * $(PART_WIDTH) + 3 * $(TOP_CHANNEL); n = int(w / 0.48); if (n * 0.48 < w - 1e-6) n++; printf "%.2f", n * 0.48 }')
 export TOP_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_BAND) + $(PART_HEIGHT) + $(TOP_NORTH_MARGIN) }')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 $(TOP_ROW_INSET) $(TOP_WIDTH) $(shell awk 'BEGIN { printf "%.2f", $(TOP_HEIGHT) - $(TOP_ROW_INSET) }')
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl

@@ -7,6 +7,27 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set band $::env(TOP_BAND)
 set channel $::env(TOP_CHANNEL)
 
+# cell rows from the inset edges
+# The floorplan snaps the core to whole rows from the die's origin, which costs a row at the south
+# and one at the north, so the core and its rows are made again from the inset.
+set inset [expr {round($::env(TOP_ROW_INSET) * $dbu)}]
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_count [$first_row getSiteCount]
+set row_height [$site getHeight]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set core [odb::Rect]
+$core init [$die xMin] $inset [$die xMax] [expr {[$die yMax] - $inset}]
+$block setCoreArea $core
+set row_count [expr {([$die yMax] - 2 * $inset) / $row_height}]
+for {set index 0} {$index < $row_count} {incr index} {
+  odb::dbRow_create $block ROW_$index $site [$die xMin] [expr {$inset + $index * $row_height}] \
+    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [$site getWidth]
+}
+set core_bottom [expr {$inset / double($dbu)}]
+
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
@@ -54,12 +75,12 @@ set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu
 set table_gap 20.16
 set east_x [expr {floor(($die_width - $table_width) / 0.48) * 0.48}]
 set west_x [snap [expr {$east_x - $table_gap - $table_width}] 0.48]
-place_at [lindex $tables 0] $west_x 0 MX
-place_at [lindex $tables 1] $east_x 0 MX
+place_at [lindex $tables 0] $west_x $core_bottom MX
+place_at [lindex $tables 1] $east_x $core_bottom MX
 
 # rows in the band and in the north margin, where the remote ports' buffers stand
-# The band's top row goes too: its supply rail would lie on the partitions' edge, and the
-# partition pins are reached through the space it leaves.
+# The row that would cross the partitions' edge goes too, and the partition pins are reached
+# through the space it leaves.
 set part_top [expr {$band + $part_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -99,6 +120,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $south_low] == 0} {
   error "no pins on the south edge"
 }
-set south_row [expr {3.78 * $dbu}]
+set south_row [expr {($core_bottom + 3.78) * $dbu}]
 odb::dbBlockage_create $block [expr {[tcl::mathfunc::min {*}$south_low] - round(5 * $dbu)}] 0 \
   [expr {[tcl::mathfunc::max {*}$south_high] + round(5 * $dbu)}] [expr {round($south_row)}]

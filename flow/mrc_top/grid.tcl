@@ -30,9 +30,12 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 5.8 -pitch $part_p
 set dbu [$block getDbUnitsPerMicron]
 set margin_bottom [expr {[[$block getDieArea] yMax] / double($dbu) - $::env(TOP_NORTH_MARGIN)}]
 set pairs [expr {int(($margin_bottom - 4.0 - 32.0) / 40.0) + 1}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 40.0 -offset 4.0 -spacing 12.0 -number_of_straps $pairs
+# offsets count from the core, which is inset from the die
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 40.0 -offset [expr {4.0 - $core_bottom}] -spacing 12.0 \
+  -number_of_straps $pairs
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 40.0 -number_of_straps 1 \
-  -offset [expr {$margin_bottom + 2.0}]
+  -offset [expr {$margin_bottom + 2.0 - $core_bottom}]
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

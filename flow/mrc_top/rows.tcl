@@ -44,7 +44,7 @@ if {[llength $sync_flops] != 2} {
 }
 set die [$block getDieArea]
 set sync_x [expr {round([$die xMax] / 2.0 / (0.48 * $dbu)) * round(0.48 * $dbu)}]
-set sync_y [expr {22 * round(3.78 * $dbu)}]
+set sync_y [expr {[[$block getCoreArea] yMin] + 22 * round(3.78 * $dbu)}]
 set sync_row {}
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -28,8 +28,8 @@ the installed `signoff` command, run in full on each level.
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
 | partition utilization | 62% | 62.20% as synthesized with scan twins (the outline's basis); 64.61% placed, 66.27% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `scripts/check_floorplan.tcl` |
-| strip aspect | at least 4:1 | 4.05:1 (5172.96 x 1277.66 um) | `scripts/check_floorplan.tcl` |
-| outline | at most 7 mm2 | 6.609 mm2 | `scripts/check_floorplan.tcl` |
+| strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `scripts/check_floorplan.tcl` |
+| outline | at most 7 mm2 | 6.618 mm2 | `scripts/check_floorplan.tcl` |
 | static IR drop | 3% (partition 2%, top 1%) | partition 0.051%, top 0.565%, 0.616% together; straps at most 10.2% of the LEF's current limits | sign-off ir; `make ir-part ir-top` |
 | size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,503 cells as synthesized (20,976 logic), top 15,695 (15,026 logic) | sign-off size |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
