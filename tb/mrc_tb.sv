@@ -7,7 +7,7 @@ module mrc_tb;
   localparam int MAX_RES = 16384;
   localparam int MAX_EXPECTED = 16384;
   localparam int MAX_EVENTS = 1024;
-  localparam int MAX_SYMBOLS = 64;
+  localparam int MAX_SYMBOLS = 128;
   localparam int MAX_ANOMALIES = 64;
   localparam int RING = 1024;
   localparam int HISTORY = 32;
@@ -24,6 +24,7 @@ module mrc_tb;
   localparam int RESPONSE_WAIT_LIMIT = OUTPUT_ENTRIES + 8;
   localparam int RECIP_WAIT_LIMIT = 4;
   localparam int READ_TO_LOAD = 12;
+  localparam int ORDERS = 4;
   localparam logic [31:0] NO_GUARD = 32'hffffffff;
   localparam logic [39:0] FILLER = {1'b0, 1'b0, 4'd13, 2'd0, 32'd0};
 
@@ -57,6 +58,7 @@ module mrc_tb;
   localparam int A_HOLD = 19;
   localparam int A_RESYNC = 20;
   localparam int A_LIMIT_CHECK = 21;
+  localparam int A_ORDER = 22;
 
   // anomalies
   localparam int SKIP = 1;
@@ -194,6 +196,13 @@ module mrc_tb;
   int carrier_count [4];
   int throughput_start;
   int throughput_counts [4];
+
+  // REs that must not be output before remotes have delivered given elements
+  int order_count;
+  int order_index [ORDERS];
+  int order_elements [ORDERS];
+  logic [15:0] order_mask [ORDERS];
+  logic order_armed [ORDERS];
 
   // output entries held under backpressure
   logic hold_armed;
@@ -462,6 +471,9 @@ module mrc_tb;
       throughput_counts[c] = 0;
     end
     throughput_start = 0;
+    order_count = 0;
+    for (int k = 0; k < ORDERS; k++)
+      order_armed[k] = 1'b0;
     hold_armed = 1'b0;
     hold_target = 0;
     hold_mask = '0;
@@ -573,6 +585,18 @@ module mrc_tb;
                      expected_pointer, index, entry[39:32], $signed(entry[31:16]),
                      $signed(entry[15:0]), $signed(data[31:16]), $signed(data[15:0])));
     carrier_count[data[33:32]] = carrier_count[data[33:32]] + 1;
+
+    // first RE of a join that waits for a late remote
+    for (int k = 0; k < order_count; k++)
+      if (order_armed[k] && index >= order_index[k]) begin
+        for (int r = 0; r < REMOTES; r++)
+          if (order_mask[k][r] && position[r] < order_elements[k])
+            fail($sformatf("RE %0d output with remote %0d at element %0d, before its element %0d",
+                           index, r, position[r], order_elements[k] - 1));
+        $display("RE %0d output after remotes %04h delivered %0d elements", index, order_mask[k],
+                 order_elements[k]);
+        order_armed[k] = 1'b0;
+      end
 
     // exactly the output entries were held, and every remote held its limit behind them
     if (hold_armed && outputs_seen == hold_target) begin
@@ -840,6 +864,17 @@ module mrc_tb;
         end
         A_READY_CHECK: ready_mask = arg[15:0];
         A_LIMIT_CHECK: limit_mask = arg[15:0];
+        A_ORDER: begin
+          if (order_count >= ORDERS) begin
+            fail("too many output order checks");
+          end else begin
+            order_index[order_count] = arg;
+            order_elements[order_count] = int'(word0);
+            order_mask[order_count] = mask;
+            order_armed[order_count] = 1'b1;
+            order_count = order_count + 1;
+          end
+        end
         A_FALL: begin
           if (arg == 0) begin
             fall_mask = mask;
@@ -1160,6 +1195,9 @@ module mrc_tb;
         $display("FIGURE max_latency_cycles %0d", latency_max);
         if (latency_count == 0)
           fail("no latency was measured");
+        for (int k = 0; k < order_count; k++)
+          if (order_armed[k])
+            fail($sformatf("no RE from %0d was output", order_index[k]));
         if (limit_mask != 0) begin
           $display("%0d accepts checked against the held limit", limit_checks);
           if (limit_checks == 0)
