@@ -25,7 +25,7 @@ SATURATING_SCALE = 0xFFFF
 T_NOW, T_POS, T_CYCLES, T_OUT, T_CFG_IDLE = range(5)
 ACTIONS = ['end', 'write', 'read', 'raw', 'rate', 'delay', 'cap', 'limit', 'out_ready',
            'reset', 'ready_check', 'fall', 'latency', 'drain', 'throughput', 'recip',
-           'wait_cfg', 'freeze', 'count', 'hold', 'resync', 'limit_check']
+           'wait_cfg', 'freeze', 'count', 'hold', 'resync', 'limit_check', 'order']
 ACTION = {name: code for code, name in enumerate(ACTIONS)}
 RATE_STOP, RATE_LTE, RATE_FULL, RATE_BURST = range(4)
 READY_HIGH, READY_BURSTS, READY_LOW = range(3)
@@ -330,6 +330,24 @@ class Case:
             return []
         self.leading_false_sos(joiner, index, others, joined)
         return others
+
+    def rejected_before_join(self, leader, trailer, index, joined):
+        # In a partition with no joined remote, a misplaced start of symbol in the leader before the join
+        # rejects the trailer as it delivers that RE. The join waits until the trailer reaches its next start
+        # of symbol 0, a subframe later, and it joins with the elements of that subframe. As it delivers the
+        # misplaced RE once more, the leader's tag there drops it.
+        start = self.stream.symbol_range(index)[0]
+        assert self.stream.symbol[start] == 0 and (index - start) % 2 == 0 and index - start < 128
+        subframe = self.sos(1, 0) - self.sos(0, 0)
+        head = max(self.delays[r] for r in range(m.REMOTES) if joined >> r & 1)
+        assert self.delays[leader] + 4 < self.delays[trailer] < head - (index - start) - 24
+        self.anomalies.append((leader, index, TAG_ERROR, TAG_SOS))
+        end = self.end_of_symbol(index)
+        self.model(kind='reject', at=start, remote=trailer, by=subframe,
+                   unchecked=[(index - MARGIN, end + 2 * self.span(end) + MARGIN)], open_sos=[index])
+        self.model(kind='drop', at=index, remote=trailer)
+        self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
+        return subframe
 
     def records_full(self, leader, index, others, joined):
         # three misplaced starts of symbol in the leader fill the partition's four records with that of the
@@ -859,7 +877,7 @@ def config():
 
 def reset():
     # carriers 0 and 1 take their references from partition 3, which runs alone at first
-    case = Case('reset', subframes(4), 110, refs=(12, 14, 10, 15))
+    case = Case('reset', subframes(7, symbols=6 * 14 + 7), 110, refs=(12, 14, 10, 15))
     case.random_delays(0, 60)
     delays = list(case.delays)
     delays[9] = 100
@@ -915,7 +933,32 @@ def reset():
     case.enable_at(enabled | 0x00FF, case.sos(2, 3) + 50, enabled)
     case.read_at(m.ADDR_REMOTE_EN, case.sos(2, 4) + 50, enabled)
     case.read_at(m.ADDR_JOINED, case.sos(3, 2) + 50, ALL)
-    return case, 60000
+
+    # partition 1 empties, then remotes 5 and 6 come back into it and are armed by symbol 7
+    case.bench('latency', T_POS, case.sos(3, 3), ALL, arg=0)
+    joined = without(ALL, 4, 5, 6, 7)
+    case.disable_at(joined, case.sos(3, 4) + 40, ALL)
+    case.enable_at(joined | 0x60, case.sos(3, 5) + 50, joined)
+
+    # A start of symbol in remote 6, which leads remote 5, rejects remote 5 before the join, so the sector
+    # reads nothing until remote 5 reaches the start of symbol 0 of subframe 5.
+    start = case.sos(4, 0)
+    subframe = case.rejected_before_join(6, 5, start + 40, joined)
+    case.read_at(m.ADDR_STATUS, start + subframe // 2, 1 << 5, at=start)
+    case.read_at(m.ADDR_JOINED, start + subframe // 2 + 200, 1 << 5, at=start)
+    case.read_at(m.ADDR_JOINED, case.sos(4, 2) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 5) + 50, joined)
+
+    # remote 5 is armed a subframe ahead again, and joins at subframe 5 with the elements of subframe 6
+    start = case.sos(5, 0)
+    case.model(kind='shift', at=start, remote=5, by=subframe)
+    case.bench('order', mask=1 << 5, arg=start, word0=start + subframe + 1)
+    case.read_at(m.ADDR_JOINED, case.sos(5, 2) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(5, 5) + 50, joined)
+
+    # the sector stops where remote 5 runs out of elements
+    case.model(kind='halt', at=len(case.stream) - subframe)
+    return case, 100000
 
 
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,

@@ -243,6 +243,7 @@ class Model:
         self.segment = 0
         self.latency_masks = []
         self.addresses = {}
+        self.halted = False
 
     def reset_state(self):
         self.regs = dict(RESET_REGS)
@@ -340,8 +341,17 @@ class Model:
                 self.status |= 1 << r
                 self.shift.pop(r, None)
                 self.rearm(r)
+        elif kind == 'reject':
+            # Rejected before the join in a partition with no joined remote, the remote still joins at the
+            # armed join, with the elements of its next subframe.
+            r = event['remote']
+            assert r in self.armed and r not in self.joined, r
+            self.status |= 1 << r
+            self.shift[r] = event['by']
         elif kind == 'shift':
             self.shift[event['remote']] = event['by']
+        elif kind == 'halt':
+            self.halted = True
         elif kind == 'mark':
             pass
         else:
@@ -478,6 +488,8 @@ class Model:
         for index in range(len(stream)):
             while pending and pending[0]['at'] <= index:
                 self.event(pending.pop(0))
+            if self.halted:
+                break
             if stream.sos[index]:
                 self.start_of_symbol(index)
             if not self.joined:
