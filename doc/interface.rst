@@ -137,7 +137,9 @@ In a partition with no joined remote, a remote that the check rejects before the
 set and discards elements up to its next start of symbol 0, like a dropped remote. The join waits for it, so the
 sector reads nothing until that remote reaches its next start of symbol 0, a subframe later, and it is then joined
 with the REs of that later subframe. This happens after a misplaced start of symbol in the leading remote of such a
-partition, at an RE that a trailing remote of it delivers before the join.
+partition, at an RE that a trailing remote of it delivers before the join. The leading remote still defines that RE,
+so the rejected remote is dropped when it delivers the RE once more after the join, and it joins again at the next
+armed join, still a subframe ahead of the sector.
 
 Combining
 ---------
