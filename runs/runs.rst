@@ -142,4 +142,6 @@ Closure of both levels               part-budgets to part-remote, top-24 to
 Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
                                      so_gate_part, so_cov_top, so_cov_part
 Rows inside the strip's outline      top-35, top-36
+Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
+                                     mb_top, mb_part, mg_top
 ==================================== ==========================================
