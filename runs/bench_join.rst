@@ -43,10 +43,10 @@ here. The RTL is unchanged, and the expectation stays in as a listed miss.
 Runs
 ----
 
-b_, bm_ and g_ runs are of commit 0ae1c90. Because the reset run fails there, coverage and mutants stop on their
-first run with no mutant on (bm_top, bm_part). mb_ and mg_ runs are of a copy of 0ae1c90, not committed, in which
-only the 24 REs of the miss are left unchecked, so that coverage, mutants and gatesim can be compared with the
-release run of commit 8b06cf2.
+Runs b_top, b_part, bm_top, bm_part and g_top are of commit 0ae1c90. Because the reset run fails there, coverage
+and mutants stop on their first run with no mutant on. Runs mb_top, mb_part and mg_top are of a copy of 0ae1c90, not
+committed, in which only the 24 REs of the miss are left unchecked, so that coverage, mutants and gatesim can be
+compared with the release run of commit 8b06cf2.
 
 ======== ======================================== ================================================================
 run      groups                                   result
