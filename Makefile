@@ -142,13 +142,17 @@ wire-delay:
 -include flow/checks.mk
 -include flow/handoff.mk
 
-# every level from the sources to GDS, the whole sign-off of each level, and the project's own checks
-.PHONY: signoff
+# every level from the sources to GDS, the whole sign-off of each level, and the project's own checks,
+# the strict antenna check beside the sign-off runs
+.PHONY: signoff signoff-runs
 signoff:
 	$(MAKE) --no-print-directory final-part abstract-part final-top
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-runs antenna-strict
+	$(MAKE) --no-print-directory checks-own checks-own-bad
+
+signoff-runs:
 	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part
 	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top
-	$(MAKE) --no-print-directory checks-own checks-own-bad
 
 # The layout picture of the README, from the finished top's GDS with the partitions merged. Cells,
 # macros, outlines and pins come from the GDS and the clock wires from the DEF, and the supply grid

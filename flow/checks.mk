@@ -33,7 +33,7 @@ CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(sort $(wildcard rtl/*.v)))
 
 .PHONY: checks-own checks-own-bad
 checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
-checks-own-bad: scan-bad xcheck-bad flat-timing-bad gate-sim-bad ir-bad check-partition-bad
+checks-own-bad: scan-bad xcheck-bad flat-timing-bad gate-sim-bad ir-bad check-partition-bad antenna-strict-bad
 
 # scan shift through every chain, chain lengths from the stitch logs
 .PHONY: scan-part scan-top scan-bad
@@ -215,3 +215,33 @@ check-partition-bad:
 	$(call check_partition,$(shell sed -n 's/^CHECK_PART_UTILIZATION = //p' tests/cases/partition_bad.mk),$\
 	  $(shell sed -n 's/^CHECK_PART_TOLERANCE = //p' tests/cases/partition_bad.mk),$(CHECK_OUT)/partition_bad.txt); \
 	  test $$status -ne 0 && grep -q '^FAIL  partition_utilization  [0-9.]*% as synthesized' $(CHECK_OUT)/partition_bad.txt
+
+# Antenna check that counts a protection diode only where the judged layer already joins it. The
+# partition's abstract carries no antenna values, so the kit's deck passes nets across its edge that
+# only a higher metal joins to their diodes. It runs for about half an hour on the strip, so CI
+# leaves it out.
+CHECK_ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+CHECK_PART_GDS ?= $(CHECK_PART_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+define antenna_strict
+	mkdir -p $(CHECK_OUT)/antenna
+	python3 scripts/antenna_strict.py deck $(CHECK_ANTENNA_DECK) $(CHECK_OUT)/antenna/strict.drc
+	klayout -b -r $(CHECK_OUT)/antenna/strict.drc -rd input=$(1) -rd topcell=$(2) \
+	  -rd report=$(CHECK_OUT)/antenna/$(2).lyrdb -rd threads=2 > $(CHECK_OUT)/antenna/$(2).log 2>&1 \
+	  || { tail -5 $(CHECK_OUT)/antenna/$(2).log; exit 1; }
+	python3 scripts/antenna_strict.py count $(CHECK_OUT)/antenna/$(2).lyrdb
+endef
+
+.PHONY: antenna-strict antenna-strict-part antenna-strict-top antenna-strict-bad
+antenna-strict: antenna-strict-part antenna-strict-top
+
+antenna-strict-part:
+	$(call antenna_strict,$(CHECK_PART_GDS),mrc_part)
+
+antenna-strict-top:
+	$(call antenna_strict,$(CHECK_TOP_GDS),mrc_top)
+
+# a report with one marker, and one that is no marker database
+antenna-strict-bad:
+	! python3 scripts/antenna_strict.py count tests/cases/antenna_bad/marker.lyrdb
+	! python3 scripts/antenna_strict.py count tests/cases/antenna_bad/empty.lyrdb

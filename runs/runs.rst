@@ -144,4 +144,5 @@ Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
 Rows inside the strip's outline      top-35, top-36
 Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
                                      mb_top, mb_part, mg_top
+Strict antenna check                 antenna-1
 ==================================== ==========================================

@@ -139,5 +139,8 @@ else
 fi
 step floorplan_bad make --no-print-directory check-floorplan-bad
 
+# the strict antenna check's failing inputs; the check itself runs with make signoff
+step antenna_bad make --no-print-directory antenna-strict-bad
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
