@@ -38,7 +38,17 @@ weights of carrier 0 from the estimate of subframe 3, symbol 3, and so do the ne
 disable emptied the partition. A case without the misplaced start of symbol fails on the same 24 REs, so the miss
 belongs to a partition that empties and rejoins, and not to the rejection. The interface says that a remote whose
 valid bit is clear has its weight and power taken as 0 (section Channel estimation), so the RTL differs from it
-here. The RTL is unchanged, and the expectation stays in as a listed miss.
+here.
+
+Fix
+~~~
+
+The weight store now clears a remote's prefetched weights at the edge that enables it, as that edge clears its
+valid bits (rtl/mrc_wstore.v). In a partition that stays joined the next prefetch gates them to zero anyway, so
+the change acts only where a partition had no joined remote when the remote was enabled. With it, the bench
+passes 15 of 15 items at both levels (runs fix_b_top and fix_b_part, design and bench only). The runs below are
+of the bench before the fix. A partition whose joined remotes are all dropped by the alignment check keeps the
+weights prefetched before the drops in the same way. No run covers that case, and the fix does not reach it.
 
 Runs
 ----
