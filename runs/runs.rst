@@ -145,4 +145,5 @@ Rows inside the strip's outline      top-35, top-36
 Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
                                      mb_top, mb_part, mg_top
 Strict antenna check                 antenna-1
+Top clock trunk                      trunk-base, trunk-1 to trunk-3
 ==================================== ==========================================
