@@ -13,5 +13,8 @@ endef
 # the layout flow, run on a level's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR)
 
+# the partition's repair settings, kept in its database from the floorplan on
+PART_FLOW_TOOL = PRE_FLOORPLAN_TCL=$(abspath tools/part_opt_config.tcl)
+
 # one session of the layout program on a script of plain OpenROAD commands
 PNR_SESSION = $(PNR) -threads 6 -exit
