@@ -12,11 +12,11 @@ PART_NETLIST = $(PART)/synth/mrc_part.v
 ABSTRACT_STAGE ?= 6_final
 PART_WIDTH ?= 1270.56
 
-PART_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
+PART_ORFS = $(ORFS) $(PART_FLOW_TOOL) DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
   RESULTS_DIR=$(CURDIR)/$(PART_RESULTS) LOG_DIR=$(CURDIR)/$(PART)/logs \
   REPORTS_DIR=$(CURDIR)/$(PART)/reports OBJECTS_DIR=$(CURDIR)/$(PART)/objects PART_WIDTH=$(PART_WIDTH)
 
-PART_SETTINGS = $(PART_FLOW)/config.mk $(PART_SDC) flow/layer_rc.tcl tools/tools.mk
+PART_SETTINGS = $(PART_FLOW)/config.mk $(PART_SDC) flow/layer_rc.tcl tools/tools.mk tools/part_opt_config.tcl
 FLOORPLAN_HOOKS = $(addprefix $(PART_FLOW)/,tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl rows.tcl grid.tcl)
 
 # A stage runs only when the content of its inputs differs from the last run:
