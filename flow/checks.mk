@@ -245,3 +245,21 @@ antenna-strict-top:
 antenna-strict-bad:
 	! python3 scripts/antenna_strict.py count tests/cases/antenna_bad/marker.lyrdb
 	! python3 scripts/antenna_strict.py count tests/cases/antenna_bad/empty.lyrdb
+
+# clock arrivals at the registers of both levels on the finished top, on extracted wires
+CHECK_ARRIVAL_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(dir $(CHECK_PART_LEF))mrc_part_slow.lib
+CHECK_ARRIVAL_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(dir $(CHECK_PART_LEF))mrc_part_fast.lib
+.PHONY: clock-arrivals
+clock-arrivals: extract-top
+	mkdir -p $(CHECK_OUT)
+	status=0; for corner in slow fast; do \
+	  ARRIVAL_DB=$(CHECK_TOP_RESULTS)/6_final.odb ARRIVAL_SDC=constraints/mrc_top.func.sdc ARRIVAL_CORNER=$$corner \
+	    ARRIVAL_LIBS="$$(if [ $$corner = slow ]; then echo $(CHECK_ARRIVAL_LIBS_slow); else echo $(CHECK_ARRIVAL_LIBS_fast); fi)" \
+	    ARRIVAL_SPEF=$(EXTRACT_TOP_DIR)/$$corner.spef \
+	    $(CHECK_PNR) scripts/clock_arrivals.tcl > $(CHECK_OUT)/clock_arrivals_$$corner.txt 2>&1 || status=1; \
+	  grep -E '^(clock arrivals|skew|insertion|FAIL)|pin |^(top|partition)' $(CHECK_OUT)/clock_arrivals_$$corner.txt; \
+	done; test $$status -eq 0
