@@ -222,9 +222,11 @@ their fixes are below, with the run that shows each result.
        128-element skew, an error case the specification did not cover.
      - medium
      - The error case and the output held while out_valid is low are specified and tested, and the reset run
-       reads every register first after a mid-traffic reset. Six survivors show at no port under a specified
-       input and stay listed.
-     - Runs so_mut_top (24 of 30) and so_mut_part (26 of 30)
+       reads every register first after a mid-traffic reset. The six survivors were traced again through the
+       RTL to the top's ports, and none shows under an input that the interface allows. Still open, listed in
+       signoff/pending.
+     - Runs so_mut_top (24 of 30), so_mut_part (26 of 30), mb_top (24 of 30, runs record "Join after a rejected
+       remote") and the release sign-off
    * - I5
      - The utilization check compared a netlist with tie cells and port buffers after the floorplan, not the
        synthesized netlist with scan twins that fixed the outline, and listed 63.65% as a miss.
@@ -256,7 +258,10 @@ their fixes are below, with the run that shows each result.
        5% variation on the branches that two ends do not share cost setup on every path between a partition and
        the centre.
      - medium
-     - Partly fixed. The tree's cells may stand up to 1200 um apart, from a sg13g2_buf_16 root: 15 levels in
-       place of 41, and the top's registers at 3.9 ns in place of 4.6 ns on the release layout. Variation on the
-       clock paths still costs 0.37 ns on the worst path of the release top; a trunk of its own was not built.
-     - Runs cts-a to cts-c, top-26 and top-34 (runs "Closure of both levels"); still open
+     - Fixed. The tree's cells may stand up to 1200 um apart, from a sg13g2_buf_16 root, in place of 41 levels,
+       and the top's registers are at 2.8 ns on the release layouts. Measured after I1, the clock derates cost
+       the top's worst path 0.04 ns. Their 0.37 ns lies on the input ports, whose delays count from the mean
+       arrival at the port registers. A trunk of the top's own was built and gained 0.02 to 0.08 ns on the
+       paths between the partitions and the top, but not on the worst path, so it was not taken.
+     - Runs cts-a to cts-c, top-26 and top-34 (runs "Closure of both levels"), trunk-base and trunk-1 to
+       trunk-3 (runs "Top clock trunk")

@@ -137,11 +137,18 @@ Clock
 
 clk enters on the west edge inside the band. The tree builder runs a buffered trunk along the band to the
 four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer, its cells up
-to 1200 um apart and a sg13g2_buf_16 at the root, in 15 levels. It takes each partition's insertion delay from the max_clock_tree_path and
+to 1200 um apart and a sg13g2_buf_16 at the root, 9 to 18 cells deep. It takes each partition's insertion delay from the max_clock_tree_path and
 min_clock_tree_path arcs of its timing view and balances the top's registers against the partitions'
 registers, with a skew limit of 0.1 ns. After detailed routing the tree is evened out again on extracted
 wires. scripts/clock_arrivals.tcl
 measures the arrivals at the registers of both levels, adding the view's insertion delay at each
-partition's clock pin, since the sign-off figures count only the top's own registers. On the release
-layouts the top's registers are 3.9 ns behind clk at the slow corner and the partitions' registers 0.24
-to 0.34 ns ahead of them (*Konin-MRC integration notes*, section Clock).
+partition's clock pin, since the sign-off figures count only the top's own registers (make clock-arrivals).
+On the release layouts the top's registers are 2.8 ns behind clk at the slow corner and the partitions'
+registers 0.10 to 0.13 ns ahead of them (*Konin-MRC integration notes*, section Clock).
+
+A trunk of the top's own, from clk to the centre with arms of equal length to the four clock pins, was built
+and timed (runs record "Top clock trunk"). It cut the clock derates' cost on the paths between the partitions and
+the top, but the band's Metal5, full of the partitions' buses, made its wide nets jog through many vias, and
+sign-off's worst setup came out no better in three runs, so the tree builder's tree is kept. The derates cost the
+top's worst path, inside the combiner, 0.04 ns. Their largest cost, 0.37 ns, lies on the input ports, whose
+delays count from the mean arrival at the port registers, and no trunk removes it other than through latency.

@@ -70,17 +70,18 @@ Clock
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
 at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
 partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
-carries the shift clock in scan. The figures below are from run top-34 on sign-off's extraction.
+carries the shift clock in scan. The figures below, in ns, are from the release layouts on the extraction of each
+corner (make clock-arrivals).
 
-========================================================== ================ ================
-figure                                                     slow corner      fast corner
-========================================================== ================ ================
-partition insertion delay, clock pin to registers (mean)   1.66    0.71
-clk to the partitions' clock pins                          1.90 to 2.01    0.86 to 0.90
-clk to the top's registers (mean, least to most)           3.91 (3.87 to 3.98)    1.70 (1.66 to 1.73)
-========================================================== ================ ================
+========================================================== ===================== =====================
+figure                                                     slow corner           fast corner
+========================================================== ===================== =====================
+partition insertion delay, clock pin to registers (late)   1.33                  0.57
+clk to the partitions' clock pins                          1.33 to 1.37          0.70 to 0.72
+clk to the top's registers (mean, least to most)           2.79 (2.75 to 2.84)   1.33 (1.31 to 1.35)
+========================================================== ===================== =====================
 
-The top's registers come later than the partitions' registers by 0.24 to 0.34 ns at the slow corner. The partition's
+The top's registers come later than the partitions' registers by 0.10 to 0.13 ns at the slow corner. The partition's
 budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions).
 
 Reset
