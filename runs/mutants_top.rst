@@ -63,8 +63,8 @@ mutant  change                                       why no port shows it
 The partition's own ports, where 3 and 21 would show, cannot be observed by the bench, which reaches no signal
 inside the design. A probe of the first join found that the armed remotes of a partition with no joined remote
 are checked against each other before the join, and that a remote rejected there makes the sector wait for its
-next start of symbol 0 and join it a subframe out of step. The interface now describes this. No committed run
-covers it, and the case in which a joined remote delivered the joiner's misplaced RE before the join is taken
-from the RTL and not run. On the changed bench, gatesim passed 24 of 24 items at each level (runs so_gate_top and
+next start of symbol 0 and join it a subframe out of step. The interface now describes this, and the reset run
+covers it since the record "Join after a rejected remote". The case in which a joined remote delivered the
+joiner's misplaced RE before the join is taken from the RTL and not run. On the changed bench, gatesim passed 24 of 24 items at each level (runs so_gate_top and
 so_gate_part, on the synthesized and final netlists of the layouts then built) and coverage passed 3 of 3 at each
 level (so_cov_top, so_cov_part).
