@@ -223,11 +223,12 @@ check-partition-bad:
 CHECK_ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 CHECK_PART_GDS ?= $(CHECK_PART_RESULTS)/6_final.gds
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+# the deck takes a relative report path from the layout's folder, so both paths are absolute
 define antenna_strict
 	mkdir -p $(CHECK_OUT)/antenna
 	python3 scripts/antenna_strict.py deck $(CHECK_ANTENNA_DECK) $(CHECK_OUT)/antenna/strict.drc
-	klayout -b -r $(CHECK_OUT)/antenna/strict.drc -rd input=$(1) -rd topcell=$(2) \
-	  -rd report=$(CHECK_OUT)/antenna/$(2).lyrdb -rd threads=2 > $(CHECK_OUT)/antenna/$(2).log 2>&1 \
+	klayout -b -r $(CHECK_OUT)/antenna/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	  -rd report=$(abspath $(CHECK_OUT))/antenna/$(2).lyrdb -rd threads=2 > $(CHECK_OUT)/antenna/$(2).log 2>&1 \
 	  || { tail -5 $(CHECK_OUT)/antenna/$(2).log; exit 1; }
 	python3 scripts/antenna_strict.py count $(CHECK_OUT)/antenna/$(2).lyrdb
 endef
