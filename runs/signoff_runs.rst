@@ -1,8 +1,38 @@
 Full sign-off runs
 ==================
 
-Release runs
-------------
+Runs of the layouts of commit c468e58
+-------------------------------------
+
+The weight store's fix (runs record "Join after a rejected remote") changed the partition's RTL, and the top's rows
+moved inside its outline (runs record "Rows inside the strip's outline"), so both levels were built again and
+judged in full. A clean checkout of c468e58 rebuilds both DEFs with the same SHA-256.
+
+=================== ======================= ================================================ =====================
+run                 layout                  verdict                                          figures
+=================== ======================= ================================================ =====================
+part-fix, full      partition with the      SIGNOFF FAIL: electrical, port_buffers, since    setup +0.311 ns,
+                    weight store's fix      align_join met logic with no buffer               hold +0.053 ns
+part-keep, full     part-fix with the port  SIGNOFF PASS, 29 checks passed                   setup +0.057 ns,
+                    buffers kept                                                             hold +0.045 ns,
+                                                                                             IR 0.046%, 36.4 mW
+top-38, full        top on part-keep        SIGNOFF OPEN, 29 checks passed; mutants open     setup +0.101 ns,
+                                            (24 of 30 against 26)                            hold +0.097 ns,
+                                                                                             IR 0.32%, 171.6 mW
+=================== ======================= ================================================ =====================
+
+On part-fix the placed partition's repairs had turned align_join's port buffer into an inverter and merged it into
+the gates behind it::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: align_join
+
+The partition now keeps its port buffers through every repair, as the top already did (tools/part_opt_config.tcl).
+Its worst setup fell from +0.311 to +0.057 ns on a path inside the lane (round_slot to the bank buffer), which the
+flow's extraction had predicted at the same +0.057 ns. part-keep and top-38 were made with --record, which wrote
+runs/signoff.csv. The top's setup figure of 0.000 ns in the csv is scan shift, where the lockup latches borrow.
+
+Release 1.0 runs
+----------------
 
 These runs judged the release layouts, which a clean checkout of commit 8b06cf2 rebuilds exactly: the DEF of
 each level from the continuous-integration run of that commit had the same SHA-256 as the one judged.
