@@ -231,15 +231,15 @@ it finds no violation.
 ============================== ============== =========================================
 figure                         slack (ns)     where
 ============================== ============== =========================================
-worst setup, func, slow        +0.072         u_part3/rst_n
-worst hold, func, fast         +0.068         u_part0/rem_data[18]
+worst setup, func, slow        +0.110         u_part3/psum_i[22]
+worst hold, func, fast         +0.091         u_part0/rem_data[123]
 worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
 ============================== ============== =========================================
 
-Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,938 of the
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,923 of the
 figures, since the top uses less than its share of the budget on most ports and more on a few. The strip's
 Liberty states the output delays without the 5% late derate of the data, so at the slow corner its outputs read
-up to 0.29 ns earlier than flat timing finds them (runs, "Hand-off views").
+about 5% earlier than flat timing finds them (runs, "Hand-off views").
 
 Open items
 ----------
@@ -249,10 +249,14 @@ alone, and the items below stay open.
 
 * Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
   signoff/pending gives each with its reason.
-* The top's setup margin is +0.065 ns at sign-off, and 5% variation on the clock paths costs 0.37 ns on its worst
-  path, since the top's registers sit 3.9 ns behind clk at the slow corner.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
-  remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector).
-* The strip's timing model gives its output delays without the 5% late derate of the data, up to 0.29 ns earlier
-  than flat timing at the slow corner. Time the strip's outputs with that derate.
-* The top's DRC was run with the kit's main rules, not its extra rules.
+  remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
+  reset run covers it.
+* A partition whose joined remotes are all dropped by the alignment check keeps the weights that it prefetched
+  before the drops and would combine them into the first RB after its next join. This follows from the RTL, and
+  no run covers it. A remote that REMOTE_EN enables again has its prefetched weights cleared.
+* The strip's timing model gives its output delays without the 5% late derate of the data, about 5% earlier than
+  flat timing at the slow corner (0.29 ns at most on the layouts of release 1.0). Time the strip's outputs with
+  that derate.
+* The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
+  passed in a run of their own on the release top (run top-extra-2, runs record "Full sign-off runs").

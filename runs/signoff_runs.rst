@@ -31,6 +31,26 @@ Its worst setup fell from +0.311 to +0.057 ns on a path inside the lane (round_s
 flow's extraction had predicted at the same +0.057 ns. part-keep and top-38 were made with --record, which wrote
 runs/signoff.csv. The top's setup figure of 0.000 ns in the csv is scan shift, where the lockup latches borrow.
 
+Extra rules at the top
+----------------------
+
+signoff/mrc_top.toml leaves the kit's extra DRC rules out, as a release does above 10,000 cells, since they take
+about an hour on the strip. They were run on their own with a copy of that file in which ``extra_rules = true``,
+made outside the repository by ``sed 's/^extra_rules = false/extra_rules = true/'``, and ``--only drc``:
+
+=================== ======================= ================================================ =====================
+run                 layout                  verdict                                          time
+=================== ======================= ================================================ =====================
+top-extra-1         top-34 (release 1.0)    drc PASS, 3 of 3 items                           59 min
+top-extra-2         top-38                  drc PASS, 3 of 3 items                           69 min
+=================== ======================= ================================================ =====================
+
+The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the
+layout, cut at the partitions' edges, held two pieces of Metal4 below the minimum area (M4.d) where a partition's
+vias near its south edge were cut off. The partition's own GDS holds those polygons whole (0.145 um2, over the
+0.144 um2 of the rule), the partition's run with the extra rules passes them, and the drc check does not count
+markers inside a black box. In top-extra-2 no deck wrote any marker.
+
 Release 1.0 runs
 ----------------
 
