@@ -256,7 +256,7 @@ alone, and the items below stay open.
   before the drops and would combine them into the first RB after its next join. This follows from the RTL, and
   no run covers it. A remote that REMOTE_EN enables again has its prefetched weights cleared.
 * The strip's timing model gives its output delays without the 5% late derate of the data, about 5% earlier than
-  flat timing at the slow corner (0.29 ns at most on the layouts of release 1.0). Time the strip's outputs with
+  flat timing at the slow corner (0.24 ns at most, on cfg_ready, on the release layouts). Time the strip's outputs with
   that derate.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
   passed in a run of their own on the release top (run top-extra-2, runs record "Full sign-off runs").

@@ -31,6 +31,13 @@ Its worst setup fell from +0.311 to +0.057 ns on a path inside the lane (round_s
 flow's extraction had predicted at the same +0.057 ns. part-keep and top-38 were made with --record, which wrote
 runs/signoff.csv. The top's setup figure of 0.000 ns in the csv is scan shift, where the lockup latches borrow.
 
+A clean checkout of commit c468e58 ran ``make signoff`` before the figures were recorded. Its top failed the
+record check against the csv of release 1.0 (cell area 336,020 um2 against 327,546) and its strict antenna check
+stopped on a report path taken from the layout's folder (fixed in 95a43d0), so a clean checkout of 8c1f181 ran it
+again. There the partition gave SIGNOFF PASS with 29 checks, and the top passed 29 checks but failed mutants,
+because the sign-off command could not start its own bench script ("Text file busy"). The mutants check run alone
+in that checkout gave 24 of 30 and 18 of 20, OPEN on its pending row. The README gives the rest of that run.
+
 Extra rules at the top
 ----------------------
 
