@@ -6,7 +6,7 @@ uplink framer to the south. It contains four instances of the hardened partition
 mrc_top, and it has one clock and one reset. These notes give what is needed to place, connect and time the
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run that made it. The release layouts are those
-of commit 8b06cf2.
+of commit c468e58.
 
 Hand-off views
 --------------
@@ -110,8 +110,7 @@ The chain lengths below are those of the release layouts, as the scan shift simu
 counted them.
 
 ====== ============================ ============== =====================
-chain  flops in each partition       flops in the   flops from scan_in to
-       segment                      top's segment  scan_out
+chain  flops, each partition's part  flops, top's   flops, whole chain
 ====== ============================ ============== =====================
 0      417                          225            1,893
 1      418                          225            1,897
@@ -140,10 +139,10 @@ straps over the full height of each partition, and to the TopMetal1 straps of th
 ================================================ ================== ===============================
 figure                                           value              run
 ================================================ ================== ===============================
-static drop in a partition, worst rail           0.051%        partition sign-off, ir
-static drop in the top, worst rail               0.56%         top sign-off, ir
-power of the strip on the workload run           170.0 mW      top sign-off, power
-power of one partition on the workload run       36.3 mW     partition sign-off, power
+static drop in a partition, worst rail           0.046%             partition sign-off, ir
+static drop in the top, worst rail               0.32%              top sign-off, ir
+power of the strip on the workload run           171.6 mW           top sign-off, power
+power of one partition on the workload run       36.4 mW            partition sign-off, power
 ================================================ ================== ===============================
 
 Pin orders
