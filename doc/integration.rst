@@ -12,7 +12,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into build/handoff/, from the databases that sign-off
-judged, and writes build/handoff/MANIFEST with the commit and each file's size and SHA-256. Nothing it builds is
+judged, and writes build/handoff/manifest.txt with the commit and each file's size and SHA-256. Nothing it builds is
 committed.
 
 ============ ==================================================================== ===========================
