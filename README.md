@@ -31,7 +31,7 @@ run in full on each level (runs part-keep and top-38 in runs/signoff_runs.rst).
 | channels between partitions | at most 40 um | 30.24 um | `scripts/check_floorplan.tcl` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `scripts/check_floorplan.tcl` |
 | outline | at most 7 mm2 | 6.618 mm2 | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.358% together; straps within the LEF's current limits | sign-off ir; `make ir-part ir-top` |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.358% together; straps at most 10.4% of the LEF's current limits | sign-off ir; `make ir-part ir-top` |
 | size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,473 cells as synthesized (20,891 logic), top 15,937 (15,185 logic) | sign-off size |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
 | testbench | every run passes | 12 of 12 runs, also from random starts | sign-off bench, gatesim |
