@@ -1,71 +1,243 @@
 Runs
 ====
 
-Each row is one run of the partition flow. The RTL was still being written
-while these runs were made, so the netlist column gives the synthesized cell
-count of the run. Slacks are at the slow corner for setup and at the slow and
-fast corners for hold, in functional mode, in ns. Figures up to clock tree
-synthesis use the placement estimate of the wires and, before the tree, ideal
-clocks, so no hold figure is given there. Routed figures use extracted wires.
-Area is the standard-cell area, without the macros.
+Each row of the table below is one stage of one run of a level's flow, the partition (part) or the top. The RTL
+was still being written while most of these runs were made, so the netlist column gives the synthesized cell count
+of the run itself. The outline is the width in um. The partition is 1100 um high. The strip is 1277.66 um high in
+top-34 and top-35 and 1279.32 um from top-36 on.
 
-============== ======= ======= ============ ====== ====== =============== ======== === =========
-run            netlist outline stage        WNS    TNS    hold            overflow DRC cell area
-               (cells) (um)                               slow / fast     (tracks)     (um2)
-============== ======= ======= ============ ====== ====== =============== ======== === =========
-plan-outline   47,633  1340.16 placement    -0.929 -47.7                               816,772
-full-outline   47,633  1845.12 placement    -0.476 -14.5                               834,991
-read-registers 47,633  1845.12 placement    -0.005 -0.005                              828,756
-read-registers 47,633  1845.12 clock tree   -1.456 -221.5 0.125 / 0.050                855,471
-clock-leaves   47,633  1845.12 clock tree   -0.301 -1.785 0.157 / 0.080                844,306
-macro-clock    47,633  1845.12 clock tree   0.188  0      0.151 / 0.099                861,140
-grid-walls     47,007  1845.12 global route                               21,000
-grid-rebuilt   47,007  1845.12 routed       0.374  0      -0.490 / -0.198 66       0   857,293
-macro-hold     47,007  1845.12 routed       0.510  0      0.048 / 0.004            0
-scan-inputs    34,900  1845.12 routed       0.483  0      0.097 / 0.008            0   688,518
-final-outline  34,711  1621.44 routed       0.507  0      0.093 / 0.000   528      0   686,587
-hold-margin    34,711  1621.44 routed       0.507  0      0.093 / 0.000   852      0
-netlist-update 34,750  1621.44 finished     0.496  0      -0.001 / -0.036 56       0
-scan-in-delay  34,750  1621.44 finished     0.523  0      0.103 / 0.005   54       0   691,110
-one-lane       21,355  1270.56 placement    0.431  0                                   410,220
-one-lane       21,355  1270.56 clock tree   0.116  0      0.213 / 0.078                432,829
-one-lane       21,355  1270.56 finished                                   65       0   434,810
-lane-budgets   21,262  1270.56 placement    0.435  0                                   417,189
-lane-budgets   21,262  1270.56 clock tree   0.107  0      0.263 / 0.077                439,322
-lane-budgets   21,262  1270.56 finished                                   19       0   440,914
-lockup-net     21,262  1270.56 placement    0.436  0                                   414,614
-lockup-net     21,262  1270.56 clock tree   0.074  0      0.284 / 0.082                437,368
-lockup-net     21,262  1270.56 finished                                   15       0   437,831
-scan-out-gate  21,262  1270.56 placement    0.429  0                                   415,886
-scan-out-gate  21,262  1270.56 clock tree   0.056  0      0.267 / 0.098                439,268
-scan-out-gate  21,262  1270.56 finished     -0.032 -0.064                 40       0   440,313
-setup-margin   21,262  1270.56 placement    0.327  0                                   412,495
-setup-margin   21,262  1270.56 clock tree   0.219  0      0.256 / 0.101                438,000
-setup-margin   21,262  1270.56 finished     0.342  0      0.256 / 0.097   97       0   438,983
-part-budgets   21,587  1270.56 finished     0.256  0      0.021 (shift)            0
-part-vias      21,587  1270.56 finished     0.334  0      0.253 / 0.098            0
-part-ports     21,587  1270.56 finished     0.279  0      0.188 / 0.102            0
-part-remote    21,503  1270.56 finished     0.138  0      0.292 / 0.041            0   441,133
-============== ======= ======= ============ ====== ====== =============== ======== === =========
+Slacks are in ns, setup at the slow corner and hold at the slow and fast corners, in the functional mode. Up to the
+clock tree they use the placement estimate of the wires, and before the tree ideal clocks, so no hold figure is
+given there. Routed and finished figures use extracted wires, the flow's own up to top-23 and scan-in-delay, and
+sign-off's extraction (or the ECO's, which equals it) for part-budgets, top-24 and later runs. A finished row of
+top-25 to top-34, cts-b and px-1 gives the ECO's worst setup after its last round and its fast-corner hold, and
+part-vias and part-ports give the ECO's reading before its first round. A sign-off row gives the figures of a sign-
+off run on that layout. A hold figure marked (shift) is the fast corner in scan shift, (worst) is sign-off's worst
+hold over both modes and all corners, and (CI) is the continuous-integration check's, whose corner is not recorded.
+TNS is 0 where the slack check passed with no failing endpoint.
 
-The finished rows of runs one-lane to lockup-net have no timing, since the
-report script then timed the finished layout without its wires. The
-finished figures of run scan-out-gate are sign-off's. From part-budgets on,
-the finished figures are by sign-off's extraction: part-budgets and
-part-remote are sign-off's own (hold at the fast corner in scan shift for
-part-remote, slow / fast in func otherwise), part-vias and part-ports the
-ECO's reading before its first round. part-budgets has the port budgets by
-class, part-vias the LEF's cut resistance and the ECO, part-ports buffers
-of sg13g2_buf_4 at the ports, and part-remote the remote inputs at 3.1 ns;
-part-remote is the release partition, described in "Closure of both
-levels".
+Overflow is the global router's total overflow in tracks. In a sign-off row it is that of the layout's flow run.
+DRC is the router's marker count after detailed routing, and in a sign-off row whose run included the DRC check,
+that check's count. Cell area is the standard-cell area without the macros or partitions.
 
-The records below explain the runs that decided something.
+The marks are these:
+
+* n/a, the figure does not exist for that row, since the stage does not make it or the check did not run.
+* n/r, not recorded. Neither a record nor a remaining report or log of the run gives it.
+
+===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
+level run            netlist outline stage        WNS    TNS     hold (ns)             overflow DRC cell area
+                     (cells) (um)                 (ns)   (ns)    slow / fast           (tracks)     (um2)
+===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
+part  plan-outline   47,633  1340.16 placement    -0.929 -47.7   n/a                   n/a      n/a 816,772
+part  full-outline   47,633  1845.12 placement    -0.476 -14.5   n/a                   n/a      n/a 834,991
+part  read-registers 47,633  1845.12 placement    -0.005 -0.005  n/a                   n/a      n/a 828,756
+part  read-registers 47,633  1845.12 clock tree   -1.456 -221.5  0.125 / 0.050         n/a      n/a 855,471
+part  clock-leaves   47,633  1845.12 clock tree   -0.301 -1.785  0.157 / 0.080         n/a      n/a 844,306
+part  macro-clock    47,633  1845.12 clock tree   0.188  0       0.151 / 0.099         n/a      n/a 861,140
+part  grid-walls     47,007  1845.12 global route n/r    n/r     n/r                   21,000   n/a n/r
+part  grid-rebuilt   47,007  1845.12 routed       0.374  0       -0.490 / -0.198       66       0   857,293
+part  macro-hold     47,007  1845.12 routed       0.510  0       0.048 / 0.004         n/r      0   n/r
+part  scan-inputs    34,900  1845.12 routed       0.483  0       0.097 / 0.008         n/r      0   688,518
+part  final-outline  34,711  1621.44 routed       0.507  0       0.093 / 0.000         528      0   686,587
+part  hold-margin    34,711  1621.44 routed       0.507  0       0.093 / 0.000         852      0   n/r
+part  netlist-update 34,750  1621.44 finished     0.496  0       -0.001 / -0.036       56       0   n/r
+part  scan-in-delay  34,750  1621.44 finished     0.523  0       0.103 / 0.005         54       0   691,110
+part  one-lane       21,355  1270.56 placement    0.431  0       n/a                   n/a      n/a 410,220
+part  one-lane       21,355  1270.56 clock tree   0.116  0       0.213 / 0.078         n/a      n/a 432,829
+part  one-lane       21,355  1270.56 finished     n/r    n/r     n/r                   65       0   434,810
+part  lane-budgets   21,262  1270.56 placement    0.435  0       n/a                   n/a      n/a 417,189
+part  lane-budgets   21,262  1270.56 clock tree   0.107  0       0.263 / 0.077         n/a      n/a 439,322
+part  lane-budgets   21,262  1270.56 finished     n/r    n/r     n/r                   19       0   440,914
+part  lockup-net     21,262  1270.56 placement    0.436  0       n/a                   n/a      n/a 414,614
+part  lockup-net     21,262  1270.56 clock tree   0.074  0       0.284 / 0.082         n/a      n/a 437,368
+part  lockup-net     21,262  1270.56 finished     n/r    n/r     n/r                   15       0   437,831
+part  scan-out-gate  21,262  1270.56 placement    0.429  0       n/a                   n/a      n/a 415,886
+part  scan-out-gate  21,262  1270.56 clock tree   0.056  0       0.267 / 0.098         n/a      n/a 439,268
+part  scan-out-gate  21,262  1270.56 sign-off     -0.032 -0.064  n/r                   40       0   440,313
+part  setup-margin   21,262  1270.56 placement    0.327  0       n/a                   n/a      n/a 412,495
+part  setup-margin   21,262  1270.56 clock tree   0.219  0       0.256 / 0.101         n/a      n/a 438,000
+part  setup-margin   21,262  1270.56 finished     0.342  0       0.256 / 0.097         97       0   438,983
+part  setup-margin   21,256  1270.56 sign-off     0.261  0       0.216 / 0.097         97       0   438,983
+part  part-budgets   21,587  1270.56 sign-off     0.256  0       0.021 (shift)         104      0   n/r
+part  part-vias      21,587  1270.56 finished     0.334  0       0.253 / 0.098         72       0   n/r
+part  part-ports     21,587  1270.56 finished     0.279  0       0.188 / 0.102         30       0   n/r
+part  px-1           21,587  1270.56 finished     0.182  0       n/r / 0.098           41       0   n/r
+part  part-remote    21,503  1270.56 sign-off     0.138  0       0.292 / 0.041 (shift) 21       0   441,133
+part  part-fix       n/r     1270.56 sign-off     0.311  0       n/r / 0.053 (worst)   n/r      n/r n/r
+part  part-keep      21,473  1270.56 sign-off     0.057  0       0.274 / 0.104         n/r      0   440,707
+top   top-1          n/r     5450.88 placement    -5.548 -4182.6 n/a                   n/a      n/a n/r
+top   top-2          n/r     5450.88 placement    +0.010 0.000   n/a                   n/a      n/a n/r
+top   top-3          n/r     5450.88 clock tree   -0.569 n/r     n/r                   n/a      n/a n/r
+top   top-3          n/r     5450.88 global route n/r    n/r     n/r                   92,273   n/a n/r
+top   top-4          n/r     5450.88 clock tree   -0.535 n/r     n/r                   n/a      n/a n/r
+top   top-4          n/r     5450.88 global route n/r    n/r     n/r                   87,934   n/a n/r
+top   top-5          n/r     7471.20 placement    -0.352 n/r     n/a                   n/a      n/a n/r
+top   top-6          n/r     5132.64 placement    +0.268 n/r     n/a                   n/a      n/a n/r
+top   top-6          n/r     5132.64 global route n/a    n/a     n/a                   36,934   n/a n/r
+top   top-7          n/r     5132.64 placement    +0.112 n/r     n/a                   n/a      n/a n/r
+top   top-7          n/r     5132.64 global route n/a    n/a     n/a                   21,483   n/a n/r
+top   top-8          n/r     5132.64 placement    n/r    n/r     n/a                   n/a      n/a n/r
+top   top-8          n/r     5132.64 global route n/a    n/a     n/a                   3,278    n/a n/r
+top   top-9          n/r     5132.64 placement    +0.387 n/r     n/a                   n/a      n/a n/r
+top   top-9          n/r     5132.64 global route n/a    n/a     n/a                   2,082    n/a n/r
+top   top-10         n/r     5132.64 placement    +0.406 n/r     n/a                   n/a      n/a n/r
+top   top-10         n/r     5132.64 clock tree   +0.121 n/r     n/r                   n/a      n/a n/r
+top   top-10         n/r     5132.64 routed       n/r    n/r     n/r                   1,363    120 n/r
+top   top-11         n/r     5132.64 placement    +0.397 n/r     n/a                   n/a      n/a n/r
+top   top-11         n/r     5132.64 clock tree   +0.185 n/r     n/r                   n/a      n/a n/r
+top   top-11         n/r     5132.64 routed       n/r    n/r     n/r                   1,199    52  n/r
+top   top-12         n/r     5132.64 placement    +0.222 n/r     n/a                   n/a      n/a n/r
+top   top-12         n/r     5132.64 global route n/a    n/a     n/a                   414      n/a n/r
+top   top-13         n/r     5132.64 placement    +0.397 n/r     n/a                   n/a      n/a n/r
+top   top-13         n/r     5132.64 global route n/a    n/a     n/a                   9        n/a n/r
+top   top-14         n/r     5132.64 placement    +0.225 n/r     n/a                   n/a      n/a n/r
+top   top-14         n/r     5132.64 clock tree   +0.202 n/r     n/r                   n/a      n/a n/r
+top   top-14         n/r     5132.64 routed       n/r    n/r     n/r                   61       0   n/r
+top   top-15         n/r     5132.64 placement    +0.225 n/r     n/a                   n/a      n/a n/r
+top   top-15         n/r     5132.64 clock tree   +0.202 n/r     n/r                   n/a      n/a n/r
+top   top-15         n/r     5132.64 routed       n/r    n/r     n/r                   20       0   n/r
+top   top-16         n/r     5132.64 placement    +0.201 n/r     n/a                   n/a      n/a n/r
+top   top-16         n/r     5132.64 clock tree   +0.046 n/r     n/r                   n/a      n/a n/r
+top   top-16         n/r     5132.64 routed       -0.219 n/r     n/r                   1        0   n/r
+top   top-17         n/r     5132.64 placement    +0.215 n/r     n/a                   n/a      n/a n/r
+top   top-17         n/r     5132.64 clock tree   +0.139 n/r     n/r                   n/a      n/a n/r
+top   top-17         n/r     5132.64 routed       +0.011 n/r     n/r                   3        0   n/r
+top   top-18         n/r     5132.64 placement    +0.215 n/r     n/a                   n/a      n/a n/r
+top   top-18         n/r     5132.64 clock tree   +0.139 n/r     n/r                   n/a      n/a n/r
+top   top-18         n/r     5132.64 finished     -0.112 n/r     n/r                   3        0   n/r
+top   top-19         n/r     5132.64 placement    +0.390 n/r     n/a                   n/a      n/a n/r
+top   top-19         n/r     5132.64 clock tree   +0.003 n/r     n/r                   n/a      n/a n/r
+top   top-19         n/r     5132.64 finished     +0.006 n/r     n/r                   5        0   n/r
+top   top-20         n/r     5132.64 placement    +0.316 n/r     n/a                   n/a      n/a n/r
+top   top-20         n/r     5132.64 clock tree   +0.110 n/r     n/r                   n/a      n/a n/r
+top   top-20         n/r     5132.64 finished     +0.083 n/r     n/r                   2        0   n/r
+top   top-21         n/r     5172.96 routed       n/r    n/r     n/r                   n/r      n/r n/r
+top   top-22         n/r     5172.96 placement    +0.195 n/r     n/a                   n/a      n/a n/r
+top   top-22         n/r     5172.96 clock tree   +0.021 n/r     n/r                   n/a      n/a n/r
+top   top-22         n/r     5172.96 finished     -0.102 n/r     n/r                   2        0   n/r
+top   top-22         n/r     5172.96 sign-off     -0.283 n/r     n/r                   n/r      n/r n/r
+top   top-23         n/r     5172.96 finished     +0.024 n/r     0.076 (CI)            n/r      0   n/r
+top   top-23         n/r     5172.96 sign-off     -0.294 -2.585  0.349 / 0.095         n/r      n/r 314,878
+top   top-24         n/r     5172.96 sign-off     -0.133 n/r     n/r                   n/r      n/r n/r
+top   top-25         n/r     5172.96 finished     -0.723 n/r     n/r                   n/r      n/r n/r
+top   top-26         n/r     5172.96 finished     -0.310 n/r     n/r / 0.092           1        4   n/r
+top   top-26         n/r     5172.96 sign-off     -0.391 n/r     n/r                   n/r      n/r n/r
+top   cts-a          n/r     5172.96 clock tree   n/r    n/r     n/r                   n/a      n/a n/r
+top   cts-b          n/r     5172.96 finished     -0.003 n/r     n/r / 0.091           1        4   n/r
+top   cts-c          n/r     5172.96 clock tree   n/r    n/r     n/r                   n/a      n/a n/r
+top   top-27         15,695  5172.96 finished     -0.634 n/r     n/r / 0.100           2        4   n/r
+top   top-28         n/r     5172.96 finished     -0.183 n/r     n/r / 0.097           n/r      n/r n/r
+top   top-29         15,695  5172.96 finished     -0.244 n/r     n/r / 0.098           1        4   n/r
+top   top-30         15,522  5172.96 finished     -0.036 n/r     n/r / 0.085           2        4   n/r
+top   top-31         15,701  5172.96 finished     -0.019 n/r     n/r / 0.097           0        4   n/r
+top   top-32         n/r     5172.96 finished     +0.101 0       n/r / 0.097           1        4   n/r
+top   top-32         15,695  5172.96 sign-off     n/r    0       n/r / 0.097 (worst)   n/r      754 322,930
+top   top-33         n/r     5172.96 finished     -0.173 n/r     n/r / 0.099           2        0   n/r
+top   top-33         n/r     5172.96 sign-off     -0.171 n/r     n/r                   n/r      n/r n/r
+top   top-34         n/r     5172.96 finished     +0.013 0       n/r / 0.098           n/r      n/r n/r
+top   top-34         15,695  5172.96 sign-off     +0.065 0       0.423 / 0.098         n/r      0   327,546
+top   trunk-1        n/r     5172.96 sign-off     +0.041 0       0.392 / 0.100         n/r      n/r n/r
+top   trunk-2        n/r     5172.96 sign-off     +0.075 0       0.283 / 0.070         n/r      n/r n/r
+top   trunk-3        n/r     5172.96 sign-off     +0.014 0       0.386 / 0.107         n/r      n/r n/r
+top   top-35         n/r     5172.96 sign-off     +0.103 0       0.312 / 0.102         n/r      0   327,819
+top   top-36         n/r     5172.96 sign-off     +0.106 0       0.365 / 0.096         n/r      0   327,617
+top   top-38         15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097         n/r      0   336,020
+===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
+
+Release layouts
+---------------
+
+The release layouts of 1.0 are those of commit c468e58, partition run part-keep and top run top-38. Their rows
+give the figures of the sign-off runs part-keep, full and top-38, full, which the runs record "Full sign-off runs"
+describes. The same runs give these figures:
+
+======================== ============================ ============================
+figure                   part-keep                    top-38
+======================== ============================ ============================
+verdict                  SIGNOFF PASS, 29 checks      SIGNOFF OPEN, 29 checks,
+                                                      mutants open
+outline (um)             1270.56 x 1100               5172.96 x 1279.32
+netlist (cells)          21,473                       15,937
+cell area (um2)          440,707                      336,020
+setup WNS, func slow     +0.057 ns                    +0.101 ns
+setup TNS, func slow     0                            0
+setup WNS, shift slow    +1.597 ns                    0.000 ns
+hold, func slow          +0.274 ns                    +0.339 ns
+hold, func fast          +0.104 ns                    +0.097 ns
+hold, shift fast         +0.045 ns                    +0.097 ns
+router violations        0                            0
+DRC markers              0                            0
+power, workload          36.4 mW                      171.6 mW
+IR drop                  0.046%                       0.32%
+======================== ============================ ============================
+
+The top's setup of 0.000 ns in scan shift is the lockup latches, which borrow to the end of their open phase. The
+kit's extra DRC rules at the top ran in run top-extra-2 and passed. part-remote and top-34 are the layouts of commit
+8b06cf2, judged in full before the weight store's fix, and their rows give the figures of those sign-off runs.
+
+Sources and gaps
+----------------
+
+Figures come from the record that names the run. The rest come from the run's own output that remains:
+
+* The overflow and DRC of part-budgets, part-vias, part-ports, part-remote and px-1, and the netlist, overflow,
+  DRC and ECO hold of top-26 to top-34 and cts-b, are taken from the flows' console logs. Each log is matched to
+  its run by the ECO slacks or cell counts that the run's record gives.
+* The top-23 sign-off row is the recording run of the first full sign-off (TNS from its slack check, area and
+  hold from its report), and the setup-margin sign-off row the partition's recording run.
+* The netlist of top-32 and top-34 and the area of top-32 are from the summaries of their full sign-off runs,
+  which give the area to five digits. The area of top-34 is the one that the record check of release 1.0 holds.
+* The rows of top-35, top-36, top-38 and part-keep are from the reports of sign-off runs edge1, edge2 and the
+  two full runs.
+
+The placed and tree rows of the top have no TNS or area, since the top's run logs of that time were overwritten
+by later runs in the same folder and their records give none. The finished setup of one-lane, lane-budgets and
+lockup-net is n/r because the report script then timed the finished layout without its wires. top-9 is given with
+the 2,082 tracks of its record. A second global route of the same placement, which kept 20% of Metal3 and is
+named in no record, left 501. top-21 stopped in the hook after detailed routing, so it has no figure.
+
+Runs that made no layout
+------------------------
+
+These runs checked a layout, a netlist or the bench, and are described in the records named.
+
+================== ===== ========================================= ============================================
+run                level judged                                    record
+================== ===== ========================================= ============================================
+wire delay         top   repeated wires in the band                Wire delay per millimetre
+equiv-1 to equiv-3 top   netlists of top-5 and top-22              Top routed
+rc-correlation     both  top-23 and the one-lane partition         Extraction against sign-off
+handoff-1          both  finished layouts, hand-off views          Hand-off views
+so_mut_top,        both  bench, mutants, gatesim, coverage         Mutants at the top
+so_mut_part,
+so_gate_top,
+so_gate_part,
+so_cov_top,
+so_cov_part
+b_top, b_part,     both  bench, coverage, mutants, gatesim         Join after a rejected remote
+bm_top, bm_part,
+g_top, mb_top,
+mb_part, mg_top,
+fix_b_top,
+fix_b_part
+antenna-1          both  GDS of commit 8b06cf2                     Strict antenna check
+top-extra-1,       top   extra DRC rules on top-34 and top-38      Full sign-off runs
+top-extra-2
+trunk-base         top   clock derates on top-34                   Top clock trunk
+================== ===== ========================================= ============================================
+
+The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
+top-36, and the full runs of part-remote, top-32, top-34, part-fix, part-keep and top-38 (runs record "Full
+sign-off runs") the sign-off rows of those runs.
+
+Records
+-------
 
 ==================================== ==========================================
 record                               runs
 ==================================== ==========================================
-Wire delay per millimetre            wire delay measurement
+Wire delay per millimetre            wire delay
 Partition outline                    plan-outline, full-outline
 Read-data registers and macro clocks read-registers, clock-leaves, macro-clock
 Walls in the power grid              grid-walls, grid-rebuilt
@@ -74,61 +246,6 @@ Scan inputs                          scan-inputs, netlist-update, scan-in-delay
 Final outline                        final-outline, scan-in-delay
 One-lane partition                   one-lane, lane-budgets, lockup-net,
                                      scan-out-gate, setup-margin
-==================================== ==========================================
-
-Top runs
---------
-
-Each row below is one run of the top flow on the one-lane partition, up to top-20 with the stand-in
-abstract of 1260.48 x 1100 um described under "Top on the one-lane partition", and with the tables at
-the east end from top-7 on. A global route alone, without a clock tree, is marked so. Slacks are in ns, setup at the slow
-corner in the functional mode and hold at the fast corner. Up to the tree they are by the flow's
-constraints on placement wires, and routed figures by the sign-off constraints on the flow's extracted
-wires, with the scan outputs left out (see the last record). Overflow is in gcell edges after global
-routing, DRC in markers after detailed routing.
-
-======= ================================== ============= ====== ====== ====== ======== =====
-run     change                             stage         placed tree   routed overflow DRC
-                                                         WNS    WNS    WNS
-======= ================================== ============= ====== ====== ====== ======== =====
-top-6   one lane, band 158.76 um           global route  +0.268                36,934
-top-7   tables at the east end             global route  +0.112                21,483
-top-8   Metal3 and Metal5 keep 30 and 10%  global route                        3,278
-top-9   band 166.32 um; Metal3 keeps 20%   global route  +0.387                501
-top-10  diodes, tree with skew limit       routed        +0.406 +0.121         1,363    120
-top-11  no top row, rows off the tables    routed        +0.397 +0.185         1,199    52
-top-12  placement density 0.45             global route  +0.222                414
-top-13  Metal3 and Metal5 keep 15 and 5%   global route                        9
-top-14  as top-13, whole flow              routed        +0.225 +0.202         61       0
-top-15  tree's wide rule on half levels    routed        +0.225 +0.202         20       0
-top-16  Metal2 and Metal4 keep 50 and 5%   routed        +0.201 +0.046 -0.219  1        0
-top-17  repair on extracted wires          routed        +0.215 +0.139         3        0
-top-18  GDS with the tables and partitions finished      +0.215 +0.139 -0.112  3        0
-top-19  scan outputs' budget in the flow   finished      +0.390 +0.003 +0.006  5        0
-top-20  tree evened on extracted wires     finished      +0.316 +0.110 +0.083  2        0
-top-21  partition's routed abstract,       routed                                      
-        repair margins, slew limit 0.75 ns
-top-22  as top-21, margins as numbers      finished      +0.195 +0.021 -0.102  2        0
-top-23  power restart registered, RTL      finished                    +0.024          0
-======= ================================== ============= ====== ====== ====== ======== =====
-
-top-23 is the top at commit 1a75aba, where the restart of a carrier's power sum acts from a register one cycle
-after the RB's first psum. Sign-off had found -0.283 ns over 78 endpoints on top-22 through that restart. The
-routed figure of top-23 is the CI check's (+0.024 ns setup, +0.076 ns hold, on the flow's extraction with the
-committed constraints); its placed and tree figures were not read. Flat timing of top-23 with the partition's final
-layout passes in both modes at both corners, with the worst partition port at +0.138 ns setup (u_part3/rst_n) and
-+0.056 ns hold (u_part3/rem_data[154]).
-
-Runs top-24 to top-34, with the ECO stage and timed by sign-off's extraction, are tabled in the record
-"Closure of both levels".
-
-top-21 stopped in the hook after detailed routing, which read a setting that the flow does not pass
-to that step. From top-21 on the top is built on the partition's routed abstract (1270.56 x 1100 um) and
-the strip is 5172.96 um wide.
-
-==================================== ==========================================
-record                               runs
-==================================== ==========================================
 Top placement                        top-1, top-2
 Top global route                     top-3, top-4
 Top on the partition's abstract      top-5
@@ -143,7 +260,15 @@ Mutants at the top                   so_mut_top, so_mut_part, so_gate_top,
                                      so_gate_part, so_cov_top, so_cov_part
 Rows inside the strip's outline      top-35, top-36
 Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
-                                     mb_top, mb_part, mg_top
+                                     mb_top, mb_part, mg_top, fix_b_top,
+                                     fix_b_part
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
+Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
+                                     top-extra-2, part-remote, top-32, top-34
 ==================================== ==========================================
+
+Later runs
+----------
+
+A later run gets its rows at the end of the table above and its record in this list.
