@@ -262,6 +262,7 @@ Rows inside the strip's outline      top-35, top-36
 Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
                                      mb_top, mb_part, mg_top, fix_b_top,
                                      fix_b_part
+Partition emptied by drops           drop-base, drop-a, drop-b
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
 Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
