@@ -141,18 +141,34 @@ wire-delay:
 -include flow/mrc_top/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
-# every level from the sources to GDS, the whole sign-off of each level, and the project's own checks,
-# the strict antenna check beside the sign-off runs
-.PHONY: signoff signoff-runs
+# Every level from the sources to GDS as release 1.0, then the ECO of release 1.1, the whole sign-off
+# of each level of the release, and the project's own checks on its layouts, the strict antenna check
+# beside the sign-off runs. A failed sign-off run stops nothing, so that every check reports, and
+# the target fails at the end.
+.PHONY: signoff signoff-runs signoff-1.0
 signoff:
-	$(MAKE) --no-print-directory final-part abstract-part final-top
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-runs antenna-strict
-	$(MAKE) --no-print-directory checks-own checks-own-bad
+	$(MAKE) --no-print-directory final-part abstract-part final-top eco1
+	status=0; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target --keep-going signoff-runs antenna-strict-eco1 || status=1; \
+	$(MAKE) --no-print-directory --keep-going checks-own-eco1 checks-own-bad eco1-equiv-bad || status=1; \
+	test $$status -eq 0
 
+# the partition first, since the top's levels check reads its run
 signoff-runs:
-	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part
-	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top
+	status=0; \
+	signoff run signoff/mrc_part_eco1.toml --out build/signoff/mrc_part_eco1 || status=1; \
+	signoff run signoff/mrc_top_eco1.toml --out build/signoff/mrc_top_eco1 || status=1; \
+	test $$status -eq 0
+
+# release 1.0's configurations on its own layouts
+signoff-1.0:
+	$(MAKE) --no-print-directory final-part abstract-part final-top
+	status=0; \
+	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part || status=1; \
+	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top || status=1; \
+	test $$status -eq 0
 
 # The layout picture of the README, from the finished top's GDS with the partitions merged. Cells,
 # macros, outlines and pins come from the GDS and the clock wires from the DEF, and the supply grid

@@ -27,9 +27,13 @@ CHECK_MODELS = -v $(CHECK_CELLS)/sg13g2_stdcell.v -v $(CHECK_CELLS)/sg13g2_udp.v
   $(CHECK_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(CHECK_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(CHECK_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(CHECK_SRAMS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $(CHECK_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHECK_TOP_RTL = $(addprefix rtl/,$(addsuffix .v,mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge \
+# sources and bench, by default this tree's; a patched copy can take their place
+CHECK_RTL_DIR ?= rtl
+CHECK_BENCH ?= tb/mrc_tb.sv
+CHECK_RTL = $(sort $(wildcard $(CHECK_RTL_DIR)/*.v))
+CHECK_TOP_RTL = $(addprefix $(CHECK_RTL_DIR)/,$(addsuffix .v,mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge \
   mrc_cfg mrc_reset_sync mrc_sram_1p256x16))
-CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(sort $(wildcard rtl/*.v)))
+CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(CHECK_RTL))
 
 .PHONY: checks-own checks-own-bad
 checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
@@ -64,13 +68,13 @@ scan-bad:
 xcheck:
 	mkdir -p $(CHECK_OUT)/xcheck
 	$(call check_sim,$(CHECK_OUT)/xcheck/rtl.log,XCHECK PASS,--top mrc_xcheck_tb tests/xcheck/mrc_xcheck_tb.sv \
-	  $(sort $(wildcard rtl/*.v)) $(CHECK_MODELS))
+	  $(CHECK_RTL) $(CHECK_MODELS))
 
 # data outputs are unknown while out_valid is low, so the data check must fail
 xcheck-bad:
 	mkdir -p $(CHECK_OUT)/xcheck
 	$(call check_sim_fails,$(CHECK_OUT)/xcheck/data.log,XCHECK unknown out_data,--top mrc_xcheck_tb +define+XCHECK_DATA \
-	  tests/xcheck/mrc_xcheck_tb.sv $(sort $(wildcard rtl/*.v)) $(CHECK_MODELS))
+	  tests/xcheck/mrc_xcheck_tb.sv $(CHECK_RTL) $(CHECK_MODELS))
 
 xcheck-netlist:
 	mkdir -p $(CHECK_OUT)/xcheck
@@ -148,16 +152,16 @@ gate-sim:
 	@echo "gate-sim: cells without their timing, so no parasitics are read"
 	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate/probes.svh
 	$(call check_gate_sim,$(CHECK_OUT)/gate/workload.log,GATE PASS,--top mrc_gate_tb -I $(CHECK_OUT)/gate \
-	  tests/gate/mrc_gate_tb.sv tb/mrc_tb.sv $(CHECK_GATE_TOP) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
+	  tests/gate/mrc_gate_tb.sv $(CHECK_BENCH) $(CHECK_GATE_TOP) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
 
 # the top with the fourth partition's reference data one cycle late
 gate-sim-bad:
 	mkdir -p $(CHECK_OUT)/gate_bad
-	patch -s -o - rtl/mrc_top.v tests/cases/gate_late_reference/mrc_top.patch > $(CHECK_OUT)/gate_bad/mrc_top.v
+	patch -s -o - $(CHECK_RTL_DIR)/mrc_top.v tests/cases/gate_late_reference/mrc_top.patch > $(CHECK_OUT)/gate_bad/mrc_top.v
 	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate_bad/probes.svh
 	$(call check_gate_sim_fails,$(CHECK_OUT)/gate_bad/workload.log,GATE FAIL the reference registers differ,--top mrc_gate_tb \
-	  -I $(CHECK_OUT)/gate_bad tests/gate/mrc_gate_tb.sv tb/mrc_tb.sv $(CHECK_OUT)/gate_bad/mrc_top.v \
-	  $(filter-out rtl/mrc_top.v,$(CHECK_TOP_RTL)) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
+	  -I $(CHECK_OUT)/gate_bad tests/gate/mrc_gate_tb.sv $(CHECK_BENCH) $(CHECK_OUT)/gate_bad/mrc_top.v \
+	  $(filter-out $(CHECK_RTL_DIR)/mrc_top.v,$(CHECK_TOP_RTL)) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
 
 # static drop and supply current after a sign-off run of each level
 CHECK_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
