@@ -84,15 +84,25 @@ $(HANDOFF_LOGS)/%.func.model.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/lib/mrc_part_%.lib: $(HANDOFF_PART_RESULTS)/6_final.odb $(HANDOFF_PART_SPEF_DIR)/%.spef \
-  $(HANDOFF_LOGS)/mrc_part.func.model.sdc flow/mrc_top/abstract.tcl
+# The partition's session writes its model as the layout program gives it, into the logs, and the
+# hand-off model with the derates in its delay arcs. The strip's session reads the former, since it
+# applies its own derates to the partition's arcs.
+$(HANDOFF)/lib/mrc_part_%.lib $(HANDOFF_LOGS)/mrc_part_%.model.lib: $(HANDOFF_PART_RESULTS)/6_final.odb \
+  $(HANDOFF_PART_SPEF_DIR)/%.spef $(HANDOFF_LOGS)/mrc_part.func.model.sdc flow/mrc_top/abstract.tcl
+	@mkdir -p $(HANDOFF)/lib
 	$(call handoff_session,mrc_part_model_$*,ABSTRACT_VIEW=model ABSTRACT_DESIGN=mrc_part ABSTRACT_CORNER=$* \
-	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_LIB=$@)
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_LIB=$(HANDOFF)/lib/mrc_part_$*.lib \
+	  ABSTRACT_MODEL_LIB=$(HANDOFF_LOGS)/mrc_part_$*.model.lib)
 
-$(HANDOFF)/lib/mrc_top_%.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF_DIR)/%.spef \
-  $(HANDOFF_LOGS)/mrc_top.func.model.sdc $(HANDOFF)/lib/mrc_part_%.lib flow/mrc_top/abstract.tcl
+$(HANDOFF)/lib/mrc_top_%.lib $(HANDOFF_LOGS)/mrc_top_%.model.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb \
+  $(HANDOFF_TOP_SPEF_DIR)/%.spef $(HANDOFF_LOGS)/mrc_top.func.model.sdc $(HANDOFF_LOGS)/mrc_part_%.model.lib \
+  flow/mrc_top/abstract.tcl
+	@mkdir -p $(HANDOFF)/lib
 	$(call handoff_session,mrc_top_model_$*,ABSTRACT_VIEW=model ABSTRACT_DESIGN=mrc_top ABSTRACT_CORNER=$* \
-	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_PART_LIB=$(word 4,$^) ABSTRACT_LIB=$@)
+	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_PART_LIB=$(word 4,$^) \
+	  ABSTRACT_LIB=$(HANDOFF)/lib/mrc_top_$*.lib ABSTRACT_MODEL_LIB=$(HANDOFF_LOGS)/mrc_top_$*.model.lib)
+
+.SECONDARY: $(foreach level,mrc_top mrc_part,$(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/$(level)_%.model.lib))
 
 # constraints as signed off, written out against the finished layouts at the slow corner
 $(HANDOFF)/sdc/mrc_part.%.sdc: $(HANDOFF_PART_RESULTS)/6_final.odb $(HANDOFF_PART_SPEF_DIR)/slow.spef \

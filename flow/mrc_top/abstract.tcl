@@ -46,6 +46,83 @@ if {$view eq "sdc"} {
 } else {
   # The model holds the clock latency inside the block, not a source latency.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(ABSTRACT_LIB)
+  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(ABSTRACT_MODEL_LIB)
+
+  # derates of the constraints, which must scale cells and wires alike
+  set stream [open $::env(ABSTRACT_SDC)]
+  set derates {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> edge factor kind]} {
+      dict set derates $edge $kind $factor
+    }
+  }
+  close $stream
+  foreach edge {late early} {
+    if {![dict exists $derates $edge cell] || ![dict exists $derates $edge net]
+        || [dict get $derates $edge cell] != [dict get $derates $edge net]} {
+      puts "ABSTRACT ERROR no single $edge derate of cells and wires in $::env(ABSTRACT_SDC)"
+      exit 1
+    }
+  }
+  set late [dict get $derates late cell]
+  set early [dict get $derates early cell]
+
+  # The model holds the derates in its checks but not in its clock-to-output arcs, whatever derate
+  # the session sets. Those arcs' delays are scaled here, the late ones by the late derate and the
+  # early ones (the groups with an sdf_cond) by the early one. A uniform derate scales every delay of
+  # a path, so this gives the derated arrival exactly; transitions are not derated.
+  set stream [open $::env(ABSTRACT_MODEL_LIB)]
+  set lines [split [read $stream] \n]
+  close $stream
+  set output 0
+  set arc ""
+  set factor ""
+  set values 0
+  set scaled [dict create late 0 early 0]
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\s*\(} $line]} {
+      set output 0
+    } elseif {[regexp {^\s*direction\s*:\s*output\s*;} $line]} {
+      set output 1
+    } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set arc ""
+      set edge late
+    } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge\s*;} $line]} {
+      set arc edge
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      set edge early
+    } elseif {$output && $arc eq "edge" && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      set factor [expr {$edge eq "late" ? $late : $early}]
+      dict incr scaled $edge
+    } elseif {$factor ne "" && [regexp {^\s*values\s*\(} $line]} {
+      set values 1
+    } elseif {$factor ne "" && [regexp {^\s*\}} $line]} {
+      set factor ""
+    }
+    if {$values} {
+      set parts [split $line \"]
+      for {set index 1} {$index < [llength $parts]} {incr index 2} {
+        lset parts $index [join [lmap value [split [lindex $parts $index] ,] {
+          format %.5f [expr {$value * $factor}]
+        }] ,]
+      }
+      set line [join $parts \"]
+      if {[string first ")" $line] >= 0} {
+        set values 0
+      }
+    }
+    lappend result $line
+  }
+
+  # every clock-to-output arc has a late and an early group, each with a rise and a fall table
+  if {[dict get $scaled late] == 0 || [dict get $scaled late] != [dict get $scaled early]} {
+    puts "ABSTRACT ERROR [dict get $scaled late] late and [dict get $scaled early] early delay tables"
+    exit 1
+  }
+  set stream [open $::env(ABSTRACT_LIB) w]
+  puts -nonewline $stream [join $result \n]
+  close $stream
+  puts "ABSTRACT DERATE late $late on [dict get $scaled late] tables, early $early on [dict get $scaled early] tables"
 }
 puts "ABSTRACT DONE $design $view $corner"
