@@ -175,21 +175,35 @@ handoff-check-gds: $(HANDOFF)/gds/mrc_top.gds $(HANDOFF)/gds/mrc_part.gds
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/gds/mrc_part.gds $(HANDOFF_PART_RESULTS)/6_final.def \
 	  >> $(HANDOFF_CHECKS)/gds.txt || status=1; cat $(HANDOFF_CHECKS)/gds.txt; test $$status -eq 0
 
-# the strip's and the partition's slow models against sessions of the same layouts
-HANDOFF_PORTS = PORTS_CORNER=slow PORTS_PART_NETLIST=$(HANDOFF)/verilog/mrc_part.v \
-  PORTS_PART_SPEF=$(HANDOFF)/spef/mrc_part_slow.spef
-handoff-check-liberty_ports: $(addprefix $(HANDOFF)/,lib/mrc_top_slow.lib lib/mrc_part_slow.lib verilog/mrc_top.v \
-  verilog/mrc_part.v spef/mrc_top_slow.spef spef/mrc_part_slow.spef)
+# Flat timing of the same layouts for the model check, one corner a session, each port from a zero
+# delay at the clock port: the strip with both netlists, the partition alone
+HANDOFF_PORTS_CORNERS = slow fast
+# The limit lies between the largest difference of a model with the derates and the smallest of one
+# without them (runs record "Strip Liberty with the late derate").
+HANDOFF_PORTS_LIMIT = 0.02
+HANDOFF_PORTS = $(HANDOFF_PORTS_CORNERS:%=$(HANDOFF_LOGS)/ports_mrc_top_%.txt) \
+  $(HANDOFF_PORTS_CORNERS:%=$(HANDOFF_LOGS)/ports_mrc_part_%.txt)
+
+$(HANDOFF_LOGS)/ports_mrc_top_%.txt: $(HANDOFF)/verilog/mrc_top.v $(HANDOFF)/verilog/mrc_part.v \
+  $(HANDOFF)/spef/mrc_top_%.spef $(HANDOFF)/spef/mrc_part_%.spef $(HANDOFF_LOGS)/mrc_top.func.model.sdc scripts/liberty_ports.tcl
+	PORTS_ROLE=flat PORTS_CORNER=$* PORTS_SDC=$(word 5,$^) PORTS_TOP_NETLIST=$< PORTS_PART_NETLIST=$(word 2,$^) \
+	  PORTS_TOP_SPEF=$(word 3,$^) PORTS_PART_SPEF=$(word 4,$^) $(HANDOFF_PNR) scripts/liberty_ports.tcl > $@ 2>&1 \
+	  || { mv $@ $@.failed; tail -5 $@.failed; exit 1; }
+
+$(HANDOFF_LOGS)/ports_mrc_part_%.txt: $(HANDOFF)/verilog/mrc_part.v $(HANDOFF)/spef/mrc_part_%.spef \
+  $(HANDOFF_LOGS)/mrc_part.func.model.sdc scripts/liberty_ports.tcl
+	PORTS_ROLE=part PORTS_CORNER=$* PORTS_SDC=$(word 3,$^) PORTS_PART_NETLIST=$< PORTS_PART_SPEF=$(word 2,$^) \
+	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $@ 2>&1 || { mv $@ $@.failed; tail -5 $@.failed; exit 1; }
+
+# every model of both levels at both corners against that flat timing
+handoff-check-liberty_ports: $(foreach level,mrc_top mrc_part,$(HANDOFF_PORTS_CORNERS:%=$(HANDOFF)/lib/$(level)_%.lib)) \
+  $(HANDOFF_PORTS)
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(HANDOFF_PORTS) PORTS_ROLE=flat PORTS_SDC=$(HANDOFF_LOGS)/mrc_top.func.model.sdc \
-	  PORTS_TOP_NETLIST=$(HANDOFF)/verilog/mrc_top.v PORTS_TOP_SPEF=$(HANDOFF)/spef/mrc_top_slow.spef \
-	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_top_slow.txt 2>&1; \
-	$(HANDOFF_PORTS) PORTS_ROLE=part PORTS_SDC=$(HANDOFF_LOGS)/mrc_part.func.model.sdc \
-	  $(HANDOFF_PNR) scripts/liberty_ports.tcl > $(HANDOFF_LOGS)/ports_mrc_part_slow.txt 2>&1; \
-	status=0; for level in mrc_top mrc_part; do \
-	  python3 scripts/liberty_ports.py compare $(HANDOFF)/lib/$${level}_slow.lib $(HANDOFF_LOGS)/ports_$${level}_slow.txt \
-	    || status=1; echo; \
-	done > $(HANDOFF_CHECKS)/liberty_ports.txt; cat $(HANDOFF_CHECKS)/liberty_ports.txt; test $$status -eq 0
+	status=0; for corner in $(HANDOFF_PORTS_CORNERS); do for level in mrc_top mrc_part; do \
+	  python3 scripts/liberty_ports.py compare $(HANDOFF)/lib/$${level}_$$corner.lib $(HANDOFF_LOGS)/ports_$${level}_$$corner.txt \
+	    --limit $(HANDOFF_PORTS_LIMIT) || status=1; echo; \
+	done; done > $(HANDOFF_CHECKS)/liberty_ports.txt; cat $(HANDOFF_CHECKS)/liberty_ports.txt; \
+	grep '^largest difference' $(HANDOFF_CHECKS)/liberty_ports.txt; test $$status -eq 0
 
 # Each flow keeps a copy of the constraints that it read, 1_2_yosys.sdc, which must equal this
 # tree's file: the partition's budgets, and the top's flow constraints, which read the strip's own
@@ -212,10 +226,12 @@ handoff-check-constraints:
 
 # The checks on bad inputs, each of which must fail as named: pin orders with two pairs swapped and
 # one remote pin over the wrong partition pin, the partition's LEF with its supply on TopMetal1, the
-# flow's partition view written with the scan controls free, the partition's GDS as the strip's, and
-# the top's copy of its constraints against the partition's.
-.PHONY: handoff-bad handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad handoff-constraints-bad
-handoff-bad: handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-gds-bad handoff-constraints-bad
+# flow's partition view written with the scan controls free, the strip's slow model as the layout
+# program writes it, without the derates in its delay arcs, the partition's GDS as the strip's, and the
+# top's copy of its constraints against the partition's.
+.PHONY: handoff-bad handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-ports-bad handoff-gds-bad \
+  handoff-constraints-bad
+handoff-bad: handoff-pins-bad handoff-lef-bad handoff-liberty-bad handoff-ports-bad handoff-gds-bad handoff-constraints-bad
 
 handoff-pins-bad: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -238,6 +254,13 @@ handoff-liberty-bad:
 	python3 scripts/liberty_ports.py constant $(HANDOFF_PART_ABSTRACT)/mrc_part_slow.lib $(HANDOFF_PART_ABSTRACT)/slow.log \
 	  scan_en test_mode > $(HANDOFF_BAD)/scan_constants.txt; status=$$?; cat $(HANDOFF_BAD)/scan_constants.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL .*pin scan_en has arcs' $(HANDOFF_BAD)/scan_constants.txt
+
+handoff-ports-bad: $(HANDOFF_LOGS)/mrc_top_slow.model.lib $(HANDOFF_LOGS)/ports_mrc_top_slow.txt
+	mkdir -p $(HANDOFF_BAD)
+	python3 scripts/liberty_ports.py compare $^ --limit $(HANDOFF_PORTS_LIMIT) > $(HANDOFF_BAD)/liberty_ports.txt; \
+	  status=$$?; cat $(HANDOFF_BAD)/liberty_ports.txt; test $$status -ne 0 \
+	  && grep -q '^FAIL mrc_top_slow cfg_ready max: Liberty [0-9.]* ns, flat [0-9.]* ns, difference -0\.2' $(HANDOFF_BAD)/liberty_ports.txt \
+	  && grep -q '^FAIL mrc_top_slow out_data\[[0-9]*\] min: .* difference +0\.' $(HANDOFF_BAD)/liberty_ports.txt
 
 handoff-gds-bad: $(HANDOFF)/gds/mrc_part.gds
 	mkdir -p $(HANDOFF_BAD)

@@ -1,7 +1,8 @@
-"""usage: liberty_ports.py compare LIBERTY PORTS [--load PF] > TABLE
+"""usage: liberty_ports.py compare LIBERTY PORTS --limit NS [--load PF] > TABLE
        liberty_ports.py constant LIBERTY LOG PORT...
-compare sets each input's setup and each output's delay in a timing model beside the same figure
-from a session of scripts/liberty_ports.tcl, the period less the port's slack, grouped by bus.
+compare sets each input's setup and hold and each output's latest and earliest delay in a timing
+model beside the same figures from a session of scripts/liberty_ports.tcl, grouped by bus, and
+fails where a bit's difference exceeds the limit.
 constant passes where each named port has no timing group in the model and the model's session
 log shows the port at 0 by case analysis.
 """
@@ -11,6 +12,8 @@ from collections import defaultdict
 
 PORT = re.compile(r'^PORT (\S+) (input|output|inout) (-?\d+\.\d+|none) (-?\d+\.\d+|none)$')
 HEAD = re.compile(r'^PORTS ROLE (flat|part) CORNER (\w+) PERIOD (-?\d+\.\d+)$')
+FIGURES = {'input': ('setup', 'hold'), 'output': ('max', 'min')}
+WORST = {'setup': max, 'hold': max, 'max': max, 'min': min}
 
 
 class Group:
@@ -115,23 +118,28 @@ def model_figures(path, load):
         direction = pin.attributes.get('direction')
         # the model's own pin capacitance counts into its output load
         query['total_output_net_capacitance'] = load + float(pin.attributes.get('capacitance', 0))
-        worst = None
+        values = {figure: [] for figure in FIGURES[direction]} if direction in FIGURES else {}
         for timing in pin.groups:
             if timing.kind != 'timing' or timing.attributes.get('related_pin') != 'clk':
                 continue
             kind = timing.attributes.get('timing_type')
-            if direction == 'input' and kind == 'setup_rising':
+            # a reader takes the latest and earliest of all arcs, early groups included
+            if direction == 'input' and kind in ('setup_rising', 'hold_rising'):
                 names = ('rise_constraint', 'fall_constraint')
-            elif direction == 'output' and kind == 'rising_edge' and 'sdf_cond' not in timing.attributes:
+                targets = [kind.split('_')[0]]
+            elif direction == 'output' and kind == 'rising_edge':
                 names = ('cell_rise', 'cell_fall')
+                targets = ['max', 'min']
             else:
                 continue
             for table in timing.groups:
                 if table.kind in names:
                     value = lookup(table, templates, query)
-                    worst = value if worst is None else max(worst, value)
-        figures[pin.name] = (direction, worst)
-    return figures
+                    for target in targets:
+                        values[target].append(value)
+        figures[pin.name] = (direction, {figure: (WORST[figure](found) if found else None)
+                                         for figure, found in values.items()})
+    return library.name, figures
 
 
 def session_figures(path):
@@ -145,7 +153,7 @@ def session_figures(path):
             match = PORT.match(line)
             if not match:
                 raise ValueError(f'{path}:{number}: unparsed line: {line}')
-            figures[match.group(1)] = (match.group(2), match.group(3))
+            figures[match.group(1)] = (match.group(2), match.group(3), match.group(4))
         elif line.startswith('PORTS ERROR'):
             raise ValueError(f'{path}: {line}')
         elif line.startswith('PORTS '):
@@ -160,8 +168,19 @@ def session_figures(path):
     if head is None or not done:
         raise ValueError(f'{path}: the session did not finish')
     period = float(head.group(3))
-    return {port: (direction, None if slack == 'none' else period - float(slack))
-            for port, (direction, slack) in figures.items()}
+
+    # with zero port delays and no uncertainty, setup and the latest output are the period less the
+    # setup slack, hold is the hold slack negated and the earliest output is the hold slack
+    result = {}
+    for port, (direction, setup, hold) in figures.items():
+        late = None if setup == 'none' else float(setup)
+        early = None if hold == 'none' else float(hold)
+        if direction == 'input':
+            values = {'setup': None if late is None else period - late, 'hold': None if early is None else -early}
+        else:
+            values = {'max': None if late is None else period - late, 'min': early}
+        result[port] = (direction, values)
+    return head.group(2), result
 
 
 def bus(port):
@@ -170,54 +189,83 @@ def bus(port):
 
 def compare(arguments):
     load = 0.02
-    if '--load' in arguments:
-        at = arguments.index('--load')
-        load = float(arguments[at + 1])
-        del arguments[at:at + 2]
+    limit = None
+    for option in ('--load', '--limit'):
+        if option in arguments:
+            at = arguments.index(option)
+            value = float(arguments[at + 1])
+            del arguments[at:at + 2]
+            if option == '--load':
+                load = value
+            else:
+                limit = value
+    if limit is None or len(arguments) != 2:
+        print('FAIL compare needs LIBERTY PORTS --limit NS')
+        return 1
     model_path, session_path = arguments
     problems = []
     try:
-        model = model_figures(model_path, load)
-        session = session_figures(session_path)
+        library, model = model_figures(model_path, load)
+        corner, session = session_figures(session_path)
     except (OSError, ValueError, KeyError) as error:
         print(f'FAIL {error}')
         return 1
+    if not library.endswith(f'_{corner}'):
+        problems.append(f'library {library} is not of the session\'s corner {corner}')
     groups = defaultdict(list)
     for port in sorted(set(model) | set(session)):
         if port == 'clk':
             continue
         if port not in model or port not in session:
-            problems.append(f'port {port} stands in only one of the model and the session')
+            problems.append(f'port {port} stands in only one of the Liberty and the flat session')
             continue
-        direction, model_value = model[port]
-        _, session_value = session[port]
-        if (model_value is None) != (session_value is None):
-            side = 'the model' if model_value is None else 'the session'
-            problems.append(f'port {port}: {side} has no path')
-        groups[(direction, bus(port))].append((port, model_value, session_value))
+        direction, model_values = model[port]
+        _, session_values = session[port]
+        for figure in FIGURES.get(direction, ()):
+            model_value = model_values.get(figure)
+            session_value = session_values.get(figure)
+            if (model_value is None) != (session_value is None):
+                side = 'the Liberty' if model_value is None else 'flat timing'
+                problems.append(f'port {port} {figure}: {side} has no path')
+            groups[(direction, FIGURES[direction].index(figure), bus(port))].append(
+                (port, figure, model_value, session_value))
 
-    print(f'model {model_path}, session {session_path}, load {load} pF, ideal input and clock edges')
-    print(f"{'group':18} {'dir':6} {'bits':>4} {'figure':6} {'model':>8} {'session':>8} {'difference':>21} {'ratio':>6}")
-    for (direction, name), rows in sorted(groups.items()):
-        figure = 'setup' if direction == 'input' else 'delay'
-        timed = [(model_value, session_value) for _, model_value, session_value in rows
+    print(f'{library}: Liberty {model_path} against flat timing {session_path}, corner {corner}, '
+          f'load {load} pF, ideal input and clock edges, limit {limit:.4f} ns')
+    print(f"{'group':18} {'dir':6} {'bits':>4} {'figure':6} {'liberty':>8} {'flat':>8} "
+          f"{'difference':>21} {'largest':>8}")
+    largest = None
+    for (direction, _, name), rows in sorted(groups.items()):
+        figure = rows[0][1]
+        timed = [(port, model_value, session_value) for port, _, model_value, session_value in rows
                  if model_value is not None and session_value is not None]
         if not timed:
-            print(f'{name:18} {direction:6} {len(rows):>4} {figure:6} {"none":>8} {"none":>8} {"-":>21} {"-":>6}')
+            print(f'{name:18} {direction:6} {len(rows):>4} {figure:6} {"none":>8} {"none":>8} {"-":>21} {"-":>8}')
             continue
-        differences = [model_value - session_value for model_value, session_value in timed]
-        spread = f'{min(differences):+.4f} to {max(differences):+.4f}'
-        model_worst = max(m for m, _ in timed)
-        session_worst = max(s for _, s in timed)
-        ratio = f'{session_worst / model_worst:.3f}' if direction == 'output' and model_worst > 0 else '-'
+        differences = [(model_value - session_value, port, model_value, session_value)
+                       for port, model_value, session_value in timed]
+        spread = f'{min(differences)[0]:+.4f} to {max(differences)[0]:+.4f}'
+        worst = max(differences, key=lambda item: abs(item[0]))
+        model_worst = WORST[figure](m for _, m, _ in timed)
+        session_worst = WORST[figure](s for _, _, s in timed)
         print(f'{name:18} {direction:6} {len(rows):>4} {figure:6} {model_worst:8.4f} '
-              f'{session_worst:8.4f} {spread:>21} {ratio:>6}')
+              f'{session_worst:8.4f} {spread:>21} {worst[0]:+8.4f}')
+        if largest is None or abs(worst[0]) > abs(largest[0][0]):
+            largest = (worst, figure)
+        if abs(worst[0]) > limit:
+            difference, port, model_value, session_value = worst
+            problems.append(f'{library} {port} {figure}: Liberty {model_value:.4f} ns, flat {session_value:.4f} ns, '
+                            f'difference {difference:+.4f} ns beyond {limit:.4f} ns')
     print()
-    print('model and session give the worst bit of each group; the difference is the model less the '
-          'session, bit by bit, so a negative one is an optimistic model; ratio is session over model for the worst delays')
+    print('liberty and flat give the worst bit of each group, the latest setup, hold and delay and the earliest '
+          'minimum delay; the difference is the Liberty less flat timing, bit by bit, and largest is the one '
+          'furthest from zero')
+    if largest is not None:
+        (difference, port, _, _), figure = largest
+        print(f'largest difference {library}: {difference:+.4f} ns, {port} {figure}, limit {limit:.4f} ns')
     for line in problems:
         print(f'FAIL {line}')
-    if problems or not groups:
+    if problems or largest is None:
         print(f'liberty ports: FAIL, {len(problems)} faults')
         return 1
     print('liberty ports: PASS')
