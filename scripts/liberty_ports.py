@@ -1,8 +1,10 @@
 """usage: liberty_ports.py compare LIBERTY PORTS --limit NS [--load PF] > TABLE
        liberty_ports.py constant LIBERTY LOG PORT...
+       liberty_ports.py table BEFORE AFTER > RST
 compare sets each input's setup and hold and each output's latest and earliest delay in a timing
 model beside the same figures from a session of scripts/liberty_ports.tcl, grouped by bus, and
 fails where a bit's difference exceeds the limit.
+table sets two reports of compare side by side as reStructuredText, a table for each library.
 constant passes where each named port has no timing group in the model and the model's session
 log shows the port at 0 by case analysis.
 """
@@ -311,7 +313,67 @@ def constant(arguments):
     return 0
 
 
+ROW = re.compile(r'^(\S+) +(input|output) +(\d+) (setup|hold|max|min) +(-?\d+\.\d+) +(-?\d+\.\d+) +'
+                 r'[-+]\d+\.\d+ to [-+]\d+\.\d+ +([-+]\d+\.\d+)$')
+TITLE = re.compile(r'^(\w+): Liberty \S+ against flat timing \S+, corner (\w+),')
+
+
+def report_rows(path):
+    tables = {}
+    library = None
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip('\n')
+            title = TITLE.match(line)
+            if title:
+                library = title.group(1)
+                tables[library] = {}
+            elif library and ROW.match(line):
+                group, direction, bits, figure, model, flat, largest = ROW.match(line).groups()
+                tables[library][(group, figure)] = (direction, bits, flat, model, largest)
+    if not tables:
+        raise ValueError(f'{path}: no table')
+    return tables
+
+
+def table(arguments):
+    before_path, after_path = arguments
+    try:
+        before = report_rows(before_path)
+        after = report_rows(after_path)
+    except (OSError, ValueError) as error:
+        print(f'FAIL {error}', file=sys.stderr)
+        return 1
+    if set(before) != set(after):
+        print('FAIL the reports hold different libraries', file=sys.stderr)
+        return 1
+    heads = ('group', 'dir', 'bits', 'figure', 'flat', 'Liberty before', 'Liberty after', 'difference before',
+             'difference after')
+    for library in after:
+        rows = []
+        for key, (direction, bits, flat, model, largest) in after[library].items():
+            if key not in before[library] or before[library][key][2] != flat:
+                print(f'FAIL {library} {key[0]} {key[1]}: flat figure differs or is missing', file=sys.stderr)
+                return 1
+            old = before[library][key]
+            rows.append((key[0], direction, bits, key[1], flat, old[3], model, old[4], largest))
+        widths = [max(len(head), *(len(row[index]) for row in rows)) for index, head in enumerate(heads)]
+        rule = ' '.join('=' * width for width in widths)
+        print(f'.. table:: {library}, in ns, with the difference of the bit furthest from flat timing')
+        print()
+        print(f'   {rule}')
+        print('   ' + ' '.join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
+        print(f'   {rule}')
+        for row in rows:
+            print('   ' + ' '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        print(f'   {rule}')
+        print()
+    return 0
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == 'table':
+        return table(sys.argv[2:])
     if len(sys.argv) >= 4 and sys.argv[1] == 'compare':
         return compare(sys.argv[2:])
     if len(sys.argv) >= 5 and sys.argv[1] == 'constant':
