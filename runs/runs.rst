@@ -267,6 +267,8 @@ Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
 Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
                                      top-extra-2, part-remote, top-32, top-34
+Strip Liberty with the late derate   derate-probe, strip-liberty-0,
+                                     strip-liberty-1, strip-liberty-bad
 ==================================== ==========================================
 
 Later runs
