@@ -140,8 +140,8 @@ wire-delay:
 
 -include flow/mrc_top/top.mk
 -include flow/checks.mk
--include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/handoff.mk
 
 # Every level from the sources to GDS as release 1.0, then the ECO of release 1.1, the whole sign-off
 # of each level of the release, and the project's own checks on its layouts, the strict antenna check

@@ -9,6 +9,14 @@ ECO1_PATCHES = eco/mrc_wstore.patch eco/mrc_tb_cases.patch eco/bench.patch
 ECO1_PART_SOURCES = $(PART_SOURCES:rtl/%=$(ECO1_SOURCES)/rtl/%)
 ECO1_COPIED = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/*/*.mem))
 
+# the hand-off views of release 1.1, from the ECO's layouts, with release 1.0's pin orders
+HANDOFF_PART_RESULTS ?= $(ECO1_PART)/results
+HANDOFF_TOP_RESULTS ?= $(ECO1)/mrc_top/results/ihp-sg13g2/mrc_top/base
+HANDOFF_PART_SPEF_DIR ?= $(ECO1_PART)/spef
+HANDOFF_TOP_SPEF_DIR ?= $(ECO1)/spef/mrc_top
+HANDOFF_REFERENCE_TOP_DEF ?= $(ECO1_START)/mrc_top.def
+HANDOFF_REFERENCE_PART_DEF ?= $(ECO1_START)/mrc_part.def
+
 # a stage of the ECO, redone when the content of its inputs differs from its last run:
 # $(call eco1_stage,name,input files,commands)
 define eco1_stage
@@ -96,7 +104,7 @@ eco1-equiv-part: eco1-sources
 
 eco1-equiv-bad: eco1-sources
 	! $(MAKE) --no-print-directory eco1-equiv-run ECO1_EQUIV_DIR=$(ECO1)/equiv_bad ECO1_EQUIV_DB=$(ECO1_PART)/results/6_0_release.odb
-	grep -q 'Verdict: NOT EQUIVALENT' $(ECO1)/equiv_bad/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1)/equiv_bad/run.log
 
 eco1-equiv-run:
 	$(call equiv_check,mrc_part,$(shell realpath -m $(ECO1_EQUIV_DIR)),$(shell realpath -m $(ECO1_EQUIV_DB)),$(abspath $(sort $(wildcard $(ECO1_SOURCES)/rtl/*.v))),,$(PART_EQUIV_LIBS),)
@@ -158,3 +166,14 @@ check-top-unchanged-bad:
 
 check-top-unchanged-run:
 	$(call eco1_same_def,$(ECO1_START)/mrc_top.def,$(ECO1_SAME_FINAL),$(ECO1_SAME_REPORT))
+
+# the ECO's layouts and their extraction, for the hand-off
+$(addprefix $(ECO1_PART)/results/6_final.,odb def gds) $(addprefix $(ECO1_TOP_RESULTS)/6_final.,odb def gds) &:
+	$(MAKE) --no-print-directory eco1
+
+$(addprefix $(ECO1_PART)/spef/,slow.spef typ.spef fast.spef) &: $(ECO1_PART)/results/6_final.def
+	$(MAKE) --no-print-directory eco1-abstract
+
+$(addprefix $(ECO1)/spef/mrc_top/,slow.spef typ.spef fast.spef) &: $(ECO1_TOP_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory extract-top EXTRACT_TOP_RESULTS=$(ECO1_TOP_RESULTS) EXTRACT_TOP_DIR=$(ECO1)/spef/mrc_top \
+	  EXTRACT_PART_VIEWS=$(ECO1_PART)/abstract

@@ -133,7 +133,7 @@ $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt &: $(HANDOFF_TOP_RESULTS)/6_
 	  || { rm -f $(@D)/north.txt $(@D)/south.txt; exit 1; }
 
 # Checks of the views, each of which writes checks/NAME.txt ending in its verdict.
-HANDOFF_CHECK_NAMES = pin_orders supply_pins scan_constants gds liberty_ports constraints
+HANDOFF_CHECK_NAMES = pin_orders pin_orders_reference supply_pins scan_constants gds liberty_ports constraints
 .PHONY: $(HANDOFF_CHECK_NAMES:%=handoff-check-%)
 handoff-checks: $(HANDOFF_CHECK_NAMES:%=handoff-check-%)
 
@@ -141,6 +141,29 @@ handoff-check-pin_orders: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
 	@mkdir -p $(HANDOFF_CHECKS)
 	python3 scripts/check_pin_orders.py doc/integration.rst $^ > $(HANDOFF_CHECKS)/pin_orders.txt; \
 	  status=$$?; cat $(HANDOFF_CHECKS)/pin_orders.txt; test $$status -eq 0
+
+# The pin orders must equal those of the reference layouts, the release that the views replace:
+# $(call handoff_pins_reference,north file,south file,report)
+HANDOFF_REFERENCE_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+HANDOFF_REFERENCE_PART_DEF ?= $(PART_RESULTS)/6_final.def
+define handoff_pins_reference
+	mkdir -p $(HANDOFF_LOGS)/reference_pins && \
+	python3 scripts/pin_orders.py $(HANDOFF_REFERENCE_TOP_DEF) $(HANDOFF_REFERENCE_PART_DEF) $(HANDOFF_LOGS)/reference_pins \
+	  || { echo "FAIL no pin orders of $(HANDOFF_REFERENCE_TOP_DEF)" > $(3); exit 1; }; \
+	status=0; for pair in north:$(1) south:$(2); do \
+	  edge=$${pair%%:*}; file=$${pair#*:}; \
+	  if cmp -s $(HANDOFF_LOGS)/reference_pins/$$edge.txt $$file; then \
+	    echo "PASS $$file equals the $$edge edge of $(HANDOFF_REFERENCE_TOP_DEF)"; \
+	  else echo "FAIL $$file differs from the $$edge edge of $(HANDOFF_REFERENCE_TOP_DEF)"; status=1; fi; \
+	done > $(3); \
+	if [ $$status -eq 0 ]; then echo "pin orders against the reference: PASS" >> $(3); \
+	else echo "pin orders against the reference: FAIL" >> $(3); fi; \
+	cat $(3); test $$status -eq 0
+endef
+
+handoff-check-pin_orders_reference: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_pins_reference,$(HANDOFF)/pins/north.txt,$(HANDOFF)/pins/south.txt,$(HANDOFF_CHECKS)/pin_orders_reference.txt)
 
 # Each supply pin of the strip must hold a TopMetal2 strap over the strip's whole width, a RECT
 # from x 0 to the width of SIZE among the pin's TopMetal2 shapes: $(call handoff_supply_pins,LEF,report)
@@ -242,6 +265,8 @@ handoff-pins-bad: $(HANDOFF)/pins/north.txt $(HANDOFF)/pins/south.txt
 	  && grep -q '^FAIL north [0-9]*: rem_ready\[5\], the notes give rem_valid\[5\]' $(HANDOFF_BAD)/pin_orders.txt \
 	  && grep -q '^FAIL north [0-9]*: rem_data\[360\] stands above u_part2/rem_data\[41\]' $(HANDOFF_BAD)/pin_orders.txt \
 	  && grep -q '^FAIL south [0-9]*: out_ready, the notes give out_valid' $(HANDOFF_BAD)/pin_orders.txt
+	! ( $(call handoff_pins_reference,$(HANDOFF_BAD)/north.txt,$(HANDOFF_BAD)/south.txt,$(HANDOFF_BAD)/pin_orders_reference.txt) )
+	grep -q '^FAIL .*north.txt differs from the north edge' $(HANDOFF_BAD)/pin_orders_reference.txt
 
 handoff-lef-bad: $(HANDOFF)/lef/mrc_part.lef
 	mkdir -p $(HANDOFF_BAD)
