@@ -265,3 +265,21 @@ their fixes are below, with the run that shows each result.
        paths between the partitions and the top, but not on the worst path, so it was not taken.
      - Runs cts-a to cts-c, top-26 and top-34 (runs "Closure of both levels"), trunk-base and trunk-1 to
        trunk-3 (runs "Top clock trunk")
+   * - I10
+     - A partition whose joined remotes were all dropped by the alignment check kept the weights that it had
+       prefetched before the drops, made no prefetch while empty, and combined them into its first RB after the
+       next join. Found by reading the RTL of release 1.0.
+     - high
+     - The weight store clears a remote's prefetched weights on a drop as well as on a new enable. Release 1.1
+       makes the change as a functional ECO on the finished partition of release 1.0: four gates, every other
+       cell in its place, and the strip's database unchanged.
+     - The tags run, extended to a rejoin of the emptied partition, fails on release 1.0 (24 REs) and passes on
+       release 1.1 (runs "Partition emptied by drops"); the ECO's netlist is EQUIVALENT to the patched RTL,
+       and sign-off of the ECO passes at the partition (runs "Release 1.1 weight-store ECO")
+   * - I11
+     - The hand-off timing models stated their clock-to-output arcs without the 5% late and early derates of
+       the data, so the strip's outputs read up to 0.24 ns early at the slow corner (cfg_ready).
+     - medium
+     - The model sessions scale the output arcs by the constraints' derates, and the check of the models
+       against flat timing covers both corners and every port group, with a limit of 0.02 ns.
+     - make handoff and make handoff-bad (runs "Strip Liberty with the late derate")

@@ -5,14 +5,20 @@ Konin-MRC is delivered as one hard block, a strip that is placed between the FFT
 uplink framer to the south. It contains four instances of the hardened partition mrc_part and the top logic
 mrc_top, and it has one clock and one reset. These notes give what is needed to place, connect and time the
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
-specification*, section Floorplan. Every figure below names the run that made it. The release layouts are those
-of commit c468e58.
+specification*, section Floorplan. Every figure below names the run that made it.
+
+Release 1.1 is the design as delivered. Its strip is the database of release 1.0 (the layouts of commit c468e58)
+unchanged, and its partition is release 1.0's finished partition with a functional ECO of four gates, which clears
+a remote's prefetched weights when the alignment check drops it (runs record "Release 1.1 weight-store ECO"). The
+partition's pins, pin shapes, outline, LEF, grid and clock tree are those of release 1.0, so a floorplan made for
+release 1.0 takes release 1.1 unchanged. The timing figures below are of release 1.1, and they equal release 1.0's
+to the figures given unless a row says otherwise.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into build/handoff/, from the databases that sign-off
-judged, and writes build/handoff/manifest.txt with the commit and each file's size and SHA-256. Nothing it builds is
+``make handoff`` builds every view of release 1.1 from a clean checkout into build/handoff/, from the databases
+that sign-off judged (release 1.0's strip and the partition after its ECO), and writes build/handoff/manifest.txt with the commit and each file's size and SHA-256. Nothing it builds is
 committed.
 
 ============ ==================================================================== ===========================
@@ -39,7 +45,14 @@ pin orders   north (FFT block) and south (framer) pins with layer, centre and   
 The extraction per corner reads the final DEF in OpenROAD with the platform's rules and the technology LEF's cut
 resistance, and scales the capacitance to 1.12 of nominal at the slow corner and 0.88 at the fast one, with
 nominal resistance. The pin-order files are compared with the orders of this document by
-``scripts/check_pin_orders.py``, which fails on any difference.
+``scripts/check_pin_orders.py``, which fails on any difference, and with the pin orders of release 1.0's final
+DEFs, which they must equal.
+
+Both levels' Liberty carry the derates of the constraints, 5% late and 5% early, in their checks and in their
+clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing. Each port
+group's Liberty figure lies within 0.02 ns of flat timing of the same layouts at the slow and the fast corner,
+which ``make handoff`` checks (runs record "Strip Liberty with the late derate"). The views of release 1.0 gave the
+output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
 -------------------
@@ -236,26 +249,24 @@ worst setup, shift             0.000          u_part3/clk, where the lockup latc
 ============================== ============== =========================================
 
 Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,923 of the
-figures, since the top uses less than its share of the budget on most ports and more on a few. The strip's
-Liberty states the output delays without the 5% late derate of the data, so at the slow corner its outputs read
-about 5% earlier than flat timing finds them (runs, "Hand-off views").
+figures, since the top uses less than its share of the budget on most ports and more on a few. The figures are of
+release 1.1 (``make checks-own-eco1``) and equal release 1.0's.
 
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the mutants check
-alone, and the items below stay open.
+The partition of release 1.1 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
+mutants check alone, and the items below stay open.
 
 * Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
   signoff/pending gives each with its reason.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
   reset run covers it.
-* A partition whose joined remotes are all dropped by the alignment check keeps the weights that it prefetched
-  before the drops and would combine them into the first RB after its next join. This follows from the RTL, and
-  no run covers it. A remote that REMOTE_EN enables again has its prefetched weights cleared.
-* The strip's timing model gives its output delays without the 5% late derate of the data, about 5% earlier than
-  flat timing at the slow corner (0.24 ns at most, on cfg_ready, on the release layouts). Time the strip's outputs with
-  that derate.
+* In a partition that keeps a joined remote, a drop clears the dropped remote's prefetched weights, so the RB that
+  starts after the drop combines that remote with weight 0. If that RB's weights were read before the drop, its
+  power, sent to the top at the read, still holds the dropped remote's weight power, where *Konin-MRC interface*,
+  section Channel estimation, gives weight and power as 0 once the valid bit is clear. The REs of that RB lie in
+  the range that the bench leaves unchecked around a drop. This follows from the RTL, and no run checks it.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
   passed in a run of their own on the release top (run top-extra-2, runs record "Full sign-off runs").

@@ -90,7 +90,10 @@ Partition units
        cycles apart. The weights of RB b+1 are read during RB b together with their power, which is summed over the
        local remotes and sent on pwr_* 14 to 16 edges after the align_go of RB b's first RE. A valid bit per
        remote and carrier holds weight and power at zero, as *Konin-MRC interface*, section Channel estimation,
-       defines. A write of RB 0 sets a pending bit, which becomes the valid bit when RB 0 is next read.
+       defines. A write of RB 0 sets a pending bit, which becomes the valid bit when RB 0 is next read. A drop or
+       a new enable of a remote clears its prefetched weights, since an empty partition makes no prefetch before
+       the first RB of its next join. Release 1.0 cleared them on a new enable alone, and release 1.1 adds the
+       drop as an ECO on the finished partition (runs record "Release 1.1 weight-store ECO").
    * - mrc_part_cfg
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables

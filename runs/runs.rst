@@ -143,6 +143,9 @@ top   trunk-3        n/r     5172.96 sign-off     +0.014 0       0.386 / 0.107  
 top   top-35         n/r     5172.96 sign-off     +0.103 0       0.312 / 0.102         n/r      0   327,819
 top   top-36         n/r     5172.96 sign-off     +0.106 0       0.365 / 0.096         n/r      0   327,617
 top   top-38         15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097         n/r      0   336,020
+part  eco1-part      21,457  1270.56 finished     +0.057 0       0.251 / 0.104         n/a      0   440,750
+part  eco1-part      21,457  1270.56 sign-off     +0.057 0       0.274 / 0.104         n/a      0   440,750
+top   eco1-top       15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097         n/a      0   336,020
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -175,6 +178,12 @@ IR drop                  0.046%                       0.32%
 The top's setup of 0.000 ns in scan shift is the lockup latches, which borrow to the end of their open phase. The
 kit's extra DRC rules at the top ran in run top-extra-2 and passed. part-remote and top-34 are the layouts of commit
 8b06cf2, judged in full before the weight store's fix, and their rows give the figures of those sign-off runs.
+
+Release 1.1 is release 1.0's layouts with the functional ECO of runs eco1-part and eco1-top (runs record "Release
+1.1 weight-store ECO"). The finished row of eco1-part gives the readings of the ECO's timing rounds, on the ECO's
+own extraction, and the netlist column the patched RTL as synthesized. The ECO routes incrementally, so it has no
+overflow figure. eco1-top is release 1.0's strip database unchanged, with its GDS merged again with the changed
+partition.
 
 Sources and gaps
 ----------------
@@ -225,6 +234,10 @@ antenna-1          both  GDS of commit 8b06cf2                     Strict antenn
 top-extra-1,       top   extra DRC rules on top-34 and top-38      Full sign-off runs
 top-extra-2
 trunk-base         top   clock derates on top-34                   Top clock trunk
+so_eco_part_q,     both  bench, frozen and mutants of the ECO's    Release 1.1 weight-store ECO
+so_eco_top_q             configurations
+eco1-equiv,        part  ECO netlist and release 1.0's netlist     Release 1.1 weight-store ECO
+eco1-equiv-bad           against the patched RTL
 ================== ===== ========================================= ============================================
 
 The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
@@ -269,6 +282,8 @@ Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
                                      top-extra-2, part-remote, top-32, top-34
 Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
+Release 1.1 weight-store ECO         eco1-part, eco1-top, so_eco_part_q,
+                                     so_eco_top_q, eco1-equiv, eco1-equiv-bad
 ==================================== ==========================================
 
 Later runs

@@ -13,6 +13,20 @@ mrc_part,setup_slack_ns,0.057249
 mrc_part,synth_cells,21473
 mrc_part,timed_endpoints,16244
 mrc_part,wire_length_um,1.3979e+06
+mrc_part_eco1,bench_carrier_re_per_kcycle,125
+mrc_part_eco1,bench_max_latency_cycles,13
+mrc_part_eco1,cell_area_um2,440750
+mrc_part_eco1,core_area_um2,1.38379e+06
+mrc_part_eco1,die_area_um2,1.39762e+06
+mrc_part_eco1,excepted_endpoints,0
+mrc_part_eco1,exceptions,3
+mrc_part_eco1,hold_slack_ns,0.045401
+mrc_part_eco1,period_ns,6.5104
+mrc_part_eco1,power_mw,36.4176
+mrc_part_eco1,setup_slack_ns,0.057249
+mrc_part_eco1,synth_cells,21457
+mrc_part_eco1,timed_endpoints,16244
+mrc_part_eco1,wire_length_um,1.3992e+06
 mrc_top,bench_carrier_re_per_kcycle,125
 mrc_top,bench_max_latency_cycles,13
 mrc_top,cell_area_um2,336020
@@ -27,3 +41,17 @@ mrc_top,setup_slack_ns,0
 mrc_top,synth_cells,15937
 mrc_top,timed_endpoints,9914
 mrc_top,wire_length_um,2.34594e+06
+mrc_top_eco1,bench_carrier_re_per_kcycle,125
+mrc_top_eco1,bench_max_latency_cycles,13
+mrc_top_eco1,cell_area_um2,336020
+mrc_top_eco1,core_area_um2,6.60918e+06
+mrc_top_eco1,die_area_um2,6.61787e+06
+mrc_top_eco1,excepted_endpoints,0
+mrc_top_eco1,exceptions,4
+mrc_top_eco1,hold_slack_ns,0.096994
+mrc_top_eco1,period_ns,6.5104
+mrc_top_eco1,power_mw,171.637
+mrc_top_eco1,setup_slack_ns,0
+mrc_top_eco1,synth_cells,15937
+mrc_top_eco1,timed_endpoints,9914
+mrc_top_eco1,wire_length_um,2.34594e+06

@@ -32,7 +32,7 @@ flow's extraction had predicted at the same +0.057 ns. part-keep and top-38 were
 runs/signoff.csv. The top's setup figure of 0.000 ns in the csv is scan shift, where the lockup latches borrow.
 
 A clean checkout of commit c468e58 ran ``make signoff`` before the figures were recorded. Its top failed the
-record check against the csv of release 1.0 (cell area 336,020 um2 against 327,546) and its strict antenna check
+record check against the csv of commit 8b06cf2 (cell area 336,020 um2 against 327,546) and its strict antenna check
 stopped on a report path taken from the layout's folder (fixed in 95a43d0), so a clean checkout of 8c1f181 ran it
 again. There the partition gave SIGNOFF PASS with 29 checks, and the top passed 29 checks but failed mutants,
 because the sign-off command could not start its own bench script ("Text file busy"). The mutants check run alone
@@ -48,7 +48,7 @@ made outside the repository by ``sed 's/^extra_rules = false/extra_rules = true/
 =================== ======================= ================================================ =====================
 run                 layout                  verdict                                          time
 =================== ======================= ================================================ =====================
-top-extra-1         top-34 (release 1.0)    drc PASS, 3 of 3 items                           59 min
+top-extra-1         top-34 (8b06cf2)        drc PASS, 3 of 3 items                           59 min
 top-extra-2         top-38                  drc PASS, 3 of 3 items                           69 min
 =================== ======================= ================================================ =====================
 
@@ -58,11 +58,12 @@ vias near its south edge were cut off. The partition's own GDS holds those polyg
 0.144 um2 of the rule), the partition's run with the extra rules passes them, and the drc check does not count
 markers inside a black box. In top-extra-2 no deck wrote any marker.
 
-Release 1.0 runs
-----------------
+Runs of commit 8b06cf2
+----------------------
 
-These runs judged the release layouts, which a clean checkout of commit 8b06cf2 rebuilds exactly: the DEF of
-each level from the continuous-integration run of that commit had the same SHA-256 as the one judged.
+These runs judged the layouts of commit 8b06cf2, the first candidate for release 1.0, which a clean checkout of
+that commit rebuilds exactly: the DEF of each level from the continuous-integration run of that commit had the
+same SHA-256 as the one judged. Release 1.0 itself is the layouts of commit c468e58 (part-keep and top-38 above).
 
 =================== ======================= ================================================ =====================
 run                 layout                  verdict                                          figures
@@ -78,9 +79,10 @@ top-34, full        top-34                  SIGNOFF OPEN, 29 checks passed; muta
                                                                                              IR 0.56%, 170.0 mW
 =================== ======================= ================================================ =====================
 
-Both release runs were made with --record, which wrote runs/signoff.csv. The top's setup figure of 0.000 ns is
+The runs of part-remote and top-34 were made with --record, which wrote runs/signoff.csv. The top's setup figure of 0.000 ns is
 scan shift, where the lockup latches borrow to the end of their open phase; the functional mode has +0.065 ns.
-The clean-checkout run of ``make signoff`` and the partition's --release run are given in the README.
+The clean-checkout run of ``make signoff`` of that commit and the partition's --release run were given in the
+README of that time.
 
 First runs
 ----------
