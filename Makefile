@@ -145,14 +145,16 @@ wire-delay:
 
 # Every level from the sources to GDS as release 1.0, then the ECO of release 1.1, the whole sign-off
 # of each level of the release, and the project's own checks on its layouts, the strict antenna check
-# beside the sign-off runs. A failed sign-off run stops nothing, so that every check reports, and
-# the target fails at the end.
+# and the ECO's equivalence checks beside the sign-off runs. A failed sign-off run stops nothing, so
+# that every check reports, and the target fails at the end.
 .PHONY: signoff signoff-runs signoff-1.0
 signoff:
 	$(MAKE) --no-print-directory final-part abstract-part final-top eco1
 	status=0; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target --keep-going signoff-runs antenna-strict-eco1 || status=1; \
-	$(MAKE) --no-print-directory --keep-going checks-own-eco1 checks-own-bad eco1-equiv-bad || status=1; \
+	$(MAKE) --no-print-directory -j4 --output-sync=target --keep-going signoff-runs antenna-strict-eco1 \
+	  eco1-equiv-part eco1-equiv-bad || status=1; \
+	$(MAKE) --no-print-directory --keep-going checks-own-eco1 checks-own-bad check-top-unchanged \
+	  check-top-unchanged-bad || status=1; \
 	test $$status -eq 0
 
 # the partition first, since the top's levels check reads its run
