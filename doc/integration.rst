@@ -83,8 +83,8 @@ Clock
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
 at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
 partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
-carries the shift clock in scan. The figures below, in ns, are from the release layouts on the extraction of each
-corner (make clock-arrivals).
+carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.1 on the extraction of
+each corner (make clock-arrivals-eco1), and equal release 1.0's.
 
 ========================================================== ===================== =====================
 figure                                                     slow corner           fast corner
@@ -119,8 +119,8 @@ There are eight chains of mux-D scan flops on clk. Chain k passes, in this order
 #. one strip of the band's flops, walked from east to west
 #. a gate that holds scan_out[k] low while scan_en is low, then scan_out[k] on the west edge
 
-The chain lengths below are those of the release layouts, as the scan shift simulation of the routed netlists
-counted them.
+The chain lengths below are those of release 1.1, the same as release 1.0's, as the scan shift simulation of the
+routed netlists counted them.
 
 ====== ============================ ============== =====================
 chain  flops, each partition's part  flops, top's   flops, whole chain
@@ -237,8 +237,8 @@ Flat timing
 
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
-flat slack beside the budgeted slack of every port of all four instances (13,472 figures). On the release layouts
-it finds no violation.
+flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco1``
+runs it on the layouts of release 1.1 into build/eco1/checks/flat/, and it finds no violation there.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where

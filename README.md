@@ -9,68 +9,91 @@ broadcasts the reference element, sums the partial sums, normalizes and decodes 
 
 ![The strip: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
-The picture is made by `make picture` from the top's GDS and DEF of the release layouts, without the supply straps;
-`make picture-part` draws the partition (doc/pictures/mrc_part.png).
+The picture is made by `make picture` from the top's GDS and DEF of release 1.0, without the supply straps;
+release 1.1 differs from it by four gates inside each partition. `make picture-part` draws the partition
+(doc/pictures/mrc_part.png).
+
+## Releases
+
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | c468e58 (RTL, flow and layouts), documents up to 509fcb7 | both levels at full size, signed off at the partition, the top open on its mutation score |
+| 1.1 | f9e8872 (ECO, flow and configurations), documents after it | a functional ECO on the finished partition of 1.0: a dropped remote's prefetched weights are cleared (four gates; the strip's database unchanged); hand-off Liberty with the 5% derates in the output arcs, checked at both corners; pin orders compared with 1.0's; one table of the runs |
+
+Release 1.0's RTL, bench and flow scripts are unchanged in rtl/, tb/ and flow/, so `make signoff-1.0` still
+rebuilds and signs off 1.0 with the same DEFs. Release 1.1's RTL and bench changes are the patches in eco/, which
+make applies to a copy under build/eco1/, and its partition is made by the scripted stage `make eco1` on 1.0's final
+partition database (runs/eco1.rst).
 
 ## Targets and results
 
-Every figure comes from the layouts of commit c468e58, the release layouts, unless its run names another. A clean
-checkout of that commit rebuilds both DEFs with the same SHA-256. "Sign-off" is the installed `signoff` command,
-run in full on each level (runs part-keep and top-38 in runs/signoff_runs.rst).
+Every figure is of release 1.1, the layouts of release 1.0 (commit c468e58) with the ECO of f9e8872, unless its
+run names another. "Sign-off" is the installed `signoff` command, run in full on each level's configuration of
+release 1.1 (signoff/mrc_part_eco1.toml and signoff/mrc_top_eco1.toml, runs eco1-part and eco1-top in
+runs/eco1.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
 | clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.057 ns, hold +0.104 ns; top: setup +0.101 ns, hold +0.097 ns | sign-off of each level |
-| clock, scan shift | 20 ns | partition: setup +8.782 ns, hold +0.045 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.097 ns | sign-off of each level |
-| flat timing across both levels | no violation in either mode | no violation; worst +0.057 ns setup (inside the partitions, func, slow), +0.091 ns hold (u_part0/rem_data[123], fast) | `make flat-timing`, extraction per corner |
-| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst +0.110 ns setup (u_part3/psum_i[22]) and +0.091 ns hold; 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make flat-timing` |
+| clock, scan shift | 20 ns | partition: setup +1.597 ns, hold +0.045 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.097 ns | sign-off of each level |
+| flat timing across both levels | no violation in either mode | no violation; worst +0.057 ns setup (inside the partitions, func, slow), +0.091 ns hold (u_part0/rem_data[123], fast) | `make checks-own-eco1`, extraction per corner |
+| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst +0.110 ns setup (u_part3/psum_i[22]) and +0.091 ns hold; 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make checks-own-eco1` |
 | latency | at most 17 cycles | 13 (14 where the latest remote is alone in its partition, or after a reset) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
-| reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | `make gate-sim`, routed netlists |
+| reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
 | partition utilization | 62% | 62.15% as synthesized with scan twins (the outline's basis); 64.44% placed, 66.24% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `scripts/check_floorplan.tcl` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `scripts/check_floorplan.tcl` |
 | outline | at most 7 mm2 | 6.618 mm2 | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.358% together; straps at most 10.4% of the LEF's current limits | sign-off ir; `make ir-part ir-top` |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,473 cells as synthesized (20,891 logic), top 15,937 (15,185 logic) | sign-off size |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.358% together; straps at most 10.4% of the LEF's current limits | sign-off ir; `make ir-part ir-top` on the ECO's runs |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,457 cells as synthesized from the patched RTL (20,942 logic), 27,185 placed; top 15,937 (15,185 logic) | sign-off size |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
-| testbench | every run passes | 12 of 12 runs, also from random starts | sign-off bench, gatesim |
+| testbench | every run passes | 12 of 12 runs, also from random starts, with the tags run extended to a partition emptied by drops | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | partition 99.42% lines, 98.30% branches; top 99.63% lines, 98.68% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules, and with the extra rules in a run of their own); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
+| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict-eco1` |
 | power on the workload | | partition 36.4 mW, strip 171.6 mW | sign-off power |
+| size of the ECO | | 5 cells added (4 gates, 1 hold buffer), none removed, resized or moved, 19 nets routed again; the strip's DEF equal to 1.0's | sign-off frozen; `make check-top-unchanged` |
 
 ## Status
 
-Verdicts of the full sign-off on the release layouts:
+Verdicts of the full sign-off of release 1.1, from `make signoff` in a clean checkout of commit f9e8872 with the
+locked limits beside it (47 minutes). It rebuilt release 1.0 with DEFs of the same SHA-256 as the layouts of
+c468e58, applied the ECO, and ended with:
 
-- mrc_part: **SIGNOFF PASS**, 29 checks passed (slack, electrical, DRC with the kit's extra rules, LVS, antenna,
-  IR drop, parasitics, equivalence, RTL, gate-level simulation, mutants, coverage and the rest). The partition is
-  signed off.
-- mrc_top: **SIGNOFF OPEN**, 29 checks passed, among them slack, electrical, DRC, LVS, antenna, routing, IR drop,
-  equivalence, RTL and levels; the mutants check stays open (24 of 30 caught against 26). The top, and so the
-  design, is not signed off.
+    SIGNOFF PASS mrc_part_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
 
-The release run was `make signoff` from a clean checkout of commit 8c1f181 (the flow and RTL of c468e58, 56
-minutes). It rebuilt both levels with DEFs of the same SHA-256 as the layouts judged above, and ended with:
+- mrc_part: **SIGNOFF PASS**, 31 checks passed, among them lock, frozen (ports, pins, pin order, outline, clock tree
+  and placement of release 1.0 kept), goals on the size of the change, equivalence and the RTL check against the
+  patched RTL, slack, DRC with the kit's extra rules, LVS and IR drop. The partition is signed off.
+- mrc_top: **SIGNOFF OPEN**, 31 checks passed, among them slack, levels, DRC and LVS with the changed partition's
+  GDS, gate-level simulation, equivalence and the RTL check against the patched RTL, and frozen; the mutants check
+  stays open (24 of 30 caught against 26). The top, and so the design, is not signed off.
 
-    SIGNOFF PASS mrc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF FAIL mrc_top (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+In the same run the own checks passed on the ECO's layouts: scan shift through all eight chains at both levels, the
+four-state check on the patched RTL, flat timing with every partition port non-negative, the routed-netlist
+workload (latency 13 over 3,456 REs, the reference loaded in the same cycles at all four partitions), IR drop and
+strap currents at both levels, the partition's utilization, the strict antenna check (no marker at either level),
+the strip's DEF equal to release 1.0's, and the ECO's netlist EQUIVALENT to the patched RTL while release 1.0's is
+NOT-EQUIVALENT; each own check's bad input failed as named. `make handoff` there wrote a manifest of 67 files naming commit f9e8872 with a clean tree, and all seven of its
+checks pass, the pin orders equal to release 1.0's and every port group's Liberty figure within 0.02 ns of flat
+timing (at most 0.012 ns) among them.
 
-The top's mutants check did not run there: the sign-off command could not start its own bench script ("Text file
-busy"), and a check that cannot run fails. Run alone in the same checkout it gave 24 of 30 and 18 of 20, OPEN on its
-pending row, as in the working copy's full run top-38. The strict antenna check beside it found no marker at either
-level. The failed sign-off stopped make before the own checks, which were then run in the same checkout
-(`make checks-own checks-own-bad`) and all passed: scan shift through all eight chains at both levels, the
-four-state check, flat timing, the routed-netlist workload (latency 13 over 3,456 REs, the reference loaded in the
-same cycles at all four partitions), IR drop and strap currents at both levels and the partition's utilization, each
-with its bad input seen to fail. `make handoff` there wrote a manifest of 56 files naming commit 8c1f181 with a clean
-tree, and all six of its checks pass. `signoff run signoff/mrc_part.toml --release` on the partition gave SIGNOFF
-PASS, 30 checks passed. The top was not run with --release, since it does not pass. CI from a fresh clone of 8c1f181
-with an empty HOME passed 40 of 40 steps (18 minutes).
+The strip's frozen check compares its netlist, logic, ports and clock tree with release 1.0's final netlist. The
+sign-off command takes no start that equals the final layout ("frozen.start is the final layout itself"), and the
+strip's DEF is release 1.0's byte for byte, so its placement, wires, pins and outline are held by the own check
+`make check-top-unchanged` in place of the frozen check.
 
 Closed:
 
+- release 1.1: a partition whose joined remotes were all dropped kept its prefetched weights into the first RB
+  after its next join; the tags run, extended to that case, fails on release 1.0 and passes on release 1.1, whose
+  partition is made by a functional ECO of four gates on release 1.0's finished database, with the strip's
+  database unchanged (runs/eco1.rst);
+- the hand-off Liberty of both levels with the derates in its output arcs, within 0.02 ns of flat timing for every
+  port group at the slow and fast corners (runs/strip_liberty.rst), and the pin orders of release 1.1 equal to
+  release 1.0's;
 - both levels at full size from RTL to GDS with all 26 SRAMs, with an ECO stage after routing that is timed with
   sign-off's extraction, and the partition's abstract and one timing view per corner, each written in a session
   of its own;
@@ -79,19 +102,12 @@ Closed:
   the layout as built;
 - the strip's rows, rails, straps and LEF within its outline (runs record "Rows inside the strip's outline");
 - a partition emptied by REMOTE_EN and joined again combined its first RB with the weights prefetched before it
-  emptied; the weight store now clears them, and the reset run covers the case together with a remote rejected
-  before the first join (runs record "Join after a rejected remote");
+  emptied; release 1.0 clears them (runs record "Join after a rejected remote");
 - the clock derates' cost measured by class of path, and a trunk of the top's own built and timed, which was not
   better than the tree builder's (runs record "Top clock trunk");
-- flat timing of both levels with extracted parasitics per corner, in both modes at the slow and fast corners,
-  with the per-port table of flat against budgeted slack, every partition port non-negative;
-- scan shift through all eight chains at both levels, the four-state check on the RTL and the routed netlists,
-  the routed-netlist simulation of latency and reference arrival, the IR drop per rail with strap currents, the
-  floorplan and utilization checks, the strict antenna check, and the equivalence of each level's final netlist
-  with its RTL;
-- the top's DRC with the kit's extra rules, in a run of its own (top-extra-2 in runs/signoff_runs.rst), since the
-  top's sign-off leaves them out as a release does above 10,000 cells;
-- the hand-off views with their manifest and the pin-order check.
+- the top's DRC with the kit's extra rules, in a run of its own on release 1.0's strip (top-extra-2 in
+  runs/signoff_runs.rst), since the top's sign-off leaves them out as a release does above 10,000 cells;
+- one table of all runs in runs/runs.rst, up to the release layouts of 1.0 and the ECO's runs.
 
 Open:
 
@@ -100,13 +116,15 @@ Open:
 - a misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe, even within the 128-element skew, as *Konin-MRC interface*,
   section Joining the sector, describes; the reset run covers it;
-- a partition whose joined remotes are all dropped by the alignment check keeps the weights prefetched before the
-  drops, and would combine them into the first RB after its next join; this follows from the RTL and no run
-  covers it;
-- the strip's timing model states its output delays without the 5% late derate, about 5% earlier than flat timing
-  at the slow corner (see *Konin-MRC integration notes*).
+- in a partition that keeps a joined remote, the RB that starts after a drop combines the dropped remote with
+  weight 0, but if its weights were read before the drop its power still holds that remote's weight power; those
+  REs lie in the range that the bench leaves unchecked around a drop, so this follows from the RTL and no run
+  checks it;
+- the kit's extra DRC rules were not run on the strip of release 1.1, whose database is release 1.0's; the
+  partition's own sign-off runs them on its GDS.
 
-The figures of this README come from the layouts of commit c468e58 and the runs they name.
+The figures of this README come from the layouts of release 1.1 (commit f9e8872, on release 1.0's
+databases of c468e58) and the runs they name.
 
 ## Building and testing
 
@@ -114,13 +132,18 @@ The test command, also run by CI, is
 
     make ci
 
-It runs the sign-off quick groups (lock, design, bench, coverage and mutants) at both levels, the layout flow at
-full size at every level through the ECO stage and the final database, the flow's own checks, the equivalence check
-of the last netlist against the RTL, the early sign-off checks, and the floorplan check, and ends with a line
-`N passed, N failed`. `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off of
-both levels, the strict antenna check beside it (`make antenna-strict`, about half an hour) and the project's own
-checks. `make clock-arrivals` gives the clock at the registers of both levels. `make handoff` builds the hand-off views from the finished layouts into
-build/handoff/ with a manifest (see *Konin-MRC integration notes*).
+It runs the sign-off quick groups (lock, design, bench, coverage and mutants) of both levels of release 1.0 and of
+release 1.1, the layout flow at full size at every level through the ECO stage and the final database, the ECO of
+release 1.1 at full size with the equivalence check of its netlist against the patched RTL and the frozen checks of
+both levels, the flow's own checks, the equivalence check of the last netlist against the RTL, the early sign-off
+checks, and the floorplan check, and ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the ECO of release 1.1 (`make eco1`), and
+runs the whole sign-off of both levels of release 1.1, the strict antenna check and the ECO's equivalence checks
+beside it, and the project's own checks on the ECO's layouts (`make checks-own-eco1`). A failed sign-off run does not
+stop the own checks, and the target then fails at the end. `make signoff-1.0` runs release 1.0's configurations on
+its own layouts. `make clock-arrivals-eco1` gives the clock at the registers of both levels. `make handoff` builds
+the hand-off views of release 1.1 into build/handoff/ with a manifest (see *Konin-MRC integration notes*).
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and the synthesis, layout, simulation
