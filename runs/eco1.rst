@@ -109,7 +109,27 @@ levels, and the partition's utilization (62.15% on its basis, 66.24% finished). 
 views of release 1.1 with all seven checks passing, the pin orders equal to release 1.0's among them.
 
 CI from a fresh clone with an empty HOME (run ci5) passed 47 of 47 steps in 14.5 minutes, with the ECO stage at
-full size (94 s), its equivalence check and the frozen and quick groups of both ECO configurations.
+full size (94 s), its equivalence check and the frozen and quick groups of both ECO configurations. At commit
+afa12c3 (run ci6) it passed 47 of 47 in 18.5 minutes.
+
+Clean checkout
+--------------
+
+``make signoff`` in a clean checkout of commit f9e8872 (run release4), with the locked limits beside it, rebuilt
+release 1.0 with both DEFs of the same SHA-256 as the layouts of c468e58, made the ECO with a partition DEF of the
+same SHA-256 as the one judged above (345411bf...), and gave in 47 minutes::
+
+    SIGNOFF PASS mrc_part_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+
+with lock and record among the passed checks, every own check passing on the ECO's layouts with its bad input
+failing as named, the strict antenna check without a marker at either level, and make's exit status 0. The sign-off
+command's "Text file busy" of an earlier clean run of release 1.0 was not seen, neither there nor in the working
+copy's runs, with the strict antenna check and both equivalence checks running beside the sign-off runs. ``make
+handoff`` in the same checkout wrote 67 files with every check passing. The pin orders equal release 1.0's, and
+the largest differences of the Liberty from flat timing on these layouts are those of the runs record "Strip
+Liberty with the late derate" (+0.0123 ns at the strip's slow corner, rem_ready[12]). ``signoff run
+signoff/mrc_part_eco1.toml --release`` there gave SIGNOFF PASS, 31 passed.
 
 Not run on release 1.1: the kit's extra DRC rules at the top (run top-extra-2 passed them on the same strip with
 release 1.0's partition, and the partition's own run includes them), and the top with --release, which cannot

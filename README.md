@@ -78,7 +78,9 @@ strap currents at both levels, the partition's utilization, the strict antenna c
 the strip's DEF equal to release 1.0's, and the ECO's netlist EQUIVALENT to the patched RTL while release 1.0's is
 NOT-EQUIVALENT; each own check's bad input failed as named. `make handoff` there wrote a manifest of 67 files naming commit f9e8872 with a clean tree, and all seven of its
 checks pass, the pin orders equal to release 1.0's and every port group's Liberty figure within 0.02 ns of flat
-timing (at most 0.012 ns) among them.
+timing (at most 0.012 ns) among them. `signoff run signoff/mrc_part_eco1.toml --release` there gave SIGNOFF PASS,
+31 passed; the top was not run with --release, since it does not pass. CI from a fresh clone with an empty HOME
+passed 47 of 47 steps at commit afa12c3 (18.5 minutes).
 
 The strip's frozen check compares its netlist, logic, ports and clock tree with release 1.0's final netlist. The
 sign-off command takes no start that equals the final layout ("frozen.start is the final layout itself"), and the
