@@ -6,6 +6,9 @@
 # takes their power-up values as chosen after the reset, which its pass line names. The RTL reads
 # two-entry tables with two-bit carrier numbers, which the reference gives as x (its findings list
 # them), so an x of the reference may be whatever value serves.
+# the verdict of a proof that finds the designs different
+EQUIV_DIFFERENT = Verdict: NOT-EQUIVALENT
+
 define equiv_check
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
