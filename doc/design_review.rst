@@ -274,7 +274,7 @@ their fixes are below, with the run that shows each result.
        makes the change as a functional ECO on the finished partition of release 1.0: four gates, every other
        cell in its place, and the strip's database unchanged.
      - The tags run, extended to a rejoin of the emptied partition, fails on release 1.0 (24 REs) and passes on
-       release 1.1 (runs "Partition emptied by drops"); the ECO's netlist is EQUIVALENT to the patched RTL,
+       release 1.1 (runs "Partition emptied by drops"); the ECO's netlist is proved equal to the patched RTL,
        and sign-off of the ECO passes at the partition (runs "Release 1.1 weight-store ECO")
    * - I11
      - The hand-off timing models stated their clock-to-output arcs without the 5% late and early derates of

@@ -104,7 +104,7 @@ eco1-equiv-part: eco1-sources
 
 eco1-equiv-bad: eco1-sources
 	! $(MAKE) --no-print-directory eco1-equiv-run ECO1_EQUIV_DIR=$(ECO1)/equiv_bad ECO1_EQUIV_DB=$(ECO1_PART)/results/6_0_release.odb
-	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO1)/equiv_bad/run.log
+	grep -q '$(EQUIV_DIFFERENT)' $(ECO1)/equiv_bad/run.log
 
 eco1-equiv-run:
 	$(call equiv_check,mrc_part,$(shell realpath -m $(ECO1_EQUIV_DIR)),$(shell realpath -m $(ECO1_EQUIV_DB)),$(abspath $(sort $(wildcard $(ECO1_SOURCES)/rtl/*.v))),,$(PART_EQUIV_LIBS),)

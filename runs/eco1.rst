@@ -35,9 +35,9 @@ no hold violation and padded one endpoint with one buffer, since it judged its 0
 (lane psum_i[21], scan data input). The finish and GDS are those of release 1.0's flow. The whole ECO, with the
 views, takes under three minutes.
 
-The equivalence checker proves the ECO's final netlist equal to the patched RTL (EQUIVALENT, exit 0, scan held off)
-in about two minutes. The final netlist of release 1.0 against the same RTL is NOT-EQUIVALENT (exit 1), with the
-next-weight registers of remote 3 and the term's OR gate named as suspects (``make eco1-equiv-bad``).
+The equivalence checker proves the ECO's final netlist equal to the patched RTL (exit 0, scan held off) in about
+two minutes. It finds the final netlist of release 1.0 different from the same RTL (exit 1), with the next-weight
+registers of remote 3 and the term's OR gate named as suspects (``make eco1-equiv-bad``).
 
 Size of the change and the goals
 --------------------------------

@@ -75,12 +75,12 @@ In the same run the own checks passed on the ECO's layouts: scan shift through a
 four-state check on the patched RTL, flat timing with every partition port non-negative, the routed-netlist
 workload (latency 13 over 3,456 REs, the reference loaded in the same cycles at all four partitions), IR drop and
 strap currents at both levels, the partition's utilization, the strict antenna check (no marker at either level),
-the strip's DEF equal to release 1.0's, and the ECO's netlist EQUIVALENT to the patched RTL while release 1.0's is
-NOT-EQUIVALENT; each own check's bad input failed as named. `make handoff` there wrote a manifest of 67 files naming commit f9e8872 with a clean tree, and all seven of its
-checks pass, the pin orders equal to release 1.0's and every port group's Liberty figure within 0.02 ns of flat
-timing (at most 0.012 ns) among them. `signoff run signoff/mrc_part_eco1.toml --release` there gave SIGNOFF PASS,
-31 passed; the top was not run with --release, since it does not pass. CI from a fresh clone with an empty HOME
-passed 47 of 47 steps at commit afa12c3 (18.5 minutes).
+the strip's DEF equal to release 1.0's, and the ECO's netlist proved equal to the patched RTL while release 1.0's
+is found different; each own check's bad input failed as named. `make handoff` there wrote a manifest of 67 files
+naming commit f9e8872 with a clean tree, and all seven of its checks pass, the pin orders equal to release 1.0's
+and every port group's Liberty figure within 0.02 ns of flat timing (at most 0.012 ns) among them. `signoff run
+signoff/mrc_part_eco1.toml --release` there gave SIGNOFF PASS, 31 passed; the top was not run with --release, since
+it does not pass. CI from a fresh clone with an empty HOME passed 47 of 47 steps at commit afa12c3 (18.5 minutes).
 
 The strip's frozen check compares its netlist, logic, ports and clock tree with release 1.0's final netlist. The
 sign-off command takes no start that equals the final layout ("frozen.start is the final layout itself"), and the
