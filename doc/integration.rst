@@ -269,4 +269,7 @@ mutants check alone, and the items below stay open.
   section Channel estimation, gives weight and power as 0 once the valid bit is clear. The REs of that RB lie in
   the range that the bench leaves unchecked around a drop. This follows from the RTL, and no run checks it.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
-  passed in a run of their own on the release top (run top-extra-2, runs record "Full sign-off runs").
+  passed in runs of their own on the strip of release 1.0 and of release 1.1 (runs top-extra-2 and top-extra-3,
+  runs record "Full sign-off runs").
+* Only one way of emptying a partition is run, four misplaced starts of symbol from its leading remote, and the
+  emptied partition holds carrier 0's reference remote.

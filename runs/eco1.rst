@@ -110,7 +110,7 @@ views of release 1.1 with all seven checks passing, the pin orders equal to rele
 
 CI from a fresh clone with an empty HOME (run ci5) passed 47 of 47 steps in 14.5 minutes, with the ECO stage at
 full size (94 s), its equivalence check and the frozen and quick groups of both ECO configurations. At commit
-afa12c3 (run ci6) it passed 47 of 47 in 18.5 minutes.
+afa12c3 (run ci6) it passed 47 of 47 in 18.5 minutes, and at c422f58 (run ci7) 47 of 47 in 17.7 minutes.
 
 Clean checkout
 --------------
@@ -131,6 +131,7 @@ the largest differences of the Liberty from flat timing on these layouts are tho
 Liberty with the late derate" (+0.0123 ns at the strip's slow corner, rem_ready[12]). ``signoff run
 signoff/mrc_part_eco1.toml --release`` there gave SIGNOFF PASS, 31 passed.
 
-Not run on release 1.1: the kit's extra DRC rules at the top (run top-extra-2 passed them on the same strip with
-release 1.0's partition, and the partition's own run includes them), and the top with --release, which cannot
-pass while its mutants row is open.
+The kit's extra DRC rules at the top ran on their own on the strip of release 1.1 (run top-extra-3, a copy of
+signoff/mrc_top_eco1.toml with ``extra_rules = true``, ``--only drc``) and passed in 56 minutes, the partitions being
+black boxes passed by their own run. Not run on release 1.1: the top with --release, which cannot pass while its
+mutants row is open.

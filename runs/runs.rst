@@ -231,8 +231,9 @@ mb_part, mg_top,
 fix_b_top,
 fix_b_part
 antenna-1          both  GDS of commit 8b06cf2                     Strict antenna check
-top-extra-1,       top   extra DRC rules on top-34 and top-38      Full sign-off runs
-top-extra-2
+top-extra-1,       top   extra DRC rules on top-34, top-38 and     Full sign-off runs
+top-extra-2,             eco1-top
+top-extra-3
 trunk-base         top   clock derates on top-34                   Top clock trunk
 so_eco_part_q,     both  bench, frozen and mutants of the ECO's    Release 1.1 weight-store ECO
 so_eco_top_q             configurations
@@ -279,7 +280,8 @@ Partition emptied by drops           drop-base, drop-a, drop-b
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
 Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
-                                     top-extra-2, part-remote, top-32, top-34
+                                     top-extra-2, top-extra-3, part-remote,
+                                     top-32, top-34
 Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
 Release 1.1 weight-store ECO         eco1-part, eco1-top, so_eco_part_q,

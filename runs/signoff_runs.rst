@@ -50,6 +50,7 @@ run                 layout                  verdict                             
 =================== ======================= ================================================ =====================
 top-extra-1         top-34 (8b06cf2)        drc PASS, 3 of 3 items                           59 min
 top-extra-2         top-38                  drc PASS, 3 of 3 items                           69 min
+top-extra-3         eco1-top (1.1)          drc PASS, 3 of 3 items                           56 min
 =================== ======================= ================================================ =====================
 
 The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the

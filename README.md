@@ -51,7 +51,7 @@ runs/eco1.rst).
 | testbench | every run passes | 12 of 12 runs, also from random starts, with the tags run extended to a partition emptied by drops | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | partition 99.42% lines, 98.30% branches; top 99.63% lines, 98.68% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict-eco1` |
+| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules, and with the extra rules in a run of their own); the strict antenna check finds no marker | sign-off drc, lvs, antenna; run top-extra-3; `make antenna-strict-eco1` |
 | power on the workload | | partition 36.4 mW, strip 171.6 mW | sign-off power |
 | size of the ECO | | 5 cells added (4 gates, 1 hold buffer), none removed, resized or moved, 19 nets routed again; the strip's DEF equal to 1.0's | sign-off frozen; `make check-top-unchanged` |
 
@@ -80,7 +80,7 @@ is found different; each own check's bad input failed as named. `make handoff` t
 naming commit f9e8872 with a clean tree, and all seven of its checks pass, the pin orders equal to release 1.0's
 and every port group's Liberty figure within 0.02 ns of flat timing (at most 0.012 ns) among them. `signoff run
 signoff/mrc_part_eco1.toml --release` there gave SIGNOFF PASS, 31 passed; the top was not run with --release, since
-it does not pass. CI from a fresh clone with an empty HOME passed 47 of 47 steps at commit afa12c3 (18.5 minutes).
+it does not pass. CI from a fresh clone with an empty HOME passed 47 of 47 steps at commit c422f58 (17.7 minutes).
 
 The strip's frozen check compares its netlist, logic, ports and clock tree with release 1.0's final netlist. The
 sign-off command takes no start that equals the final layout ("frozen.start is the final layout itself"), and the
@@ -107,8 +107,9 @@ Closed:
   emptied; release 1.0 clears them (runs record "Join after a rejected remote");
 - the clock derates' cost measured by class of path, and a trunk of the top's own built and timed, which was not
   better than the tree builder's (runs record "Top clock trunk");
-- the top's DRC with the kit's extra rules, in a run of its own on release 1.0's strip (top-extra-2 in
-  runs/signoff_runs.rst), since the top's sign-off leaves them out as a release does above 10,000 cells;
+- the top's DRC with the kit's extra rules, in runs of their own on the strip of release 1.0 (top-extra-2) and of
+  release 1.1 (top-extra-3, 56 minutes) in runs/signoff_runs.rst, since the top's sign-off leaves them out as a
+  release does above 10,000 cells;
 - one table of all runs in runs/runs.rst, up to the release layouts of 1.0 and the ECO's runs.
 
 Open:
@@ -122,8 +123,8 @@ Open:
   weight 0, but if its weights were read before the drop its power still holds that remote's weight power; those
   REs lie in the range that the bench leaves unchecked around a drop, so this follows from the RTL and no run
   checks it;
-- the kit's extra DRC rules were not run on the strip of release 1.1, whose database is release 1.0's; the
-  partition's own sign-off runs them on its GDS.
+- only one way of emptying a partition is run (four misplaced starts of symbol from its leading remote), and the
+  emptied partition holds carrier 0's reference remote.
 
 The figures of this README come from the layouts of release 1.1 (commit f9e8872, on release 1.0's
 databases of c468e58) and the runs they name.
