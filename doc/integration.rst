@@ -18,8 +18,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of release 1.1 from a clean checkout into build/handoff/, from the databases
-that sign-off judged (release 1.0's strip and the partition after its ECO), and writes build/handoff/manifest.txt with the commit and each file's size and SHA-256. Nothing it builds is
-committed.
+that sign-off judged (release 1.0's strip and the partition after its ECO), and writes build/handoff/manifest.txt
+with the commit and each file's size and SHA-256. Nothing it builds is committed.
 
 ============ ==================================================================== ===========================
 view         contents                                                             built from

@@ -23,14 +23,14 @@ release 1.1 differs from it by four gates inside each partition. `make picture-p
 Release 1.0's RTL, bench and flow scripts are unchanged in rtl/, tb/ and flow/, so `make signoff-1.0` still
 rebuilds and signs off 1.0 with the same DEFs. Release 1.1's RTL and bench changes are the patches in eco/, which
 make applies to a copy under build/eco1/, and its partition is made by the scripted stage `make eco1` on 1.0's final
-partition database (runs/eco1.rst).
+partition database (runs record "Release 1.1 weight-store ECO").
 
 ## Targets and results
 
 Every figure is of release 1.1, the layouts of release 1.0 (commit c468e58) with the ECO of f9e8872, unless its
 run names another. "Sign-off" is the installed `signoff` command, run in full on each level's configuration of
-release 1.1 (signoff/mrc_part_eco1.toml and signoff/mrc_top_eco1.toml, runs eco1-part and eco1-top in
-runs/eco1.rst).
+release 1.1 (signoff/mrc_part_eco1.toml and signoff/mrc_top_eco1.toml, runs eco1-part and eco1-top of the runs
+record "Release 1.1 weight-store ECO").
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -92,10 +92,10 @@ Closed:
 - release 1.1: a partition whose joined remotes were all dropped kept its prefetched weights into the first RB
   after its next join; the tags run, extended to that case, fails on release 1.0 and passes on release 1.1, whose
   partition is made by a functional ECO of four gates on release 1.0's finished database, with the strip's
-  database unchanged (runs/eco1.rst);
+  database unchanged (runs record "Release 1.1 weight-store ECO");
 - the hand-off Liberty of both levels with the derates in its output arcs, within 0.02 ns of flat timing for every
-  port group at the slow and fast corners (runs/strip_liberty.rst), and the pin orders of release 1.1 equal to
-  release 1.0's;
+  port group at the slow and fast corners (runs record "Strip Liberty with the late derate"), and the pin orders
+  of release 1.1 equal to release 1.0's;
 - both levels at full size from RTL to GDS with all 26 SRAMs, with an ECO stage after routing that is timed with
   sign-off's extraction, and the partition's abstract and one timing view per corner, each written in a session
   of its own;
@@ -108,9 +108,9 @@ Closed:
 - the clock derates' cost measured by class of path, and a trunk of the top's own built and timed, which was not
   better than the tree builder's (runs record "Top clock trunk");
 - the top's DRC with the kit's extra rules, in runs of their own on the strip of release 1.0 (top-extra-2) and of
-  release 1.1 (top-extra-3, 56 minutes) in runs/signoff_runs.rst, since the top's sign-off leaves them out as a
-  release does above 10,000 cells;
-- one table of all runs in runs/runs.rst, up to the release layouts of 1.0 and the ECO's runs.
+  release 1.1 (top-extra-3, 56 minutes, runs record "Full sign-off runs"), since the top's sign-off leaves them out
+  as a release does above 10,000 cells;
+- one table of all runs in the runs table, up to the release layouts of 1.0 and the ECO's runs.
 
 Open:
 
