@@ -1,0 +1,78 @@
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 679867d..a0a1f47 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -19,6 +19,7 @@ SAMPLE_COUNT = 1021
+ NOISE_COUNT = 509
+ HELD_LIMIT = 130
+ MARGIN = 8
++HOLD_REs = 320
+ SATURATING_SCALE = 0xFFFF
+ 
+ # bench triggers and actions, as decoded by the testbench
+@@ -88,6 +89,12 @@ class Case:
+         mask = self.symbols[self.stream.symbol_of[index]][2]
+         return m.RE_PER_RB * bin(mask).count('1')
+ 
++    def rb_end(self, index):
++        # the end of the RB, over all carriers of the symbol, that holds RE index
++        start, _ = self.stream.symbol_range(index)
++        span = self.span(index)
++        return start + (index - start) // span * span + span
++
+     def carrier_word(self, symbol_index):
+         _, _, mask, rb_count = self.symbols[symbol_index]
+         return (rb_count << 8) | mask
+@@ -100,6 +107,11 @@ class Case:
+                             word1))
+ 
+     def model(self, **event):
++        if event['kind'] == 'drop':
++            # the combiner holds its reads while the partition takes the dropped remote's power back,
++            # and the REs behind the hold catch up afterwards
++            at = event['at']
++            event['untimed'] = event.get('untimed', []) + [(at - MARGIN, at + HOLD_REs)]
+         self.model_events.append(event)
+ 
+     def window(self, value, room=40):
+@@ -282,7 +294,7 @@ class Case:
+         after = self.stream.next_sos(index + 1)
+         self.model(kind='shift', at=index, remote=remote, by=1)
+         self.model(kind='drop', at=after - 1, remote=remote,
+-                   unchecked=[(index, after + 2 * self.span(after))])
++                   unchecked=[(after - 1 - MARGIN, self.rb_end(after - 1 + MARGIN))])
+         return after
+ 
+     def harmless(self, remote, index, bits):
+@@ -296,7 +308,7 @@ class Case:
+         self.anomalies.append((remote, index, TAG_ERROR, bits))
+         at = index - self.lead(remote, joined)
+         self.model(kind='drop', at=at, remote=remote,
+-                   unchecked=[(at - MARGIN, index + 2 * self.span(index) + MARGIN)],
++                   unchecked=[(at - MARGIN, self.rb_end(at + MARGIN))],
+                    untimed=[(index, index + self.catch_up(remote, joined) + 2 * MARGIN)])
+ 
+     def leading_false_sos(self, leader, index, others, joined):
+@@ -308,10 +320,10 @@ class Case:
+             assert self.delays[r] > self.delays[leader] + 4
+             at = index - self.lead(r, joined)
+             first = min(first, at)
+-            self.model(kind='drop', at=at, remote=r)
++            self.model(kind='drop', at=at, remote=r,
++                       unchecked=[(at - MARGIN, self.rb_end(at + MARGIN))])
+         end = self.end_of_symbol(index)
+-        self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + 2 * self.span(end) +
+-                                                      MARGIN)], open_sos=[index])
++        self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + self.span(end))], open_sos=[index])
+ 
+     def joining_sos(self, joiner, index, joined):
+         # A joiner defines the REs that it holds beyond every joined remote of its partition, a misplaced
+@@ -344,7 +356,7 @@ class Case:
+         self.anomalies.append((leader, index, TAG_ERROR, TAG_SOS))
+         end = self.end_of_symbol(index)
+         self.model(kind='reject', at=start, remote=trailer, by=subframe,
+-                   unchecked=[(index - MARGIN, end + 2 * self.span(end) + MARGIN)], open_sos=[index])
++                   unchecked=[(index - MARGIN, end + self.span(end))], open_sos=[index])
+         self.model(kind='drop', at=index, remote=trailer)
+         self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
+         return subframe
