@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 679867d..a0a1f47 100644
+index 679867d..952e91b 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -19,6 +19,7 @@ SAMPLE_COUNT = 1021
@@ -76,3 +76,35 @@ index 679867d..a0a1f47 100644
          self.model(kind='drop', at=index, remote=trailer)
          self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
          return subframe
+@@ -750,6 +762,31 @@ def tags():
+ 
+     # Partition 0 stays empty through subframe 3 and joins again at subframe 4. Its weights are invalid
+     # until reference symbol 3 there, so the weights that it prefetched before the drops must not show.
++
++    # Partition 3 holds no reference remote of carriers 0 and 1. Remotes 13, 14 and 15, which trail
++    # remote 12, are dropped, the last in reference symbol 3; remote 12 is then disabled, which empties
++    # the partition, and enabled again, so that all four join at subframe 4.
++    case.drop_by_tag(13, case.sos(3, 1) + 50, TAG_SOS, joined)
++    joined = without(joined, 13)
++    case.drop_by_tag(14, case.sos(3, 2) + 40, TAG_SOS, joined)
++    joined = without(joined, 14)
++    case.drop_by_tag(15, case.sos(3, 3) + 30, TAG_SOS, joined)
++    joined = without(joined, 15)
++
++    # Remote 10, which trails remote 8, is dropped nine REs before the end of RB 2 of symbol 4, after the
++    # weights of RB 3 were read and their power sent; partition 2 keeps remotes 8, 9 and 11. RBs 3 to 5
++    # of that symbol are checked, so RB 3 must be normalized without remote 10's weight power, which the
++    # partition takes back while the combiner's reads are held.
++    start = case.sos(3, 4)
++    at = start + 2 * case.span(start) + 15
++    case.drop_by_tag(10, at + case.lead(10, joined), TAG_SOS, joined)
++    joined = without(joined, 10)
++
++    enabled = without(ALL, 12)
++    case.disable_at(enabled, case.sos(3, 5) + 40, joined)
++    joined = without(joined, 12)
++    case.read_at(m.ADDR_JOINED, case.sos(3, 5) + 100, joined)
++    case.enable_at(ALL, case.sos(3, 6) + 50, joined)
+     case.read_at(m.ADDR_JOINED, case.sos(3, 8) + 50, joined)
+     joined = ALL
+     case.read_at(m.ADDR_JOINED, case.sos(4, 1) + 50, joined)
