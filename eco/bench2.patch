@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 679867d..952e91b 100644
+index 679867d..fe719ea 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -19,6 +19,7 @@ SAMPLE_COUNT = 1021
@@ -76,7 +76,22 @@ index 679867d..952e91b 100644
          self.model(kind='drop', at=index, remote=trailer)
          self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
          return subframe
-@@ -750,6 +762,31 @@ def tags():
+@@ -638,10 +650,11 @@ def remotes():
+     # remote 3 trails every joined remote when it rejoins, so the join waits for its first element
+     case.bench('delay', T_POS, case.sos(0, 11), joined, mask=1 << 3, arg=56)
+ 
+-    # the reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4
+-    # is armed, and take part in it
++    # The reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4 is
++    # armed, and take part in it. They are dropped early in symbol 8, so that the sector has caught up
++    # with the holds of their drops well before remote 3 trails into the join.
+     for r in (1, 8, 12):
+-        case.drop_by_tag(r, case.sos(0, 12) + 40, TAG_SOS, joined)
++        case.drop_by_tag(r, case.sos(0, 8) + 40, TAG_SOS, joined)
+     case.read_at(m.ADDR_JOINED, case.sos(0, 12) + 50, joined)
+     case.bench('latency', T_POS, case.sos(0, 11), joined, arg=1)
+     joined |= (1 << 3) | (1 << 4)
+@@ -750,6 +763,31 @@ def tags():
  
      # Partition 0 stays empty through subframe 3 and joins again at subframe 4. Its weights are invalid
      # until reference symbol 3 there, so the weights that it prefetched before the drops must not show.

@@ -60,7 +60,7 @@ index 0d7aef1..8a94958 100644
      .commit_eligible(commit_eligible),
      .commit_pending(commit_pending),
 diff --git a/rtl/mrc_wstore.v b/rtl/mrc_wstore.v
-index 1ca7d9a..a19d0df 100644
+index 1ca7d9a..65a5335 100644
 --- a/rtl/mrc_wstore.v
 +++ b/rtl/mrc_wstore.v
 @@ -6,6 +6,7 @@ module mrc_wstore #(
@@ -114,15 +114,16 @@ index 1ca7d9a..a19d0df 100644
              next[l][r] <= 24'd0;
      end
    end
-@@ -251,6 +257,55 @@ module mrc_wstore #(
+@@ -251,6 +257,71 @@ module mrc_wstore #(
      end
    endgenerate
  
 +  // A drop takes the dropped remotes' power back from every rb whose power was sent before it. Once
-+  // the lanes and the reads are idle, one pass per carrier slot sums the power of the dropped remotes'
-+  // prefetched weights, d, and sends (2^26 - d), three times (2^26 - 1) and 3, which the top's power
-+  // accumulator, 28 bits wide, adds to 2^28 - d. The dropped remotes are held on pcfg_misaligned until
-+  // then, which holds the combiner's reads, so no rb starts before its power is whole.
++  // the lanes have been idle for 16 cycles, so that every re read before the hold has passed the top's
++  // switch of gain, and the reads are done, one pass per carrier slot sums the power of the dropped
++  // remotes' prefetched weights, d, and sends (2^26 - d), three times (2^26 - 1) and 3, which the top's
++  // power accumulator, 28 bits wide, adds to 2^28 - d. The dropped remotes are held on pcfg_misaligned
++  // until then, which holds the combiner's reads, so no rb starts before its power is whole.
 +  reg  [3:0] fix_pending;
 +  reg  [3:0] fix_remotes;
 +  reg        fix_active;
@@ -132,9 +133,24 @@ index 1ca7d9a..a19d0df 100644
 +  reg        fix_nonzero;
 +  reg        fix_done;
 +  reg        power_fix;
++  reg        reading_seen;
++  reg  [3:0] fix_quiet;
 +
 +  wire fix_idle = !command_read && !issue_valid && !data_valid && !power_busy && !square_valid && !term_valid;
-+  wire fix_start = !fix_active && fix_pending != 4'd0 && !reading && prefetch_request == {LANES{1'b0}} && fix_idle;
++  wire fix_start = !fix_active && fix_pending != 4'd0 && fix_quiet == 4'd15 && prefetch_request == {LANES{1'b0}} && fix_idle;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      reading_seen <= 1'b0;
++      fix_quiet <= 4'd0;
++    end else begin
++      reading_seen <= reading;
++      if (reading_seen)
++        fix_quiet <= 4'd0;
++      else if (fix_quiet != 4'd15)
++        fix_quiet <= fix_quiet + 4'd1;
++    end
++  end
 +
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -170,7 +186,7 @@ index 1ca7d9a..a19d0df 100644
    // power of the next rb, one remote per cycle, accumulated in the output register
    reg        power_busy;
    reg [1:0]  power_remote;
-@@ -262,9 +317,15 @@ module mrc_wstore #(
+@@ -262,9 +333,15 @@ module mrc_wstore #(
      if (!rst_n) begin
        power_busy <= 1'b0;
        power_remote <= 2'd0;
@@ -186,7 +202,7 @@ index 1ca7d9a..a19d0df 100644
      end else if (power_busy) begin
        power_busy <= power_remote != 2'd3;
        power_remote <= power_remote + 2'd1;
-@@ -276,6 +337,10 @@ module mrc_wstore #(
+@@ -276,6 +353,10 @@ module mrc_wstore #(
        power_lane <= data_lane;
        power_slot <= data_slot;
        power_wvalid <= |data_gate;
@@ -197,7 +213,7 @@ index 1ca7d9a..a19d0df 100644
      end
    end
  
-@@ -294,7 +359,7 @@ module mrc_wstore #(
+@@ -294,7 +375,7 @@ module mrc_wstore #(
    always @(posedge clk) begin
      square_first <= power_remote == 2'd0;
      square_last <= power_remote == 2'd3;
@@ -206,12 +222,12 @@ index 1ca7d9a..a19d0df 100644
    end
  
    reg        term_valid;
-@@ -322,7 +387,21 @@ module mrc_wstore #(
- 
+@@ -323,6 +404,23 @@ module mrc_wstore #(
    always @(posedge clk) begin
      if (term_valid)
--      pwr_data[26 * power_lane +: 26] <= power_sum;
-+      pwr_data[26 * power_lane +: 26] <= (term_last && power_fix) ? ~power_sum + 26'd1 : power_sum;
+       pwr_data[26 * power_lane +: 26] <= power_sum;
++    else if (fix_packets == 3'd5)
++      pwr_data[26 * power_lane +: 26] <= ~pwr_data[26 * power_lane +: 26] + 26'd1;
 +    else if (fix_packets != 3'd0)
 +      pwr_data[26 * power_lane +: 26] <= !fix_nonzero ? 26'd0 : (fix_packets == 3'd1) ? 26'd3 : {26{1'b1}};
 +  end
@@ -221,20 +237,25 @@ index 1ca7d9a..a19d0df 100644
 +      fix_packets <= 3'd0;
 +      fix_nonzero <= 1'b0;
 +    end else if (term_valid && term_last && power_fix) begin
-+      fix_packets <= 3'd4;
-+      fix_nonzero <= power_sum != 26'd0;
++      fix_packets <= 3'd5;
 +    end else if (fix_packets != 3'd0) begin
 +      fix_packets <= fix_packets - 3'd1;
++      if (fix_packets == 3'd5)
++        fix_nonzero <= pwr_data[26 * power_lane +: 26] != 26'd0;
 +    end
    end
  
    always @(posedge clk or negedge rst_n) begin
-@@ -332,6 +411,8 @@ module mrc_wstore #(
+@@ -332,8 +430,11 @@ module mrc_wstore #(
        pwr_wvalid <= {LANES{1'b0}};
      end else begin
        pwr_valid <= {LANES{1'b0}};
+-      if (term_valid && term_last) begin
 +      if (fix_packets != 3'd0)
-+        pwr_valid[power_lane] <= 1'b1;
-       if (term_valid && term_last) begin
          pwr_valid[power_lane] <= 1'b1;
++      // a correction's sum is negated in the cycle after it, then sent
++      if (term_valid && term_last) begin
++        pwr_valid[power_lane] <= !power_fix;
          pwr_carrier[2 * power_lane +: 2] <= (LANES == 1) ? {1'b0, power_slot} : {power_slot, power_lane};
+         pwr_wvalid[power_lane] <= power_wvalid;
+       end
