@@ -39,17 +39,19 @@ CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(CHECK_RTL))
 checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
 checks-own-bad: scan-bad xcheck-bad flat-timing-bad gate-sim-bad ir-bad check-partition-bad antenna-strict-bad
 
-# scan shift through every chain, chain lengths from the stitch logs
+# scan shift through every chain, chain lengths from the stitch logs (a functional ECO that adds
+# registers to a chain writes lines of the same form)
+CHECK_PART_SCAN_LOG ?= $(CHECK_PART_LOGS)/3_3_place_gp.log
 .PHONY: scan-part scan-top scan-bad
 scan-part:
 	mkdir -p $(CHECK_OUT)/scan
-	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_PART_NETLIST)) && \
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_SCAN_LOG) $(CHECK_PART_NETLIST)) && \
 	$(call check_gate_sim,$(CHECK_OUT)/scan/part.log,SCAN PASS,--top mrc_scan_tb tests/scan/mrc_scan_tb.sv \
 	  $(CHECK_PART_NETLIST) $(CHECK_MODELS) $$lengths)
 
 scan-top:
 	mkdir -p $(CHECK_OUT)/scan
-	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_PART_NETLIST) \
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_SCAN_LOG) $(CHECK_PART_NETLIST) \
 	  $(CHECK_TOP_LOGS)/3_3_place_gp.log $(CHECK_TOP_NETLIST)) && \
 	$(call check_gate_sim,$(CHECK_OUT)/scan/top.log,SCAN PASS,--top mrc_scan_tb +define+SCAN_TOP \
 	  tests/scan/mrc_scan_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_MODELS) $$lengths)
@@ -59,7 +61,7 @@ scan-bad:
 	mkdir -p $(CHECK_OUT)/scan
 	sed -f tests/cases/scan_cut.sed $(CHECK_PART_NETLIST) > $(CHECK_OUT)/scan/mrc_part_cut.v
 	! cmp -s $(CHECK_PART_NETLIST) $(CHECK_OUT)/scan/mrc_part_cut.v
-	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_LOGS)/3_3_place_gp.log $(CHECK_OUT)/scan/mrc_part_cut.v) && \
+	lengths=$$(python3 scripts/scan_lengths.py $(CHECK_PART_SCAN_LOG) $(CHECK_OUT)/scan/mrc_part_cut.v) && \
 	$(call check_gate_sim_fails,$(CHECK_OUT)/scan/cut.log,SCAN FAIL chain 3: pattern never seen,--top mrc_scan_tb \
 	  tests/scan/mrc_scan_tb.sv $(CHECK_OUT)/scan/mrc_part_cut.v $(CHECK_MODELS) $$lengths)
 

@@ -9,13 +9,6 @@ ECO1_PATCHES = eco/mrc_wstore.patch eco/mrc_tb_cases.patch eco/bench.patch
 ECO1_PART_SOURCES = $(PART_SOURCES:rtl/%=$(ECO1_SOURCES)/rtl/%)
 ECO1_COPIED = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/*/*.mem))
 
-# the hand-off views of release 1.1, from the ECO's layouts, with release 1.0's pin orders
-HANDOFF_PART_RESULTS ?= $(ECO1_PART)/results
-HANDOFF_TOP_RESULTS ?= $(ECO1)/mrc_top/results/ihp-sg13g2/mrc_top/base
-HANDOFF_PART_SPEF_DIR ?= $(ECO1_PART)/spef
-HANDOFF_TOP_SPEF_DIR ?= $(ECO1)/spef/mrc_top
-HANDOFF_REFERENCE_TOP_DEF ?= $(ECO1_START)/mrc_top.def
-HANDOFF_REFERENCE_PART_DEF ?= $(ECO1_START)/mrc_part.def
 
 # a stage of the ECO, redone when the content of its inputs differs from its last run:
 # $(call eco1_stage,name,input files,commands)

@@ -38,18 +38,20 @@ step() {
   return 1
 }
 
-# sign-off's groups that need only the sources, each level of release 1.0 and of its ECO in its own
-# folder, beside the layout flow
+# sign-off's groups that need only the sources, each level of release 1.0 and of release 1.2 in its own
+# folder, beside the layout flow; release 1.1's are left out for time, since release 1.2 holds its
+# patches and its bench
 step eco1_sources make --no-print-directory eco1-sources
+step eco2_sources make --no-print-directory eco2-sources
 quick="lock,design,bench,coverage,mutants"
 signoff run signoff/mrc_part.toml --only $quick --out "$out/signoff_part" > "$out/signoff_part.log" 2>&1 &
 quick_part=$!
 signoff run signoff/mrc_top.toml --only $quick --out "$out/signoff_top" > "$out/signoff_top.log" 2>&1 &
 quick_top=$!
-signoff run signoff/mrc_part_eco1.toml --only $quick --out "$out/signoff_part_eco1" > "$out/signoff_part_eco1.log" 2>&1 &
-quick_part_eco1=$!
-signoff run signoff/mrc_top_eco1.toml --only $quick --out "$out/signoff_top_eco1" > "$out/signoff_top_eco1.log" 2>&1 &
-quick_top_eco1=$!
+signoff run signoff/mrc_part_eco2.toml --only $quick --out "$out/signoff_part_eco2" > "$out/signoff_part_eco2.log" 2>&1 &
+quick_part_eco2=$!
+signoff run signoff/mrc_top_eco2.toml --only $quick --out "$out/signoff_top_eco2" > "$out/signoff_top_eco2.log" 2>&1 &
+quick_top_eco2=$!
 quick_start=$(date +%s)
 
 # the layout flow at full size, each level as far as it goes; a level that does not route yet
@@ -85,8 +87,15 @@ step equiv_eco1 make --no-print-directory eco1-equiv-part
 step frozen_part_eco1 signoff run signoff/mrc_part_eco1.toml --only frozen --out "$out/frozen_part_eco1"
 step frozen_top_eco1 signoff run signoff/mrc_top_eco1.toml --only frozen --out "$out/frozen_top_eco1"
 
+# the ECO of release 1.2 on both finished levels of release 1.1, and their netlists against the patched RTL
+step eco2 make --no-print-directory eco2
+step equiv_eco2 make --no-print-directory eco2-equiv-part
+step equiv_top_eco2 make --no-print-directory eco2-equiv-top
+step frozen_part_eco2 signoff run signoff/mrc_part_eco2.toml --only frozen --out "$out/frozen_part_eco2"
+step frozen_top_eco2 signoff run signoff/mrc_top_eco2.toml --only frozen --out "$out/frozen_top_eco2"
+
 # the source groups' verdicts, which end in SIGNOFF OPEN where signoff/pending lists the misses
-for level in part top part_eco1 top_eco1; do
+for level in part top part_eco2 top_eco2; do
   pid=quick_$level
   if wait "${!pid}"; then
     result "signoff_$level" pass "$(( $(date +%s) - quick_start )) s, $(tail -1 "$out/signoff_$level.log" | cut -c1-200)"
