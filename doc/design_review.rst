@@ -283,3 +283,17 @@ their fixes are below, with the run that shows each result.
      - The model sessions scale the output arcs by the constraints' derates, and the check of the models
        against flat timing covers both corners and every port group, with a limit of 0.02 ns.
      - make handoff and make handoff-bad (runs "Strip Liberty with the late derate")
+   * - I12
+     - In a partition that keeps a joined remote, a drop after the weights of the next RB were read left the
+       dropped remote's weight power in the power that the partition had already sent for that RB, so the top
+       normalized the whole RB by too large a power. The bench left two RBs after each drop unchecked and did
+       not see it. Found by reading the RTL of release 1.1.
+     - high
+     - The partition takes the dropped remotes' weight power back from the power that it sent, by five packets
+       that the top's 28-bit accumulator adds to minus that power, and holds the dropped remotes' bits of
+       pcfg_misaligned high until it has; the top issues no read while any bit is high. Release 1.2 makes the
+       change as a functional ECO on both finished levels of release 1.1. *Konin-MRC interface* gives the first
+       RE that leaves a dropped remote out, and the bench checks from there on.
+     - The tags run with the narrowed bench fails on release 1.1 and passes on release 1.2; without the top's hold
+       it fails one RB after a drop; the ECO's netlists are proved equal to the patched RTL (runs "Release 1.2
+       power ECO")

@@ -105,7 +105,9 @@ REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
 A remote that is disabled leaves the sector at once. Its buffered elements are discarded, it no longer limits
 reading, and REs read from the cycle after REMOTE_EN changes are combined without it. REs of the symbol in which
-the disable is written may therefore be combined with or without it.
+the disable is written may therefore be combined with or without it. Its weight power is not taken back: an RB whose
+weights were read before the disable keeps it, which is RB 0 of the next symbol when the disable is written in the
+last RB of a symbol.
 
 Each kept element is checked against the first element of the same RE that any joined remote of the same
 partition delivered. If the sos field differs, or the symbol field of an element with sos, the remote is dropped
@@ -115,8 +117,25 @@ Note that the remote that delivers an RE first defines its tag, so a misplaced s
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
 symbol and the rejoin are combined without the dropped remotes. A dropped remote still counts as joined, for the
 combining and as a reference remote, in the REs that it holds ahead of its misplaced element. After a misplaced start of symbol in the leading remote,
-the REs up to the end of that symbol may be combined with the weights of other RBs, and the RE at which it stands may
-carry sos.
+the REs up to the end of that symbol and those of RB 0 of the next symbol may be combined with the weights of other
+RBs, and the RE at which it stands may carry sos.
+
+A drop falls at the RE that the combiner reads next after the dropped remote delivers its misplaced element (or, for
+a remote dropped when a joiner defines the RE, after the join). The weights of an RB and their power are read while
+the combiner reads the RB before it, and for RB 0 while it reads the last RB of the previous symbol (see Channel
+estimation), so at a drop the power of the next RB may already hold the dropped remote's weight. The partition
+therefore takes the dropped remote's weight power back from that RB, and while it does so the combiner issues no
+read: the partition holds the remote's bit of pcfg_misaligned high until the power is taken back, and the top issues
+no align_go while any bit is high. A hold lasts until the partition has taken the power back from both carrier
+slots, some tens of cycles, and holds of drops close together add up. For a remote dropped in RB b of a symbol,
+where RB b is the RB, over all carriers, that holds the RE at which the drop falls:
+
+* every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
+  combined with the remote's element, weight and weight power;
+* the other REs of RB b leave its element out, and their power may still hold its weight power;
+* the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last RB) is the first RE whose combined sum and
+  power both leave the remote out, and so is every later RE until the remote joins again and its weight is valid,
+  including REs that it holds ahead of its misplaced element.
 
 A partition keeps the starts of symbol of at most four symbols that it has not finished reading. A start of symbol
 that finds them all in use drops the remote that delivers it, as a misplaced one does, which happens only with
@@ -200,7 +219,10 @@ Weights written during a reference symbol are used from the next symbol on. Each
 carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
 of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the remote
 left the sector after that write. While it is
-clear, the weight and its power are taken as 0.
+clear, the weight and its power are taken as 0. The weights of an RB, gated by the valid bits and by whether each
+remote is joined, and the sum of their powers are read while the combiner reads the RB before it, and for RB 0 while it
+reads the last RB of the previous symbol. A drop after that read takes the remote's weight and its power back from that
+RB before the RB starts (see Joining the sector).
 
 Latency
 -------
@@ -210,7 +232,8 @@ to and including the edge that loads the combined element into out_data with out
 high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition delivered
 the RE at an earlier edge, 14 when the lane is free and the latest remote is the first of its partition to deliver the
 RE, and at most 17 in every other case, except for REs that queue behind a
-backlog left by backpressure or by a remote that left the sector. With out_ready high and out_valid low, an RE is
+backlog left by backpressure, by a remote that left the sector, or by the hold of the combiner's reads after a drop
+(see Joining the sector). With out_ready high and out_valid low, an RE is
 loaded into out_data at edge 12, counting the edge that ends the cycle of its align_go as edge 1. With LANES = 2, REs in the symbol after
 a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
 order.

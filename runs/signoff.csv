@@ -27,6 +27,20 @@ mrc_part_eco1,setup_slack_ns,0.057249
 mrc_part_eco1,synth_cells,21457
 mrc_part_eco1,timed_endpoints,16244
 mrc_part_eco1,wire_length_um,1.3992e+06
+mrc_part_eco2,bench_carrier_re_per_kcycle,125
+mrc_part_eco2,bench_max_latency_cycles,13
+mrc_part_eco2,cell_area_um2,444798
+mrc_part_eco2,core_area_um2,1.38379e+06
+mrc_part_eco2,die_area_um2,1.39762e+06
+mrc_part_eco2,excepted_endpoints,0
+mrc_part_eco2,exceptions,3
+mrc_part_eco2,hold_slack_ns,0.044719
+mrc_part_eco2,period_ns,6.5104
+mrc_part_eco2,power_mw,36.715
+mrc_part_eco2,setup_slack_ns,0.057056
+mrc_part_eco2,synth_cells,21650
+mrc_part_eco2,timed_endpoints,16382
+mrc_part_eco2,wire_length_um,1.42976e+06
 mrc_top,bench_carrier_re_per_kcycle,125
 mrc_top,bench_max_latency_cycles,13
 mrc_top,cell_area_um2,336020
@@ -55,3 +69,17 @@ mrc_top_eco1,setup_slack_ns,0
 mrc_top_eco1,synth_cells,15937
 mrc_top_eco1,timed_endpoints,9914
 mrc_top_eco1,wire_length_um,2.34594e+06
+mrc_top_eco2,bench_carrier_re_per_kcycle,125
+mrc_top_eco2,bench_max_latency_cycles,13
+mrc_top_eco2,cell_area_um2,336568
+mrc_top_eco2,core_area_um2,6.60918e+06
+mrc_top_eco2,die_area_um2,6.61787e+06
+mrc_top_eco2,excepted_endpoints,0
+mrc_top_eco2,exceptions,4
+mrc_top_eco2,hold_slack_ns,0.096979
+mrc_top_eco2,period_ns,6.5104
+mrc_top_eco2,power_mw,172.838
+mrc_top_eco2,setup_slack_ns,0
+mrc_top_eco2,synth_cells,15561
+mrc_top_eco2,timed_endpoints,9914
+mrc_top_eco2,wire_length_um,2.35319e+06
