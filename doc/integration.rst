@@ -7,18 +7,24 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run that made it.
 
-Release 1.1 is the design as delivered. Its strip is the database of release 1.0 (the layouts of commit c468e58)
-unchanged, and its partition is release 1.0's finished partition with a functional ECO of four gates, which clears
-a remote's prefetched weights when the alignment check drops it (runs record "Release 1.1 weight-store ECO"). The
-partition's pins, pin shapes, outline, LEF, grid and clock tree are those of release 1.0, so a floorplan made for
-release 1.0 takes release 1.1 unchanged. The timing figures below are of release 1.1, and they equal release 1.0's
-to the figures given unless a row says otherwise.
+Release 1.2 is the design as delivered. It is release 1.1 with a functional ECO on both finished levels: a
+partition takes a dropped remote's weight power back from the power that it sent for the next RB, and holds the
+combiner's reads while it does so (runs record "Release 1.2 power ECO"); release 1.1 was release 1.0 with a
+functional ECO of four gates in the partition (runs record "Release 1.1 weight-store ECO"). The partition's pins,
+pin shapes, outline, LEF and grid are those of release 1.0, and so are the strip's, so a floorplan made for release
+1.0 takes release 1.2 unchanged. The clock trees of release 1.0 stay; the partition's has three more leaf buffers for
+its new registers. The timing figures below are of release 1.2.
+
+After a drop by the alignment check, the strip issues no read for some tens of cycles while the partition takes the
+power back, and a dropped remote's STATUS bit REMOTE_MISALIGNED is set through that time (*Konin-MRC interface*,
+section Joining the sector). The REs behind the hold queue, and their latency may exceed 17 cycles, as after a
+remote that leaves the sector.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into build/handoff/, from the databases
-that sign-off judged (release 1.0's strip and the partition after its ECO), and writes build/handoff/manifest.txt
+``make handoff`` builds every view of release 1.2 from a clean checkout into build/handoff/, from the databases
+that sign-off judged (both levels after their ECOs), and writes build/handoff/manifest.txt
 with the commit and each file's size and SHA-256. Nothing it builds is committed.
 
 ============ ==================================================================== ===========================
@@ -83,18 +89,20 @@ Clock
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
 at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
 partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
-carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.1 on the extraction of
-each corner (make clock-arrivals-eco1), and equal release 1.0's.
+carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.2 on the extraction of
+each corner (make clock-arrivals-eco2).
 
 ========================================================== ===================== =====================
 figure                                                     slow corner           fast corner
 ========================================================== ===================== =====================
-partition insertion delay, clock pin to registers (late)   1.33                  0.57
+partition insertion delay, clock pin to registers (late)   1.36                  0.57
 clk to the partitions' clock pins                          1.33 to 1.37          0.70 to 0.72
 clk to the top's registers (mean, least to most)           2.79 (2.75 to 2.84)   1.33 (1.31 to 1.35)
 ========================================================== ===================== =====================
 
-The top's registers come later than the partitions' registers by 0.10 to 0.13 ns at the slow corner. The partition's
+The top's mean arrival comes later than the partitions' latest registers by 0.07 to 0.10 ns at the slow corner
+(0.10 to 0.13 ns in release 1.1: the partitions' latest registers are 0.03 ns later in release 1.2, whose only
+change to the partition's tree is its three new leaf buffers). The partition's
 budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions).
 
 Reset
@@ -119,13 +127,14 @@ There are eight chains of mux-D scan flops on clk. Chain k passes, in this order
 #. one strip of the band's flops, walked from east to west
 #. a gate that holds scan_out[k] low while scan_en is low, then scan_out[k] on the west edge
 
-The chain lengths below are those of release 1.1, the same as release 1.0's, as the scan shift simulation of the
-routed netlists counted them.
+The chain lengths below are those of release 1.2, as the scan shift simulation of the
+routed netlists counted them. Chain 0 of each partition starts with the 23 registers that the ECO of release 1.2
+added.
 
 ====== ============================ ============== =====================
 chain  flops, each partition's part  flops, top's   flops, whole chain
 ====== ============================ ============== =====================
-0      417                          225            1,893
+0      440                          225            1,985
 1      418                          225            1,897
 2      417                          225            1,893
 3      418                          225            1,897
@@ -154,8 +163,8 @@ figure                                           value              run
 ================================================ ================== ===============================
 static drop in a partition, worst rail           0.046%             partition sign-off, ir
 static drop in the top, worst rail               0.32%              top sign-off, ir
-power of the strip on the workload run           171.6 mW           top sign-off, power
-power of one partition on the workload run       36.4 mW            partition sign-off, power
+power of the strip on the workload run           172.8 mW           top sign-off, power
+power of one partition on the workload run       36.7 mW            partition sign-off, power
 ================================================ ================== ===============================
 
 Pin orders
@@ -237,25 +246,25 @@ Flat timing
 
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
-flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco1``
-runs it on the layouts of release 1.1 into build/eco1/checks/flat/, and it finds no violation there.
+flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco2``
+runs it on the layouts of release 1.2 into build/eco2/checks/flat/, and it finds no violation there.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
 ============================== ============== =========================================
-worst setup, func, slow        +0.110         u_part3/psum_i[22]
-worst hold, func, fast         +0.091         u_part0/rem_data[123]
+worst setup, func, slow        +0.123         u_part3/align_active
+worst hold, func, fast         +0.090         u_part0/rem_data[123]
 worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
 ============================== ============== =========================================
 
-Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,923 of the
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,954 of the
 figures, since the top uses less than its share of the budget on most ports and more on a few. The figures are of
-release 1.1 (``make checks-own-eco1``) and equal release 1.0's.
+release 1.2 (``make checks-own-eco2``); release 1.1's worst setup port was u_part3/psum_i[22] at +0.110 ns.
 
 Open items
 ----------
 
-The partition of release 1.1 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
+The partition of release 1.2 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
 mutants check alone, and the items below stay open.
 
 * Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
@@ -263,13 +272,12 @@ mutants check alone, and the items below stay open.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
   reset run covers it.
-* In a partition that keeps a joined remote, a drop clears the dropped remote's prefetched weights, so the RB that
-  starts after the drop combines that remote with weight 0. If that RB's weights were read before the drop, its
-  power, sent to the top at the read, still holds the dropped remote's weight power, where *Konin-MRC interface*,
-  section Channel estimation, gives weight and power as 0 once the valid bit is clear. The REs of that RB lie in
-  the range that the bench leaves unchecked around a drop. This follows from the RTL, and no run checks it.
+* After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
+  weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says; the RTL is not
+  changed for it (runs record "Release 1.2 power ECO", section Findings).
+* A disable does not take its remote's weight power back, so an RB whose weights were read before the disable
+  keeps it (RB 0 of the next symbol when the disable is written in the last RB of a symbol). No run writes a
+  disable in the last two RBs of a symbol.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
   passed in runs of their own on the strip of release 1.0 and of release 1.1 (runs top-extra-2 and top-extra-3,
-  runs record "Full sign-off runs").
-* Only one way of emptying a partition is run, four misplaced starts of symbol from its leading remote, and the
-  emptied partition holds carrier 0's reference remote.
+  runs record "Full sign-off runs"), and were not run on release 1.2's strip.

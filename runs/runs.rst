@@ -146,6 +146,10 @@ top   top-38         15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097  
 part  eco1-part      21,457  1270.56 finished     +0.057 0       0.251 / 0.104         n/a      0   440,750
 part  eco1-part      21,457  1270.56 sign-off     +0.057 0       0.274 / 0.104         n/a      0   440,750
 top   eco1-top       15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097         n/a      0   336,020
+part  eco2-part      21,650  1270.56 finished     +0.056 0       0.247 / 0.103         n/a      0   444,798
+part  eco2-part      21,650  1270.56 sign-off     +0.057 0       0.272 / 0.105         n/a      0   444,798
+top   eco2-top       15,561  5172.96 finished     +0.113 0       0.339 / 0.097         n/a      0   336,568
+top   eco2-top       15,561  5172.96 sign-off     +0.113 0       0.339 / 0.097         n/a      0   336,568
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -184,6 +188,10 @@ Release 1.1 is release 1.0's layouts with the functional ECO of runs eco1-part a
 own extraction, and the netlist column the patched RTL as synthesized. The ECO routes incrementally, so it has no
 overflow figure. eco1-top is release 1.0's strip database unchanged, with its GDS merged again with the changed
 partition.
+
+Release 1.2 is release 1.1's layouts with the functional ECOs of runs eco2-part and eco2-top (runs record "Release
+1.2 power ECO"). Their finished rows give the readings of the ECOs' timing rounds on the ECOs' own extraction, and
+the netlist column the patched RTL as synthesized. Both route incrementally, so they have no overflow figure.
 
 Sources and gaps
 ----------------
@@ -239,6 +247,16 @@ so_eco_part_q,     both  bench, frozen and mutants of the ECO's    Release 1.1 w
 so_eco_top_q             configurations
 eco1-equiv,        part  ECO netlist and release 1.0's netlist     Release 1.1 weight-store ECO
 eco1-equiv-bad           against the patched RTL
+bench-narrow,      both  bench of release 1.2 on the RTL of        Release 1.2 power ECO
+eco2-bench-bad,          releases 1.1 and 1.2, and with the top's
+eco2-bench,              hold taken out (p_nohold) and with one
+p_nohold, p_m29          mutant put in by hand (p_m29)
+top_eco2_quick     top   bench, coverage and mutants of the top's  Release 1.2 power ECO
+                         configuration of release 1.2
+eco2-equiv,        both  ECO netlists and release 1.1's netlists   Release 1.2 power ECO
+eco2-equiv-bad,          against the patched RTL
+eco2-equiv-top,
+eco2-equiv-top-bad
 ================== ===== ========================================= ============================================
 
 The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
@@ -286,6 +304,11 @@ Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
 Release 1.1 weight-store ECO         eco1-part, eco1-top, so_eco_part_q,
                                      so_eco_top_q, eco1-equiv, eco1-equiv-bad
+Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
+                                     eco2-bench-bad, eco2-bench, p_nohold,
+                                     p_m29, top_eco2_quick, eco2-equiv,
+                                     eco2-equiv-bad, eco2-equiv-top,
+                                     eco2-equiv-top-bad
 ==================================== ==========================================
 
 Later runs
