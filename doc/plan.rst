@@ -93,7 +93,13 @@ Partition units
        defines. A write of RB 0 sets a pending bit, which becomes the valid bit when RB 0 is next read. A drop or
        a new enable of a remote clears its prefetched weights, since an empty partition makes no prefetch before
        the first RB of its next join. Release 1.0 cleared them on a new enable alone, and release 1.1 adds the
-       drop as an ECO on the finished partition (runs record "Release 1.1 weight-store ECO").
+       drop as an ECO on the finished partition (runs record "Release 1.1 weight-store ECO"). From release 1.2
+       on, a drop takes the dropped remotes' weight power back from the power already sent: once the lanes have
+       been idle for 16 cycles and no read is pending, the power pipeline runs once more per carrier slot on the
+       dropped remotes' prefetched weights alone, and five packets on pwr_* (2^26 - d, three times 2^26 - 1, and
+       3) add to 2^28 - d in the top's 28-bit accumulator. The dropped remotes' bits of pcfg_misaligned stay
+       high until then, and their prefetched weights are cleared after it (runs record "Release 1.2 power
+       ECO").
    * - mrc_part_cfg
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
@@ -119,7 +125,8 @@ Top units
        lane is taken from align_head. align_go, align_join, align_arm and align_commit leave one register each
        and drive all four partitions. The unit arms a join when the first RE of symbol 7 is read, or at once
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
-       with align_pend high and then issues that RE with align_join.
+       with align_pend high and then issues that RE with align_join. From release 1.2 on it issues nothing
+       while any partition's pcfg_misaligned bit is high, the hold after a drop.
    * - mrc_ref_bcast
      - Takes the reference element from the partition whose refo_valid is high, registers it once and
        drives refi_*, which reaches the refi registers of all four partitions in the same cycle.
