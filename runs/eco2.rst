@@ -81,8 +81,9 @@ final database then takes on that netlist (flow/mrc_part/eco2.tcl, with the hook
 go, and the pins of 424 nets change. The registers all pair by name, and none changes its cell. The new cells are
 placed with every cell of release 1.1 locked (21.6 um of displacement at most), the changed nets are routed
 incrementally with no router violation and no antenna violation, and fill is placed again. Release 1.0's timing rounds
-then ran: the slow round read -0.643 ns before repair (pwr_data, whose adder now feeds a three-way choice) and +0.051
-ns after it, and the fast round +0.104 ns of hold with no change.
+then ran. Before the fanout repair of the next section, the slow round read -0.643 ns before repair (pwr_data,
+whose adder now feeds a three-way choice) and +0.051 ns after it; with it, the slow round read +0.056 ns before and
+after, and the fast round +0.103 ns of hold, with no change in either.
 
 The strip's netlist change
 --------------------------
@@ -98,37 +99,54 @@ left the nor4_1 to drive 514 um to its first buffer (-3.223 ns before repair). T
 the slow round and +0.115 ns after it, and +0.097 ns of hold at the fast corner. The routing and antenna steps are
 those of the partition's change.
 
+Fanout and clock of the new logic
+---------------------------------
+
+Synthesis leaves fanout to the layout, and the first sign-off of the partition (run eco2-part-1) failed its
+electrical check on 27 pins over the cells' fanout limit of 8, among them u_wstore.term_valid, which now drives 32
+pins, and two of the clock tree's leaf buffers, to which the netlist change had added new registers. The edit stage
+therefore runs repair_design on the placement's estimate of the wires, with the cells of release 1.1 kept from it
+(dont_touch while it runs): it found 23 fanout violations and one slew violation and put in 57 buffers in 38 nets.
+The new registers on a leaf that then drives more than 8 pins are taken in order of x, in groups of at most 8, and
+each group gets a new leaf buffer of the same cell, driven by the nearest parent of leaves with fewer than 8 loads:
+three leaf buffers for 20 registers, 35 to 101 um from their parents. The tree's other cells stay. A first version
+took the nearest leaf with room instead, which lay 356 to 761 um away and ran out before the last registers.
+
 Equivalence
 -----------
 
 The partition's final netlist is proved equal to the patched RTL (``make eco2-equiv-part``, exit 0, scan held off);
-release 1.1's final netlist is found different from it (``make eco2-equiv-bad``). The same two checks at the strip
-(``make eco2-equiv-top`` and ``make eco2-equiv-top-bad``) are in the section Sign-off below.
+release 1.1's final netlist is found different from it (``make eco2-equiv-bad``). The strip's final netlist is proved
+equal to the patched RTL with the partition as a box compared at its pins (``make eco2-equiv-top``, exit 0), and
+release 1.1's strip is found different from it (``make eco2-equiv-top-bad``).
 
 Size of the change and the goals
 --------------------------------
 
-The goals were set from the edit stages' own reports and the timing rounds, before the sign-off runs. Partition: the
-netlist change brings 274 cells and takes 44, and changes the pins of 424 nets; the timing rounds resize a few cells
-and may add some, and legalization may move a resized cell; the router draws neighbours again. Strip: 18 cells (four
-nor4, twelve buffers, a nand4 and an or2; the diodes are not counted), none removed, the sixteen pcfg_misaligned nets
-routed again along the strip with the nets of the change, and the neighbours that the router draws again.
+The goals were set from the edit stages' own reports and the timing rounds, before the sign-off runs that judged
+them. Partition: the netlist change brings 274 cells and takes 44, and changes the pins of 424 nets; the fanout
+repair adds 57 buffers in 38 nets and the clock three leaf buffers; the timing rounds may add a few cells, and
+legalization may move a cell beside a new one; the router draws neighbours again. Strip: 18 cells (four nor4,
+twelve buffers, a nand4 and an or2; the diodes are not counted), none removed, one resized and moved cell of the
+timing round, the sixteen pcfg_misaligned nets routed again along the strip with the nets of the change, and the
+neighbours that the router draws again.
 
 ============== ===== ============================= ===== ==============================
 figure         goal  partition (frozen check)      goal  strip (frozen check)
 ============== ===== ============================= ===== ==============================
-cells_added    290   275                           24    18
+cells_added    350   334                           24    18
 cells_removed  44    44                            0     0
-cells_resized        5                                   1
-cells_moved    1     1 (rebuffer4776)              1     1 (rebuffer7219)
-nets_rerouted  640   592                           260   236
+cells_resized        0                                   1
+cells_moved    3     3                             1     1 (rebuffer7219)
+nets_rerouted  700   653                           260   236
 ============== ===== ============================= ===== ==============================
 
 The frozen tables keep ports, pins, pin order, outline, clock tree and placement, with these exceptions, named in
-each configuration with their reason: the partition's 23 new registers join its clock tree, its 44 replaced cells go,
-and in each level one inverter that the timing round resized (inv_1 to inv_2) moved when legalized, by 0.48 um in the
-partition and 4.32 um in the strip. Release 1.0's timing rounds do not lock the other cells, as the ECO's edit stages
-do.
+each configuration with their reason: the partition's 23 new registers and its three new leaf buffers join its
+clock tree, its 44 replaced cells go, and three of its cells (_34135_, _34172_ and load_slew8159) moved by one or
+two sites, 0.48 to 0.96 um, when the ECO's stages legalized the cells beside them; in the strip, rebuffer7219, which
+the timing round resized, moved by 4.32 um. Release 1.0's timing rounds do not lock the other cells, as the ECO's
+edit stages do.
 
 Findings
 --------
