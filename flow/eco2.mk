@@ -117,9 +117,11 @@ ECO2_TOP_VARS = TOP_WORK=$(ECO2_TOP) TOP_RTL="$(sort $(wildcard $(ECO2_SOURCES)/
 
 eco2-top: eco2-top-final eco2-top-synth
 
-# the patched top, synthesized as release 1.0's, for sign-off and the equivalence check
-eco2-top-synth: eco2-sources
-	$(call eco2_stage,top-synth,$(ECO2_SOURCES)/rtl/mrc_top.v $(ECO2_PART_SOURCES) tools/top_synth.tcl $(TOP_SYNTH_SDC),\
+# the patched top, synthesized as release 1.0's, for sign-off and the equivalence check; synthesis times
+# the partition by its slow view, so the partition's ECO comes first
+eco2-top-synth: eco2-sources eco2-abstract
+	$(call eco2_stage,top-synth,$(ECO2_SOURCES)/rtl/mrc_top.v $(ECO2_PART_SOURCES) tools/top_synth.tcl $(TOP_SYNTH_SDC) \
+	  $(ECO2_PART)/abstract/mrc_part_slow.lib,\
 	  $(MAKE) --no-print-directory eco2-top-netlist $(ECO2_TOP_VARS))
 
 .PHONY: eco2-top-netlist
