@@ -138,7 +138,8 @@ eco2-top-start: eco2-start
 	  || cp $(ECO1_TOP_RESULTS)/1_2_yosys.sdc $(ECO2_TOP_RESULTS)/1_2_yosys.sdc
 
 eco2-top-edit: eco2-top-start eco2-abstract
-	$(call eco2_stage,top-edit,$(ECO2_TOP_RESULTS)/6_0_release.odb $(ECO2_PART)/abstract/mrc_part.lef flow/mrc_top/config.mk \
+	$(call eco2_stage,top-edit,$(ECO2_TOP_RESULTS)/6_0_release.odb $(ECO2_PART)/abstract/mrc_part.lef \
+	  $(ECO2_PART)/abstract/mrc_part_slow.lib $(ECO2_PART)/abstract/mrc_part_fast.lib flow/mrc_top/config.mk \
 	  flow/mrc_top/eco2.tcl,\
 	  $(MAKE) --no-print-directory eco2-top-edit-run $(ECO2_TOP_VARS))
 
