@@ -95,8 +95,9 @@ partition's four pcfg_misaligned pins, with a diode at each input, as at the str
 output drives; its output goes to the centre through sg13g2_buf_8 cells at most 600 um apart, the first beside it, to
 a nand4, and an or2 adds the nand4's output to the a21oi's B1. A first version put the gate after the a21oi's
 output (-0.257 ns after the timing round, since the issue path through the A inputs had only 0.149 ns), and a second
-left the nor4_1 to drive 514 um to its first buffer (-3.223 ns before repair). The version kept read +0.061 ns before
-the slow round and +0.115 ns after it, and +0.097 ns of hold at the fast corner. The routing and antenna steps are
+left the nor4_1 to drive 514 um to its first buffer (-3.223 ns before repair). The version kept, on the partition's
+final views, read +0.038 ns before the slow round and +0.119 ns after it in the clean checkout (+0.113 ns in the
+working copy, whose routing differed), and +0.097 ns of hold at the fast corner. The routing and antenna steps are
 those of the partition's change.
 
 Fanout and clock of the new logic
@@ -127,8 +128,8 @@ The goals were set from the edit stages' own reports and the timing rounds, befo
 them. Partition: the netlist change brings 274 cells and takes 44, and changes the pins of 424 nets; the fanout
 repair adds 57 buffers in 38 nets and the clock three leaf buffers; the timing rounds may add a few cells, and
 legalization may move a cell beside a new one; the router draws neighbours again. Strip: 18 cells (four nor4,
-twelve buffers, a nand4 and an or2; the diodes are not counted), none removed, one resized and moved cell of the
-timing round, the sixteen pcfg_misaligned nets routed again along the strip with the nets of the change, and the
+twelve buffers, a nand4 and an or2; the diodes are not counted), none removed, cells resized by the timing round,
+one of which may move when legalized, the sixteen pcfg_misaligned nets routed again along the strip with the nets of the change, and the
 neighbours that the router draws again.
 
 ============== ===== ============================= ===== ==============================
@@ -136,9 +137,9 @@ figure         goal  partition (frozen check)      goal  strip (frozen check)
 ============== ===== ============================= ===== ==============================
 cells_added    350   334                           24    18
 cells_removed  44    44                            0     0
-cells_resized        0                                   1
+cells_resized        0                                   4
 cells_moved    3     3                             1     1 (rebuffer7219)
-nets_rerouted  700   653                           260   236
+nets_rerouted  700   653                           260   196
 ============== ===== ============================= ===== ==============================
 
 The frozen tables keep ports, pins, pin order, outline, clock tree and placement, with these exceptions, named in
@@ -147,6 +148,88 @@ clock tree, its 44 replaced cells go, and three of its cells (_34135_, _34172_ a
 two sites, 0.48 to 0.96 um, when the ECO's stages legalized the cells beside them; in the strip, rebuffer7219, which
 the timing round resized, moved by 4.32 um. Release 1.0's timing rounds do not lock the other cells, as the ECO's
 edit stages do.
+
+Sign-off
+--------
+
+The full sign-off of each level's configuration of release 1.2 ran on the layouts of a clean checkout of commit
+f482876 (run release5), the partition first, since the strip's levels and LVS checks read its run. The figures
+were recorded with --record in the working copy, whose partition layout has the same DEF (SHA-256 7666e2be...).
+
+=================================== ============================= =============================
+figure                              release 1.1 (eco1-part)       release 1.2 (eco2-part)
+=================================== ============================= =============================
+verdict                             SIGNOFF PASS, 31 checks       SIGNOFF PASS, 31 checks
+setup, func slow (ns)               +0.057                        +0.057
+hold, func fast (ns)                +0.104                        +0.105
+hold, shift fast (ns)               +0.045                        +0.045
+cells as synthesized                21,457                        21,650
+placed cells                        27,185                        27,475
+wire length (um)                    1,399,202                     1,429,764
+IR drop                             0.046%                        0.046%
+power on the workload (mW)          36.42                         36.71
+mutants, all and control            26 of 30, 20 of 20            26 of 30, 20 of 20
+=================================== ============================= =============================
+
+=================================== ============================= =============================
+figure                              release 1.1 (eco1-top)        release 1.2 (eco2-top)
+=================================== ============================= =============================
+verdict                             SIGNOFF OPEN, 31 checks,      SIGNOFF OPEN, 31 checks,
+                                    mutants open                  mutants open
+setup, func slow (ns)               +0.101                        +0.119
+hold, func fast (ns)                +0.097                        +0.097
+cells as synthesized                15,937                        15,320
+placed cells                        24,290                        24,324
+IR drop                             0.32%                         0.32%
+power on the workload (mW)          171.6                         172.8
+mutants, all and control            24 of 30, 18 of 20            24 of 30, 18 of 20
+=================================== ============================= =============================
+
+The strip's open item is its mutation score, with the same six survivors as releases 1.0 and 1.1 (run
+top_eco2_quick; signoff/pending, row mrc_top_eco2:mutants:all). The partition's equivalence and RTL checks, and the
+strip's, compare with the patched RTL and its synthesis. The strip's synthesized netlist is the patched top
+synthesized on the partition's views of release 1.2.
+
+The project's own checks on the ECOs' layouts pass (``make checks-own-eco2``, run release5): scan shift through all
+eight chains at both levels (440 flops in chain 0 of each partition and 1,985 in the top's chain 0, the other chains
+as in release 1.1), the four-state check on the patched RTL, flat timing of both levels in both modes at both
+corners with every partition port non-negative (worst port +0.123 ns setup, u_part3/align_active, and +0.090 ns
+hold, u_part0/rem_data[123]), the routed-netlist workload with latency 13 over 3,456 REs and the reference loaded in
+the same cycles at all four partitions, IR drop and strap currents at both levels (0.094% and 0.359% together on
+VDD and VSS), and the partition's utilization (62.30% on its basis, 66.54% finished). The strict antenna check finds
+no marker at either level. ``make handoff`` in the same checkout wrote 67 files with every check passing, the pin
+orders equal to release 1.0's, and the Liberty of both levels within 0.0052 ns of flat timing at most
+(mrc_part_fast, refi_data[23] setup).
+
+Clean checkouts and CI
+----------------------
+
+``make signoff`` in a clean checkout of commit f482876 with the locked limits beside it (run release5) rebuilt
+release 1.0 and release 1.1 with their DEFs' SHA-256 unchanged (partition 345411bf... for release 1.1, strip
+e7156ed3...), and made the ECOs of release 1.2 (partition 7666e2be..., strip b3b2c99b...). Its strip sign-off run
+was stopped in its first minute by a kill meant for a run of the working copy, so make ended with status 2 and the
+own checks' IR check of the strip, which reads that run's IR results, failed for want of them. The strip's
+sign-off was run again in that checkout with the same command (SIGNOFF OPEN, 31 passed, open: mutants), and ``make
+checks-own-eco2`` there then passed. A second clean checkout, of commit ae4702c, whose RTL, flow and
+configurations are those of f482876 (run release6), ran ``make signoff`` in full in 53 minutes with make's exit
+status 0, the same DEFs at every level, and::
+
+    SIGNOFF PASS mrc_part_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top_eco2 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+
+with every own check passing and its bad input failing, the strict antenna check without a marker at either level,
+and both levels' equivalence checks and their bad inputs as above. ``make handoff`` there wrote 67 files with every
+check passing (the largest Liberty difference from flat timing +0.0124 ns, strip slow, rem_ready[12]).
+
+The working copy's strip had been edited on the partition's views of an earlier version of its ECO, since the
+edit stage did not count the views among its inputs, and its routing differed from the clean checkouts'. With the
+views counted (commit da5f7b9) the working copy's strip was made again and equals them (b3b2c99b...). The strip's
+synthesis had the same fault and was made again with the same netlist as theirs (commit 32a1539). Neither changes
+what a clean checkout builds.
+
+CI from a fresh clone of f482876 with an empty HOME (run ci8) passed 53 of 53 steps in 24.6 minutes, beside run
+release5 on the same machine. It runs the ECO of release 1.2 at full size (343 s), both of its equivalence checks,
+its frozen checks and the quick groups of its configurations; those of release 1.1 are left out for time.
 
 Findings
 --------

@@ -148,8 +148,8 @@ part  eco1-part      21,457  1270.56 sign-off     +0.057 0       0.274 / 0.104  
 top   eco1-top       15,937  5172.96 sign-off     +0.101 0       0.339 / 0.097         n/a      0   336,020
 part  eco2-part      21,650  1270.56 finished     +0.056 0       0.247 / 0.103         n/a      0   444,798
 part  eco2-part      21,650  1270.56 sign-off     +0.057 0       0.272 / 0.105         n/a      0   444,798
-top   eco2-top       15,561  5172.96 finished     +0.113 0       0.339 / 0.097         n/a      0   336,568
-top   eco2-top       15,561  5172.96 sign-off     +0.113 0       0.339 / 0.097         n/a      0   336,568
+top   eco2-top       15,320  5172.96 finished     +0.119 0       0.339 / 0.097         n/a      0   336,568
+top   eco2-top       15,320  5172.96 sign-off     +0.119 0       0.339 / 0.097         n/a      0   336,568
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts

@@ -10,92 +10,105 @@ broadcasts the reference element, sums the partial sums, normalizes and decodes 
 ![The strip: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
 The picture is made by `make picture` from the top's GDS and DEF of release 1.0, without the supply straps;
-release 1.1 differs from it by four gates inside each partition. `make picture-part` draws the partition
-(doc/pictures/mrc_part.png).
+release 1.2 differs from it by the cells of its ECOs, 334 more and 44 fewer in each partition and 18 more in the
+band. `make picture-part` draws the partition (doc/pictures/mrc_part.png).
 
 ## Releases
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | c468e58 (RTL, flow and layouts), documents up to 509fcb7 | both levels at full size, signed off at the partition, the top open on its mutation score |
-| 1.1 | f9e8872 (ECO, flow and configurations), documents after it | a functional ECO on the finished partition of 1.0: a dropped remote's prefetched weights are cleared (four gates; the strip's database unchanged); hand-off Liberty with the 5% derates in the output arcs, checked at both corners; pin orders compared with 1.0's; one table of the runs |
+| 1.1 | f9e8872 (ECO, flow and configurations), documents up to ce1958f | a functional ECO on the finished partition of 1.0: a dropped remote's prefetched weights are cleared (four gates; the strip's database unchanged); hand-off Liberty with the 5% derates in the output arcs, checked at both corners; pin orders compared with 1.0's; one table of the runs |
+| 1.2 | f482876 (ECOs, flow and configurations), two make dependency fixes (32a1539, da5f7b9) that change no result of a clean build, documents after it | a functional ECO on both finished levels of 1.1: a drop takes the dropped remote's weight power back from the RB whose power was already sent, while the combiner's reads are held (334 cells added and 44 removed in each partition, 18 added in the band); the bench checks from the RB after a drop's RB on |
 
 Release 1.0's RTL, bench and flow scripts are unchanged in rtl/, tb/ and flow/, so `make signoff-1.0` still
 rebuilds and signs off 1.0 with the same DEFs. Release 1.1's RTL and bench changes are the patches in eco/, which
 make applies to a copy under build/eco1/, and its partition is made by the scripted stage `make eco1` on 1.0's final
-partition database (runs record "Release 1.1 weight-store ECO").
+partition database (runs record "Release 1.1 weight-store ECO"); `make signoff-1.1` runs its configurations.
+Release 1.2's patches go on top of 1.1's, in a copy under build/eco2/, and `make eco2` makes both of its levels by
+scripted stages on 1.1's final databases (runs record "Release 1.2 power ECO").
 
 ## Targets and results
 
-Every figure is of release 1.1, the layouts of release 1.0 (commit c468e58) with the ECO of f9e8872, unless its
-run names another. "Sign-off" is the installed `signoff` command, run in full on each level's configuration of
-release 1.1 (signoff/mrc_part_eco1.toml and signoff/mrc_top_eco1.toml, runs eco1-part and eco1-top of the runs
-record "Release 1.1 weight-store ECO").
+Every figure is of release 1.2, the layouts of release 1.1 with the ECOs of f482876, unless its run names another.
+"Sign-off" is the installed `signoff` command, run in full on each level's configuration of release 1.2
+(signoff/mrc_part_eco2.toml and signoff/mrc_top_eco2.toml, runs eco2-part and eco2-top of the runs record
+"Release 1.2 power ECO").
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.057 ns, hold +0.104 ns; top: setup +0.101 ns, hold +0.097 ns | sign-off of each level |
-| clock, scan shift | 20 ns | partition: setup +1.597 ns, hold +0.045 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.097 ns | sign-off of each level |
-| flat timing across both levels | no violation in either mode | no violation; worst +0.057 ns setup (inside the partitions, func, slow), +0.091 ns hold (u_part0/rem_data[123], fast) | `make checks-own-eco1`, extraction per corner |
-| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst +0.110 ns setup (u_part3/psum_i[22]) and +0.091 ns hold; 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make checks-own-eco1` |
-| latency | at most 17 cycles | 13 (14 where the latest remote is alone in its partition, or after a reset) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.057 ns, hold +0.105 ns; top: setup +0.119 ns, hold +0.097 ns | sign-off of each level |
+| clock, scan shift | 20 ns | partition: setup +1.588 ns, hold +0.045 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.097 ns | sign-off of each level |
+| flat timing across both levels | no violation in either mode | no violation; worst +0.057 ns setup (inside the partitions, func, slow), +0.090 ns hold (u_part0/rem_data[123], fast) | `make checks-own-eco2`, extraction per corner |
+| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst +0.123 ns setup (u_part3/align_active) and +0.090 ns hold; 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make checks-own-eco2` |
+| latency | at most 17 cycles | 13 (14 where the latest remote is alone in its partition, or after a reset); REs behind the hold after a drop queue, as *Konin-MRC interface*, section Latency, allows | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
-| partition utilization | 62% | 62.15% as synthesized with scan twins (the outline's basis); 64.44% placed, 66.24% finished | `make check-partition` |
+| partition utilization | 62% | 62.30% as synthesized with scan twins (the outline's basis); 64.44% placed (release 1.0), 66.54% finished | `make check-partition` on the ECO's layouts |
 | channels between partitions | at most 40 um | 30.24 um | `scripts/check_floorplan.tcl` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `scripts/check_floorplan.tcl` |
 | outline | at most 7 mm2 | 6.618 mm2 | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.358% together; straps at most 10.4% of the LEF's current limits | sign-off ir; `make ir-part ir-top` on the ECO's runs |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,457 cells as synthesized from the patched RTL (20,942 logic), 27,185 placed; top 15,937 (15,185 logic) | sign-off size |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.046%, top 0.320%, 0.359% together; straps at most 10.4% of the LEF's current limits | sign-off ir; `make ir-part ir-top` on the ECO's runs |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,650 cells as synthesized from the patched RTL (21,082 logic), 27,475 placed; top 15,320 (14,682 logic) | sign-off size |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
-| testbench | every run passes | 12 of 12 runs, also from random starts, with the tags run extended to a partition emptied by drops | sign-off bench, gatesim |
-| coverage | 90% of lines and branches | partition 99.42% lines, 98.30% branches; top 99.63% lines, 98.68% branches | sign-off coverage |
+| testbench | every run passes | 12 of 12 runs, also from random starts, with each drop checked from the RB after its RB on, and the tags run extended to a drop after the next RB's weights were read and to a partition without a reference remote emptied by drops and a disable | sign-off bench, gatesim |
+| coverage | 90% of lines and branches | partition 99.47% lines, 98.43% branches; top 99.65% lines, 98.75% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules, and with the extra rules in a run of their own); the strict antenna check finds no marker | sign-off drc, lvs, antenna; run top-extra-3; `make antenna-strict-eco1` |
-| power on the workload | | partition 36.4 mW, strip 171.6 mW | sign-off power |
-| size of the ECO | | 5 cells added (4 gates, 1 hold buffer), none removed, resized or moved, 19 nets routed again; the strip's DEF equal to 1.0's | sign-off frozen; `make check-top-unchanged` |
+| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules; the extra rules at the top passed on release 1.1's strip in a run of their own) | sign-off drc, lvs, antenna; run top-extra-3 |
+| power on the workload | | partition 36.7 mW, strip 172.8 mW | sign-off power |
+| size of the ECOs | | partition: 334 cells added (274 of the netlist change, 57 repair buffers, 3 clock leaf buffers), 44 removed, 3 moved by one or two sites, 653 nets routed again; strip: 18 cells added, 4 resized, 1 of them moved 4.32 um, 196 nets routed again | sign-off frozen |
 
 ## Status
 
-Verdicts of the full sign-off of release 1.1, from `make signoff` in a clean checkout of commit f9e8872 with the
-locked limits beside it (47 minutes). It rebuilt release 1.0 with DEFs of the same SHA-256 as the layouts of
-c468e58, applied the ECO, and ended with:
+Verdicts of the full sign-off of release 1.2, from `make signoff` in a clean checkout of commit ae4702c, whose
+RTL, flow and configurations are those of f482876, with the locked limits beside it (run release6, 53 minutes). It
+rebuilt release 1.0 and the ECO of release 1.1 with DEFs of the same SHA-256 as before, made the ECOs of release 1.2
+with the same DEFs as an earlier clean checkout of f482876 (run release5), and ended with make's exit status 0 and:
 
-    SIGNOFF PASS mrc_part_eco1: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF OPEN mrc_top_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+    SIGNOFF PASS mrc_part_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top_eco2 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
 
 - mrc_part: **SIGNOFF PASS**, 31 checks passed, among them lock, frozen (ports, pins, pin order, outline, clock tree
-  and placement of release 1.0 kept), goals on the size of the change, equivalence and the RTL check against the
-  patched RTL, slack, DRC with the kit's extra rules, LVS and IR drop. The partition is signed off.
-- mrc_top: **SIGNOFF OPEN**, 31 checks passed, among them slack, levels, DRC and LVS with the changed partition's
-  GDS, gate-level simulation, equivalence and the RTL check against the patched RTL, and frozen; the mutants check
-  stays open (24 of 30 caught against 26). The top, and so the design, is not signed off.
+  and placement of release 1.1 kept, with the changes that the configuration lists and gives a reason for), goals on
+  the size of the change, equivalence and the RTL check against the patched RTL, slack, DRC with the kit's extra
+  rules, LVS and IR drop. The partition is signed off.
+- mrc_top: **SIGNOFF OPEN**, 31 checks passed, among them frozen, goals, slack, levels, DRC and LVS with the changed
+  partition's GDS, gate-level simulation, equivalence and the RTL check against the patched RTL; the mutants check
+  stays open (24 of 30 caught against 26, the same six survivors as releases 1.0 and 1.1). The top, and so the
+  design, is not signed off.
 
-In the same run the own checks passed on the ECO's layouts: scan shift through all eight chains at both levels, the
-four-state check on the patched RTL, flat timing with every partition port non-negative, the routed-netlist
-workload (latency 13 over 3,456 REs, the reference loaded in the same cycles at all four partitions), IR drop and
-strap currents at both levels, the partition's utilization, the strict antenna check (no marker at either level),
-the strip's DEF equal to release 1.0's, and the ECO's netlist proved equal to the patched RTL while release 1.0's
-is found different; each own check's bad input failed as named. `make handoff` there wrote a manifest of 67 files
-naming commit f9e8872 with a clean tree, and all seven of its checks pass, the pin orders equal to release 1.0's
-and every port group's Liberty figure within 0.02 ns of flat timing (at most 0.012 ns) among them. `signoff run
-signoff/mrc_part_eco1.toml --release` there gave SIGNOFF PASS, 31 passed; the top was not run with --release, since
-it does not pass. CI from a fresh clone with an empty HOME passed 47 of 47 steps at commit c422f58 (17.7 minutes).
+In the same run the own checks passed on the ECOs' layouts: scan shift through all eight chains at both levels
+(chain 0 of each partition now 440 flops), the four-state check on the patched RTL, flat timing with every partition
+port non-negative, the routed-netlist workload (latency 13 over 3,456 REs, the reference loaded in the same cycles
+at all four partitions), IR drop and strap currents at both levels, the partition's utilization, the strict antenna
+check (no marker at either level), release 1.1's strip DEF equal to release 1.0's, and each level's ECO netlist
+proved equal to the patched RTL while release 1.1's netlists are found different; each own check's bad input failed
+as named. `make handoff` there wrote a manifest of 67 files naming commit ae4702c with a clean tree, and all seven of
+its checks pass, the pin orders equal to release 1.0's and every port group's Liberty figure within 0.02 ns of flat
+timing (at most 0.0124 ns) among them. CI from a fresh clone with an empty HOME passed 53 of 53 steps at commit
+f482876 in 24.6 minutes, beside a clean sign-off run on the same machine.
 
-The strip's frozen check compares its netlist, logic, ports and clock tree with release 1.0's final netlist. The
-sign-off command takes no start that equals the final layout ("frozen.start is the final layout itself"), and the
-strip's DEF is release 1.0's byte for byte, so its placement, wires, pins and outline are held by the own check
-`make check-top-unchanged` in place of the frozen check.
+Release 1.2 changes both levels, so no level keeps its database; the strip of release 1.1, which `make signoff`
+rebuilds on the way, is still checked equal to release 1.0's. The frozen checks of release 1.2 start from release
+1.1's final DEFs and keep ports, pins, pin order, outline, clock tree and placement, except the changes that each
+configuration names (the partition's new registers and three new clock leaf buffers, its 44 replaced cells, and
+cells moved by legalization: three in the partition by up to 0.96 um, one in the strip by 4.32 um).
 
 Closed:
 
+- release 1.2: in a partition that keeps a joined remote, a drop after the next RB's weights were read left the
+  dropped remote's weight power in the power of that RB, so the whole RB left with the wrong gain. The bench now
+  checks from the RB after a drop's RB on, as *Konin-MRC interface*, section Joining the sector, now specifies; with
+  it, the tags run fails on release 1.1 and passes on release 1.2, whose ECOs on both finished levels of release 1.1
+  take the power back while the combiner's reads are held (runs record "Release 1.2 power ECO");
+- release 1.2: a partition without a reference remote, emptied by drops and then by REMOTE_EN and joined again, is
+  run in the tags run;
 - release 1.1: a partition whose joined remotes were all dropped kept its prefetched weights into the first RB
-  after its next join; the tags run, extended to that case, fails on release 1.0 and passes on release 1.1, whose
-  partition is made by a functional ECO of four gates on release 1.0's finished database, with the strip's
-  database unchanged (runs record "Release 1.1 weight-store ECO");
+  after its next join; its ECO of four gates on release 1.0's partition fixed it (runs record "Release 1.1
+  weight-store ECO");
 - the hand-off Liberty of both levels with the derates in its output arcs, within 0.02 ns of flat timing for every
   port group at the slow and fast corners (runs record "Strip Liberty with the late derate"), and the pin orders
-  of release 1.1 equal to release 1.0's;
+  equal to release 1.0's;
 - both levels at full size from RTL to GDS with all 26 SRAMs, with an ECO stage after routing that is timed with
   sign-off's extraction, and the partition's abstract and one timing view per corner, each written in a session
   of its own;
@@ -110,7 +123,7 @@ Closed:
 - the top's DRC with the kit's extra rules, in runs of their own on the strip of release 1.0 (top-extra-2) and of
   release 1.1 (top-extra-3, 56 minutes, runs record "Full sign-off runs"), since the top's sign-off leaves them out
   as a release does above 10,000 cells;
-- one table of all runs in the runs table, up to the release layouts of 1.0 and the ECO's runs.
+- one table of all runs in the runs table, up to the release layouts and the ECOs' runs.
 
 Open:
 
@@ -119,15 +132,16 @@ Open:
 - a misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe, even within the 128-element skew, as *Konin-MRC interface*,
   section Joining the sector, describes; the reset run covers it;
-- in a partition that keeps a joined remote, the RB that starts after a drop combines the dropped remote with
-  weight 0, but if its weights were read before the drop its power still holds that remote's weight power; those
-  REs lie in the range that the bench leaves unchecked around a drop, so this follows from the RTL and no run
-  checks it;
-- only one way of emptying a partition is run (four misplaced starts of symbol from its leading remote), and the
-  emptied partition holds carrier 0's reference remote.
+- after a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
+  weights of another RB too. The narrowed bench showed it on release 1.1's RTL (tags, RE 720); the interface's text,
+  which said only the rest of that symbol, was corrected to say so, and the RTL is not changed for it;
+- a disable does not take its remote's weight power back, so an RB whose weights were read before the disable keeps
+  it, which is RB 0 of the next symbol when the disable is written in the last RB of a symbol; the interface says
+  so, and no run writes a disable in the last two RBs of a symbol, so this follows from the RTL alone;
+- the kit's extra DRC rules at the top did not run on release 1.2's strip; they passed on release 1.1's.
 
-The figures of this README come from the layouts of release 1.1 (commit f9e8872, on release 1.0's
-databases of c468e58) and the runs they name.
+The figures of this README come from the layouts of release 1.2 (commit f482876, on release 1.1's databases of
+f9e8872) and the runs they name.
 
 ## Building and testing
 
@@ -136,17 +150,21 @@ The test command, also run by CI, is
     make ci
 
 It runs the sign-off quick groups (lock, design, bench, coverage and mutants) of both levels of release 1.0 and of
-release 1.1, the layout flow at full size at every level through the ECO stage and the final database, the ECO of
-release 1.1 at full size with the equivalence check of its netlist against the patched RTL and the frozen checks of
-both levels, the flow's own checks, the equivalence check of the last netlist against the RTL, the early sign-off
-checks, and the floorplan check, and ends with a line `N passed, N failed`.
+release 1.2, the layout flow at full size at every level through the ECO stage and the final database, the ECOs of
+releases 1.1 and 1.2 at full size with the equivalence checks of their netlists against the patched RTL and the
+frozen checks of both levels, the flow's own checks, the equivalence check of the last netlist against the RTL, the
+early sign-off checks, and the floorplan check, and ends with a line `N passed, N failed`. The quick groups of
+release 1.1 are left out for time, since release 1.2 holds its patches and its bench; `make signoff-1.1` runs them.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the ECO of release 1.1 (`make eco1`), and
-runs the whole sign-off of both levels of release 1.1, the strict antenna check and the ECO's equivalence checks
-beside it, and the project's own checks on the ECO's layouts (`make checks-own-eco1`). A failed sign-off run does not
-stop the own checks, and the target then fails at the end. `make signoff-1.0` runs release 1.0's configurations on
-its own layouts. `make clock-arrivals-eco1` gives the clock at the registers of both levels. `make handoff` builds
-the hand-off views of release 1.1 into build/handoff/ with a manifest (see *Konin-MRC integration notes*).
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the ECO of release 1.1 (`make eco1`) and
+those of release 1.2 (`make eco2`), and runs the whole sign-off of both levels of release 1.2, the strict antenna
+check and the ECOs' equivalence checks at both levels beside it, and the project's own checks on the ECOs' layouts
+(`make checks-own-eco2`), with the check that release 1.1's strip is release 1.0's byte for byte. A failed sign-off
+run does not stop the own checks, and the target then fails at the end. `make signoff-1.0` and `make signoff-1.1`
+run the configurations of those releases on their own layouts. `make eco2-bench` runs the bench of release 1.2, and
+`make eco2-bench-bad` runs it on release 1.1's RTL, where the tags run must fail. `make clock-arrivals-eco2` gives
+the clock at the registers of both levels. `make handoff` builds the hand-off views of release 1.2 into
+build/handoff/ with a manifest (see *Konin-MRC integration notes*).
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the IHP SG13G2 kit, OpenROAD, KLayout, Verilator, and the synthesis, layout, simulation
