@@ -219,7 +219,8 @@ status 0, the same DEFs at every level, and::
 
 with every own check passing and its bad input failing, the strict antenna check without a marker at either level,
 and both levels' equivalence checks and their bad inputs as above. ``make handoff`` there wrote 67 files with every
-check passing (the largest Liberty difference from flat timing +0.0124 ns, strip slow, rem_ready[12]).
+check passing (the largest Liberty difference from flat timing +0.0124 ns, strip slow, rem_ready[12]), and
+``signoff run signoff/mrc_part_eco2.toml --release`` there gave SIGNOFF PASS, 31 passed, in 14 minutes.
 
 The working copy's strip had been edited on the partition's views of an earlier version of its ECO, since the
 edit stage did not count the views among its inputs, and its routing differed from the clean checkouts'. With the
