@@ -279,5 +279,5 @@ mutants check alone, and the items below stay open.
   keeps it (RB 0 of the next symbol when the disable is written in the last RB of a symbol). No run writes a
   disable in the last two RBs of a symbol.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
-  passed in runs of their own on the strip of release 1.0 and of release 1.1 (runs top-extra-2 and top-extra-3,
-  runs record "Full sign-off runs"), and were not run on release 1.2's strip.
+  passed in runs of their own on the strips of releases 1.0, 1.1 and 1.2 (runs top-extra-2, top-extra-3 and
+  top-extra-5, runs record "Full sign-off runs").

@@ -251,9 +251,12 @@ Findings
   up first; with that mutant put in by hand (probe p_m29), the remotes run fails at the join (``latency of RE 2016 is
   15 edges with its lane free, expected 13``), and passes without it.
 
+The kit's extra DRC rules, which the top's configuration leaves out as a release does above 10,000 cells, passed on
+the strip of release 1.2 in a run of their own (top-extra-5, 51 minutes, on release5's layout; runs record "Full
+sign-off runs").
+
 Not run
 -------
 
 * A disable in the last RB of a symbol, as above.
-* The kit's extra DRC rules at the strip, which the top's configuration leaves out as a release does above 10,000
-  cells (release 1.1's strip passed them in run top-extra-3).
+* The strip with --release, which cannot pass while its mutants row is open.

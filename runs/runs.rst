@@ -239,9 +239,8 @@ mb_part, mg_top,
 fix_b_top,
 fix_b_part
 antenna-1          both  GDS of commit 8b06cf2                     Strict antenna check
-top-extra-1,       top   extra DRC rules on top-34, top-38 and     Full sign-off runs
-top-extra-2,             eco1-top
-top-extra-3
+top-extra-1 to     top   extra DRC rules on top-34, top-38,        Full sign-off runs
+top-extra-5              eco1-top and eco2-top
 trunk-base         top   clock derates on top-34                   Top clock trunk
 so_eco_part_q,     both  bench, frozen and mutants of the ECO's    Release 1.1 weight-store ECO
 so_eco_top_q             configurations
@@ -253,6 +252,10 @@ eco2-bench,              hold taken out (p_nohold) and with one
 p_nohold, p_m29          mutant put in by hand (p_m29)
 top_eco2_quick     top   bench, coverage and mutants of the top's  Release 1.2 power ECO
                          configuration of release 1.2
+eco2-part-1        part  the partition's first full sign-off of    Release 1.2 power ECO
+                         release 1.2, before its fanout repair
+release5,          both  make signoff in clean checkouts of        Release 1.2 power ECO
+release6, ci8            f482876 and ae4702c, and CI of f482876
 eco2-equiv,        both  ECO netlists and release 1.1's netlists   Release 1.2 power ECO
 eco2-equiv-bad,          against the patched RTL
 eco2-equiv-top,
@@ -297,9 +300,9 @@ Join after a rejected remote         b_top, b_part, bm_top, bm_part, g_top,
 Partition emptied by drops           drop-base, drop-a, drop-b
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
-Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1,
-                                     top-extra-2, top-extra-3, part-remote,
-                                     top-32, top-34
+Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1
+                                     to top-extra-5, part-remote, top-32,
+                                     top-34
 Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
 Release 1.1 weight-store ECO         eco1-part, eco1-top, so_eco_part_q,
@@ -308,7 +311,8 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
                                      eco2-bench-bad, eco2-bench, p_nohold,
                                      p_m29, top_eco2_quick, eco2-equiv,
                                      eco2-equiv-bad, eco2-equiv-top,
-                                     eco2-equiv-top-bad
+                                     eco2-equiv-top-bad, eco2-part-1,
+                                     release5, release6, ci8
 ==================================== ==========================================
 
 Later runs

@@ -51,6 +51,11 @@ run                 layout                  verdict                             
 top-extra-1         top-34 (8b06cf2)        drc PASS, 3 of 3 items                           59 min
 top-extra-2         top-38                  drc PASS, 3 of 3 items                           69 min
 top-extra-3         eco1-top (1.1)          drc PASS, 3 of 3 items                           56 min
+top-extra-4         the working copy's      drc PASS, 3 of 3 items                           43 min
+                    eco2-top, routed apart
+                    from the release
+top-extra-5         eco2-top (1.2), clean   drc PASS, 3 of 3 items                           51 min
+                    checkout of f482876
 =================== ======================= ================================================ =====================
 
 The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the
@@ -144,3 +149,15 @@ partition's bench reads. equiv and rtl are open on the top's own scan segment be
 of 30 against 26. record had no row for the top; a recording run of placement, slack, clocks and power wrote one.
 
 Not run: a second full run of either level after these fixes.
+
+Release 1.2
+-----------
+
+The layouts of release 1.2 were judged in full in two clean checkouts, release5 (commit f482876) and release6
+(commit ae4702c, whose RTL, flow and configurations are those of f482876), which built the same DEFs at every level.
+The runs record "Release 1.2 power ECO" gives their verdicts and figures: SIGNOFF PASS for the partition with 31
+checks, and SIGNOFF OPEN for the strip with 31 checks, its mutants check open on its pending row. The figures were
+recorded with --record in the working copy, by runs of the checks that give them (--only), on a partition DEF equal
+to the release's and a strip with the same cells in the same places. top-extra-4 judged the working copy's strip
+before it was made again on the partition's final views (runs record "Release 1.2 power ECO", section Clean
+checkouts and CI), and top-extra-5 the release's strip.

@@ -54,7 +54,7 @@ Every figure is of release 1.2, the layouts of release 1.1 with the ECOs of f482
 | testbench | every run passes | 12 of 12 runs, also from random starts, with each drop checked from the RB after its RB on, and the tags run extended to a drop after the next RB's weights were read and to a partition without a reference remote emptied by drops and a disable | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | partition 99.47% lines, 98.43% branches; top 99.65% lines, 98.75% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules; the extra rules at the top passed on release 1.1's strip in a run of their own) | sign-off drc, lvs, antenna; run top-extra-3 |
+| DRC, LVS, antenna | clean | clean at both levels (partition with the kit's extra rules, top with its main rules, and with the extra rules in a run of their own); the strict antenna check finds no marker | sign-off drc, lvs, antenna; run top-extra-5; `make antenna-strict-eco2` |
 | power on the workload | | partition 36.7 mW, strip 172.8 mW | sign-off power |
 | size of the ECOs | | partition: 334 cells added (274 of the netlist change, 57 repair buffers, 3 clock leaf buffers), 44 removed, 3 moved by one or two sites, 653 nets routed again; strip: 18 cells added, 4 resized, 1 of them moved 4.32 um, 196 nets routed again | sign-off frozen |
 
@@ -121,9 +121,9 @@ Closed:
   emptied; release 1.0 clears them (runs record "Join after a rejected remote");
 - the clock derates' cost measured by class of path, and a trunk of the top's own built and timed, which was not
   better than the tree builder's (runs record "Top clock trunk");
-- the top's DRC with the kit's extra rules, in runs of their own on the strip of release 1.0 (top-extra-2) and of
-  release 1.1 (top-extra-3, 56 minutes, runs record "Full sign-off runs"), since the top's sign-off leaves them out
-  as a release does above 10,000 cells;
+- the top's DRC with the kit's extra rules, in runs of their own on the strips of release 1.0 (top-extra-2), release
+  1.1 (top-extra-3) and release 1.2 (top-extra-5, 51 minutes, runs record "Full sign-off runs"), since the top's
+  sign-off leaves them out as a release does above 10,000 cells;
 - one table of all runs in the runs table, up to the release layouts and the ECOs' runs.
 
 Open:
@@ -139,7 +139,6 @@ Open:
 - a disable does not take its remote's weight power back, so an RB whose weights were read before the disable keeps
   it, which is RB 0 of the next symbol when the disable is written in the last RB of a symbol; the interface says
   so, and no run writes a disable in the last two RBs of a symbol, so this follows from the RTL alone;
-- the kit's extra DRC rules at the top did not run on release 1.2's strip; they passed on release 1.1's.
 
 The figures of this README come from the layouts of release 1.2 (commit f482876, on release 1.1's databases of
 f9e8872) and the runs they name.
