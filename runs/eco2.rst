@@ -59,8 +59,9 @@ table lookup, so the power cannot be taken back in time unless the reads stop. T
   bit of pcfg_misaligned high until then; that bit already went to the top for STATUS.
 * Top, read issue: no align_go is issued while any of the sixteen pcfg_misaligned bits is high.
 
-The partition's pins, and the top's use of pwr_*, are unchanged. The hold lasted 47 to 97 cycles in the bench's runs
-(a simulation probe at the top counting consecutive cycles of the hold; several drops close together add up), and
+The partition's pins, and the top's use of pwr_*, are unchanged. The hold lasted 27 to 97 cycles in the bench's runs
+(probe p_hold, the RTL of release 1.2 with a counter of consecutive cycles of the hold at the top; 46 to 97 in the
+tags run, 13 holds; several drops close together add up), and
 the REs behind it queue as behind a remote that left the sector, which *Konin-MRC interface*, section Latency, now
 names. Without the top's hold (probe p_nohold, the RTL of release 1.2 with the hold taken out of the issue), the tags
 run fails at RE 2760 and the reset run at RE 2136, both one RB after a drop, where the correction arrived after the
@@ -71,19 +72,19 @@ RB had started. With the patches, all 12 runs pass (``make eco2-bench``)::
 The partition's netlist change
 ------------------------------
 
-The patched RTL is synthesized as release 1.0's (21,674 cells against 21,457). scripts/eco_scan_netlist.py gives it
-release 1.1's scan chains: every register that is a scan register in release 1.1's final netlist takes the same
-cell, with its scan input from the register or delayed scan input that feeds it there, and the stitching's own cells
-(scan input delay cells, lockup latches with their ties, scan output gates and buffers) are copied. The 23 new
-registers go to the start of chain 0, which then holds 440 flops (417 before), the other chains are unchanged, and
-synthesis' names of the form _N_ become eco2_N, so that no new cell takes the name of one that went. Release 1.1's
-final database then takes on that netlist (flow/mrc_part/eco2.tcl, with the hook of tools/): 274 cells come and 44
-go, and the pins of 424 nets change. The registers all pair by name, and none changes its cell. The new cells are
-placed with every cell of release 1.1 locked (21.6 um of displacement at most), the changed nets are routed
-incrementally with no router violation and no antenna violation, and fill is placed again. Release 1.0's timing rounds
-then ran. Before the fanout repair of the next section, the slow round read -0.643 ns before repair (pwr_data,
-whose adder now feeds a three-way choice) and +0.051 ns after it; with it, the slow round read +0.056 ns before and
-after, and the fast round +0.103 ns of hold, with no change in either.
+The patched RTL is synthesized as release 1.0's (21,650 cells as sign-off counts them, against 21,457).
+scripts/eco_scan_netlist.py gives it release 1.1's scan chains: every register that is a scan register in release
+1.1's final netlist takes the same cell, with its scan input from the register or delayed scan input that feeds it
+there, and the stitching's own cells (scan input delay cells, lockup latches with their ties, scan output gates and
+buffers) are copied. The 23 new registers go to the start of chain 0, which then holds 440 flops (417 before), the
+other chains are unchanged, and synthesis' names of the form _N_ become eco2_N, so that no new cell takes the name
+of one that went. Release 1.1's final database then takes on that netlist (flow/mrc_part/eco2.tcl, with the hook of
+tools/): 274 cells come and 44 go, and the pins of 424 nets change. The registers all pair by name, and none changes
+its cell. The new cells are placed with every cell of release 1.1 locked (21.6 um of displacement at most), the
+changed nets are routed incrementally with no router violation and no antenna violation, and fill is placed again.
+Release 1.0's timing rounds then ran. Before the fanout repair of the next section, the slow round read -0.643 ns
+before repair (pwr_data, whose adder now feeds a three-way choice) and +0.051 ns after it; with it, the slow round
+read +0.056 ns before and after, and the fast round +0.103 ns of hold, with no change in either.
 
 The strip's netlist change
 --------------------------

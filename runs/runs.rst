@@ -247,9 +247,10 @@ so_eco_top_q             configurations
 eco1-equiv,        part  ECO netlist and release 1.0's netlist     Release 1.1 weight-store ECO
 eco1-equiv-bad           against the patched RTL
 bench-narrow,      both  bench of release 1.2 on the RTL of        Release 1.2 power ECO
-eco2-bench-bad,          releases 1.1 and 1.2, and with the top's
-eco2-bench,              hold taken out (p_nohold) and with one
-p_nohold, p_m29          mutant put in by hand (p_m29)
+eco2-bench-bad,          releases 1.1 and 1.2, with the top's hold
+eco2-bench,              taken out (p_nohold), with one mutant put
+p_nohold, p_m29,         in by hand (p_m29), and with a counter of
+p_hold                   the hold's cycles (p_hold)
 top_eco2_quick     top   bench, coverage and mutants of the top's  Release 1.2 power ECO
                          configuration of release 1.2
 eco2-part-1        part  the partition's first full sign-off of    Release 1.2 power ECO
@@ -309,7 +310,7 @@ Release 1.1 weight-store ECO         eco1-part, eco1-top, so_eco_part_q,
                                      so_eco_top_q, eco1-equiv, eco1-equiv-bad
 Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
                                      eco2-bench-bad, eco2-bench, p_nohold,
-                                     p_m29, top_eco2_quick, eco2-equiv,
+                                     p_m29, p_hold, top_eco2_quick, eco2-equiv,
                                      eco2-equiv-bad, eco2-equiv-top,
                                      eco2-equiv-top-bad, eco2-part-1,
                                      release5, release6, ci8
