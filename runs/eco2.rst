@@ -128,10 +128,10 @@ Size of the change and the goals
 The goals were set from the edit stages' own reports and the timing rounds, before the sign-off runs that judged
 them. Partition: the netlist change brings 274 cells and takes 44, and changes the pins of 424 nets; the fanout
 repair adds 57 buffers in 38 nets and the clock three leaf buffers; the timing rounds may add a few cells, and
-legalization may move a cell beside a new one; the router draws neighbours again. Strip: 18 cells (four nor4,
-twelve buffers, a nand4 and an or2; the diodes are not counted), none removed, cells resized by the timing round,
-one of which may move when legalized, the sixteen pcfg_misaligned nets routed again along the strip with the nets of the change, and the
-neighbours that the router draws again.
+legalization may move a cell beside a new one; the router draws neighbours again. Strip: 18 cells (four nor4, twelve
+buffers, a nand4 and an or2; the diodes are not counted), none removed, cells resized by the timing round, one of
+which may move when legalized, the sixteen pcfg_misaligned nets routed again along the strip with the nets of the
+change, and the neighbours that the router draws again.
 
 ============== ===== ============================= ===== ==============================
 figure         goal  partition (frozen check)      goal  strip (frozen check)
