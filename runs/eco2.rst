@@ -231,7 +231,8 @@ what a clean checkout builds.
 
 CI from a fresh clone of f482876 with an empty HOME (run ci8) passed 53 of 53 steps in 24.6 minutes, beside run
 release5 on the same machine. It runs the ECO of release 1.2 at full size (343 s), both of its equivalence checks,
-its frozen checks and the quick groups of its configurations; those of release 1.1 are left out for time.
+its frozen checks and the quick groups of its configurations; those of release 1.1 are left out for time. At commit
+764833f, with the two make-dependency fixes, CI (run ci9) passed 53 of 53 steps in 29.9 minutes, close to its 30.
 
 Findings
 --------

@@ -256,7 +256,8 @@ top_eco2_quick     top   bench, coverage and mutants of the top's  Release 1.2 p
 eco2-part-1        part  the partition's first full sign-off of    Release 1.2 power ECO
                          release 1.2, before its fanout repair
 release5,          both  make signoff in clean checkouts of        Release 1.2 power ECO
-release6, ci8            f482876 and ae4702c, and CI of f482876
+release6, ci8,           f482876 and ae4702c, and CI of f482876
+ci9                      and 764833f
 eco2-equiv,        both  ECO netlists and release 1.1's netlists   Release 1.2 power ECO
 eco2-equiv-bad,          against the patched RTL
 eco2-equiv-top,
@@ -313,7 +314,7 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
                                      p_m29, p_hold, top_eco2_quick, eco2-equiv,
                                      eco2-equiv-bad, eco2-equiv-top,
                                      eco2-equiv-top-bad, eco2-part-1,
-                                     release5, release6, ci8
+                                     release5, release6, ci8, ci9
 ==================================== ==========================================
 
 Later runs

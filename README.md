@@ -86,8 +86,9 @@ proved equal to the patched RTL while release 1.1's netlists are found different
 as named. `make handoff` there wrote a manifest of 67 files naming commit ae4702c with a clean tree, and all seven of
 its checks pass, the pin orders equal to release 1.0's and every port group's Liberty figure within 0.02 ns of flat
 timing (at most 0.0124 ns) among them. `signoff run signoff/mrc_part_eco2.toml --release` there gave SIGNOFF PASS,
-31 passed; the top was not run with --release, since it does not pass. CI from a fresh clone with an empty HOME passed 53 of 53 steps at commit
-f482876 in 24.6 minutes, beside a clean sign-off run on the same machine.
+31 passed; the top was not run with --release, since it does not pass. CI from a fresh clone with an empty HOME
+passed 53 of 53 steps at commit f482876 in 24.6 minutes (run ci8, beside a clean sign-off run) and at commit 764833f
+in 29.9 minutes (run ci9), within its 30 minutes but close to them.
 
 Release 1.2 changes both levels, so no level keeps its database; the strip of release 1.1, which `make signoff`
 rebuilds on the way, is still checked equal to release 1.0's. The frozen checks of release 1.2 start from release
