@@ -81,7 +81,8 @@ combiner. The combiner takes the symbol number and the ref flag of every RE from
 symbol. The first RE of a symbol takes its carrier from that element, and every later RE takes the enabled carrier
 that follows its predecessor's in cyclic enabled-carrier order. At the LTE rate every remote sends 0.109375 elements per
 cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes without
-rem_ready falling for any reason other than the two-cycle rule and the lane pacing.
+rem_ready falling for any reason other than the two-cycle rule and the lane pacing, except during a hold of the
+combiner's reads after a drop or a disable (see Joining the sector).
 
 Joining the sector
 ------------------
@@ -103,11 +104,38 @@ joiner instead of pairing different subframes. A remote that is enabled and neve
 next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
 REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
-A remote that is disabled leaves the sector at once. Its buffered elements are discarded, it no longer limits
-reading, and REs read from the cycle after REMOTE_EN changes are combined without it. REs of the symbol in which
-the disable is written may therefore be combined with or without it. Its weight power is not taken back: an RB whose
-weights were read before the disable keeps it, which is RB 0 of the next symbol when the disable is written in the
-last RB of a symbol.
+A remote that is disabled leaves the sector at once, and its weight power is taken back as after a drop. Its
+buffered elements are discarded and it no longer limits reading. Counting the cycle in which the data word of the
+REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle
+2 or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds
+the remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as
+for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b is the RB over
+all carriers that holds the RE at which the disable takes effect, the REs of RB b after it may still be normalized
+with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last) is
+the first RE whose combined sum and power both leave the remote out.
+
+============================================== ====================================================================
+case                                           outcome
+============================================== ====================================================================
+remote not joined, or armed for a join         it leaves the join and discards its elements; it has no weight power
+                                               to take back, so there is no hold
+disable during the hold of a drop or of        the remote joins that hold; if its partition has already started to
+another disable                                take power back, the remote is taken back in a second pass, which
+                                               adds about 25 cycles to the hold
+several remotes in one write                   each partition takes all of its remotes back in one pass; a write may
+                                               empty a partition or the whole sector, and no RE is read until the
+                                               next join
+a carrier's reference remote                   as any remote; the carrier's weights keep their values, and its
+                                               estimates are skipped with ESTIMATE_SKIPPED set until the reference
+                                               remote joins again
+enable written again before the power is       the power is still taken back and the remote joins at the next armed
+taken back                                     join, but its REMOTE_MISALIGNED bit is set, because the top sees the
+                                               held bit while the remote is enabled
+disable in the cycle after reset ends          no remote is joined after reset, so nothing is taken back and there
+                                               is no hold; the write is accepted once cfg_ready rises
+============================================== ====================================================================
+
+A disable does not set REMOTE_MISALIGNED: the top sets that bit only while the remote is enabled.
 
 Each kept element is checked against the first element of the same RE that any joined remote of the same
 partition delivered. If the sos field differs, or the symbol field of an element with sos, the remote is dropped
@@ -127,7 +155,17 @@ estimation), so at a drop the power of the next RB may already hold the dropped 
 therefore takes the dropped remote's weight power back from that RB, and while it does so the combiner issues no
 read: the partition holds the remote's bit of pcfg_misaligned high until the power is taken back, and the top issues
 no align_go while any bit is high. A hold lasts until the partition has taken the power back from both carrier
-slots, some tens of cycles, and holds of drops close together add up. For a remote dropped in RB b of a symbol,
+slots, 46 to 48 cycles for one remote, and holds of drops and disables close together add up. A second pass in
+the same partition adds about 25 cycles, so one partition can hold the combiner for about 121 cycles when its four
+remotes leave one after another, and events in other partitions that fall just before a hold ends can extend it by
+about 25 cycles each, to about 420 cycles for all 16 remotes at the worst spacing.
+
+While the reads are held, every remote keeps delivering. A remote that leads the slowest joined remote by the full
+skew of 128 elements reaches 130 unread elements about 8 cycles into the hold, and its rem_ready stays low until the
+combiner has read past that point again. The FFT block therefore sees rem_ready low for about the length of the hold
+less 8 cycles on its leading remotes. Its elements wait under the valid/ready rules, so none is lost, and the
+combiner catches up afterwards at up to one RE every four cycles. A join is not missed: an armed remote keeps its
+first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b of a symbol,
 where RB b is the RB, over all carriers, that holds the RE at which the drop falls:
 
 * every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
@@ -376,7 +414,8 @@ pcfg_rb_count       in    7          RB_COUNT
 pcfg_ref_sel        in    12         per carrier c: bit 3c+2 the reference remote is local, bits [3c+1:3c] which one
 pcfg_weight_shift   in    5          WEIGHT_SHIFT
 pcfg_joined         out   4          local remote joined
-pcfg_misaligned     out   4          one-cycle pulse when a local remote is dropped by the alignment check
+pcfg_misaligned     out   4          high from a local remote's drop, or from the disable of a joined local
+                                     remote, until its weight power is taken back
 pcfg_skipped        out   4          one-cycle pulse when an estimate of a carrier is skipped
 =================== ===== ========== ================================================================================
 

@@ -20,6 +20,7 @@ band. `make picture-part` draws the partition (doc/pictures/mrc_part.png).
 | 1.0 | c468e58 (RTL, flow and layouts), documents up to 509fcb7 | both levels at full size, signed off at the partition, the top open on its mutation score |
 | 1.1 | f9e8872 (ECO, flow and configurations), documents up to ce1958f | a functional ECO on the finished partition of 1.0: a dropped remote's prefetched weights are cleared (four gates; the strip's database unchanged); hand-off Liberty with the 5% derates in the output arcs, checked at both corners; pin orders compared with 1.0's; one table of the runs |
 | 1.2 | f482876 (ECOs, flow and configurations), two make dependency fixes (32a1539, da5f7b9) that change no result of a clean build, documents after it | a functional ECO on both finished levels of 1.1: a drop takes the dropped remote's weight power back from the RB whose power was already sent, while the combiner's reads are held (334 cells added and 44 removed in each partition, 18 added in the band); the bench checks from the RB after a drop's RB on |
+| 1.3 (in progress) | 8df9073 (patches), documents after it | a disable of a joined remote takes its weight power back from the next RB under the read hold, as a drop does, and STATUS REMOTE_MISALIGNED ignores that hold; RTL and bench patches and the interface only, with no layout yet |
 
 Release 1.0's RTL, bench and flow scripts are unchanged in rtl/, tb/ and flow/, so `make signoff-1.0` still
 rebuilds and signs off 1.0 with the same DEFs. Release 1.1's RTL and bench changes are the patches in eco/, which
@@ -31,6 +32,7 @@ scripted stages on 1.1's final databases (runs record "Release 1.2 power ECO").
 ## Targets and results
 
 Every figure is of release 1.2, the layouts of release 1.1 with the ECOs of f482876, unless its run names another.
+Release 1.3 has no layout yet, so none of these figures is of release 1.3.
 "Sign-off" is the installed `signoff` command, run in full on each level's configuration of release 1.2
 (signoff/mrc_part_eco2.toml and signoff/mrc_top_eco2.toml, runs eco2-part and eco2-top of the runs record
 "Release 1.2 power ECO").
@@ -129,6 +131,17 @@ Closed:
 
 Open:
 
+- release 1.3: its RTL and bench patches are in eco/ (commit 8df9073). With them all 12 bench runs pass, and the
+  tags run fails on release 1.2's RTL at the RB after a disable in the last RB of a symbol (RE 9072, runs record
+  "Release 1.3 disable ECO"). Its layout ECO on release 1.2's databases (`make eco3`), its sign-off configurations,
+  equivalence checks, mutants row and hand-off views are not written or run yet, so release 1.3 is not signed off
+  and `make signoff` still builds and signs off release 1.2. *Konin-MRC interface*, section Joining the sector,
+  gives release 1.3's outcome of a disable;
+- at the skew limit of 128 elements, a hold after a drop or a disable makes rem_ready of the leading remotes fall
+  for about the hold's length less 8 cycles (38 cycles for one disable, 90 for three close together in the skew
+  run), which *Konin-MRC interface*, section Joining the sector, now states. No element is lost and no join is
+  missed in that run; the worst hold of about 420 cycles, with all 16 remotes leaving at the worst spacing, is
+  derived and not run;
 - the top's mutation score, 24 of 30 against 26 (signoff/pending gives each survivor and why no specified input
   shows it);
 - a misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
@@ -137,9 +150,9 @@ Open:
 - after a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too. The narrowed bench showed it on release 1.1's RTL (tags, RE 720); the interface's text,
   which said only the rest of that symbol, was corrected to say so, and the RTL is not changed for it;
-- a disable does not take its remote's weight power back, so an RB whose weights were read before the disable keeps
-  it, which is RB 0 of the next symbol when the disable is written in the last RB of a symbol; the interface says
-  so, and no run writes a disable in the last two RBs of a symbol, so this follows from the RTL alone;
+- in releases up to 1.2, a disable does not take its remote's weight power back, so an RB whose weights were read
+  before the disable keeps it, which is RB 0 of the next symbol when the disable is written in the last RB of a
+  symbol; the bench of release 1.3 shows it, and release 1.3's RTL fixes it, but no layout of release 1.3 exists;
 
 The figures of this README come from the layouts of release 1.2 (commit f482876, on release 1.1's databases of
 f9e8872) and the runs they name.
