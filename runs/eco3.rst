@@ -87,12 +87,29 @@ The FFT block keeps its element under the valid/ready rules, so nothing is lost.
 against the model, and the remotes disabled in the skew run joined again at subframe 2 as the model predicts, so no
 join was missed. The interface now says that rem_ready can fall during a hold.
 
+Sign-off's source groups
+------------------------
+
+Sign-off's design, bench, coverage and mutants groups ran on the patched sources of release 1.3 at both levels (run
+quick3), with the configurations of release 1.2 pointed at a patched copy of the sources, since the configurations
+of release 1.3 are not written yet:
+
+=========== ===================== ======================= ================================================
+level       bench and coverage    mutants, all / control  survivors
+=========== ===================== ======================= ================================================
+partition   pass                  26 of 30 / pass         four, as releases 1.1 and 1.2 list them
+strip       pass                  24 of 30 / 18 of 20     the six of releases 1.0 to 1.2, and no new one
+=========== ===================== ======================= ================================================
+
+The draw does not reach the changed lines, so the change brings no new survivor, and the strip's mutants row stays
+open on the same six (signoff/pending, row mrc_top_eco2:mutants:all, gives why no specified input shows them).
+
 Not run
 -------
 
 * The layout ECO: ``make eco3`` (the partition and the strip on release 1.2's final databases), the size goals from
-  its edit stage, the sign-off configurations of release 1.3, their equivalence checks, the mutants row of the top,
-  the hand-off views and the clean-checkout sign-off.
+  its edit stage, the sign-off configurations of release 1.3 and their checks on layouts, the equivalence checks,
+  gate-level simulation, the hand-off views, the clean-checkout sign-off and CI of release 1.3.
 * An enable written again before the power is taken back, and a disable in the first cycle after reset. Their
   outcomes in the interface follow from the RTL alone.
 * The worst-case hold of about 420 cycles across all four partitions.

@@ -266,6 +266,8 @@ bench3-bad,        both  bench of release 1.3 on the RTL of        Release 1.3 d
 bench3,                  releases 1.2 and 1.3, and with counters
 p3_hold                  of the hold and of remote 0's rem_ready
                          (p3_hold)
+quick3             both  design, bench, coverage and mutants of    Release 1.3 disable ECO
+                         the patched sources of release 1.3
 ================== ===== ========================================= ============================================
 
 The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
@@ -319,7 +321,7 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
                                      eco2-equiv-bad, eco2-equiv-top,
                                      eco2-equiv-top-bad, eco2-part-1,
                                      release5, release6, ci8, ci9
-Release 1.3 disable ECO              bench3-bad, bench3, p3_hold
+Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3
 ==================================== ==========================================
 
 Later runs

@@ -133,7 +133,8 @@ Open:
 
 - release 1.3: its RTL and bench patches are in eco/ (commit 8df9073). With them all 12 bench runs pass, and the
   tags run fails on release 1.2's RTL at the RB after a disable in the last RB of a symbol (RE 9072, runs record
-  "Release 1.3 disable ECO"). Its layout ECO on release 1.2's databases (`make eco3`), its sign-off configurations,
+  "Release 1.3 disable ECO"). Sign-off's source groups on the patched sources pass at the partition (mutants 26
+  of 30) and leave the strip at 24 of 30 with the same six survivors as before (run quick3). Its layout ECO on release 1.2's databases (`make eco3`), its sign-off configurations,
   equivalence checks, mutants row and hand-off views are not written or run yet, so release 1.3 is not signed off
   and `make signoff` still builds and signs off release 1.2. *Konin-MRC interface*, section Joining the sector,
   gives release 1.3's outcome of a disable;
