@@ -12,14 +12,6 @@ ECO2_PART_SOURCES = $(PART_SOURCES:rtl/%=$(ECO2_SOURCES)/rtl/%)
 ECO2_TOP = $(ECO2)/mrc_top
 ECO2_TOP_RESULTS = $(ECO2_TOP)/results/ihp-sg13g2/mrc_top/base
 
-# the hand-off views of release 1.2, from the ECO's layouts, with release 1.0's pin orders
-HANDOFF_PART_RESULTS ?= $(ECO2_PART)/results
-HANDOFF_TOP_RESULTS ?= $(ECO2_TOP_RESULTS)
-HANDOFF_PART_SPEF_DIR ?= $(ECO2_PART)/spef
-HANDOFF_TOP_SPEF_DIR ?= $(ECO2)/spef/mrc_top
-HANDOFF_REFERENCE_TOP_DEF ?= $(ECO1_START)/mrc_top.def
-HANDOFF_REFERENCE_PART_DEF ?= $(ECO1_START)/mrc_part.def
-
 # a stage of the ECO, redone when the content of its inputs differs from its last run:
 # $(call eco2_stage,name,input files,commands)
 define eco2_stage
