@@ -41,6 +41,20 @@ mrc_part_eco2,setup_slack_ns,0.057056
 mrc_part_eco2,synth_cells,21650
 mrc_part_eco2,timed_endpoints,16382
 mrc_part_eco2,wire_length_um,1.42976e+06
+mrc_part_eco3,bench_carrier_re_per_kcycle,125
+mrc_part_eco3,bench_max_latency_cycles,13
+mrc_part_eco3,cell_area_um2,445054
+mrc_part_eco3,core_area_um2,1.38379e+06
+mrc_part_eco3,die_area_um2,1.39762e+06
+mrc_part_eco3,excepted_endpoints,0
+mrc_part_eco3,exceptions,3
+mrc_part_eco3,hold_slack_ns,0.044703
+mrc_part_eco3,period_ns,6.5104
+mrc_part_eco3,power_mw,36.7168
+mrc_part_eco3,setup_slack_ns,0.054857
+mrc_part_eco3,synth_cells,21744
+mrc_part_eco3,timed_endpoints,16382
+mrc_part_eco3,wire_length_um,1.43276e+06
 mrc_top,bench_carrier_re_per_kcycle,125
 mrc_top,bench_max_latency_cycles,13
 mrc_top,cell_area_um2,336020
@@ -83,3 +97,17 @@ mrc_top_eco2,setup_slack_ns,0
 mrc_top_eco2,synth_cells,15561
 mrc_top_eco2,timed_endpoints,9914
 mrc_top_eco2,wire_length_um,2.35319e+06
+mrc_top_eco3,bench_carrier_re_per_kcycle,125
+mrc_top_eco3,bench_max_latency_cycles,13
+mrc_top_eco3,cell_area_um2,336729
+mrc_top_eco3,core_area_um2,6.60918e+06
+mrc_top_eco3,die_area_um2,6.61787e+06
+mrc_top_eco3,excepted_endpoints,0
+mrc_top_eco3,exceptions,4
+mrc_top_eco3,hold_slack_ns,0.096983
+mrc_top_eco3,period_ns,6.5104
+mrc_top_eco3,power_mw,172.846
+mrc_top_eco3,setup_slack_ns,0
+mrc_top_eco3,synth_cells,15293
+mrc_top_eco3,timed_endpoints,9914
+mrc_top_eco3,wire_length_um,2.35371e+06
