@@ -297,3 +297,19 @@ their fixes are below, with the run that shows each result.
      - The tags run with the narrowed bench fails on release 1.1 and passes on release 1.2; without the top's hold
        it fails one RB after a drop; the ECO's netlists are proved equal to the patched RTL (runs "Release 1.2
        power ECO")
+   * - I13
+     - A remote disabled by REMOTE_EN while joined left the combined sum at once, but its weight power was not
+       taken back: the RB whose weights were read before the disable kept it and left with the wrong gain, which
+       is RB 0 of the next symbol when the disable is written in the last RB of a symbol. The bench left no
+       disable in the last two RBs of a symbol. Found by reading the RTL of release 1.2.
+     - high
+     - A disable of a joined remote joins release 1.2's correction as a drop does, and holds the remote's bit of
+       pcfg_misaligned until the power is taken back; a remote enabled again before then keeps its prefetched
+       weights until the correction has read them. STATUS REMOTE_MISALIGNED is set only for an enabled remote,
+       so the hold of a disable sets no status bit. Release 1.3 makes the change as a functional ECO on both
+       finished levels of release 1.2. *Konin-MRC interface*, section Joining the sector, gives the RE at which a
+       disable takes effect and the outcome of each case that meets it.
+     - The tags run with disables in the last RB of a symbol, after the next RB's weights were read, of a
+       reference remote and of a whole partition fails on release 1.2 and passes on release 1.3; the skew run
+       holds at a skew of 128; the ECO's netlists are proved equal to the patched RTL (runs "Release 1.3 disable
+       ECO")

@@ -7,23 +7,28 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run that made it.
 
-Release 1.2 is the design as delivered. It is release 1.1 with a functional ECO on both finished levels: a
-partition takes a dropped remote's weight power back from the power that it sent for the next RB, and holds the
-combiner's reads while it does so (runs record "Release 1.2 power ECO"); release 1.1 was release 1.0 with a
-functional ECO of four gates in the partition (runs record "Release 1.1 weight-store ECO"). The partition's pins,
-pin shapes, outline, LEF and grid are those of release 1.0, and so are the strip's, so a floorplan made for release
-1.0 takes release 1.2 unchanged. The clock trees of release 1.0 stay; the partition's has three more leaf buffers for
-its new registers. The timing figures below are of release 1.2.
+Release 1.3 is the design as delivered. It is release 1.2 with a functional ECO on both finished levels: a
+disable of a joined remote by REMOTE_EN takes the remote's weight power back as a drop does, and a remote's STATUS
+bit REMOTE_MISALIGNED is set only while the remote is enabled (runs record "Release 1.3 disable ECO"). Release 1.2
+was release 1.1 with a functional ECO on both levels: a partition takes a dropped remote's weight power back from
+the power that it sent for the next RB, and holds the combiner's reads while it does so (runs record "Release 1.2
+power ECO"); release 1.1 was release 1.0 with a functional ECO of four gates in the partition (runs record "Release
+1.1 weight-store ECO"). The partition's pins, pin shapes, outline, LEF and grid are those of release 1.0, and so are
+the strip's, so a floorplan made for release 1.0 takes release 1.3 unchanged. The clock trees of release 1.0 stay;
+the partition's has three more leaf buffers for the registers of release 1.2, and release 1.3 adds no register. The
+timing figures below are of release 1.3.
 
-After a drop by the alignment check, the strip issues no read for some tens of cycles while the partition takes the
-power back, and a dropped remote's STATUS bit REMOTE_MISALIGNED is set through that time (*Konin-MRC interface*,
-section Joining the sector). The REs behind the hold queue, and their latency may exceed 17 cycles, as after a
-remote that leaves the sector.
+After a drop by the alignment check, or a disable of a joined remote, the strip issues no read for some tens of
+cycles while the partition takes the power back. A dropped remote's STATUS bit REMOTE_MISALIGNED is set through
+that time, and a disabled remote's is not (*Konin-MRC interface*, section Joining the sector). The REs behind the
+hold queue, and their latency may exceed 17 cycles, as after a remote that leaves the sector. A remote that leads
+the others by up to 128 elements can fill its buffer during the hold, and its rem_ready then falls until the reads
+go on; no element is lost.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.2 from a clean checkout into build/handoff/, from the databases
+``make handoff`` builds every view of release 1.3 from a clean checkout into build/handoff/, from the databases
 that sign-off judged (both levels after their ECOs), and writes build/handoff/manifest.txt
 with the commit and each file's size and SHA-256. Nothing it builds is committed.
 
@@ -89,8 +94,8 @@ Clock
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
 at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
 partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
-carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.2 on the extraction of
-each corner (make clock-arrivals-eco2).
+carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.3 on the extraction of
+each corner (make clock-arrivals-eco3).
 
 ========================================================== ===================== =====================
 figure                                                     slow corner           fast corner
@@ -100,10 +105,11 @@ clk to the partitions' clock pins                          1.33 to 1.37         
 clk to the top's registers (mean, least to most)           2.79 (2.75 to 2.84)   1.33 (1.31 to 1.35)
 ========================================================== ===================== =====================
 
-The top's mean arrival comes later than the partitions' latest registers by 0.07 to 0.10 ns at the slow corner
-(0.10 to 0.13 ns in release 1.1: the partitions' latest registers are 0.03 ns later in release 1.2, whose only
-change to the partition's tree is its three new leaf buffers). The partition's
-budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions).
+The top's mean arrival comes later than the partitions' latest registers by 0.07 to 0.10 ns at the slow corner (0.10
+to 0.13 ns in release 1.1: the partitions' latest registers are 0.03 ns later in release 1.2, whose only change to
+the partition's tree is its three new leaf buffers; release 1.3 changes neither tree, and its arrivals equal release
+1.2's to 0.01 ns). The partition's budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port
+budgets*, section Exceptions).
 
 Reset
 -----
@@ -127,9 +133,9 @@ There are eight chains of mux-D scan flops on clk. Chain k passes, in this order
 #. one strip of the band's flops, walked from east to west
 #. a gate that holds scan_out[k] low while scan_en is low, then scan_out[k] on the west edge
 
-The chain lengths below are those of release 1.2, as the scan shift simulation of the
-routed netlists counted them. Chain 0 of each partition starts with the 23 registers that the ECO of release 1.2
-added.
+The chain lengths below are those of release 1.3, the same as release 1.2's, as the scan shift simulation of the
+routed netlists counted them (make checks-own-eco3). Chain 0 of each partition starts with the 23 registers that the
+ECO of release 1.2 added.
 
 ====== ============================ ============== =====================
 chain  flops, each partition's part  flops, top's   flops, whole chain
@@ -246,25 +252,26 @@ Flat timing
 
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
-flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco2``
-runs it on the layouts of release 1.2 into build/eco2/checks/flat/, and it finds no violation there.
+flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco3``
+runs it on the layouts of release 1.3 into build/eco3/checks/flat/, and it finds no violation there.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
 ============================== ============== =========================================
-worst setup, func, slow        +0.123         u_part3/align_active
+worst setup, func, slow        +0.118         u_part3/align_active
 worst hold, func, fast         +0.090         u_part0/rem_data[123]
 worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
 ============================== ============== =========================================
 
-Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,954 of the
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,937 of the
 figures, since the top uses less than its share of the budget on most ports and more on a few. The figures are of
-release 1.2 (``make checks-own-eco2``); release 1.1's worst setup port was u_part3/psum_i[22] at +0.110 ns.
+release 1.3 (``make checks-own-eco3``); release 1.2's worst setup port was the same at +0.123 ns, and release 1.1's
+u_part3/psum_i[22] at +0.110 ns.
 
 Open items
 ----------
 
-The partition of release 1.2 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
+The partition of release 1.3 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
 mutants check alone, and the items below stay open.
 
 * Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
@@ -275,9 +282,6 @@ mutants check alone, and the items below stay open.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says; the RTL is not
   changed for it (runs record "Release 1.2 power ECO", section Findings).
-* A disable does not take its remote's weight power back, so an RB whose weights were read before the disable
-  keeps it (RB 0 of the next symbol when the disable is written in the last RB of a symbol). No run writes a
-  disable in the last two RBs of a symbol.
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
   passed in runs of their own on the strips of releases 1.0, 1.1 and 1.2 (runs top-extra-2, top-extra-3 and
   top-extra-5, runs record "Full sign-off runs").

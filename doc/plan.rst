@@ -99,7 +99,9 @@ Partition units
        dropped remotes' prefetched weights alone, and five packets on pwr_* (2^26 - d, three times 2^26 - 1, and
        3) add to 2^28 - d in the top's 28-bit accumulator. The dropped remotes' bits of pcfg_misaligned stay
        high until then, and their prefetched weights are cleared after it (runs record "Release 1.2 power
-       ECO").
+       ECO"). From release 1.3 on, a disable of a joined remote joins the same correction and holds the remote's
+       bit of pcfg_misaligned in the same way; a remote enabled again before the correction keeps its prefetched
+       weights until the correction has read them (runs record "Release 1.3 disable ECO").
    * - mrc_part_cfg
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
@@ -126,7 +128,8 @@ Top units
        and drive all four partitions. The unit arms a join when the first RE of symbol 7 is read, or at once
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
        with align_pend high and then issues that RE with align_join. From release 1.2 on it issues nothing
-       while any partition's pcfg_misaligned bit is high, the hold after a drop.
+       while any partition's pcfg_misaligned bit is high, the hold after a drop, and from release 1.3 on after
+       a disable of a joined remote.
    * - mrc_ref_bcast
      - Takes the reference element from the partition whose refo_valid is high, registers it once and
        drives refi_*, which reaches the refi registers of all four partitions in the same cycle.

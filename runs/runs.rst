@@ -268,6 +268,22 @@ p3_hold                  of the hold and of remote 0's rem_ready
                          (p3_hold)
 quick3             both  design, bench, coverage and mutants of    Release 1.3 disable ECO
                          the patched sources of release 1.3
+eco3               both  make eco3 on release 1.2's final          Release 1.3 disable ECO
+                         databases, working copy at 8104b45
+eco3-equiv,        both  ECO netlists and release 1.2's netlists   Release 1.3 disable ECO
+eco3-equiv-bad,          against the patched RTL
+eco3-equiv-top,
+eco3-equiv-top-bad
+so_part3, so_top3  both  full sign-off of release 1.3 with         Release 1.3 disable ECO
+                         --record, working copy
+checks3,           both  own checks and strict antenna check on    Release 1.3 disable ECO
+antenna-3                the layouts of release 1.3
+top-extra-6        top   extra DRC rules on the strip of release   Full sign-off runs
+                         1.3
+release7,          both  make signoff and make handoff in two      Release 1.3 disable ECO
+release8, ci10           clean checkouts of e4362cf (release8
+                         beside the locked limits), and CI of
+                         94642ab
 ================== ===== ========================================= ============================================
 
 The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
@@ -309,7 +325,7 @@ Partition emptied by drops           drop-base, drop-a, drop-b
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
 Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1
-                                     to top-extra-5, part-remote, top-32,
+                                     to top-extra-6, part-remote, top-32,
                                      top-34
 Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
@@ -321,7 +337,10 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
                                      eco2-equiv-bad, eco2-equiv-top,
                                      eco2-equiv-top-bad, eco2-part-1,
                                      release5, release6, ci8, ci9
-Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3
+Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
+                                     eco3, eco3-equiv to eco3-equiv-top-bad,
+                                     so_part3, so_top3, checks3, antenna-3,
+                                     release7, release8, ci10
 ==================================== ==========================================
 
 Later runs
