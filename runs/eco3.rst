@@ -213,8 +213,10 @@ and the partition's arc to align_active is 0.001 ns later; extraction gives the 
 rebuffer2755 2 to 3 fF more, beside wires that the change drew in the band, and the arrival is 0.014 ns later. The strip's synthesized netlist is the patched top synthesized on the partition's views of release 1.3.
 
 The kit's extra DRC rules, which a release leaves out above 10,000 cells, ran on the strip of release 1.3 in a run
-of their own (top-extra-6, a copy of signoff/mrc_top_eco3.toml with ``extra_rules = true``, ``--only drc``), with
-the result in the runs record "Full sign-off runs".
+of their own (a copy of signoff/mrc_top_eco3.toml with ``extra_rules = true``, ``--only drc``; runs record "Full
+sign-off runs"). The first run (top-extra-6) ended in ERROR after 137 minutes, when the kernel ended one deck's
+KLayout for want of memory while three other runs shared the machine; run again alone with six cores
+(top-extra-6b), drc passed, 3 of 3 items, in 24 minutes.
 
 Own checks and hand-off
 -----------------------
@@ -257,6 +259,10 @@ the start of release 1.3 (82 s and 154 s), release 1.3's ECO (146 s), its two eq
 and the quick groups of its configurations; the quick groups of releases 1.0 to 1.2 and the equivalence and frozen
 checks of releases 1.1 and 1.2 are left to their make targets. CI's five fewer steps than release 1.2's are those.
 Commit e4362cf adds only the recorded figures to 94642ab, which CI does not read.
+
+Release 1.2 stays runnable: ``make signoff-1.2`` in the working copy at commit b044cc5 (run signoff12) rebuilt
+nothing and gave release 1.2's verdicts again on its layouts, SIGNOFF PASS for mrc_part_eco2 and SIGNOFF OPEN for
+mrc_top_eco2 on its mutants row alone, 31 checks passed each, in 20.4 minutes.
 
 Not run
 -------

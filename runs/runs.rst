@@ -278,12 +278,14 @@ so_part3, so_top3  both  full sign-off of release 1.3 with         Release 1.3 d
                          --record, working copy
 checks3,           both  own checks and strict antenna check on    Release 1.3 disable ECO
 antenna-3                the layouts of release 1.3
-top-extra-6        top   extra DRC rules on the strip of release   Full sign-off runs
-                         1.3
+top-extra-6,       top   extra DRC rules on the strip of release   Full sign-off runs
+top-extra-6b             1.3; the first ended for want of memory
 release7,          both  make signoff and make handoff in two      Release 1.3 disable ECO
 release8, ci10           clean checkouts of e4362cf (release8
                          beside the locked limits), and CI of
                          94642ab
+signoff12          both  make signoff-1.2 on release 1.2's         Release 1.3 disable ECO
+                         layouts, working copy at b044cc5
 ================== ===== ========================================= ============================================
 
 The sign-off runs edge1 and edge2 (runs record "Rows inside the strip's outline") give the rows of top-35 and
@@ -325,7 +327,7 @@ Partition emptied by drops           drop-base, drop-a, drop-b
 Strict antenna check                 antenna-1
 Top clock trunk                      trunk-base, trunk-1 to trunk-3
 Full sign-off runs                   part-fix, part-keep, top-38, top-extra-1
-                                     to top-extra-6, part-remote, top-32,
+                                     to top-extra-6b, part-remote, top-32,
                                      top-34
 Strip Liberty with the late derate   derate-probe, strip-liberty-0,
                                      strip-liberty-1, strip-liberty-bad
@@ -340,7 +342,7 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
 Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      eco3, eco3-equiv to eco3-equiv-top-bad,
                                      so_part3, so_top3, checks3, antenna-3,
-                                     release7, release8, ci10
+                                     release7, release8, ci10, signoff12
 ==================================== ==========================================
 
 Later runs

@@ -56,6 +56,11 @@ top-extra-4         the working copy's      drc PASS, 3 of 3 items              
                     from the release
 top-extra-5         eco2-top (1.2), clean   drc PASS, 3 of 3 items                           51 min
                     checkout of f482876
+top-extra-6         eco3-top (1.3), working ERROR, 2 of 3 items: the kernel ended one deck's  137 min
+                    copy, same DEF as       KLayout for want of memory (exit -9), beside
+                    release8                other runs
+top-extra-6b        the same, alone on the  drc PASS, 3 of 3 items                           24 min
+                    machine, -j 6
 =================== ======================= ================================================ =====================
 
 The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the
@@ -161,3 +166,13 @@ recorded with --record in the working copy, by runs of the checks that give them
 to the release's and a strip with the same cells in the same places. top-extra-4 judged the working copy's strip
 before it was made again on the partition's final views (runs record "Release 1.2 power ECO", section Clean
 checkouts and CI), and top-extra-5 the release's strip.
+
+Release 1.3
+-----------
+
+The layouts of release 1.3 were judged in full in a clean checkout of commit e4362cf beside the locked limits (run
+release8), after an earlier clean checkout of the same commit without them (run release7), and both built the same
+DEFs at every level as the working copy. The runs record "Release 1.3 disable ECO" gives their verdicts and figures:
+SIGNOFF PASS for the partition with 31 checks, and SIGNOFF OPEN for the strip with 31 checks, its mutants check open
+on its pending row. The figures were recorded with --record in the working copy (runs so_part3 and so_top3), on the
+same DEFs. top-extra-6b judged the working copy's strip of release 1.3, whose DEF equals release8's (31324ace...).
