@@ -258,7 +258,8 @@ the working copy's full sign-off runs. It carries the base flow at full size, th
 the start of release 1.3 (82 s and 154 s), release 1.3's ECO (146 s), its two equivalence checks, its frozen checks
 and the quick groups of its configurations; the quick groups of releases 1.0 to 1.2 and the equivalence and frozen
 checks of releases 1.1 and 1.2 are left to their make targets. CI's five fewer steps than release 1.2's are those.
-Commit e4362cf adds only the recorded figures to 94642ab, which CI does not read.
+Commit e4362cf adds only the recorded figures to 94642ab, which CI does not read. CI from a fresh clone of commit
+bb22f2e, the release with its documents, passed 48 of 48 steps in 12.7 minutes with an empty HOME (run ci11).
 
 Release 1.2 stays runnable: ``make signoff-1.2`` in the working copy at commit b044cc5 (run signoff12) rebuilt
 nothing and gave release 1.2's verdicts again on its layouts, SIGNOFF PASS for mrc_part_eco2 and SIGNOFF OPEN for

@@ -281,9 +281,9 @@ antenna-3                the layouts of release 1.3
 top-extra-6,       top   extra DRC rules on the strip of release   Full sign-off runs
 top-extra-6b             1.3; the first ended for want of memory
 release7,          both  make signoff and make handoff in two      Release 1.3 disable ECO
-release8, ci10           clean checkouts of e4362cf (release8
-                         beside the locked limits), and CI of
-                         94642ab
+release8, ci10,          clean checkouts of e4362cf (release8
+ci11                     beside the locked limits), and CI of
+                         94642ab and bb22f2e
 signoff12          both  make signoff-1.2 on release 1.2's         Release 1.3 disable ECO
                          layouts, working copy at b044cc5
 ================== ===== ========================================= ============================================
@@ -342,7 +342,8 @@ Release 1.2 power ECO                eco2-part, eco2-top, bench-narrow,
 Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      eco3, eco3-equiv to eco3-equiv-top-bad,
                                      so_part3, so_top3, checks3, antenna-3,
-                                     release7, release8, ci10, signoff12
+                                     release7, release8, ci10, ci11,
+                                     signoff12
 ==================================== ==========================================
 
 Later runs

@@ -91,7 +91,8 @@ seven of its checks pass, the pin orders equal to release 1.0's and every port g
 of flat timing (at most 0.0123 ns) among them. `signoff run signoff/mrc_part_eco3.toml --release` there gave SIGNOFF
 PASS, 31 passed, in 5.3 minutes; the top was not run with --release, since it does not pass. CI from a fresh clone
 with an empty HOME passed 48 of 48 steps at commit 94642ab in 13.3 minutes (run ci10); e4362cf adds only the
-recorded figures, which CI does not read.
+recorded figures, which CI does not read. At commit bb22f2e, with the documents, CI passed 48 of 48 in 12.7 minutes
+(run ci11).
 
 Release 1.3 changes both levels, so no level keeps its database; the strip of release 1.1, which `make signoff`
 rebuilds on the way, is still checked equal to release 1.0's. The frozen checks of release 1.3 start from release
