@@ -19,6 +19,7 @@ SAMPLE_COUNT = 1021
 NOISE_COUNT = 509
 HELD_LIMIT = 130
 MARGIN = 8
+HOLD_REs = 320
 SATURATING_SCALE = 0xFFFF
 
 # bench triggers and actions, as decoded by the testbench
@@ -88,6 +89,12 @@ class Case:
         mask = self.symbols[self.stream.symbol_of[index]][2]
         return m.RE_PER_RB * bin(mask).count('1')
 
+    def rb_end(self, index):
+        # the end of the RB, over all carriers of the symbol, that holds RE index
+        start, _ = self.stream.symbol_range(index)
+        span = self.span(index)
+        return start + (index - start) // span * span + span
+
     def carrier_word(self, symbol_index):
         _, _, mask, rb_count = self.symbols[symbol_index]
         return (rb_count << 8) | mask
@@ -100,6 +107,11 @@ class Case:
                             word1))
 
     def model(self, **event):
+        if event['kind'] == 'drop':
+            # the combiner holds its reads while the partition takes the dropped remote's power back,
+            # and the REs behind the hold catch up afterwards
+            at = event['at']
+            event['untimed'] = event.get('untimed', []) + [(at - MARGIN, at + HOLD_REs)]
         self.model_events.append(event)
 
     def window(self, value, room=40):
@@ -196,19 +208,26 @@ class Case:
                 self.bench('read', T_CFG_IDLE, word0=header(2, address, tag))
             self.model(kind='read', at=value_at + 60, address=address, tag=tag)
 
-    def disable_at(self, remotes_after, value_at, mask):
-        lo, hi = self.window(value_at)
+    def disable_at(self, remotes_after, value_at, mask, before=24, room=40, untimed_to=None):
+        # A disable takes the remote's power back as a drop does, so only the RB in which it falls is
+        # left unchecked, and the REs behind the hold are left untimed.
+        lo, hi = value_at - before, value_at + room
         self.no_boundary(lo, hi)
-        _, end = self.stream.symbol_range(hi)
-        if hi >= end - 2 * self.span(hi):
-            raise ValueError('%s: disable too close to the end of the symbol' % self.name)
         if any(self.stream.ref[i] for i in (lo, hi)):
             raise ValueError('%s: disable in a reference symbol' % self.name)
         self.bench('write', T_POS, value_at, mask, lo, hi,
                    word0=header(1, m.ADDR_REMOTE_EN), word1=remotes_after)
         self.model(kind='write', at=lo, address=m.ADDR_REMOTE_EN, value=remotes_after,
-                   apply_from=lo, unchecked=[(lo, end)])
+                   apply_from=lo, unchecked=[(lo - MARGIN, self.rb_end(hi))],
+                   untimed=[(lo - MARGIN, lo + 2 * HOLD_REs if untimed_to is None else untimed_to)])
         return lo, hi
+
+    def disable_after(self, remotes_after, cycles, lo, hi):
+        # a further disable, some cycles after the last event, while the reads stand at lo..hi
+        self.bench('write', T_CYCLES, cycles, word0=header(1, m.ADDR_REMOTE_EN), word1=remotes_after)
+        self.model(kind='write', at=lo, address=m.ADDR_REMOTE_EN, value=remotes_after,
+                   apply_from=lo, unchecked=[(lo - MARGIN, self.rb_end(hi))],
+                   untimed=[(lo - MARGIN, lo + 2 * HOLD_REs)])
 
     def enable_at(self, remotes_after, value_at, mask):
         lo, hi = self.window(value_at)
@@ -282,7 +301,7 @@ class Case:
         after = self.stream.next_sos(index + 1)
         self.model(kind='shift', at=index, remote=remote, by=1)
         self.model(kind='drop', at=after - 1, remote=remote,
-                   unchecked=[(index, after + 2 * self.span(after))])
+                   unchecked=[(after - 1 - MARGIN, self.rb_end(after - 1 + MARGIN))])
         return after
 
     def harmless(self, remote, index, bits):
@@ -296,7 +315,7 @@ class Case:
         self.anomalies.append((remote, index, TAG_ERROR, bits))
         at = index - self.lead(remote, joined)
         self.model(kind='drop', at=at, remote=remote,
-                   unchecked=[(at - MARGIN, index + 2 * self.span(index) + MARGIN)],
+                   unchecked=[(at - MARGIN, self.rb_end(at + MARGIN))],
                    untimed=[(index, index + self.catch_up(remote, joined) + 2 * MARGIN)])
 
     def leading_false_sos(self, leader, index, others, joined):
@@ -308,10 +327,10 @@ class Case:
             assert self.delays[r] > self.delays[leader] + 4
             at = index - self.lead(r, joined)
             first = min(first, at)
-            self.model(kind='drop', at=at, remote=r)
+            self.model(kind='drop', at=at, remote=r,
+                       unchecked=[(at - MARGIN, self.rb_end(at + MARGIN))])
         end = self.end_of_symbol(index)
-        self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + 2 * self.span(end) +
-                                                      MARGIN)], open_sos=[index])
+        self.model(kind='mark', at=index, unchecked=[(first - MARGIN, end + self.span(end))], open_sos=[index])
 
     def joining_sos(self, joiner, index, joined):
         # A joiner defines the REs that it holds beyond every joined remote of its partition, a misplaced
@@ -344,7 +363,7 @@ class Case:
         self.anomalies.append((leader, index, TAG_ERROR, TAG_SOS))
         end = self.end_of_symbol(index)
         self.model(kind='reject', at=start, remote=trailer, by=subframe,
-                   unchecked=[(index - MARGIN, end + 2 * self.span(end) + MARGIN)], open_sos=[index])
+                   unchecked=[(index - MARGIN, end + self.span(end))], open_sos=[index])
         self.model(kind='drop', at=index, remote=trailer)
         self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
         return subframe
@@ -493,8 +512,10 @@ def carriers():
 
     # Remote 12 rejoins 100 elements ahead of remote 13, on symbols of 72 REs, so it defines the
     # start of symbol 1 beyond the front of its partition.
+    # Bursts keep the remotes close to the combiner's rate, so the REs behind the disable's hold stay
+    # queued to the end of the run and are left untimed.
     others = without(enabled, 12)
-    case.disable_at(others, case.sos(0, 8) + 30, others)
+    case.disable_at(others, case.sos(0, 8) + 30, others, untimed_to=len(case.stream))
     case.enable_at(enabled, case.sos(0, 11) + 50, others)
     case.carrier_plan(ALL, first=8, last=29)
     case.read_at(m.ADDR_JOINED, case.sos(2, 1) + 30, ALL)
@@ -514,8 +535,26 @@ def skew():
     case.bench('rate', arg=RATE_LTE)
     case.bench('ready_check', T_POS, 200, ALL, arg=ALL)
     case.read_at(m.ADDR_JOINED, case.sos(0, 9) + 60, ALL)
+
+    # The hold of a disable stops the reads while remote 0 leads remote 15 by 128 elements, so remote
+    # 0 reaches 130 unread elements and its rem_ready falls until the combiner catches up.
+    case.bench('ready_check', T_POS, case.sos(1, 2), ALL, arg=0)
+    case.bench('fall', mask=1 << 0, arg=0)
     joined = without(ALL, 4)
     case.disable_at(joined, case.sos(1, 2) + 40, ALL)
+    case.bench('fall', T_POS, case.sos(1, 3) + 60, joined, mask=1 << 0, arg=1)
+    case.bench('ready_check', T_POS, case.sos(1, 3) + 60, joined, arg=joined)
+
+    # Remotes 9, 10 and 11 are disabled by three writes 30 cycles apart, so each hold of partition 2
+    # follows the last and the combiner stands for the longest time that one partition holds it.
+    case.bench('ready_check', T_POS, case.sos(1, 4), joined, arg=0)
+    case.bench('fall', mask=1 << 0, arg=0)
+    lo, hi = case.disable_at(without(joined, 9), case.sos(1, 4) + 40, joined, before=12, room=6)
+    case.disable_after(without(joined, 9, 10), 30, lo, hi)
+    case.disable_after(without(joined, 9, 10, 11), 30, lo, hi)
+    joined = without(joined, 9, 10, 11)
+    case.bench('fall', T_POS, case.sos(1, 5) + 100, joined, mask=1 << 0, arg=1)
+    case.bench('ready_check', T_POS, case.sos(1, 5) + 100, joined, arg=joined)
     case.bench('ready_check', T_POS, case.sos(1, 6), joined, arg=0)
     case.bench('cap', mask=ALL, arg=FOREVER)
 
@@ -638,10 +677,11 @@ def remotes():
     # remote 3 trails every joined remote when it rejoins, so the join waits for its first element
     case.bench('delay', T_POS, case.sos(0, 11), joined, mask=1 << 3, arg=56)
 
-    # the reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4
-    # is armed, and take part in it
+    # The reference remotes 1 and 8 and remote 12 are dropped after the join of remotes 3 and 4 is
+    # armed, and take part in it. They are dropped early in symbol 8, so that the sector has caught up
+    # with the holds of their drops well before remote 3 trails into the join.
     for r in (1, 8, 12):
-        case.drop_by_tag(r, case.sos(0, 12) + 40, TAG_SOS, joined)
+        case.drop_by_tag(r, case.sos(0, 8) + 40, TAG_SOS, joined)
     case.read_at(m.ADDR_JOINED, case.sos(0, 12) + 50, joined)
     case.bench('latency', T_POS, case.sos(0, 11), joined, arg=1)
     joined |= (1 << 3) | (1 << 4)
@@ -681,7 +721,7 @@ def remotes():
 
 
 def tags():
-    case = Case('tags', subframes(3), 111, refs=(0, 5, 10, 15))
+    case = Case('tags', subframes(5), 111, refs=(0, 5, 10, 15))
     case.set_delays([7, 6, 12, 18, 2, 40, 8, 14, 0, 10, 16, 22, 4, 26, 30, 9])
     case.bench('latency', arg=1)
     joined = ALL
@@ -747,7 +787,58 @@ def tags():
     joined = without(joined, 0, 1, 2, 3)
     case.read_at(m.ADDR_STATUS, case.sos(2, 11) + 50, joined)
     case.read_at(m.ADDR_JOINED, case.sos(2, 12) + 50, joined)
-    return case, 60000
+
+    # Partition 0 stays empty through subframe 3 and joins again at subframe 4. Its weights are invalid
+    # until reference symbol 3 there, so the weights that it prefetched before the drops must not show.
+
+    # Partition 3 holds no reference remote of carriers 0 and 1. Remotes 13, 14 and 15, which trail
+    # remote 12, are dropped, the last in reference symbol 3; remote 12 is then disabled, which empties
+    # the partition, and enabled again, so that all four join at subframe 4.
+    case.drop_by_tag(13, case.sos(3, 1) + 50, TAG_SOS, joined)
+    joined = without(joined, 13)
+    case.drop_by_tag(14, case.sos(3, 2) + 40, TAG_SOS, joined)
+    joined = without(joined, 14)
+    case.drop_by_tag(15, case.sos(3, 3) + 30, TAG_SOS, joined)
+    joined = without(joined, 15)
+
+    # Remote 10, which trails remote 8, is dropped nine REs before the end of RB 2 of symbol 4, after the
+    # weights of RB 3 were read and their power sent; partition 2 keeps remotes 8, 9 and 11. RBs 3 to 5
+    # of that symbol are checked, so RB 3 must be normalized without remote 10's weight power, which the
+    # partition takes back while the combiner's reads are held.
+    start = case.sos(3, 4)
+    at = start + 2 * case.span(start) + 15
+    case.drop_by_tag(10, at + case.lead(10, joined), TAG_SOS, joined)
+    joined = without(joined, 10)
+
+    enabled = without(ALL, 12)
+    case.disable_at(enabled, case.sos(3, 5) + 40, joined)
+    joined = without(joined, 12)
+    case.read_at(m.ADDR_JOINED, case.sos(3, 5) + 100, joined)
+    case.enable_at(ALL, case.sos(3, 6) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(3, 8) + 50, joined)
+    joined = ALL
+    case.read_at(m.ADDR_JOINED, case.sos(4, 1) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 5) + 50, joined)
+
+    # Disables in subframe 4, each checked from the RB after its own: remote 9 in the last RB of symbol
+    # 6, so RB 0 of symbol 7 is checked; remote 6 in RB 2 of symbol 8, after the weights of RB 3 were
+    # read; remote 0, the reference remote of carrier 0, in RB 1 of symbol 9; and remotes 12 to 15 by
+    # one write, which empties partition 3. None of them sets REMOTE_MISALIGNED.
+    enabled = without(ALL, 9)
+    case.disable_at(enabled, case.sos(4, 7) - 12, joined, before=12, room=6)
+    joined = without(joined, 9)
+    enabled = without(enabled, 6)
+    case.disable_at(enabled, case.sos(4, 8) + 2 * case.span(case.sos(4, 8)) + 14, joined, before=12, room=6)
+    joined = without(joined, 6)
+    enabled = without(enabled, 0)
+    case.disable_at(enabled, case.sos(4, 9) + case.span(case.sos(4, 9)) + 10, joined, before=12, room=6)
+    joined = without(joined, 0)
+    enabled = without(enabled, 12, 13, 14, 15)
+    case.disable_at(enabled, case.sos(4, 11) + 30, joined, before=12, room=6)
+    joined = without(joined, 12, 13, 14, 15)
+    case.read_at(m.ADDR_JOINED, case.sos(4, 12) + 30, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 12) + 80, joined)
+    return case, 100000
 
 
 def wide():

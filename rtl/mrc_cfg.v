@@ -186,6 +186,8 @@ module mrc_cfg (
   end
 
   // status, an event wins over a clear in the same cycle
+  // A partition also holds a disabled remote's misaligned bit while it takes the remote's power back,
+  // which is no drop.
   reg [3:0] skipped_any;
 
   always @* begin
@@ -203,7 +205,7 @@ module mrc_cfg (
       status_skipped <= 4'd0;
       status_bad <= 1'b0;
     end else begin
-      status_misaligned <= (status_misaligned & ~status_clear[15:0]) | misaligned;
+      status_misaligned <= (status_misaligned & ~status_clear[15:0]) | (misaligned & remote_en);
       status_skipped <= (status_skipped & ~status_clear[19:16]) | skipped_any;
       status_bad <= (status_bad && !status_clear[20]) || bad_event;
     end

@@ -132,6 +132,7 @@ module mrc_part #(
   wire [96*LANES-1:0]  write_data;
   wire [LANES-1:0]     write_grant;
   wire [192*LANES-1:0] next_weight;
+  wire [3:0]           fix_hold;
 
   mrc_wstore #(
     .LANES (LANES)
@@ -141,6 +142,7 @@ module mrc_part #(
     .joined           (joined),
     .remote_en        (remote_en),
     .dropped          (dropped),
+    .reading          (|lane_busy),
     .prefetch_request (prefetch_request),
     .prefetch_slot    (prefetch_slot),
     .prefetch_rb      (prefetch_rb),
@@ -155,7 +157,8 @@ module mrc_part #(
     .pwr_valid        (pwr_valid),
     .pwr_carrier      (pwr_carrier),
     .pwr_wvalid       (pwr_wvalid),
-    .pwr_data         (pwr_data)
+    .pwr_data         (pwr_data),
+    .fix_hold         (fix_hold)
   );
 
   // lanes, each behind its own clock gate
@@ -247,7 +250,7 @@ module mrc_part #(
       pcfg_skipped <= 4'd0;
     end else begin
       pcfg_joined <= joined;
-      pcfg_misaligned <= dropped;
+      pcfg_misaligned <= dropped | fix_hold;
       pcfg_skipped <= skipped_carrier;
     end
   end

@@ -74,6 +74,8 @@ module mrc_top (
   wire [15:0] out_scale;
   wire [15:0] joined;
   wire [15:0] misaligned;
+  // a partition holds its dropped remotes on pcfg_misaligned until it has taken their power back
+  wire drop_hold = |misaligned;
   wire [15:0] skipped;
   wire [1:0] recip_request;
   wire recip_write;
@@ -288,7 +290,7 @@ module mrc_top (
     .align_pend(align_pend),
     .align_ready(align_ready),
     .align_head(align_head),
-    .room(room),
+    .room(room && !drop_hold),
     .line_busy(line_busy),
     .commit_eligible(commit_eligible),
     .commit_pending(commit_pending),
