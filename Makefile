@@ -140,56 +140,24 @@ wire-delay:
 
 -include flow/mrc_top/top.mk
 -include flow/checks.mk
--include flow/eco1.mk
--include flow/eco2.mk
--include flow/eco3.mk
 -include flow/handoff.mk
 
-# Every level from the sources to GDS as release 1.0, then the ECOs of releases 1.1, 1.2 and 1.3, the
-# whole sign-off of each level of release 1.3, and the project's own checks on its layouts, the strict
-# antenna check and the ECO's equivalence checks beside the sign-off runs. Release 1.3 starts from
-# release 1.2's final databases, which must be those of a clean build; the check of an unchanged
-# database is that of release 1.1's strip. A failed sign-off run stops nothing, so that every check
-# reports, and the target fails at the end.
-.PHONY: signoff signoff-runs signoff-1.0 signoff-1.1 signoff-1.2
+# Every level from the sources to GDS, the whole sign-off of each level, and the project's own checks
+# on the layouts, with the strict antenna check beside the sign-off runs. A failed sign-off run stops
+# nothing, so that every check reports, and the target fails at the end.
+.PHONY: signoff signoff-runs
 signoff:
-	$(MAKE) --no-print-directory final-part abstract-part final-top eco1 eco2 eco3
+	$(MAKE) --no-print-directory final-part abstract-part final-top
 	status=0; \
-	$(MAKE) --no-print-directory -j4 --output-sync=target --keep-going signoff-runs antenna-strict-eco3 \
-	  eco3-equiv-part eco3-equiv-bad eco3-equiv-top eco3-equiv-top-bad || status=1; \
-	$(MAKE) --no-print-directory --keep-going checks-own-eco3 checks-own-bad check-eco3-start check-eco3-start-bad \
-	  check-top-unchanged check-top-unchanged-bad || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target --keep-going signoff-runs antenna-strict || status=1; \
+	$(MAKE) --no-print-directory --keep-going checks-own checks-own-bad check-floorplan-top check-floorplan-bad || status=1; \
 	test $$status -eq 0
 
 # the partition first, since the top's levels check reads its run
 signoff-runs:
 	status=0; \
-	signoff run signoff/mrc_part_eco3.toml --out build/signoff/mrc_part_eco3 || status=1; \
-	signoff run signoff/mrc_top_eco3.toml --out build/signoff/mrc_top_eco3 || status=1; \
-	test $$status -eq 0
-
-# release 1.0's configurations on its own layouts
-signoff-1.0:
-	$(MAKE) --no-print-directory final-part abstract-part final-top
-	status=0; \
 	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part || status=1; \
 	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top || status=1; \
-	test $$status -eq 0
-
-# release 1.1's configurations on its ECO's layouts
-signoff-1.1:
-	$(MAKE) --no-print-directory final-part abstract-part final-top eco1
-	status=0; \
-	signoff run signoff/mrc_part_eco1.toml --out build/signoff/mrc_part_eco1 || status=1; \
-	signoff run signoff/mrc_top_eco1.toml --out build/signoff/mrc_top_eco1 || status=1; \
-	test $$status -eq 0
-
-# release 1.2's configurations on its ECO's layouts
-signoff-1.2:
-	$(MAKE) --no-print-directory final-part abstract-part final-top eco1 eco2
-	status=0; \
-	signoff run signoff/mrc_part_eco2.toml --out build/signoff/mrc_part_eco2 || status=1; \
-	signoff run signoff/mrc_top_eco2.toml --out build/signoff/mrc_top_eco2 || status=1; \
 	test $$status -eq 0
 
 # The layout picture of the README, from the finished top's GDS with the partitions merged. Cells,

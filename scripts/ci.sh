@@ -38,15 +38,12 @@ step() {
   return 1
 }
 
-# sign-off's groups that need only the sources, each level of release 1.3 in its own folder, beside
-# the layout flow; those of releases 1.0 to 1.2 are left out for time, since release 1.3 holds their
-# patches and its bench
-step eco3_sources make --no-print-directory eco3-sources
+# sign-off's groups that need only the sources, each level in its own folder, beside the layout flow
 quick="lock,design,bench,coverage,mutants"
-signoff run signoff/mrc_part_eco3.toml --only $quick --out "$out/signoff_part_eco3" > "$out/signoff_part_eco3.log" 2>&1 &
-quick_part_eco3=$!
-signoff run signoff/mrc_top_eco3.toml --only $quick --out "$out/signoff_top_eco3" > "$out/signoff_top_eco3.log" 2>&1 &
-quick_top_eco3=$!
+signoff run signoff/mrc_part.toml --only $quick --out "$out/signoff_part" > "$out/signoff_part.log" 2>&1 &
+quick_part=$!
+signoff run signoff/mrc_top.toml --only $quick --out "$out/signoff_top" > "$out/signoff_top.log" 2>&1 &
+quick_top=$!
 quick_start=$(date +%s)
 
 # the layout flow at full size, each level as far as it goes; a level that does not route yet
@@ -76,27 +73,8 @@ flow mrc_part part
 step abstract_part make --no-print-directory abstract-part
 flow mrc_top top
 
-# the ECOs of releases 1.1 and 1.2, the start of release 1.3; their own checks stay make targets
-step eco1 make --no-print-directory eco1
-step eco2 make --no-print-directory eco2
-
-# The ECO of release 1.3 on both finished levels of release 1.2, and their netlists against the patched
-# RTL; the frozen checks run beside the checks that follow, and report at the end.
-step eco3 make --no-print-directory eco3
-frozen() {
-  local level=$1 start=$(date +%s) status=0
-  signoff run signoff/mrc_${level}_eco3.toml --only frozen --out "$out/frozen_${level}_eco3" \
-    > "$out/frozen_${level}_eco3.log" 2>&1 || status=1
-  echo "$status $(( $(date +%s) - start ))" > "$out/frozen_${level}_eco3.status"
-}
-rm -f "$out"/frozen_*_eco3.status
-(frozen part; frozen top) &
-frozen_eco3=$!
-step equiv_eco3 make --no-print-directory eco3-equiv-part
-step equiv_top_eco3 make --no-print-directory eco3-equiv-top
-
 # the source groups' verdicts, which end in SIGNOFF OPEN where signoff/pending lists the misses
-for level in part_eco3 top_eco3; do
+for level in part top; do
   pid=quick_$level
   if wait "${!pid}"; then
     result "signoff_$level" pass "$(( $(date +%s) - quick_start )) s, $(tail -1 "$out/signoff_$level.log" | cut -c1-200)"
@@ -163,17 +141,6 @@ step floorplan_bad make --no-print-directory check-floorplan-bad
 
 # the strict antenna check's failing inputs; the check itself runs with make signoff
 step antenna_bad make --no-print-directory antenna-strict-bad
-
-# the frozen checks of release 1.3
-wait "$frozen_eco3"
-for level in part top; do
-  read -r status seconds < "$out/frozen_${level}_eco3.status" || status=1
-  if [ "$status" = 0 ]; then
-    result "frozen_${level}_eco3" pass "$seconds s"
-  else
-    result "frozen_${level}_eco3" fail "see $out/frozen_${level}_eco3.log: $(grep -E 'FAIL|rror' "$out/frozen_${level}_eco3.log" | head -3 | tr '\n' ' ' | cut -c1-300)"
-  fi
-done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
