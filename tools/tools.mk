@@ -19,5 +19,3 @@ PART_FLOW_TOOL = PRE_FLOORPLAN_TCL=$(abspath tools/part_opt_config.tcl)
 # one session of the layout program on a script of plain OpenROAD commands
 PNR_SESSION = $(PNR) -threads 6 -exit
 
-# a routed design takes on a changed netlist, for the functional ECOs
-ECO_NETLIST_HOOK = $(abspath tools/eco_netlist.tcl)
