@@ -106,11 +106,12 @@ Partition units
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
        act at once. The enables of carriers 2 and 3 are held at zero with one lane.
-   * - mrc_clock_gate (seven per lane)
+   * - mrc_clock_gate (eight per lane, eight more in the partition)
      - One gate drives the lane's clock. It is open while a carrier of the lane is enabled or any stage or
        weight write of the lane is pending. Within the lane, the current weights, the estimate ring and the
-       rounded-weight buffer of each carrier have gates of their own, open only in the cycles that load them.
-       scan_en is the test enable of every gate.
+       rounded-weight buffer of each carrier have gates of their own, open only in the cycles that load them,
+       and the channel estimation registers have one more. The alignment and weight-store groups of section
+       Power and clock gating have the rest. scan_en is the test enable of every gate.
 
 Top units
 ---------
@@ -143,7 +144,8 @@ Top units
    * - mrc_out_merge
      - Holds the 16-entry output FIFO ahead of out_*. Each align_go and each waiting read response reserves one
        entry in the count that gates align_go. A waiting response takes the next free entry before a new RE can,
-       and an RE that is not sent frees its entry.
+       and an RE that is not sent frees its entry. Each of the 15 entries behind out_data is clocked through a
+       gate of its own, open only for a write to it.
    * - mrc_cfg
      - Decodes configuration packets, holds the register file, drives pcfg_*, collects the status pulses and
        queues one read response. A RECIP write goes to both reciprocal tables, and a RECIP read comes from the
@@ -165,7 +167,7 @@ wrapper            kit cell                         used in      tied off
 mrc_sram_2p256x32  RM_IHPSG13_2P_256x32_c2_bm_bist  mrc_align    A_DLY and B_DLY to 1, BIST inputs to 0
 mrc_sram_1p256x48  RM_IHPSG13_1P_256x48_c2_bm_bist  mrc_wstore   A_DLY to 1, BIST inputs to 0
 mrc_sram_1p256x16  RM_IHPSG13_1P_256x16_c2_bm_bist  mrc_top      A_DLY to 1, BIST inputs to 0
-mrc_clock_gate     sg13g2_slgcp_1                   mrc_part
+mrc_clock_gate     sg13g2_slgcp_1                   both levels
 mrc_reset_sync     two registers                    mrc_top
 ================== ================================ ============ =============================================
 
@@ -248,9 +250,97 @@ Clock
 There is one clock domain. clk enters on the west edge and a trunk runs along the band to the four partitions'
 clock pins and to the top's registers. Each partition contains its clock tree, and its insertion delay is read
 from its timing views. The top's tree is balanced against those delays, so that top registers and partition
-registers at the same boundary see the clock together. The only gated clocks are in the lanes, behind the seven
-mrc_clock_gate of each lane. Paths between the partitions and the top are timed flat with extracted parasitics of
-both levels as well as against the budgets.
+registers at the same boundary see the clock together. Register groups with a common load enable are clocked
+through mrc_clock_gate, as the next section lists. Paths between the partitions and the top are timed flat with
+extracted parasitics of both levels as well as against the budgets.
+
+Power and clock gating
+----------------------
+
+Release 2.0 must take at least 10% less power than release 1.3 on the workload run, at sign-off's power corner
+(typical, 1.2 V, 25 C) and with the routed layouts' parasitics. Release 1.3 measured 36.7 mW for one partition and
+172.8 mW for the strip, so the targets are 33.0 mW per partition and 155.5 mW for the strip. The strip's figure is
+the top's own power plus that of four partitions.
+
+Release 1.3 spends half of the partition's power in registers, almost all of it in their clock pins, and 17% in
+the clock tree. The macros take 10%, only on the cycles that access them, because their Liberty charges nothing for a
+clock edge with the enables low, and every wrapper already holds the enables low on idle cycles. Leakage is under
+0.1% at the typical corner. The register groups below load on few cycles of the workload but were clocked on every
+edge, with a multiplexer holding their value. In release 2.0 each group is clocked through its own
+mrc_clock_gate, whose enable is the group's load condition, widened where noted so that one gate serves the group.
+A register behind a gate keeps the function of its load condition, so its value is the same at every edge at which
+any logic reads it. scan_en is the test enable of every gate, so every gated register shifts in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 26 10 14
+
+   * - group
+     - registers
+     - gate enable
+     - 1.3 (mW)
+     - saving (mW, est.)
+   * - alignment write stages, one gate per remote
+     - stage entries of mrc_align_remote (320 bits)
+     - turn and (push or pop)
+     - 2.14
+     - 2.0
+   * - reference chain
+     - reference_3 to reference_5 of mrc_align (96 bits)
+     - the next value of the reference flag of pipeline stage 3, or the flag of stage 3 or 4
+     - 0.70
+     - 0.6
+   * - start-of-symbol records
+     - the four records of mrc_align_tags (60 bits)
+     - define or insert
+     - 0.36
+     - 0.3
+   * - channel estimation
+     - the lane's delay line, its I+Q sum, the estimate products, the registered reference element and the rounding
+       stage's remote and slot (396 bits)
+     - an estimated element entering, any delay stage valid, or an estimate valid
+     - 3.59
+     - 3.0
+   * - weight store commands
+     - command address, data and attributes of mrc_wstore (107 bits)
+     - a granted prefetch or write
+     - 0.62
+     - 0.6
+   * - weight store read data
+     - read-data registers and their attributes (102 bits)
+     - a read issued to the macros in the previous cycle
+     - 0.59
+     - 0.55
+   * - prefetched weights
+     - next weights of mrc_wstore (192 bits)
+     - read data valid, or a clear of any remote's weights
+     - 1.09
+     - 1.0
+   * - power pipeline
+     - squared-weight and term registers (74 bits)
+     - power pipeline busy, or a square valid
+     - 0.46
+     - 0.4
+   * - output FIFO, one gate per entry
+     - the 15 entries of mrc_out_merge (600 bits)
+     - a FIFO write to that entry
+     - 3.98
+     - 3.8
+
+The 1.3 figures are those registers' power in sign-off's power run of release 1.3. Each saving is the group's power
+times the share of workload cycles with the gate closed (12 of 14 symbols for channel estimation and the reference
+chain, more than 90% for the others), less about 0.02 mW for each gate. The partition's nine gates save an
+estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.8 mW of the top's 26.0 mW.
+The strip then comes to about 135 mW. Registers that drive a port, the control registers with reset and the groups
+that load on most cycles of the workload (the lane's products and partial sum, the pair input registers) stay
+clocked on every edge.
+
+The estimation multipliers take their operands from the gated delay line and reference registers, so their inputs
+stand still outside reference symbols without an isolation gate of their own.
+
+Each gate is placed beside its registers and drives them through the tree builder's subtree, which the builder
+balances with the free branches of the same tree. A gate's enable is computed in the cycle before the edge it
+passes, from registers of the same unit.
 
 Reset
 -----
