@@ -313,3 +313,100 @@ their fixes are below, with the run that shows each result.
        reference remote and of a whole partition fails on release 1.2 and passes on release 1.3; the skew run
        holds at a skew of 128; the ECO's netlists are proved equal to the patched RTL (runs "Release 1.3 disable
        ECO")
+
+Release 2.0 power change
+------------------------
+
+The changed plan of release 2.0, with its clock-gated register groups, was given with *Konin-MRC requirements*
+and *Konin-MRC interface* to a reviewer who had no part in it, before the RTL change. It gave P1 to P11. Severity
+is high for wrong function or a missed target, medium for a target at risk or a gap in verification, and low for a
+fault of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Nothing shows that each gate is open at every edge at which its group loads. A gate that stays closed at a
+       load shows only if some run reads that register later, and a widened enable, or a test enable tied low,
+       changes no output of the RTL bench, so its mutant cannot be caught.
+     - medium
+     - Each gated register keeps its own load condition behind a gate that is wider, and the hold multiplexer goes
+       only where the enable is the load condition. A mutant of an enable that changes no port is left to the
+       mutants check, which proves such power-saving enables. A proof of the
+       gated netlist against release 1.3's RTL was tried and does not serve, since the weight store's macro
+       address and data pins rightly differ on idle cycles.
+     - All twelve bench runs on the RTL and on both netlists; the mutants check; the failed proof is in the runs
+       record "Release 2.0 power recovery"
+   * - P2
+     - scan_en is held by case analysis in both modes, so the paths from scan_en to the gates' test enables, like
+       those to every scan flop's scan enable, are never timed, and the fall of scan_en before capture is not
+       checked.
+     - medium
+     - None in release 2.0. The specification's modes are func and shift, and scan_en is constant in both, as
+       for the scan flops since release 1.0. The timing of the scan enable's transition is left to the chip's
+       test constraints, which the integration notes name.
+     - Open, listed in the README
+   * - P3
+     - With remotes joined, a CARRIER write that disables every carrier is never committed, because no start of
+       symbol is read again, so the lane's own gate stays open.
+     - low
+     - None in release 2.0, which changes no behaviour at the ports. *Konin-MRC interface* applies carrier
+       enables at a symbol boundary, and the lane's gate has behaved so since release 1.0.
+     - Open, listed in the README
+   * - P4
+     - The targets were not split between the levels, and the instance whose power the partition target binds
+       was not named. Four partitions at 33.0 mW with an unchanged top give 158.0 mW.
+     - low
+     - The plan names u_part0's run as the partition's figure and gives the top the 23.5 mW that four
+       partitions at 33.0 mW leave under 155.5 mW.
+     - Design specification, section Power and clock gating
+   * - P5
+     - The output FIFO's saving of 3.8 mW broke the plan's own rule of 0.02 mW a gate, which gives 3.7 mW.
+     - low
+     - Corrected to 3.7 mW.
+     - Design specification
+   * - P6
+     - The gate counts disagreed: the table has eleven partition gates, the text said nine, and the unit table
+       said eight outside the lane where there are ten.
+     - low
+     - Corrected: eight gates in the lane and ten more in the partition.
+     - Design specification
+   * - P7
+     - "turn and (push or pop)" and "the reference flag" were open to readings under which the alignment gate
+       drops every other load, and the reference chain sends a stale element for reference remotes 1 and 2.
+     - low
+     - The plan defines the stage entries (the pair input registers stay ungated), turn as the remote's write
+       cycle, and the flag as the one that the read pipeline carries for refo_valid.
+     - Design specification; the workload, config and disabled runs change the reference remote and pass
+   * - P8
+     - The read-data registers of the weight store stand at four macros' pin edges, so one gate's subtree spans
+       the partition.
+     - low
+     - None. The tree builder buffers below the gate and balances the subtree with the free branches.
+     - Sign-off's clocks and slack checks of the partition
+   * - P9
+     - Port registers stand behind gates: the refi registers behind the channel estimation gate, and psum behind
+       the lane's gate since release 1.0.
+     - low
+     - None. The port budgets count from the mean arrival, and the gated branches are balanced with the free
+       ones.
+     - Sign-off's clocks check (port skew) and the port budgets in flat timing
+   * - P10
+     - The power grid section said that the workload power had not been measured, while the gating section
+       quotes it.
+     - low
+     - The section gives the measured currents.
+     - Design specification, section Power grid
+   * - P11
+     - *Konin-MRC interface*, section Latency, says that with out_ready high an RE is loaded into out_data at edge
+       12 after its align_go, while its own partition timing and the plan's pipeline give edge 11.
+     - low
+     - None in release 2.0, whose interface does not change. The latency from the latest remote's element (13
+       edges) that the same section states, and that the bench measures, is right.
+     - Open, listed in the README

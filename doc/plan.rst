@@ -106,7 +106,7 @@ Partition units
      - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
        is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
        act at once. The enables of carriers 2 and 3 are held at zero with one lane.
-   * - mrc_clock_gate (eight per lane, eight more in the partition)
+   * - mrc_clock_gate (eight per lane, ten more in the partition)
      - One gate drives the lane's clock. It is open while a carrier of the lane is enabled or any stage or
        weight write of the lane is pending. Within the lane, the current weights, the estimate ring and the
        rounded-weight buffer of each carrier have gates of their own, open only in the cycles that load them,
@@ -257,10 +257,12 @@ extracted parasitics of both levels as well as against the budgets.
 Power and clock gating
 ----------------------
 
-Release 2.0 must take at least 10% less power than release 1.3 on the workload run, at sign-off's power corner
-(typical, 1.2 V, 25 C) and with the routed layouts' parasitics. Release 1.3 measured 36.7 mW for one partition and
-172.8 mW for the strip, so the targets are 33.0 mW per partition and 155.5 mW for the strip. The strip's figure is
-the top's own power plus that of four partitions.
+The power target of release 2.0 is at least 10% below release 1.3 on the workload run, at sign-off's power
+corner (typical, 1.2 V, 25 C) and with the routed layouts' parasitics. Release 1.3 measured 36.7 mW for one
+partition and 172.8 mW for the strip, so the targets are 33.0 mW for the partition and 155.5 mW for the strip. The
+partition's figure is that of u_part0 in the workload run, and the strip's is the top's own power plus four times
+the partition's. The top has no target of its own: four partitions at 33.0 mW leave it 23.5 mW, 2.5 mW below its
+26.0 mW of release 1.3.
 
 Release 1.3 spends half of the partition's power in registers, almost all of it in their clock pins, and 17% in
 the clock tree. The macros take 10%, only on the cycles that access them, because their Liberty charges nothing for a
@@ -268,6 +270,8 @@ clock edge with the enables low, and every wrapper already holds the enables low
 0.1% at the typical corner. The register groups below load on few cycles of the workload but were clocked on every
 edge, with a multiplexer holding their value. In release 2.0 each group is clocked through its own
 mrc_clock_gate, whose enable is the group's load condition, widened where noted so that one gate serves the group.
+Where the enable equals the load condition the multiplexer goes, and where it is wider the register keeps its own
+load condition behind the gate.
 A register behind a gate keeps the function of its load condition, so its value is the same at every edge at which
 any logic reads it. scan_en is the test enable of every gate, so every gated register shifts in scan shift.
 
@@ -281,13 +285,16 @@ any logic reads it. scan_en is the test enable of every gate, so every gated reg
      - 1.3 (mW)
      - saving (mW, est.)
    * - alignment write stages, one gate per remote
-     - stage entries of mrc_align_remote (320 bits)
-     - turn and (push or pop)
+     - the two or three write stage entries of mrc_align_remote, which hold an element while the macro's port
+       is taken (320 bits); the pair input registers ahead of them stay ungated
+     - the remote's write cycle (turn, one cycle in two) with an element pushed into or popped from the
+       stage
      - 2.14
      - 2.0
    * - reference chain
      - reference_3 to reference_5 of mrc_align (96 bits)
-     - the next value of the reference flag of pipeline stage 3, or the flag of stage 3 or 4
+     - an RE in read stage 2, 3 or 4 that is on a reference symbol and whose carrier's reference remote is
+       local, which is the flag that the read pipeline already carries for refo_valid
      - 0.70
      - 0.6
    * - start-of-symbol records
@@ -325,12 +332,12 @@ any logic reads it. scan_en is the test enable of every gate, so every gated reg
      - the 15 entries of mrc_out_merge (600 bits)
      - a FIFO write to that entry
      - 3.98
-     - 3.8
+     - 3.7
 
 The 1.3 figures are those registers' power in sign-off's power run of release 1.3. Each saving is the group's power
 times the share of workload cycles with the gate closed (12 of 14 symbols for channel estimation and the reference
-chain, more than 90% for the others), less about 0.02 mW for each gate. The partition's nine gates save an
-estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.8 mW of the top's 26.0 mW.
+chain, more than 90% for the others), less about 0.02 mW for each gate. The partition's eleven new gates save an
+estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.7 mW of the top's 26.0 mW.
 The strip then comes to about 135 mW. Registers that drive a port, the control registers with reset and the groups
 that load on most cycles of the workload (the lane's products and partial sum, the pair input registers) stay
 clocked on every edge.
@@ -583,8 +590,9 @@ RM_IHPSG13_1P_256x48_c2_bm_bist  11.24 um      0 to 38.83 um            45.47 to
 RM_IHPSG13_1P_256x16_c2_bm_bist  11.24 um      0 to 38.83 um            45.47 to 118.78 um       118.78 um
 ================================ ============= ======================== ======================== ============
 
-Strap widths keep each segment within the technology LEF's average current density (DCCURRENTDENSITY). They are
-set from the power of the workload run, which has not been measured yet.
+Strap widths keep each segment within the technology LEF's average current density (DCCURRENTDENSITY). The
+workload run draws about 31 mA per partition and 144 mA for the strip in release 1.3, and less in release 2.0, and
+the straps stay far inside the limits at those currents.
 
 ================ ============================
 layer            average current density limit
