@@ -3,6 +3,7 @@ module mrc_align #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     scan_en,
   input      [159:0]        rem_data,
   input      [3:0]          rem_valid,
   output     [3:0]          rem_ready,
@@ -138,6 +139,7 @@ module mrc_align #(
       ) u_remote (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .enable        (remote_en[r]),
         .arm           (align_arm),
         .any_joined    (any_joined_state),
@@ -292,6 +294,7 @@ module mrc_align #(
   mrc_align_tags u_tags (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (!any_tracked),
     .head          (head_slot),
     .go            (go),
@@ -417,6 +420,7 @@ module mrc_align #(
   wire [1:0] ref_carrier = stage_tag[2][1:0];
   wire       ref_local = ref_sel[3*ref_carrier+2];
   wire [1:0] ref_remote = ref_sel[3*ref_carrier +: 2];
+  wire       reference_next = stage_valid[2] && stage_tag[2][7] && ref_local;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,7 +438,7 @@ module mrc_align #(
       stage_mask[3] <= stage_mask[2];
       stage_mask[4] <= stage_mask[3];
       stage_mask[5] <= stage_mask[4];
-      stage_ref <= {stage_ref[4:3], stage_valid[2] && stage_tag[2][7] && ref_local};
+      stage_ref <= {stage_ref[4:3], reference_next};
     end
   end
 
@@ -531,10 +535,23 @@ module mrc_align #(
   wire [1:0] reference_remote = stage_ref_remote[5];
   wire       reference_valid = stage_valid[5] && stage_ref[5] && stage_mask[5][reference_remote];
 
-  always @(posedge clk) begin
+  // the chain loads only for an re of a reference symbol whose reference remote is local
+  wire reference_clock;
+
+  mrc_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (reference_next || stage_ref[3] || stage_ref[4]),
+    .test_enable (scan_en),
+    .gated_clock (reference_clock)
+  );
+
+  always @(posedge reference_clock) begin
     reference_3 <= element_0;
     reference_4 <= stage_ref_remote[3] == 2'd1 ? element_0 : reference_3;
     reference_5 <= stage_ref_remote[4] == 2'd2 ? element_1 : reference_4;
+  end
+
+  always @(posedge clk) begin
     if (reference_valid)
       refo_data <= reference_remote == 2'd3 ? element_1 : reference_5;
   end

@@ -3,6 +3,7 @@ module mrc_align_remote #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             enable,
   input             arm,
   input             any_joined,
@@ -99,7 +100,17 @@ module mrc_align_remote #(
 
   integer e;
 
-  always @(posedge clk) begin
+  // the stages load only while the macro port is taken, so they have a clock of their own
+  wire stage_clock;
+
+  mrc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (turn && (push || pop)),
+    .test_enable (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always @(posedge stage_clock) begin
     for (e = 0; e < STAGES; e = e + 1) begin
       if (turn && push && push_index == e)
         stage[e] <= in_data;

@@ -1,6 +1,7 @@
 module mrc_align_tags (
   input            clk,
   input            rst_n,
+  input            scan_en,
   input            clear,
   input      [7:0] head,
   input            go,
@@ -111,7 +112,16 @@ module mrc_align_tags (
   wire [1:0] insert_slot = write_slot + {1'b0, define};
   wire [2:0] kept = clear ? 3'd0 : count - {2'd0, pop};
 
-  always @(posedge clk) begin
+  wire record_clock;
+
+  mrc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (define || insert),
+    .test_enable (scan_en),
+    .gated_clock (record_clock)
+  );
+
+  always @(posedge record_clock) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (define && write_slot == e) begin
         entry_index[e] <= define_index;

@@ -252,6 +252,25 @@ module mrc_lane #(
   reg        delay_last   [1:DELAY];
   reg [31:0] delay_data   [1:DELAY];
   reg signed [16:0] delay_sum;
+  reg        delay_busy;
+  reg        estimate_valid;
+
+  always @(*) begin
+    delay_busy = 1'b0;
+    for (k = 1; k <= DELAY; k = k + 1)
+      delay_busy = delay_busy | delay_valid[k];
+  end
+
+  // Estimation registers load only while an estimated element is in flight, which is on reference symbols
+  // alone. The multipliers' operands then stand still on other symbols.
+  wire estimate_clock;
+
+  mrc_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (element_estimate || delay_busy || estimate_valid),
+    .test_enable (scan_en),
+    .gated_clock (estimate_clock)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,7 +283,7 @@ module mrc_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge estimate_clock) begin
     delay_remote[1] <= el_remote;
     delay_slot[1] <= element_slot;
     delay_first[1] <= element_first;
@@ -296,7 +315,7 @@ module mrc_lane #(
       reference_ok <= refi_valid && refi_carrier == land_carrier;
   end
 
-  always @(posedge clk) begin
+  always @(posedge estimate_clock) begin
     if (land) begin
       reference_i <= refi_data[15:0];
       reference_sum <= $signed(refi_data[15:0]) + $signed(refi_data[31:16]);
@@ -319,7 +338,6 @@ module mrc_lane #(
   wire signed [15:0] e_x_i = delay_data[DELAY][15:0];
   wire signed [15:0] e_x_q = delay_data[DELAY][31:16];
 
-  reg               estimate_valid;
   reg [1:0]         estimate_remote;
   reg               estimate_slot;
   reg               estimate_first;
@@ -335,7 +353,7 @@ module mrc_lane #(
       estimate_valid <= delay_valid[DELAY];
   end
 
-  always @(posedge clk) begin
+  always @(posedge estimate_clock) begin
     estimate_remote <= delay_remote[DELAY];
     estimate_slot <= delay_slot[DELAY];
     estimate_first <= delay_first[DELAY];
@@ -365,7 +383,7 @@ module mrc_lane #(
       round_valid <= estimate_valid && estimate_last;
   end
 
-  always @(posedge clk) begin
+  always @(posedge estimate_clock) begin
     round_remote <= estimate_remote;
     round_slot <= estimate_slot;
   end
@@ -514,14 +532,6 @@ module mrc_lane #(
   endgenerate
 
   // work in flight keeps the lane clock running
-  reg delay_busy;
-
-  always @(*) begin
-    delay_busy = 1'b0;
-    for (k = 1; k <= DELAY; k = k + 1)
-      delay_busy = delay_busy | delay_valid[k];
-  end
-
   assign busy = ctx_prefetch | prefetch_request | product_valid | psum_valid | delay_busy | estimate_valid |
                 round_valid | (|write_pending) | (|skipped);
 

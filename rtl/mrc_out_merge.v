@@ -1,6 +1,7 @@
 module mrc_out_merge (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        align_go,
   input  wire        result_slot,
   input  wire        result_keep,
@@ -71,10 +72,26 @@ module mrc_out_merge (
     end
   end
 
-  always @(posedge clk) begin
-    if (fifo_write) begin
-      entry[tail] <= write_data;
+  // each entry is clocked only when it is written
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      wire entry_clock;
+
+      mrc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fifo_write && tail == e),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry[e] <= write_data;
+      end
     end
+  endgenerate
+
+  always @(posedge clk) begin
     if (fifo_read) begin
       out_data <= entry[head];
     end else if (bypass) begin

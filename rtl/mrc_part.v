@@ -90,6 +90,7 @@ module mrc_part #(
   ) u_align (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .rem_data     (rem_data),
     .rem_valid    (rem_valid),
     .rem_ready    (rem_ready),
@@ -139,6 +140,7 @@ module mrc_part #(
   ) u_wstore (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .joined           (joined),
     .remote_en        (remote_en),
     .dropped          (dropped),

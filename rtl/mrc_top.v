@@ -355,6 +355,7 @@ module mrc_top (
   mrc_out_merge u_out_merge (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .align_go(align_go),
     .result_slot(result_slot),
     .result_keep(result_keep),

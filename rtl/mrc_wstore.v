@@ -3,6 +3,7 @@ module mrc_wstore #(
 ) (
   input                       clk,
   input                       rst_n,
+  input                       scan_en,
   input      [3:0]            joined,
   input      [3:0]            remote_en,
   input      [3:0]            dropped,
@@ -107,7 +108,17 @@ module mrc_wstore #(
     end
   end
 
-  always @(posedge clk) begin
+  // command registers load only for a granted access
+  wire command_clock;
+
+  mrc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  always @(posedge command_clock) begin
     command_address <= {access_carrier[0], access_rb};
     command_half <= access_carrier[1];
     command_lane <= access_lane;
@@ -209,7 +220,17 @@ module mrc_wstore #(
       data_valid <= issue_valid;
   end
 
-  always @(posedge clk) begin
+  // read data is taken only in the cycle after a read reached the macros
+  wire data_clock;
+
+  mrc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always @(posedge data_clock) begin
     data_lane <= issue_lane;
     data_slot <= issue_slot;
     data_half <= issue_half;
@@ -236,7 +257,16 @@ module mrc_wstore #(
   wire [3:0] enabled_anew = remote_en & ~remote_en_previous;
   wire [3:0] next_clear = (enabled_anew & ~fix_hold) | (fix_done ? fix_remotes : 4'd0);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire next_clock;
+
+  mrc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (data_valid || next_clear != 4'd0),
+    .test_enable (scan_en),
+    .gated_clock (next_clock)
+  );
+
+  always @(posedge next_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (l = 0; l < 2 * LANES; l = l + 1)
         for (r = 0; r < 4; r = r + 1)
@@ -376,7 +406,17 @@ module mrc_wstore #(
       square_valid <= power_busy;
   end
 
-  always @(posedge clk) begin
+  // the squares and terms load only while the power pipeline runs
+  wire square_clock;
+
+  mrc_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (power_busy || square_valid),
+    .test_enable (scan_en),
+    .gated_clock (square_clock)
+  );
+
+  always @(posedge square_clock) begin
     square_first <= power_remote == 2'd0;
     square_last <= power_remote == 2'd3;
     square_weight <= (power_fix && !fix_remotes[power_remote]) ? 24'd0 : next[2 * power_lane + power_slot][power_remote];
@@ -395,7 +435,7 @@ module mrc_wstore #(
       term_valid <= square_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge square_clock) begin
     term_first <= square_first;
     term_last <= square_last;
     term_i <= $signed(square_weight[11:0]) * $signed(square_weight[11:0]);
