@@ -61,11 +61,14 @@ route-part: cts-part
 	  $(PART_ORFS) do-route)
 
 # ECO rounds on the routed database, timed with sign-off's extraction, one corner a session; the
-# result takes the place of the routed database for the final stage
+# result takes the place of the routed database for the final stage. The timing view counts the paths
+# from the gated prefetch registers into the lane's weight and the power squares about 0.1 ns worse than
+# the timer does, and its minimum period binds at the top, so setup is repaired to 0.15 ns.
 PART_ECO_ROUNDS ?= 1
+PART_ECO_MARGINS = ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.03
 eco-part: route-part
 	$(call stage,eco,$(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl scripts/spef_opens.py,\
-	  $(MAKE) --no-print-directory part-eco,$(PART_ECO_ROUNDS))
+	  $(MAKE) --no-print-directory part-eco,$(PART_ECO_ROUNDS) $(PART_ECO_MARGINS))
 
 .PHONY: eco-part part-eco part-eco-step
 part-eco:
@@ -85,7 +88,7 @@ part-eco-step:
 	python3 scripts/spef_opens.py $(PART)/eco_$(FROM)/slow.spef > $(PART)/eco_$(FROM)/opens.txt
 	$(PART_ORFS) run RUN_SCRIPT=$(abspath $(PART_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
 	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath $(PART_SDC)) \
-	  ECO_SPEF_DIR=$(abspath $(PART)/eco_$(FROM)) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 > /dev/null
+	  ECO_SPEF_DIR=$(abspath $(PART)/eco_$(FROM)) $(PART_ECO_MARGINS) > /dev/null
 	sed -n '/^== eco/,/^worst slack min/p' $(PART)/logs/5_4_eco_$(TO).log
 
 final-part: eco-part
