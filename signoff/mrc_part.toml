@@ -6,6 +6,12 @@ synth = "build/mrc_part/synth/mrc_part.v"
 def = "build/mrc_part/results/6_final.def"
 gds = "build/mrc_part/results/6_final.gds"
 
+# Release 2.0 takes at least 10% off release 1.3's power on the workload run: sign-off measured 36.7 mW
+# for release 1.3's partition (run power13-part), and 0.9 x 36.7 = 33.0 mW.
+[[goal]]
+figure = "power_mw"
+max = 33.0
+
 # alignment buffers
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -10,6 +10,13 @@ synth = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/1_2_yosys.v"
 def = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/6_final.def"
 gds = "build/mrc_top/results/ihp-sg13g2/mrc_top/base/6_final.gds"
 
+# Release 2.0 takes at least 10% off release 1.3's power on the workload run: sign-off measured 172.8 mW
+# for release 1.3's strip, the top's own 26.0 mW and four partitions of 36.7 mW (runs power13-top and
+# power13-part), and 0.9 x 172.8 = 155.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 155.5
+
 # reciprocal tables of the top
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
