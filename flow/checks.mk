@@ -34,6 +34,8 @@ CHECK_RTL = $(sort $(wildcard $(CHECK_RTL_DIR)/*.v))
 CHECK_TOP_RTL = $(addprefix $(CHECK_RTL_DIR)/,$(addsuffix .v,mrc_top mrc_align_ctrl mrc_ref_bcast mrc_combine mrc_out_merge \
   mrc_cfg mrc_reset_sync mrc_sram_1p256x16))
 CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(CHECK_RTL))
+# the clock-gate wrapper serves both levels, so the top's RTL takes it when the partitions are netlists
+CHECK_GATE_WRAPPER = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_RTL_DIR)/mrc_clock_gate.v)
 
 .PHONY: checks-own checks-own-bad
 checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
@@ -142,7 +144,7 @@ flat-timing-bad:
 
 # The workload on the routed netlists, or the RTL of a level whose netlist is missing: latency, and
 # the cycle in which each partition loads the broadcast reference.
-CHECK_GATE_TOP = $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL))
+CHECK_GATE_TOP = $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL) $(CHECK_GATE_WRAPPER))
 CHECK_GATE_PART = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),$(CHECK_PART_RTL))
 CHECK_GATE_PROBES = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_PART_NETLIST),rtl:$(CHECK_LANES))
 CHECK_LANES ?= 1
@@ -163,7 +165,7 @@ gate-sim-bad:
 	python3 scripts/gate_probes.py $(CHECK_GATE_PROBES) > $(CHECK_OUT)/gate_bad/probes.svh
 	$(call check_gate_sim_fails,$(CHECK_OUT)/gate_bad/workload.log,GATE FAIL the reference registers differ,--top mrc_gate_tb \
 	  -I $(CHECK_OUT)/gate_bad tests/gate/mrc_gate_tb.sv $(CHECK_BENCH) $(CHECK_OUT)/gate_bad/mrc_top.v \
-	  $(filter-out $(CHECK_RTL_DIR)/mrc_top.v,$(CHECK_TOP_RTL)) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
+	  $(filter-out $(CHECK_RTL_DIR)/mrc_top.v,$(CHECK_TOP_RTL)) $(CHECK_GATE_WRAPPER) $(CHECK_GATE_PART) $(CHECK_MODELS) +test=workload)
 
 # static drop and supply current after a sign-off run of each level
 CHECK_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
