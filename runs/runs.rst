@@ -150,6 +150,14 @@ part  eco2-part      21,650  1270.56 finished     +0.056 0       0.247 / 0.103  
 part  eco2-part      21,650  1270.56 sign-off     +0.057 0       0.272 / 0.105         n/a      0   444,798
 top   eco2-top       15,320  5172.96 finished     +0.119 0       0.339 / 0.097         n/a      0   336,568
 top   eco2-top       15,320  5172.96 sign-off     +0.119 0       0.339 / 0.097         n/a      0   336,568
+part  base20         n/r     1270.56 finished     +0.253 0       0.275 / n/r           n/r      0   n/r
+part  gate-1         21,959  1270.56 finished     +0.050 0       0.271 / 0.101         n/r      0   n/r
+part  gate-1         21,959  1270.56 sign-off     +0.065 0       0.053 (worst)         n/r      n/r n/r
+top   gate-1         n/r     5172.96 sign-off     -0.005 n/r     0.089 (worst)         n/r      n/r n/r
+part  gate-2         21,959  1270.56 finished     +0.158 0       0.271 / 0.101         654      0   447,132
+top   gate-2         14,072  5172.96 finished     +0.117 0       0.258 / 0.088         0        0   330,919
+part  so20           21,959  1270.56 sign-off     +0.158 0       0.304 / 0.053 (worst) 654      0   447,131
+top   so20           14,072  5172.96 sign-off     +0.000 0       0.088 (worst)         0        0   330,919
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -344,6 +352,8 @@ Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      so_part3, so_top3, checks3, antenna-3,
                                      release7, release8, ci10, ci11,
                                      signoff12
+Release 2.0 power recovery           power13-part, power13-top, base20,
+                                     gate-1, gate-2, so20, release20
 ==================================== ==========================================
 
 Later runs
