@@ -338,7 +338,9 @@ The 1.3 figures are those registers' power in sign-off's power run of release 1.
 times the share of workload cycles with the gate closed (12 of 14 symbols for channel estimation and the reference
 chain, more than 90% for the others), less about 0.02 mW for each gate. The partition's eleven new gates save an
 estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.7 mW of the top's 26.0 mW.
-The strip then comes to about 135 mW. Registers that drive a port, the control registers with reset and the groups
+The strip then comes to about 135 mW. As built, release 2.0 measures 23.25 mW for the partition and 113.5 mW for
+the strip, because the clock tree below each closed gate and the logic behind the gated registers stand still as
+well (runs record "Release 2.0 power recovery"). Registers that drive a port, the control registers with reset and the groups
 that load on most cycles of the workload (the lane's products and partial sum, the pair input registers) stay
 clocked on every edge.
 
