@@ -165,6 +165,58 @@ and strap currents, utilization, the strict antenna check and the floorplan chec
 gate-level check did not compile at first, since the top's RTL now needs the clock-gate wrapper beside the
 partition netlists; with the wrapper it fails as it must (2831c72).
 
+Clean checkout, CI and hand-off
+-------------------------------
+
+``make signoff`` in a clean checkout of 2686d34 beside the locked limits (run release20, 23 minutes) built DEFs of
+the same SHA-256 as the working copy at both levels (0bdda9eafa1f for the partition and c3e61c34fba0 for the
+top), and ended with make's exit status 0 and::
+
+    SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+Every own check passed there and each failing input failed as named. CI from a fresh clone of 0a27833 with an
+empty HOME (run ci12) passed 40 of 40 steps in 5.0 minutes.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same checkout, with release 1.0's final DEFs as the pin-order reference (run release20),
+wrote 67 files, and six of its seven checks pass: the pin orders equal release 1.0's and the notes', the supply
+pins, the scan constants, the GDS and the constraints. The Liberty check fails on one group::
+
+    FAIL mrc_top_slow rem_ready[8] max: Liberty 5.2754 ns, flat 5.2504 ns, difference +0.0250 ns beyond 0.0200 ns
+
+All sixteen rem_ready bits of the strip's slow model lie 0.011 to 0.025 ns later than flat timing, and every other
+group of both levels within 0.0115 ns. Release 1.3's worst was 0.0123 ns on the same group. With the top's FIFO
+gates taken out (run expA) the difference was still 0.0220 ns, so the top's gates are not the cause. Timing
+rem_ready[8] in the strip's model session and in the flat session side by side showed the partition's arc equal
+in both (2.404 ns from the clk pin to rem_ready[0]), and the strip's tree 17 ps later into u_part2's clk pin in
+the model session (1.773 ns) than in flat timing (1.756 ns). The partition's tree has its root buffer and the
+lane's clock gate about 400 um from the clk pin, and in the model that wire is one lumped capacitance on the pin,
+where flat timing sees it through its resistance.
+
+Three changes to the partition's clock input were tried. Each rebuilt both levels, since the top's synthesis and
+tree follow the partition's views.
+
+============= ============================================= ============================================================
+run           change                                        result
+============= ============================================= ============================================================
+clock-pin-1   a sg13g2_buf_16 at the clk pin after the      partition +0.163 ns; top's flow -0.037 ns after its ECO round;
+              tree, driving the root and the lane's gate    flat timing fails u_part0/rst_n setup by 0.037 ns
+clock-pin-2   the root buffer and the lane's gate moved     Liberty check passes (worst +0.0130 ns, cfg_data[30]) and flat
+              beside the clk pin after the tree             timing passes, but the top's sign-off slack fails setup by
+                                                            0.518 ns (out_ready to out_data, behind a hold delay cell),
+                                                            with the top's registers 0.29 to 0.39 ns after the partitions'
+clock-pin-3   a sg13g2_buf_16 at the clk pin before the     partition +0.154 ns; the top's flow ends at -0.224 ns
+              tree, which is built behind it                (into u_part3/rem_data[36]), with the partitions' registers
+                                                            0.48 to 0.57 ns ahead of the top's
+============= ============================================= ============================================================
+
+Each change moved the partition's insertion delay, and the strip's tree, built again on the new views, balanced
+the partitions' pins against it differently each time and left the strip failing elsewhere. The release keeps the
+layouts of gate-2, and the miss stays listed in signoff/pending with its figure. The changes are not in the tree.
+
 Mutants of the gates
 --------------------
 

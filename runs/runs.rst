@@ -158,6 +158,12 @@ part  gate-2         21,959  1270.56 finished     +0.158 0       0.271 / 0.101  
 top   gate-2         14,072  5172.96 finished     +0.117 0       0.258 / 0.088         0        0   330,919
 part  so20           21,959  1270.56 sign-off     +0.158 0       0.304 / 0.053 (worst) 654      0   447,131
 top   so20           14,072  5172.96 sign-off     +0.000 0       0.088 (worst)         0        0   330,919
+part  clock-pin-1    21,959  1270.56 finished     +0.163 0       0.273 / 0.100         n/r      n/r n/r
+top   clock-pin-1    n/r     5172.96 finished     -0.037 n/r     0.296 / n/r           n/r      n/r n/r
+part  clock-pin-2    21,959  1270.56 finished     +0.159 0       n/r / 0.109           n/r      n/r n/r
+top   clock-pin-2    n/r     5172.96 sign-off     -0.518 n/r     0.104 (worst)         n/r      n/r n/r
+part  clock-pin-3    21,959  1270.56 finished     +0.154 0       n/r                   n/r      n/r n/r
+top   clock-pin-3    n/r     5172.96 finished     -0.224 n/r     n/r                   n/r      n/r n/r
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -353,7 +359,9 @@ Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      release7, release8, ci10, ci11,
                                      signoff12
 Release 2.0 power recovery           power13-part, power13-top, base20,
-                                     gate-1, gate-2, so20, release20
+                                     gate-1, gate-2, so20, release20, ci12,
+                                     expA, clock-pin-1 to clock-pin-3,
+                                     top-extra-7
 ==================================== ==========================================
 
 Later runs
