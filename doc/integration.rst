@@ -5,32 +5,53 @@ Konin-MRC is delivered as one hard block, a strip that is placed between the FFT
 uplink framer to the south. It contains four instances of the hardened partition mrc_part and the top logic
 mrc_top, and it has one clock and one reset. These notes give what is needed to place, connect and time the
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
-specification*, section Floorplan. Every figure below names the run that made it.
+specification*, section Floorplan. Every figure below names the run or make target that made it.
 
-Release 1.3 is the design as delivered. It is release 1.2 with a functional ECO on both finished levels: a
-disable of a joined remote by REMOTE_EN takes the remote's weight power back as a drop does, and a remote's STATUS
-bit REMOTE_MISALIGNED is set only while the remote is enabled (runs record "Release 1.3 disable ECO"). Release 1.2
-was release 1.1 with a functional ECO on both levels: a partition takes a dropped remote's weight power back from
-the power that it sent for the next RB, and holds the combiner's reads while it does so (runs record "Release 1.2
-power ECO"); release 1.1 was release 1.0 with a functional ECO of four gates in the partition (runs record "Release
-1.1 weight-store ECO"). The partition's pins, pin shapes, outline, LEF and grid are those of release 1.0, and so are
-the strip's, so a floorplan made for release 1.0 takes release 1.3 unchanged. The clock trees of release 1.0 stay;
-the partition's has three more leaf buffers for the registers of release 1.2, and release 1.3 adds no register. The
-timing figures below are of release 1.3.
+Release 2.0 is the design as delivered. It is a new implementation of both levels, with new synthesis, floorplan,
+placement, clock trees and routing, of release 1.3's RTL with clock gates added to save power. Releases 1.1 to 1.3
+were functional ECOs on release 1.0's layouts (runs records "Release 1.1 weight-store ECO", "Release 1.2 power ECO"
+and "Release 1.3 disable ECO"), and their changes are part of the RTL of release 2.0. Its function at the ports is
+that of release 1.3. A partition takes a dropped or disabled remote's weight power back from the power that it sent
+for the next RB and holds the combiner's reads while it does so, and a remote's STATUS bit REMOTE_MISALIGNED is set
+only while the remote is enabled.
+
+For the chip nothing changes at the ports, the pins or the outlines. The interface, the partition's outline of
+1270.56 x 1100 um, its pins and pin shapes, the strip's outline of 5172.96 x 1279.32 um and the strip's pins are
+those of release 1.3, placed by the same flow scripts, so a floorplan made for release 1.3 takes release 2.0
+unchanged. The pin sections of both levels' final DEFs equal those of release 1.3. The clock trees of both levels
+are new, and the clock reaches the registers later than in release 1.3 (section Clock). Both levels have more clock
+gates, as the table below gives. Every gate is an mrc_clock_gate, the kit's cell sg13g2_slgcp_1, with scan_en as
+its test enable.
+
+========= ========== =========== ===================================================================================
+level     gates      new in 2.0  registers behind the new gates
+========= ========== =========== ===================================================================================
+mrc_part  18         11          the write stages of the four alignment remotes, the reference chain, the
+                                 start-of-symbol records, the lane's channel-estimation registers, and four groups
+                                 of the weight store: commands, read data, prefetched weights and power squares
+mrc_top   15         15          each of the 15 output-FIFO entries of mrc_out_merge
+========= ========== =========== ===================================================================================
+
+The gates are counted as cells sg13g2_slgcp_1 in the routed netlists of both levels. The partition's seven other
+gates are those of release 1.3, one on its lane and three on each of the lane's two carrier slots. The power on the
+workload run at sign-off's power corner falls to 23.25 mW for a partition and 113.5 mW for the strip, from 36.7 mW
+and 172.8 mW in release 1.3 (section Power). The timing figures below are of release 2.0.
 
 After a drop by the alignment check, or a disable of a joined remote, the strip issues no read for some tens of
 cycles while the partition takes the power back. A dropped remote's STATUS bit REMOTE_MISALIGNED is set through
 that time, and a disabled remote's is not (*Konin-MRC interface*, section Joining the sector). The REs behind the
 hold queue, and their latency may exceed 17 cycles, as after a remote that leaves the sector. A remote that leads
 the others by up to 128 elements can fill its buffer during the hold, and its rem_ready then falls until the reads
-go on; no element is lost.
+go on. No element is lost.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.3 from a clean checkout into build/handoff/, from the databases
-that sign-off judged (both levels after their ECOs), and writes build/handoff/manifest.txt
-with the commit and each file's size and SHA-256. Nothing it builds is committed.
+``make handoff`` builds every view of release 2.0 from a clean checkout into build/handoff/, from the final
+databases of both levels that sign-off judged in runs so20-part and so20-top, and writes build/handoff/manifest.txt
+with the commit and each file's size and SHA-256. Nothing it builds is committed. In a clean checkout of release
+2.0 (run release20) it wrote 67 files, and six of its seven checks passed. The Liberty check failed on the strip's
+rem_ready at the slow corner, as below.
 
 ============ ==================================================================== ===========================
 view         contents                                                             built from
@@ -53,17 +74,25 @@ pin orders   north (FFT block) and south (framer) pins with layer, centre and   
              order
 ============ ==================================================================== ===========================
 
-The extraction per corner reads the final DEF in OpenROAD with the platform's rules and the technology LEF's cut
-resistance, and scales the capacitance to 1.12 of nominal at the slow corner and 0.88 at the fast one, with
-nominal resistance. The pin-order files are compared with the orders of this document by
-``scripts/check_pin_orders.py``, which fails on any difference, and with the pin orders of release 1.0's final
-DEFs, which they must equal.
+The extraction per corner reads the final DEF in the layout program with the platform's rules and the technology
+LEF's cut resistance, and scales the capacitance to 1.12 of nominal at the slow corner and 0.88 at the fast one,
+with nominal resistance. ``make handoff`` compares the pin-order files with the orders of this document by
+``scripts/check_pin_orders.py``, which fails on any difference, and with the pin orders of the reference DEFs that
+HANDOFF_REFERENCE_TOP_DEF and HANDOFF_REFERENCE_PART_DEF name, which they must equal. These default to the DEFs
+being handed off, so they must be set to an earlier release's final DEFs for the comparison to mean anything. In
+run release20 they named release 1.0's final DEFs, and the pin orders of release 2.0 equal them and this document's
+(672 north and 76 south pins).
 
 Both levels' Liberty carry the derates of the constraints, 5% late and 5% early, in their checks and in their
-clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing. Each port
-group's Liberty figure lies within 0.02 ns of flat timing of the same layouts at the slow and the fast corner,
-which ``make handoff`` checks (runs record "Strip Liberty with the late derate"). The views of release 1.0 gave the
-output arcs without the derate, up to 0.24 ns early at the slow corner.
+clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing.
+``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
+layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). On release 2.0's views
+(run release20) every group of both levels lies within 0.0115 ns but the strip's rem_ready at the slow corner,
+which the model gives 0.011 to 0.025 ns later than flat timing, beyond the limit on 5 of its 16 bits. The strip's
+model times its tree about 17 ps late into the partitions' clk pins, whose 400 um input wire it counts as a lumped
+load (runs record "Release 2.0 power recovery", section Hand-off views). The chip's timing with the views is
+therefore up to 0.025 ns pessimistic on rem_ready. The views of release 1.0 gave the output arcs without the
+derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
 -------------------
@@ -93,23 +122,27 @@ Clock
 
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
 at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
-partition pin earlier than to the top's registers by about the partition's own insertion delay. The same pin
-carries the shift clock in scan. The figures below, in ns, are from the layouts of release 1.3 on the extraction of
-each corner (make clock-arrivals-eco3).
+partition pin earlier than to the top's registers, so that the registers of both levels see the clock at about the
+same time. The same pin carries the shift clock in scan. Both trees are new in release 2.0, and each gated
+register group is clocked through its gate. The figures below, in ns, are from the layouts of release 2.0 on the
+extraction of each corner, as ``make clock-arrivals`` gives them. The partition's insertion delay is that of its
+timing view at the slew of each instance's clock pin.
 
 ========================================================== ===================== =====================
 figure                                                     slow corner           fast corner
 ========================================================== ===================== =====================
-partition insertion delay, clock pin to registers (late)   1.36                  0.57
-clk to the partitions' clock pins                          1.33 to 1.37          0.70 to 0.72
-clk to the top's registers (mean, least to most)           2.79 (2.75 to 2.84)   1.33 (1.31 to 1.35)
+partition insertion delay, clock pin to registers (late)   1.52 to 1.53          0.64 to 0.65
+clk to the partitions' clock pins                          1.83 to 1.94          0.86 to 0.95
+clk to the top's registers (mean, least to most)           3.66 (3.58 to 3.74)   1.65 (1.55 to 1.70)
+skew across both levels, late                              0.40                  0.20
 ========================================================== ===================== =====================
 
-The top's mean arrival comes later than the partitions' latest registers by 0.07 to 0.10 ns at the slow corner (0.10
-to 0.13 ns in release 1.1: the partitions' latest registers are 0.03 ns later in release 1.2, whose only change to
-the partition's tree is its three new leaf buffers; release 1.3 changes neither tree, and its arrivals equal release
-1.2's to 0.01 ns). The partition's budget for its remote inputs keeps 0.3 ns of that skew (*Konin-MRC partition port
-budgets*, section Exceptions).
+The top's mean arrival comes later than the partitions' latest registers by 0.19 to 0.32 ns at the slow corner and
+by 0.05 to 0.15 ns at the fast corner, most at u_part2 at the slow corner. In release 1.3, on release 1.0's trees,
+the clock arrivals gave 0.07 to 0.10 ns at the slow corner. The partition's budget for its remote inputs keeps
+0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions), which u_part2's 0.32 ns exceeds by
+0.02 ns. Flat timing, which takes the arrivals of the routed trees, gives every remote input of the four instances
+a setup slack of at least +0.536 ns at the slow corner, each above its budgeted slack (section Flat timing).
 
 Reset
 -----
@@ -133,27 +166,34 @@ There are eight chains of mux-D scan flops on clk. Chain k passes, in this order
 #. one strip of the band's flops, walked from east to west
 #. a gate that holds scan_out[k] low while scan_en is low, then scan_out[k] on the west edge
 
-The chain lengths below are those of release 1.3, the same as release 1.2's, as the scan shift simulation of the
-routed netlists counted them (make checks-own-eco3). Chain 0 of each partition starts with the 23 registers that the
-ECO of release 1.2 added.
+The chain lengths below are those of release 2.0, as the scan shift simulation of the routed netlists counted
+them (``make scan-part`` and ``make scan-top``, which ``make checks-own`` ran in run so20). The partition's eight
+segments hold its 3,363 registers and differ by one flop at most. The top's segments agree with the floorplan check
+of the placed top in the same run, which found 1,795 scan flops and no plain flop.
 
 ====== ============================ ============== =====================
 chain  flops, each partition's part  flops, top's   flops, whole chain
 ====== ============================ ============== =====================
-0      440                          225            1,985
-1      418                          225            1,897
-2      417                          225            1,893
-3      418                          225            1,897
-4      417                          225            1,893
-5      418                          225            1,897
-6      417                          225            1,893
-7      418                          220            1,892
+0      420                          225            1,905
+1      420                          225            1,905
+2      421                          225            1,909
+3      420                          225            1,905
+4      420                          225            1,905
+5      421                          225            1,909
+6      420                          225            1,905
+7      421                          220            1,904
 ====== ============================ ============== =====================
 
 Shift runs with scan_en and test_mode at 1 and clk at 50 MHz: load a chain's bits at scan_in[k] on rising clock
 edges, and the bit loaded first reaches scan_out[k] after as many edges as the chain has flops. Capture runs with
-scan_en at 0 at the shift clock. The SRAMs are not in the chains and their BIST inputs are tied off inside the
-block. ``make scan-part scan-top`` shifts a pattern through every chain of the routed netlists.
+scan_en at 0 at the shift clock. scan_en is the test enable of every clock gate of both levels, so every gate is
+open in shift and every gated register shifts. The SRAMs are not in the chains and their BIST inputs are tied off
+inside the block. ``make scan-part scan-top`` shifts a pattern through every chain of the routed netlists.
+
+scan_en is held constant by case analysis in both modes of the specification, at 0 in func and at 1 in shift
+(*Konin-MRC design specification*, section Modes). The timing of its transition before capture, to the scan flops'
+scan enables and to the clock gates' test enables, is therefore not checked in the block and is left to the chip's
+test constraints.
 
 Power
 -----
@@ -164,14 +204,24 @@ Inside the block the TopMetal2 straps are joined by TopVia2 to the partitions' s
 straps over the full height of each partition, and to the TopMetal1 straps of the band. The static drop limit of
 3% is shared out as 2% to the partition and 1% to the top, and the chip's drop comes on top of both.
 
-================================================ ================== ===============================
-figure                                           value              run
-================================================ ================== ===============================
-static drop in a partition, worst rail           0.046%             partition sign-off, ir
-static drop in the top, worst rail               0.32%              top sign-off, ir
-power of the strip on the workload run           172.8 mW           top sign-off, power
-power of one partition on the workload run       36.7 mW            partition sign-off, power
-================================================ ================== ===============================
+=================================================== ================== ======================================
+figure                                              value              run
+=================================================== ================== ======================================
+static drop in a partition, worst rail (VDD)        0.106% (1.27 mV)   so20-part, ir
+static drop in the top, worst rail (VSS)            0.316% (3.80 mV)   so20-top, ir
+static drop of partition and top together (VSS)     0.398%             ``make checks-own`` in run so20
+power of the strip on the workload run              113.5 mW           so20-top, power
+power of one partition on the workload run          23.25 mW           so20-part, power
+supply current of the strip on the workload run     94.6 mA            so20-top, power, at 1.2 V
+supply current of one partition on the workload run 19.4 mA            so20-part, power, at 1.2 V
+=================================================== ================== ======================================
+
+The power is taken at sign-off's power corner (typical, 1.2 V, 25 C) with the activity of the workload run, and the
+supply currents are those powers at 1.2 V. The strip's figure counts each partition with so20-part's 23.25 mW.
+Release 1.3 took 172.8 mW for the strip and 36.7 mW for a partition (runs power13-top and power13-part), so the
+strip takes 34% less and a partition 37% less. Both figures lie below the targets of 155.5 mW and 33.0 mW
+(*Konin-MRC design specification*, section Power and clock gating), which sign-off's goals check confirms in
+so20-top and so20-part. The runs record "Release 2.0 power recovery" splits the power by group and by unit.
 
 Pin orders
 ----------
@@ -252,36 +302,43 @@ Flat timing
 
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
-flat slack beside the budgeted slack of every port of all four instances (13,472 figures). ``make checks-own-eco3``
-runs it on the layouts of release 1.3 into build/eco3/checks/flat/, and it finds no violation there.
+flat slack beside the budgeted slack of every port of all four instances. ``make checks-own`` runs it. In run so20
+it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
 ============================== ============== =========================================
-worst setup, func, slow        +0.118         u_part3/align_active
-worst hold, func, fast         +0.090         u_part0/rem_data[123]
-worst setup, shift             0.000          u_part3/clk, where the lockup latches borrow
+worst setup, func, slow        +0.1037        u_part0/align_go
+worst hold, func, fast         +0.0345        u_part3/rem_data[121]
+worst setup, shift             0.0000         u_part3/clk, where the lockup latches borrow
 ============================== ============== =========================================
 
-Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,937 of the
-figures, since the top uses less than its share of the budget on most ports and more on a few. The figures are of
-release 1.3 (``make checks-own-eco3``); release 1.2's worst setup port was the same at +0.123 ns, and release 1.1's
-u_part3/psum_i[22] at +0.110 ns.
+Every partition port's flat slack is non-negative. The flat slack lies below the budgeted slack in 1,783 of the
+figures, on the ports where the top uses more than its share of the budget. In 160 figures only the budget has a
+path, since the port is unused or constant at the top. In release 1.3's own checks the worst setup was +0.118 ns at
+u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 
 Open items
 ----------
 
-The partition of release 1.3 is signed off (SIGNOFF PASS). The top is not: its sign-off ends SIGNOFF OPEN on the
-mutants check alone, and the items below stay open.
+The partition of release 2.0 is signed off. In a clean checkout (run release20) its sign-off gave SIGNOFF PASS
+with 30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is
+not signed off. The items below stay open.
 
-* Mutants of the top: 24 of 30 caught against 26. The six survivors change no port under any specified input;
+* The top's mutants check caught 24 of 30 mutants against a bar of 26 (so20-top). The six survivors are those of
+  release 1.3, none of them in the new clock gates, and they change no port under any specified input.
   signoff/pending gives each with its reason.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
   reset run covers it.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
-  weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says; the RTL is not
+  weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says. The RTL is not
   changed for it (runs record "Release 1.2 power ECO", section Findings).
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
-  passed in runs of their own on the strips of releases 1.0, 1.1 and 1.2 (runs top-extra-2, top-extra-3 and
-  top-extra-5, runs record "Full sign-off runs").
+  passed in runs of their own on the strips of releases 1.0 to 1.3 (runs top-extra-2, top-extra-3, top-extra-5
+  and top-extra-6b, runs record "Full sign-off runs"). Their run on the strip of release 2.0 is top-extra-7,
+  whose verdict the runs record "Full sign-off runs" gives.
+* The strip's Liberty misses the hand-off check's limit of 0.02 ns on rem_ready at the slow corner by up to
+  0.005 ns (section Hand-off views), listed in signoff/pending.
+* scan_en is held constant by case analysis in both modes, so its transition before capture is not timed
+  (section Scan).
