@@ -213,7 +213,12 @@ clock-pin-3   a sg13g2_buf_16 at the clk pin before the     partition +0.154 ns;
                                                             0.48 to 0.57 ns ahead of the top's
 ============= ============================================= ============================================================
 
-Each change moved the partition's insertion delay, and the strip's tree, built again on the new views, balanced
+A fourth change, at the top alone, set the drivers of the four clk pins to the largest size after the tree (run
+clock-pin-4). The tree's repair after routing sized two of them back, and gate-2 already drives u_part0 and u_part1
+with sg13g2_inv_16, whose rem_ready bits still miss by up to 0.0008 ns (rem_ready[1], +0.0208 ns), so the size of
+the driver does not settle it. The check gave +0.0250 ns again.
+
+Each change at the partition moved its insertion delay, and the strip's tree, built again on the new views, balanced
 the partitions' pins against it differently each time and left the strip failing elsewhere. The release keeps the
 layouts of gate-2, and the miss stays listed in signoff/pending with its figure. The changes are not in the tree.
 

@@ -164,6 +164,7 @@ part  clock-pin-2    21,959  1270.56 finished     +0.159 0       n/r / 0.109    
 top   clock-pin-2    n/r     5172.96 sign-off     -0.518 n/r     0.104 (worst)         n/r      n/r n/r
 part  clock-pin-3    21,959  1270.56 finished     +0.154 0       n/r                   n/r      n/r n/r
 top   clock-pin-3    n/r     5172.96 finished     -0.224 n/r     n/r                   n/r      n/r n/r
+top   clock-pin-4    14,072  5172.96 finished     +0.117 0       0.258 / 0.088         n/r      n/r n/r
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -360,7 +361,7 @@ Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      signoff12
 Release 2.0 power recovery           power13-part, power13-top, base20,
                                      gate-1, gate-2, so20, release20, ci12,
-                                     expA, clock-pin-1 to clock-pin-3,
+                                     expA, clock-pin-1 to clock-pin-4,
                                      top-extra-7
 ==================================== ==========================================
 

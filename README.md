@@ -33,7 +33,8 @@ top (runs record "Release 2.0 power recovery"). Ports, interface, latency, outli
 ## Targets and results
 
 Every figure is of release 2.0's layouts from the sign-off runs so20-part and so20-top and the project's own checks
-of run so20 (`make signoff` in the working copy at 2686d34), unless its row names another run. "Sign-off" is the
+of run so20 (`make signoff` in the working copy at 2686d34), unless its row names another run. The clean checkout's
+run release20 built the same DEFs and gave the same verdicts. "Sign-off" is the
 installed `signoff` command, run in full on signoff/mrc_part.toml and signoff/mrc_top.toml.
 
 | target | specification | result | run |
@@ -75,13 +76,22 @@ recovery".
 
 ## Status
 
-Release 2.0 is not signed off as a design: the partition passes every check, and the top is open on its mutation
-score alone, as in every release before it.
+Verdicts of `make signoff` in a clean checkout of 2686d34 beside the locked limits (run release20, 23 minutes),
+which built the same DEFs as the working copy at both levels and ended with make's exit status 0:
 
-- mrc_part: every check passed in so20-part but record, whose recorded figures were release 1.3's; they were renewed
-  for release 2.0 (3540dde).
-- mrc_top: every check passed in so20-top but mutants, which is listed in signoff/pending, and levels and record,
-  which followed the partition's record and were renewed with it.
+    SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+- mrc_part: **SIGNOFF PASS**. The partition is signed off.
+- mrc_top: **SIGNOFF OPEN** on its mutation score alone (24 of 30 against 26), as in every release before it. The
+  top, and so the design, is not signed off.
+
+In the same run every own check passed on release 2.0's layouts, and each one's failing input failed as named:
+scan shift through all eight chains at both levels, the four-state check, flat timing with every partition port
+non-negative, the routed-netlist workload, IR drop and strap currents, utilization, the strict antenna check and
+the floorplan check. `make handoff` there wrote 67 files, with the pin orders equal to release 1.0's, and six of its
+seven checks pass; the Liberty check misses its 0.02 ns limit by 0.005 ns on the strip's rem_ready at the slow
+corner (below). CI from a fresh clone of 0a27833 with an empty HOME passed 40 of 40 steps in 5.0 minutes (run ci12).
 
 Closed in release 2.0:
 
@@ -93,6 +103,10 @@ Closed in release 2.0:
 
 Open:
 
+- the strip's hand-off Liberty gives rem_ready up to 0.025 ns later than flat timing at the slow corner, against a
+  limit of 0.02 ns. The strip's model lumps each partition's 400 um clock input wire into its clk pin, and three
+  changes to the partition's clock input each broke the strip's timing when the strip was built again on the new
+  views (runs record "Release 2.0 power recovery", section Hand-off views; listed in signoff/pending);
 - the top's mutation score, 24 of 30 against 26, with release 1.3's six survivors (signoff/pending gives each and why
   no specified input shows it);
 - the paths from scan_en to the scan enables and the clock gates' test enables are not timed, since scan_en is held
