@@ -144,7 +144,9 @@ wires. scripts/clock_arrivals.tcl
 measures the arrivals at the registers of both levels, adding the view's insertion delay at each
 partition's clock pin, since the sign-off figures count only the top's own registers (make clock-arrivals).
 On the layouts of release 1.0 and 1.1 the top's registers are 2.8 ns behind clk at the slow corner and the partitions'
-registers 0.10 to 0.13 ns ahead of them (*Konin-MRC integration notes*, section Clock).
+registers 0.10 to 0.13 ns ahead of them. In release 2.0, whose partitions clock many registers through gates, the
+top's registers are 3.66 ns behind clk and the partitions' latest registers 0.19 to 0.32 ns ahead of them
+(*Konin-MRC integration notes*, section Clock).
 
 A trunk of the top's own, from clk to the centre with arms of equal length to the four clock pins, was built
 and timed (runs record "Top clock trunk"). It cut the clock derates' cost on the paths between the partitions and

@@ -176,3 +176,15 @@ DEFs at every level as the working copy. The runs record "Release 1.3 disable EC
 SIGNOFF PASS for the partition with 31 checks, and SIGNOFF OPEN for the strip with 31 checks, its mutants check open
 on its pending row. The figures were recorded with --record in the working copy (runs so_part3 and so_top3), on the
 same DEFs. top-extra-6b judged the working copy's strip of release 1.3, whose DEF equals release8's (31324ace...).
+
+Release 2.0
+-----------
+
+The layouts of release 2.0 were judged in full in the working copy at 571616e (runs so20-part and so20-top, by
+``make signoff``), whose RTL, flow and configurations are those of 2686d34, and in a clean checkout of 2686d34
+beside the locked limits (run release20, 23 minutes). Both built the same DEFs. In so20 the gate-level check's
+failing input did not compile, which 2831c72 mended. so20-part failed only record and so20-top only record, levels and its listed mutants row, since the
+recorded figures were release 1.3's; a recording run of size, routing and power on each level (``--record
+--only``) renewed them on the same DEFs. release20 then gave SIGNOFF PASS for the partition with 30 checks and
+SIGNOFF OPEN for the strip with 30 checks, its mutants check open on its pending row (runs record "Release 2.0
+power recovery").
