@@ -176,7 +176,8 @@ top), and ended with make's exit status 0 and::
     SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
 Every own check passed there and each failing input failed as named. CI from a fresh clone of 0a27833 with an
-empty HOME (run ci12) passed 40 of 40 steps in 5.0 minutes.
+empty HOME (run ci12) passed 40 of 40 steps in 5.0 minutes, and at e64a19f, with the documents, in 5.5 minutes
+(run ci13), while top-extra-7 shared the machine.
 
 Hand-off views
 --------------

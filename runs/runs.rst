@@ -360,7 +360,7 @@ Release 1.3 disable ECO              bench3-bad, bench3, p3_hold, quick3,
                                      release7, release8, ci10, ci11,
                                      signoff12
 Release 2.0 power recovery           power13-part, power13-top, base20,
-                                     gate-1, gate-2, so20, release20, ci12,
+                                     gate-1, gate-2, so20, release20, ci12, ci13,
                                      expA, clock-pin-1 to clock-pin-4,
                                      top-extra-7
 ==================================== ==========================================

@@ -91,7 +91,8 @@ scan shift through all eight chains at both levels, the four-state check, flat t
 non-negative, the routed-netlist workload, IR drop and strap currents, utilization, the strict antenna check and
 the floorplan check. `make handoff` there wrote 67 files, with the pin orders equal to release 1.0's, and six of its
 seven checks pass; the Liberty check misses its 0.02 ns limit by 0.005 ns on the strip's rem_ready at the slow
-corner (below). CI from a fresh clone of 0a27833 with an empty HOME passed 40 of 40 steps in 5.0 minutes (run ci12).
+corner (below). CI from a fresh clone with an empty HOME passed 40 of 40 steps in 5.0 minutes at 0a27833 (run ci12) and in 5.5
+minutes at e64a19f, with the documents (run ci13).
 
 Closed in release 2.0:
 
