@@ -336,8 +336,9 @@ not signed off. The items below stay open.
   changed for it (runs record "Release 1.2 power ECO", section Findings).
 * The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
   passed in runs of their own on the strips of releases 1.0 to 1.3 (runs top-extra-2, top-extra-3, top-extra-5
-  and top-extra-6b, runs record "Full sign-off runs"). Their run on the strip of release 2.0 is top-extra-7,
-  whose verdict the runs record "Full sign-off runs" gives.
+  and top-extra-6b, runs record "Full sign-off runs"). Their run on the strip of release 2.0, top-extra-7, had not
+  ended when release 2.0 was delivered, and its back deck had written 12,288 off-grid Metal1 pin markers that the
+  check had not judged, so the extra rules are unchecked on release 2.0.
 * The strip's Liberty misses the hand-off check's limit of 0.02 ns on rem_ready at the slow corner by up to
   0.005 ns (section Hand-off views), listed in signoff/pending.
 * scan_en is held constant by case analysis in both modes, so its transition before capture is not timed

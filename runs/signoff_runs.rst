@@ -61,6 +61,11 @@ top-extra-6         eco3-top (1.3), working ERROR, 2 of 3 items: the kernel ende
                     release8                other runs
 top-extra-6b        the same, alone on the  drc PASS, 3 of 3 items                           24 min
                     machine, -j 6
+top-extra-7         so20-top (2.0), same    not finished at landing: after 2 h 50 min the     n/a
+                    DEF as release20        wells deck, five of the six extra decks and the
+                                            front deck found no marker, the back deck wrote
+                                            12,288 metal1_pin_Offgrid markers that the check
+                                            had not judged yet, and one extra deck ran on
 =================== ======================= ================================================ =====================
 
 The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the
@@ -188,3 +193,7 @@ recorded figures were release 1.3's; a recording run of size, routing and power 
 --only``) renewed them on the same DEFs. release20 then gave SIGNOFF PASS for the partition with 30 checks and
 SIGNOFF OPEN for the strip with 30 checks, its mutants check open on its pending row (runs record "Release 2.0
 power recovery").
+
+top-extra-7 judged the strip of release 2.0 with the kit's extra rules and had not ended when release 2.0 landed,
+so it gives no verdict. Whether its back deck's off-grid Metal1 pin markers lie inside the partitions, whose
+markers the drc check leaves to their own run, or in the top's own cells was not determined.

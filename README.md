@@ -58,7 +58,7 @@ installed `signoff` command, run in full on signoff/mrc_part.toml and signoff/mr
 | testbench | every run passes | 12 of 12 runs on the RTL, both netlists and random starts | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | partition 99.47% lines, 98.43% branches; top 99.65% lines, 98.75% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
-| DRC, LVS, antenna | clean | clean at both levels; the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
+| DRC, LVS, antenna | clean | clean at both levels with the main rules; the strict antenna check finds no marker; the top's extra rules are unchecked (run top-extra-7 had not ended, and its back deck had written 12,288 off-grid Metal1 pin markers that the check had not judged) | sign-off drc, lvs, antenna; `make antenna-strict` |
 
 Power by group, in mW, at sign-off's typical corner on the workload run:
 
@@ -108,6 +108,8 @@ Open:
   limit of 0.02 ns. The strip's model lumps each partition's 400 um clock input wire into its clk pin, and three
   changes to the partition's clock input each broke the strip's timing when the strip was built again on the new
   views (runs record "Release 2.0 power recovery", section Hand-off views; listed in signoff/pending);
+- the kit's extra DRC rules on the strip of release 2.0, whose run top-extra-7 had not ended at landing (runs record
+  "Full sign-off runs");
 - the top's mutation score, 24 of 30 against 26, with release 1.3's six survivors (signoff/pending gives each and why
   no specified input shows it);
 - the paths from scan_en to the scan enables and the clock gates' test enables are not timed, since scan_en is held
