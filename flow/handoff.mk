@@ -84,9 +84,8 @@ $(HANDOFF_LOGS)/%.func.model.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# The partition's session writes its model as the layout program gives it, into the logs, and the
-# hand-off model with the derates in its delay arcs. The strip's session reads the former, since it
-# applies its own derates to the partition's arcs.
+# Each session writes its model as the layout program gives it, into the logs, and the hand-off
+# model with the derates in its delay arcs.
 $(HANDOFF)/lib/mrc_part_%.lib $(HANDOFF_LOGS)/mrc_part_%.model.lib: $(HANDOFF_PART_RESULTS)/6_final.odb \
   $(HANDOFF_PART_SPEF_DIR)/%.spef $(HANDOFF_LOGS)/mrc_part.func.model.sdc flow/mrc_top/abstract.tcl
 	@mkdir -p $(HANDOFF)/lib
@@ -94,12 +93,16 @@ $(HANDOFF)/lib/mrc_part_%.lib $(HANDOFF_LOGS)/mrc_part_%.model.lib: $(HANDOFF_PA
 	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_LIB=$(HANDOFF)/lib/mrc_part_$*.lib \
 	  ABSTRACT_MODEL_LIB=$(HANDOFF_LOGS)/mrc_part_$*.model.lib)
 
-$(HANDOFF)/lib/mrc_top_%.lib $(HANDOFF_LOGS)/mrc_top_%.model.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb \
-  $(HANDOFF_TOP_SPEF_DIR)/%.spef $(HANDOFF_LOGS)/mrc_top.func.model.sdc $(HANDOFF_LOGS)/mrc_part_%.model.lib \
+# The strip's session times the partitions flat, from the hand-off netlists and each level's
+# parasitics, since the partition's model lumps its clock input wire into the clk pin and so times
+# the strip's clock tree late into the partitions.
+$(HANDOFF)/lib/mrc_top_%.lib $(HANDOFF_LOGS)/mrc_top_%.model.lib: $(HANDOFF)/verilog/mrc_top.v $(HANDOFF)/verilog/mrc_part.v \
+  $(HANDOFF_TOP_SPEF_DIR)/%.spef $(HANDOFF_PART_SPEF_DIR)/%.spef $(HANDOFF_LOGS)/mrc_top.func.model.sdc \
   flow/mrc_top/abstract.tcl
 	@mkdir -p $(HANDOFF)/lib
 	$(call handoff_session,mrc_top_model_$*,ABSTRACT_VIEW=model ABSTRACT_DESIGN=mrc_top ABSTRACT_CORNER=$* \
-	  ABSTRACT_DB=$< ABSTRACT_SPEF=$(word 2,$^) ABSTRACT_SDC=$(word 3,$^) ABSTRACT_PART_LIB=$(word 4,$^) \
+	  ABSTRACT_STRIP_SOURCE=flat ABSTRACT_NETLIST=$< ABSTRACT_PART_NETLIST=$(word 2,$^) ABSTRACT_SPEF=$(word 3,$^) \
+	  ABSTRACT_PART_SPEF=$(word 4,$^) ABSTRACT_SDC=$(word 5,$^) \
 	  ABSTRACT_LIB=$(HANDOFF)/lib/mrc_top_$*.lib ABSTRACT_MODEL_LIB=$(HANDOFF_LOGS)/mrc_top_$*.model.lib)
 
 .SECONDARY: $(foreach level,mrc_top mrc_part,$(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/$(level)_%.model.lib))

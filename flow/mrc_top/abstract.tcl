@@ -5,20 +5,43 @@ set view $::env(ABSTRACT_VIEW)
 set corner $::env(ABSTRACT_CORNER)
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set memories [dict get {
+set memories {
   mrc_top {RM_IHPSG13_1P_256x16_c2_bm_bist}
   mrc_part {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-} $design]
+}
+
+# The strip's model can be written from the partitions' netlists and parasitics in place of the
+# partition's model, which lumps the partition's clock input wire into its clk pin capacitance.
+set source model
+if {[info exists ::env(ABSTRACT_STRIP_SOURCE)]} {
+  set source $::env(ABSTRACT_STRIP_SOURCE)
+}
+if {$source ni {model flat} || ($source eq "flat" && ($design ne "mrc_top" || $view ne "model"))} {
+  puts "ABSTRACT ERROR no $source source for the $view view of $design"
+  exit 1
+}
+set levels $design
+if {$source eq "flat"} {
+  lappend levels mrc_part
+}
 
 # one corner only, so that every arc is this corner's
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-foreach macro $memories {
-  read_liberty $sram/lib/${macro}_$macros.lib
+foreach level $levels {
+  foreach macro [dict get $memories $level] {
+    read_liberty $sram/lib/${macro}_$macros.lib
+  }
 }
-if {$design eq "mrc_top"} {
-  read_liberty $::env(ABSTRACT_PART_LIB)
+if {$source eq "flat"} {
+  read_verilog $::env(ABSTRACT_PART_NETLIST)
+  read_verilog $::env(ABSTRACT_NETLIST)
+  link_design mrc_top
+} else {
+  if {$design eq "mrc_top"} {
+    read_liberty $::env(ABSTRACT_PART_LIB)
+  }
+  read_db $::env(ABSTRACT_DB)
 }
-read_db $::env(ABSTRACT_DB)
 
 # layout views
 if {$view eq "layout"} {
@@ -33,13 +56,21 @@ if {$view eq "layout"} {
 # constraints as signed off, with the clock tree built
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
-source $platform/setRC.tcl
+# the wire settings need the layout's layers
+if {$source eq "model"} {
+  source $platform/setRC.tcl
+}
 read_spef $::env(ABSTRACT_SPEF)
+if {$source eq "flat"} {
+  foreach inst [get_cells -filter "ref_name == mrc_part" *] {
+    read_spef -path [get_full_name $inst] $::env(ABSTRACT_PART_SPEF)
+  }
+}
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
 
-# scan controls as the mode holds them
-report_constant [get_ports {scan_en test_mode}]
+# scan controls and outputs as the mode holds them
+report_constant [get_ports {scan_en test_mode scan_out[*]}]
 
 if {$view eq "sdc"} {
   write_sdc -no_timestamp $::env(ABSTRACT_WRITE_SDC)
