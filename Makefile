@@ -64,10 +64,12 @@ route-part: cts-part
 # result takes the place of the routed database for the final stage. The timing view counts the paths
 # from the gated prefetch registers into the lane's weight and the power squares about 0.1 ns worse than
 # the timer does, and its minimum period binds at the top, so setup is repaired to 0.15 ns.
+# The routing stage's sum is an input too, since that stage writes 5_route.odb again even where its
+# result is unchanged.
 PART_ECO_ROUNDS ?= 1
 PART_ECO_MARGINS = ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.03
 eco-part: route-part
-	$(call stage,eco,$(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl scripts/spef_opens.py,\
+	$(call stage,eco,$(PART_HASH)/route $(PART_RESULTS)/5_3_fillcell.odb $(PART_SETTINGS) $(PART_FLOW)/eco.tcl scripts/extract.tcl scripts/spef_opens.py,\
 	  $(MAKE) --no-print-directory part-eco,$(PART_ECO_ROUNDS) $(PART_ECO_MARGINS))
 
 .PHONY: eco-part part-eco part-eco-step
