@@ -9,8 +9,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift mode
-# every flop takes its scan input while shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is an input of this mode like the others, timed with the mode's port budget below and
+# not held by case analysis: its fall before the capture edge and its rise after it reach every
+# scan flop's scan enable and every clock gate's test enable within one shift period. Capture runs
+# at the shift clock, so the functional paths are timed here too, at 20 ns (Konin-MRC design
+# specification, section Modes).
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
