@@ -38,8 +38,8 @@ CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(CHECK_RTL))
 CHECK_GATE_WRAPPER = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_RTL_DIR)/mrc_clock_gate.v)
 
 .PHONY: checks-own checks-own-bad
-checks-own: scan-part scan-top xcheck flat-timing gate-sim ir-part ir-top check-partition
-checks-own-bad: scan-bad xcheck-bad flat-timing-bad gate-sim-bad ir-bad check-partition-bad antenna-strict-bad
+checks-own: scan-part scan-top xcheck flat-timing scan-enable gate-sim ir-part ir-top check-partition
+checks-own-bad: scan-bad xcheck-bad flat-timing-bad scan-enable-bad gate-sim-bad ir-bad check-partition-bad antenna-strict-bad
 
 # scan shift through every chain, chain lengths from the stitch logs (a functional ECO that adds
 # registers to a chain writes lines of the same form)
@@ -141,6 +141,49 @@ flat-timing-bad:
 	done; \
 	grep -q 'FLAT ERROR .* is extracted from /nowhere/mrc_top/results/6_final.odb' $(CHECK_OUT)/flat_bad_slow.txt \
 	  && grep -q 'FLAT ERROR .* is not the extraction of the fast corner' $(CHECK_OUT)/flat_bad_fast.txt
+
+# scan_en in the shift mode, at each level and flat across both, one corner a session: the worst
+# setup and hold to the scan flops' scan enables, the clock gates' test enables and the rest
+CHECK_PART_VIEWS ?= $(PART_VIEWS)
+.PHONY: scan-enable scan-enable-bad
+# $(call scan_enable,role,corner,shift constraints,output)
+define scan_enable
+	SCAN_ROLE=$(1) SCAN_CORNER=$(2) SCAN_SDC=$(3) SCAN_PART_NETLIST=$(CHECK_FLAT_PART_NETLIST) \
+	  SCAN_PART_SPEF=$(if $(filter slow,$(2)),$(CHECK_PART_SPEF_SLOW),$(CHECK_PART_SPEF_FAST)) \
+	  SCAN_PART_LIB=$(CHECK_PART_VIEWS)/mrc_part_$(2).lib SCAN_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
+	  SCAN_TOP_SPEF=$(if $(filter slow,$(2)),$(CHECK_TOP_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST)) \
+	  $(CHECK_PNR) scripts/scan_enable.tcl > $(4) 2>&1
+endef
+
+scan-enable: $(CHECK_FLAT_INPUTS)
+	mkdir -p $(CHECK_OUT)/scan_enable
+	$(call scan_enable,part,slow,constraints/mrc_part.shift.sdc,$(CHECK_OUT)/scan_enable/part_slow.txt)
+	$(call scan_enable,part,fast,constraints/mrc_part.shift.sdc,$(CHECK_OUT)/scan_enable/part_fast.txt)
+	$(call scan_enable,top,slow,constraints/mrc_top.shift.sdc,$(CHECK_OUT)/scan_enable/top_slow.txt)
+	$(call scan_enable,top,fast,constraints/mrc_top.shift.sdc,$(CHECK_OUT)/scan_enable/top_fast.txt)
+	$(call scan_enable,flat,slow,constraints/mrc_top.shift.sdc,$(CHECK_OUT)/scan_enable/flat_slow.txt)
+	$(call scan_enable,flat,fast,constraints/mrc_top.shift.sdc,$(CHECK_OUT)/scan_enable/flat_fast.txt)
+	python3 scripts/scan_enable_table.py $(addprefix $(CHECK_OUT)/scan_enable/,part_slow.txt part_fast.txt \
+	  top_slow.txt top_fast.txt flat_slow.txt flat_fast.txt) > $(CHECK_OUT)/scan_enable/table.txt; \
+	  status=$$?; cat $(CHECK_OUT)/scan_enable/table.txt; test $$status -eq 0
+
+# The partition's shift mode with scan_en held at 1, as release 2.0 had it, which times no path
+# from scan_en; then scan_en a shift period late, which misses setup at every scan enable.
+CHECK_SCAN_ENABLE_BAD = $(CHECK_OUT)/scan_enable_bad
+scan-enable-bad: $(CHECK_FLAT_INPUTS)
+	mkdir -p $(CHECK_SCAN_ENABLE_BAD)
+	{ cat constraints/mrc_part.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(CHECK_SCAN_ENABLE_BAD)/held.sdc
+	{ cat constraints/mrc_part.shift.sdc; echo 'set_input_delay {*}$$outside -max 20.0 [get_ports scan_en]'; } \
+	  > $(CHECK_SCAN_ENABLE_BAD)/late.sdc
+	$(call scan_enable,part,slow,$(CHECK_SCAN_ENABLE_BAD)/held.sdc,$(CHECK_SCAN_ENABLE_BAD)/held.txt)
+	$(call scan_enable,part,slow,$(CHECK_SCAN_ENABLE_BAD)/late.sdc,$(CHECK_SCAN_ENABLE_BAD)/late.txt)
+	! python3 scripts/scan_enable_table.py $(CHECK_SCAN_ENABLE_BAD)/held.txt > $(CHECK_SCAN_ENABLE_BAD)/held_table.txt
+	grep '^FAIL' $(CHECK_SCAN_ENABLE_BAD)/held_table.txt
+	grep -q '^FAIL .*scan_en reaches no scan enable' $(CHECK_SCAN_ENABLE_BAD)/held_table.txt \
+	  && grep -q '^FAIL .*no timed setup path from scan_en$$' $(CHECK_SCAN_ENABLE_BAD)/held_table.txt
+	! python3 scripts/scan_enable_table.py $(CHECK_SCAN_ENABLE_BAD)/late.txt > $(CHECK_SCAN_ENABLE_BAD)/late_table.txt
+	grep '^FAIL' $(CHECK_SCAN_ENABLE_BAD)/late_table.txt
+	grep -q '^FAIL part slow flops setup -[0-9.]* ns at .*/SCE' $(CHECK_SCAN_ENABLE_BAD)/late_table.txt
 
 # The workload on the routed netlists, or the RTL of a level whose netlist is missing: latency, and
 # the cycle in which each partition loads the broadcast reference.
