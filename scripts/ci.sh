@@ -125,6 +125,10 @@ flow_checks mrc_top checks-top
 step equiv_part make --no-print-directory equiv-part
 step equiv_top make --no-print-directory equiv-top
 
+# scan_en in scan shift on the finished layouts, and the check's own failing inputs
+step scan_enable make --no-print-directory scan-enable
+step scan_enable_bad make --no-print-directory scan-enable-bad CHECK_FLAT_INPUTS=
+
 # early sign-off on the placed design, or on the synthesized netlist
 step early_part make --no-print-directory early-part
 step early_top make --no-print-directory early-top
