@@ -85,6 +85,9 @@ if {$corner eq "slow"} {
     [sta::max_fanout_violation_count] fanout violations on the extraction"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
+  # This round sees only the fast corner, where a delay gate that mends 0.25 ns of hold costs 0.65 ns
+  # of setup at the slow one, so hold is mended with buffers alone.
+  set_dont_use [get_lib_cells sg13g2_dlygate4sd*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 detailed_placement

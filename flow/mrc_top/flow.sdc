@@ -4,12 +4,9 @@ source $::env(TOP_HOME)/constraints/mrc_top.func.sdc
 # its reset bypass joins rst_n to the ports combinationally, a path that only scan test uses.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is left free for hold repair of the shift paths. Its setup is repaired against the shift
-# mode's budget of 5.0 ns over three functional periods (19.53 ns), which lie inside the 20 ns shift
-# period that sign-off times it at; without it, repair strung the net along the band in small cells.
-set_input_delay {*}$outside -max 5.0 [get_ports scan_en]
-set_multicycle_path -setup 3 -from [get_ports scan_en]
-set_multicycle_path -hold 2 -from [get_ports scan_en]
+# scan_en is left free for hold repair of the shift paths. Its setup is repaired in the ECO rounds,
+# against the shift mode's budget, and not at the functional period.
+set_false_path -setup -from [get_ports scan_en]
 
 # Long wires along the band get repeaters where their slew would pass 0.75 ns, well inside the cells'
 # limit of 2.5 ns, since a slow edge over 2 mm costs far more at sign-off's wire capacitance.

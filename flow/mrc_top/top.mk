@@ -97,7 +97,7 @@ define top_extract
 	python3 scripts/spef_opens.py $(2)/slow.spef > $(2)/opens.txt
 endef
 
-$(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl $(TOP_DIR)/top.mk \
+$(TOP_STAMPS)/eco.sum: $(TOP_RESULTS)/5_3_fillcell.odb constraints/mrc_top.func.sdc $(TOP_DIR)/eco.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl $(TOP_DIR)/top.mk \
   scripts/extract.tcl scripts/spef_opens.py FORCE
 	$(top_sum)
 
@@ -117,7 +117,7 @@ eco-top: $(TOP_RESULTS)/5_4_eco.odb
 top-eco-step:
 	$(call top_extract,$(TOP_RESULTS)/5_4_eco_$(FROM).odb,$(TOP_RESULTS)/eco_$(FROM))
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(TO) CORNERS=$(CORNER) \
-	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath constraints/mrc_top.func.sdc) \
+	  ECO_FROM=5_4_eco_$(FROM) ECO_TO=5_4_eco_$(TO) ECO_SDC=$(abspath $(TOP_DIR)/eco.sdc) \
 	  ECO_SPEF_DIR=$(abspath $(TOP_RESULTS)/eco_$(FROM)) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 > /dev/null
 	sed -n '/^== eco/,/^worst slack min/p' $(TOP_LOGS)/5_4_eco_$(TO).log
 
