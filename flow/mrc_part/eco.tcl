@@ -78,6 +78,34 @@ foreach name $reroute {
   puts "eco: net $name routed again, [$driver getName] from $master to [$stronger getName]"
 }
 
+# The scan stitch puts the scan output gates on scan_en's port net, ahead of its input buffer.
+# Since the shift mode times scan_en, they go behind the buffer, as the port checks want.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm scan_en] getNet]
+set inside NULL
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match input* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set inside [[$inst findITerm X] getNet]
+  }
+}
+if {$inside eq "NULL"} {
+  error "eco: scan_en has no input buffer"
+}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $inside
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] moved behind the input buffer of scan_en"
+    foreach net [list $port_net $inside] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 # No repair_design here: on a routed database it judged slew by estimated wires, found 177
 # violations where the extraction had one, and put 3,621 buffers into 3,449 nets.
 if {$corner eq "slow"} {
