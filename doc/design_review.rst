@@ -348,10 +348,12 @@ fault of the documents.
        those to every scan flop's scan enable, are never timed, and the fall of scan_en before capture is not
        checked.
      - medium
-     - None in release 2.0. The specification's modes are func and shift, and scan_en is constant in both, as
-       for the scan flops since release 1.0. The timing of the scan enable's transition is left to the chip's
-       test constraints, which the integration notes name.
-     - Open, listed in the README
+     - Release 2.1 times scan_en as an input of the shift mode with that mode's port budget at both levels, and
+       the specification states that its fall before capture and its rise after it reach every scan enable
+       within one shift period. The top's ECO rounds repair scan_en's net, which release 2.0's flow had strung
+       along the band in small cells.
+     - Sign-off's slack check of each level in shift, and ``make scan-enable`` at each level and flat, which
+       failed on release 2.0's strip by -1.14 ns (runs record "Release 2.1 tape-out readiness")
    * - P3
      - With remotes joined, a CARRIER write that disables every carrier is never committed, because no start of
        symbol is read again, so the lane's own gate stays open.
@@ -407,6 +409,9 @@ fault of the documents.
      - *Konin-MRC interface*, section Latency, says that with out_ready high an RE is loaded into out_data at edge
        12 after its align_go, while its own partition timing and the plan's pipeline give edge 11.
      - low
-     - None in release 2.0, whose interface does not change. The latency from the latest remote's element (13
-       edges) that the same section states, and that the bench measures, is right.
-     - Open, listed in the README
+     - Release 2.1 corrects the section to edge 11, and reads the rest of it against the RTL and the bench. It
+       now also gives the RE at a join point, which takes 13 edges where its latest remote joins alone in its
+       partition, and says that edge 11 holds whenever no earlier entry waits in the output.
+     - A latency probe beside the bench, outside the repository: every one of 249,520 loads with the output
+       empty fell at edge 11 over the twelve bench runs and three latency cases at four simulator seeds, and a
+       probe that expects edge 12 fails (runs record "Release 2.1 tape-out readiness")

@@ -190,10 +190,10 @@ scan_en at 0 at the shift clock. scan_en is the test enable of every clock gate 
 open in shift and every gated register shifts. The SRAMs are not in the chains and their BIST inputs are tied off
 inside the block. ``make scan-part scan-top`` shifts a pattern through every chain of the routed netlists.
 
-scan_en is held constant by case analysis in both modes of the specification, at 0 in func and at 1 in shift
-(*Konin-MRC design specification*, section Modes). The timing of its transition before capture, to the scan flops'
-scan enables and to the clock gates' test enables, is therefore not checked in the block and is left to the chip's
-test constraints.
+scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
+fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
+one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. At-speed capture is not a mode of the
+block.
 
 Power
 -----
@@ -341,5 +341,3 @@ not signed off. The items below stay open.
   check had not judged, so the extra rules are unchecked on release 2.0.
 * The strip's Liberty misses the hand-off check's limit of 0.02 ns on rem_ready at the slow corner by up to
   0.005 ns (section Hand-off views), listed in signoff/pending.
-* scan_en is held constant by case analysis in both modes, so its transition before capture is not timed
-  (section Scan).

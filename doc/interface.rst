@@ -266,15 +266,23 @@ Latency
 -------
 
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
-to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure (out_ready
-high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition delivered
-the RE at an earlier edge, 14 when the lane is free and the latest remote is the first of its partition to deliver the
-RE, and at most 17 in every other case, except for REs that queue behind a
-backlog left by backpressure, by a remote that left the sector, or by the hold of the combiner's reads after a drop
-(see Joining the sector). With out_ready high and out_valid low, an RE is
-loaded into out_data at edge 12, counting the edge that ends the cycle of its align_go as edge 1. With LANES = 2, REs in the symbol after
-a change of CARRIER can take longer, because remotes that lead the combiner are still paced by the previous carrier
-order.
+to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure
+(out_ready high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition
+delivered the RE at an earlier edge. It is 14 edges when the lane is free and no other joined remote of that partition
+delivered the RE earlier, which is the case when the latest remote is alone in its partition or delivers the RE at the
+same edge as another remote of it. At a join the top waits for align_ready, which is registered at the edge that
+accepts a joining remote's first kept element, so the RE at the join point takes 13 edges when its latest remote is one
+of the joining remotes. In every other case the latency is at most 17 edges, except for REs that queue behind a backlog
+left by backpressure, by a remote that left the sector, or by the hold of the combiner's reads after a drop (see
+Joining the sector).
+
+An RE is loaded into out_data at edge 11, counting the edge that ends the cycle of its align_go as edge 1, when no
+earlier element or read response is waiting in the output. This holds with out_valid low, whatever the level of
+out_ready, and with out_valid and out_ready both high. An RE that finds earlier entries waiting is loaded after them.
+
+With LANES = 2, REs in the symbol after a change of CARRIER can take longer. The partitions pace rem_ready by the
+carrier order of their working copy, which takes the new CARRIER two edges after the align_go of the symbol's first RE,
+so the elements of that symbol accepted before then are paced by the previous order.
 
 Configuration stream
 --------------------

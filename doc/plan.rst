@@ -196,8 +196,8 @@ edge        step
 With out_ready high, an RE can wait for the lane when the previous RE had another latest remote, because two
 align_go of one lane are at least four cycles apart. The pacing of rem_ready keeps the elements of one lane four
 cycles apart in each remote, so the wait occurs only where the latest remote changes. In the sign-off bench group
-every testbench run measures a largest latency of 13 edges, except the reset run, which resets in mid-traffic and
-measures 14. The bound is 17. Channel estimation is not on this path, since its weights apply from the next
+every testbench run measures a largest latency of 13 edges, except the reset run, which measures 14 because remote 9
+joins alone in its partition after the mid-traffic reset. The bound is 17. Channel estimation is not on this path, since its weights apply from the next
 symbol.
 
 Throughput
@@ -386,13 +386,20 @@ Modes
 mode   clk period         scan_en test_mode use
 ====== ================== ======= ========= ===========================================================
 func   6.5104 ns          0       0         operation at 153.6 MHz
-shift  20.0 ns            1       1         scan shift at 50 MHz
+shift  20.0 ns            timed   timed     scan shift and capture at 50 MHz
 ====== ================== ======= ========= ===========================================================
 
-scan_en and test_mode are held by case analysis in each mode. Setup is checked at the slow corner (1.08 V, 125 C),
-and hold at the slow corner and at the fast corner (1.32 V, -40 C), with 5% on-chip variation. Clock uncertainty
-is 200 ps for setup and 50 ps for hold in both modes. Capture runs with scan_en low at the shift clock. Its paths
-are those of func at a longer period, and the reset bypass is timed in shift.
+In func, scan_en and test_mode are held at 0 by case analysis. In shift they are inputs like the others, timed with
+the shift mode's port budget. Setup is checked at the slow corner (1.08 V, 125 C), and hold at the slow corner and at
+the fast corner (1.32 V, -40 C), with 5% on-chip variation. Clock uncertainty is 200 ps for setup and 50 ps for hold
+in both modes.
+
+scan_en changes on the shift clock. Its fall before a capture edge and its rise after that edge must each reach every
+scan flip-flop's scan enable and every clock gate's test enable within one shift period. The shift mode covers this
+with setup and hold at 20 ns, at each level and in flat timing across both. Capture runs with scan_en low at the
+shift clock, so its paths are those of func at the longer period, and the shift mode times them as well, with the
+reset bypass. At-speed capture, a capture edge at the functional period, is not a mode of this block, and no timing
+of scan_en or of capture at 6.5104 ns is given.
 
 Timing budgets
 --------------

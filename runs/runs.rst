@@ -165,6 +165,10 @@ top   clock-pin-2    n/r     5172.96 sign-off     -0.518 n/r     0.104 (worst)  
 part  clock-pin-3    21,959  1270.56 finished     +0.154 0       n/r                   n/r      n/r n/r
 top   clock-pin-3    n/r     5172.96 finished     -0.224 n/r     n/r                   n/r      n/r n/r
 top   clock-pin-4    14,072  5172.96 finished     +0.117 0       0.258 / 0.088         n/r      n/r n/r
+top   scan21-a       14,072  5172.96 sign-off     +0.034 0       0.334 / 0.085         n/r      n/r n/r
+top   scan21-b       14,072  5172.96 sign-off     -0.239 -0.356  n/r                   n/r      n/r n/r
+top   scan21-c       14,072  5172.96 sign-off     -0.078 -0.368  0.085 (worst)         n/r      n/r n/r
+top   scan21         14,072  5172.96 sign-off     +0.108 0       0.281 / 0.088         0        n/r n/r
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
 Release layouts
@@ -363,6 +367,10 @@ Release 2.0 power recovery           power13-part, power13-top, base20,
                                      gate-1, gate-2, so20, release20, ci12, ci13,
                                      expA, clock-pin-1 to clock-pin-4,
                                      top-extra-7
+Release 2.1 tape-out readiness       scan-enable-20, scan21-a to scan21-c,
+                                     scan21, liberty-20, liberty21, mut21-top,
+                                     mut13-top, top-extra-8, top-extra-9,
+                                     lat-probe, release21, ci14
 ==================================== ==========================================
 
 Later runs

@@ -20,7 +20,8 @@ straps. `make picture-part` draws the partition (doc/pictures/mrc_part.png).
 | 1.1 | f9e8872 | a functional ECO of four gates on 1.0's finished partition: a dropped remote's prefetched weights are cleared | `make signoff-1.1` in a checkout of f9e8872 |
 | 1.2 | f482876, with the make fixes 32a1539 and da5f7b9 | functional ECOs on both finished levels of 1.1: a drop takes the dropped remote's weight power back while the combiner's reads are held | `make signoff-1.2` in a checkout of da5f7b9 |
 | 1.3 | e4362cf | functional ECOs on both finished levels of 1.2: a disable of a joined remote takes its weight power back as a drop does | `make signoff` in a checkout of e4362cf, which rebuilds 1.0 and applies the three ECOs |
-| 2.0 | 2686d34, documents after it | a new implementation of both levels from release 1.3's RTL with clock gates on 26 register groups, for power | `make signoff` in this tree |
+| 2.0 | 2686d34, documents after it | a new implementation of both levels from release 1.3's RTL with clock gates on 26 register groups, for power | `make signoff` in a checkout of fd844f9 |
+| 2.1 | candidate, this tree (see Status) | scan_en timed in scan shift, the strip's hand-off models from flat timing, the interface's latency corrected; release 2.0's RTL and partition layout, the top repaired in its ECO rounds | `make signoff` in this tree |
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
 release 1.3's RTL (a5b0978). The ECO stages of those releases are retired from this tree and stay buildable at their
@@ -45,7 +46,7 @@ installed `signoff` command, run in full on signoff/mrc_part.toml and signoff/mr
 | clock, scan shift | 20 ns | partition: setup +1.589 ns, hold +0.053 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.088 ns | sign-off slack of each level |
 | flat timing across both levels | no violation in either mode | no violation | `make checks-own` |
 | partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.104 ns (u_part0/align_go), worst hold +0.035 ns (u_part3/rem_data[121], fast); 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make checks-own` |
-| latency | at most 17 cycles | 13 (14 where the latest remote is alone in its partition, or after a reset) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
+| latency | at most 17 cycles | 13 (14 where no other remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
 | partition utilization | 62% | 62.55% as synthesized with scan twins (the outline's basis); 66.7% finished | `make check-partition` |
@@ -76,55 +77,63 @@ recovery".
 
 ## Status
 
-Verdicts of `make signoff` in a clean checkout of 2686d34 beside the locked limits (run release20, 23 minutes),
-which built the same DEFs as the working copy at both levels and ended with make's exit status 0:
+Release 2.1 is a candidate and is not signed off. The figures in the table above are release 2.0's. The runs record
+"Release 2.1 tape-out readiness" gives every 2.1 figure with its run.
 
-    SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+The last full run is `make signoff` in a clean checkout of 4b05069 beside the locked limits (run release21, 55
+minutes). Both levels rebuilt exactly the DEFs of the working copy (partition 0bdda9eafa1f, release 2.0's; top
+8dc24ff164db). Its verdicts were:
 
-- mrc_part: **SIGNOFF PASS**. The partition is signed off.
-- mrc_top: **SIGNOFF OPEN** on its mutation score alone (24 of 30 against 26), as in every release before it. The
-  top, and so the design, is not signed off.
+    SIGNOFF FAIL mrc_part: 28 passed; failed: electrical, record
+    SIGNOFF FAIL mrc_top: 28 passed; failed: levels, record; open: mutants
 
-In the same run every own check passed on release 2.0's layouts, and each one's failing input failed as named:
-scan shift through all eight chains at both levels, the four-state check, flat timing with every partition port
-non-negative, the routed-netlist workload, IR drop and strap currents, utilization, the strict antenna check and
-the floorplan check. `make handoff` there wrote 67 files, with the pin orders equal to release 1.0's, and six of its
-seven checks pass; the Liberty check misses its 0.02 ns limit by 0.005 ns on the strip's rem_ready at the slow
-corner (below). CI from a fresh clone with an empty HOME passed 40 of 40 steps in 5.0 minutes at 0a27833 (run ci12) and in 5.5
-minutes at e64a19f, with the documents (run ci13).
+- electrical (partition): `port_buffers: 1 ports meet logic with no buffer or pad between: scan_en`. The scan
+  stitch had put three scan-output gates on scan_en's port net, which the check skipped while scan_en was constant.
+  The partition's ECO round now moves them behind the input buffer (flow/mrc_part/eco.tcl, last commit).
+- levels (top) reads the partition's FAIL.
+- record: the figures exceptions and timed_endpoints of both levels changed with the shift constraints. A recording
+  run on the rebuilt layouts was started at landing and is not part of this tree.
+- mutants (top): 24 of 30 against 26, listed in signoff/pending with what the group prints on 2.1's RTL and on
+  release 1.3's RTL before the gates.
 
-Closed in release 2.0:
+Every other sign-off check passed in release21, among them slack with scan_en timed in shift, drc (the partition
+with the kit's extra rules, the top with the main rules), lvs, power (partition 23.25 mW, strip 113.56 mW) and goals.
+Every own check passed there, scan-enable included, and each failing input failed as named.
 
-- the power targets: the partition is 36.7% below release 1.3 and the strip 34.3% (runs record "Release 2.0 power
-  recovery");
-- the bench equals the locked one, and the patches of releases 1.1 to 1.3 are folded into the sources;
-- the partition's timing view no longer states a minimum period above the clock period, which failed the top's slack
-  check in run gate-1.
+The layouts with the port-net fix (partition DEF b4a67ac018ff, top 9be53ac77b0e) were built in the working copy at
+landing. Neither sign-off nor the own checks have judged them yet.
+
+Closed in release 2.1, on the layouts of run scan21 unless named:
+
+- scan_en is timed in shift at both levels (*Konin-MRC design review*, P2). Worst from scan_en in flat timing:
+  setup +1.025 ns at u_part3/lane[0].u_lane.psum_q[15] SCE (slow), hold +0.117 ns at u_combine.low_i[41] SCE
+  (fast); release 2.0's strip failed by -1.14 ns (`make scan-enable`, run scan-enable-20).
+- The hand-off Liberty check passes: largest difference +0.0106 ns (rem_ready[4], slow) against 0.02 ns, with the
+  strip's models written from flat timing (run liberty21). Pin orders equal release 2.0's, which run release20 found
+  equal to release 1.0's. Release 1.0 was not rebuilt in this session.
+- *Konin-MRC interface*, section Latency, gives edge 11 and the join's case (P11, run lat-probe).
+- CI from a fresh clone with an empty HOME passed 42 of 42 steps in 13.2 minutes at 4b05069 (run ci14).
 
 Open:
 
-- the strip's hand-off Liberty gives rem_ready up to 0.025 ns later than flat timing at the slow corner, against a
-  limit of 0.02 ns. The strip's model lumps each partition's 400 um clock input wire into its clk pin, and three
-  changes to the partition's clock input each broke the strip's timing when the strip was built again on the new
-  views (runs record "Release 2.0 power recovery", section Hand-off views; listed in signoff/pending);
-- the kit's extra DRC rules on the strip of release 2.0, whose run top-extra-7 had not ended at landing (runs record
-  "Full sign-off runs");
-- the top's mutation score, 24 of 30 against 26, with release 1.3's six survivors (signoff/pending gives each and why
-  no specified input shows it);
-- the paths from scan_en to the scan enables and the clock gates' test enables are not timed, since scan_en is held
-  by case analysis in both of the specification's modes (*Konin-MRC design review*, P2);
+- sign-off of the layouts with the partition's port-net fix, and a clean checkout of this tree;
+- the kit's extra DRC rules on the strip. They ran for hours because the strip's check keeps the kit's SRAMs inside
+  each partition. top-extra-8 (release 2.0's strip) was ended after 1 h 36 min with no deck finished. top-extra-9
+  (scan21's strip) was ended at landing after 3 h 40 min: extra1, extra2, extra4, front and wells found no marker,
+  and extra0, extra3, extra5 and back had not finished. The off-grid Metal1 pin markers of the earlier run lie in
+  the kit's SRAM layout inside the partitions (12,288, 768 in each 256x48 SRAM). The partition's own run passes the
+  extra rules (release21). The strip is unchecked under them, not passed;
+- the top's mutation score, 24 of 30 against 26 (signoff/pending);
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
-  open (*Konin-MRC design review*, P3);
-- *Konin-MRC interface*, section Latency, gives edge 12 for the load of out_data after align_go where its partition
-  timing gives edge 11; the interface does not change in this release (*Konin-MRC design review*, P11);
-- the worst hold of about 420 cycles after drops at the worst spacing, an enable written again before the power is
-  taken back, and a disable in the first cycle after reset are derived and not run;
-- a misplaced start of symbol in a partition's leading remote before the sector's first join stops the sector for
-  about a subframe, and RB 0 of the next symbol is combined with another RB's weights, as *Konin-MRC interface*,
-  section Joining the sector, describes;
-- in the carriers run, REs behind a disable's hold stay queued to the end of the run, so their latency is left
-  untimed there.
+  open (P3, a change of function);
+- bench weaknesses found by probes: the tags run with the simulator's seed 2 and the skew run with seed 1 fail
+  where the case generator assumes a drop position or a backlog length that the interface does not promise; the
+  bench seeds its traffic in one process only, so two simulators draw different traffic; with LANES = 2, which is
+  not built, reading shows that the RE after a committing start of symbol can take the old carrier order;
+- the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
+  taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
+  before the sector's first join stops the sector for about a subframe; in the carriers run, REs behind a disable's
+  hold are left untimed.
 
 ## Building and testing
 
