@@ -101,7 +101,11 @@ with the kit's extra rules, the top with the main rules), lvs, power (partition 
 Every own check passed there, scan-enable included, and each failing input failed as named.
 
 The layouts with the port-net fix (partition DEF b4a67ac018ff, top 9be53ac77b0e) were built in the working copy at
-landing. Neither sign-off nor the own checks have judged them yet.
+landing. A recording run of size, placement, bench, exceptions, constrained, slack, power, routing and electrical
+on each level (runs rec21-part and rec21-top, `--record --only`, which wrote runs/signoff.csv) passed every group:
+the partition's electrical check now passes, partition setup +0.158 ns and hold +0.053 ns, top func setup +0.035 ns
+and hold +0.100 ns, top's own power 19.80 mW. The rest of sign-off, the own checks, the hand-off and a clean
+checkout have not judged these layouts.
 
 Closed in release 2.1, on the layouts of run scan21 unless named:
 
