@@ -32,6 +32,9 @@ lat-probe        a latency monitor bound to the bench, outside the repository, o
                  three added cases at four simulator seeds, on the RTL
 release21        ``make signoff`` and ``make handoff`` in a clean checkout of 4b05069 beside the locked limits
 ci14             CI from a fresh clone with an empty HOME
+rec21-part/-top  ``signoff run --record --only`` of size, placement, bench, exceptions, constrained, slack,
+                 power, routing and electrical on scan21-port's layouts (partition b4a67ac018ff, top
+                 9be53ac77b0e)
 ================ ==========================================================================================
 
 Scan enable in shift

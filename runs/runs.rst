@@ -370,7 +370,8 @@ Release 2.0 power recovery           power13-part, power13-top, base20,
 Release 2.1 tape-out readiness       scan-enable-20, scan21-a to scan21-c,
                                      scan21, liberty-20, liberty21, mut21-top,
                                      mut13-top, top-extra-8, top-extra-9,
-                                     lat-probe, release21, ci14
+                                     lat-probe, release21, ci14, scan21-port,
+                                     rec21-part, rec21-top
 ==================================== ==========================================
 
 Later runs
