@@ -22,7 +22,7 @@ mrc_top,excepted_endpoints,0
 mrc_top,exceptions,3
 mrc_top,hold_slack_ns,0.100516
 mrc_top,period_ns,6.5104
-mrc_top,power_mw,19.7989
+mrc_top,power_mw,112.812
 mrc_top,setup_slack_ns,0
 mrc_top,synth_cells,14087
 mrc_top,timed_endpoints,11758
