@@ -155,7 +155,7 @@ signoff:
 	$(MAKE) --no-print-directory final-part abstract-part final-top
 	status=0; \
 	$(MAKE) --no-print-directory -j2 --output-sync=target --keep-going signoff-runs antenna-strict || status=1; \
-	$(MAKE) --no-print-directory --keep-going checks-own checks-own-bad check-floorplan-top check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory --keep-going signoff-extra-top checks-own checks-own-bad check-floorplan-top check-floorplan-bad || status=1; \
 	test $$status -eq 0
 
 # the partition first, since the top's levels check reads its run
@@ -164,6 +164,18 @@ signoff-runs:
 	signoff run signoff/mrc_part.toml --out build/signoff/mrc_part || status=1; \
 	signoff run signoff/mrc_top.toml --out build/signoff/mrc_top || status=1; \
 	test $$status -eq 0
+
+# The kit's extra DRC rules on the strip. signoff/mrc_top.toml leaves them out, as a release does above
+# 10,000 cells; a copy of it in build/ turns them on, and drc runs alone on it. Each partition is then a
+# black box judged by the partition's own run under build/signoff, which must have passed: without it
+# the check streams the partitions whole, the kit's SRAMs inside them included, and runs for hours.
+.PHONY: signoff-extra-top
+signoff-extra-top:
+	grep -q '"verdict": "PASS"' build/signoff/mrc_part/report.json
+	mkdir -p build/extra
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/mrc_top.toml > build/extra/mrc_top.toml
+	grep -q '^extra_rules = true$$' build/extra/mrc_top.toml
+	signoff run build/extra/mrc_top.toml --only drc -j 6 --out build/signoff/mrc_top_extra
 
 # The layout picture of the README, from the finished top's GDS with the partitions merged. Cells,
 # macros, outlines and pins come from the GDS and the clock wires from the DEF, and the supply grid

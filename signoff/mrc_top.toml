@@ -35,8 +35,8 @@ lef = "$part_views/mrc_part.lef"
 gds = "build/mrc_part/results/6_final.gds"
 lib = { slow = "$part_views/mrc_part_slow.lib", typical = "$part_views/mrc_part_typ.lib", fast = "$part_views/mrc_part_fast.lib" }
 
-# The strip has over 10,000 cells, so a release leaves the kit's extra rules out; on 6.6 mm2 they
-# alone ran for over half an hour on one core each.
+# The strip has over 10,000 cells, so a release leaves the kit's extra rules out. `make signoff` runs
+# them on a copy of this file (target signoff-extra-top), with each partition judged by its own run.
 [decks]
 extra_rules = false
 
