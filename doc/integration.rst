@@ -7,9 +7,11 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run or make target that made it.
 
-Release 2.0 is the design as delivered, and release 2.1 is a candidate that times scan_en in scan shift, repairs
-the top's scan_en net in its ECO rounds and mends the partition's scan_en port net (runs record "Release 2.1
-tape-out readiness"); the figures below are release 2.0's unless they name a run of release 2.1. Release 2.0 is a new implementation of both levels, with new synthesis, floorplan,
+Release 2.1 is the design as delivered. It is release 2.0 with scan_en timed in scan shift: the top's ECO rounds
+repair its net, and the partition's ECO round mends its port net (runs record "Release 2.1 tape-out readiness").
+The figures below are release 2.0's unless they name a run of release 2.1; the ECO rounds leave the partition's
+figures as they were, and move the top's by the amounts that the runs record gives. Release 2.0 is a new
+implementation of both levels, with new synthesis, floorplan,
 placement, clock trees and routing, of release 1.3's RTL with clock gates added to save power. Releases 1.1 to 1.3
 were functional ECOs on release 1.0's layouts (runs records "Release 1.1 weight-store ECO", "Release 1.2 power ECO"
 and "Release 1.3 disable ECO"), and their changes are part of the RTL of release 2.0. Its function at the ports is
@@ -89,8 +91,8 @@ Both levels' Liberty carry the derates of the constraints, 5% late and 5% early,
 clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing.
 ``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
 layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). The strip's models are
-written from flat timing of both netlists with each level's parasitics. On the views of run liberty21 every group
-of both levels lies within 0.0106 ns (runs record "Release 2.1 tape-out readiness"). The views of release 1.0 gave
+written from flat timing of both netlists with each level's parasitics. On the views of release 2.1 (run
+release21c) every group of both levels lies within 0.0107 ns (runs record "Release 2.1 tape-out readiness"). The views of release 1.0 gave
 the output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
@@ -191,8 +193,9 @@ inside the block. ``make scan-part scan-top`` shifts a pattern through every cha
 
 scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
 fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
-one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. At-speed capture is not a mode of the
-block.
+one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.1 the worst slack from
+the port in flat timing is setup +2.122 ns (slow) and hold +0.048 ns (fast), at scan flip-flops' scan enables (run
+release21c, ``make scan-enable``). At-speed capture is not a mode of the block.
 
 Power
 -----
@@ -320,20 +323,20 @@ u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 Open items
 ----------
 
-The partition of release 2.0 is signed off. In a clean checkout (run release20) its sign-off gave SIGNOFF PASS
-with 30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is
-not signed off. The items below stay open.
+The partition of release 2.1 is signed off. In a clean checkout (run release21c) its sign-off gave SIGNOFF PASS with
+30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is not
+signed off. The kit's extra DRC rules pass on both levels: the strip's run takes each partition as a black box
+judged by the partition's own run of the same rules (``make signoff-extra-top``). The items below stay open.
 
-* The top's mutants check caught 24 of 30 mutants against a bar of 26 (so20-top). The six survivors are those of
-  release 1.3, none of them in the new clock gates, and they change no port under any specified input.
+* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release21c). The six survivors are those of
+  release 1.3, none of them in the clock gates, and they change no port under any specified input.
   signoff/pending gives each with its reason.
+* With remotes joined, a CARRIER write that disables every carrier is never committed, since no start of symbol is
+  read again, so the lane's own clock gate stays open and clocks the lane (*Konin-MRC design review*, P3). A fix
+  changes function, so it is not part of release 2.1.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
   remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
   reset run covers it.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says. The RTL is not
   changed for it (runs record "Release 1.2 power ECO", section Findings).
-* The top's sign-off runs DRC with the kit's main rules, as a release does above 10,000 cells. The extra rules
-  passed in runs of their own on the strips of releases 1.0 to 1.3 (runs record "Full sign-off runs"). On the strips
-  of release 2.0 and of the release 2.1 candidate they did not finish in this session (runs top-extra-8 and
-  top-extra-9, runs record "Release 2.1 tape-out readiness"), so they are unchecked there. The partition passes them.

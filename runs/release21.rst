@@ -1,10 +1,12 @@
 Release 2.1 tape-out readiness
 ==============================
 
-Release 2.1 keeps release 2.0's RTL, bench, partition layout, outlines, pin positions and pin orders. It times
-scan_en in scan shift at both levels, judges the strip with the kit's extra DRC rules, writes the strip's hand-off
-timing models from flat timing, and corrects *Konin-MRC interface*, section Latency. Only the top's layout changes,
-in its ECO rounds.
+Release 2.1 keeps release 2.0's RTL, bench, outlines, pin positions and pin orders. It times scan_en in scan shift
+at both levels, judges both levels with the kit's extra DRC rules, writes the strip's hand-off timing models from
+flat timing, and corrects *Konin-MRC interface*, section Latency. The layouts change in their ECO rounds alone: the
+top's repairs scan_en's net and the hold into the partitions, and the partition's moves the loads of scan_en's port
+net behind its input buffer. Release 2.1 is commit 268ff02; every figure of it below is from run release21c unless
+it names another run.
 
 Runs
 ----
@@ -35,6 +37,22 @@ ci14             CI from a fresh clone with an empty HOME
 rec21-part/-top  ``signoff run --record --only`` of size, placement, bench, exceptions, constrained, slack,
                  power, routing and electrical on scan21-port's layouts (partition b4a67ac018ff, top
                  9be53ac77b0e)
+top-extra-10     the kit's extra rules on the working copy's strip of release 2.1 without the partition's
+                 run, ended after 6 minutes
+part-decks-21    ``signoff run --only drc,lvs`` of the partition of release 2.1 (b4a67ac018ff) in the
+                 working copy; a partition run includes the kit's extra rules
+top-extra-11     sign-off's drc check with the kit's extra rules on release 2.1's strip (9be53ac77b0e),
+                 beside part-decks-21
+part-decks-20    the same as part-decks-21 on release 2.0's partition (0bdda9eafa1f), rebuilt at fd844f9
+top-extra-12     the same as top-extra-11 on release 2.0's strip (c3e61c34fba0), rebuilt at fd844f9, beside
+                 part-decks-20
+release21b       ``make signoff`` and ``make handoff`` in a clean checkout of e54763d beside the locked
+                 limits
+rec21-top-power  ``signoff run --record --only power`` of the top in release21b's checkout, beside the
+                 partition's full run
+ci15             CI from a fresh clone of 268ff02 with an empty HOME
+release21c       ``make signoff``, which now includes the kit's extra rules on the strip, and ``make
+                 handoff`` in a clean checkout of 268ff02 beside the locked limits
 ================ ==========================================================================================
 
 Scan enable in shift
@@ -87,23 +105,26 @@ latches, and put 0.13 ns more hold uncertainty at the partitions' clock pins. Th
 scan_en's net, and the fast round added 200 buffers for hold. Sign-off's shift mode times the paths that the ECO's
 constraints relax, with no exception.
 
-Worst slack from scan_en in scan shift, ns (scan21's layouts, ``make scan-enable``):
+Worst slack from scan_en in scan shift, ns, on release 2.1's layouts (``make scan-enable`` in run release21c). On
+scan21's layouts, before the top was built again on the partition's port-net fix, the worst flat figures were setup
++1.025 ns at u_part3/lane[0].u_lane.psum_q[15] and hold +0.117 ns at u_combine.low_i[41]:
 
 ======= ======= ============================ ============================ ==================================
 level   corner  scan enables (setup / hold)  test enables (setup / hold)  worst of all loads (setup / hold)
 ======= ======= ============================ ============================ ==================================
-part    slow    +8.600 / +0.587              +8.869 / +1.492              +3.643 / +0.347 (scan_out)
-part    fast    +11.016 / +0.213             +11.120 / +0.578             +4.775 / +0.097 (scan_out)
-top     slow    +4.279 / +0.602              +8.254 / +4.011              0.000 (lockup latch) / +0.602
-top     fast    +10.797 / +0.232             +12.240 / +1.450             +0.408 / +0.232
-flat    slow    +1.025 / +0.328              +1.295 / +2.621              0.000 (lockup latch) / +0.328
-flat    fast    +9.561 / +0.117              +9.665 / +1.000              +0.539 / +0.117
+part    slow    +8.642 / +0.553              +8.906 / +1.458              +3.776 / +0.509 (scan_out)
+part    fast    +11.025 / +0.205             +11.126 / +0.570             +4.816 / +0.156 (scan_out)
+top     slow    +2.412 / +0.702              +5.372 / +4.565              0.000 (lockup latch) / +0.632
+top     fast    +9.992 / +0.195              +11.160 / +1.615             +1.352 / +0.150
+flat    slow    +2.122 / +0.351              +2.385 / +2.393              0.000 (lockup latch) / +0.351
+flat    fast    +9.937 / +0.048              +10.039 / +0.956             +1.514 / +0.048
 ======= ======= ============================ ============================ ==================================
 
-The worst setup to a scan enable in flat timing is u_part3/lane[0].u_lane.psum_q[15], at the far end of the strip
-from the port, and the worst hold is u_combine.low_i[41] in the top. The 0.000 ns figures are lockup latches, which
-borrow. The strip's loads are 15,247 scan flip-flops and 87 clock gates (3,363 and 18 in each partition, 1,795 and
-15 in the top).
+The worst setup to a scan enable is lane[0].u_lane.psum_q[15] in the partition, u_cfg.out_scale[0] in the top and
+u_part2/lane[0].u_lane.psum_q[15] in flat timing; the worst hold is lane[0].u_lane.bank[0].buffer[2][12] in the
+partition and u_combine.low_i[33] in the top and in flat timing, all at the flip-flops' SCE pins. The 0.000 ns
+figures are lockup latches, which borrow. The strip's loads are 15,247 scan flip-flops and 87 clock gates (3,363 and
+18 in each partition, 1,795 and 15 in the top).
 
 Once scan_en is timed in shift, sign-off's electrical check of the partition sees its port net (release21 at
 4b05069)::
@@ -121,16 +142,58 @@ Against release 2.0 the top's sign-off figures hardly move (scan21, ``--only sla
 (+0.111 in release 2.0), hold +0.088 ns (+0.088), and the top's own power 20.544 mW (20.521). Flat hold at the
 partitions' pins at the fast corner is +0.102 ns, u_part3/rem_data[23] (+0.035 in release 2.0).
 
+On release 2.1's layouts (release21c) the partition's figures are release 2.0's: func setup +0.158 ns, hold +0.102
+ns at the fast corner, and 23.25 mW. The top's func setup is +0.035 ns (cfg_data[30] to u_cfg.response_data[19]),
+hold +0.101 ns, and the strip's power 112.81 mW (113.53 in release 2.0). In shift the partition's worst setup is
++8.625 ns and hold +0.053 ns; the top's worst setup is 0.000 ns at the lockup latches, from scan_en through the
+partitions' gated scan outputs, and hold +0.101 ns. Flat timing at the partitions' ports is non-negative at all
+13,472 figures, worst setup +0.040 ns (u_part3/rst_n) and worst hold +0.082 ns (u_part1/rem_data[139], fast).
+
 The strip's extra DRC rules
 ---------------------------
 
-top-extra-8 ran on release 2.0's strip, alone with the flows of scan21 beside it, with ``-j 6``. After 1 h 36 min
-its four largest decks (extra0, extra1, extra2, extra4) still ran, each on a full core and up to 13 GB, and none had
-written a result. It was ended then, so that release 2.1's strip could have the machine, and gives no verdict.
+Verdicts of the kit's extra rules. The strip's runs use ``--only drc`` on a copy of the top's configuration with
+``extra_rules = true``, with ``-j 6`` (``-j 4`` on release 2.0's strip). The partition's runs use its own
+configuration, since a partition run includes the extra rules:
 
-The off-grid Metal1 pin markers that top-extra-7 had written were located in the strip's GDS of release 2.0 with
-KLayout, by the same 5 nm grid that the rule uses. Every off-grid Metal1 pin vertex lies in one cell of the kit's
-SRAM layouts, RM_IHPSG13_1P_BLDRV, and none in the top's own cells, wires or pins:
+================ ================================ ========================================================
+run              layout                           verdict
+================ ================================ ========================================================
+part-decks-21    partition of release 2.1         drc PASS, 3 of 3 items, no marker in any deck; lvs PASS
+top-extra-11     strip of release 2.1             drc PASS, 3 of 3 items, no marker in any deck, 50 min
+release21c       both levels of release 2.1       drc PASS at both levels, no marker in any deck; strip
+                                                  47 min
+part-decks-20    partition of release 2.0         drc PASS, 3 of 3 items, no marker in any deck; lvs PASS
+top-extra-12     strip of release 2.0             drc PASS, 3 of 3 items, 48 min; one M4.d marker inside
+                                                  u_part1, not counted
+================ ================================ ========================================================
+
+top-extra-12's one marker, M4.d (Metal4 minimum area), is the polygon (1631.46, 167.645) to (1631.66, 168.355),
+inside u_part1 at 0.49 um above its south edge: a piece of the partition's Metal4 cut off at the black box's edge, as in
+top-extra-1 of release 1.0. The drc check does not count a marker inside a black box, and the partition's own run of
+the same rules on the same GDS (part-decks-20) passes M4.d. The top's own shapes hold no marker in any of these runs,
+so no step of the flow had to change for them.
+
+**Why the earlier runs did not finish.** top-extra-8 ran on release 2.0's strip beside the flows of scan21. After
+1 h 36 min its four largest decks (extra0, extra1, extra2, extra4) still ran, each on a full core and up to 13 GB, and
+none had written a result; it was ended so that release 2.1's strip could have the machine. top-extra-9 ran on
+scan21's strip and was ended at landing after 3 h 40 min: extra1, extra2, extra4, front and wells had written no
+marker, back had written 12,288 metal1_pin_Offgrid markers, and extra0, extra3 and extra5 had not finished.
+top-extra-10, the first run on release 2.1's strip, was ended after 6 minutes once the cause below was seen.
+
+All three ran in build folders that held no run of the partition. The drc check takes a macro of the project's own
+as a black box where it finds an earlier run in which drc and lvs passed on the same GDS file; without one it
+streams the macro whole into the copy that its decks read. top-extra-9's copy (170 MB) held mrc_part with 396,913
+instances and, inside it, the kit's 256x48 SRAMs with their cell RM_IHPSG13_1P_BLDRV; top-extra-11's (126 MB) holds
+neither, and mrc_part's place is judged by part-decks-21. The flat decks then checked four partitions beside the
+band, and extra0 ran for hours. Releases 1.0 to 1.3 had run the extra rules after the partition's run, in 24 to 69
+minutes (runs record "Full sign-off runs"). ``make signoff`` now runs them on the strip after the partition's run
+has passed (target signoff-extra-top), so that order is part of the flow.
+
+**Where the off-grid markers lay.** The off-grid Metal1 pin markers of top-extra-7 and top-extra-9 were located in
+the strip's GDS of release 2.0 with KLayout, by the same 5 nm grid that the rule uses. Every off-grid Metal1 pin
+vertex lies in one cell of the kit's SRAM layouts, RM_IHPSG13_1P_BLDRV, and none in the top's own cells, wires or
+pins:
 
 ================================== ====================================== ====================
 place                              cell                                   off-grid vertices
@@ -140,16 +203,11 @@ the top's own SRAMs                2 RM_IHPSG13_1P_256x16_c2_bm_bist      512 (2
 the top's standard cells and wires none                                   0
 ================================== ====================================== ====================
 
-The 12,288 markers of top-extra-7 equal the count inside the partitions. The drc check holds the GDS to the
-database first and writes the copy that its decks read. In the strip's copy the top's own SRAMs are left out, as the
-kit's black boxes, but each partition is kept whole with the kit's SRAMs inside it, so the strip's decks check the
-layouts of 16 SRAMs. In the partition's own run (release21) the copy holds no SRAM, 0 off-grid Metal1 pin vertices,
-and every deck of the extra rules wrote no marker, metal1_pin_Offgrid included. The markers therefore lie in the
-kit's SRAM layout inside the partitions, which the strip's check leaves to the partition's own run.
-
-top-extra-9 ran on scan21's strip with ``-j 6``, beside the other runs of this record. It was ended at landing after
-3 h 40 min. extra1, extra2, extra4, front and wells had written no marker, and extra0, extra3, extra5 and back had not
-finished. It gives no verdict, and the strip of release 2.1 was not run under the extra rules.
+The 12,288 markers equal the count inside the partitions. The top's own SRAMs are the kit's black boxes in every
+copy, and the partition's own runs of the same rules on the same GDS (part-decks-20 and part-decks-21) take the
+kit's SRAMs inside it as black boxes too and write no marker, metal1_pin_Offgrid included. The markers therefore lie
+in the kit's SRAM layout, which sign-off leaves to the kit at every level, and only a strip run that streams the
+partitions whole reaches them.
 
 Hand-off views
 --------------
@@ -170,6 +228,9 @@ mrc_part       fast               +0.0045 (refi_data[21] setup) unchanged
 ============== ================== ============================= =============================
 
 On scan21's layouts (liberty21) every hand-off check passes, with the same largest differences within 0.0001 ns.
+On release 2.1's layouts (release21c) every hand-off check passes too, with largest differences +0.0107 ns for the
+strip at the slow corner (rem_ready[3] max), +0.0047 ns at the fast corner (cfg_data[11] setup), and the
+partition's +0.0060 and +0.0045 ns as before.
 The check now compares the model with flat timing of the same netlists and parasitics, so it tests the model's
 writing and the derate scaling, not how the strip's model is built from the partition's. The remaining +0.0106 ns
 on rem_ready stays with the derates set to 1.0 (+0.0095 ns), so it is a difference between the model's arc and flat
@@ -236,9 +297,29 @@ Clean checkout and CI
 
 release21 (``make signoff`` in a clean checkout of 4b05069, 55 minutes) rebuilt the working copy's DEFs at both
 levels and gave SIGNOFF FAIL for the partition (electrical, port_buffers on scan_en, and record) and SIGNOFF FAIL for
-the top (levels, which reads the partition's verdict, and record), its mutants check open on its row. Every other
-check of both levels passed, and every own check and failing input passed. The partition's ECO round now mends
-scan_en's port net. Both levels were built again with it in the working copy at landing (partition b4a67ac018ff, top
-9be53ac77b0e), and neither sign-off nor the own checks judged those layouts in this session.
+the top (levels, which reads the partition's verdict, and record), its mutants check open on its row. The partition's
+ECO round now mends scan_en's port net (77cb31e).
 
-ci14 passed 42 of 42 steps in 792 s at 4b05069.
+release21b, a clean checkout of e54763d, built the partition b4a67ac018ff and the top 9be53ac77b0e and gave SIGNOFF
+PASS for the partition with 30 checks and SIGNOFF FAIL for the top on record alone, its mutants check open::
+
+    FAIL  record       15 of 16 items passed
+          fail power_mw: 112.81, recorded as 19.799 (within 0.396)
+
+rec21-top had recorded the top's own 19.80 mW: it ran beside rec21-part and ended first, so it found no run of the
+partition whose power it could count. rec21-top-power recorded 112.81 mW beside release21b's partition run
+(ba141d8). Every own check and every failing input of release21b passed, and ``make handoff`` passed.
+
+release21c, a clean checkout of 268ff02, built the same two DEFs, and its figures equal release21b's in every
+sign-off item but the recorded power::
+
+    SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+Its run of the kit's extra rules on the strip (target signoff-extra-top, 47 minutes) gave drc PASS, 3 of 3 items,
+with no marker in any deck, and the partition's sign-off run passed them too. Every own check passed, each failing
+input failed as named, and ``make scan-enable`` wrote the same table as in release21b. ``make handoff`` passed every
+check, with the largest Liberty differences given in section Hand-off views. ``make signoff`` took 104 minutes,
+the extra rules included.
+
+ci14 passed 42 of 42 steps in 792 s at 4b05069, and ci15 42 of 42 in 911 s at 268ff02.

@@ -169,7 +169,12 @@ top   scan21-a       14,072  5172.96 sign-off     +0.034 0       0.334 / 0.085  
 top   scan21-b       14,072  5172.96 sign-off     -0.239 -0.356  n/r                   n/r      n/r n/r
 top   scan21-c       14,072  5172.96 sign-off     -0.078 -0.368  0.085 (worst)         n/r      n/r n/r
 top   scan21         14,072  5172.96 sign-off     +0.108 0       0.281 / 0.088         0        n/r n/r
+part  release21c     21,959  1270.56 sign-off     +0.158 0       0.304 / 0.053 (worst) 654      0   447,132
+top   release21c     14,087  5172.96 sign-off     +0.035 0       0.299 / 0.101 (worst) 0        0   305,287
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
+
+The release21c rows give sign-off's figures synth_cells and cell_area_um2 for the netlist and the cell area. The
+flow's reports gave those columns in the earlier rows, and the two were not compared for the top.
 
 Release layouts
 ---------------
@@ -371,7 +376,10 @@ Release 2.1 tape-out readiness       scan-enable-20, scan21-a to scan21-c,
                                      scan21, liberty-20, liberty21, mut21-top,
                                      mut13-top, top-extra-8, top-extra-9,
                                      lat-probe, release21, ci14, scan21-port,
-                                     rec21-part, rec21-top
+                                     rec21-part, rec21-top, top-extra-10 to
+                                     top-extra-12, part-decks-20,
+                                     part-decks-21, release21b,
+                                     rec21-top-power, ci15, release21c
 ==================================== ==========================================
 
 Later runs

@@ -66,6 +66,28 @@ top-extra-7         so20-top (2.0), same    not finished at landing: after 2 h 5
                                             front deck found no marker, the back deck wrote
                                             12,288 metal1_pin_Offgrid markers that the check
                                             had not judged yet, and one extra deck ran on
+top-extra-8         so20-top (2.0), same    ended after 1 h 36 min with no deck finished     n/a
+                    DEF as release20, no
+                    partition run in its
+                    build
+top-extra-9         scan21's strip, no      ended at landing after 3 h 40 min with three     n/a
+                    partition run in its    extra decks unfinished; the partitions were
+                    build                   streamed whole, kit SRAMs inside
+top-extra-10        release 2.1's strip, no ended after 6 min, once the missing partition    n/a
+                    partition run in its    run was seen to be the cause
+                    build
+top-extra-11        release 2.1's strip     drc PASS, 3 of 3 items, no marker                50 min
+                    (9be53ac77b0e), beside
+                    part-decks-21
+top-extra-12        release 2.0's strip     drc PASS, 3 of 3 items; one M4.d marker inside   48 min
+                    (c3e61c34fba0), rebuilt u_part1, not counted
+                    at fd844f9, beside
+                    part-decks-20
+release21c          release 2.1's strip in  drc PASS, 3 of 3 items, no marker                47 min
+                    a clean checkout of
+                    268ff02 (target
+                    signoff-extra-top of
+                    make signoff)
 =================== ======================= ================================================ =====================
 
 The partitions are black boxes there, passed by their own run. In top-extra-1 the maximal deck's copy of the
@@ -73,6 +95,15 @@ layout, cut at the partitions' edges, held two pieces of Metal4 below the minimu
 vias near its south edge were cut off. The partition's own GDS holds those polygons whole (0.145 um2, over the
 0.144 um2 of the rule), the partition's run with the extra rules passes them, and the drc check does not count
 markers inside a black box. In top-extra-2 no deck wrote any marker.
+
+The strip's check takes a partition as a black box only where it finds an earlier run of the partition in which
+drc and lvs passed on the same GDS file. top-extra-7 to top-extra-10 ran in build folders with no such run, so their
+decks checked the four partitions whole, the kit's SRAMs inside them included, ran for hours, and reached the kit's
+off-grid Metal1 pins in RM_IHPSG13_1P_BLDRV. top-extra-11 and top-extra-12 ran beside the partition runs
+part-decks-21 and part-decks-20 (``--only drc,lvs``, both passed with the extra rules), and ``make signoff`` now
+runs the extra rules on the strip after the partition's sign-off run (runs record "Release 2.1 tape-out
+readiness"). top-extra-12's M4.d marker lies inside u_part1, 0.49 um above its south edge, where the black box cuts
+a piece of the partition's Metal4, as in top-extra-1.
 
 Runs of commit 8b06cf2
 ----------------------
@@ -196,4 +227,16 @@ power recovery").
 
 top-extra-7 judged the strip of release 2.0 with the kit's extra rules and had not ended when release 2.0 landed,
 so it gives no verdict. Whether its back deck's off-grid Metal1 pin markers lie inside the partitions, whose
-markers the drc check leaves to their own run, or in the top's own cells was not determined.
+markers the drc check leaves to their own run, or in the top's own cells was not determined then. They lie in the
+kit's SRAM layout inside the partitions, and top-extra-12 passed release 2.0's strip beside the partition's run
+(section Extra rules at the top).
+
+Release 2.1
+-----------
+
+The layouts of release 2.1 were judged in full in a clean checkout of 268ff02 beside the locked limits (run
+release21c), after a clean checkout of e54763d (run release21b) that built the same DEFs, partition b4a67ac018ff and
+top 9be53ac77b0e. release21c gave SIGNOFF PASS for the partition with 30 checks and SIGNOFF OPEN for the strip with 30
+checks, its mutants check open on its pending row, and its run of the kit's extra rules on the strip passed, 3 of 3 items, with no marker. release21b
+failed the strip's record check alone on a power figure that the recording run had taken without the partition's
+run; the record was made again (rec21-top-power) before release21c (runs record "Release 2.1 tape-out readiness").
