@@ -322,4 +322,8 @@ input failed as named, and ``make scan-enable`` wrote the same table as in relea
 check, with the largest Liberty differences given in section Hand-off views. ``make signoff`` took 104 minutes,
 the extra rules included.
 
+The outlines and pins did not move. The DIEAREA lines and the PINS sections of release21c's two DEFs equal those of
+release 2.0's DEFs, rebuilt at fd844f9 with the SHA-256 of run release20's, compared by the SHA-256 of each PINS
+section as ``awk '/^PINS /,/^END PINS/'`` cuts it (partition 1e6e09de274c, strip d77023844b0a).
+
 ci14 passed 42 of 42 steps in 792 s at 4b05069, and ci15 42 of 42 in 911 s at 268ff02.
