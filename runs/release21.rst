@@ -188,7 +188,8 @@ instances and, inside it, the kit's 256x48 SRAMs with their cell RM_IHPSG13_1P_B
 neither, and mrc_part's place is judged by part-decks-21. The flat decks then checked four partitions beside the
 band, and extra0 ran for hours. Releases 1.0 to 1.3 had run the extra rules after the partition's run, in 24 to 69
 minutes (runs record "Full sign-off runs"). ``make signoff`` now runs them on the strip after the partition's run
-has passed (target signoff-extra-top), so that order is part of the flow.
+has passed (target signoff-extra-top), so that order is part of the flow. The target stops before the check where
+build/signoff holds no passing run of the partition, as it did when run in the working copy, which had none.
 
 **Where the off-grid markers lay.** The off-grid Metal1 pin markers of top-extra-7 and top-extra-9 were located in
 the strip's GDS of release 2.0 with KLayout, by the same 5 nm grid that the rule uses. Every off-grid Metal1 pin
