@@ -51,6 +51,7 @@ release21b       ``make signoff`` and ``make handoff`` in a clean checkout of e5
 rec21-top-power  ``signoff run --record --only power`` of the top in release21b's checkout, beside the
                  partition's full run
 ci15             CI from a fresh clone of 268ff02 with an empty HOME
+ci16             the same at 57fff17, after the documents of release 2.1
 release21c       ``make signoff``, which now includes the kit's extra rules on the strip, and ``make
                  handoff`` in a clean checkout of 268ff02 beside the locked limits
 ================ ==========================================================================================
@@ -327,4 +328,5 @@ The outlines and pins did not move. The DIEAREA lines and the PINS sections of r
 release 2.0's DEFs, rebuilt at fd844f9 with the SHA-256 of run release20's, compared by the SHA-256 of each PINS
 section as ``awk '/^PINS /,/^END PINS/'`` cuts it (partition 1e6e09de274c, strip d77023844b0a).
 
-ci14 passed 42 of 42 steps in 792 s at 4b05069, and ci15 42 of 42 in 911 s at 268ff02.
+ci14 passed 42 of 42 steps in 792 s at 4b05069, ci15 42 of 42 in 911 s at 268ff02, and ci16 42 of 42 in 632 s at
+57fff17, after the documents.

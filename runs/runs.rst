@@ -379,7 +379,7 @@ Release 2.1 tape-out readiness       scan-enable-20, scan21-a to scan21-c,
                                      rec21-part, rec21-top, top-extra-10 to
                                      top-extra-12, part-decks-20,
                                      part-decks-21, release21b,
-                                     rec21-top-power, ci15, release21c
+                                     rec21-top-power, ci15, ci16, release21c
 ==================================== ==========================================
 
 Later runs

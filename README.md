@@ -90,7 +90,8 @@ In a clean checkout of 268ff02 beside the locked limits (run release21c) sign-of
 The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items`
 with no marker, and the partition's sign-off run passed them too. `make signoff` took 104 minutes.
 Every own check passed there, and each failing input failed as named; `make handoff` passed every check. CI from a
-fresh clone with an empty HOME passed 42 of 42 steps in 911 s (15.2 minutes) at 268ff02 (run ci15). The runs record
+fresh clone with an empty HOME passed 42 of 42 steps in 911 s (15.2 minutes) at 268ff02 (run ci15), and in 632 s
+at 57fff17, whose documents follow the release (run ci16). The runs record
 "Release 2.1 tape-out readiness" gives every 2.1 figure with its run.
 
 Closed in release 2.1:
