@@ -109,8 +109,8 @@ buffered elements are discarded and it no longer limits reading. Counting the cy
 REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle
 2 or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds
 the remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as
-for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b is the RB over
-all carriers that holds the RE at which the disable takes effect, the REs of RB b after it may still be normalized
+for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b of each carrier is
+the RB of that carrier's last RE read up to and including the RE at which the disable takes effect, the REs of RB b after it may still be normalized
 with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last) is
 the first RE whose combined sum and power both leave the remote out.
 
@@ -143,8 +143,8 @@ from the sector, its STATUS bit
 REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
-symbol and the rejoin are combined without the dropped remotes. A dropped remote still counts as joined, for the
-combining and as a reference remote, in the REs that it holds ahead of its misplaced element. After a misplaced start of symbol in the leading remote,
+symbol and the rejoin are combined without the dropped remotes. As a reference remote, a dropped remote still counts as
+joined in every RE that it holds ahead of its misplaced element. For the combining, the rules of a drop below apply. After a misplaced start of symbol in the leading remote,
 the REs up to the end of that symbol and those of RB 0 of the next symbol may be combined with the weights of other
 RBs, and the RE at which it stands may carry sos.
 
@@ -165,8 +165,8 @@ skew of 128 elements reaches 130 unread elements about 8 cycles into the hold, a
 combiner has read past that point again. The FFT block therefore sees rem_ready low for about the length of the hold
 less 8 cycles on its leading remotes. Its elements wait under the valid/ready rules, so none is lost, and the
 combiner catches up afterwards at up to one RE every four cycles. A join is not missed: an armed remote keeps its
-first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b of a symbol,
-where RB b is the RB, over all carriers, that holds the RE at which the drop falls:
+first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b, where RB b of
+each carrier is the RB of that carrier's last RE read up to and including the RE at which the drop falls:
 
 * every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
   combined with the remote's element, weight and weight power;

@@ -354,7 +354,7 @@ passes, from registers of the same unit.
 Reset
 -----
 
-rst_n is asserted asynchronously and released through mrc_reset_sync near the west edge. The synchronized reset is
+rst_n is asserted asynchronously and released through mrc_reset_sync, which is placed at the centre of the band. The synchronized reset is
 distributed along the band to the top's registers and to the rst_n pins of the four partitions, which use it
 directly. Its release is timed as recovery and removal at both corners, and all registers of both levels leave
 reset on the same edge. A reset resets the whole design, because there is one clock domain. Control registers
@@ -369,8 +369,8 @@ Scan
 ----
 
 The design is full scan. Mux-D scan flip-flops replace the flip-flops after the floorplan, and the chains are
-stitched in placement order. Chain k runs from scan_in[k] on the west edge through P0, P1, the top, P2 and P3 and
-returns along the band to scan_out[k] on the west edge. Each segment ends in a lockup latch, so that the hand-over
+stitched in placement order. Chain k runs from scan_in[k] on the west edge through P0, P1, P2 and P3 and then
+through the top's segment, which returns along the band to scan_out[k] on the west edge. Each segment ends in a lockup latch, so that the hand-over
 between two clock trees is safe against hold whatever their skew. The segments of one level are balanced to within
 one register. In the RTL the partition's scan_out is tied low and its scan_in is unread until the chains are
 inserted.

@@ -65,7 +65,7 @@ input_ns = [0.1, 2.1]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# reset, from the synchronizer near the west edge through the partition's reset tree
+# reset, from the synchronizer at the centre of the band through the partition's reset tree
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
