@@ -313,9 +313,13 @@ for an address that is not in the map).
 Registers
 ---------
 
-Settings marked "symbol" take effect at the first start of symbol that the combiner reads at least 8 cycles after
-the write is accepted. All parts of the design switch on that same RE. Settings marked "at once" take effect within
-4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply. Reset values are
+Counting the cycle in which the data word of a write is accepted as cycle 0, settings marked "symbol" take effect at
+the first start of symbol whose align_go is issued in cycle 9 or later. All parts of the design switch on that same RE.
+A write of a "symbol" setting whose data word is accepted two or more cycles before the align_go at which an earlier
+write of the same setting would apply replaces that write, which then never applies, and the count starts again from
+the later write. Settings marked "at once" take effect within
+4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply, and bits outside the
+fields of the table read as 0. Reset values are
 in the last column.
 
 ========= ================= ====== ======== ==================================================================== =====
