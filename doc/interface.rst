@@ -104,6 +104,11 @@ joiner instead of pairing different subframes. A remote that is enabled and neve
 next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
 REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
+A remote whose misplaced element follows the start of symbol 0 of an armed join takes no part in that join, and joins
+at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the RE's
+align_go is issued in cycle 4, counted as for a drop below, or another remote waits to join. Otherwise the remote joins
+at the next armed join.
+
 A remote that is disabled leaves the sector at once, and its weight power is taken back as after a drop. Its
 buffered elements are discarded and it no longer limits reading. Counting the cycle in which the data word of the
 REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle
@@ -148,8 +153,9 @@ joined in every RE that it holds ahead of its misplaced element. For the combini
 the REs up to the end of that symbol and those of RB 0 of the next symbol may be combined with the weights of other
 RBs, and the RE at which it stands may carry sos.
 
-A drop falls at the RE that the combiner reads next after the dropped remote delivers its misplaced element (or, for
-a remote dropped when a joiner defines the RE, after the join). The weights of an RB and their power are read while
+Counting the cycle in which the misplaced element is accepted as cycle 0, a drop falls at the first RE whose
+align_go is issued in cycle 1 or later (or, for a remote dropped when a joiner defines the RE, at the first RE read
+after the join). The weights of an RB and their power are read while
 the combiner reads the RB before it, and for RB 0 while it reads the last RB of the previous symbol (see Channel
 estimation), so at a drop the power of the next RB may already hold the dropped remote's weight. The partition
 therefore takes the dropped remote's weight power back from that RB, and while it does so the combiner issues no
