@@ -255,15 +255,20 @@ the weight is::
 
     w_r[c, b] = sat12((H + h) >> WEIGHT_SHIFT), with h = 2^(WEIGHT_SHIFT-1) for WEIGHT_SHIFT > 0, else 0
 
-for I and Q separately, with sat12 limiting to -2048 and 2047, and written to the remote's weight store. A remote
-that is not joined gets no weight written. If the reference remote is not joined for any RE of the RB, no weight
-of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the carrier is set.
+for I and Q separately, with sat12 limiting to -2048 and 2047, and written to the remote's weight store. The weights
+of an RB are written when its estimate is rounded, some cycles after the RB's last RE is read, for the remotes joined
+then, so a remote that leaves before that gets no weight of that RB. If the reference remote is not joined for one or
+more REs of the RB, no weight of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the carrier is
+set. A skipped RB 0 sets no valid bit.
 
 Weights written during a reference symbol are used from the next symbol on. Each remote has a valid bit for each
 carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
 of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the remote
 left the sector after that write. While it is
-clear, the weight and its power are taken as 0. The weights of an RB, gated by the valid bits and by whether each
+clear, the weight and its power are taken as 0. The valid bit covers every RB of the carrier, so after RB_COUNT
+grows, a remote's RBs that no reference symbol has estimated since its bit was set are combined with the weights that
+the store holds (from an earlier estimate, or unknown after power-up) until the next reference symbol.
+The weights of an RB, gated by the valid bits and by whether each
 remote is joined, and the sum of their powers are read while the combiner reads the RB before it, and for RB 0 while it
 reads the last RB of the previous symbol. A drop after that read takes the remote's weight and its power back from that
 RB before the RB starts (see Joining the sector).
@@ -274,7 +279,7 @@ Latency
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure
 (out_ready high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition
-delivered the RE at an earlier edge. It is 14 edges when the lane is free and no other joined remote of that partition
+delivered the RE at an earlier edge. It is 13 or 14 edges when the lane is free and no other joined remote of that partition
 delivered the RE earlier, which is the case when the latest remote is alone in its partition or delivers the RE at the
 same edge as another remote of it. At a join the top waits for align_ready, which is registered at the edge that
 accepts a joining remote's first kept element, so the RE at the join point takes 13 edges when its latest remote is one
@@ -438,7 +443,8 @@ pcfg_skipped        out   4          one-cycle pulse when an estimate of a carri
 =================== ===== ========== ================================================================================
 
 pcfg_carrier_en, pcfg_rb_count, pcfg_ref_sel and pcfg_weight_shift are loaded into the partition's working copy
-by align_commit. pcfg_remote_en acts at once.
+by align_commit. pcfg_remote_en acts at once, and a remote's pcfg_joined bit falls at the third edge after its
+pcfg_remote_en bit falls.
 
 Partition timing
 ----------------
