@@ -104,13 +104,18 @@ joiner instead of pairing different subframes. A remote that is enabled and neve
 next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
 REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
+A remote whose misplaced element follows the start of symbol 0 of an armed join takes no part in that join, and joins
+at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the RE's
+align_go is issued in cycle 4, counted as for a drop below, or another remote waits to join. Otherwise the remote joins
+at the next armed join.
+
 A remote that is disabled leaves the sector at once, and its weight power is taken back as after a drop. Its
 buffered elements are discarded and it no longer limits reading. Counting the cycle in which the data word of the
 REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle
 2 or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds
 the remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as
-for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b is the RB over
-all carriers that holds the RE at which the disable takes effect, the REs of RB b after it may still be normalized
+for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b of each carrier is
+the RB of that carrier's last RE read up to and including the RE at which the disable takes effect, the REs of RB b after it may still be normalized
 with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last) is
 the first RE whose combined sum and power both leave the remote out.
 
@@ -143,13 +148,14 @@ from the sector, its STATUS bit
 REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
 Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
 remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
-symbol and the rejoin are combined without the dropped remotes. A dropped remote still counts as joined, for the
-combining and as a reference remote, in the REs that it holds ahead of its misplaced element. After a misplaced start of symbol in the leading remote,
+symbol and the rejoin are combined without the dropped remotes. As a reference remote, a dropped remote still counts as
+joined in every RE that it holds ahead of its misplaced element. For the combining, the rules of a drop below apply. After a misplaced start of symbol in the leading remote,
 the REs up to the end of that symbol and those of RB 0 of the next symbol may be combined with the weights of other
 RBs, and the RE at which it stands may carry sos.
 
-A drop falls at the RE that the combiner reads next after the dropped remote delivers its misplaced element (or, for
-a remote dropped when a joiner defines the RE, after the join). The weights of an RB and their power are read while
+Counting the cycle in which the misplaced element is accepted as cycle 0, a drop falls at the first RE whose
+align_go is issued in cycle 1 or later (or, for a remote dropped when a joiner defines the RE, at the first RE read
+after the join). The weights of an RB and their power are read while
 the combiner reads the RB before it, and for RB 0 while it reads the last RB of the previous symbol (see Channel
 estimation), so at a drop the power of the next RB may already hold the dropped remote's weight. The partition
 therefore takes the dropped remote's weight power back from that RB, and while it does so the combiner issues no
@@ -165,8 +171,8 @@ skew of 128 elements reaches 130 unread elements about 8 cycles into the hold, a
 combiner has read past that point again. The FFT block therefore sees rem_ready low for about the length of the hold
 less 8 cycles on its leading remotes. Its elements wait under the valid/ready rules, so none is lost, and the
 combiner catches up afterwards at up to one RE every four cycles. A join is not missed: an armed remote keeps its
-first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b of a symbol,
-where RB b is the RB, over all carriers, that holds the RE at which the drop falls:
+first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b, where RB b of
+each carrier is the RB of that carrier's last RE read up to and including the RE at which the drop falls:
 
 * every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
   combined with the remote's element, weight and weight power;
@@ -249,15 +255,20 @@ the weight is::
 
     w_r[c, b] = sat12((H + h) >> WEIGHT_SHIFT), with h = 2^(WEIGHT_SHIFT-1) for WEIGHT_SHIFT > 0, else 0
 
-for I and Q separately, with sat12 limiting to -2048 and 2047, and written to the remote's weight store. A remote
-that is not joined gets no weight written. If the reference remote is not joined for any RE of the RB, no weight
-of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the carrier is set.
+for I and Q separately, with sat12 limiting to -2048 and 2047, and written to the remote's weight store. The weights
+of an RB are written when its estimate is rounded, some cycles after the RB's last RE is read, for the remotes joined
+then, so a remote that leaves before that gets no weight of that RB. If the reference remote is not joined for one or
+more REs of the RB, no weight of that carrier and RB is written, and the STATUS bit ESTIMATE_SKIPPED of the carrier is
+set. A skipped RB 0 sets no valid bit.
 
 Weights written during a reference symbol are used from the next symbol on. Each remote has a valid bit for each
 carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
 of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the remote
 left the sector after that write. While it is
-clear, the weight and its power are taken as 0. The weights of an RB, gated by the valid bits and by whether each
+clear, the weight and its power are taken as 0. The valid bit covers every RB of the carrier, so after RB_COUNT
+grows, a remote's RBs that no reference symbol has estimated since its bit was set are combined with the weights that
+the store holds (from an earlier estimate, or unknown after power-up) until the next reference symbol.
+The weights of an RB, gated by the valid bits and by whether each
 remote is joined, and the sum of their powers are read while the combiner reads the RB before it, and for RB 0 while it
 reads the last RB of the previous symbol. A drop after that read takes the remote's weight and its power back from that
 RB before the RB starts (see Joining the sector).
@@ -268,7 +279,7 @@ Latency
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure
 (out_ready high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition
-delivered the RE at an earlier edge. It is 14 edges when the lane is free and no other joined remote of that partition
+delivered the RE at an earlier edge. It is 13 or 14 edges when the lane is free and no other joined remote of that partition
 delivered the RE earlier, which is the case when the latest remote is alone in its partition or delivers the RE at the
 same edge as another remote of it. At a join the top waits for align_ready, which is registered at the edge that
 accepts a joining remote's first kept element, so the RE at the join point takes 13 edges when its latest remote is one
@@ -313,9 +324,13 @@ for an address that is not in the map).
 Registers
 ---------
 
-Settings marked "symbol" take effect at the first start of symbol that the combiner reads at least 8 cycles after
-the write is accepted. All parts of the design switch on that same RE. Settings marked "at once" take effect within
-4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply. Reset values are
+Counting the cycle in which the data word of a write is accepted as cycle 0, settings marked "symbol" take effect at
+the first start of symbol whose align_go is issued in cycle 9 or later. All parts of the design switch on that same RE.
+A write of a "symbol" setting whose data word is accepted two or more cycles before the align_go at which an earlier
+write of the same setting would apply replaces that write, which then never applies, and the count starts again from
+the later write. Settings marked "at once" take effect within
+4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply, and bits outside the
+fields of the table read as 0. Reset values are
 in the last column.
 
 ========= ================= ====== ======== ==================================================================== =====
@@ -428,7 +443,8 @@ pcfg_skipped        out   4          one-cycle pulse when an estimate of a carri
 =================== ===== ========== ================================================================================
 
 pcfg_carrier_en, pcfg_rb_count, pcfg_ref_sel and pcfg_weight_shift are loaded into the partition's working copy
-by align_commit. pcfg_remote_en acts at once.
+by align_commit. pcfg_remote_en acts at once, and a remote's pcfg_joined bit falls at the third edge after its
+pcfg_remote_en bit falls.
 
 Partition timing
 ----------------
