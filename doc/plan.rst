@@ -514,7 +514,7 @@ align_adv, active, pend, ready and head of P0 and P1         24
 align_go, align_join, align_arm, align_commit                4
 pcfg_* inputs of P0 and P1                                   64
 pcfg_* outputs of P0 and P1                                  24
-scan, from P1 to the top and from P3 back to the west edge   16
+scan, from P1 to P2 and back to the west edge                16
 clock, reset, scan_en and test_mode                          4
 total                                                        376
 ============================================================ =======
