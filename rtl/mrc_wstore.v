@@ -305,20 +305,19 @@ module mrc_wstore #(
   reg        fix_nonzero;
   reg        fix_done;
   reg        power_fix;
-  reg        reading_seen;
   reg  [3:0] fix_quiet;
 
   wire [3:0] disabled = remote_en_previous & ~remote_en & joined;
   wire fix_idle = !command_read && !issue_valid && !data_valid && !power_busy && !square_valid && !term_valid;
-  wire fix_start = !fix_active && fix_pending != 4'd0 && fix_quiet == 4'd15 && prefetch_request == {LANES{1'b0}} && fix_idle;
+  wire fix_start = !fix_active && fix_pending != 4'd0 && fix_quiet == 4'd15 && !reading && prefetch_request == {LANES{1'b0}} && fix_idle;
 
+  // A read in the cycle of the start counts as well, since the re of an align_go must pass the top's
+  // switch of gain and make its prefetch before a pass, which blocks prefetches.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading_seen <= 1'b0;
       fix_quiet <= 4'd0;
     end else begin
-      reading_seen <= reading;
-      if (reading_seen)
+      if (reading)
         fix_quiet <= 4'd0;
       else if (fix_quiet != 4'd15)
         fix_quiet <= fix_quiet + 4'd1;

@@ -49,19 +49,26 @@ run() {
   fi
 }
 
-# the three benches build side by side, one thread each
+# the first three benches build side by side, one thread each
 build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv" &
 build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 wait
 
-# the drop bench runs the real alignment unit, read control and reference broadcast around the partition
-build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv"
+# the drop bench runs the real alignment unit, read control and reference broadcast around the partition;
+# the take-back benches time the weight store's passes against a read at the start of a hold
+store="$rtl/mrc_wstore.v $rtl/mrc_clock_gate.v $rtl/mrc_sram_1p256x48.v $here/sg13g2_slgcp_1.v"
+build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv" &
+build takeback1 --top-module tb_takeback -GLANES=1 $models $store "$here/tb_takeback.sv" &
+build takeback2 --top-module tb_takeback -GLANES=2 $models $store "$here/tb_takeback.sv" &
+wait
 
 run wstore
 run part2
 run part1
 run drop1
+run takeback1
+run takeback2
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
