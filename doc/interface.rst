@@ -154,11 +154,15 @@ the combiner reads the RB before it, and for RB 0 while it reads the last RB of 
 estimation), so at a drop the power of the next RB may already hold the dropped remote's weight. The partition
 therefore takes the dropped remote's weight power back from that RB, and while it does so the combiner issues no
 read: the partition holds the remote's bit of pcfg_misaligned high until the power is taken back, and the top issues
-no align_go while any bit is high. A hold lasts until the partition has taken the power back from both carrier
-slots, 46 to 48 cycles for one remote, and holds of drops and disables close together add up. A second pass in
-the same partition adds about 25 cycles, so one partition can hold the combiner for about 121 cycles when its four
-remotes leave one after another, and events in other partitions that fall just before a hold ends can extend it by
-about 25 cycles each, to about 420 cycles for all 16 remotes at the worst spacing.
+no align_go while any bit is high. A hold lasts until the partition has taken the power back from every carrier
+slot. For one remote, pcfg_misaligned is high for 27 to 48 cycles with LANES = 1 and for 51 to 72 cycles with
+LANES = 2, counted from its first high cycle, which is cycle 2 of a disable and the cycle after the drop. The shortest
+hold is seen when no align_go was issued in the 20 cycles before that first cycle, the longest when an RE is read
+with align_go in it. With LANES = 1 the top therefore issues its next align_go after a disable in cycle 30 to 51 at
+the earliest. Holds of drops and disables close together add up. A second pass in the same partition adds about 25
+cycles, so one partition can hold the combiner for about 121 cycles when its four remotes leave one after another,
+and events in other partitions that fall just before a hold ends can extend it by about 25 cycles each, to about 420
+cycles for all 16 remotes at the worst spacing.
 
 While the reads are held, every remote keeps delivering. A remote that leads the slowest joined remote by the full
 skew of 128 elements reaches 130 unread elements about 8 cycles into the hold, and its rem_ready stays low until the
