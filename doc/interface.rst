@@ -345,7 +345,9 @@ by two register stages. Counting the first rising edge after rst_n rises as edge
 edge 2, so the first configuration word can be accepted at edge 3. rem_ready of the odd remotes can be high from the
 cycle after edge 3 and that of the even remotes from the cycle after edge 4, so the first elements can be accepted at
 edges 4 and 5. After release every register holds its reset value, the alignment buffers and
-the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared.
+the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared, and
+every RECIP entry keeps the value last written. The exception is a RECIP write whose data word was accepted but which
+has not reached the tables when reset is asserted. Its entry may keep the old value, so it must be written again.
 A remote enabled after reset joins as described above.
 
 Requests that meet

@@ -360,6 +360,16 @@ directly. Its release is timed as recovery and removal at both corners, and all 
 reset on the same edge. A reset resets the whole design, because there is one clock domain. Control registers
 have asynchronous reset, and datapath registers may have none.
 
+The assertion of reset is not timed, so it reaches the macros' controls between clock edges. lookup_valid in
+mrc_combine is therefore reset at the clock edge, because the reciprocal tables' select, write and address follow
+it. Cleared between edges, it would enable a RECIP write waiting behind a lookup while the address still moved from
+the looked-up entry. The synchronizer holds reset for the two edges after rst_n rises, and these clear it even
+when the clock stopped while rst_n was low. The configuration's request and write registers keep their
+asynchronous reset, since clearing them can only end a table access, never start a write. The weight store's
+controls come straight from registers, which reset can only clear. The write port of an alignment buffer follows
+asynchronously reset registers through logic, so a reset between edges can write any of its words. That is
+harmless, because the buffers are empty after release and every word is written before it is read.
+
 No port accepts a transfer while the logic behind it is in reset. rem_ready comes from the partition's registers,
 and cfg_ready and out_valid come from mrc_cfg and mrc_out_merge, and all three are held low by the same reset. The
 cycle at which the ports become ready, and the state after release, are given in *Konin-MRC interface*, section

@@ -365,11 +365,19 @@ module mrc_combine #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted_next <= {CARRIERS{1'b0}};
-      lookup_valid <= {LANES{1'b0}};
     end else begin
       for (c = 0; c < CARRIERS; c = c + 1) begin
         weighted_next[c] <= (weighted_next[c] && !switch_power[c]) || (power_hit[c] && power_weighted[c % LANES]);
       end
+    end
+  end
+
+  // The tables' select, write and address follow lookup_valid, so its reset is taken at an edge. Cleared
+  // between edges, it would raise a waiting RECIP write while the address still moved from the lookup's entry.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= {LANES{1'b0}};
+    end else begin
       lookup_valid <= power_valid;
     end
   end
