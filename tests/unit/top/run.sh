@@ -14,3 +14,11 @@ verilator --binary --timing -j 2 -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_G
   "$here/tb_align_ctrl.sv" "$here/tb_out_merge.sv" "$here/tb_cfg.sv" "$here/tb_combine.sv" \
   "$here/tb_units.sv" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 "$build/obj/tb_units" +verilator+seed+1
+
+# the reset test has a top of its own, so that the units above keep their random stimulus
+verilator --binary --timing -j 2 -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+  --assert -DFUNCTIONAL --top-module tb_recip_reset -Mdir "$build/obj_reset" -o tb_recip_reset \
+  "$repo/rtl/mrc_cfg.v" "$repo/rtl/mrc_combine.v" "$repo/rtl/mrc_sram_1p256x16.v" \
+  "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$here/tb_recip_reset.sv" > "$build/build_reset.log" 2>&1 || { cat "$build/build_reset.log"; exit 1; }
+"$build/obj_reset/tb_recip_reset"
