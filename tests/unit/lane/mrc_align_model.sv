@@ -4,6 +4,7 @@ module mrc_align #(
 ) (
   input                     clk,
   input                     rst_n,
+  input                     scan_en,
   input  [159:0]            rem_data,
   input  [3:0]              rem_valid,
   output [3:0]              rem_ready,

@@ -50,7 +50,8 @@ run() {
 }
 
 # the three benches build side by side, one thread each
-build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv" &
+build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$rtl/mrc_clock_gate.v" \
+  "$here/sg13g2_slgcp_1.v" "$here/tb_wstore.sv" &
 build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 wait
