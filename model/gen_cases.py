@@ -1052,8 +1052,29 @@ def reset():
     return case, 100000
 
 
+def reference():
+    # carrier 0 alone at full rate, so its REs are four cycles apart, with reference symbols 4 and 5 in a row
+    case = Case('reference', subframes(2, lambda subframe, symbol: 0x1, refs=(4, 5, 10)), 113,
+                refs=(3, 5, 10, 15))
+    case.random_delays(0, 20)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_FULL)
+
+    # Remote 3, the reference remote of carrier 0, leaves before symbol 4, so every RB of symbol 4 is
+    # skipped. Remote 7 is its reference from symbol 5 on, and RB 5 of symbol 5 keeps the weights of
+    # symbol 10 before it. At full rate the REs behind the disable's hold stay queued to the end of the run,
+    # so they are left untimed.
+    joined = without(ALL, 3)
+    case.disable_at(joined, case.sos(1, 2) + 30, ALL, before=12, room=6, untimed_to=len(case.stream))
+    case.write_at(m.ADDR_REF_REMOTE, (15 << 24) | (10 << 16) | (5 << 8) | 7, case.sos(1, 4) + 30, joined,
+                  room=30)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 6) + 30, joined)
+    return case, 40000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset]
+        config, reset, reference]
 
 
 if __name__ == '__main__':

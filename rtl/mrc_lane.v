@@ -324,13 +324,23 @@ module mrc_lane #(
   end
 
   // missing reference within the rb
+  // The flag of an rb is held from its last re, because the next rb of the slot can restart the flag before
+  // the estimate is rounded and its write or skip decided.
   reg [1:0] missing;
+  reg [1:0] missing_rb;
+
+  wire reference_checked = delay_valid[DELAY] && delay_remote[DELAY] == 2'd0;
+  wire missing_now = (!delay_first[DELAY] && missing[delay_slot[DELAY]]) || !reference_ok;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       missing <= 2'b00;
-    else if (delay_valid[DELAY] && delay_remote[DELAY] == 2'd0)
-      missing[delay_slot[DELAY]] <= (!delay_first[DELAY] && missing[delay_slot[DELAY]]) || !reference_ok;
+      missing_rb <= 2'b00;
+    end else if (reference_checked) begin
+      missing[delay_slot[DELAY]] <= missing_now;
+      if (delay_last[DELAY])
+        missing_rb[delay_slot[DELAY]] <= missing_now;
+    end
   end
 
   // estimation product x * conj(ref) from three multiplies:
@@ -448,7 +458,7 @@ module mrc_lane #(
       if (write_grant)
         write_pending[write_slot] <= 1'b0;
       if (round_done) begin
-        if (missing[round_slot])
+        if (missing_rb[round_slot])
           skipped[round_slot] <= 1'b1;
         else
           write_pending[round_slot] <= 1'b1;
