@@ -281,7 +281,7 @@ earlier element or read response is waiting in the output. This holds with out_v
 out_ready, and with out_valid and out_ready both high. An RE that finds earlier entries waiting is loaded after them.
 
 With LANES = 2, REs in the symbol after a change of CARRIER can take longer. The partitions pace rem_ready by the
-carrier order of their working copy, which takes the new CARRIER two edges after the align_go of the symbol's first RE,
+carrier order of their working copy, which takes the new CARRIER in the cycle of the align_go of the symbol's first RE,
 so the elements of that symbol accepted before then are paced by the previous order.
 
 Configuration stream

@@ -47,16 +47,39 @@ module mrc_part_cfg #(
   // working copy
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_en <= 4'd0;
       rb_count <= 7'd100;
       ref_sel <= 12'd0;
       weight_shift <= 5'd0;
     end else if (commit_land) begin
-      carrier_en <= carrier_en_land;
       rb_count <= rb_count_land;
       ref_sel <= ref_sel_land;
       weight_shift <= weight_shift_land;
     end
   end
+
+  // With two lanes the re after a commit can be read two cycles after it, and its tag is formed in the
+  // cycle of the commit, so the carrier order comes straight from the ports in that cycle.
+  generate
+    if (LANES == 1) begin : one_lane
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          carrier_en <= 4'd0;
+        else if (commit_land)
+          carrier_en <= carrier_en_land;
+      end
+    end else begin : two_lanes
+      reg [3:0] carrier_work;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          carrier_work <= 4'd0;
+        else if (align_commit)
+          carrier_work <= pcfg_carrier_en & CARRIER_MASK;
+      end
+
+      always @(*)
+        carrier_en = align_commit ? pcfg_carrier_en & CARRIER_MASK : carrier_work;
+    end
+  endgenerate
 
 endmodule

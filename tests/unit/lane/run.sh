@@ -56,13 +56,16 @@ build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v
 build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 wait
 
-# the drop bench runs the real alignment unit, read control and reference broadcast around the partition
-build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv"
+# the drop and lanes benches run the real alignment unit, read control and reference broadcast around the partition
+build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv" &
+build lanes2 --top-module tb_lanes -GLANES=2 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_lanes.sv" &
+wait
 
 run wstore
 run part2
 run part1
 run drop1
+run lanes2
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
