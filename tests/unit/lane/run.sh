@@ -50,15 +50,17 @@ run() {
 }
 
 # the first three benches build side by side, one thread each
-build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$here/tb_wstore.sv" &
+build wstore --top-module tb_wstore $models "$rtl/mrc_wstore.v" "$rtl/mrc_sram_1p256x48.v" "$rtl/mrc_clock_gate.v" \
+  "$here/sg13g2_slgcp_1.v" "$here/tb_wstore.sv" &
 build part2 --top-module tb_part -GLANES=2 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 build part1 --top-module tb_part -GLANES=1 $models $part "$here/sg13g2_slgcp_1.v" "$here/mrc_align_model.sv" "$here/tb_part.sv" &
 wait
 
-# the drop bench runs the real alignment unit, read control and reference broadcast around the partition;
+# the drop and lanes benches run the real alignment unit, read control and reference broadcast around the partition;
 # the take-back benches time the weight store's passes against a read at the start of a hold
 store="$rtl/mrc_wstore.v $rtl/mrc_clock_gate.v $rtl/mrc_sram_1p256x48.v $here/sg13g2_slgcp_1.v"
 build drop1 --top-module tb_drop -GLANES=1 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_drop.sv" &
+build lanes2 --top-module tb_lanes -GLANES=2 $models $buffers $part $align "$here/sg13g2_slgcp_1.v" "$here/tb_lanes.sv" &
 build takeback1 --top-module tb_takeback -GLANES=1 $models $store "$here/tb_takeback.sv" &
 build takeback2 --top-module tb_takeback -GLANES=2 $models $store "$here/tb_takeback.sv" &
 wait
@@ -69,6 +71,7 @@ run part1
 run drop1
 run takeback1
 run takeback2
+run lanes2
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
