@@ -108,6 +108,9 @@ module mrc_tb;
   string test_name;
   string folder;
   string cases;
+  string then_names;
+  string case_names[$];
+  int case_number;
   logic [31:0] params [0:15];
   logic [15:0] symbols [0:MAX_SYMBOLS-1];
   logic [31:0] samples [0:1023];
@@ -332,34 +335,19 @@ module mrc_tb;
     cfg_tail = cfg_tail + 1;
   endtask
 
-  // load
-  initial begin
+  // load a case and restart the design
+  task automatic start_case(input string name);
     int n;
     int symbol_start;
     logic [15:0] symbol_word;
     int rb;
-    errors = 0;
+    test_name = name;
+    folder = {cases, "/", name};
     cycle = 0;
-    clk = 1'b0;
-    rst_n = 1'b0;
     reset_left = 16;
     reset_asked = 0;
     reset_served = 0;
     reset_seen = 1'b0;
-    period_ns = 6.5104;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      $display("period_ns not given, using %0.4f", period_ns);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish(0);
-    end
-    // sign-off runs the bench from the project's root, where a patched copy keeps its cases elsewhere
-    if (!$value$plusargs("cases=%s", cases))
-      cases = "tests/cases";
-    folder = {cases, "/", test_name};
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("errors=%d", error_limit))
-      error_limit = 10;
     params[10] = 0;
     $readmemh({folder, "/params.mem"}, params);
     if (params[10] == 0) begin
@@ -462,14 +450,9 @@ module mrc_tb;
     loaded_once = 1'b0;
     reset_previous = 1'b0;
     latency_mode = 0;
-    latency_max = 0;
-    latency_min = 1000000;
-    free_count = 0;
-    first_count = 0;
     previous_index = -1;
     previous_load = 0;
     ready_low_cycle = 0;
-    latency_count = 0;
     for (int c = 0; c < 4; c++) begin
       carrier_count[c] = 0;
       throughput_counts[c] = 0;
@@ -499,6 +482,54 @@ module mrc_tb;
     push_word(32'd0, 1'b0, 1'b0);
     $display("test %s: %0d REs, %0d expected elements, %0d responses, %0d events, period %0.4f ns",
              test_name, stream_length, expected_count, response_count, event_count, period_ns);
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    clk = 1'b0;
+    rst_n = 1'b0;
+    reset_left = 16;
+    reset_asked = 0;
+    reset_served = 0;
+    reset_seen = 1'b0;
+    period_ns = 6.5104;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("period_ns not given, using %0.4f", period_ns);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish(0);
+    end
+    // sign-off runs the bench from the project's root, where a patched copy keeps its cases elsewhere
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    latency_max = 0;
+    latency_min = 1000000;
+    free_count = 0;
+    first_count = 0;
+    latency_count = 0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("errors=%d", error_limit))
+      error_limit = 10;
+
+    // a run may go on with further cases, each after a reset of its own
+    case_names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_names)) begin
+      string name;
+      name = "";
+      for (int k = 0; k < then_names.len(); k++) begin
+        if (then_names[k] == ",") begin
+          case_names.push_back(name);
+          name = "";
+        end else begin
+          name = {name, then_names.substr(k, k)};
+        end
+      end
+      if (name != "")
+        case_names.push_back(name);
+    end
+    case_number = 0;
+    start_case(case_names[0]);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1196,9 +1227,6 @@ module mrc_tb;
         $display("%0d elements and %0d responses checked in %0d cycles, %0d latencies measured, %0d to %0d edges, %0d with the lane free (%0d from a partition's first deliverer)",
                  expected_count, response_count, cycle, latency_count, latency_min, latency_max,
                  free_count, first_count);
-        $display("FIGURE max_latency_cycles %0d", latency_max);
-        if (latency_count == 0)
-          fail("no latency was measured");
         for (int k = 0; k < order_count; k++)
           if (order_armed[k])
             fail($sformatf("no RE from %0d was output", order_index[k]));
@@ -1207,9 +1235,17 @@ module mrc_tb;
           if (limit_checks == 0)
             fail("no accept was checked against the held limit");
         end
-        if (errors == 0)
-          $display("BENCH PASS");
-        $finish(0);
+        if (case_number + 1 < case_names.size()) begin
+          case_number = case_number + 1;
+          start_case(case_names[case_number]);
+        end else begin
+          $display("FIGURE max_latency_cycles %0d", latency_max);
+          if (latency_count == 0)
+            fail("no latency was measured");
+          if (errors == 0)
+            $display("BENCH PASS");
+          $finish(0);
+        end
       end
     end
   end
