@@ -110,6 +110,7 @@ module mrc_align #(
   wire [3:0]  catching;
   wire [3:0]  joining;
   wire [3:0]  leaving;
+  wire [3:0]  sits_out;
   wire [3:0]  reading;
   wire [3:0]  macro_write;
   wire [27:0] macro_address;
@@ -180,6 +181,7 @@ module mrc_align #(
         .catching      (catching[r]),
         .joining       (joining[r]),
         .leaving       (leaving[r]),
+        .sits_out      (sits_out[r]),
         .macro_write   (macro_write[r]),
         .macro_address (macro_address[7*r +: 7]),
         .macro_data    (macro_data[32*r +: 32]),
@@ -325,7 +327,7 @@ module mrc_align #(
 
   wire pending = |(remote_en & ~joined);
   // a remote still read after a drop does not hold up a join
-  wire lacking = align_arm && |(remote_en & ~joined & ~leaving & ~kept & ~catching);
+  wire lacking = align_arm && |(remote_en & ~joined & ~leaving & ~kept & ~catching & ~sits_out);
   wire all_held = &(~limits | holds_credit);
   wire all_hold = &(~limits | holds_credit | accept);
   wire credit_x = indexed_x && index_x == credit_slot;
@@ -399,8 +401,8 @@ module mrc_align #(
       dropped <= 4'd0;
     end else begin
       align_active <= joined_next != 4'd0;
-      align_pend <= |(remote_en & ~joined_next);
-      align_ready <= &(~(remote_en & ~joined_next & ~leaving) | joinable_next | catching);
+      align_pend <= |(remote_en & ~joined_next & ~sits_out);
+      align_ready <= &(~(remote_en & ~joined_next & ~leaving & ~sits_out) | joinable_next | catching);
       dropped <= misplaced & remote_en;
     end
   end

@@ -44,6 +44,7 @@ module mrc_align_remote #(
   output            catching,
   output            joining,
   output            leaving,
+  output            sits_out,
   output            macro_write,
   output     [6:0]  macro_address,
   output     [31:0] macro_data,
@@ -58,11 +59,18 @@ module mrc_align_remote #(
   reg [7:0]  read_pointer;
   reg [7:0]  credit_lead;
   reg [7:0]  remaining;
+  reg        eligible;
+  reg        missed;
 
   // element in the pair input register
   assign first = in_tag[6] && in_tag[5:2] == 4'd0;
 
-  wire keep = turn && in_valid && enable && !leaving && (joined || (arm && (kept || first)));
+  // a dropped remote keeps its start of symbol 0 while it is still read for the res it holds ahead
+  wire keep = turn && in_valid && enable && (joined || (arm && eligible && (kept || first)));
+
+  // A remote enabled while a join is armed, or one that delivered a start of symbol 0 without keeping it and
+  // has not yet reached symbol 4, cannot keep the start of symbol 0 of that join, so it waits for the next one.
+  assign sits_out = !joined && !kept && (missed || (arm && !eligible));
 
   assign indexed = keep && (tracked || (!any_joined && arm && !kept && first));
   assign slot = tracked ? next_slot : head_slot;
@@ -140,13 +148,14 @@ module mrc_align_remote #(
   assign joined_next = !flush && !drop && (joined || joining);
 
   // first kept element in this cycle's transfer, seen as the credits are
-  assign catching = accept && enable && !joined && !leaving && arm && !kept && port_field == 5'b10000;
+  assign catching = accept && enable && !joined && arm && eligible && !kept && port_field == 5'b10000;
 
   wire [7:0] held_next = flush ? {6'd0, reads_after} : held + {7'd0, store} - {7'd0, read};
   wire kept_next = !flush && !joining && (kept || (keep && !joined));
 
-  // elements kept before the join in a partition with joined remotes carry no index
-  assign early = store && kept && !tracked;
+  // elements kept before the join in a partition with joined remotes carry no index; while the remote is
+  // still read its held count includes the res ahead, so no offset is taken then
+  assign early = store && kept && !tracked && !leaving;
   assign offset = held;
   assign candidate = enable && !joined && !tracked && joinable;
   // a mismatch is seen through misplaced a cycle later
@@ -168,6 +177,8 @@ module mrc_align_remote #(
       read_pointer <= 8'd0;
       credit_lead <= 8'd0;
       remaining <= 8'd0;
+      eligible <= 1'b0;
+      missed <= 1'b0;
     end else begin
       ready <= turn && !pace && held_after <= 9'd129;
       misplaced <= mismatch && !flush;
@@ -217,6 +228,13 @@ module mrc_align_remote #(
         remaining <= remaining_at_drop;
       else if (leaving && go)
         remaining <= remaining - 8'd1;
+
+      eligible <= arm ? eligible && enable : enable;
+
+      if (turn && in_valid && first)
+        missed <= !keep;
+      else if (turn && in_valid && in_tag[6] && (in_tag[5] || in_tag[4]))
+        missed <= 1'b0;
     end
   end
 
