@@ -34,7 +34,10 @@
       "tests/cases/wide",
       "tests/cases/disabled",
       "tests/cases/config",
-      "tests/cases/reset"
+      "tests/cases/reset",
+      "tests/cases/straddle",
+      "tests/cases/late",
+      "tests/cases/rejoin"
     ],
     "seconds": 40,
     "plusargs": [
@@ -49,7 +52,10 @@
       "+test=wide",
       "+test=disabled",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=straddle",
+      "+test=late",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/interface.rst",

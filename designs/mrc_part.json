@@ -51,7 +51,10 @@
       "tests/cases/wide",
       "tests/cases/disabled",
       "tests/cases/config",
-      "tests/cases/reset"
+      "tests/cases/reset",
+      "tests/cases/straddle",
+      "tests/cases/late",
+      "tests/cases/rejoin"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -67,7 +70,10 @@
       "+test=wide",
       "+test=disabled",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=straddle",
+      "+test=late",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1052,8 +1052,103 @@ def reset():
     return case, 100000
 
 
+def one_carrier(subframe, symbol):
+    return 0x1
+
+
+def straddle():
+    # Remotes 0 and 4 are enabled into an empty sector while they straddle the start of symbol 0 of
+    # subframe 1: remote 4 has delivered it and remote 0 has not. Remote 0 joins there alone, and remote 4
+    # joins at the next armed join, a subframe later.
+    case = Case('straddle', subframes(3, one_carrier), 113)
+    delays = [0] * m.REMOTES
+    delays[0] = 40
+    case.set_delays(delays)
+    case.bench('latency', arg=1)
+    case.setup(0)
+    case.bench('rate', arg=RATE_LTE)
+    start = case.sos(1, 0)
+    enabled = (1 << 0) | (1 << 4)
+    value_at = start - 24
+    lo, hi = value_at - 24, start - 8
+    case.bench('write', T_POS, value_at, enabled, lo, hi, start + 127, word0=header(1, m.ADDR_REMOTE_EN),
+               word1=enabled)
+    case.model(kind='write', at=lo, address=m.ADDR_REMOTE_EN, value=enabled, apply_from=lo,
+               join_hint=start, passed=(4,))
+    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 50, 1 << 0)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, enabled)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, enabled)
+    return case, 40000
+
+
+def late():
+    # Remote 8 arms a join at the start of symbol 0 of subframe 1. Remote 12, which leads the slowest
+    # joined remote by 100 elements, is enabled after it has delivered that start of symbol 0 and nine
+    # elements more, before the combiner reads it, so it joins at the next armed join.
+    case = Case('late', subframes(3, one_carrier), 114)
+    delays = [case.rng.randint(60, 100) for _ in range(m.REMOTES)]
+    delays[3] = 100
+    delays[8] = 80
+    delays[12] = 0
+    case.set_delays(delays)
+    case.bench('latency', arg=1)
+    joined = 0x00FF
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    enabled = joined | (1 << 8)
+    case.enable_at(enabled, case.sos(0, 5) + 50, joined)
+    start = case.sos(1, 0)
+    value_at = start + 10
+    enabled |= 1 << 12
+    case.bench('write', T_POS, value_at, 1 << 12, value_at - 24, value_at + 12,
+               word0=header(1, m.ADDR_REMOTE_EN), word1=enabled)
+    case.model(kind='write', at=start - 100, address=m.ADDR_REMOTE_EN, value=enabled,
+               apply_from=start - 100)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, enabled)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, enabled)
+    return case, 40000
+
+
+def rejoin():
+    # Remote 15 arms a join at the start of symbol 0 of subframe 1. Remote 5, which trails remote 4 and
+    # leads remote 0 by 37 elements, sends sos ten elements before it, so it is dropped while it still holds
+    # res ahead of that element and delivers the start of symbol 0 while it is read for them. It keeps
+    # that element and takes part in the join.
+    case = Case('rejoin', subframes(3, one_carrier), 115)
+    delays = [case.rng.randint(8, 45) for _ in range(m.REMOTES)]
+    delays[0] = 45
+    delays[4] = 5
+    delays[5] = 8
+    case.set_delays(delays)
+    case.bench('latency', arg=1)
+    joined = without(ALL, 15)
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    case.enable_at(ALL, case.sos(0, 5) + 50, joined)
+    start = case.sos(1, 0)
+    case.drop_by_tag(5, start - 10, TAG_SOS, joined)
+    joined = without(joined, 5)
+    case.read_at(m.ADDR_JOINED, case.sos(0, 12) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, ALL)
+
+    # Remote 15 leaves and arms the next join again. Remote 0 falls back to 118 elements behind remote 5,
+    # which sends sos 60 elements before that join's start of symbol 0 and keeps it in the same way.
+    joined = without(ALL, 15)
+    case.disable_at(joined, case.sos(1, 4) + 30, ALL, before=12, room=6)
+    case.delays[0] = 126
+    case.bench('delay', T_POS, case.sos(1, 4) + 40, joined, mask=1 << 0, arg=case.delays[0])
+    case.enable_at(ALL, case.sos(1, 5) + 50, joined)
+    case.drop_by_tag(5, case.sos(2, 0) - 60, TAG_SOS, joined)
+    joined = without(joined, 5)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 12) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, ALL)
+    return case, 50000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset]
+        config, reset, straddle, late, rejoin]
 
 
 if __name__ == '__main__':

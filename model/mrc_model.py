@@ -274,7 +274,7 @@ class Model:
             return value
         return None
 
-    def enable_changed(self, old, new, position, join_hint):
+    def enable_changed(self, old, new, position, join_hint, passed=()):
         for r in range(REMOTES):
             was = old >> r & 1
             now = new >> r & 1
@@ -284,9 +284,10 @@ class Model:
             if was and not now:
                 self.joined.discard(r)
                 self.armed.pop(r, None)
+        # a remote that delivered the join's start of symbol 0 before the arm joins at the next armed join
         empty = not self.joined
         for r in range(REMOTES):
-            if new >> r & 1 and r not in self.joined and r not in self.armed and empty:
+            if new >> r & 1 and r not in self.joined and r not in self.armed and empty and r not in passed:
                 assert join_hint is not None, 'enable into an empty sector needs a join index'
                 self.armed[r] = self.stream.next_sos(join_hint, 0)
 
@@ -306,7 +307,7 @@ class Model:
         if address == ADDR_REMOTE_EN:
             old = self.regs[address]
             self.regs[address] = value
-            self.enable_changed(old, value, event['at'], event.get('join_hint'))
+            self.enable_changed(old, value, event['at'], event.get('join_hint'), event.get('passed', ()))
             return
         self.regs[address] = value
         if not self.joined:
