@@ -91,11 +91,19 @@ A remote contributes to the combined stream only while it is joined. A remote is
 register, and joins at a start of symbol 0. Before that, its elements are accepted and discarded.
 
 * The join of one or more enabled remotes that are not joined is armed once the combiner reads the first RE of
-  symbol 7, or at once when no remote of the sector is joined (after reset, for example).
+  symbol 7, or at once when no remote of the sector is joined (after reset, for example). A remote enabled after
+  the read that armed a join joins at the next armed join, and so does a remote enabled after a join was armed at
+  once.
 * Once armed, each such remote discards elements up to its next element that has sos set and symbol 0. That
   element and every later one are kept.
-* The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote holds its first
-  kept element. The start of symbol 0 is then read with all armed remotes joined.
+* A remote that delivered a start of symbol 0 without keeping it (before its enable, for example) is not waited
+  for until it delivers the start of symbol 4 that follows. While a join waits, a remote can be at most 257
+  elements past the start of symbol 0 that the others keep (the skew and a full buffer), which is less than four
+  symbols of at least 72 REs, so such a remote has passed that start of symbol 0 and joins at the next armed
+  join. When no remote is joined and every enabled remote is in this state, the join is armed once one of them
+  delivers its start of symbol 4, and they all keep the same start of symbol 0.
+* The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote that is waited
+  for holds its first kept element. The start of symbol 0 is then read with all of these remotes joined.
 * A remote dropped by the alignment check while a join is armed takes part in that join, since it is still within the
   skew of the sector. Otherwise it joins at the next armed join.
 
