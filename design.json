@@ -35,7 +35,10 @@
       "tests/cases/disabled",
       "tests/cases/config",
       "tests/cases/reset",
-      "tests/cases/reference"
+      "tests/cases/reference",
+      "tests/cases/straddle",
+      "tests/cases/late",
+      "tests/cases/rejoin"
     ],
     "seconds": 40,
     "plusargs": [
@@ -45,13 +48,12 @@
       "+test=skew",
       "+test=credit",
       "+test=backpressure",
-      "+test=remotes",
+      "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide",
       "+test=disabled",
-      "+test=config",
-      "+test=reset",
-      "+test=reference"
+      "+test=config +then=reference",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

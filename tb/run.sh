@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: [RUNS="workload skew"] [TB_BUILD=build/h_tb] tb/run.sh [+verbose], from the repository root
+# usage: [RUNS="workload skew remotes:straddle,late"] [TB_BUILD=build/h_tb] tb/run.sh [+verbose], from the repository root
+# a run written NAME:CASE,... goes on with those cases, each after a reset
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,7 +12,7 @@ esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=${PERIOD_NS:-6.5104}
-runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes tags wide disabled config reset reference"}
+runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes:straddle,late,rejoin tags wide disabled config:reference reset"}
 
 mkdir -p "$build"
 cd "$root"
@@ -30,15 +31,20 @@ status=0
 extra="$*"
 for run in $runs; do
   start=$(date +%s.%N)
-  "$build/obj/mrc_tb" +test=$run $extra +period_ns=$period > "$build/$run.log" 2>&1 || true
+  test=${run%%:*}
+  then=
+  case $run in
+    *:*) then=+then=${run#*:} ;;
+  esac
+  "$build/obj/mrc_tb" +test=$test $then $extra +period_ns=$period > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
-  last=$(grep -v '^- ' "$build/$run.log" | tail -1)
-  if grep -q 'BENCH FAIL' "$build/$run.log"; then
-    last=$(grep -m1 'BENCH FAIL' "$build/$run.log")
+  last=$(grep -v '^- ' "$build/$test.log" | tail -1)
+  if grep -q 'BENCH FAIL' "$build/$test.log"; then
+    last=$(grep -m1 'BENCH FAIL' "$build/$test.log")
   fi
-  figures=$(grep '^FIGURE' "$build/$run.log" | tr '\n' ' ')
+  figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ')
   printf '%-13s %6.1f s  %s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$last" "$figures"
-  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/$run.log"; then
+  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/$test.log"; then
     status=1
   fi
 done
