@@ -280,42 +280,35 @@ module mrc_combine #(
   assign result_keep = round_keep;
   assign result_data = {round_tag, out_q, out_i};
 
-  // power partials per lane
-  reg [27:0] term [0:3];
-  reg [LANES-1:0] arrive_valid;
-  reg [2*LANES-1:0] arrive_carrier;
-  reg [54*LANES-1:0] arrive_pairs;
-  reg [LANES-1:0] arrive_weighted;
+  // power packets sorted by carrier, since take-backs that partitions start on their own can meet in one cycle
+  reg [3:0] arrive_hit;
+  reg [25:0] arrive_term [0:3];
+  reg [CARRIERS-1:0] arrive_valid;
+  reg [4*CARRIERS-1:0] arrive_weighted;
+  reg [54*CARRIERS-1:0] arrive_pairs;
 
   always @* begin
-    for (l = 0; l < LANES; l = l + 1) begin
-      arrive_valid[l] = 1'b0;
-      arrive_weighted[l] = 1'b0;
-      arrive_carrier[2*l +: 2] = 2'd0;
-      for (p = 3; p >= 0; p = p - 1) begin
-        term[p] = pwr_valid[p*LANES + l] ? {2'd0, pwr_data[26*(p*LANES + l) +: 26]} : 28'd0;
-        if (pwr_valid[p*LANES + l]) begin
-          arrive_valid[l] = 1'b1;
-          arrive_carrier[2*l +: 2] = pwr_carrier[2*(p*LANES + l) +: 2];
-          arrive_weighted[l] = arrive_weighted[l] | pwr_wvalid[p*LANES + l];
-        end
+    for (c = 0; c < CARRIERS; c = c + 1) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        arrive_hit[p] = pwr_valid[p*LANES + c % LANES] && ((pwr_carrier[2*(p*LANES + c % LANES) +: 2] & CARRIER_MASK) == c);
+        arrive_term[p] = arrive_hit[p] ? pwr_data[26*(p*LANES + c % LANES) +: 26] : 26'd0;
+        arrive_weighted[4*c + p] = arrive_hit[p] && pwr_wvalid[p*LANES + c % LANES];
       end
-      arrive_pairs[54*l +: 27] = term[0][26:0] + term[1][26:0];
-      arrive_pairs[54*l + 27 +: 27] = term[2][26:0] + term[3][26:0];
+      arrive_valid[c] = |arrive_hit;
+      arrive_pairs[54*c +: 27] = arrive_term[0] + arrive_term[1];
+      arrive_pairs[54*c + 27 +: 27] = arrive_term[2] + arrive_term[3];
     end
   end
 
   // the pairs are added after their register, since the power is needed only for the next RB
-  reg [LANES-1:0] power_valid;
-  reg [2*LANES-1:0] power_carrier;
-  reg [54*LANES-1:0] power_pairs;
-  reg [28*LANES-1:0] power_sum;
-  reg [LANES-1:0] power_weighted;
+  reg [CARRIERS-1:0] power_valid;
+  reg [4*CARRIERS-1:0] power_weighted;
+  reg [54*CARRIERS-1:0] power_pairs;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_valid <= {LANES{1'b0}};
-      power_weighted <= {LANES{1'b0}};
+      power_valid <= {CARRIERS{1'b0}};
+      power_weighted <= {4*CARRIERS{1'b0}};
     end else begin
       power_valid <= arrive_valid;
       power_weighted <= arrive_weighted;
@@ -323,14 +316,7 @@ module mrc_combine #(
   end
 
   always @(posedge clk) begin
-    power_carrier <= arrive_carrier;
     power_pairs <= arrive_pairs;
-  end
-
-  always @* begin
-    for (l = 0; l < LANES; l = l + 1) begin
-      power_sum[28*l +: 28] = {1'b0, power_pairs[54*l +: 27]} + {1'b0, power_pairs[54*l + 27 +: 27]};
-    end
   end
 
   // accumulate per carrier, restarted when the carrier opens its RB
@@ -346,15 +332,73 @@ module mrc_combine #(
     end
   end
 
-  reg [CARRIERS-1:0] power_hit;
-  reg [27:0] power_term [0:CARRIERS-1];
+  reg [27:0] power_sum [0:CARRIERS-1];
   reg [27:0] accumulated [0:CARRIERS-1];
 
   always @* begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
-      power_hit[c] = power_valid[c % LANES] && (power_carrier[2*(c % LANES) +: 2] == c);
-      power_term[c] = power_hit[c] ? power_sum[28*(c % LANES) +: 28] : 28'd0;
-      accumulated[c] = switch_power[c] ? power_term[c] : (power_next[c] + power_term[c]);
+      power_sum[c] = {1'b0, power_pairs[54*c +: 27]} + {1'b0, power_pairs[54*c + 27 +: 27]};
+      accumulated[c] = switch_power[c] ? power_sum[c] : (power_next[c] + power_sum[c]);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
+      if (power_valid[c] || switch_power[c]) begin
+        power_next[c] <= accumulated[c];
+      end
+    end
+  end
+
+  // A partition's valid weights count only while it has a joined remote. The take-back of its last
+  // remotes sends no valid flag, and an empty partition makes no prefetch for the first RB of its join.
+  reg [3:0] weighted_part [0:CARRIERS-1];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (c = 0; c < CARRIERS; c = c + 1) begin
+        weighted_part[c] <= 4'd0;
+      end
+    end else begin
+      for (c = 0; c < CARRIERS; c = c + 1) begin
+        weighted_part[c] <= ((switch_power[c] ? 4'd0 : weighted_part[c]) | power_weighted[4*c +: 4]) & align_active;
+      end
+    end
+  end
+
+  always @* begin
+    for (c = 0; c < CARRIERS; c = c + 1) begin
+      weighted_next[c] = |weighted_part[c];
+    end
+  end
+
+  // One lookup per lane and cycle, lowest carrier first. A carrier is looked up once its power has
+  // stood still for a cycle, so a train of packets takes one lookup and the tables stay free for the
+  // configuration.
+  reg [CARRIERS-1:0] lookup_pending;
+  reg [CARRIERS-1:0] lookup_take;
+  reg [LANES-1:0] lane_take;
+  reg [2*LANES-1:0] take_carrier;
+
+  always @* begin
+    lane_take = {LANES{1'b0}};
+    take_carrier = {2*LANES{1'b0}};
+    for (c = CARRIERS - 1; c >= 0; c = c - 1) begin
+      if (lookup_pending[c] && !power_valid[c]) begin
+        lane_take[c % LANES] = 1'b1;
+        take_carrier[2*(c % LANES) +: 2] = c[1:0];
+      end
+    end
+    for (c = 0; c < CARRIERS; c = c + 1) begin
+      lookup_take[c] = lane_take[c % LANES] && (take_carrier[2*(c % LANES) +: 2] == c);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_pending <= {CARRIERS{1'b0}};
+    end else begin
+      lookup_pending <= power_valid | (lookup_pending & ~lookup_take);
     end
   end
 
@@ -364,25 +408,18 @@ module mrc_combine #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted_next <= {CARRIERS{1'b0}};
       lookup_valid <= {LANES{1'b0}};
     end else begin
-      for (c = 0; c < CARRIERS; c = c + 1) begin
-        weighted_next[c] <= (weighted_next[c] && !switch_power[c]) || (power_hit[c] && power_weighted[c % LANES]);
-      end
-      lookup_valid <= power_valid;
+      lookup_valid <= lane_take;
     end
   end
 
   always @(posedge clk) begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
-      if (power_hit[c] || switch_power[c]) begin
-        power_next[c] <= accumulated[c];
+      if (lookup_take[c]) begin
+        lookup_carrier[2*(c % LANES) +: 2] <= c[1:0];
+        lookup_power[28*(c % LANES) +: 28] <= power_next[c];
       end
-    end
-    for (l = 0; l < LANES; l = l + 1) begin
-      lookup_carrier[2*l +: 2] <= power_carrier[2*l +: 2];
-      lookup_power[28*l +: 28] <= accumulated[((power_carrier[2*l +: 2] & CARRIER_MASK) / LANES) * LANES + l];
     end
   end
 
