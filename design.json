@@ -34,7 +34,8 @@
       "tests/cases/wide",
       "tests/cases/disabled",
       "tests/cases/config",
-      "tests/cases/reset"
+      "tests/cases/reset",
+      "tests/cases/power"
     ],
     "seconds": 40,
     "plusargs": [
@@ -49,7 +50,8 @@
       "+test=wide",
       "+test=disabled",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=power"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,7 +51,8 @@
       "tests/cases/wide",
       "tests/cases/disabled",
       "tests/cases/config",
-      "tests/cases/reset"
+      "tests/cases/reset",
+      "tests/cases/power"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -67,7 +68,8 @@
       "+test=wide",
       "+test=disabled",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=power"
     ]
   },
   "spec": "doc/interface.rst",

@@ -211,7 +211,9 @@ where w_r[c, b] is the remote's weight for the RE's carrier c and RB b, and::
 
 The output sample is Y / P scaled by OUT_SCALE, computed exactly as below. An RE is sent only when its carrier is
 enabled and at least one remote had a valid weight for its carrier and RB when the weights of that RB were read. Other REs, for example
-every RE of a carrier before its first channel estimate, are discarded and free their output entry.
+every RE of a carrier before its first channel estimate, are discarded and free their output entry. The valid weights
+that a partition read count only while at least one of its remotes is joined, so an RB that starts after a write
+or a drop has left every partition with a valid weight without joined remotes is not sent.
 
 Fixed-point definition, with all operations on exact integers:
 
@@ -300,8 +302,10 @@ bits      header field
 
 A write of an address that is not in the map, or to a read-only register, is discarded and sets BAD_PACKET. A read
 returns one response in the output stream. cfg_ready is low from the acceptance of a read header until its response
-has entered the output FIFO, so at most one read is outstanding. It is also low for at most 4 cycles while a RECIP
-access waits for the tables, and during reset.
+has entered the output FIFO, so at most one read is outstanding. After the data word of a RECIP write it is also low
+for at most 2 cycles while the write waits for the tables, and during reset. The write is made in the cycle after its data
+word, or one cycle later when a carrier's table lookup takes a table in that cycle. A table is not looked up in two
+successive cycles.
 
 Read responses
 --------------

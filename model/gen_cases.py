@@ -1052,8 +1052,89 @@ def reset():
     return case, 100000
 
 
+def power():
+    # Take-backs of weight power that partitions start on their own, some cycles apart, with table writes
+    # behind them, and the first RB after the whole sector was disabled.
+    case = Case('power', subframes(7), 113)
+    case.random_delays(0, 6)
+    delays = list(case.delays)
+    # remote 1 trails partition 0 and remote 13, the slowest, partition 3
+    delays[1] = 14
+    delays[13] = 20
+    # remotes 4, 6 and 7 trail remote 5, and remotes 8, 9 and 11 trail remote 10
+    delays[5] = 0
+    delays[4], delays[6], delays[7] = 10, 12, 14
+    delays[10] = 0
+    delays[8], delays[9], delays[11] = 9, 11, 13
+    case.set_delays(delays)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    joined = ALL
+
+    # The misplaced starts of symbol of remotes 1 and 13 reach their partitions about 4.6 cycles per
+    # element of their distance plus the six elements by which remote 13 trails, so the second take-back
+    # starts while the first is still sending. Each drop falls early in RB 1, so RB 2 is checked.
+    for subframe, apart in ((0, 1), (1, 0), (2, 2)):
+        at = case.sos(subframe, 5) + 32
+        case.drop_by_tag(1, at, TAG_SOS, joined)
+        case.drop_by_tag(13, at + apart, TAG_SOS, without(joined, 1))
+
+    # three remotes of one partition whose drops fall within a few REs of each other
+    def triple(remotes, at, apart, joined):
+        dropped = joined
+        for k, r in enumerate(remotes):
+            case.drop_by_tag(r, at + apart * k + case.lead(r, dropped), TAG_SOS, dropped)
+            dropped = without(dropped, r)
+
+    triple((4, 6, 7), case.sos(2, 9) + 26, 1, joined)
+
+    # Disables in partitions 0 and 3 about 30 cycles apart, among table writes of the values that the
+    # table holds, one every three cycles while the partitions take the power back.
+    address = 0x80
+
+    def table_writes(count, lo):
+        for _ in range(count):
+            case.bench('write', word0=header(1, m.ADDR_RECIP + address), word1=case.recip[address])
+            case.model(kind='write', at=lo, address=m.ADDR_RECIP + address,
+                       value=case.recip[address], apply_from=lo)
+
+    enabled = without(ALL, 2)
+    lo, hi = case.disable_at(enabled, case.sos(3, 5) + 36, joined, before=12, room=6)
+    joined = without(joined, 2)
+    table_writes(10, lo)
+    enabled = without(enabled, 14)
+    case.disable_after(enabled, 0, lo, hi)
+    joined = without(joined, 14)
+    table_writes(20, lo)
+    case.enable_at(ALL, case.sos(3, 6) + 50, joined)
+    triple((4, 6, 7), case.sos(3, 9) + 26, 3, joined)
+    joined = ALL
+    triple((8, 9, 11), case.sos(4, 5) + 26, 5, joined)
+
+    # The streams stop together 200 REs before a start of symbol 0, the whole sector is disabled and
+    # enabled again, and every remote joins there with no valid weight, so nothing is sent until the
+    # estimate of symbol 3.
+    join = case.sos(5, 0)
+    stop = join - 200
+    case.bench('limit', mask=ALL, arg=stop)
+    case.bench('latency', T_POS, stop, ALL, arg=0)
+    case.bench('write', T_CYCLES, 200, word0=header(1, m.ADDR_REMOTE_EN), word1=0)
+    case.model(kind='write', at=stop, address=m.ADDR_REMOTE_EN, value=0, apply_from=stop)
+    case.bench('wait_cfg')
+    case.bench('write', T_CYCLES, 100, word0=header(1, m.ADDR_REMOTE_EN), word1=ALL)
+    case.model(kind='write', at=stop, address=m.ADDR_REMOTE_EN, value=ALL, apply_from=stop,
+               join_hint=stop)
+    case.bench('wait_cfg')
+    case.bench('limit', T_CYCLES, 20, mask=ALL, arg=FOREVER)
+    case.bench('latency', T_POS, case.sos(5, 5), ALL, arg=1)
+    case.read_at(m.ADDR_JOINED, case.sos(5, 5) + 50, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(6, 5) + 50, ALL)
+    return case, 120000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset]
+        config, reset, power]
 
 
 if __name__ == '__main__':

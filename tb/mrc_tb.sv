@@ -22,7 +22,7 @@ module mrc_tb;
   localparam int HELD_LIMIT = 130;
   localparam int OUTPUT_ENTRIES = 16;
   localparam int RESPONSE_WAIT_LIMIT = OUTPUT_ENTRIES + 8;
-  localparam int RECIP_WAIT_LIMIT = 4;
+  localparam int RECIP_WAIT_LIMIT = 2;
   localparam int READ_TO_LOAD = 12;
   localparam int ORDERS = 4;
   localparam logic [31:0] NO_GUARD = 32'hffffffff;
@@ -168,6 +168,8 @@ module mrc_tb;
   int read_accept_elements [OUTPUT_ENTRIES];
   int read_accept_cycle;
   int cfg_stall;
+  int cfg_stall_longest;
+  logic [2:0] recip_stale;
 
   // output sink
   int ready_mode;
@@ -446,6 +448,8 @@ module mrc_tb;
     reads_waiting = 0;
     read_accept_cycle = -1000;
     cfg_stall = 0;
+    cfg_stall_longest = 0;
+    recip_stale = '0;
     ready_mode = 0;
     ready_left = 0;
     expected_pointer = 0;
@@ -961,6 +965,7 @@ module mrc_tb;
     logic [15:0] accepted;
     logic transfer;
     int slot;
+    logic [1:0] early;
     cycle = cycle + 1;
 
     if (!rst_n)
@@ -1003,6 +1008,19 @@ module mrc_tb;
       end
     end
 
+    // The gain of an RE that opens an RB is read two cycles ahead of its partial sum, and its carrier's
+    // power must have passed the table lookup by then.
+    recip_stale = {recip_stale[1:0], 1'b0};
+    if (rst_n && dut.u_combine.line_slot[4]) begin
+      early = dut.u_combine.early_carrier;
+      recip_stale[0] = dut.u_combine.lookup_pending[early] || dut.u_combine.power_valid[early] ||
+                       (dut.u_combine.lookup_valid && dut.u_combine.lookup_carrier == early) ||
+                       (dut.u_combine.table_valid && dut.u_combine.table_carrier == early) ||
+                       (dut.u_combine.held_valid && dut.u_combine.held_carrier == early);
+    end
+    if (rst_n && dut.u_combine.sum_slot && dut.u_combine.sum_first && recip_stale[2])
+      fail($sformatf("RB of carrier %0d opened with its table lookup unfinished", dut.u_combine.sum_carrier));
+
     // remote transfers
     accepted = rem_valid & rem_ready;
     if (accepted != 0)
@@ -1040,6 +1058,8 @@ module mrc_tb;
       fail("cfg_ready high in the cycle after a read header was accepted");
     if (rst_n && since_release >= 3 && cfg_valid && !cfg_ready && reads_waiting == 0) begin
       cfg_stall = cfg_stall + 1;
+      if (cfg_stall > cfg_stall_longest)
+        cfg_stall_longest = cfg_stall;
       if (cfg_stall == RECIP_WAIT_LIMIT + 1)
         fail($sformatf("cfg_ready low for %0d cycles with no read outstanding", cfg_stall));
     end else begin
@@ -1197,6 +1217,7 @@ module mrc_tb;
                  expected_count, response_count, cycle, latency_count, latency_min, latency_max,
                  free_count, first_count);
         $display("FIGURE max_latency_cycles %0d", latency_max);
+        $display("cfg_ready low for at most %0d cycles with no read outstanding", cfg_stall_longest);
         if (latency_count == 0)
           fail("no latency was measured");
         for (int k = 0; k < order_count; k++)

@@ -11,7 +11,7 @@ esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=${PERIOD_NS:-6.5104}
-runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes tags wide disabled config reset"}
+runs=${RUNS:-"workload capacity carriers skew credit backpressure remotes tags wide disabled config reset power"}
 
 mkdir -p "$build"
 cd "$root"
