@@ -38,7 +38,8 @@
       "tests/cases/reference",
       "tests/cases/straddle",
       "tests/cases/late",
-      "tests/cases/rejoin"
+      "tests/cases/rejoin",
+      "tests/cases/power"
     ],
     "seconds": 40,
     "plusargs": [
@@ -51,7 +52,7 @@
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide",
-      "+test=disabled",
+      "+test=disabled +then=power",
       "+test=config +then=reference",
       "+test=reset"
     ]

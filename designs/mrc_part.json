@@ -55,7 +55,8 @@
       "tests/cases/reference",
       "tests/cases/straddle",
       "tests/cases/late",
-      "tests/cases/rejoin"
+      "tests/cases/rejoin",
+      "tests/cases/power"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -69,7 +70,7 @@
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide",
-      "+test=disabled",
+      "+test=disabled +then=power",
       "+test=config +then=reference",
       "+test=reset"
     ]

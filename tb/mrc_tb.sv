@@ -22,7 +22,7 @@ module mrc_tb;
   localparam int HELD_LIMIT = 130;
   localparam int OUTPUT_ENTRIES = 16;
   localparam int RESPONSE_WAIT_LIMIT = OUTPUT_ENTRIES + 8;
-  localparam int RECIP_WAIT_LIMIT = 4;
+  localparam int RECIP_WAIT_LIMIT = 2;
   localparam int READ_TO_LOAD = 12;
   localparam int ORDERS = 4;
   localparam logic [31:0] NO_GUARD = 32'hffffffff;
@@ -171,6 +171,7 @@ module mrc_tb;
   int read_accept_elements [OUTPUT_ENTRIES];
   int read_accept_cycle;
   int cfg_stall;
+  int cfg_stall_longest;
 
   // output sink
   int ready_mode;
@@ -434,6 +435,7 @@ module mrc_tb;
     reads_waiting = 0;
     read_accept_cycle = -1000;
     cfg_stall = 0;
+    cfg_stall_longest = 0;
     ready_mode = 0;
     ready_left = 0;
     expected_pointer = 0;
@@ -1071,6 +1073,8 @@ module mrc_tb;
       fail("cfg_ready high in the cycle after a read header was accepted");
     if (rst_n && since_release >= 3 && cfg_valid && !cfg_ready && reads_waiting == 0) begin
       cfg_stall = cfg_stall + 1;
+      if (cfg_stall > cfg_stall_longest)
+        cfg_stall_longest = cfg_stall;
       if (cfg_stall == RECIP_WAIT_LIMIT + 1)
         fail($sformatf("cfg_ready low for %0d cycles with no read outstanding", cfg_stall));
     end else begin
@@ -1240,6 +1244,7 @@ module mrc_tb;
           start_case(case_names[case_number]);
         end else begin
           $display("FIGURE max_latency_cycles %0d", latency_max);
+          $display("cfg_ready low for at most %0d cycles with no read outstanding", cfg_stall_longest);
           if (latency_count == 0)
             fail("no latency was measured");
           if (errors == 0)
