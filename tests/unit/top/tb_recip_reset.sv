@@ -167,14 +167,28 @@ module tb_recip_reset;
     #1 cfg_valid = 1'b0;
   endtask
 
-  // power packets of carrier 0 in every cycle keep table 0 looked up
+  // Power packets of carrier 0 come in every other cycle, so table 0 is looked up every other cycle. A carrier
+  // whose power changes in every cycle is never looked up, and no table is looked up in two successive cycles.
   bit lookups = 1'b0;
+  bit beat = 1'b0;
 
   always @(negedge clk) begin
-    pwr_valid = {3'd0, lookups};
-    pwr_wvalid = {3'd0, lookups};
+    beat = !beat;
+    pwr_valid = {3'd0, lookups && beat};
+    pwr_wvalid = {3'd0, lookups && beat};
     pwr_data = {78'd0, 26'($urandom)};
   end
+
+  // data word taken by the edge that starts a lookup of table 0, which follows a cycle without one
+  task automatic send_behind_lookup(logic [31:0] word);
+    @(negedge clk);
+    while (table_select[0]) @(negedge clk);
+    cfg_data = word;
+    cfg_valid = 1'b1;
+    while (!cfg_ready) @(negedge clk);
+    @(posedge clk);
+    #1 cfg_valid = 1'b0;
+  endtask
 
   // leaves in the order combiner, configuration, offsets in time units after an edge
   int combine_offset [8] = '{4, 12, 8, 16, 24, 2, 14, 6};
@@ -210,18 +224,15 @@ module tb_recip_reset;
       address = 8'($urandom);
       value = 16'($urandom);
       send({4'd1, 2'd0, 14'd0, 12'h100 + 12'(address)});
-      send({16'd0, value});
-
-      // send returns 1 unit after the edge that took the data word
       if (behind_lookup) begin
-        int wait_cycles;
-        wait_cycles = 0;
-        while (recip_request != 2'b01 && wait_cycles < 20) begin
-          @(posedge clk);
-          #1;
-          wait_cycles++;
-        end
-        expect_true(recip_request == 2'b01 && table_select[0] && !table_write[0], "write waits behind a lookup of table 0");
+        send_behind_lookup({16'd0, value});
+      end else begin
+        send({16'd0, value});
+      end
+
+      // both sends return 1 unit after the edge that took the data word
+      if (behind_lookup) begin
+        expect_true(recip_request == 2'b11 && table_select[0] && !table_write[0], "write waits behind a lookup of table 0");
       end else begin
         expect_true(recip_request == 2'b11 && table_write == 2'b11, "write granted in both tables");
       end
