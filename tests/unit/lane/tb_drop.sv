@@ -63,7 +63,8 @@ module tb_drop;
       end
   end
 
-  // the top's read control and reference broadcast, with the other partitions idle
+  // the top's read control and reference broadcast, with the other partitions idle; like the top, the
+  // control issues no read while a bit of pcfg_misaligned is high
   wire        align_go;
   wire        align_join;
   wire        align_arm;
@@ -91,7 +92,7 @@ module tb_drop;
     .align_pend      ({3'd0, align_pend}),
     .align_ready     ({3'b111, align_ready}),
     .align_head      ({24'd0, align_head}),
-    .room            (1'b1),
+    .room            (pcfg_misaligned == 4'd0),
     .line_busy       (1'b0),
     .commit_eligible (1'b0),
     .commit_pending  (commit_pending),
@@ -206,6 +207,9 @@ module tb_drop;
   // observations
   int  drop_cycle = -1;
   int  drops = 0;
+  int  hold_cycles = 0;
+  logic [3:0] held = 4'd0;
+  logic [3:0] held_before = 4'd0;
   int  drop_met_read = 0;
   int  reference_after_drop = 0;
   int  skipped_seen [2] = '{0, 0};
@@ -215,10 +219,14 @@ module tb_drop;
   always @(posedge clk) begin
     #1;
     if (pcfg_misaligned != 4'd0) begin
-      drops++;
+      if (held_before == 4'd0)
+        drops++;
+      hold_cycles++;
+      held |= pcfg_misaligned;
       if (pcfg_misaligned == 4'b0010 && drop_cycle < 0)
         drop_cycle = cycle;
     end
+    held_before = pcfg_misaligned;
     if (u_part.u_align.g_remote[1].u_remote.misplaced && align_go)
       drop_met_read++;
     if (drop_cycle >= 0 && cycle >= drop_cycle + 4 && refo_valid && refo_carrier == 2'd1)
@@ -263,7 +271,10 @@ module tb_drop;
     check(cycle < LIMIT, $sformatf("streams sent by cycle %0d (%0d %0d %0d %0d of %0d)", LIMIT, sent[0], sent[1], sent[2],
           sent[3], LENGTH));
     check(joined_at >= 0, "all four remotes joined");
-    check(drops == 1 && drop_cycle >= 0, $sformatf("one drop, of remote 1 (%0d drops)", drops));
+    check(drops == 1 && held == 4'b0010 && drop_cycle >= 0, $sformatf("one drop, of remote 1 (%0d holds, of remotes %b)",
+          drops, held));
+    check(hold_cycles >= ((LANES == 1) ? 27 : 51) && hold_cycles <= ((LANES == 1) ? 48 : 72),
+          $sformatf("hold of %0d cycles after the drop", hold_cycles));
     check(drop_met_read == 1, "the drop met the read of the misplaced re, as planned");
     check(reference_after_drop == 0, $sformatf("%0d reference elements of carrier 1 after the drop of its reference remote",
           reference_after_drop));
