@@ -202,6 +202,8 @@ module tb_part;
     logic       wvalid;
     longint     data;
     int         id;
+    logic [3:0] remotes;
+    int         part;
   } pwr_t;
 
   psum_t psum_expected [2][$];
@@ -213,6 +215,9 @@ module tb_part;
   int    pwr_lead_least = 1000;
   int    pwr_cycle [4];
   int    re_count = 0;
+  int    takeback_cycle [2];
+  int    hold_start [4];
+  int    hold_length [4];
 
   function automatic logic [11:0] saturate(longint value);
     if (value > 2047)
@@ -320,6 +325,8 @@ module tb_part;
       w.carrier = carrier[1:0];
       w.data = power;
       w.id = re_count;
+      w.remotes = 4'd0;
+      w.part = 0;
       pwr_expected[lane].push_back(w);
     end
 
@@ -363,6 +370,42 @@ module tb_part;
     re_index[carrier] = last ? 0 : index + 1;
     rb_index[carrier] = last ? rb_next : rb;
     re_count++;
+  endfunction
+
+  // one pass of a take-back, carrier slot by slot, each in five packets that add 2^28 - d in the top's
+  // accumulator; the prefetched weights of the remotes are cleared after it
+  function automatic void plan_takeback(logic [3:0] remotes);
+    for (int k = 0; k < 2 * LANES; k++) begin
+      int     lane;
+      int     carrier;
+      longint power;
+      pwr_t   w;
+      lane = (LANES == 2) ? k / 2 : 0;
+      carrier = (LANES == 2) ? 2 * (k % 2) + lane : k;
+      power = 0;
+      for (int r = 0; r < 4; r++)
+        if (remotes[r])
+          power += wi(following[carrier][r]) * wi(following[carrier][r]) +
+                   wq(following[carrier][r]) * wq(following[carrier][r]);
+      w.carrier = carrier[1:0];
+      w.wvalid = 1'b0;
+      w.id = -1;
+      w.remotes = remotes;
+      for (int n = 0; n < 5; n++) begin
+        if (n == 0)
+          w.data = ((longint'(1) << 26) - power) % (longint'(1) << 26);
+        else if (power == 0)
+          w.data = 0;
+        else
+          w.data = (n == 4) ? 3 : (longint'(1) << 26) - 1;
+        w.part = n;
+        pwr_expected[lane].push_back(w);
+      end
+    end
+    for (int c = 0; c < 4; c++)
+      for (int r = 0; r < 4; r++)
+        if (remotes[r])
+          following[c][r] = 24'd0;
   endfunction
 
   // one symbol of every carrier from cycle t; returns the cycle after it
@@ -447,21 +490,44 @@ module tb_part;
         end else begin
           pwr_t w;
           w = pwr_expected[l].pop_front();
-          check(pwr_carrier[2 * l +: 2] == w.carrier && pwr_wvalid[l] == w.wvalid && longint'(pwr_data[26 * l +: 26]) == w.data,
-                $sformatf("pwr of re %0d, lane %0d: c%0d %0d %0d, expected c%0d %0d %0d", w.id, l, pwr_carrier[2 * l +: 2],
-                          pwr_wvalid[l], pwr_data[26 * l +: 26], w.carrier, w.wvalid, w.data));
-          check(psum_cycle.exists(w.id) && psum_cycle[w.id] < cycle, $sformatf("pwr after psum of re %0d", w.id));
-          pwr_cycle[w.carrier] = cycle;
-          if (cycle - go_cycle[w.id] < pwr_after_go_least)
-            pwr_after_go_least = cycle - go_cycle[w.id];
-          if (cycle - go_cycle[w.id] > pwr_after_go_most)
-            pwr_after_go_most = cycle - go_cycle[w.id];
+          if (w.remotes == 4'd0) begin
+            check(pwr_carrier[2 * l +: 2] == w.carrier && pwr_wvalid[l] == w.wvalid && longint'(pwr_data[26 * l +: 26]) == w.data,
+                  $sformatf("pwr of re %0d, lane %0d: c%0d %0d %0d, expected c%0d %0d %0d", w.id, l, pwr_carrier[2 * l +: 2],
+                            pwr_wvalid[l], pwr_data[26 * l +: 26], w.carrier, w.wvalid, w.data));
+            check(psum_cycle.exists(w.id) && psum_cycle[w.id] < cycle, $sformatf("pwr after psum of re %0d", w.id));
+            pwr_cycle[w.carrier] = cycle;
+            if (cycle - go_cycle[w.id] < pwr_after_go_least)
+              pwr_after_go_least = cycle - go_cycle[w.id];
+            if (cycle - go_cycle[w.id] > pwr_after_go_most)
+              pwr_after_go_most = cycle - go_cycle[w.id];
+          end else begin
+            check(pwr_carrier[2 * l +: 2] == w.carrier && pwr_wvalid[l] == w.wvalid && longint'(pwr_data[26 * l +: 26]) == w.data,
+                  $sformatf("take-back %0d of remotes %b, lane %0d: c%0d %0d %0d, expected c%0d %0d %0d", w.part, w.remotes, l,
+                            pwr_carrier[2 * l +: 2], pwr_wvalid[l], pwr_data[26 * l +: 26], w.carrier, w.wvalid, w.data));
+            check((pcfg_misaligned & w.remotes) == w.remotes,
+                  $sformatf("take-back %0d of remotes %b, carrier %0d, within their hold", w.part, w.remotes, w.carrier));
+            check(psum_expected[0].size() == 0 && psum_expected[1].size() == 0,
+                  $sformatf("take-back %0d of remotes %b, carrier %0d, after the psum of every re read", w.part, w.remotes,
+                            w.carrier));
+            if (w.part != 0)
+              check(cycle == takeback_cycle[l] + 1, $sformatf("take-back %0d of remotes %b, carrier %0d, %0d cycles after the one before",
+                    w.part, w.remotes, w.carrier, cycle - takeback_cycle[l]));
+            takeback_cycle[l] = cycle;
+          end
         end
       end
     end
     for (int c = 0; c < 4; c++)
       if (pcfg_skipped[c])
         skipped_seen[c]++;
+    for (int r = 0; r < 4; r++) begin
+      if (pcfg_misaligned[r] && hold_start[r] < 0)
+        hold_start[r] = cycle;
+      if (!pcfg_misaligned[r] && hold_start[r] >= 0) begin
+        hold_length[r] = cycle - hold_start[r];
+        hold_start[r] = -1;
+      end
+    end
   end
 
   // lane clock edges
@@ -505,6 +571,8 @@ module tb_part;
       skipped_expected[c] = 0;
       skipped_seen[c] = 0;
       pwr_cycle[c] = -1;
+      hold_start[c] = -1;
+      hold_length[c] = 0;
       for (int r = 0; r < 4; r++) begin
         valid[c][r] = 0;
         pending[c][r] = 0;
@@ -546,8 +614,12 @@ module tb_part;
     check_memory("after the first reference symbol");
 
     // weight valid bits cleared by a drop of remote 2 and a new enable of remote 1
+    // The lanes are idle, so the take-back of remote 2 starts at once, and the disable of remote 1 in the next
+    // cycle is taken back in a second pass. No re is read until the hold ends, as the top does.
     @(negedge clk);
     dropped = 4'b0100;
+    plan_takeback(4'b0100);
+    plan_takeback(4'b0010);
     @(negedge clk);
     dropped = 4'b0000;
     pcfg_remote_en = 4'b1101;
@@ -560,6 +632,12 @@ module tb_part;
       valid[c][1] = 0;
       pending[c][1] = 0;
     end
+    while (pcfg_misaligned != 4'd0 && cycle < t + 400)
+      @(negedge clk);
+    check(pcfg_misaligned == 4'd0, $sformatf("hold ended by cycle %0d", t + 400));
+    check(hold_length[2] == ((LANES == 1) ? 27 : 51), $sformatf("hold of %0d cycles after the drop of idle lanes",
+          hold_length[2]));
+    check(pwr_expected[0].size() == 0 && pwr_expected[1].size() == 0, "take-backs sent within the hold");
     t = cycle + 4;
     t = plan_symbol(t, 5, 0, -1, -1, 0);
 
@@ -601,6 +679,8 @@ module tb_part;
 
     $display("pwr at edge %0d to %0d after the align_go of the first re of the rb before, at least %0d cycles ahead of its psum",
              pwr_after_go_least, pwr_after_go_most, pwr_lead_least);
+    $display("hold of %0d cycles for the drop of remote 2, %0d for the disable of remote 1 in the second pass", hold_length[2],
+             hold_length[1]);
     $display("tb_part LANES=%0d: %0d passed, %0d failed", LANES, passed, failed);
     if (failed != 0)
       $fatal(1, "tb_part failed");
