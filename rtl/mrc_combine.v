@@ -281,7 +281,7 @@ module mrc_combine #(
   assign result_data = {round_tag, out_q, out_i};
 
   // power packets sorted by carrier, since take-backs that partitions start on their own can meet in one cycle
-  reg [3:0] arrive_hit;
+  reg [4*CARRIERS-1:0] arrive_hit;
   reg [25:0] arrive_term [0:3];
   reg [CARRIERS-1:0] arrive_valid;
   reg [4*CARRIERS-1:0] arrive_weighted;
@@ -290,11 +290,11 @@ module mrc_combine #(
   always @* begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
       for (p = 0; p < 4; p = p + 1) begin
-        arrive_hit[p] = pwr_valid[p*LANES + c % LANES] && ((pwr_carrier[2*(p*LANES + c % LANES) +: 2] & CARRIER_MASK) == c);
-        arrive_term[p] = arrive_hit[p] ? pwr_data[26*(p*LANES + c % LANES) +: 26] : 26'd0;
-        arrive_weighted[4*c + p] = arrive_hit[p] && pwr_wvalid[p*LANES + c % LANES];
+        arrive_hit[4*c + p] = pwr_valid[p*LANES + c % LANES] && ((pwr_carrier[2*(p*LANES + c % LANES) +: 2] & CARRIER_MASK) == c);
+        arrive_term[p] = arrive_hit[4*c + p] ? pwr_data[26*(p*LANES + c % LANES) +: 26] : 26'd0;
+        arrive_weighted[4*c + p] = arrive_hit[4*c + p] && pwr_wvalid[p*LANES + c % LANES];
       end
-      arrive_valid[c] = |arrive_hit;
+      arrive_valid[c] = |arrive_hit[4*c +: 4];
       arrive_pairs[54*c +: 27] = arrive_term[0] + arrive_term[1];
       arrive_pairs[54*c + 27 +: 27] = arrive_term[2] + arrive_term[3];
     end
@@ -302,15 +302,18 @@ module mrc_combine #(
 
   // the pairs are added after their register, since the power is needed only for the next RB
   reg [CARRIERS-1:0] power_valid;
+  reg [4*CARRIERS-1:0] power_hit;
   reg [4*CARRIERS-1:0] power_weighted;
   reg [54*CARRIERS-1:0] power_pairs;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_valid <= {CARRIERS{1'b0}};
+      power_hit <= {4*CARRIERS{1'b0}};
       power_weighted <= {4*CARRIERS{1'b0}};
     end else begin
       power_valid <= arrive_valid;
+      power_hit <= arrive_hit;
       power_weighted <= arrive_weighted;
     end
   end
@@ -350,8 +353,9 @@ module mrc_combine #(
     end
   end
 
-  // A partition's valid weights count only while it has a joined remote. The take-back of its last
-  // remotes sends no valid flag, and an empty partition makes no prefetch for the first RB of its join.
+  // Every packet of a partition replaces its flag for the carrier, since a take-back's packets tell
+  // whether a remote that stays has a valid weight. The flag counts only while the partition has a
+  // joined remote, because an empty partition makes no prefetch for the first RB of its join.
   reg [3:0] weighted_part [0:CARRIERS-1];
 
   always @(posedge clk or negedge rst_n) begin
@@ -361,7 +365,7 @@ module mrc_combine #(
       end
     end else begin
       for (c = 0; c < CARRIERS; c = c + 1) begin
-        weighted_part[c] <= ((switch_power[c] ? 4'd0 : weighted_part[c]) | power_weighted[4*c +: 4]) & align_active;
+        weighted_part[c] <= (((switch_power[c] ? 4'd0 : weighted_part[c]) & ~power_hit[4*c +: 4]) | power_weighted[4*c +: 4]) & align_active;
       end
     end
   end

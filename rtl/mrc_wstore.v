@@ -355,6 +355,10 @@ module mrc_wstore #(
 
   assign fix_hold = fix_pending | disabled | ((fix_active || fix_done) ? fix_remotes : 4'd0);
 
+  // A pass's packets carry whether a remote that stays has a valid weight, and the top takes that as the
+  // partition's state for the carrier, so the prefetched rb is not sent on the weights of leaving remotes.
+  wire [1:0] fix_carrier = (LANES == 1) ? {1'b0, fix_index[0]} : {fix_index[0], fix_index[1]};
+
   // power of the next rb, one remote per cycle, accumulated in the output register
   reg        power_busy;
   reg [1:0]  power_remote;
@@ -389,7 +393,7 @@ module mrc_wstore #(
     end else if (fix_launch) begin
       power_lane <= (LANES == 2) ? fix_index[1] : 1'b0;
       power_slot <= fix_index[0];
-      power_wvalid <= 1'b0;
+      power_wvalid <= |(valid[4 * fix_carrier +: 4] & joined & ~fix_remotes);
     end
   end
 
