@@ -87,30 +87,44 @@ module tb_takeback;
   always @(posedge clk)
     misaligned <= dropped | fix_hold;
 
-  // power packets of the trial: the prefetch's comes with pwr_wvalid, a take-back's without
+  // power packets of the trial: a prefetch sends one, a take-back pass a train of five, all with the same
+  // pwr_wvalid
   int prefetch_packet;
   int takeback_first;
   int takeback_packets;
+  int takeback_weighted;
   int grant_at;
   int hold_first;
   int hold_last;
+  int train_first;
+  int train_length;
+  int train_weighted;
 
   // sampled in the middle of each cycle, after the stimulus of that cycle
   always @(negedge clk) begin
     #1;
     if (prefetch_request[0] && prefetch_grant[0] && grant_at < 0)
       grant_at = cycle;
-    for (int l = 0; l < LANES; l++)
-      if (pwr_valid[l]) begin
-        if (pwr_wvalid[l]) begin
-          if (prefetch_packet < 0)
-            prefetch_packet = cycle;
-        end else begin
-          if (takeback_first < 0)
-            takeback_first = cycle;
-          takeback_packets++;
-        end
+    if (pwr_valid != 0) begin
+      if (train_length == 0)
+        train_first = cycle;
+      train_length++;
+      for (int l = 0; l < LANES; l++)
+        if (pwr_valid[l] && pwr_wvalid[l])
+          train_weighted++;
+    end else if (train_length != 0) begin
+      if (train_length == 1) begin
+        if (prefetch_packet < 0)
+          prefetch_packet = train_first;
+      end else begin
+        if (takeback_first < 0)
+          takeback_first = train_first;
+        takeback_packets += train_length;
+        takeback_weighted += train_weighted;
       end
+      train_length = 0;
+      train_weighted = 0;
+    end
     if (misaligned[1]) begin
       if (hold_first < 0)
         hold_first = cycle;
@@ -152,18 +166,22 @@ module tb_takeback;
 
   // Remote 1 leaves with valid weights in every slot and the lanes idle. A read goes (align_go, then the
   // lane busy for six cycles) in cycle 'go' relative to the first cycle of the hold, go = 0 being the latest
-  // that the top allows, and its re opens an rb, so its lane asks for the prefetch four cycles later.
-  task automatic trial(bit drop, int go);
+  // that the top allows, and its re opens an rb, so its lane asks for the prefetch four cycles later. With
+  // 'alone', the remotes that stay have no valid weight, so the take-back's packets carry no pwr_wvalid.
+  task automatic trial(bit drop, int go, bit alone = 1'b0);
     int p;
     string what;
     what = go > 0 ? $sformatf("%0s with no read", drop ? "drop" : "disable") :
            $sformatf("%0s with the read %0d cycles before the hold", drop ? "drop" : "disable", -go);
+    if (alone)
+      what = {what, ", the only remote with valid weights"};
 
     rst_n = 1'b0;
     remote_en = 4'hf;
     joined = 4'hf;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
+    write_mask = alone ? {LANES{4'b0010}} : '1;
     for (int s = 0; s < SLOTS; s++)
       request_write(s % LANES, s / LANES, 0);
     for (int s = 0; s < SLOTS; s++)
@@ -173,6 +191,9 @@ module tb_takeback;
     prefetch_packet = -1;
     takeback_first = -1;
     takeback_packets = 0;
+    takeback_weighted = 0;
+    train_length = 0;
+    train_weighted = 0;
     grant_at = -1;
     hold_first = -1;
     hold_last = -1;
@@ -209,6 +230,8 @@ module tb_takeback;
 
     check(hold_first == p, $sformatf("%0s: hold from cycle %0d, expected %0d", what, hold_first - p, 0));
     check(takeback_packets == 5 * SLOTS, $sformatf("%0s: %0d take-back packets", what, takeback_packets));
+    check(takeback_weighted == (alone ? 0 : takeback_packets),
+          $sformatf("%0s: %0d of %0d take-back packets with pwr_wvalid", what, takeback_weighted, takeback_packets));
     if (go <= 0) begin
       check(grant_at == p + go + 4, $sformatf("%0s: prefetch granted %0d cycles after its request", what,
             grant_at - (p + go + 4)));
@@ -230,6 +253,7 @@ module tb_takeback;
     most = 0;
     for (int d = 0; d < 2; d++) begin
       trial(d[0], 1);
+      trial(d[0], 1, 1'b1);
       for (int go = 0; go >= -24; go--)
         trial(d[0], go);
     end

@@ -153,6 +153,7 @@ module tb_combine (
   } expected_record;
 
   typedef struct {
+    bit sent;
     logic [25:0] data;
     bit wvalid;
   } power_record;
@@ -190,6 +191,7 @@ module tb_combine (
         default: record.data = 26'($urandom_range(1 << 25));
       endcase
       record.wvalid = $urandom_range(9) != 0;
+      record.sent = 1'b1;
       when = start + ((p < split) ? 0 : 1);
       power_at[when][p][lane] = record;
       power_carrier_at[when][lane] = carrier;
@@ -256,7 +258,7 @@ module tb_combine (
       if (power_at.exists(cycle)) begin
         for (int l = 0; l < LANES; l++) begin
           for (int p = 0; p < 4; p++) begin
-            if (power_at[cycle][p][l].data !== 26'bx && power_carrier_at.exists(cycle)) begin
+            if (power_at[cycle][p][l].sent && power_carrier_at.exists(cycle)) begin
               pwr_valid[p*LANES+l] = 1'b1;
               pwr_wvalid[p*LANES+l] = power_at[cycle][p][l].wvalid;
               pwr_data[26*(p*LANES+l) +: 26] = power_at[cycle][p][l].data;
