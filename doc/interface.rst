@@ -228,10 +228,9 @@ where w_r[c, b] is the remote's weight for the RE's carrier c and RB b, and::
     P = sum over joined remotes r of |w_r[c, b]|^2
 
 The output sample is Y / P scaled by OUT_SCALE, computed exactly as below. An RE is sent only when its carrier is
-enabled and at least one remote had a valid weight for its carrier and RB when the weights of that RB were read. Other REs, for example
-every RE of a carrier before its first channel estimate, are discarded and free their output entry. The valid weights
-that a partition read count only while at least one of its remotes is joined, so an RB that starts after a write
-or a drop has left every partition with a valid weight without joined remotes is not sent.
+enabled and at least one remote had a valid weight for its carrier and RB when the weights of that RB were read and
+was not dropped or disabled with effect before the RB's first RE. Other REs, for example every RE of a carrier
+before its first channel estimate, are discarded and free their output entry.
 
 Fixed-point definition, with all operations on exact integers:
 

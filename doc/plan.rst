@@ -97,9 +97,10 @@ Partition units
        on, a drop takes the dropped remotes' weight power back from the power already sent: once the lanes have
        been idle for 16 cycles and no read is pending, the power pipeline runs once more per carrier slot on the
        dropped remotes' prefetched weights alone, and five packets on pwr_* (2^26 - d, three times 2^26 - 1, and
-       3) add to 2^28 - d in the top's 28-bit accumulator. The dropped remotes' bits of pcfg_misaligned stay
-       high until then, and their prefetched weights are cleared after it (runs record "Release 1.2 power
-       ECO"). From release 1.3 on, a disable of a joined remote joins the same correction and holds the remote's
+       3) add to 2^28 - d in the top's 28-bit accumulator. The packets carry pwr_wvalid high when a joined
+       remote that is not taken back has a valid weight for the carrier. The dropped remotes' bits of
+       pcfg_misaligned stay high until then, and their prefetched weights are cleared after it (runs record
+       "Release 1.2 power ECO"). From release 1.3 on, a disable of a joined remote joins the same correction and holds the remote's
        bit of pcfg_misaligned in the same way; a remote enabled again before the correction keeps its prefetched
        weights until the correction has read them (runs record "Release 1.3 disable ECO").
    * - mrc_part_cfg
@@ -140,7 +141,9 @@ Top units
        psum_valid. The unit sums the power partials of each RB per carrier and reads the carrier's reciprocal
        table, one table per carrier with one lane. The entry is multiplied by OUT_SCALE into the gain two cycles
        ahead of the RB's first partial sum. The sum is multiplied by the gain in two byte-wide products, rounded,
-       and then shifted and saturated to 16 bits into out_data.
+       and then shifted and saturated to 16 bits into out_data. A flag per partition and carrier takes the
+       pwr_wvalid of each packet, is cleared when the carrier opens its RB and while the partition has no joined
+       remote, and the RB is sent when any partition's flag is set as it opens.
    * - mrc_out_merge
      - Holds the 16-entry output FIFO ahead of out_*. Each align_go and each waiting read response reserves one
        entry in the count that gates align_go. A waiting response takes the next free entry before a new RE can,

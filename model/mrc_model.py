@@ -167,6 +167,7 @@ class Stream:
         self.sos = []
         self.ref = []
         self.rb = []
+        self.first_of_rb = []
         self.last_of_rb = []
         self.symbol_start = []
         self.symbol_end = []
@@ -185,6 +186,7 @@ class Stream:
                     self.sos.append(int(first))
                     self.ref.append(ref)
                     self.rb.append(k // RE_PER_RB)
+                    self.first_of_rb.append(k % RE_PER_RB == 0)
                     self.last_of_rb.append(k % RE_PER_RB == RE_PER_RB - 1)
                     self.symbol_of.append(index)
             end = len(self.tags)
@@ -258,6 +260,7 @@ class Model:
         self.accumulators = {}
         self.previous_ref = False
         self.shift = {}
+        self.sending = [False] * CARRIERS
 
     def register_value(self, address):
         if address == ADDR_ID:
@@ -442,13 +445,15 @@ class Model:
                         self.ref_written[r][c] = True
             del self.accumulators[key]
 
-    def output(self, index):
+    def output(self, index, held):
         stream = self.stream
         c = stream.carrier[index]
         b = stream.rb[index]
+        if stream.first_of_rb[index]:
+            self.sending[c] = held or any(self.valid[r][c] for r in self.joined)
         if not self.work[ADDR_CARRIER] >> c & 1:
             return
-        if not any(self.valid[r][c] for r in self.joined):
+        if not self.sending[c]:
             return
         checked = not self.is_unchecked(index)
         timed = checked and not any(first <= index < last for first, last in self.untimed)
@@ -487,6 +492,9 @@ class Model:
         pending = [e for _, e in pending]
         stream = self.stream
         for index in range(len(stream)):
+            # a remote that leaves at the first RE of an RB still counts for that RB
+            c = stream.carrier[index]
+            held = any(self.valid[r][c] for r in self.joined)
             while pending and pending[0]['at'] <= index:
                 self.event(pending.pop(0))
             if self.halted:
@@ -495,7 +503,7 @@ class Model:
                 self.start_of_symbol(index)
             if not self.joined:
                 continue
-            self.output(index)
+            self.output(index, held)
             if stream.ref[index]:
                 self.estimate(index)
         for e in pending:
