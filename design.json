@@ -39,7 +39,8 @@
       "tests/cases/straddle",
       "tests/cases/late",
       "tests/cases/rejoin",
-      "tests/cases/power"
+      "tests/cases/power",
+      "tests/cases/weightless"
     ],
     "seconds": 40,
     "plusargs": [
@@ -52,7 +53,7 @@
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide",
-      "+test=disabled +then=power",
+      "+test=disabled +then=power,weightless",
       "+test=config +then=reference",
       "+test=reset"
     ]

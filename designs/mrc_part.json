@@ -56,7 +56,8 @@
       "tests/cases/straddle",
       "tests/cases/late",
       "tests/cases/rejoin",
-      "tests/cases/power"
+      "tests/cases/power",
+      "tests/cases/weightless"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -70,7 +71,7 @@
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide",
-      "+test=disabled +then=power",
+      "+test=disabled +then=power,weightless",
       "+test=config +then=reference",
       "+test=reset"
     ]

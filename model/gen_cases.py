@@ -1249,8 +1249,31 @@ def power():
     return case, 120000
 
 
+def weightless():
+    # Remote 4, the reference, is joined alone with valid weights. Remotes 5 and 6 of the same partition join
+    # at the next start of symbol 0, after the last reference symbol, and are left without valid weights when
+    # remote 4 is disabled, so no RB is sent until remote 5, the new reference, has its first estimate. Once
+    # both have valid weights, remote 6 is disabled, and remote 5 alone keeps the RBs after it sent.
+    case = Case('weightless', subframes(2), 118, refs=(4, 4, 4, 4))
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
+    joined = 1 << 4
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    enabled = joined | (1 << 5) | (1 << 6)
+    case.enable_at(enabled, case.sos(0, 5) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 0) + 50, enabled)
+    joined = without(enabled, 4)
+    case.disable_at(joined, case.sos(1, 1) + 2 * case.span(case.sos(1, 1)) + 14, enabled, before=12, room=6)
+    case.write_at(m.ADDR_REF_REMOTE, 0x05050505, case.sos(1, 2) + 50, joined)
+    enabled = joined
+    joined = without(enabled, 6)
+    case.disable_at(joined, case.sos(1, 8) + 2 * case.span(case.sos(1, 8)) + 14, enabled, before=12, room=6)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
+    return case, 40000
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset, reference, straddle, late, rejoin, power]
+        config, reset, reference, straddle, late, rejoin, power, weightless]
 
 
 if __name__ == '__main__':
