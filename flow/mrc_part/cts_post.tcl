@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
 # Each macro gets a clock buffer of its own at its clock pins, fed two tree
 # levels above the leaf of its nearest register. The macro is then clocked
 # ahead of the read-data registers at its pins, which gives its read data
-# that time and asks that much less hold delay on its inputs.
+# that time and asks that much less hold delay on its inputs. A tree buffer
+# of strength 1 or 2 is passed over, since the wire to the macro's pins
+# made one of them clock its macro 0.5 ns late.
 set pins [dict create]
 foreach entry $::macro_clock_pins {
   dict lappend pins [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
@@ -49,7 +51,9 @@ dict for {name macro_pins} $pins {
       set driver $upper
       set parent [[[$driver getInst] findITerm A] getNet]
     }
-    if {[fanout $parent] < 8} break
+    set source [[$parent getFirstOutput] getInst]
+    regexp {_(\d+)$} [[$source getMaster] getName] -> strength
+    if {[fanout $parent] < 8 && $strength >= 4} break
   }
   set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "macro_clock_buffer_[incr ::macro_clock_count]"]
   set net [odb::dbNet_create $block "[$buffer getName]_net"]

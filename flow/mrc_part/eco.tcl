@@ -83,13 +83,17 @@ foreach name $reroute {
 set block [ord::get_db_block]
 set port_net [[$block findBTerm scan_en] getNet]
 set inside NULL
+set gates 0
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {[string match input* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     set inside [[$inst findITerm X] getNet]
   }
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    incr gates
+  }
 }
-if {$inside eq "NULL"} {
+if {$gates > 0 && $inside eq "NULL"} {
   error "eco: scan_en has no input buffer"
 }
 foreach iterm [$port_net getITerms] {
