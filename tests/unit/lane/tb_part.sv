@@ -373,7 +373,8 @@ module tb_part;
   endfunction
 
   // one pass of a take-back, carrier slot by slot, each in five packets that add 2^28 - d in the top's
-  // accumulator; the prefetched weights of the remotes are cleared after it
+  // accumulator and carry whether a joined remote that stays has a valid weight for the carrier; the
+  // prefetched weights of the remotes are cleared after it
   function automatic void plan_takeback(logic [3:0] remotes);
     for (int k = 0; k < 2 * LANES; k++) begin
       int     lane;
@@ -383,12 +384,15 @@ module tb_part;
       lane = (LANES == 2) ? k / 2 : 0;
       carrier = (LANES == 2) ? 2 * (k % 2) + lane : k;
       power = 0;
-      for (int r = 0; r < 4; r++)
+      w.wvalid = 1'b0;
+      for (int r = 0; r < 4; r++) begin
         if (remotes[r])
           power += wi(following[carrier][r]) * wi(following[carrier][r]) +
                    wq(following[carrier][r]) * wq(following[carrier][r]);
+        else
+          w.wvalid |= valid[carrier][r] && joined[r];
+      end
       w.carrier = carrier[1:0];
-      w.wvalid = 1'b0;
       w.id = -1;
       w.remotes = remotes;
       for (int n = 0; n < 5; n++) begin
@@ -616,8 +620,14 @@ module tb_part;
     // weight valid bits cleared by a drop of remote 2 and a new enable of remote 1
     // The lanes are idle, so the take-back of remote 2 starts at once, and the disable of remote 1 in the next
     // cycle is taken back in a second pass. No re is read until the hold ends, as the top does.
+    // The drop clears the valid bits of remote 2 before its pass starts. Remote 1 is enabled again during the
+    // first pass, so the model keeps its bits until then, and remotes 0 and 3 set pwr_wvalid in every slot anyway.
     @(negedge clk);
     dropped = 4'b0100;
+    for (int c = 0; c < 4; c++) begin
+      valid[c][2] = 0;
+      pending[c][2] = 0;
+    end
     plan_takeback(4'b0100);
     plan_takeback(4'b0010);
     @(negedge clk);
@@ -627,8 +637,6 @@ module tb_part;
     pcfg_remote_en = 4'b1111;
     repeat (3) @(negedge clk);
     for (int c = 0; c < 4; c++) begin
-      valid[c][2] = 0;
-      pending[c][2] = 0;
       valid[c][1] = 0;
       pending[c][1] = 0;
     end
