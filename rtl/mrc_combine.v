@@ -285,7 +285,7 @@ module mrc_combine #(
   reg [25:0] arrive_term [0:3];
   reg [CARRIERS-1:0] arrive_valid;
   reg [4*CARRIERS-1:0] arrive_weighted;
-  reg [54*CARRIERS-1:0] arrive_pairs;
+  reg [28*CARRIERS-1:0] arrive_sums;
 
   always @* begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
@@ -295,16 +295,15 @@ module mrc_combine #(
         arrive_weighted[4*c + p] = arrive_hit[4*c + p] && pwr_wvalid[p*LANES + c % LANES];
       end
       arrive_valid[c] = |arrive_hit[4*c +: 4];
-      arrive_pairs[54*c +: 27] = arrive_term[0] + arrive_term[1];
-      arrive_pairs[54*c + 27 +: 27] = arrive_term[2] + arrive_term[3];
+      arrive_sums[28*c +: 28] = ({2'd0, arrive_term[0]} + {2'd0, arrive_term[1]}) + ({2'd0, arrive_term[2]} + {2'd0, arrive_term[3]});
     end
   end
 
-  // the pairs are added after their register, since the power is needed only for the next RB
+  // each carrier's packets are summed before the register, and the sum is accumulated after it
   reg [CARRIERS-1:0] power_valid;
   reg [4*CARRIERS-1:0] power_hit;
   reg [4*CARRIERS-1:0] power_weighted;
-  reg [54*CARRIERS-1:0] power_pairs;
+  reg [28*CARRIERS-1:0] power_sums;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,7 +318,7 @@ module mrc_combine #(
   end
 
   always @(posedge clk) begin
-    power_pairs <= arrive_pairs;
+    power_sums <= arrive_sums;
   end
 
   // accumulate per carrier, restarted when the carrier opens its RB
@@ -340,7 +339,7 @@ module mrc_combine #(
 
   always @* begin
     for (c = 0; c < CARRIERS; c = c + 1) begin
-      power_sum[c] = {1'b0, power_pairs[54*c +: 27]} + {1'b0, power_pairs[54*c + 27 +: 27]};
+      power_sum[c] = power_sums[28*c +: 28];
       accumulated[c] = switch_power[c] ? power_sum[c] : (power_next[c] + power_sum[c]);
     end
   end
