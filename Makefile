@@ -143,6 +143,13 @@ wire-delay:
 	    openroad -no_init -exit $(PART_FLOW)/wire_delay.tcl | grep 'wire delay'; \
 	done
 
+# directed benches of the alignment unit, the partition's lanes and weight store, and the top's units
+.PHONY: unit
+unit:
+	sh tests/unit/align/run.sh build/unit/align
+	sh tests/unit/lane/run.sh build/unit/lane
+	sh tests/unit/top/run.sh build/unit/top
+
 -include flow/mrc_top/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk

@@ -38,7 +38,7 @@ CHECK_PART_RTL = $(filter-out $(CHECK_TOP_RTL),$(CHECK_RTL))
 CHECK_GATE_WRAPPER = $(if $(wildcard $(CHECK_PART_NETLIST)),$(CHECK_RTL_DIR)/mrc_clock_gate.v)
 
 .PHONY: checks-own checks-own-bad
-checks-own: scan-part scan-top xcheck flat-timing scan-enable gate-sim ir-part ir-top check-partition
+checks-own: unit scan-part scan-top xcheck flat-timing scan-enable gate-sim ir-part ir-top check-partition
 checks-own-bad: scan-bad xcheck-bad flat-timing-bad scan-enable-bad gate-sim-bad ir-bad check-partition-bad antenna-strict-bad
 
 # scan shift through every chain, chain lengths from the stitch logs (a functional ECO that adds

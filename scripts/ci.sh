@@ -121,6 +121,9 @@ flow_checks() {
 flow_checks mrc_part checks-part
 flow_checks mrc_top checks-top
 
+# the directed unit benches
+step unit make --no-print-directory unit
+
 # the last netlists against the RTL
 step equiv_part make --no-print-directory equiv-part
 step equiv_top make --no-print-directory equiv-top
