@@ -13,6 +13,12 @@ set corner $::env(CORNERS)
 read_spef $::env(ECO_SPEF_DIR)/$corner.spef
 set_propagated_clock [all_clocks]
 
+# The port budgets take their reference register when the constraints are read. Read before the
+# parasitics, they took another register than sign-off does, and a cfg_data path that read +0.03 ns
+# here missed by 0.04 ns at sign-off, so the constraints are read again on the extracted wires.
+read_sdc $up[string trimleft [file normalize $::env(ECO_SDC)] /]
+set_propagated_clock [all_clocks]
+
 proc report_eco {stage} {
   puts "== eco $stage"
   report_worst_slack -max -digits 3
