@@ -38,7 +38,9 @@ module mrc_lane #(
   output reg [30:0] psum_i,
   output reg [30:0] psum_q,
   output reg [1:0]  skipped,
-  output            busy
+  output            busy,
+  output            missed,
+  output reg        missed_slot
 );
 
   integer s;
@@ -169,6 +171,25 @@ module mrc_lane #(
       go_sos <= go_tag[6];
     end
   end
+
+  // An RE that opens an RB of a slot and that the partition does not take leaves the slot's prefetched
+  // weights from the RB before, whose power the top has already dropped, so the store clears them and a
+  // later take-back subtracts nothing.
+  reg go_open;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go_open <= 1'b0;
+    end else begin
+      go_open <= go_seen && (go_sos || re_index[go_slot] == 4'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    missed_slot <= go_slot;
+  end
+
+  assign missed = go_open && !take;
 
   wire [1:0]  remote_following = el_remote + 2'd1;
   reg  [23:0] weight;

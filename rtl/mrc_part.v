@@ -133,6 +133,8 @@ module mrc_part #(
   wire [96*LANES-1:0]  write_data;
   wire [LANES-1:0]     write_grant;
   wire [192*LANES-1:0] next_weight;
+  wire [LANES-1:0]     lane_missed;
+  wire [LANES-1:0]     lane_missed_slot;
   wire [3:0]           fix_hold;
 
   mrc_wstore #(
@@ -160,7 +162,9 @@ module mrc_part #(
     .pwr_carrier      (pwr_carrier),
     .pwr_wvalid       (pwr_wvalid),
     .pwr_data         (pwr_data),
-    .fix_hold         (fix_hold)
+    .fix_hold         (fix_hold),
+    .missed           (lane_missed),
+    .missed_slot      (lane_missed_slot)
   );
 
   // lanes, each behind its own clock gate
@@ -222,7 +226,9 @@ module mrc_part #(
         .psum_i           (psum_i[31 * g +: 31]),
         .psum_q           (psum_q[31 * g +: 31]),
         .skipped          (lane_skipped[2 * g +: 2]),
-        .busy             (lane_work[g])
+        .busy             (lane_work[g]),
+        .missed           (lane_missed[g]),
+        .missed_slot      (lane_missed_slot[g])
       );
     end
   endgenerate

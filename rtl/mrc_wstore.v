@@ -23,7 +23,9 @@ module mrc_wstore #(
   output reg [2*LANES-1:0]    pwr_carrier,
   output reg [LANES-1:0]      pwr_wvalid,
   output reg [26*LANES-1:0]   pwr_data,
-  output     [3:0]            fix_hold
+  output     [3:0]            fix_hold,
+  input      [LANES-1:0]      missed,
+  input      [LANES-1:0]      missed_slot
 );
 
   integer l;
@@ -261,7 +263,7 @@ module mrc_wstore #(
 
   mrc_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (data_valid || next_clear != 4'd0),
+    .enable      (data_valid || next_clear != 4'd0 || missed != {LANES{1'b0}}),
     .test_enable (scan_en),
     .gated_clock (next_clock)
   );
@@ -280,6 +282,10 @@ module mrc_wstore #(
         for (r = 0; r < 4; r = r + 1)
           if (next_clear[r])
             next[l][r] <= 24'd0;
+      for (l = 0; l < LANES; l = l + 1)
+        if (missed[l])
+          for (r = 0; r < 4; r = r + 1)
+            next[2 * l + missed_slot[l]][r] <= 24'd0;
     end
   end
 
