@@ -40,7 +40,8 @@
       "tests/cases/late",
       "tests/cases/rejoin",
       "tests/cases/power",
-      "tests/cases/weightless"
+      "tests/cases/weightless",
+      "tests/cases/takeback"
     ],
     "seconds": 40,
     "plusargs": [
@@ -54,7 +55,7 @@
       "+test=tags",
       "+test=wide",
       "+test=disabled +then=power,weightless",
-      "+test=config +then=reference",
+      "+test=config +then=reference,takeback",
       "+test=reset"
     ]
   },

@@ -57,7 +57,8 @@
       "tests/cases/late",
       "tests/cases/rejoin",
       "tests/cases/power",
-      "tests/cases/weightless"
+      "tests/cases/weightless",
+      "tests/cases/takeback"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -72,7 +73,7 @@
       "+test=tags",
       "+test=wide",
       "+test=disabled +then=power,weightless",
-      "+test=config +then=reference",
+      "+test=config +then=reference,takeback",
       "+test=reset"
     ]
   },

@@ -1272,8 +1272,55 @@ def weightless():
     case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
     return case, 40000
 
+
+def takeback():
+    # Disables whose first RE without the remote is read two cycles after the data word, with the lanes
+    # quiet for longer than a take-back waits, so the pass must still follow that RE's prefetch of the
+    # next RB. The remotes stop ahead of that RE until the write.
+    def masks(subframe, symbol):
+        return 0x3 if subframe == 1 and symbol < 9 else 0x1
+
+    case = Case('takeback', subframes(2, masks), 119)
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    joined = ALL
+
+    def quiet_disable(remotes_after, at, carrier=None):
+        case.bench('limit', mask=ALL, arg=at)
+        case.bench('latency', T_POS, at, remotes_after, arg=1)
+        if carrier is not None:
+            case.bench('write', T_CYCLES, 40, word0=header(1, m.ADDR_CARRIER), word1=carrier)
+            case.model(kind='write', at=at, address=m.ADDR_CARRIER, value=carrier, apply_from=at)
+            wait = 13
+        else:
+            wait = 40
+        case.bench('write', T_CYCLES, wait, remotes_after, at, at + 1, word0=header(1, m.ADDR_REMOTE_EN),
+                   word1=remotes_after)
+        case.model(kind='write', at=at, address=m.ADDR_REMOTE_EN, value=remotes_after, apply_from=at,
+                   unchecked=[(at - MARGIN, case.rb_end(at))], untimed=[(at - MARGIN, at + 2 * HOLD_REs)])
+        # The remotes are released as the write is queued. Odd remotes deliver the RE with the header and
+        # even ones with the data word, so the RE's align_go falls two cycles after the data word.
+        case.bench('limit', mask=ALL, arg=FOREVER)
+
+    # remote 11 leaves at the first RE of symbol 9, where a CARRIER write of the same value commits
+    start = case.sos(0, 9)
+    joined = without(joined, 11)
+    quiet_disable(joined, start, carrier=case.carrier_word(case.stream.symbol_of[start]))
+    case.read_at(m.ADDR_JOINED, case.sos(0, 11) + 50, joined)
+
+    # remote 1 leaves at the first RE of RB 5 of carrier 0, in the first symbol after carrier 1 is dropped
+    case.carrier_plan(joined)
+    start = case.sos(1, 9) + 5 * case.span(case.sos(1, 9))
+    joined = without(joined, 1)
+    quiet_disable(joined, start)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
+    return case, 30000
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset, reference, straddle, late, rejoin, power, weightless]
+        config, reset, reference, straddle, late, rejoin, power, weightless,
+        takeback]
 
 
 if __name__ == '__main__':
