@@ -40,7 +40,8 @@
       "tests/cases/late",
       "tests/cases/rejoin",
       "tests/cases/power",
-      "tests/cases/weightless"
+      "tests/cases/weightless",
+      "tests/cases/opener"
     ],
     "seconds": 40,
     "plusargs": [
@@ -55,7 +56,7 @@
       "+test=wide",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference",
-      "+test=reset"
+      "+test=reset +then=opener"
     ]
   },
   "spec": "doc/interface.rst",

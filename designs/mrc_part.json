@@ -57,7 +57,8 @@
       "tests/cases/late",
       "tests/cases/rejoin",
       "tests/cases/power",
-      "tests/cases/weightless"
+      "tests/cases/weightless",
+      "tests/cases/opener"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -73,7 +74,7 @@
       "+test=wide",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference",
-      "+test=reset"
+      "+test=reset +then=opener"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1272,8 +1272,49 @@ def weightless():
     case.read_at(m.ADDR_STATUS, case.sos(1, 12) + 50, joined)
     return case, 40000
 
+
+def opener():
+    # Disables that empty a partition at the first RE of an RB of a carrier. The remotes stop at that RE,
+    # the sector stands idle, and they are let go so that the RE's align_go is issued in the cycle in which
+    # the partition leaves. It reads the RE without the partition and makes no prefetch of the next RB,
+    # which is checked, so that RB's power must not lose the weight power of the RB before.
+    case = Case('opener', subframes(2), 119, refs=(0, 1, 0, 0))
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
+    joined = ALL
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+
+    def empty_at(at, enabled, joined):
+        # Letting the remotes go one cycle after the write is queued puts the RE's align_go in cycle 2 of
+        # the write, so the partition leaves exactly at that RE.
+        case.bench('limit', mask=ALL, arg=at)
+        case.bench('latency', T_POS, at, ALL, arg=0)
+        case.bench('write', T_CYCLES, 300, joined, at - 24, at, word0=header(1, m.ADDR_REMOTE_EN),
+                   word1=enabled)
+        case.bench('limit', T_CYCLES, 1, mask=ALL, arg=FOREVER)
+        case.model(kind='write', at=at, address=m.ADDR_REMOTE_EN, value=enabled, apply_from=at,
+                   unchecked=[(at - MARGIN, case.rb_end(at))], untimed=[(at - MARGIN, at + 2 * HOLD_REs)])
+        case.bench('latency', T_POS, at + 2 * HOLD_REs, enabled, arg=1)
+
+    # partition 3 at carrier 0's RB 1 of symbol 5, which opens carrier 1's RB 1 right after it
+    start = case.sos(0, 5)
+    enabled = without(ALL, 12, 13, 14, 15)
+    empty_at(start + case.span(start), enabled, joined)
+    joined = enabled
+
+    # partition 2 at carrier 1's RB 2 of symbol 12, after carrier 0's RB 2 was opened and prefetched
+    start = case.sos(0, 12)
+    enabled = without(enabled, 8, 9, 10, 11)
+    empty_at(start + 2 * case.span(start) + 1, enabled, joined)
+    joined = enabled
+    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 50, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 8) + 50, joined)
+    return case, 50000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset, reference, straddle, late, rejoin, power, weightless]
+        config, reset, reference, straddle, late, rejoin, power, weightless, opener]
 
 
 if __name__ == '__main__':
