@@ -41,7 +41,8 @@
       "tests/cases/rejoin",
       "tests/cases/power",
       "tests/cases/weightless",
-      "tests/cases/takeback"
+      "tests/cases/takeback",
+      "tests/cases/opener"
     ],
     "seconds": 40,
     "plusargs": [
@@ -56,7 +57,7 @@
       "+test=wide",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference,takeback",
-      "+test=reset"
+      "+test=reset +then=opener"
     ]
   },
   "spec": "doc/interface.rst",

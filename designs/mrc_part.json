@@ -58,7 +58,8 @@
       "tests/cases/rejoin",
       "tests/cases/power",
       "tests/cases/weightless",
-      "tests/cases/takeback"
+      "tests/cases/takeback",
+      "tests/cases/opener"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -74,7 +75,7 @@
       "+test=wide",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference,takeback",
-      "+test=reset"
+      "+test=reset +then=opener"
     ]
   },
   "spec": "doc/interface.rst",
