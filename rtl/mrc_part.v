@@ -146,7 +146,7 @@ module mrc_part #(
     .joined           (joined),
     .remote_en        (remote_en),
     .dropped          (dropped),
-    .reading          (|lane_busy),
+    .reading          ((|lane_busy) || align_go),
     .prefetch_request (prefetch_request),
     .prefetch_slot    (prefetch_slot),
     .prefetch_rb      (prefetch_rb),
