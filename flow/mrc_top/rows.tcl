@@ -62,3 +62,43 @@ foreach pair [lsort -index 0 $sync_flops] {
   $inst setPlacementStatus FIRM
   set sync_x [expr {$sync_x + [[$inst getMaster] getWidth] + round(1.92 * $dbu)}]
 }
+
+# The registers of the combined sum, where the partial sums of P0 and P1 meet those of P2 and P3, stand
+# west of the band's centre beside the gain products and the rounding that they feed. Placed by the
+# tool, the I half went east of the centre and the Q half west, and the buses between them crossed
+# the centre cut twice, which took it to 721 nets against 654 tracks.
+set sum_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_combine\.sum_(i|q)_q\\?\[([0-9]+)\\?\]} [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend sum_flops [list [$inst getName] $inst]
+  }
+}
+if {[llength $sum_flops] != 66} {
+  error "expected 66 combined-sum registers, found [llength $sum_flops]"
+}
+set sum_x0 [expr {round(1560 * $dbu / (0.48 * $dbu)) * round(0.48 * $dbu)}]
+set per_row 17
+set index 0
+foreach pair [lsort -dictionary -index 0 $sum_flops] {
+  set inst [lindex $pair 1]
+  if {$index % $per_row == 0} {
+    set sum_y [expr {[[$block getCoreArea] yMin] + (14 + $index / $per_row) * round(3.78 * $dbu)}]
+    set sum_row {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $sum_y && [$box xMin] <= $sum_x0 && [$box xMax] > $sum_x0 + round(400 * $dbu)} {
+        set sum_row $row
+      }
+    }
+    if {$sum_row eq {}} {
+      error "no band row for the combined-sum registers at y [expr {$sum_y / double($dbu)}]"
+    }
+    set x $sum_x0
+  }
+  $inst setOrient [$sum_row getOrient]
+  $inst setLocation $x $sum_y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + round(1.92 * $dbu)}]
+  incr index
+}
+puts "rows: [llength $sum_flops] combined-sum registers placed from x [expr {$sum_x0 / double($dbu)}] um"
