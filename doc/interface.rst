@@ -69,20 +69,20 @@ Remote streams
 
 Each remote accepts at most one element every two cycles. Remotes 0, 2, 4 and so on accept in even cycles and the
 odd remotes in odd cycles, where the parity is counted from the release of reset. rem_ready also falls when the
-remote holds 130 elements that the combiner has not yet read, and it paces the remote so that two elements of one lane are
-accepted at least four cycles apart. The lane of an element is its carrier modulo LANES. For the pacing, the next
-element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in cyclic
-enabled-carrier order. rem_ready does not depend on rem_valid or rem_data in the same cycle. A read frees its
+remote holds 130 elements that the combiner has not yet read, and it paces the remote so that two elements of one
+lane are accepted at least four cycles apart. The lane of an element is its carrier modulo LANES. For the pacing,
+the next element's carrier is taken to be the enabled carrier that follows the last accepted element's carrier in
+cyclic enabled-carrier order. rem_ready does not depend on rem_valid or rem_data in the same cycle. A read frees its
 place in the cycle in which it is issued, so rem_ready can be high from the next cycle.
 
 An element of a remote that is disabled is accepted and discarded. The FFT block must send exactly the carriers
 enabled in CARRIER, and a change of CARRIER must take effect in the FFT block at the same start of symbol as in the
-combiner. The combiner takes the symbol number and the ref flag of every RE from the element with sos that starts its
-symbol. The first RE of a symbol takes its carrier from that element, and every later RE takes the enabled carrier
-that follows its predecessor's in cyclic enabled-carrier order. At the LTE rate every remote sends 0.109375 elements per
-cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes without
-rem_ready falling for any reason other than the two-cycle rule and the lane pacing, except during a hold of the
-combiner's reads after a drop or a disable (see Joining the sector).
+combiner. The combiner takes the symbol number and the ref flag of every RE from the element with sos that starts
+its symbol. The first RE of a symbol takes its carrier from that element, and every later RE takes the enabled
+carrier that follows its predecessor's in cyclic enabled-carrier order. At the LTE rate every remote sends 0.109375
+elements per cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes
+without rem_ready falling for any reason other than the two-cycle rule and the lane pacing, except during a hold of
+the combiner's reads after a drop or a disable (see Joining the sector).
 
 Joining the sector
 ------------------
@@ -112,20 +112,20 @@ joiner instead of pairing different subframes. A remote that is enabled and neve
 next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
 REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
-A remote whose misplaced element follows the start of symbol 0 of an armed join takes no part in that join, and joins
-at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the RE's
-align_go is issued in cycle 4, counted as for a drop below, or another remote waits to join. Otherwise the remote joins
-at the next armed join.
+A remote whose misplaced element follows the start of symbol 0 of an armed join takes no part in that join, and
+joins at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the
+RE's align_go is issued in cycle 4, counted as for a drop below, or another remote waits to join. Otherwise the
+remote joins at the next armed join.
 
 A remote that is disabled leaves the sector at once, and its weight power is taken back as after a drop. Its
 buffered elements are discarded and it no longer limits reading. Counting the cycle in which the data word of the
-REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle
-2 or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds
-the remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as
-for a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b of each carrier is
-the RB of that carrier's last RE read up to and including the RE at which the disable takes effect, the REs of RB b after it may still be normalized
-with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last) is
-the first RE whose combined sum and power both leave the remote out.
+REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle 2
+or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds the
+remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as for
+a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b of each carrier is
+the RB of that carrier's last RE read up to and including the RE at which the disable takes effect, the REs of RB b
+after it may still be normalized with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next
+symbol, where RB b is the last) is the first RE whose combined sum and power both leave the remote out.
 
 ============================================== ====================================================================
 case                                           outcome
@@ -150,16 +150,16 @@ disable in the cycle after reset ends          no remote is joined after reset, 
 
 A disable does not set REMOTE_MISALIGNED: the top sets that bit only while the remote is enabled.
 
-Each kept element is checked against the first element of the same RE that any joined remote of the same
-partition delivered. If the sos field differs, or the symbol field of an element with sos, the remote is dropped
-from the sector, its STATUS bit
-REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of symbol 0 as above.
-Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in the leading
-remote of a partition drops the other remotes of that partition instead. The REs between the misplaced start of
-symbol and the rejoin are combined without the dropped remotes. As a reference remote, a dropped remote still counts as
-joined in every RE that it holds ahead of its misplaced element. For the combining, the rules of a drop below apply. After a misplaced start of symbol in the leading remote,
-the REs up to the end of that symbol and those of RB 0 of the next symbol may be combined with the weights of other
-RBs, and the RE at which it stands may carry sos.
+Each kept element is checked against the first element of the same RE that any joined remote of the same partition
+delivered. If the sos field differs, or the symbol field of an element with sos, the remote is dropped from the
+sector, its STATUS bit REMOTE_MISALIGNED is set, its weights become invalid, and it joins again at a later start of
+symbol 0 as above. Note that the remote that delivers an RE first defines its tag, so a misplaced start of symbol in
+the leading remote of a partition drops the other remotes of that partition instead. The REs between the misplaced
+start of symbol and the rejoin are combined without the dropped remotes. As a reference remote, a dropped remote
+still counts as joined in every RE that it holds ahead of its misplaced element. For the combining, the rules of a
+drop below apply. After a misplaced start of symbol in the leading remote, the REs up to the end of that symbol and
+those of RB 0 of the next symbol may be combined with the weights of other RBs, and the RE at which it stands may
+carry sos.
 
 Counting the cycle in which the misplaced element is accepted as cycle 0, a drop falls at the first RE whose
 align_go is issued in cycle 1 or later (or, for a remote dropped when a joiner defines the RE, at the first RE read
@@ -183,15 +183,15 @@ skew of 128 elements reaches 130 unread elements about 8 cycles into the hold, a
 combiner has read past that point again. The FFT block therefore sees rem_ready low for about the length of the hold
 less 8 cycles on its leading remotes. Its elements wait under the valid/ready rules, so none is lost, and the
 combiner catches up afterwards at up to one RE every four cycles. A join is not missed: an armed remote keeps its
-first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b, where RB b of
-each carrier is the RB of that carrier's last RE read up to and including the RE at which the drop falls:
+first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b, where RB b
+of each carrier is the RB of that carrier's last RE read up to and including the RE at which the drop falls:
 
 * every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
   combined with the remote's element, weight and weight power;
 * the other REs of RB b leave its element out, and their power may still hold its weight power;
-* the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last RB) is the first RE whose combined sum and
-  power both leave the remote out, and so is every later RE until the remote joins again and its weight is valid,
-  including REs that it holds ahead of its misplaced element.
+* the first RE of RB b+1 (of RB 0 of the next symbol, where RB b is the last RB) is the first RE whose combined sum
+  and power both leave the remote out, and so is every later RE until the remote joins again and its weight is
+  valid, including REs that it holds ahead of its misplaced element.
 
 A partition keeps the starts of symbol of at most four symbols that it has not finished reading. A start of symbol
 that finds them all in use drops the remote that delivers it, as a misplaced one does, which happens only with
@@ -249,10 +249,10 @@ z                           Y * G (49 bits signed), for I and Q separately
 output                      sat16((z + h) >> e), with h = 2^(e-1) for e > 0 and 0 for e = 0, arithmetic shift
 =========================== =====================================================================================
 
-sat16 limits to -32768 and 32767. The combined element carries the tag of its RE unchanged. RECIP holds 256
-entries of 16 bits loaded by configuration. The top holds two copies of the table, one for each carrier with LANES = 1
-(one for each lane with LANES = 2), and a write of RECIP writes both. Loading RECIP[a] = min(65535, round(2^24 / (256 + a + 0.5))) makes the
-output approximately Y / P * OUT_SCALE.
+sat16 limits to -32768 and 32767. The combined element carries the tag of its RE unchanged. RECIP holds 256 entries
+of 16 bits loaded by configuration. The top holds two copies of the table, one for each carrier with LANES = 1 (one
+for each lane with LANES = 2), and a write of RECIP writes both. Loading RECIP[a] = min(65535, round(2^24 / (256 + a
++ 0.5))) makes the output approximately Y / P * OUT_SCALE.
 
 Channel estimation
 ------------------
@@ -276,37 +276,36 @@ set. A skipped RB 0 sets no valid bit.
 
 Weights written during a reference symbol are used from the next symbol on. Each remote has a valid bit for each
 carrier. Reset, the remote's enable, and a drop by the alignment check clear it. It becomes set at the first start
-of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the remote
-left the sector after that write. While it is
-clear, the weight and its power are taken as 0. The valid bit covers every RB of the carrier, so after RB_COUNT
-grows, a remote's RBs that no reference symbol has estimated since its bit was set are combined with the weights that
-the store holds (from an earlier estimate, or unknown after power-up) until the next reference symbol.
-The weights of an RB, gated by the valid bits and by whether each
-remote is joined, and the sum of their powers are read while the combiner reads the RB before it, and for RB 0 while it
-reads the last RB of the previous symbol. A drop after that read takes the remote's weight and its power back from that
-RB before the RB starts (see Joining the sector).
+of symbol after a reference symbol in which the remote's weight of RB 0 of that carrier was written, unless the
+remote left the sector after that write. While it is clear, the weight and its power are taken as 0. The valid bit
+covers every RB of the carrier, so after RB_COUNT grows, a remote's RBs that no reference symbol has estimated since
+its bit was set are combined with the weights that the store holds (from an earlier estimate, or unknown after
+power-up) until the next reference symbol. The weights of an RB, gated by the valid bits and by whether each remote
+is joined, and the sum of their powers are read while the combiner reads the RB before it, and for RB 0 while it
+reads the last RB of the previous symbol. A drop after that read takes the remote's weight and its power back from
+that RB before the RB starts (see Joining the sector).
 
 Latency
 -------
 
 Latency counts rising edges, with the edge at which the latest remote's element of an RE is accepted as edge 1, up
 to and including the edge that loads the combined element into out_data with out_valid high. Without backpressure
-(out_ready high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's partition
-delivered the RE at an earlier edge. It is 13 or 14 edges when the lane is free and no other joined remote of that partition
-delivered the RE earlier, which is the case when the latest remote is alone in its partition or delivers the RE at the
-same edge as another remote of it. At a join the top waits for align_ready, which is registered at the edge that
-accepts a joining remote's first kept element, so the RE at the join point takes 13 edges when its latest remote is one
-of the joining remotes. In every other case the latency is at most 17 edges, except for REs that queue behind a backlog
-left by backpressure, by a remote that left the sector, or by the hold of the combiner's reads after a drop (see
-Joining the sector).
+(out_ready high) it is 13 edges when the RE's lane is free and another joined remote of the latest remote's
+partition delivered the RE at an earlier edge. It is 13 or 14 edges when the lane is free and no other joined remote
+of that partition delivered the RE earlier, which is the case when the latest remote is alone in its partition or
+delivers the RE at the same edge as another remote of it. At a join the top waits for align_ready, which is
+registered at the edge that accepts a joining remote's first kept element, so the RE at the join point takes 13
+edges when its latest remote is one of the joining remotes. In every other case the latency is at most 17 edges,
+except for REs that queue behind a backlog left by backpressure, by a remote that left the sector, or by the hold of
+the combiner's reads after a drop (see Joining the sector).
 
 An RE is loaded into out_data at edge 11, counting the edge that ends the cycle of its align_go as edge 1, when no
 earlier element or read response is waiting in the output. This holds with out_valid low, whatever the level of
 out_ready, and with out_valid and out_ready both high. An RE that finds earlier entries waiting is loaded after them.
 
 With LANES = 2, REs in the symbol after a change of CARRIER can take longer. The partitions pace rem_ready by the
-carrier order of their working copy, which takes the new CARRIER in the cycle of the align_go of the symbol's first RE,
-so the elements of that symbol accepted before then are paced by the previous order.
+carrier order of their working copy, which takes the new CARRIER in the cycle of the align_go of the symbol's first
+RE, so the elements of that symbol accepted before then are paced by the previous order.
 
 Configuration stream
 --------------------
@@ -325,9 +324,9 @@ bits      header field
 A write of an address that is not in the map, or to a read-only register, is discarded and sets BAD_PACKET. A read
 returns one response in the output stream. cfg_ready is low from the acceptance of a read header until its response
 has entered the output FIFO, so at most one read is outstanding. After the data word of a RECIP write it is also low
-for at most 2 cycles while the write waits for the tables, and during reset. The write is made in the cycle after its data
-word, or one cycle later when a carrier's table lookup takes a table in that cycle. A table is not looked up in two
-successive cycles.
+for at most 2 cycles while the write waits for the tables, and during reset. The write is made in the cycle after
+its data word, or one cycle later when a carrier's table lookup takes a table in that cycle. A table is not looked
+up in two successive cycles.
 
 Read responses
 --------------
@@ -340,13 +339,12 @@ Registers
 ---------
 
 Counting the cycle in which the data word of a write is accepted as cycle 0, settings marked "symbol" take effect at
-the first start of symbol whose align_go is issued in cycle 9 or later. All parts of the design switch on that same RE.
-A write of a "symbol" setting whose data word is accepted two or more cycles before the align_go at which an earlier
-write of the same setting would apply replaces that write, which then never applies, and the count starts again from
-the later write. Settings marked "at once" take effect within
-4 cycles. A read returns the last value written, which for a "symbol" setting may not yet apply, and bits outside the
-fields of the table read as 0. Reset values are
-in the last column.
+the first start of symbol whose align_go is issued in cycle 9 or later. All parts of the design switch on that same
+RE. A write of a "symbol" setting whose data word is accepted two or more cycles before the align_go at which an
+earlier write of the same setting would apply replaces that write, which then never applies, and the count starts
+again from the later write. Settings marked "at once" take effect within 4 cycles. A read returns the last value
+written, which for a "symbol" setting may not yet apply, and bits outside the fields of the table read as 0. Reset
+values are in the last column.
 
 ========= ================= ====== ======== ==================================================================== =====
 address   name              access effect   contents                                                             reset
@@ -371,14 +369,14 @@ Reset
 
 rst_n low resets the whole design, which has one clock domain. While reset is asserted, and until it is released
 internally, rem_ready, cfg_ready and out_valid are low, so no port accepts a transfer. The release is synchronized
-by two register stages. Counting the first rising edge after rst_n rises as edge 1, cfg_ready is high from the cycle after
-edge 2, so the first configuration word can be accepted at edge 3. rem_ready of the odd remotes can be high from the
-cycle after edge 3 and that of the even remotes from the cycle after edge 4, so the first elements can be accepted at
-edges 4 and 5. After release every register holds its reset value, the alignment buffers and
-the output FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared, and
-every RECIP entry keeps the value last written. The exception is a RECIP write whose data word was accepted but which
-has not reached the tables when reset is asserted. Its entry may keep the old value, so it must be written again.
-A remote enabled after reset joins as described above.
+by two register stages. Counting the first rising edge after rst_n rises as edge 1, cfg_ready is high from the cycle
+after edge 2, so the first configuration word can be accepted at edge 3. rem_ready of the odd remotes can be high
+from the cycle after edge 3 and that of the even remotes from the cycle after edge 4, so the first elements can be
+accepted at edges 4 and 5. After release every register holds its reset value, the alignment buffers and the output
+FIFO are empty, no remote is joined, and every weight is invalid. Memory contents are not cleared, and every RECIP
+entry keeps the value last written. The exception is a RECIP write whose data word was accepted but which has not
+reached the tables when reset is asserted. Its entry may keep the old value, so it must be written again. A remote
+enabled after reset joins as described above.
 
 Requests that meet
 ------------------

@@ -57,56 +57,63 @@ Partition units
    * - unit
      - function
    * - mrc_align
-     - Contains two alignment macros. Each holds the I and Q of two remotes in 128 words per remote. Remotes 0
-       and 1 write through a register stage of two entries and remotes 2 and 3 through one of three. A read
-       frees its place when it is issued, and the reads of remotes 2 and 3 are sampled last, so their third
-       entry holds an element meanwhile. Every remote holds up to 130 elements. Port A writes and alternates
-       between its two remotes on even and odd cycles. Port B reads for the lane, one remote per cycle after
-       align_go, the first macro's two remotes and then the second's. Instead of a tag per RE, the unit keeps
-       four start-of-symbol records, each the position and the symbol, ref and carrier fields of an element with
-       sos, written by the first joined local remote that delivers it. Later elements are checked against these
-       records. The first RE of a symbol takes its carrier from its record, and every
-       later RE takes the next carrier in the cyclic order of the enabled carriers. The unit counts the elements
-       written per remote (reads do not enter the count) and the credits it has sent, and sends one credit per
-       cycle while the credits sent are fewer than the least count over its joined remotes. It drives the join
-       handshake and shows the tag of the next RE on align_head. A remote that is not joined reads as zero. The
-       reference remote's element is held in the refo register to the slot after remote 3, whichever remote it
-       comes from.
+     - Contains two alignment macros. Each holds the I and Q of two remotes in 128 words per remote. Remotes 0 and 1
+       write through a register stage of two entries and remotes 2 and 3 through one of three. A read frees its
+       place when it is issued, and the reads of remotes 2 and 3 are sampled last, so their third entry holds an
+       element meanwhile. Every remote holds up to 130 elements. Port A writes and alternates between its two
+       remotes on even and odd cycles. Port B reads for the lane, one remote per cycle after align_go, the first
+       macro's two remotes and then the second's. Instead of a tag per RE, the unit keeps four start-of-symbol
+       records, each the position and the symbol, ref and carrier fields of an element with sos, written by the
+       first joined local remote that delivers it. Later elements are checked against these records. The first RE of
+       a symbol takes its carrier from its record, and every later RE takes the next carrier in the cyclic order of
+       the enabled carriers. The unit counts the elements written per remote (reads do not enter the count) and the
+       credits it has sent, and sends one credit per cycle while the credits sent are fewer than the least count
+       over its joined remotes. It drives the join handshake and shows the tag of the next RE on align_head. A
+       remote that delivered a start of symbol 0 without keeping it, or was enabled while a join was armed, sits out
+       that join and is not waited for; a remote still read for the REs it holds ahead after a drop keeps the join's
+       start of symbol 0. A remote that is not joined reads as zero. The reference remote's element is held in the
+       refo register to the slot after remote 3, whichever remote it comes from.
    * - mrc_lane (LANES copies)
-     - The one lane serves carriers 0 and 1. With two lanes, lane l would serve the carriers c with c mod 2 = l.
-       The lane takes one element per cycle, and the four remotes of one RE take four cycles. Each element's
-       weight is registered a cycle ahead of it. The four real products of element and conjugate weight are
-       registered apart and summed in the accumulate stage, which holds the RE's partial sum in the psum
-       register. The current weights of each carrier are taken from the prefetched ones at the first RE of an
-       RB. On a reference symbol the lane also keeps the RE's elements in a delay line until the broadcast
-       reference element arrives. The product with its conjugate is formed from three multiplies, and the
-       results are accumulated in a ring of four entries per carrier, one per remote. At the end of each RB the
-       sums are rounded and saturated to 12-bit weights into a buffer of four weights per carrier, from which
-       the weight store is written.
+     - The one lane serves carriers 0 and 1. With two lanes, lane l would serve the carriers c with c mod 2 = l. The
+       lane takes one element per cycle, and the four remotes of one RE take four cycles. Each element's weight is
+       registered a cycle ahead of it. The four real products of element and conjugate weight are registered apart
+       and summed in the accumulate stage, which holds the RE's partial sum in the psum register. The current
+       weights of each carrier are taken from the prefetched ones at the first RE of an RB. On a reference symbol
+       the lane also keeps the RE's elements in a delay line until the broadcast reference element arrives. The
+       product with its conjugate is formed from three multiplies, and the results are accumulated in a ring of four
+       entries per carrier, one per remote. At the end of each RB the sums are rounded and saturated to 12-bit
+       weights into a buffer of four weights per carrier, from which the weight store is written. Whether the RB's
+       reference was missing is latched with its last RE, since the next RB of the carrier can start before the RB's
+       write or skip is decided.
    * - mrc_wstore
-     - Contains four weight macros, one per remote. Word {carrier bit 0, RB} holds the weights of carrier c in
-       its lower half, and with two lanes those of carrier c+2 in its upper half, which a write selects through
-       the bit mask. The macro commands are registered, and prefetches go ahead of writes and are at least six
-       cycles apart. The weights of RB b+1 are read during RB b together with their power, which is summed over the
-       local remotes and sent on pwr_* 14 to 16 edges after the align_go of RB b's first RE. A valid bit per
-       remote and carrier holds weight and power at zero, as *Konin-MRC interface*, section Channel estimation,
-       defines. A write of RB 0 sets a pending bit, which becomes the valid bit when RB 0 is next read. A drop or
-       a new enable of a remote clears its prefetched weights, since an empty partition makes no prefetch before
-       the first RB of its next join. Release 1.0 cleared them on a new enable alone, and release 1.1 adds the
-       drop as an ECO on the finished partition (runs record "Release 1.1 weight-store ECO"). From release 1.2
-       on, a drop takes the dropped remotes' weight power back from the power already sent: once the lanes have
-       been idle for 16 cycles and no read is pending, the power pipeline runs once more per carrier slot on the
-       dropped remotes' prefetched weights alone, and five packets on pwr_* (2^26 - d, three times 2^26 - 1, and
-       3) add to 2^28 - d in the top's 28-bit accumulator. The packets carry pwr_wvalid high when a joined
-       remote that is not taken back has a valid weight for the carrier. The dropped remotes' bits of
-       pcfg_misaligned stay high until then, and their prefetched weights are cleared after it (runs record
-       "Release 1.2 power ECO"). From release 1.3 on, a disable of a joined remote joins the same correction and holds the remote's
-       bit of pcfg_misaligned in the same way; a remote enabled again before the correction keeps its prefetched
-       weights until the correction has read them (runs record "Release 1.3 disable ECO").
+     - Contains four weight macros, one per remote. Word {carrier bit 0, RB} holds the weights of carrier c in its
+       lower half, and with two lanes those of carrier c+2 in its upper half, which a write selects through the bit
+       mask. The macro commands are registered, and prefetches go ahead of writes and are at least six cycles apart.
+       The weights of RB b+1 are read during RB b together with their power, which is summed over the local remotes
+       and sent on pwr_* 14 to 16 edges after the align_go of RB b's first RE. A valid bit per remote and carrier
+       holds weight and power at zero, as *Konin-MRC interface*, section Channel estimation, defines. A write of RB
+       0 sets a pending bit, which becomes the valid bit when RB 0 is next read. A drop or a new enable of a remote
+       clears its prefetched weights, since an empty partition makes no prefetch before the first RB of its next
+       join. Release 1.0 cleared them on a new enable alone, and release 1.1 adds the drop as an ECO on the finished
+       partition (runs record "Release 1.1 weight-store ECO"). From release 1.2 on, a drop takes the dropped
+       remotes' weight power back from the power already sent: once the lanes have been idle for 16 cycles and no
+       read is pending, the power pipeline runs once more per carrier slot on the dropped remotes' prefetched
+       weights alone, and five packets on pwr_* (2^26 - d, three times 2^26 - 1, and 3) add to 2^28 - d in the top's
+       28-bit accumulator. The packets carry pwr_wvalid high when a joined remote that is not taken back has a valid
+       weight for the carrier. The dropped remotes' bits of pcfg_misaligned stay high until then, and their
+       prefetched weights are cleared after it (runs record "Release 1.2 power ECO"). From release 1.3 on, a disable
+       of a joined remote joins the same correction and holds the remote's bit of pcfg_misaligned in the same way; a
+       remote enabled again before the correction keeps its prefetched weights until the correction has read them
+       (runs record "Release 1.3 disable ECO"). The 16 idle cycles count from the last align_go as well as from the
+       lanes' work, so no pass starts beside a read. An RE that opens an RB of a carrier slot and that the partition
+       does not take, because its last remote has left, clears the slot's prefetched weights, so the take-back
+       subtracts nothing from an RB whose power never held them.
    * - mrc_part_cfg
-     - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy
-       is loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables
-       act at once. The enables of carriers 2 and 3 are held at zero with one lane.
+     - Holds the working copy of the carrier enables, RB_COUNT, reference selection and WEIGHT_SHIFT. The copy is
+       loaded from pcfg_* by align_commit, with the RE from which the new setting applies. The remote enables act at
+       once. The enables of carriers 2 and 3 are held at zero with one lane. With two lanes the carrier enables
+       reach the alignment unit from pcfg_* in the cycle of the committing align_go, since the RE after it can be
+       read two cycles later.
    * - mrc_clock_gate (eight per lane, ten more in the partition)
      - One gate drives the lane's clock. It is open while a carrier of the lane is enabled or any stage or
        weight write of the lane is pending. Within the lane, the current weights, the estimate ring and the
@@ -138,12 +145,14 @@ Top units
    * - mrc_combine
      - Contains one normalization pipeline, shared by the lanes. It adds the four partial sums of each RE in one
        cycle, in a tree that adds P0 to P1 and P2 to P3 ahead of the final add. A partial sum enters only with its
-       psum_valid. The unit sums the power partials of each RB per carrier and reads the carrier's reciprocal
-       table, one table per carrier with one lane. The entry is multiplied by OUT_SCALE into the gain two cycles
-       ahead of the RB's first partial sum. The sum is multiplied by the gain in two byte-wide products, rounded,
-       and then shifted and saturated to 16 bits into out_data. A flag per partition and carrier takes the
-       pwr_wvalid of each packet, is cleared when the carrier opens its RB and while the partition has no joined
-       remote, and the RB is sent when any partition's flag is set as it opens.
+       psum_valid. The unit sums the power partials of each RB per carrier, each carrier's packets of all partitions
+       gated by their carrier and summed ahead of a register, and reads the carrier's reciprocal table, one table
+       per carrier with one lane. A carrier is looked up once its power has stood still for a cycle, and no table is
+       looked up in two successive cycles. The entry is multiplied by OUT_SCALE into the gain two cycles ahead of
+       the RB's first partial sum. The sum is multiplied by the gain in two byte-wide products, rounded, and then
+       shifted and saturated to 16 bits into out_data. A flag per partition and carrier takes the pwr_wvalid of each
+       packet, is cleared when the carrier opens its RB and while the partition has no joined remote, and the RB is
+       sent when any partition's flag is set as it opens.
    * - mrc_out_merge
      - Holds the 16-entry output FIFO ahead of out_*. Each align_go and each waiting read response reserves one
        entry in the count that gates align_go. A waiting response takes the next free entry before a new RE can,
@@ -200,8 +209,8 @@ With out_ready high, an RE can wait for the lane when the previous RE had anothe
 align_go of one lane are at least four cycles apart. The pacing of rem_ready keeps the elements of one lane four
 cycles apart in each remote, so the wait occurs only where the latest remote changes. In the sign-off bench group
 every testbench run measures a largest latency of 13 edges, except the reset run, which measures 14 because remote 9
-joins alone in its partition after the mid-traffic reset. The bound is 17. Channel estimation is not on this path, since its weights apply from the next
-symbol.
+joins alone in its partition after the mid-traffic reset. The bound is 17. Channel estimation is not on this path,
+since its weights apply from the next symbol.
 
 Throughput
 ----------
@@ -340,11 +349,11 @@ any logic reads it. scan_en is the test enable of every gate, so every gated reg
 The 1.3 figures are those registers' power in sign-off's power run of release 1.3. Each saving is the group's power
 times the share of workload cycles with the gate closed (12 of 14 symbols for channel estimation and the reference
 chain, more than 90% for the others), less about 0.02 mW for each gate. The partition's eleven new gates save an
-estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.7 mW of the top's 26.0 mW.
-The strip then comes to about 135 mW. As built, release 2.0 measures 23.25 mW for the partition and 113.5 mW for
-the strip, because the clock tree below each closed gate and the logic behind the gated registers stand still as
-well (runs record "Release 2.0 power recovery"). Registers that drive a port, the control registers with reset and the groups
-that load on most cycles of the workload (the lane's products and partial sum, the pair input registers) stay
+estimated 8.4 mW, 36.7 mW to about 28 mW, and the output FIFO's 15 gates save about 3.7 mW of the top's 26.0 mW. The
+strip then comes to about 135 mW. As built, release 2.0 measures 23.25 mW for the partition and 113.5 mW for the
+strip, because the clock tree below each closed gate and the logic behind the gated registers stand still as well
+(runs record "Release 2.0 power recovery"). Registers that drive a port, the control registers with reset and the
+groups that load on most cycles of the workload (the lane's products and partial sum, the pair input registers) stay
 clocked on every edge.
 
 The estimation multipliers take their operands from the gated delay line and reference registers, so their inputs
@@ -357,11 +366,11 @@ passes, from registers of the same unit.
 Reset
 -----
 
-rst_n is asserted asynchronously and released through mrc_reset_sync, which is placed at the centre of the band. The synchronized reset is
-distributed along the band to the top's registers and to the rst_n pins of the four partitions, which use it
-directly. Its release is timed as recovery and removal at both corners, and all registers of both levels leave
-reset on the same edge. A reset resets the whole design, because there is one clock domain. Control registers
-have asynchronous reset, and datapath registers may have none.
+rst_n is asserted asynchronously and released through mrc_reset_sync, which is placed at the centre of the band. The
+synchronized reset is distributed along the band to the top's registers and to the rst_n pins of the four
+partitions, which use it directly. Its release is timed as recovery and removal at both corners, and all registers
+of both levels leave reset on the same edge. A reset resets the whole design, because there is one clock domain.
+Control registers have asynchronous reset, and datapath registers may have none.
 
 The assertion of reset is not timed, so it reaches the macros' controls between clock edges. lookup_valid in
 mrc_combine is therefore reset at the clock edge, because the reciprocal tables' select, write and address follow
@@ -383,10 +392,10 @@ Scan
 
 The design is full scan. Mux-D scan flip-flops replace the flip-flops after the floorplan, and the chains are
 stitched in placement order. Chain k runs from scan_in[k] on the west edge through P0, P1, P2 and P3 and then
-through the top's segment, which returns along the band to scan_out[k] on the west edge. Each segment ends in a lockup latch, so that the hand-over
-between two clock trees is safe against hold whatever their skew. The segments of one level are balanced to within
-one register. In the RTL the partition's scan_out is tied low and its scan_in is unread until the chains are
-inserted.
+through the top's segment, which returns along the band to scan_out[k] on the west edge. Each segment ends in a
+lockup latch, so that the hand-over between two clock trees is safe against hold whatever their skew. The segments
+of one level are balanced to within one register. In the RTL the partition's scan_out is tied low and its scan_in is
+unread until the chains are inserted.
 
 scan_en enables shift in all scan registers and is the test enable of every clock gate, and gated registers shift
 as well. test_mode bypasses the reset synchronizer, so that rst_n controls reset directly during test. The SRAMs are
@@ -532,13 +541,13 @@ clock, reset, scan_en and test_mode                          4
 total                                                        376
 ============================================================ =======
 
-The band is 44 rows and the inset high as built (runs record "Top on the one-lane partition"); 42 rows were the first estimate,
-and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal tracks of Metal3
-and Metal5 to 0.42 um, in place of the kit's default of 0.48 um, and the router keeps 15% of Metal3 and 5% of
-Metal5 for the cells' own wiring. That leaves 4.29 tracks per micron of band height, so the 580 nets need 135 um,
-and the turns under the partitions' pin clusters and the space below the partitions take the rest (*Top floorplan*,
-section Band height). The top's own logic and its two reciprocal macros cover 0.278 mm2 before scan insertion,
-which is 32% of the band's 0.860 mm2.
+The band is 44 rows and the inset high as built (runs record "Top on the one-lane partition"); 42 rows were the
+first estimate, and the placed design crosses the widest cut with 580 nets. The top's flow sets the horizontal
+tracks of Metal3 and Metal5 to 0.42 um, in place of the kit's default of 0.48 um, and the router keeps 15% of Metal3
+and 5% of Metal5 for the cells' own wiring. That leaves 4.29 tracks per micron of band height, so the 580 nets need
+135 um, and the turns under the partitions' pin clusters and the space below the partitions take the rest (*Top
+floorplan*, section Band height). The top's own logic and its two reciprocal macros cover 0.278 mm2 before scan
+insertion, which is 32% of the band's 0.860 mm2.
 
 ================================ ======================================== ====================
 item                             basis                                    value
@@ -562,13 +571,16 @@ more strip width for 4:1, so the margin allows three more rows.
 
 The two reciprocal macros stand mirrored (MX) with their pins facing north at the east end of the south edge, 20.0
 um apart, with the east one within a site of the east edge. Beside the centre they had closed most of the band's
-Metal3 where the most bus wires cross. The top's logic has no placement region. In the finished layout the final
-add of the partial sums, the gain products and the rounding stand under the east half of P0 and the west half of P1
-(x 500 to 1930 um). mrc_align_ctrl, the reference register and mrc_out_merge stand under the inner halves of P1 and
-P2 (x 2050 to 3440 um), and mrc_cfg under P2. The power sums, the table lookup and the tables' read-data registers
-stand between the east half of P2 and the tables (x 3470 to 5030 um). mrc_reset_sync stands under P0, about 0.5 mm
-from the west edge. The south pins sit at the centre (x 2532 to 2640 um), and the north pins directly above their
-partitions. Pin orders are given in *Konin-MRC integration notes*, section Pin orders.
+Metal3 where the most bus wires cross. The top's logic has no placement region. The flow places two groups of
+registers: the reset synchronizer at the centre of the band, and the 66 registers of the combined sum in four rows
+from x 1560 um, west of the centre beside the gain products and the rounding that they feed. Left to the placer, the
+two halves of the combined sum can stand on either side of the centre, and the buses between them then take the
+band's centre cut beyond its 654 tracks. In the finished layout the gain products and the rounding stand under P0
+and the west half of P1 (x 450 to 1430 um). mrc_out_merge and the reference register stand under the inner halves of
+P1 and P2 (x 2050 to 3270 um), mrc_align_ctrl and mrc_cfg under P2 (x 2990 to 3510 um), and the power sums, the
+table lookup and the tables' read-data registers between the east end of P2 and the tables (x 3740 to 4660 um). The
+south pins sit at the centre (x 2532 to 2640 um), and the north pins directly above their partitions. Pin orders are
+given in *Konin-MRC integration notes*, section Pin orders.
 
 Power grid
 ----------
