@@ -42,7 +42,8 @@
       "tests/cases/power",
       "tests/cases/weightless",
       "tests/cases/takeback",
-      "tests/cases/opener"
+      "tests/cases/opener",
+      "tests/cases/rounding"
     ],
     "seconds": 40,
     "plusargs": [
@@ -54,7 +55,7 @@
       "+test=backpressure",
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
-      "+test=wide",
+      "+test=wide +then=rounding",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference,takeback",
       "+test=reset +then=opener"

@@ -59,7 +59,8 @@
       "tests/cases/power",
       "tests/cases/weightless",
       "tests/cases/takeback",
-      "tests/cases/opener"
+      "tests/cases/opener",
+      "tests/cases/rounding"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -72,7 +73,7 @@
       "+test=backpressure",
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
-      "+test=wide",
+      "+test=wide +then=rounding",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference,takeback",
       "+test=reset +then=opener"

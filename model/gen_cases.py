@@ -1359,8 +1359,23 @@ def opener():
     return case, 50000
 
 
+def rounding():
+    # The gains of remotes 13 and 14 put the Q part of one estimate and the I part of another at 0x0fff once
+    # shifted by one less than WEIGHT_SHIFT (carrier 0, RBs 2 and 3). Adding the rounding half would carry
+    # into the sign, so both weights must saturate to 0x7ff instead.
+    case = Case('rounding', subframes(1, symbols=3, refs=(0,)), 120, weight_shift=16)
+    case.gains[13] = (2881, 2881)
+    case.gains[14] = (3394, -2268)
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    return case, 10000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
-        config, reset, reference, straddle, late, rejoin, power, weightless, takeback, opener]
+        config, reset, reference, straddle, late, rejoin, power, weightless, takeback, opener,
+        rounding]
 
 
 if __name__ == '__main__':
