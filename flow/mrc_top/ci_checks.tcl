@@ -98,16 +98,6 @@ if {$routed} {
   puts "CHECK router_drc $markers"
 }
 
-# worst slack at both corners, with the committed constraints alone: the flow's
-# own hold margin on the macros' clock pins is taken back to the clock's
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_clocks {*}[get_pins -quiet "[$inst getName]/?_CLK"] }
-}
-if {[llength $macro_clocks] > 0} {
-  set_clock_uncertainty -hold 0.05 $macro_clocks
-}
-
 # A finished level is timed on the extraction of each corner, as sign-off extracts it; other
 # routed steps on the flow's own, which reaches the timer only through a parasitics file.
 if {$routed && [info exists ::env(CHECK_SPEF_DIR)]} {
@@ -122,6 +112,23 @@ if {$routed && [info exists ::env(CHECK_SPEF_DIR)]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+
+# The port budgets take their reference register when the constraints are read, so on a routed
+# level they are read again on its parasitics, as sign-off reads them.
+if {$routed} {
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# worst slack at both corners, with the committed constraints alone: the flow's
+# own hold margin on the macros' clock pins is taken back to the clock's
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_clocks {*}[get_pins -quiet "[$inst getName]/?_CLK"] }
+}
+if {[llength $macro_clocks] > 0} {
+  set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 puts "CHECK setup_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "CHECK hold_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
