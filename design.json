@@ -43,7 +43,8 @@
       "tests/cases/weightless",
       "tests/cases/takeback",
       "tests/cases/opener",
-      "tests/cases/rounding"
+      "tests/cases/rounding",
+      "tests/cases/lastdrop"
     ],
     "seconds": 40,
     "plusargs": [
@@ -51,7 +52,7 @@
       "+test=capacity",
       "+test=carriers",
       "+test=skew",
-      "+test=credit",
+      "+test=credit +then=lastdrop",
       "+test=backpressure",
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",

@@ -60,7 +60,8 @@
       "tests/cases/weightless",
       "tests/cases/takeback",
       "tests/cases/opener",
-      "tests/cases/rounding"
+      "tests/cases/rounding",
+      "tests/cases/lastdrop"
     ],
     "instance": "dut.u_part0",
     "seconds": 40,
@@ -69,7 +70,7 @@
       "+test=capacity",
       "+test=carriers",
       "+test=skew",
-      "+test=credit",
+      "+test=credit +then=lastdrop",
       "+test=backpressure",
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",

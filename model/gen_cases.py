@@ -1373,9 +1373,49 @@ def rounding():
     return case, 10000
 
 
+def lastdrop():
+    # Remote 5, the last joined remote of partition 1, is dropped at the first RE of carrier 0's RB 2 of
+    # symbol 5. The remotes stop at that RE and remote 4 one element later, and remotes 4, 6 and 7 are
+    # disabled while the sector stands idle. Remote 5 then delivers the RE with sos, where remote 4 had
+    # delivered it without, so the partition empties at that RE. It neither takes the RE nor prefetches
+    # RB 3, which is checked, so RB 3's power must not lose the weight power of RB 2.
+    case = Case('lastdrop', subframes(2), 121, refs=(0, 8, 0, 0))
+    case.random_delays(0, 6)
+    case.bench('latency', arg=1)
+    joined = ALL
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+
+    start = case.sos(0, 5)
+    at = start + 2 * case.span(start)
+    case.bench('limit', mask=without(ALL, 4), arg=at)
+    case.bench('limit', mask=1 << 4, arg=at + 1)
+    case.bench('latency', T_POS, at, ALL, arg=0)
+    enabled = without(ALL, 4, 6, 7)
+    case.bench('write', T_CYCLES, 300, joined, at - 24, at, word0=header(1, m.ADDR_REMOTE_EN),
+               word1=enabled)
+    case.model(kind='write', at=at, address=m.ADDR_REMOTE_EN, value=enabled, apply_from=at,
+               unchecked=[(at - MARGIN, case.rb_end(at))], untimed=[(at - MARGIN, at + 2 * HOLD_REs)])
+    case.bench('wait_cfg')
+
+    # Letting the other remotes go one cycle after remote 5 issues the RE's align_go after the partition
+    # has dropped remote 5 and before the hold stops the reads. Let go with remote 5, the partition still
+    # takes the RE, and three cycles after it the hold comes first.
+    case.anomalies.append((5, at, TAG_ERROR, TAG_SOS))
+    case.model(kind='drop', at=at, remote=5, unchecked=[(at - MARGIN, case.rb_end(at))])
+    case.bench('limit', T_CYCLES, 100, mask=1 << 5, arg=FOREVER)
+    case.bench('limit', T_CYCLES, 1, mask=without(ALL, 5), arg=FOREVER)
+    joined = without(enabled, 5)
+    case.read_at(m.ADDR_JOINED, case.sos(0, 8) + 50, joined)
+    case.bench('latency', T_POS, at + 2 * HOLD_REs, joined, arg=1)
+    case.read_at(m.ADDR_STATUS, case.sos(1, 2) + 50, enabled)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 50, enabled)
+    return case, 40000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
         config, reset, reference, straddle, late, rejoin, power, weightless, takeback, opener,
-        rounding]
+        rounding, lastdrop]
 
 
 if __name__ == '__main__':
