@@ -415,3 +415,79 @@ fault of the documents.
      - A latency probe beside the bench, outside the repository: every one of 249,520 loads with the output
        empty fell at edge 11 over the twelve bench runs and three latency cases at four simulator seeds, and a
        probe that expects edge 12 fails (runs record "Release 2.1 tape-out readiness")
+
+Faults of release 2.1
+---------------------
+
+Simulation of the delivered strip and of the partition built with LANES = 2 found the faults F1 to F10 of release
+2.1's RTL at its ports, and testing of the repairs found F11. Severity is as in the section above. Release 2.2
+repairs each, and the runs record "Release 2.2 functional repairs" gives the causes and each test's failure on
+release 2.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Remotes enabled into an empty sector, one past the start of symbol 0 that the other keeps, are joined a
+       subframe apart.
+     - high
+     - A remote that delivered a start of symbol 0 without keeping it sits out and joins at the next armed join.
+     - case straddle
+   * - F2
+     - A remote enabled while a join is armed, after it delivered that join's start of symbol 0, stops the sector.
+     - high
+     - The enable counts for a join only as it was when the join was armed.
+     - case late
+   * - F3
+     - A remote dropped while a join is armed discards the join's start of symbol 0 and holds the join.
+     - high
+     - A dropped remote still read for the REs it holds ahead keeps the start of symbol 0.
+     - case rejoin
+   * - F4
+     - Take-backs of two partitions a few cycles apart add one partition's power to another carrier.
+     - high
+     - Each carrier's power packets are summed apart.
+     - case power
+   * - F5
+     - A take-back that starts right after a read takes the power from the wrong RB.
+     - high
+     - No take-back pass starts beside a read.
+     - case takeback, unit bench tb_takeback
+   * - F6
+     - The first RB after the whole sector was disabled is sent with value 0.
+     - high
+     - A partition's valid weights count only while it has a joined remote, and a take-back carries those of the
+       remotes that stay.
+     - cases power and weightless
+   * - F7
+     - With LANES = 2, the RE after a committing start of symbol takes the old carrier order.
+     - medium
+     - With two lanes the new carrier enables reach the alignment unit in the cycle of the commit.
+     - unit bench tb_lanes
+   * - F8
+     - A reset during a RECIP write can write an entry that nobody wrote.
+     - medium
+     - The lookup's valid register, which the tables' controls follow, takes its reset at the clock edge.
+     - unit bench tb_recip_reset
+   * - F9
+     - cfg_ready is low for up to 6 cycles while a RECIP access waits, where the interface says 4.
+     - low
+     - A carrier is looked up once its power stands still, and cfg_ready is low for 2 cycles at most.
+     - the bench's cfg_ready limit, case power
+   * - F10
+     - A skipped estimate is written when the next RB of the same carrier brings the reference.
+     - high
+     - The missing-reference flag is latched with the RB's last RE.
+     - case reference, unit bench tb_lanes
+   * - F11
+     - A partition emptied at an RE that opens an RB takes the previous RB's power from the next RB.
+     - high
+     - Such an RE clears the slot's prefetched weights, and the take-back waits for that clear.
+     - case opener, and the tags run at bench seeds 151 and 183
+

@@ -7,17 +7,18 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run or make target that made it.
 
-Release 2.1 is the design as delivered. It is release 2.0 with scan_en timed in scan shift: the top's ECO rounds
-repair its net, and the partition's ECO round mends its port net (runs record "Release 2.1 tape-out readiness").
-The figures below are release 2.0's unless they name a run of release 2.1; the ECO rounds leave the partition's
-figures as they were, and move the top's by the amounts that the runs record gives. Release 2.0 is a new
-implementation of both levels, with new synthesis, floorplan,
-placement, clock trees and routing, of release 1.3's RTL with clock gates added to save power. Releases 1.1 to 1.3
-were functional ECOs on release 1.0's layouts (runs records "Release 1.1 weight-store ECO", "Release 1.2 power ECO"
-and "Release 1.3 disable ECO"), and their changes are part of the RTL of release 2.0. Its function at the ports is
-that of release 1.3. A partition takes a dropped or disabled remote's weight power back from the power that it sent
-for the next RB and holds the combiner's reads while it does so, and a remote's STATUS bit REMOTE_MISALIGNED is set
-only while the remote is enabled.
+Release 2.2 is the design as delivered. It repairs ten faults of release 2.1's RTL at the ports (runs record
+"Release 2.2 functional repairs"), and both levels are laid out again from the repaired RTL with release 2.1's flow,
+so synthesis, placement, clock trees and routing are new. The interface changes only where a repair makes a stated
+rule true, and *Konin-MRC interface* gives the rules as repaired. The figures below are release 2.0's unless they
+name a run of release 2.1 or 2.2, and the clock, scan and flat-timing figures of release 2.0 were not measured again
+on release 2.2's layouts except where a row or sentence names a run of release 2.2. Release 2.0 is a new
+implementation of both levels, with new synthesis, floorplan, placement, clock trees and routing, of release 1.3's
+RTL with clock gates added to save power. Releases 1.1 to 1.3 were functional ECOs on release 1.0's layouts (runs
+records "Release 1.1 weight-store ECO", "Release 1.2 power ECO" and "Release 1.3 disable ECO"), and their changes
+are part of the RTL of release 2.0. Its function at the ports is that of release 1.3. A partition takes a dropped or
+disabled remote's weight power back from the power that it sent for the next RB and holds the combiner's reads while
+it does so, and a remote's STATUS bit REMOTE_MISALIGNED is set only while the remote is enabled.
 
 For the chip nothing changes at the ports, the pins or the outlines. The interface, the partition's outline of
 1270.56 x 1100 um, its pins and pin shapes, the strip's outline of 5172.96 x 1279.32 um and the strip's pins are
@@ -91,9 +92,9 @@ Both levels' Liberty carry the derates of the constraints, 5% late and 5% early,
 clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing.
 ``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
 layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). The strip's models are
-written from flat timing of both netlists with each level's parasitics. On the views of release 2.1 (run
-release21c) every group of both levels lies within 0.0107 ns (runs record "Release 2.1 tape-out readiness"). The views of release 1.0 gave
-the output arcs without the derate, up to 0.24 ns early at the slow corner.
+written from flat timing of both netlists with each level's parasitics. On the views of release 2.2 (run
+release22) every group of both levels lies within 0.0102 ns (runs record "Release 2.2 functional repairs"). The
+views of release 1.0 gave the output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
 -------------------
@@ -193,9 +194,9 @@ inside the block. ``make scan-part scan-top`` shifts a pattern through every cha
 
 scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
 fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
-one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.1 the worst slack from
-the port in flat timing is setup +2.122 ns (slow) and hold +0.048 ns (fast), at scan flip-flops' scan enables (run
-release21c, ``make scan-enable``). At-speed capture is not a mode of the block.
+one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.2 the worst slack from
+the port in flat timing is setup +1.137 ns (slow) and hold +0.063 ns (fast), at scan flip-flops' scan enables (run
+release22, ``make scan-enable``). At-speed capture is not a mode of the block.
 
 Power
 -----
@@ -305,7 +306,9 @@ Flat timing
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
 flat slack beside the budgeted slack of every port of all four instances. ``make checks-own`` runs it. In run so20
-it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation.
+it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation, and in run release22 it did the
+same on the layouts of release 2.2 (worst setup +0.078 ns at u_part0/align_arm, worst hold +0.092 ns at
+u_part0/rem_data[118]). The table below is release 2.0's.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
@@ -323,20 +326,23 @@ u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 Open items
 ----------
 
-The partition of release 2.1 is signed off. In a clean checkout (run release21c) its sign-off gave SIGNOFF PASS with
+The partition of release 2.2 is signed off. In a clean checkout (run release22) its sign-off gave SIGNOFF PASS with
 30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is not
 signed off. The kit's extra DRC rules pass on both levels: the strip's run takes each partition as a black box
 judged by the partition's own run of the same rules (``make signoff-extra-top``). The items below stay open.
 
-* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release21c). The six survivors are those of
-  release 1.3, none of them in the clock gates, and they change no port under any specified input.
-  signoff/pending gives each with its reason.
+* The top's mutants check caught 23 of 30 mutants against a bar of 26 (release22), and 24 of 30 with the bench
+  case rounding that follows the release. None of the six survivors left is in the clock gates, and they change no
+  port under any specified input. signoff/pending gives each with its reason.
 * With remotes joined, a CARRIER write that disables every carrier is never committed, since no start of symbol is
   read again, so the lane's own clock gate stays open and clocks the lane (*Konin-MRC design review*, P3). A fix
-  changes function, so it is not part of release 2.1.
+  changes function, so it is not part of release 2.2.
 * A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
-  remote and stops the sector for about a subframe (*Konin-MRC interface*, section Joining the sector). The
-  reset run covers it.
+  remote and stops the sector for about a subframe, and the rejected remote joins with the REs of that later
+  subframe (*Konin-MRC interface*, section Joining the sector). The reset run covers it.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
-  weights of another RB too, as *Konin-MRC interface*, section Joining the sector, now says. The RTL is not
-  changed for it (runs record "Release 1.2 power ECO", section Findings).
+  weights of another RB too, as *Konin-MRC interface*, section Joining the sector, says. The RTL is not changed for
+  it (runs record "Release 1.2 power ECO", section Findings).
+* The top's global route ends with 3 tracks of overflow, and its repairs leave 23 to 93 tracks to the detailed
+  router, which closes them. The band's centre is the strip's tightest cut, so logic added to the top should be
+  placed with it in mind (*Konin-MRC design specification*, section Floorplan).

@@ -171,9 +171,12 @@ top   scan21-c       14,072  5172.96 sign-off     -0.078 -0.368  0.085 (worst)  
 top   scan21         14,072  5172.96 sign-off     +0.108 0       0.281 / 0.088         0        n/r n/r
 part  release21c     21,959  1270.56 sign-off     +0.158 0       0.304 / 0.053 (worst) 654      0   447,132
 top   release21c     14,087  5172.96 sign-off     +0.035 0       0.299 / 0.101 (worst) 0        0   305,287
+part  release22      21,783  1270.56 sign-off     +0.151 0       0.211 / 0.017 (worst) 221      0   447,669
+top   release22      14,964  5172.96 sign-off     +0.011 0       0.335 / 0.087 (worst) 3        0   348,878
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
-The release21c rows give sign-off's figures synth_cells and cell_area_um2 for the netlist and the cell area. The
+The release21c and release22 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist and the
+cell area. The
 flow's reports gave those columns in the earlier rows, and the two were not compared for the top.
 
 Release layouts
@@ -380,6 +383,11 @@ Release 2.1 tape-out readiness       scan-enable-20, scan21-a to scan21-c,
                                      top-extra-12, part-decks-20,
                                      part-decks-21, release21b,
                                      rec21-top-power, ci15, ci16, release21c
+Release 2.2 functional repairs       bench21, bench22, seeds21, seeds22,
+                                     flow22a to flow22i, top22-b to top22-d,
+                                     q22-part, q22-top, rec22-part, rec22-top,
+                                     full22-part, rec22-top-power, mut22-top,
+                                     mut22b-top, ci17, ci18, release22
 ==================================== ==========================================
 
 Later runs

@@ -240,3 +240,14 @@ top 9be53ac77b0e. release21c gave SIGNOFF PASS for the partition with 30 checks 
 checks, its mutants check open on its pending row, and its run of the kit's extra rules on the strip passed, 3 of 3 items, with no marker. release21b
 failed the strip's record check alone on a power figure that the recording run had taken without the partition's
 run; the record was made again (rec21-top-power) before release21c (runs record "Release 2.1 tape-out readiness").
+
+Release 2.2
+-----------
+
+The layouts of release 2.2 were judged in full in a clean checkout of d5f7a14 beside the locked limits (run
+release22), which built the partition f2c06783303e and the top 01cd66e670e0. release22 gave SIGNOFF PASS for the
+partition with 30 checks and SIGNOFF OPEN for the strip with 30 checks, its mutants check open on its pending row,
+and its run of the kit's extra rules on the strip passed, 3 of 3 items. Before it, the record of the top's power was
+made beside a full run of the partition in the working copy (full22-part, SIGNOFF PASS), since a partial run of the
+partition gave the top only the partition's Liberty power (runs record "Release 2.2 functional repairs").
+

@@ -7,10 +7,10 @@ the uplink framer. The block is a strip between the FFT block (north) and the fr
 hardened partition (mrc_part, four remotes each) stand in a row, and the top level (mrc_top) in the band below them
 broadcasts the reference element, sums the partial sums, normalizes and decodes configuration.
 
-![The strip of release 2.1: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
+![The strip of release 2.2: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
-The picture is made by `make picture` from the top's GDS and DEF of release 2.1, built in the working copy with the
-DEF of run release21c (9be53ac77b0e), without the supply straps. `make picture-part` draws the partition
+The picture is made by `make picture` from the top's GDS and DEF of release 2.2, built in the working copy with the
+DEF of run release22 (01cd66e670e0), without the supply straps. `make picture-part` draws the partition
 (doc/pictures/mrc_part.png, release 2.0's).
 
 ## Releases
@@ -23,113 +23,137 @@ DEF of run release21c (9be53ac77b0e), without the supply straps. `make picture-p
 | 1.3 | e4362cf | functional ECOs on both finished levels of 1.2: a disable of a joined remote takes its weight power back as a drop does | `make signoff` in a checkout of e4362cf, which rebuilds 1.0 and applies the three ECOs |
 | 2.0 | 2686d34, documents after it | a new implementation of both levels from release 1.3's RTL with clock gates on 26 register groups, for power | `make signoff` in a checkout of fd844f9 |
 | 2.1 | 268ff02, documents after it | scan_en timed in scan shift, the kit's extra DRC rules judged on both levels, the strip's hand-off models from flat timing, the interface's latency corrected; release 2.0's RTL, both layouts repaired in their ECO rounds | `make signoff` in a checkout of 268ff02 |
+| 2.2 | d5f7a14, documents after it | repairs of eleven faults of release 2.1's RTL at the ports, each with a test that fails on 2.1's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of d5f7a14 |
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
 release 1.3's RTL (a5b0978). The ECO stages of those releases are retired from this tree and stay buildable at their
 own commits. The power change is a clock gate through the wrapper mrc_clock_gate on each register group that loads
-on few cycles of the workload: the alignment write stages, the reference chain, the start-of-symbol records, the
-lane's channel estimation registers and four weight-store groups in the partition, and each output FIFO entry in the
-top (runs record "Release 2.0 power recovery"). Ports, interface, latency, outlines and pin positions are release
-1.3's.
+on few cycles of the workload (runs record "Release 2.0 power recovery"). Release 2.2 repairs joins, take-backs of
+weight power, the first RB after an empty sector, skipped estimates, the carrier order with LANES = 2 and the
+RECIP tables at reset (runs record "Release 2.2 functional repairs"), and lays both levels out again with release
+2.1's flow. Its ECO rounds are release 2.1's, and no ECO patch of an earlier layout is needed. Ports, outlines and
+pin positions are release 1.3's.
 
 ## Targets and results
 
-Every figure is of release 2.1's layouts (partition DEF b4a67ac018ff, top 9be53ac77b0e) from run release21c,
-`make signoff` and `make handoff` in a clean checkout of 268ff02 beside the locked limits, unless its row names
+Every figure is of release 2.2's layouts (partition DEF f2c06783303e, top 01cd66e670e0) from run release22,
+`make signoff` and `make handoff` in a clean checkout of d5f7a14 beside the locked limits, unless its row names
 another run. "Sign-off" is the installed `signoff` command, run in full on signoff/mrc_part.toml and
 signoff/mrc_top.toml.
 
 | target | specification | result | run |
 |---|---|---|---|
-| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.25 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
-| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 112.81 mW, against 172.85 mW in release 1.3 and 113.53 mW in release 2.0 | sign-off power; power13-top for 1.3 |
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.158 ns, hold +0.102 ns; top: setup +0.035 ns, hold +0.101 ns | sign-off slack of each level |
-| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.625 ns, hold +0.053 ns; top: setup 0.000 ns (the lockup latches borrow), hold +0.101 ns | sign-off slack of each level |
-| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.642 ns, hold +0.205 ns; top +2.412 ns, +0.195 ns; flat +2.122 ns (u_part2/lane[0].u_lane.psum_q[15], slow), +0.048 ns (u_combine.low_i[33], fast) | `make scan-enable` |
+| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.44 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
+| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 114.44 mW, against 172.85 mW in release 1.3 and 112.81 mW in release 2.1 | sign-off power; power13-top for 1.3 |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.151 ns, hold +0.211 ns (slow), +0.109 ns (fast); top: setup +0.011 ns, hold +0.335 ns (slow), +0.087 ns (fast) | sign-off slack of each level |
+| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +1.566 ns, hold +0.017 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.087 ns | sign-off slack of each level |
+| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.511 ns, hold +0.140 ns; top +2.953 ns, +0.238 ns; flat +1.137 ns (u_part3/lane[0].u_lane.bank[1].weights[49], slow), +0.063 ns (u_combine.low_q[37], fast) | `make scan-enable` |
 | flat timing across both levels | no violation in either mode | no violation | `make checks-own` |
-| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.040 ns (u_part3/rst_n), worst hold +0.082 ns (u_part1/rem_data[139], fast); 0.000 ns at the clock pins in shift, where the lockup latches borrow | `make checks-own` |
-| latency | at most 17 cycles | 13 (14 where no other remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
+| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.078 ns (u_part0/align_arm), worst hold +0.092 ns (u_part0/rem_data[118], fast); 0.000 ns at clk, scan_en and scan_out in shift, where the lockup latches borrow | `make checks-own` |
+| latency | at most 17 cycles | 13 (13 or 14 where no other joined remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
-| partition utilization | 62% | 62.55% as synthesized with scan twins (the outline's basis); 66.7% finished | `make check-partition` |
+| partition utilization | 62% | 62.52% as synthesized with scan twins (the outline's basis); 66.7% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `make check-floorplan-top` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `make check-floorplan-top` |
 | outline | at most 7 mm2 | 6.618 mm2 | `make check-floorplan-top` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.106%, top 0.389%, 0.471% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,959 cells as synthesized, 28,011 finished; top 14,087 as synthesized | sign-off size, record |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.058%, top 0.409%, 0.446% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,783 cells as synthesized, 27,981 finished; top 14,964 as synthesized | sign-off size, record |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
-| testbench | every run passes | 12 of 12 runs on the RTL, both netlists and random starts | sign-off bench, gatesim |
-| coverage | 90% of lines and branches | partition 99.47% lines, 98.43% branches; top 99.65% lines, 98.75% branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 20 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
+| testbench | every run passes | 12 of 12 runs, with their 20 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
+| coverage | 90% of lines and branches | partition 100% lines, 98.99% branches; top 100% lines, 99.13% branches | sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 19 of 20; top 23 of 30 and 18 of 20, 24 of 30 with the bench case rounding added after the release (run mut22b-top) | sign-off mutants |
 | DRC, LVS, antenna | clean | clean at both levels; DRC with the kit's main and extra rules at both levels (the strip's extra rules in target signoff-extra-top, each partition a black box passed by its own run); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
-| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | largest difference +0.0107 ns (mrc_top slow, rem_ready[3]); 672 north and 76 south pins in the order of *Konin-MRC integration notes*, which run release20 found equal to release 1.0's | `make handoff` |
+| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | largest difference +0.0102 ns (mrc_top slow, rem_ready[9]); 672 north and 76 south pins in the order of *Konin-MRC integration notes*, which run release20 found equal to release 1.0's | `make handoff` |
 
-Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3 and 2.0 (runs
-power13-part, power13-top and so20); release 2.1 was not split by group:
+Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0 and 2.2 (runs
+power13-part, power13-top, so20 and release22). The strip's groups of release 2.2 add the top's own groups to four
+times the partition's, and its total is sign-off's; release 2.1 was not split by group:
 
-| group | partition 1.3 | partition 2.0 | strip 1.3 | strip 2.0 |
-|---|---|---|---|---|
-| clock network | 6.521 | 4.113 | 33.201 | 20.961 |
-| registers | 18.093 | 9.271 | 84.658 | 45.989 |
-| combinational | 8.420 | 6.193 | 40.248 | 31.873 |
-| macros | 3.682 | 3.675 | 14.735 | 14.707 |
-| leakage | 0.007 | 0.007 | 0.033 | 0.033 |
-| total | 36.717 | 23.253 | 172.847 | 113.533 |
+| group | partition 1.3 | partition 2.0 | partition 2.2 | strip 1.3 | strip 2.0 | strip 2.2 |
+|---|---|---|---|---|---|---|
+| clock network | 6.521 | 4.113 | 4.163 | 33.201 | 20.961 | 20.948 |
+| registers | 18.093 | 9.271 | 9.257 | 84.658 | 45.989 | 46.122 |
+| combinational | 8.420 | 6.193 | 6.349 | 40.248 | 31.873 | 32.666 |
+| macros | 3.682 | 3.675 | 3.675 | 14.735 | 14.707 | 14.707 |
+| leakage | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 |
+| total | 36.717 | 23.253 | 23.445 | 172.847 | 113.533 | 114.443 |
 
 The split by unit and each gated group's saving against its estimate are in the runs record "Release 2.0 power
 recovery".
 
 ## Status
 
-Release 2.1 is commit 268ff02. Its partition is signed off, and its strip is open on the top's mutation score alone.
-In a clean checkout of 268ff02 beside the locked limits (run release21c) sign-off gave:
+Release 2.2 is commit d5f7a14. Its partition is signed off, and its strip is open on the top's mutation score alone.
+In a clean checkout of d5f7a14 beside the locked limits (run release22) sign-off gave:
 
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
-The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items`
-with no marker, and the partition's sign-off run passed them too. `make signoff` took 104 minutes.
-Every own check passed there, and each failing input failed as named; `make handoff` passed every check. CI from a
-fresh clone with an empty HOME passed 42 of 42 steps in 911 s (15.2 minutes) at 268ff02 (run ci15), and in 632 s
-at 57fff17, whose documents follow the release (run ci16). The runs record
-"Release 2.1 tape-out readiness" gives every 2.1 figure with its run.
+The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in
+20 minutes, and the partition's sign-off run passed them too. `make signoff` took 51 minutes, and `make handoff` one
+more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check. CI
+from a fresh clone of d5f7a14 with an empty HOME passed 42 of 43 steps in 528 s (run ci17): the flow's own check of
+the top's setup read -0.039 ns, where sign-off's slack check passes, since it took the port budgets' reference
+register before the parasitics. With that check mended (a32d5c5), CI passed 43 of 43 steps in 543 s (run ci18). The
+runs record "Release 2.2 functional repairs" gives every 2.2 figure with its run.
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- scan_en is timed in scan shift at both levels as an input with the shift budget, and held at 0 in func
-  (*Konin-MRC design review*, P2). *Konin-MRC design specification*, section Modes, states what that covers and that
-  at-speed capture is not a mode of this block. The worst figures from scan_en are in the table above; release 2.0's
-  strip failed the same check by -1.14 ns (run scan-enable-20). The top's ECO rounds repair scan_en's net, and the
-  partition's ECO round moves the loads of scan_en's port net behind its input buffer, which sign-off's port-buffer
-  check asks for once scan_en is not constant.
-- The kit's extra DRC rules pass on both levels of release 2.1 (the partition in its sign-off run and in
-  part-decks-21; the strip in release21c and top-extra-11) and on release 2.0's strip (top-extra-12). The earlier
-  runs of the strip had run without the partition's run in their build, so the check streamed the partitions whole
-  with the kit's SRAMs inside; their 12,288 off-grid Metal1 pin markers lie in the kit's SRAM cell
-  RM_IHPSG13_1P_BLDRV, 768 in each of the 16 partition SRAMs, and none in the top's own shapes. `make signoff` now
-  runs the strip's extra rules after the partition's run (target signoff-extra-top).
-- The strip's hand-off models are written from flat timing, with both netlists and their parasitics: largest
-  difference +0.0107 ns against the 0.02 ns limit, where the partition's model had given +0.0250 ns in release 2.0.
-- *Konin-MRC interface*, section Latency, gives edge 11 for the load of out_data with the output empty, and the
-  join's case of 13 edges (P11, run lat-probe).
-- The top's mutants row in signoff/pending gives what sign-off's mutants group prints on release 2.1's RTL (run
-  mut21-top) and on release 1.3's RTL before the gates (a5b0978, run mut13-top).
+- Ten faults of release 2.1's RTL at the ports, each with a bench case or a directed unit bench that fails on
+  release 2.1's RTL and passes on release 2.2's: remotes enabled into an empty sector joined a subframe apart (case
+  straddle); a remote enabled while a join was armed stopped the sector (late); a remote dropped while a join was
+  armed held the join (rejoin); take-backs of weight power in two partitions a few cycles apart added one
+  partition's power to another carrier (power); a take-back that started right after a read took the power from
+  the wrong RB (takeback, and unit bench tb_takeback); the first RB after the whole sector was disabled was sent
+  with value 0 (power, weightless); with LANES = 2 the RE after a committing start of symbol took the old carrier
+  order (unit bench tb_lanes); a reset during a RECIP write could write an entry that nobody wrote (unit bench
+  tb_recip_reset); cfg_ready stayed low for up to 6 cycles while a RECIP access waited, now 2 at most and checked by
+  the bench; a skipped estimate was written when the next RB of the carrier brought the reference (reference).
+- One more fault of the take-back, found while testing release 2.2 and repaired in it in two steps: a partition
+  emptied at an RE that opens an RB took the previous RB's power from the next RB (the tags run at bench seeds 151
+  and 183), and with the sector idle its take-back then started before the clear of the stale weights (case
+  opener). The case lastdrop, added after the release (89322ed), pins the same fault on the drop path.
+- The bench's failing seeds. Over the bench's seeds 1 to 200, the tags run failed 40 times and the skew run 23 times
+  on release 2.1's RTL, all where the case generator placed a drop or a disable at the slowest remote's position
+  while the reads stood behind a backlog. The bench now leaves the REs read after such a drop unchecked until the
+  case's own unchecked range, and counts REs queued behind a backlog as queued. Both runs then pass at all 200 seeds
+  on release 2.1's RTL and on release 2.2's (runs seeds21 and seeds22). The two failures on release 2.2's RTL before
+  that were the RTL's, the first item above.
+- *Konin-MRC interface* and *Konin-MRC design specification* state what release 2.2 does: RB b of a drop or disable
+  per carrier, the cycles of a drop and of a symbol setting, which remotes a join takes, the length of a hold, when an
+  RB is sent, when weights are written or skipped, the latency of a partition's first deliverer, and the scan order
+  and the reset synchronizer's place as laid out.
+- A bench run may go on with further cases (`+test=remotes +then=straddle,late,rejoin`), so new cases run within
+  sign-off's twelve runs. The directed unit benches run by `make unit`, in the own checks and in CI; four of them
+  had not built or had failed since the clock gates and the take-back of weight power.
 
 Open:
 
-- the top's mutation score, 24 of 30 against 26, and 18 of 20 in control (signoff/pending). Sign-off does not try
-  the six survivors for equivalence on release 2.1's RTL, since the output FIFO's entry array written under gated
-  clocks is a cell that its prover cannot model; on release 1.3's RTL it tries them and proves none equal;
+- the top's mutation score: 23 of 30 against 26 in release 2.2, and 18 of 20 in control. The bench case rounding,
+  added after the release (baf3a61), catches one more, 24 of 30 (run mut22b-top). Sign-off does not try the
+  survivors for equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending
+  argues each of the six left to change no port;
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
   open (P3, a change of function);
-- bench weaknesses found by probes: the tags run with the simulator's seed 2 and the skew run with seed 1 fail
-  where the case generator assumes a drop position or a backlog length that the interface does not promise; the
-  bench seeds its traffic in one process only, so two simulators draw different traffic; with LANES = 2, which is
-  not built, reading shows that the RE after a committing start of symbol can take the old carrier order;
+- bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (2 of tags' 9,504 at
+  the cases' own seeds, 7 a seed on average and 52 at most over 200 seeds); the bench draws its traffic from the
+  simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
+  and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
+  two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
+  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced;
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
-  before the sector's first join stops the sector for about a subframe; in the carriers run, REs behind a disable's
-  hold are left untimed;
+  before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs
+  of that later subframe, as *Konin-MRC interface*, section Joining the sector, states; in the carriers run, REs
+  behind a disable's hold are left untimed;
+- layout margins: the top's global route ends with 3 tracks of overflow, as in release 2.1, but the repairs after it
+  leave 23 to 93 tracks to the detailed router, where release 2.1 left 3 to 16; at placement 552 nets have pins on
+  both sides of the band's centre, against 538 in release 2.1 and the router's 654 tracks; the partition's hold in
+  scan shift is +0.017 ns at the fast corner;
+- LANES = 2 is not laid out, so the path of its repair from pcfg_carrier_en to align_head is not timed;
+- the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name no
+  run of release 2.2;
 - release 1.0 was not rebuilt for the pin-order comparison, which rests on release20's.
 
 ## Building and testing
@@ -139,9 +163,13 @@ The test command, also run by CI, is
     make ci
 
 It runs the sign-off quick groups (lock, design, bench, coverage and mutants) of both levels, the layout flow at
-full size at every level through the ECO stage and the final database, the flow's own checks, the equivalence check
-of each level's last netlist against the RTL, the early sign-off checks and the floorplan check, and ends with a line
-`N passed, N failed`.
+full size at every level through the ECO stage and the final database, the flow's own checks, the directed unit
+benches (`make unit`), the equivalence check of each level's last netlist against the RTL, the early sign-off checks
+and the floorplan check, and ends with a line `N passed, N failed`.
+
+`sh tb/run.sh` runs the testbench's twelve runs in Verilator, as sign-off does; a run written `NAME:CASE,...` goes on
+with further cases, each after a reset. `RUNS="tags skew" sh scripts/bench_seeds.sh` runs bench runs over the
+bench's seeds 1 to 200 (or those given) and sorts the failures by signature.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the whole sign-off of both levels, the
 kit's extra DRC rules on the strip after the partition's run has passed (`make signoff-extra-top`), the strict
