@@ -51,43 +51,62 @@ tests' first failing lines on release 2.1 are from bench21, and every test passe
      - test, and its first failure on release 2.1
    * - 1
      - Joining the sector: remotes enabled into an empty sector were joined a subframe apart.
-     - With no remote joined the join is armed at once, and each armed remote kept its own next start of symbol 0. A remote that delivered a start of symbol 0 without keeping it now sits out (register missed in mrc_align_remote, cleared at a start of symbol 4 or later) and joins at the next armed join.
+     - With no remote joined the join is armed at once, and each armed remote kept its own next start of symbol 0. A
+       remote that delivered a start of symbol 0 without keeping it now sits out (register missed in
+       mrc_align_remote, cleared at a start of symbol 4 or later) and joins at the next armed join.
      - case straddle (run remotes): ``response 0: expected 3900000001, seen 3900000011``
    * - 2
-     - Joining the sector: a remote enabled while a join was armed, after it delivered that join's start of symbol 0, stopped the sector.
-     - Keeping followed the arm whatever the time of the enable. Register eligible holds the enable as it was when the arm rose, so a later enable sits out.
+     - Joining the sector: a remote enabled while a join was armed, after it delivered that join's start of symbol
+       0, stopped the sector.
+     - Keeping followed the arm whatever the time of the enable. Register eligible holds the enable as it was when
+       the arm rose, so a later enable sits out.
      - case late (run remotes): ``latency of RE 1008 is 4004 edges, above 17``
    * - 3
-     - Joining the sector: a remote dropped while a join was armed lost the join's start of symbol 0 and held the join.
-     - Keeping required that the remote was not still read for the REs it holds ahead. That condition moved from the keep to the offset of early elements.
+     - Joining the sector: a remote dropped while a join was armed lost the join's start of symbol 0 and held the
+       join.
+     - Keeping required that the remote was not still read for the REs it holds ahead. That condition moved from the
+       keep to the offset of early elements.
      - case rejoin (run remotes): ``latency of RE 1281 is 621 edges, above 17``
    * - 4
-     - Combining: take-backs of two partitions a few cycles apart added one partition's power packets to another carrier.
-     - The top added the packets of all partitions in a cycle to the carrier of the lowest one. Each carrier's packets are now gated by their carrier and summed before the register.
+     - Combining: take-backs of two partitions a few cycles apart added one partition's power packets to another
+       carrier.
+     - The top added the packets of all partitions in a cycle to the carrier of the lowest one. Each carrier's
+       packets are now gated by their carrier and summed before the register.
      - case power (run disabled): RE 768 ``expected Q 1234 I -5759, seen Q 88 I -410``
    * - 5
      - Joining the sector: a take-back that started right after a read took the power from the wrong RB.
-     - The quiet count restarted one cycle after a read, so a pass could start beside an align_go, before the RE's prefetch. It now restarts from the read itself, and no pass starts in a read cycle. Drops take the same path.
-     - unit bench tb_takeback, LANES = 1 and 2: ``prefetch granted 21 cycles after its request``; case takeback (run config): RE 660 ``expected Q -4670 I 1441, seen Q -5142 I 1586``
+     - The quiet count restarted one cycle after a read, so a pass could start beside an align_go, before the RE's
+       prefetch. It now restarts from the read itself, and no pass starts in a read cycle. Drops take the same path.
+     - unit bench tb_takeback, LANES = 1 and 2: ``prefetch granted 21 cycles after its request``; case takeback (run
+       config): RE 660 ``expected Q -4670 I 1441, seen Q -5142 I 1586``
    * - 6
      - Combining: the first RB after the whole sector was disabled was sent with value 0.
-     - The valid flag of a carrier was set by any packet and cleared only when its RB opened. Each partition now has its own flag, cleared while it has no joined remote, and a take-back carries whether a remote that stays has a valid weight.
-     - cases power and weightless (run disabled): RE 10656 ``seen 40 (data 4000000000)``, RE 2592 ``seen 04 (data 0400000000)``
+     - The valid flag of a carrier was set by any packet and cleared only when its RB opened. Each partition now has
+       its own flag, cleared while it has no joined remote, and a take-back carries whether a remote that stays has
+       a valid weight.
+     - cases power and weightless (run disabled): RE 10656 ``seen 40 (data 4000000000)``, RE 2592 ``seen 04 (data
+       0400000000)``
    * - 7
      - Remote streams: with LANES = 2 the RE after a committing start of symbol took the old carrier order.
-     - The tags took the successor carrier from the working copy, loaded two edges after the committing align_go. With LANES = 2 the new order now reaches the alignment unit in the cycle of that align_go. LANES = 1 is unchanged.
+     - The tags took the successor carrier from the working copy, loaded two edges after the committing align_go.
+       With LANES = 2 the new order now reaches the alignment unit in the cycle of that align_go. LANES = 1 is
+       unchanged.
      - unit bench tb_lanes, LANES = 2: ``align_head 0b, read_carrier 3, expected tag 09``
    * - 8
      - Reset: a reset during a RECIP write could write an entry that nobody wrote.
-     - The tables' select, write and address followed lookup_valid, which reset cleared between edges. It now takes its reset at the clock edge.
+     - The tables' select, write and address followed lookup_valid, which reset cleared between edges. It now takes
+       its reset at the clock edge.
      - unit bench tb_recip_reset: ``table 0 write enabled or moved between edges (address b2 to 56)``
    * - 9
      - Configuration stream: cfg_ready was low for 5 or 6 cycles while a RECIP access waited.
-     - Take-back packets kept the tables busy. A carrier is now looked up once its power stands still, and no table is looked up in two successive cycles, so cfg_ready is low for at most 2 cycles.
+     - Take-back packets kept the tables busy. A carrier is now looked up once its power stands still, and no table
+       is looked up in two successive cycles, so cfg_ready is low for at most 2 cycles.
      - the bench's limit of 2 cycles, case power: ``cfg_ready low for 3 cycles with no read outstanding``
    * - 10
-     - Channel estimation: a skipped estimate was written when the next RB of the same carrier brought the reference.
-     - The missing-reference flag of a carrier slot was restarted by the next RB's first RE before the RB's write or skip was decided. It is now latched with the RB's last RE.
+     - Channel estimation: a skipped estimate was written when the next RB of the same carrier brought the
+       reference.
+     - The missing-reference flag of a carrier slot was restarted by the next RB's first RE before the RB's write or
+       skip was decided. It is now latched with the RB's last RE.
      - case reference (run config): RE 1428 ``expected Q -1980 I -2844, seen Q 0 I 0``; the mid-RB case of tb_lanes
 
 Item 4 also reported three remotes of one partition dropped within two REs of each other with a wrong power for
@@ -275,10 +294,11 @@ Open
   open (P3, a change of function);
 * bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (2 of tags' 9,504 at
   the cases' own seeds, 7 a seed on average and 52 at most over 200 seeds); the bench draws its traffic from the
-  simulator's random generator, so two simulators draw different traffic from one case; the cases takeback,
-  opener and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a
-  change of two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition dropped within two REs of each other, reported with a wrong
-  power for the next RB, was not reproduced;
+  simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
+  and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
+  two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
+  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced; the unit
+  bench tb_part expects pwr_wvalid high on every take-back, so only the case weightless checks one without;
 * the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
   before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs
@@ -289,7 +309,8 @@ Open
   both sides of the band's centre, against 538 in release 2.1 and the router's 654 tracks; the partition's hold in
   scan shift is +0.017 ns at the fast corner;
 * LANES = 2 is not laid out, so the path of its repair from pcfg_carrier_en to align_head is not timed;
-* the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name no
-  run of release 2.2;
+* the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name
+  no run of release 2.2;
 * release 1.0 was not rebuilt for the pin-order comparison, which rests on release20's.
+
 

@@ -119,7 +119,7 @@ Closed in release 2.2:
   while the reads stood behind a backlog. The bench now leaves the REs read after such a drop unchecked until the
   case's own unchecked range, and counts REs queued behind a backlog as queued. Both runs then pass at all 200 seeds
   on release 2.1's RTL and on release 2.2's (runs seeds21 and seeds22). The two failures on release 2.2's RTL before
-  that were the RTL's, the first item above.
+  that were the RTL's, the fault of the item above.
 - *Konin-MRC interface* and *Konin-MRC design specification* state what release 2.2 does: RB b of a drop or disable
   per carrier, the cycles of a drop and of a symbol setting, which remotes a join takes, the length of a hold, when an
   RB is sent, when weights are written or skipped, the latency of a partition's first deliverer, and the scan order
@@ -141,7 +141,8 @@ Open:
   simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
   and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
   two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
-  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced;
+  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced; the unit
+  bench tb_part expects pwr_wvalid high on every take-back, so only the case weightless checks one without;
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
   before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs
