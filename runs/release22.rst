@@ -33,6 +33,7 @@ mut22b-top       ``signoff run --only mutants`` of the top with the bench case r
 release22        ``make signoff`` and ``make handoff`` in a clean checkout of d5f7a14 beside the locked limits
 ci17             CI from a fresh clone of d5f7a14 with an empty HOME
 ci18             the same at a32d5c5, with the flow checks' constraints read on the parasitics
+ci19             the same at d3c0bcb, after the documents and the bench case lastdrop
 ================ ==========================================================================================
 
 Repairs
@@ -269,7 +270,7 @@ ci17, CI from a fresh clone of d5f7a14 with an empty HOME, passed 42 of 43 steps
 the top's setup read -0.039 ns, where sign-off's slack check passes: like the ECO rounds before flow22f, it read the
 constraints before the parasitics and so took another reference register for the port budgets. It now reads them
 again on the parasitics and reads 0.000 ns, the lockup latches' borrow (a32d5c5), and ci18 passed 43 of 43 steps in
-543 s at a32d5c5.
+543 s at a32d5c5, and ci19 43 of 43 in 502 s at d3c0bcb.
 
 After the release
 -----------------

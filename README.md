@@ -95,8 +95,9 @@ The kit's extra DRC rules on the strip (target signoff-extra-top, in the same ru
 more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check. CI
 from a fresh clone of d5f7a14 with an empty HOME passed 42 of 43 steps in 528 s (run ci17): the flow's own check of
 the top's setup read -0.039 ns, where sign-off's slack check passes, since it took the port budgets' reference
-register before the parasitics. With that check mended (a32d5c5), CI passed 43 of 43 steps in 543 s (run ci18). The
-runs record "Release 2.2 functional repairs" gives every 2.2 figure with its run.
+register before the parasitics. With that check mended (a32d5c5), CI passed 43 of 43 steps in 543 s (run ci18), and
+43 of 43 in 502 s at d3c0bcb, whose documents and bench case lastdrop follow the release (run ci19). The runs record
+"Release 2.2 functional repairs" gives every 2.2 figure with its run.
 
 Closed in release 2.2:
 
