@@ -30,6 +30,9 @@ full22-part      the partition's whole sign-off on the same layout, in the worki
 rec22-top-power  ``signoff run --record --only power`` of the top beside full22-part
 mut22-top        ``signoff run --only mutants,coverage`` of the top on release 2.2's RTL and bench
 mut22b-top       ``signoff run --only mutants`` of the top with the bench case rounding (baf3a61)
+three22          26 scratch cases outside the repository, three remotes of one partition dropped within a few
+                 REs of each other in every partition, one and two carriers, at LTE and full rate, on release
+                 2.2's RTL
 release22        ``make signoff`` and ``make handoff`` in a clean checkout of d5f7a14 beside the locked limits
 ci17             CI from a fresh clone of d5f7a14 with an empty HOME
 ci18             the same at a32d5c5, with the flow checks' constraints read on the parasitics
@@ -110,10 +113,14 @@ tests' first failing lines on release 2.1 are from bench21, and every test passe
        skip was decided. It is now latched with the RB's last RE.
      - case reference (run config): RE 1428 ``expected Q -1980 I -2844, seen Q 0 I 0``; the mid-RB case of tb_lanes
 
-Item 4 also reported three remotes of one partition dropped within two REs of each other with a wrong power for
-the next RB. Drops 1, 3 and 5 REs apart in partitions 1 and 2 gave the right power on release 2.1's RTL, so that
-case was not reproduced and its cause is not known. One partition's passes run one after another and the reads are
-held meanwhile, so no other packet meets them in the top, and item 4's cause does not apply to it.
+Item 4 also reported three remotes of one partition dropped within two REs of each other with a wrong power for the
+next RB. Drops 1, 3 and 5 REs apart in partitions 1 and 2 gave the right power on release 2.1's RTL, so that case
+was not reproduced and its cause is not known. On release 2.2's RTL, 406 triples of drops in one partition (run
+three22: every partition, CARRIER 0x0601 and 0x0603, LTE and full rate, drops on one RE and 1 or 2 REs apart, at an
+RB's first, second, middle and last RE) gave the right power for the next RB in every valid case; two cases failed
+where all remotes stood at their 130-element limit, so the dropping element came first and dropped the leader, as
+the interface allows, and the model had expected the trailer. One partition's passes run one after another and the
+reads are held meanwhile, so no other packet meets them in the top, and item 4's cause does not apply to it.
 
 The stated rules that the repairs change are in *Konin-MRC interface*: which remotes a join takes and that a remote
 enabled after the read that armed a join joins at the next one (Joining the sector), the length of a hold for one
@@ -298,8 +305,11 @@ Open
   simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
   and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
   two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
-  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced; the unit
-  bench tb_part expects pwr_wvalid high on every take-back, so only the case weightless checks one without;
+  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced on release
+  2.2 in 406 such triples (run three22), and was not tried again on release 2.1; the case generator places a drop at
+  its element's index less the remote's lead, so after an earlier hold a drop can fall in the RB before the one a
+  case means to check, and that RB then goes unchecked; the unit bench tb_part expects pwr_wvalid high on every
+  take-back, so only the case weightless checks one without;
 * the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
   before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs

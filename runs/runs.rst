@@ -387,7 +387,8 @@ Release 2.2 functional repairs       bench21, bench22, seeds21, seeds22,
                                      flow22a to flow22i, top22-b to top22-d,
                                      q22-part, q22-top, rec22-part, rec22-top,
                                      full22-part, rec22-top-power, mut22-top,
-                                     mut22b-top, ci17, ci18, ci19, release22
+                                     mut22b-top, three22, ci17, ci18, ci19,
+                                     release22
 ==================================== ==========================================
 
 Later runs

@@ -142,8 +142,11 @@ Open:
   simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
   and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
   two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
-  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced; the unit
-  bench tb_part expects pwr_wvalid high on every take-back, so only the case weightless checks one without;
+  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced on release
+  2.2 in 406 such triples (run three22), and was not tried again on release 2.1; the case generator places a drop at
+  its element's index less the remote's lead, so after an earlier hold a drop can fall in the RB before the one a
+  case means to check, and that RB then goes unchecked; the unit bench tb_part expects pwr_wvalid high on every
+  take-back, so only the case weightless checks one without;
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
   before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs
