@@ -44,16 +44,18 @@
       "tests/cases/takeback",
       "tests/cases/opener",
       "tests/cases/rounding",
-      "tests/cases/lastdrop"
+      "tests/cases/lastdrop",
+      "tests/cases/reenable",
+      "tests/cases/symbol0"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=capacity",
       "+test=carriers",
-      "+test=skew",
+      "+test=skew +then=reenable",
       "+test=credit +then=lastdrop",
-      "+test=backpressure",
+      "+test=backpressure +then=symbol0",
       "+test=remotes +then=straddle,late,rejoin",
       "+test=tags",
       "+test=wide +then=rounding",

@@ -309,12 +309,13 @@ class Case:
         assert not self.stream.sos[index] and not bits & TAG_SOS
         self.anomalies.append((remote, index, TAG_ERROR, bits))
 
-    def drop_by_tag(self, remote, index, bits, joined):
-        # a trailing remote whose sos field, or symbol field on a start of symbol, differs
+    def drop_by_tag(self, remote, index, bits, joined, passed=False):
+        # A trailing remote whose sos field, or symbol field on a start of symbol, differs. Where that element
+        # stands at the armed join's start of symbol 0, the remote has passed it (passed).
         assert bits & TAG_SOS or (self.stream.sos[index] and bits & 0x3C)
         self.anomalies.append((remote, index, TAG_ERROR, bits))
         at = index - self.lead(remote, joined)
-        self.model(kind='drop', at=at, remote=remote,
+        self.model(kind='drop', at=at, remote=remote, passed=passed,
                    unchecked=[(at - MARGIN, self.rb_end(at + MARGIN))],
                    untimed=[(index, index + self.catch_up(remote, joined) + 2 * MARGIN)])
 
@@ -352,21 +353,16 @@ class Case:
 
     def rejected_before_join(self, leader, trailer, index, joined):
         # In a partition with no joined remote, a misplaced start of symbol in the leader before the join
-        # rejects the trailer as it delivers that RE. The join waits until the trailer reaches its next start
-        # of symbol 0, a subframe later, and it joins with the elements of that subframe. As it delivers the
-        # misplaced RE once more, the leader's tag there drops it.
+        # rejects the trailer as it delivers that RE. The trailer has then passed the join's start of symbol 0,
+        # so the join goes on without it, and it joins at the next armed join.
         start = self.stream.symbol_range(index)[0]
         assert self.stream.symbol[start] == 0 and (index - start) % 2 == 0 and index - start < 128
-        subframe = self.sos(1, 0) - self.sos(0, 0)
         head = max(self.delays[r] for r in range(m.REMOTES) if joined >> r & 1)
         assert self.delays[leader] + 4 < self.delays[trailer] < head - (index - start) - 24
         self.anomalies.append((leader, index, TAG_ERROR, TAG_SOS))
         end = self.end_of_symbol(index)
-        self.model(kind='reject', at=start, remote=trailer, by=subframe,
+        self.model(kind='reject', at=start, remote=trailer,
                    unchecked=[(index - MARGIN, end + self.span(end))], open_sos=[index])
-        self.model(kind='drop', at=index, remote=trailer)
-        self.bench('order', mask=1 << trailer, arg=start, word0=start + subframe + 1)
-        return subframe
 
     def records_full(self, leader, index, others, joined):
         # three misplaced starts of symbol in the leader fill the partition's four records with that of the
@@ -1031,24 +1027,16 @@ def reset():
     case.disable_at(joined, case.sos(3, 4) + 40, ALL)
     case.enable_at(joined | 0x60, case.sos(3, 5) + 50, joined)
 
-    # A start of symbol in remote 6, which leads remote 5, rejects remote 5 before the join, so the sector
-    # reads nothing until remote 5 reaches the start of symbol 0 of subframe 5.
+    # A start of symbol in remote 6, which leads remote 5, rejects remote 5 before the join. Remote 5 has then
+    # passed that start of symbol 0, so remote 6 joins there without it.
     start = case.sos(4, 0)
-    subframe = case.rejected_before_join(6, 5, start + 40, joined)
-    case.read_at(m.ADDR_STATUS, start + subframe // 2, 1 << 5, at=start)
-    case.read_at(m.ADDR_JOINED, start + subframe // 2 + 200, 1 << 5, at=start)
-    case.read_at(m.ADDR_JOINED, case.sos(4, 2) + 50, joined)
-    case.read_at(m.ADDR_STATUS, case.sos(4, 5) + 50, joined)
+    case.rejected_before_join(6, 5, start + 40, joined)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 2) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(4, 3) + 50, joined)
 
-    # remote 5 is armed a subframe ahead again, and joins at subframe 5 with the elements of subframe 6
-    start = case.sos(5, 0)
-    case.model(kind='shift', at=start, remote=5, by=subframe)
-    case.bench('order', mask=1 << 5, arg=start, word0=start + subframe + 1)
+    # remote 5 is armed by symbol 7 and joins at the start of symbol 0 of subframe 5
     case.read_at(m.ADDR_JOINED, case.sos(5, 2) + 50, joined)
     case.read_at(m.ADDR_STATUS, case.sos(5, 5) + 50, joined)
-
-    # the sector stops where remote 5 runs out of elements
-    case.model(kind='halt', at=len(case.stream) - subframe)
     return case, 100000
 
 
@@ -1413,9 +1401,73 @@ def lastdrop():
     return case, 40000
 
 
+def reenable():
+    # Every remote is joined. Remote 0 stops four elements before the start of symbol 0 of subframe 1 and
+    # every other remote four elements after it, so remote 4 delivers that start of symbol 0 while it is
+    # joined. REMOTE_EN is written 0, then 0x0011 twenty cycles later, and the streams go on together. Remote 4
+    # has passed the start of symbol 0, so remote 0 joins there alone and remote 4 at the next armed join.
+    case = Case('reenable', subframes(3, one_carrier), 122)
+    case.random_delays(0, 6)
+    # the FFT block keeps its streams within the skew of 128 elements
+    case.bench('cap', mask=ALL, arg=128)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    start = case.sos(1, 0)
+    at = start - 4
+    case.bench('limit', mask=1 << 0, arg=at)
+    case.bench('limit', mask=without(ALL, 0), arg=start + 4)
+    case.bench('latency', T_POS, at, ALL, arg=0)
+    case.bench('write', T_CYCLES, 300, ALL, at - 24, at, word0=header(1, m.ADDR_REMOTE_EN), word1=0)
+    case.model(kind='write', at=at, address=m.ADDR_REMOTE_EN, value=0, apply_from=at)
+    case.bench('wait_cfg')
+    enabled = (1 << 0) | (1 << 4)
+    case.bench('write', T_CYCLES, 20, word0=header(1, m.ADDR_REMOTE_EN), word1=enabled)
+    case.model(kind='write', at=at, address=m.ADDR_REMOTE_EN, value=enabled, apply_from=at, join_hint=at,
+               passed=(4,))
+    # the enable comes before the power is taken back, so both REMOTE_MISALIGNED bits are set
+    case.model(kind='misaligned', at=at, remotes=enabled)
+    case.bench('wait_cfg')
+    case.bench('limit', mask=ALL, arg=FOREVER)
+    case.bench('latency', T_POS, case.sos(1, 2), enabled, arg=1)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 5) + 50, 1 << 0)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, enabled)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, enabled)
+    return case, 40000
+
+
+def symbol0():
+    # Remote 12 is enabled before the read of the first RE of symbol 7, so a join is armed at the start of
+    # symbol 0 of subframe 1. Remote 0 lags remote 4 by 40 elements. Remote 5, which trails remote 4 in its
+    # partition, delivers that start of symbol 0 with symbol 1 while it holds 38 REs ahead, so it cannot keep
+    # it: the sector reads on, and remote 5 joins at the next armed join, a subframe later. There remote 6,
+    # which holds 16 REs ahead, delivers the start of symbol 0 with sos clear and joins a subframe after.
+    case = Case('symbol0', subframes(4, one_carrier), 123)
+    delays = [case.rng.randint(8, 40) for _ in range(m.REMOTES)]
+    delays[0] = 40
+    delays[4] = 0
+    delays[5] = 2
+    delays[6] = 24
+    case.set_delays(delays)
+    case.bench('cap', mask=ALL, arg=128)
+    case.bench('latency', arg=1)
+    joined = without(ALL, 12)
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    case.enable_at(ALL, case.sos(0, 5) + 50, joined)
+    case.drop_by_tag(5, case.sos(1, 0), TAG_SYMBOL_LSB, joined, passed=True)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, without(ALL, 5))
+    joined = without(ALL, 5)
+    case.drop_by_tag(6, case.sos(2, 0), TAG_SOS, joined, passed=True)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, without(ALL, 6))
+    case.read_at(m.ADDR_JOINED, case.sos(3, 2) + 50, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(3, 5) + 50, ALL)
+    return case, 60000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
         config, reset, reference, straddle, late, rejoin, power, weightless, takeback, opener,
-        rounding, lastdrop]
+        rounding, lastdrop, reenable, symbol0]
 
 
 if __name__ == '__main__':

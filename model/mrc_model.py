@@ -332,6 +332,9 @@ class Model:
             self.read(event)
         elif kind == 'raw':
             self.status |= 1 << 20
+        elif kind == 'misaligned':
+            # remotes enabled again while their partition still takes their power back
+            self.status |= event['remotes']
         elif kind == 'reset':
             self.reset_state()
             self.segment += 1
@@ -344,14 +347,17 @@ class Model:
                 self.ref_written[r] = [False] * CARRIERS
                 self.status |= 1 << r
                 self.shift.pop(r, None)
-                self.rearm(r)
+                # a remote whose misplaced element stands at the armed join's start of symbol 0 has passed it,
+                # so it joins at the next armed join
+                if not event.get('passed'):
+                    self.rearm(r)
         elif kind == 'reject':
-            # Rejected before the join in a partition with no joined remote, the remote still joins at the
-            # armed join, with the elements of its next subframe.
+            # Rejected before the join in a partition with no joined remote, the remote has passed the armed
+            # join's start of symbol 0, so it joins at the next armed join.
             r = event['remote']
             assert r in self.armed and r not in self.joined, r
             self.status |= 1 << r
-            self.shift[r] = event['by']
+            del self.armed[r]
         elif kind == 'shift':
             self.shift[event['remote']] = event['by']
         elif kind == 'halt':

@@ -117,6 +117,7 @@ module mrc_align #(
   wire [127:0] macro_data;
   wire [27:0] read_address;
   wire [3:0]  mismatch;
+  wire [3:0]  at_symbol0;
   wire [3:0]  read;
   wire [7:0]  reads_after;
   wire [3:0]  read_next;
@@ -150,6 +151,7 @@ module mrc_align #(
         .in_data       (r < 2 ? in_x[31:0] : in_y[31:0]),
         .port_field    (rem_data[40*r+38 -: 5]),
         .mismatch      (mismatch[r]),
+        .at_symbol0    (at_symbol0[r]),
         .pace          (r < 2 ? pace_x : pace_y),
         .go            (go),
         .join_go       (join_go),
@@ -240,6 +242,13 @@ module mrc_align #(
   wire [7:0] front_next = front_now + {7'd0, define_x || define_y};
 
   assign mismatch = {mismatch_y && !phase, mismatch_y && phase, mismatch_x && !phase, mismatch_x && phase};
+
+  // the element stands at the RE of a start of symbol 0: by the partition's record, or by pair x's element
+  // that defines the RE in this cycle
+  wire symbol0_x = !at_front_x && match_x && symbol_x == 4'd0;
+  wire symbol0_y = at_front_y ? at_front_x && first_x : match_y && symbol_y == 4'd0;
+
+  assign at_symbol0 = {symbol0_y && !phase, symbol0_y && phase, symbol0_x && !phase, symbol0_x && phase};
 
   // a start of symbol kept before the join, for the res a leading joiner holds beyond the front
   reg        early_valid;

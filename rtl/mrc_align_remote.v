@@ -13,6 +13,7 @@ module mrc_align_remote #(
   input      [31:0] in_data,
   input      [4:0]  port_field,
   input             mismatch,
+  input             at_symbol0,
   input             pace,
   input             go,
   input             join_go,
@@ -68,8 +69,8 @@ module mrc_align_remote #(
   // a dropped remote keeps its start of symbol 0 while it is still read for the res it holds ahead
   wire keep = turn && in_valid && enable && (joined || (arm && eligible && (kept || first)));
 
-  // A remote enabled while a join is armed, or one that delivered a start of symbol 0 without keeping it and
-  // has not yet reached symbol 4, cannot keep the start of symbol 0 of that join, so it waits for the next one.
+  // A remote enabled while a join is armed, or one that has passed a start of symbol 0 and not yet reached
+  // symbol 4 and keeps no element, cannot keep the start of symbol 0 of that join, so it waits for the next one.
   assign sits_out = !joined && !kept && (missed || (arm && !eligible));
 
   assign indexed = keep && (tracked || (!any_joined && arm && !kept && first));
@@ -231,8 +232,10 @@ module mrc_align_remote #(
 
       eligible <= arm ? eligible && enable : enable;
 
-      if (turn && in_valid && first)
-        missed <= !keep;
+      // A remote has passed a start of symbol 0 once it delivers one, whether it keeps it or not, and once it
+      // delivers a misplaced element at the RE of a start of symbol 0 that its partition holds.
+      if (turn && in_valid && (first || (mismatch && at_symbol0)))
+        missed <= 1'b1;
       else if (turn && in_valid && in_tag[6] && (in_tag[5] || in_tag[4]))
         missed <= 1'b0;
     end

@@ -749,13 +749,17 @@ module mrc_tb;
         // With one lane, the RE before it was read at least four cycles before this one could be,
         // so its lane was free. The partition of the latest remote learns the RE's tag from that
         // remote's own element one edge after its transfer, unless another joined remote of the
-        // partition delivered the RE earlier.
+        // partition delivered the RE earlier. At the start of symbol 0 at which the latest remote
+        // joins, the top waits for align_ready instead, which takes as long as a known tag.
         if (previous_index == index - 1 && previous_load + PACE <= latest + LATENCY_NOMINAL &&
             cycle - ready_low_cycle > READY_SETTLE) begin
           tag_known = 1'b0;
           for (int r = 4 * (latest_remote / 4); r < 4 * (latest_remote / 4) + 4; r++)
             if (mask[r] && accept_index[r][slot] == index && accept_time[r][slot] < latest)
               tag_known = 1'b1;
+          if (latency_pointer > 0 && int'(latency_masks[latency_pointer][47:16]) == index &&
+              entry[38] && entry[37:34] == 4'd0 && !latency_masks[latency_pointer - 1][latest_remote])
+            tag_known = 1'b1;
           free_count = free_count + 1;
           if (!tag_known)
             first_count = first_count + 1;
