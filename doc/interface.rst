@@ -96,8 +96,10 @@ register, and joins at a start of symbol 0. Before that, its elements are accept
   once.
 * Once armed, each such remote discards elements up to its next element that has sos set and symbol 0. That
   element and every later one are kept.
-* A remote that delivered a start of symbol 0 without keeping it (before its enable, for example) is not waited
-  for until it delivers the start of symbol 4 that follows. While a join waits, a remote can be at most 257
+* A remote that has passed a start of symbol 0 and keeps no element is not waited for until it delivers the start
+  of symbol 4 that follows. A remote has passed a start of symbol 0 once it delivers it, whether it keeps it or not
+  (before its enable, while joined, while leaving, or as an armed joiner that loses it again), and once it delivers
+  a misplaced element at the RE at which its partition holds a start of symbol 0. While a join waits, a remote can be at most 257
   elements past the start of symbol 0 that the others keep (the skew and a full buffer), which is less than four
   symbols of at least 72 REs, so such a remote has passed that start of symbol 0 and joins at the next armed
   join. When no remote is joined and every enabled remote is in this state, the join is armed once one of them
@@ -105,15 +107,16 @@ register, and joins at a start of symbol 0. Before that, its elements are accept
 * The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote that is waited
   for holds its first kept element. The start of symbol 0 is then read with all of these remotes joined.
 * A remote dropped by the alignment check while a join is armed takes part in that join, since it is still within the
-  skew of the sector. Otherwise it joins at the next armed join.
+  skew of the sector, unless its misplaced element is that join's start of symbol 0 or follows it. Otherwise it joins
+  at the next armed join.
 
 So every joined remote contributes the same RE, whichever partition holds it, and the sector waits for a late
 joiner instead of pairing different subframes. A remote that is enabled and never sends stops the sector at the
 next start of symbol 0 until it is disabled. A join is only exact when the skew between remotes is less than the
 REs of seven symbols, which holds for RB_COUNT of 6 and more.
 
-A remote whose misplaced element follows the start of symbol 0 of an armed join takes no part in that join, and
-joins at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the
+A remote whose misplaced element is the start of symbol 0 of an armed join, or follows it, takes no part in that
+join, and joins at the next armed join. A drop that falls at the first RE of symbol 7 lets that read arm a join only when the
 RE's align_go is issued in cycle 4, counted as for a drop below, or another remote waits to join. Otherwise the
 remote joins at the next armed join.
 
@@ -121,10 +124,10 @@ A remote that is disabled leaves the sector at once, and its weight power is tak
 buffered elements are discarded and it no longer limits reading. Counting the cycle in which the data word of the
 REMOTE_EN write is accepted as cycle 0, the disable takes effect at the first RE whose align_go is issued in cycle 2
 or later. That RE and every later one are read without the remote. If the remote was joined, its partition holds the
-remote's bit of pcfg_misaligned high from cycle 2 until it has taken the remote's weight power back, exactly as for
-a drop, so at most one more RE is read before the hold. For a remote disabled in RB b, where RB b of each carrier is
-the RB of that carrier's last RE read up to and including the RE at which the disable takes effect, the REs of RB b
-after it may still be normalized with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next
+remote's bit of pcfg_misaligned high from cycle 3 until it has taken the remote's weight power back, exactly as for
+a drop, so at most one more RE is read before the hold, with align_go in cycle 2 or 3. For a remote disabled in RB b,
+where RB b of each carrier is the RB of that carrier's last RE read before the hold (with align_go in cycle 3 or
+earlier), the REs of RB b after the RE at which the disable takes effect may still be normalized with the remote's weight power, and the first RE of RB b+1 (of RB 0 of the next
 symbol, where RB b is the last) is the first RE whose combined sum and power both leave the remote out.
 
 ============================================== ====================================================================
@@ -136,8 +139,10 @@ disable during the hold of a drop or of        the remote joins that hold; if it
 another disable                                take power back, the remote is taken back in a second pass, which
                                                adds about 25 cycles to the hold
 several remotes in one write                   each partition takes all of its remotes back in one pass; a write may
-                                               empty a partition or the whole sector, and no RE is read until the
-                                               next join
+                                               empty a partition or the whole sector. A write that empties the
+                                               sector while it reads still reads the RE whose align_go is issued in
+                                               cycle 2 or 3, and sends it with its tag and value 0, since its RB was
+                                               opened before the disable; no later RE is read until the next join
 a carrier's reference remote                   as any remote; the carrier's weights keep their values, and its
                                                estimates are skipped with ESTIMATE_SKIPPED set until the reference
                                                remote joins again
@@ -170,10 +175,11 @@ therefore takes the dropped remote's weight power back from that RB, and while i
 read: the partition holds the remote's bit of pcfg_misaligned high until the power is taken back, and the top issues
 no align_go while any bit is high. A hold lasts until the partition has taken the power back from every carrier
 slot. For one remote, pcfg_misaligned is high for 27 to 48 cycles with LANES = 1 and for 51 to 72 cycles with
-LANES = 2, counted from its first high cycle, which is cycle 2 of a disable and the cycle after the drop. The shortest
+LANES = 2, counted from its first high cycle, which is cycle 3 of a disable and the cycle after the drop. The shortest
 hold is seen when no align_go was issued in the 20 cycles before that first cycle, the longest when an RE is read
-with align_go in it. With LANES = 1 the top therefore issues its next align_go after a disable in cycle 30 to 51 at
-the earliest. Holds of drops and disables close together add up. A second pass in the same partition adds about 25
+with align_go in it. With LANES = 1 a disable's bit is therefore high in cycles 3 to 29 at the shortest and 3 to 50
+at the longest, and the top issues its next align_go in cycle 31 to 52 at the earliest, in cycle 52 when the RE at
+which the disable takes effect is read with align_go in cycle 3. Holds of drops and disables close together add up. A second pass in the same partition adds about 25
 cycles, so one partition can hold the combiner for about 121 cycles when its four remotes leave one after another,
 and events in other partitions that fall just before a hold ends can extend it by about 25 cycles each, to about 420
 cycles for all 16 remotes at the worst spacing.
@@ -184,7 +190,8 @@ combiner has read past that point again. The FFT block therefore sees rem_ready 
 less 8 cycles on its leading remotes. Its elements wait under the valid/ready rules, so none is lost, and the
 combiner catches up afterwards at up to one RE every four cycles. A join is not missed: an armed remote keeps its
 first kept element until the join, and the join is read once the hold ends. For a remote dropped in RB b, where RB b
-of each carrier is the RB of that carrier's last RE read up to and including the RE at which the drop falls:
+of each carrier is the RB of that carrier's last RE read before the hold (with align_go in cycle 4 or earlier, counted
+from the misplaced element):
 
 * every RE before that RE, and every RE of RB b after it that the remote holds ahead of its misplaced element, is
   combined with the remote's element, weight and weight power;
@@ -209,12 +216,9 @@ cleared, and joins again at the next armed join, while the joiner stays joined. 
 delivered the RE before the join, the RE keeps the tag that this remote gave it, and nothing is dropped.
 
 In a partition with no joined remote, a remote that the check rejects before the join has its REMOTE_MISALIGNED bit
-set and discards elements up to its next start of symbol 0, like a dropped remote. The join waits for it, so the
-sector reads nothing until that remote reaches its next start of symbol 0, a subframe later, and it is then joined
-with the REs of that later subframe. This happens after a misplaced start of symbol in the leading remote of such a
-partition, at an RE that a trailing remote of it delivers before the join. The leading remote still defines that RE,
-so the rejected remote is dropped when it delivers the RE once more after the join, and it joins again at the next
-armed join, still a subframe ahead of the sector.
+set and discards its elements, like a dropped remote. It has passed the join's start of symbol 0, so the join goes on
+without it, and it joins at the next armed join. This happens after a misplaced start of symbol in the leading remote
+of such a partition, at an RE that a trailing remote of it delivers before the join.
 
 Combining
 ---------

@@ -69,9 +69,9 @@ Partition units
        the enabled carriers. The unit counts the elements written per remote (reads do not enter the count) and the
        credits it has sent, and sends one credit per cycle while the credits sent are fewer than the least count
        over its joined remotes. It drives the join handshake and shows the tag of the next RE on align_head. A
-       remote that delivered a start of symbol 0 without keeping it, or was enabled while a join was armed, sits out
-       that join and is not waited for; a remote still read for the REs it holds ahead after a drop keeps the join's
-       start of symbol 0. A remote that is not joined reads as zero. The reference remote's element is held in the
+       remote that has passed a start of symbol 0 and keeps no element, or was enabled while a join was armed, sits
+       out that join and is not waited for; a remote still read for the REs it holds ahead after a drop keeps the
+       join's start of symbol 0 where its misplaced element came before it. A remote that is not joined reads as zero. The reference remote's element is held in the
        refo register to the slot after remote 3, whichever remote it comes from.
    * - mrc_lane (LANES copies)
      - The one lane serves carriers 0 and 1. With two lanes, lane l would serve the carriers c with c mod 2 = l. The

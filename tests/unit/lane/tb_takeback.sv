@@ -6,7 +6,7 @@ module tb_takeback;
 
   localparam SLOTS = 2 * LANES;
 
-  // pcfg_misaligned of one remote, from cycle 2 of a disable or the cycle after a drop
+  // pcfg_misaligned of one remote, from cycle 3 of a disable or the cycle after a drop
   localparam HOLD_LEAST = (LANES == 2) ? 51 : 27;
   localparam HOLD_MOST = (LANES == 2) ? 72 : 48;
 
