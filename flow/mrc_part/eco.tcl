@@ -102,11 +102,38 @@ foreach iterm [$port_net getITerms] {
 if {$gates > 0 && $inside eq "NULL"} {
   error "eco: scan_en has no input buffer"
 }
+# Where the input buffer's loads and the gates together would pass the Liberty's fanout limit of 8,
+# which the repairs before routing leave unchecked on a net held by case analysis, the gates go
+# behind a buffer of their own, placed at their centre.
+set target $inside
+if {$gates > 0 && [llength [$inside getITerms]] - 1 + $gates > 8} {
+  set x 0
+  set y 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / $gates}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / $gates}]
+    }
+  }
+  set target [odb::dbNet_create $block scan_en_gates]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_en_gates_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $inside
+  [$buffer findITerm X] connect $target
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  puts "eco: scan_en_gates_buffer behind the input buffer of scan_en, which drives\
+    [expr {[llength [$inside getITerms]] - 1}] loads with it"
+}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     $iterm disconnect
-    $iterm connect $inside
+    $iterm connect $target
     puts "eco: [$inst getName]/[[$iterm getMTerm] getName] moved behind the input buffer of scan_en"
     foreach net [list $port_net $inside] {
       if {[$net getWire] ne "NULL"} {
