@@ -491,3 +491,34 @@ release 2.1's RTL.
      - Such an RE clears the slot's prefetched weights, and the take-back waits for that clear.
      - case opener, and the tags run at bench seeds 151 and 183
 
+
+Faults of release 2.2
+---------------------
+
+Two joins that release 2.2 repaired had a second way in, found by simulation of the delivered strip, with the remote
+streams within the 128 elements of skew that the requirements allow. Release 2.3 repairs both, and the runs record
+"Release 2.3 join repairs" gives the cause and each test's failure on release 2.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F12
+     - The sector is disabled and two remotes are enabled again, one of which delivered the start of symbol 0
+       that the other keeps while it was joined; the sector stops for good. The same cause held the join for a
+       subframe after a remote was rejected before the join.
+     - high
+     - Every start of symbol 0 that a remote delivers marks it as having passed it, kept or not.
+     - cases reenable and reset
+   * - F13
+     - A remote dropped while a join is armed, whose misplaced element is that join's start of symbol 0, stops
+       the sector once its held REs are read.
+     - high
+     - A misplaced element at the RE of a start of symbol 0 that the partition holds marks the remote as having
+       passed it.
+     - case symbol0

@@ -1,29 +1,29 @@
 name,figure,value
 mrc_part,bench_carrier_re_per_kcycle,125
 mrc_part,bench_max_latency_cycles,13
-mrc_part,cell_area_um2,447669
+mrc_part,cell_area_um2,451376
 mrc_part,core_area_um2,1.38379e+06
 mrc_part,die_area_um2,1.39762e+06
 mrc_part,excepted_endpoints,0
 mrc_part,exceptions,2
-mrc_part,hold_slack_ns,0.016557
+mrc_part,hold_slack_ns,0.052208
 mrc_part,period_ns,6.5104
-mrc_part,power_mw,23.4447
-mrc_part,setup_slack_ns,0.15097
-mrc_part,synth_cells,21783
+mrc_part,power_mw,23.4252
+mrc_part,setup_slack_ns,0.217088
+mrc_part,synth_cells,21825
 mrc_part,timed_endpoints,19860
-mrc_part,wire_length_um,1.47064e+06
+mrc_part,wire_length_um,1.47884e+06
 mrc_top,bench_carrier_re_per_kcycle,125
 mrc_top,bench_max_latency_cycles,13
-mrc_top,cell_area_um2,348878
+mrc_top,cell_area_um2,333405
 mrc_top,core_area_um2,6.60918e+06
 mrc_top,die_area_um2,6.61787e+06
 mrc_top,excepted_endpoints,0
 mrc_top,exceptions,3
-mrc_top,hold_slack_ns,0.086829
+mrc_top,hold_slack_ns,0.09371
 mrc_top,period_ns,6.5104
-mrc_top,power_mw,114.443
+mrc_top,power_mw,114.449
 mrc_top,setup_slack_ns,0
-mrc_top,synth_cells,14964
+mrc_top,synth_cells,14922
 mrc_top,timed_endpoints,11924
-mrc_top,wire_length_um,2.41313e+06
+mrc_top,wire_length_um,2.37507e+06
