@@ -7,12 +7,13 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run or make target that made it.
 
-Release 2.2 is the design as delivered. It repairs ten faults of release 2.1's RTL at the ports (runs record
-"Release 2.2 functional repairs"), and both levels are laid out again from the repaired RTL with release 2.1's flow,
-so synthesis, placement, clock trees and routing are new. The interface changes only where a repair makes a stated
-rule true, and *Konin-MRC interface* gives the rules as repaired. The figures below are release 2.0's unless they
-name a run of release 2.1 or 2.2, and the clock, scan and flat-timing figures of release 2.0 were not measured again
-on release 2.2's layouts except where a row or sentence names a run of release 2.2. Release 2.0 is a new
+Release 2.3 is the design as delivered. It repairs two join faults of release 2.2's RTL (runs record "Release 2.3
+join repairs"), as release 2.2 repaired ten of release 2.1's (runs record "Release 2.2 functional repairs"), and
+both levels are laid out again from the repaired RTL, so synthesis, placement, clock trees and routing are new. The
+interface changes only where a repair makes a stated rule true, and *Konin-MRC interface* gives the rules as
+repaired. The figures below are release 2.0's unless they name a run of release 2.1, 2.2 or 2.3, and the clock,
+scan and flat-timing figures of release 2.0 were not measured again on the later layouts except where a row or
+sentence names a later run. Release 2.0 is a new
 implementation of both levels, with new synthesis, floorplan, placement, clock trees and routing, of release 1.3's
 RTL with clock gates added to save power. Releases 1.1 to 1.3 were functional ECOs on release 1.0's layouts (runs
 records "Release 1.1 weight-store ECO", "Release 1.2 power ECO" and "Release 1.3 disable ECO"), and their changes
@@ -92,8 +93,8 @@ Both levels' Liberty carry the derates of the constraints, 5% late and 5% early,
 clock-to-output arcs. The instance of the strip must therefore not be derated again in the chip's timing.
 ``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
 layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). The strip's models are
-written from flat timing of both netlists with each level's parasitics. On the views of release 2.2 (run
-release22) every group of both levels lies within 0.0102 ns (runs record "Release 2.2 functional repairs"). The
+written from flat timing of both netlists with each level's parasitics. On the views of release 2.3 (run
+release23) every group of both levels lies within 0.0086 ns (runs record "Release 2.3 join repairs"). The
 views of release 1.0 gave the output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
@@ -194,9 +195,9 @@ inside the block. ``make scan-part scan-top`` shifts a pattern through every cha
 
 scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
 fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
-one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.2 the worst slack from
-the port in flat timing is setup +1.137 ns (slow) and hold +0.063 ns (fast), at scan flip-flops' scan enables (run
-release22, ``make scan-enable``). At-speed capture is not a mode of the block.
+one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.3 the worst slack from
+the port in flat timing is setup +2.995 ns (slow), at a clock gate's test enable, and hold +0.050 ns (fast), at a
+scan flip-flop's scan enable (run release23, ``make scan-enable``). At-speed capture is not a mode of the block.
 
 Power
 -----
@@ -306,9 +307,10 @@ Flat timing
 ``make flat-timing`` times both levels flat, the partitions by their routed netlists and parasitics, in both modes
 at the slow and the fast corner, each corner on its own extraction, and writes build/checks/flat/table.txt with the
 flat slack beside the budgeted slack of every port of all four instances. ``make checks-own`` runs it. In run so20
-it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation, and in run release22 it did the
+it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation, in run release22 it did the
 same on the layouts of release 2.2 (worst setup +0.078 ns at u_part0/align_arm, worst hold +0.092 ns at
-u_part0/rem_data[118]). The table below is release 2.0's.
+u_part0/rem_data[118]), and in run release23 on those of release 2.3 (worst setup +0.103 ns at u_part2/psum_q[0],
+worst hold +0.104 ns at u_part1/clk). The table below is release 2.0's.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
@@ -326,20 +328,16 @@ u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 Open items
 ----------
 
-The partition of release 2.2 is signed off. In a clean checkout (run release22) its sign-off gave SIGNOFF PASS with
+The partition of release 2.3 is signed off. In a clean checkout (run release23) its sign-off gave SIGNOFF PASS with
 30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is not
 signed off. The kit's extra DRC rules pass on both levels: the strip's run takes each partition as a black box
 judged by the partition's own run of the same rules (``make signoff-extra-top``). The items below stay open.
 
-* The top's mutants check caught 23 of 30 mutants against a bar of 26 (release22), and 24 of 30 with the bench
-  case rounding that follows the release. None of the six survivors left is in the clock gates, and they change no
+* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release23). None of the six survivors left is in the clock gates, and they change no
   port under any specified input. signoff/pending gives each with its reason.
 * With remotes joined, a CARRIER write that disables every carrier is never committed, since no start of symbol is
   read again, so the lane's own clock gate stays open and clocks the lane (*Konin-MRC design review*, P3). A fix
-  changes function, so it is not part of release 2.2.
-* A misplaced start of symbol in a partition's leading remote before the sector's first join rejects a trailing
-  remote and stops the sector for about a subframe, and the rejected remote joins with the REs of that later
-  subframe (*Konin-MRC interface*, section Joining the sector). The reset run covers it.
+  changes function, so it is not part of release 2.3.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too, as *Konin-MRC interface*, section Joining the sector, says. The RTL is not changed for
   it (runs record "Release 1.2 power ECO", section Findings).

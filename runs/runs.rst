@@ -173,11 +173,13 @@ part  release21c     21,959  1270.56 sign-off     +0.158 0       0.304 / 0.053 (
 top   release21c     14,087  5172.96 sign-off     +0.035 0       0.299 / 0.101 (worst) 0        0   305,287
 part  release22      21,783  1270.56 sign-off     +0.151 0       0.211 / 0.017 (worst) 221      0   447,669
 top   release22      14,964  5172.96 sign-off     +0.011 0       0.335 / 0.087 (worst) 3        0   348,878
+part  release23      21,825  1270.56 sign-off     +0.217 0       0.303 / 0.052 (worst) 82       0   451,376
+top   release23      14,922  5172.96 sign-off     +0.094 0       0.333 / 0.094 (worst) 81       0   333,405
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
-The release21c and release22 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist and the
-cell area. The
-flow's reports gave those columns in the earlier rows, and the two were not compared for the top.
+The release21c, release22 and release23 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist
+and the cell area. The flow's reports gave those columns in the earlier rows, and the two were not compared for the
+top.
 
 Release layouts
 ---------------
@@ -389,6 +391,10 @@ Release 2.2 functional repairs       bench21, bench22, seeds21, seeds22,
                                      full22-part, rec22-top-power, mut22-top,
                                      mut22b-top, three22, ci17, ci18, ci19,
                                      release22
+Release 2.3 join repairs             bench22b, bench23, probe37, probe38,
+                                     seeds23, flow23a, so23-part, so23-top,
+                                     flow23b, rec23-part, rec23-top, release23,
+                                     ci20
 ==================================== ==========================================
 
 Later runs

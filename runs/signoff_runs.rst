@@ -251,3 +251,13 @@ and its run of the kit's extra rules on the strip passed, 3 of 3 items. Before i
 made beside a full run of the partition in the working copy (full22-part, SIGNOFF PASS), since a partial run of the
 partition gave the top only the partition's Liberty power (runs record "Release 2.2 functional repairs").
 
+Release 2.3
+-----------
+
+The layouts of release 2.3 were judged in full in a clean checkout of f71835c beside the locked limits (run
+release23), which built the partition 6f94b430ccac and the top cc48fad87108, the working copy's DEFs. release23 gave
+SIGNOFF PASS for the partition with 30 checks and SIGNOFF OPEN for the strip with 30 checks, its mutants check open on
+its pending row, and its run of the kit's extra rules on the strip passed, 3 of 3 items, in 1,686 s. Its record was
+made by whole runs of both levels in the working copy, the partition first (rec23-part and rec23-top), so the top's
+power counts the partition's own run (runs record "Release 2.3 join repairs").
+

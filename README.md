@@ -7,10 +7,10 @@ the uplink framer. The block is a strip between the FFT block (north) and the fr
 hardened partition (mrc_part, four remotes each) stand in a row, and the top level (mrc_top) in the band below them
 broadcasts the reference element, sums the partial sums, normalizes and decodes configuration.
 
-![The strip of release 2.2: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
+![The strip of release 2.3: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
-The picture is made by `make picture` from the top's GDS and DEF of release 2.2, built in the working copy with the
-DEF of run release22 (01cd66e670e0), without the supply straps. `make picture-part` draws the partition
+The picture is made by `make picture` from the top's GDS and DEF of release 2.3, built in the working copy with the
+DEF of run release23 (cc48fad87108), without the supply straps. `make picture-part` draws the partition
 (doc/pictures/mrc_part.png, release 2.0's).
 
 ## Releases
@@ -24,141 +24,140 @@ DEF of run release22 (01cd66e670e0), without the supply straps. `make picture-pa
 | 2.0 | 2686d34, documents after it | a new implementation of both levels from release 1.3's RTL with clock gates on 26 register groups, for power | `make signoff` in a checkout of fd844f9 |
 | 2.1 | 268ff02, documents after it | scan_en timed in scan shift, the kit's extra DRC rules judged on both levels, the strip's hand-off models from flat timing, the interface's latency corrected; release 2.0's RTL, both layouts repaired in their ECO rounds | `make signoff` in a checkout of 268ff02 |
 | 2.2 | d5f7a14, documents after it | repairs of eleven faults of release 2.1's RTL at the ports, each with a test that fails on 2.1's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of d5f7a14 |
+| 2.3 | f71835c, documents after it | repairs of two join faults of release 2.2's RTL, each with a bench case that fails on 2.2's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of f71835c |
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
-release 1.3's RTL (a5b0978). The ECO stages of those releases are retired from this tree and stay buildable at their
-own commits. The power change is a clock gate through the wrapper mrc_clock_gate on each register group that loads
+release 1.3's RTL (a5b0978). The ECO stages of those releases are kept in eco/release13/ (and their hook in
+tools/retired/), outside the build and CI; they run at their own commits, f9e8872, da5f7b9 and e4362cf. The power change is a clock gate through the wrapper mrc_clock_gate on each register group that loads
 on few cycles of the workload (runs record "Release 2.0 power recovery"). Release 2.2 repairs joins, take-backs of
 weight power, the first RB after an empty sector, skipped estimates, the carrier order with LANES = 2 and the
 RECIP tables at reset (runs record "Release 2.2 functional repairs"), and lays both levels out again with release
-2.1's flow. Its ECO rounds are release 2.1's, and no ECO patch of an earlier layout is needed. Ports, outlines and
-pin positions are release 1.3's.
+2.1's flow. Release 2.3 repairs two joins that stopped the sector for good (runs record "Release 2.3 join
+repairs") and lays both levels out again with release 2.2's flow, whose partition ECO round now keeps scan_en's input
+buffer within its fanout limit. Neither release needs an ECO patch of an earlier layout. Ports, outlines and pin
+positions are release 1.3's.
 
 ## Targets and results
 
-Every figure is of release 2.2's layouts (partition DEF f2c06783303e, top 01cd66e670e0) from run release22,
-`make signoff` and `make handoff` in a clean checkout of d5f7a14 beside the locked limits, unless its row names
+Every figure is of release 2.3's layouts (partition DEF 6f94b430ccac, top cc48fad87108) from run release23,
+`make signoff` and `make handoff` in a clean checkout of f71835c beside the locked limits, unless its row names
 another run. "Sign-off" is the installed `signoff` command, run in full on signoff/mrc_part.toml and
 signoff/mrc_top.toml.
 
 | target | specification | result | run |
 |---|---|---|---|
-| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.44 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
-| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 114.44 mW, against 172.85 mW in release 1.3 and 112.81 mW in release 2.1 | sign-off power; power13-top for 1.3 |
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.151 ns, hold +0.211 ns (slow), +0.109 ns (fast); top: setup +0.011 ns, hold +0.335 ns (slow), +0.087 ns (fast) | sign-off slack of each level |
-| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +1.566 ns, hold +0.017 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.087 ns | sign-off slack of each level |
-| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.511 ns, hold +0.140 ns; top +2.953 ns, +0.238 ns; flat +1.137 ns (u_part3/lane[0].u_lane.bank[1].weights[49], slow), +0.063 ns (u_combine.low_q[37], fast) | `make scan-enable` |
+| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.43 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
+| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 114.45 mW, against 172.85 mW in release 1.3 and 114.44 mW in release 2.2 | sign-off power; power13-top for 1.3 |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.217 ns, hold +0.303 ns (slow), +0.103 ns (fast); top: setup +0.094 ns, hold +0.333 ns (slow), +0.094 ns (fast) | sign-off slack of each level |
+| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.782 ns, hold +0.052 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.094 ns | sign-off slack of each level |
+| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +9.123 ns, hold +0.185 ns; top +3.728 ns, +0.147 ns; flat +2.995 ns (u_part3/lane[0].u_gate.u_cell, slow), +0.050 ns (u_combine.low_i[21], fast) | `make scan-enable` |
 | flat timing across both levels | no violation in either mode | no violation | `make checks-own` |
-| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.078 ns (u_part0/align_arm), worst hold +0.092 ns (u_part0/rem_data[118], fast); 0.000 ns at clk, scan_en and scan_out in shift, where the lockup latches borrow | `make checks-own` |
+| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.103 ns (u_part2/psum_q[0]), worst hold +0.104 ns (u_part1/clk, fast; +0.118 ns at u_part3/rem_data[11]); 0.000 ns at clk, scan_en and scan_out in shift, where the lockup latches borrow | `make checks-own` |
 | latency | at most 17 cycles | 13 (13 or 14 where no other joined remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
-| partition utilization | 62% | 62.52% as synthesized with scan twins (the outline's basis); 66.7% finished | `make check-partition` |
+| partition utilization | 62% | 62.51% as synthesized with scan twins (the outline's basis); 67.0% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `make check-floorplan-top` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `make check-floorplan-top` |
 | outline | at most 7 mm2 | 6.618 mm2 | `make check-floorplan-top` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.058%, top 0.409%, 0.446% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,783 cells as synthesized, 27,981 finished; top 14,964 as synthesized | sign-off size, record |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.096%, top 0.382%, 0.444% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,825 cells as synthesized, 28,549 finished; top 14,922 as synthesized | sign-off size, record |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
-| testbench | every run passes | 12 of 12 runs, with their 20 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
-| coverage | 90% of lines and branches | partition 100% lines, 98.99% branches; top 100% lines, 99.13% branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 19 of 20; top 23 of 30 and 18 of 20, 24 of 30 with the bench case rounding added after the release (run mut22b-top) | sign-off mutants |
+| testbench | every run passes | 12 of 12 runs, with their 22 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
+| coverage | 90% of lines and branches | partition 100% lines, 99.0% branches; top 100% lines, 99.14% branches | sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
 | DRC, LVS, antenna | clean | clean at both levels; DRC with the kit's main and extra rules at both levels (the strip's extra rules in target signoff-extra-top, each partition a black box passed by its own run); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
-| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | largest difference +0.0102 ns (mrc_top slow, rem_ready[9]); 672 north and 76 south pins in the order of *Konin-MRC integration notes*, which run release20 found equal to release 1.0's | `make handoff` |
+| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | largest difference +0.0086 ns (mrc_part slow, refi_data[21]); 672 north and 76 south pins in the order of *Konin-MRC integration notes*, which run release20 found equal to release 1.0's | `make handoff` |
 
-Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0 and 2.2 (runs
-power13-part, power13-top, so20 and release22). The strip's groups of release 2.2 add the top's own groups to four
-times the partition's, and its total is sign-off's; release 2.1 was not split by group:
+Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0, 2.2 and 2.3 (runs
+power13-part, power13-top, so20, release22 and release23). The strip's groups of releases 2.2 and 2.3 add the top's
+own groups to four times the partition's, and its total is sign-off's; release 2.1 was not split by group:
 
-| group | partition 1.3 | partition 2.0 | partition 2.2 | strip 1.3 | strip 2.0 | strip 2.2 |
-|---|---|---|---|---|---|---|
-| clock network | 6.521 | 4.113 | 4.163 | 33.201 | 20.961 | 20.948 |
-| registers | 18.093 | 9.271 | 9.257 | 84.658 | 45.989 | 46.122 |
-| combinational | 8.420 | 6.193 | 6.349 | 40.248 | 31.873 | 32.666 |
-| macros | 3.682 | 3.675 | 3.675 | 14.735 | 14.707 | 14.707 |
-| leakage | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 |
-| total | 36.717 | 23.253 | 23.445 | 172.847 | 113.533 | 114.443 |
+| group | partition 1.3 | partition 2.0 | partition 2.2 | partition 2.3 | strip 1.3 | strip 2.0 | strip 2.2 | strip 2.3 |
+|---|---|---|---|---|---|---|---|---|
+| clock network | 6.521 | 4.113 | 4.163 | 3.912 | 33.201 | 20.961 | 20.948 | 19.992 |
+| registers | 18.093 | 9.271 | 9.257 | 9.237 | 84.658 | 45.989 | 46.122 | 46.023 |
+| combinational | 8.420 | 6.193 | 6.349 | 6.601 | 40.248 | 31.873 | 32.666 | 33.724 |
+| macros | 3.682 | 3.675 | 3.675 | 3.675 | 14.735 | 14.707 | 14.707 | 14.708 |
+| leakage | 0.007 | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 | 0.032 |
+| total | 36.717 | 23.253 | 23.445 | 23.425 | 172.847 | 113.533 | 114.443 | 114.449 |
 
 The split by unit and each gated group's saving against its estimate are in the runs record "Release 2.0 power
 recovery".
 
 ## Status
 
-Release 2.2 is commit d5f7a14. Its partition is signed off, and its strip is open on the top's mutation score alone.
-In a clean checkout of d5f7a14 beside the locked limits (run release22) sign-off gave:
+Release 2.3 is commit f71835c. Its partition is signed off, and its strip is open on the top's mutation score alone.
+In a clean checkout of f71835c beside the locked limits (run release23) sign-off gave:
 
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
 The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in
-20 minutes, and the partition's sign-off run passed them too. `make signoff` took 51 minutes, and `make handoff` one
-more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check. CI
-from a fresh clone of d5f7a14 with an empty HOME passed 42 of 43 steps in 528 s (run ci17): the flow's own check of
-the top's setup read -0.039 ns, where sign-off's slack check passes, since it took the port budgets' reference
-register before the parasitics. With that check mended (a32d5c5), CI passed 43 of 43 steps in 543 s (run ci18), and
-43 of 43 in 502 s at d3c0bcb, whose documents and bench case lastdrop follow the release (run ci19). The runs record
-"Release 2.2 functional repairs" gives every 2.2 figure with its run.
+28 minutes, and the partition's sign-off run passed them too. `make signoff` took 61 minutes, and `make handoff` two
+more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check
+(manifest: 67 files, every check passed). The layouts are those of the working copy (same DEFs), and their PINS
+sections equal release 2.2's. CI from a fresh clone of f71835c with an empty HOME passed 43 of 43 steps in 523 s
+(run ci20). The runs record "Release 2.3 join repairs" gives every 2.3 figure with its run.
 
-Closed in release 2.2:
+Closed in release 2.3:
 
-- Ten faults of release 2.1's RTL at the ports, each with a bench case or a directed unit bench that fails on
-  release 2.1's RTL and passes on release 2.2's: remotes enabled into an empty sector joined a subframe apart (case
-  straddle); a remote enabled while a join was armed stopped the sector (late); a remote dropped while a join was
-  armed held the join (rejoin); take-backs of weight power in two partitions a few cycles apart added one
-  partition's power to another carrier (power); a take-back that started right after a read took the power from
-  the wrong RB (takeback, and unit bench tb_takeback); the first RB after the whole sector was disabled was sent
-  with value 0 (power, weightless); with LANES = 2 the RE after a committing start of symbol took the old carrier
-  order (unit bench tb_lanes); a reset during a RECIP write could write an entry that nobody wrote (unit bench
-  tb_recip_reset); cfg_ready stayed low for up to 6 cycles while a RECIP access waited, now 2 at most and checked by
-  the bench; a skipped estimate was written when the next RB of the carrier brought the reference (reference).
-- One more fault of the take-back, found while testing release 2.2 and repaired in it in two steps: a partition
-  emptied at an RE that opens an RB took the previous RB's power from the next RB (the tags run at bench seeds 151
-  and 183), and with the sector idle its take-back then started before the clear of the stale weights (case
-  opener). The case lastdrop, added after the release (89322ed), pins the same fault on the drop path.
-- The bench's failing seeds. Over the bench's seeds 1 to 200, the tags run failed 40 times and the skew run 23 times
-  on release 2.1's RTL, all where the case generator placed a drop or a disable at the slowest remote's position
-  while the reads stood behind a backlog. The bench now leaves the REs read after such a drop unchecked until the
-  case's own unchecked range, and counts REs queued behind a backlog as queued. Both runs then pass at all 200 seeds
-  on release 2.1's RTL and on release 2.2's (runs seeds21 and seeds22). The two failures on release 2.2's RTL before
-  that were the RTL's, the fault of the item above.
-- *Konin-MRC interface* and *Konin-MRC design specification* state what release 2.2 does: RB b of a drop or disable
-  per carrier, the cycles of a drop and of a symbol setting, which remotes a join takes, the length of a hold, when an
-  RB is sent, when weights are written or skipped, the latency of a partition's first deliverer, and the scan order
-  and the reset synchronizer's place as laid out.
-- A bench run may go on with further cases (`+test=remotes +then=straddle,late,rejoin`), so new cases run within
-  sign-off's twelve runs. The directed unit benches run by `make unit`, in the own checks and in CI; four of them
-  had not built or had failed since the clock gates and the take-back of weight power.
+- Two faults of release 2.2's RTL in the joins, each with a bench case that fails on release 2.2's RTL and passes
+  on release 2.3's, with the remote streams held within 128 elements of each other: a remote that had kept a start
+  of symbol 0 while joined, enabled again with another into an emptied sector, was waited for a subframe and
+  stopped the sector (case reenable); a remote dropped while a join was armed, whose misplaced element was that
+  join's start of symbol 0, stopped the sector once its held REs were read (case symbol0). A remote that has passed
+  a start of symbol 0 in any way now sits out that join. 85 further variants (run probe37) stall on release 2.2 and
+  pass on release 2.3, and the bench's seeds 1 to 200 pass in the tags, skew, reenable, symbol0 and reset runs
+  (run seeds23).
+- The same cause held a join for a subframe after a misplaced start of symbol in a partition's leading remote
+  rejected a trailing one before the sector's first join, and the rejected remote then joined with the REs of its
+  next subframe. It now joins at the next armed join with the sector's own REs; case reset checks it and fails on
+  release 2.2's RTL.
+- *Konin-MRC interface* states which remotes have passed a start of symbol 0, RB b of a drop or disable as the RB
+  of each carrier's last RE read before the hold, the RE read after a write that empties the sector (sent with value
+  0), and the cycles of a disable's hold: pcfg_misaligned high from cycle 3, not 2 as it said, and the next align_go
+  in cycle 31 to 52 with LANES = 1 (run probe38).
+- The bench's latency check expected 14 edges at the start of symbol 0 at which a remote alone in its partition
+  joins; it now expects the 13 that *Konin-MRC interface*, section Latency, gives.
+- The partition's ECO round gave scan_en's input buffer 10 loads on the new layout (sign-off's electrical check
+  failed fanout in shift); it now puts the scan_out gates behind a buffer of their own where the limit of 8 would be
+  passed.
 
 Open:
 
-- the top's mutation score: 23 of 30 against 26 in release 2.2, and 18 of 20 in control. The bench case rounding,
-  added after the release (baf3a61), catches one more, 24 of 30 (run mut22b-top). Sign-off does not try the
-  survivors for equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending
-  argues each of the six left to change no port;
+- the top's mutation score: 24 of 30 against 26, and 18 of 20 in control. Sign-off does not try the survivors for
+  equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending argues each of
+  the six left to change no port;
+- the partition's survivors (26 of 30 caught, 19 of 20 in control, which passes) have no new test: two are argued
+  equivalent, one needs a misplaced start of symbol at an odd slot distance, one a drop with one credit lead and none
+  out, and the control survivor was not analysed (runs record "Release 2.3 join repairs", section Partition
+  survivors);
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
   open (P3, a change of function);
-- bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (2 of tags' 9,504 at
-  the cases' own seeds, 7 a seed on average and 52 at most over 200 seeds); the bench draws its traffic from the
-  simulator's random generator, so two simulators draw different traffic from one case; the cases takeback, opener
-  and lastdrop place their disable or drop by the bench's fixed release timing, which no port shows, so a change of
-  two cycles in the pipeline would leave them passing without reaching their path; three remotes of one partition
-  dropped within two REs of each other, reported with a wrong power for the next RB, was not reproduced on release
-  2.2 in 406 such triples (run three22), and was not tried again on release 2.1; the case generator places a drop at
-  its element's index less the remote's lead, so after an earlier hold a drop can fall in the RB before the one a
-  case means to check, and that RB then goes unchecked; the unit bench tb_part expects pwr_wvalid high on every
-  take-back, so only the case weightless checks one without;
+- bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (7 a seed on average
+  over 200 seeds of the tags run, measured on release 2.2); the bench draws its traffic from the simulator's random generator, so two
+  simulators draw different traffic from one case; the cases takeback, opener and lastdrop place their disable or
+  drop by the bench's fixed release timing, which no port shows, so a change of two cycles in the pipeline would
+  leave them passing without reaching their path, and case reenable expects REMOTE_MISALIGNED from an enable written
+  twenty cycles after the disable, inside the hold; three remotes of one partition dropped within two
+  REs of each other, reported with a wrong power for the next RB against release 2.1, was not reproduced (run
+  three22, release 2.2); the case generator places a drop at its element's index less the remote's lead, so after
+  an earlier hold a drop can fall in the RB before the one a case means to check; the unit bench tb_part expects
+  pwr_wvalid high on every take-back, so only the case weightless checks one without; a remote whose misplaced
+  element comes before an armed join's start of symbol 0 and whose own start of symbol 0 is misplaced too (two
+  faults in one remote within its held REs) is not marked as having passed it, and was not tried;
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
-  taken back and a disable in the first cycle after reset are derived and not run; a misplaced start of symbol
-  before the sector's first join stops the sector for about a subframe, and the rejected remote joins with the REs
-  of that later subframe, as *Konin-MRC interface*, section Joining the sector, states; in the carriers run, REs
-  behind a disable's hold are left untimed;
-- layout margins: the top's global route ends with 3 tracks of overflow, as in release 2.1, but the repairs after it
-  leave 23 to 93 tracks to the detailed router, where release 2.1 left 3 to 16; at placement 552 nets have pins on
-  both sides of the band's centre, against 538 in release 2.1 and the router's 654 tracks; the partition's hold in
-  scan shift is +0.017 ns at the fast corner;
+  taken back and a disable in the first cycle after reset are derived and not run (case reenable writes the enable
+  again before the power is taken back, for the whole sector only); in the carriers run, REs behind a disable's
+  hold are left untimed;
+- layout margins: the top's global route now ends with 81 tracks of overflow (release 2.2: 3), and the repairs after
+  it leave 55 to 541 tracks to the detailed router, which ends clean; the strip's synthesis takes the partition's
+  view, and its cell area moved from 348,878 to 333,405 um2 with the top's RTL unchanged (runs record "Release 2.3
+  join repairs", section Layout); the flat hold from scan_en to u_combine.low_i[21] is +0.050 ns at the fast corner;
 - LANES = 2 is not laid out, so the path of its repair from pcfg_carrier_en to align_head is not timed;
 - the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name no
-  run of release 2.2;
+  run of release 2.2 or 2.3;
 - release 1.0 was not rebuilt for the pin-order comparison, which rests on release20's.
 
 ## Building and testing
@@ -199,3 +198,4 @@ runs each step. `build/` may be a link to a folder elsewhere; every result is re
 | [doc/floorplan.rst](doc/floorplan.rst) | strip floorplan, with the partition's picture |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs and records of the runs that decided something |
+| [eco/README.rst](eco/README.rst) | the retired ECO stages of releases 1.1 to 1.3 and the commits at which they run |
