@@ -135,18 +135,18 @@ Open:
   survivors);
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
   open (P3, a change of function);
-- bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (7 a seed on average
-  over 200 seeds of the tags run, measured on release 2.2); the bench draws its traffic from the simulator's random generator, so two
-  simulators draw different traffic from one case; the cases takeback, opener and lastdrop place their disable or
-  drop by the bench's fixed release timing, which no port shows, so a change of two cycles in the pipeline would
-  leave them passing without reaching their path, and case reenable expects REMOTE_MISALIGNED from an enable written
-  twenty cycles after the disable, inside the hold; three remotes of one partition dropped within two
-  REs of each other, reported with a wrong power for the next RB against release 2.1, was not reproduced (run
-  three22, release 2.2); the case generator places a drop at its element's index less the remote's lead, so after
-  an earlier hold a drop can fall in the RB before the one a case means to check; the unit bench tb_part expects
-  pwr_wvalid high on every take-back, so only the case weightless checks one without; a remote whose misplaced
-  element comes before an armed join's start of symbol 0 and whose own start of symbol 0 is misplaced too (two
-  faults in one remote within its held REs) is not marked as having passed it, and was not tried;
+- bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (7 a seed on average over
+  200 seeds of the tags run, measured on release 2.2); the bench draws its traffic from the simulator's random
+  generator, so two simulators draw different traffic from one case; the cases takeback, opener and lastdrop place
+  their disable or drop by the bench's fixed release timing, which no port shows, so a change of two cycles in the
+  pipeline would leave them passing without reaching their path, and case reenable expects REMOTE_MISALIGNED from an
+  enable written twenty cycles after the disable, inside the hold; three remotes of one partition dropped within two
+  REs of each other, reported with a wrong power for the next RB against release 2.1, was not reproduced (run three22,
+  release 2.2); the case generator places a drop at its element's index less the remote's lead, so after an earlier
+  hold a drop can fall in the RB before the one a case means to check; the unit bench tb_part expects pwr_wvalid high
+  on every take-back, so only the case weightless checks one without; a remote whose misplaced element comes before an
+  armed join's start of symbol 0 and whose own start of symbol 0 is misplaced too (two faults in one remote within its
+  held REs) is not marked as having passed it, and was not tried;
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run (case reenable writes the enable
   again before the power is taken back, for the whole sector only); in the carriers run, REs behind a disable's
