@@ -28,14 +28,14 @@ DEF of run release23 (cc48fad87108), without the supply straps. `make picture-pa
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
 release 1.3's RTL (a5b0978). The ECO stages of those releases are kept in eco/release13/ (and their hook in
-tools/retired/), outside the build and CI; they run at their own commits, f9e8872, da5f7b9 and e4362cf. The power change is a clock gate through the wrapper mrc_clock_gate on each register group that loads
-on few cycles of the workload (runs record "Release 2.0 power recovery"). Release 2.2 repairs joins, take-backs of
-weight power, the first RB after an empty sector, skipped estimates, the carrier order with LANES = 2 and the
-RECIP tables at reset (runs record "Release 2.2 functional repairs"), and lays both levels out again with release
-2.1's flow. Release 2.3 repairs two joins that stopped the sector for good (runs record "Release 2.3 join
-repairs") and lays both levels out again with release 2.2's flow, whose partition ECO round now keeps scan_en's input
-buffer within its fanout limit. Neither release needs an ECO patch of an earlier layout. Ports, outlines and pin
-positions are release 1.3's.
+tools/retired/), outside the build and CI; they run at their own commits, f9e8872, da5f7b9 and e4362cf. The power
+change is a clock gate through the wrapper mrc_clock_gate on each register group that loads on few cycles of the
+workload (runs record "Release 2.0 power recovery"). Release 2.2 repairs joins, take-backs of weight power, the first
+RB after an empty sector, skipped estimates, the carrier order with LANES = 2 and the RECIP tables at reset (runs
+record "Release 2.2 functional repairs"), and lays both levels out again with release 2.1's flow. Release 2.3 repairs
+two joins that stopped the sector for good (runs record "Release 2.3 join repairs") and lays both levels out again
+with release 2.2's flow, whose partition ECO round now keeps scan_en's input buffer within its fanout limit. Neither
+release needs an ECO patch of an earlier layout. Ports, outlines and pin positions are release 1.3's.
 
 ## Targets and results
 
