@@ -155,5 +155,8 @@ in the repaired lines. They were read, and none was given a new test in this rel
 * 16, rtl/mrc_align.v:447, bit 3 of the constant in 'go ? go_mask : 4'd0' inverted: every use of stage_mask[k][3]
   is gated by stage_valid of the same stage, which is low when go was low, so no port changes.
 * 28, rtl/mrc_align_remote.v:144, 'credits_out == 8'd0' stuck at 0 in drop_alone: it drops the case of a misplaced
-  element with one credit lead and no credit out, which no case reaches; not tried.
+  element with one credit lead and no credit out. With no credit out the partition's align_adv is low too, since
+  both follow the same credit at the same edge, so the top's count for the partition is 0 and no align_go comes in
+  the drop cycle; remaining then comes out 0 and the extra reading term meets no align_go, as without the mutant.
+  Argued equivalent by reading; no proof was run.
 * 100 (control), rtl/mrc_lane.v:353, delay_valid[0] stuck at 1 in reference_checked: not analysed.

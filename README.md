@@ -129,9 +129,9 @@ Open:
 - the top's mutation score: 24 of 30 against 26, and 18 of 20 in control. Sign-off does not try the survivors for
   equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending argues each of
   the six left to change no port;
-- the partition's survivors (26 of 30 caught, 19 of 20 in control, which passes) have no new test: two are argued
-  equivalent, one needs a misplaced start of symbol at an odd slot distance, one a drop with one credit lead and none
-  out, and the control survivor was not analysed (runs record "Release 2.3 join repairs", section Partition
+- the partition's survivors (26 of 30 caught, 19 of 20 in control, which passes) have no new test: three are argued
+  equivalent by reading, one needs a misplaced start of symbol at an odd slot distance, and the control survivor was
+  not analysed (runs record "Release 2.3 join repairs", section Partition
   survivors);
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
   open (P3, a change of function);
