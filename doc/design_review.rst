@@ -437,7 +437,8 @@ release 2.1's RTL.
      - Remotes enabled into an empty sector, one past the start of symbol 0 that the other keeps, are joined a
        subframe apart.
      - high
-     - A remote that delivered a start of symbol 0 without keeping it sits out and joins at the next armed join.
+     - A remote that delivered a start of symbol 0 without keeping it sits out and joins at the next armed join;
+       F12 widens it to every remote that has passed a start of symbol 0.
      - case straddle
    * - F2
      - A remote enabled while a join is armed, after it delivered that join's start of symbol 0, stops the sector.
