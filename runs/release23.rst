@@ -30,6 +30,7 @@ rec23-part/-top  ``signoff run --record`` of each level, whole, on flow23b's lay
                  the rest of make signoff's checks
 release23        ``make signoff`` and ``make handoff`` in a clean checkout of f71835c beside the locked limits
 ci20             CI from a fresh clone of f71835c with an empty HOME
+ci21             the same at 1f6ae07, after the documents
 ================ ==========================================================================================
 
 Repairs
@@ -137,7 +138,8 @@ minutes, built the working copy's DEFs (partition 6f94b430ccac, top cc48fad87108
 Power is 23.43 mW for the partition and 114.45 mW for the strip. The six survivors of the top's mutants are those
 of release 2.2 (ref_decoded[11], psum_commit, pcfg_misaligned, commit_land, command_read at A_REN, next_slot), and
 signoff/pending argues each. The partition's survivors include none in the repaired lines. ci20, CI from a fresh
-clone of f71835c with an empty HOME, passed 43 of 43 steps in 523 s.
+clone of f71835c with an empty HOME, passed 43 of 43 steps in 523 s, and ci21 at 1f6ae07, after the documents, 43
+of 43 in 737 s.
 
 Partition survivors
 -------------------

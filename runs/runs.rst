@@ -394,7 +394,7 @@ Release 2.2 functional repairs       bench21, bench22, seeds21, seeds22,
 Release 2.3 join repairs             bench22b, bench23, probe37, probe38,
                                      seeds23, flow23a, so23-part, so23-top,
                                      flow23b, rec23-part, rec23-top, release23,
-                                     ci20
+                                     ci20, ci21
 ==================================== ==========================================
 
 Later runs

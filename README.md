@@ -93,12 +93,13 @@ In a clean checkout of f71835c beside the locked limits (run release23) sign-off
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
-The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in
-28 minutes, and the partition's sign-off run passed them too. `make signoff` took 61 minutes, and `make handoff` two
+The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in 28
+minutes, and the partition's sign-off run passed them too. `make signoff` took 61 minutes, and `make handoff` two
 more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check
 (manifest: 67 files, every check passed). The layouts are those of the working copy (same DEFs), and their PINS
-sections equal release 2.2's. CI from a fresh clone of f71835c with an empty HOME passed 43 of 43 steps in 523 s
-(run ci20). The runs record "Release 2.3 join repairs" gives every 2.3 figure with its run.
+sections equal release 2.2's. CI from a fresh clone of f71835c with an empty HOME passed 43 of 43 steps in 523 s (run
+ci20), and 43 of 43 in 737 s at 1f6ae07, after the documents (run ci21). The runs record "Release 2.3 join repairs"
+gives every 2.3 figure with its run.
 
 Closed in release 2.3:
 
