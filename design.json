@@ -46,18 +46,21 @@
       "tests/cases/rounding",
       "tests/cases/lastdrop",
       "tests/cases/reenable",
-      "tests/cases/symbol0"
+      "tests/cases/symbol0",
+      "tests/cases/passed",
+      "tests/cases/alone",
+      "tests/cases/empty"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=capacity",
-      "+test=carriers",
+      "+test=capacity +then=alone",
+      "+test=carriers +then=empty",
       "+test=skew +then=reenable",
       "+test=credit +then=lastdrop",
       "+test=backpressure +then=symbol0",
       "+test=remotes +then=straddle,late,rejoin",
-      "+test=tags",
+      "+test=tags +then=passed",
       "+test=wide +then=rounding",
       "+test=disabled +then=power,weightless",
       "+test=config +then=reference,takeback",

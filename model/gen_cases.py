@@ -364,6 +364,16 @@ class Case:
         self.model(kind='reject', at=start, remote=trailer,
                    unchecked=[(index - MARGIN, end + self.span(end))], open_sos=[index])
 
+    def passes(self, remote, index, bits):
+        # A remote counted for the armed join whose partition does not track it delivers the join's start of
+        # symbol 0 misplaced. It has passed it, so the join goes on without it once a remote has delivered the RE
+        # 128 after it, and the remote joins at the next armed join.
+        assert self.stream.sos[index] and self.stream.symbol[index] == 0
+        self.anomalies.append((remote, index, TAG_ERROR, bits))
+        # The wait leaves a backlog of up to 130 REs, which one lane reads at 0.25 REs a cycle against the bench's
+        # 0.22 a cycle, so it drains over about 900 REs.
+        self.model(kind='pass', at=index, remote=remote, untimed=[(index - MARGIN, index + 7 * HELD_LIMIT)])
+
     def records_full(self, leader, index, others, joined):
         # three misplaced starts of symbol in the leader fill the partition's four records with that of the
         # current symbol, so a fourth finds no free record and drops the leader as well
@@ -408,8 +418,11 @@ class Case:
                      (4 if entry['timed'] else 0) |
                      (8 if entry['open_sos'] else 0))
             iq = m.pack_iq(*entry['iq']) if entry['checked'] else 0
-            assert entry['index'] < 1 << 20
-            expected.append('%01x%05x%02x%08x' % (flags, entry['index'], entry['tag'], iq))
+            assert entry['index'] < 1 << 19
+            index = entry['index'] | (1 << 19 if entry['optional'] else 0)
+            expected.append('%01x%05x%02x%08x' % (flags, index, entry['tag'], iq))
+        # optional REs are always followed by one that is not
+        assert not model.expected or not model.expected[-1]['optional']
         assert len(self.stream) <= 16384 and len(expected) <= 16384
         assert len(self.events) < 1024 and len(self.anomalies) <= 64
         put('expected.mem', expected)
@@ -1465,9 +1478,95 @@ def symbol0():
     return case, 60000
 
 
+def passed():
+    # Remote 15 is enabled before the read of the first RE of symbol 7, so a join is armed at the start of
+    # symbol 0 of subframe 1. It trails remote 12 by three elements and delivers that start of symbol 0 with
+    # symbol 6, and the next one with sos clear, so it joins at the third. Remote 5 trails remote 4 by two
+    # elements while remote 0 lags remote 4 by 40. It sends the first RE of symbol 13 with sos clear while the
+    # second join is armed, so it is dropped and takes part in that join, and then delivers its start of
+    # symbol 0 with symbol 6. Remote 6 does the same with sos clear at the third join.
+    case = Case('passed', subframes(5, one_carrier), 124)
+    delays = [case.rng.randint(8, 40) for _ in range(m.REMOTES)]
+    delays[0] = 40
+    delays[4] = 0
+    delays[5] = 2
+    delays[6] = 4
+    delays[12] = 20
+    delays[15] = 23
+    case.set_delays(delays)
+    case.bench('cap', mask=ALL, arg=128)
+    case.bench('latency', arg=1)
+    joined = without(ALL, 15)
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    case.enable_at(ALL, case.sos(0, 5) + 50, joined)
+    symbol6 = 6 * TAG_SYMBOL_LSB
+    case.passes(15, case.sos(1, 0), symbol6)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, joined)
+    case.drop_by_tag(5, case.sos(1, 13), TAG_SOS, joined)
+    case.passes(15, case.sos(2, 0), TAG_SOS)
+    case.passes(5, case.sos(2, 0), symbol6)
+    joined = without(joined, 5)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, joined)
+    case.drop_by_tag(6, case.sos(2, 13), TAG_SOS, joined)
+    case.passes(6, case.sos(3, 0), TAG_SOS)
+    joined = without(ALL, 6)
+    case.read_at(m.ADDR_JOINED, case.sos(3, 2) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(4, 2) + 50, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 5) + 50, ALL)
+    return case, 70000
+
+
+def alone():
+    # Remote 15 is the only enabled remote of partition 3 and is enabled before the read of the first RE of
+    # symbol 7. It delivers the armed join's start of symbol 0 with sos clear, so the join goes on without it
+    # and it joins a subframe later.
+    case = Case('alone', subframes(3, one_carrier), 125)
+    case.random_delays(0, 30)
+    case.bench('cap', mask=ALL, arg=128)
+    case.bench('latency', arg=1)
+    joined = 0x0FFF
+    case.setup(joined)
+    case.bench('rate', arg=RATE_LTE)
+    enabled = joined | (1 << 15)
+    case.enable_at(enabled, case.sos(0, 5) + 50, joined)
+    case.passes(15, case.sos(1, 0), TAG_SOS)
+    case.read_at(m.ADDR_JOINED, case.sos(1, 2) + 50, joined)
+    case.read_at(m.ADDR_JOINED, case.sos(2, 2) + 50, enabled)
+    case.read_at(m.ADDR_STATUS, case.sos(2, 5) + 50, enabled)
+    return case, 40000
+
+
+def empty():
+    # Two carriers, every remote joined. REMOTE_EN is written 0 while the combiner reads, with the data word
+    # one to four cycles later in each subframe, so that in some of them an RE is read with align_go in cycle
+    # 2 or 3 and sent with value 0. The REs read after the write carry their own tags. Every remote is
+    # enabled again 300 cycles later and joins at the next start of symbol 0.
+    two = lambda subframe, symbol: 0x3
+    case = Case('empty', subframes(5, two), 126)
+    case.random_delays(0, 20)
+    case.bench('latency', arg=1)
+    case.setup(ALL)
+    case.bench('rate', arg=RATE_LTE)
+    for subframe, offset in enumerate((1, 2, 3, 4)):
+        value_at = case.sos(subframe, 6) + 40
+        lo, hi = value_at - 24, value_at + 40
+        case.bench('latency', T_POS, value_at, ALL, arg=1)
+        case.bench('write', T_CYCLES, offset, ALL, lo, hi, word0=header(1, m.ADDR_REMOTE_EN), word1=0)
+        case.model(kind='write', at=lo, address=m.ADDR_REMOTE_EN, value=0, apply_from=lo,
+                   optional_to=hi + 4, untimed=[(lo - MARGIN, hi + 4)])
+        case.bench('wait_cfg')
+        case.bench('write', T_CYCLES, 300, word0=header(1, m.ADDR_REMOTE_EN), word1=ALL)
+        case.model(kind='write', at=hi, address=m.ADDR_REMOTE_EN, value=ALL, apply_from=hi, join_hint=hi)
+        case.bench('wait_cfg')
+    case.read_at(m.ADDR_JOINED, case.sos(4, 2) + 50, ALL)
+    case.read_at(m.ADDR_STATUS, case.sos(4, 5) + 50, ALL)
+    return case, 80000
+
+
 RUNS = [workload, capacity, carriers, skew, credit, backpressure, remotes, tags, wide, disabled,
         config, reset, reference, straddle, late, rejoin, power, weightless, takeback, opener,
-        rounding, lastdrop, reenable, symbol0]
+        rounding, lastdrop, reenable, symbol0, passed, alone, empty]
 
 
 if __name__ == '__main__':

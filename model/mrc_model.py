@@ -261,6 +261,7 @@ class Model:
         self.previous_ref = False
         self.shift = {}
         self.sending = [False] * CARRIERS
+        self.optional_to = 0
 
     def register_value(self, address):
         if address == ADDR_ID:
@@ -311,6 +312,8 @@ class Model:
             old = self.regs[address]
             self.regs[address] = value
             self.enable_changed(old, value, event['at'], event.get('join_hint'), event.get('passed', ()))
+            if not self.joined:
+                self.optional_to = event.get('optional_to', event['at'])
             return
         self.regs[address] = value
         if not self.joined:
@@ -351,6 +354,12 @@ class Model:
                 # so it joins at the next armed join
                 if not event.get('passed'):
                     self.rearm(r)
+        elif kind == 'pass':
+            # A remote counted for the armed join whose element at the join's start of symbol 0 is misplaced has
+            # passed it, so it joins at the next armed join.
+            r = event['remote']
+            assert r in self.armed and r not in self.joined, r
+            del self.armed[r]
         elif kind == 'reject':
             # Rejected before the join in a partition with no joined remote, the remote has passed the armed
             # join's start of symbol 0, so it joins at the next armed join.
@@ -487,7 +496,8 @@ class Model:
             self.latency_masks.append((index, mask))
         self.expected.append({'index': index, 'tag': stream.tags[index], 'iq': iq,
                               'checked': checked, 'timed': timed,
-                              'open_sos': index in self.open_sos, 'segment': self.segment})
+                              'open_sos': index in self.open_sos, 'segment': self.segment,
+                              'optional': False})
 
     def run(self, events):
         for event in events:
@@ -508,6 +518,11 @@ class Model:
             if stream.sos[index]:
                 self.start_of_symbol(index)
             if not self.joined:
+                # a write that empties the sector while it reads leaves open which of these REs are read
+                if index < self.optional_to:
+                    self.expected.append({'index': index, 'tag': stream.tags[index], 'iq': (0, 0),
+                                          'checked': False, 'timed': False, 'open_sos': False,
+                                          'segment': self.segment, 'optional': True})
                 continue
             self.output(index, held)
             if stream.ref[index]:

@@ -15,6 +15,7 @@ module mrc_align #(
   output reg                align_active,
   output reg                align_pend,
   output reg                align_ready,
+  output reg                align_passed,
   output reg [7:0]          align_head,
   input      [3:0]          remote_en,
   input      [3:0]          carrier_en,
@@ -152,6 +153,7 @@ module mrc_align #(
         .port_field    (rem_data[40*r+38 -: 5]),
         .mismatch      (mismatch[r]),
         .at_symbol0    (at_symbol0[r]),
+        .passed        (align_passed),
         .pace          (r < 2 ? pace_x : pace_y),
         .go            (go),
         .join_go       (join_go),
@@ -386,6 +388,33 @@ module mrc_align #(
       end else if (!any_tracked || (credit && symbol0_here) || (go && symbol0_slot == head_slot)) begin
         symbol0_valid <= 1'b0;
       end
+    end
+  end
+
+  // Streams are within 128 elements of each other, so once a tracked remote has delivered the RE 128 after the
+  // armed join's start of symbol 0, every remote of the sector has delivered that start of symbol 0. The
+  // start of symbol 0 is kept until it is read, since the credit for it clears symbol0_valid.
+  reg        start_valid;
+  reg  [7:0] start_slot;
+
+  wire [7:0] past_start = front_now - start_slot;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+      start_slot <= 8'd0;
+      align_passed <= 1'b0;
+    end else begin
+      if (define_x && first_x) begin
+        start_valid <= 1'b1;
+        start_slot <= index_x;
+      end else if (define_y && first_y) begin
+        start_valid <= 1'b1;
+        start_slot <= index_y;
+      end else if (!any_tracked || (go && start_slot == head_slot)) begin
+        start_valid <= 1'b0;
+      end
+      align_passed <= align_arm && start_valid && past_start >= 8'd129;
     end
   end
 

@@ -7,6 +7,7 @@ module mrc_align_ctrl #(
   input  wire [3:0]  align_active,
   input  wire [3:0]  align_pend,
   input  wire [3:0]  align_ready,
+  input  wire [3:0]  align_passed,
   input  wire [31:0] align_head,
   input  wire        room,
   input  wire        line_busy,
@@ -16,7 +17,8 @@ module mrc_align_ctrl #(
   output reg         align_join,
   output reg         align_arm,
   output reg         align_commit,
-  output reg  [1:0]  read_carrier,
+  output reg  [7:0]  read_tag,
+  output wire [1:0]  read_carrier,
   output reg  [3:0]  read_source,
   output wire        commit_issue,
   output wire        commit_at_once
@@ -61,7 +63,9 @@ module mrc_align_ctrl #(
   end
 
   wire credits_ready = &(has_credit | ~align_active);
-  wire joiners_ready = &(align_ready | ~align_pend);
+  // Once a partition has seen the RE 128 after the join's start of symbol 0, every remote of the sector has
+  // delivered that start of symbol 0, so a remote that still holds no kept element is not waited for.
+  wire joiners_ready = &(align_ready | ~align_pend) || |align_passed;
   wire join_point = align_arm && (any_active ? head_symbol0 : 1'b1);
   wire lane_free = !(|(head_lane & (lane_last | lane_before | lane_oldest)));
   wire ready_to_read = join_point ? joiners_ready : any_active;
@@ -83,7 +87,7 @@ module mrc_align_ctrl #(
       align_join <= 1'b0;
       align_arm <= 1'b0;
       align_commit <= 1'b0;
-      read_carrier <= 2'd0;
+      read_tag <= 8'd0;
       read_source <= 4'd0;
       lane_last <= {LANES{1'b0}};
       lane_before <= {LANES{1'b0}};
@@ -97,11 +101,13 @@ module mrc_align_ctrl #(
       lane_before <= lane_last;
       lane_oldest <= lane_before;
       if (issue) begin
-        read_carrier <= head_carrier;
+        read_tag <= head;
         read_source <= align_active | (join_point ? align_pend : 4'd0);
       end
     end
   end
+
+  assign read_carrier = read_tag[1:0];
 
   // credit counters
   always @(posedge clk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module mrc_align_remote #(
   input      [4:0]  port_field,
   input             mismatch,
   input             at_symbol0,
+  input             passed,
   input             pace,
   input             go,
   input             join_go,
@@ -232,12 +233,15 @@ module mrc_align_remote #(
 
       eligible <= arm ? eligible && enable : enable;
 
-      // A remote has passed a start of symbol 0 once it delivers one, whether it keeps it or not, and once it
-      // delivers a misplaced element at the RE of a start of symbol 0 that its partition holds.
+      // A remote has passed a start of symbol 0 once it delivers one, whether it keeps it or not, once it
+      // delivers a misplaced element at the RE of a start of symbol 0 that its partition holds, and once the
+      // partition has seen the RE 128 after the armed join's start of symbol 0 while the remote keeps nothing.
       if (turn && in_valid && (first || (mismatch && at_symbol0)))
         missed <= 1'b1;
       else if (turn && in_valid && in_tag[6] && (in_tag[5] || in_tag[4]))
         missed <= 1'b0;
+      else if (passed && enable && !joined && !kept)
+        missed <= 1'b1;
     end
   end
 

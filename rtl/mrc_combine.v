@@ -5,7 +5,8 @@ module mrc_combine #(
   input  wire                 rst_n,
   input  wire                 align_go,
   input  wire [3:0]           align_active,
-  input  wire [1:0]           read_carrier,
+  input  wire                 align_commit,
+  input  wire [7:0]           read_tag,
   input  wire [3:0]           read_source,
   input  wire [4*LANES-1:0]   psum_valid,
   input  wire [32*LANES-1:0]  psum_tag,
@@ -56,6 +57,8 @@ module mrc_combine #(
   // read line, align_go to psum
   reg [6:0] line_slot;
   reg [13:0] line_carrier;
+  reg [41:0] line_flags;
+  reg [6:0] line_commit;
   reg [27:0] line_source;
 
   always @(posedge clk or negedge rst_n) begin
@@ -67,7 +70,9 @@ module mrc_combine #(
   end
 
   always @(posedge clk) begin
-    line_carrier <= {line_carrier[11:0], read_carrier & CARRIER_MASK};
+    line_carrier <= {line_carrier[11:0], read_tag[1:0] & CARRIER_MASK};
+    line_flags <= {line_flags[35:0], read_tag[7:2]};
+    line_commit <= {line_commit[5:0], align_commit};
     line_source <= {line_source[23:0], read_source};
   end
 
@@ -121,7 +126,8 @@ module mrc_combine #(
   reg sum_commit;
 
   // A partition whose last remote leaves in the cycle of align_go reads nothing and keeps its old psum, so
-  // only a psum that is valid enters the sum.
+  // only a psum that is valid enters the sum. An RE that no partition reads, after a write that empties the
+  // sector, takes its tag and commit from the read line and stays in the carrier's current RB.
   always @* begin
     for (p = 0; p < 4; p = p + 1) begin
       sum_valid[p] = psum_valid[p*LANES + sum_lane];
@@ -129,10 +135,10 @@ module mrc_combine #(
       part_i[p] = sum_part[p] ? psum_i[31*(p*LANES + sum_lane) +: 31] : 31'd0;
       part_q[p] = sum_part[p] ? psum_q[31*(p*LANES + sum_lane) +: 31] : 31'd0;
     end
-    sum_tag = psum_tag[8*(3*LANES + sum_lane) +: 8];
-    sum_first = psum_first[3*LANES + sum_lane];
-    sum_commit = psum_commit[3*LANES + sum_lane];
-    for (p = 2; p >= 0; p = p - 1) begin
+    sum_tag = {line_flags[41:36], sum_carrier};
+    sum_first = 1'b0;
+    sum_commit = line_commit[6];
+    for (p = 3; p >= 0; p = p - 1) begin
       if (sum_part[p]) begin
         sum_tag = psum_tag[8*(p*LANES + sum_lane) +: 8];
         sum_first = psum_first[p*LANES + sum_lane];

@@ -35,8 +35,9 @@ module mrc_top (
   wire [3:0] align_active;
   wire [3:0] align_pend;
   wire [3:0] align_ready;
+  wire [3:0] align_passed;
   wire [31:0] align_head;
-  wire [1:0] read_carrier;
+  wire [7:0] read_tag;
   wire [3:0] read_source;
   wire room;
   wire line_busy;
@@ -118,6 +119,7 @@ module mrc_top (
     .align_active(align_active[0]),
     .align_pend(align_pend[0]),
     .align_ready(align_ready[0]),
+    .align_passed(align_passed[0]),
     .align_head(align_head[7:0]),
     .refo_valid(refo_valid[0]),
     .refo_carrier(refo_carrier[1:0]),
@@ -163,6 +165,7 @@ module mrc_top (
     .align_active(align_active[1]),
     .align_pend(align_pend[1]),
     .align_ready(align_ready[1]),
+    .align_passed(align_passed[1]),
     .align_head(align_head[15:8]),
     .refo_valid(refo_valid[1]),
     .refo_carrier(refo_carrier[3:2]),
@@ -208,6 +211,7 @@ module mrc_top (
     .align_active(align_active[2]),
     .align_pend(align_pend[2]),
     .align_ready(align_ready[2]),
+    .align_passed(align_passed[2]),
     .align_head(align_head[23:16]),
     .refo_valid(refo_valid[2]),
     .refo_carrier(refo_carrier[5:4]),
@@ -253,6 +257,7 @@ module mrc_top (
     .align_active(align_active[3]),
     .align_pend(align_pend[3]),
     .align_ready(align_ready[3]),
+    .align_passed(align_passed[3]),
     .align_head(align_head[31:24]),
     .refo_valid(refo_valid[3]),
     .refo_carrier(refo_carrier[7:6]),
@@ -289,6 +294,7 @@ module mrc_top (
     .align_active(align_active),
     .align_pend(align_pend),
     .align_ready(align_ready),
+    .align_passed(align_passed),
     .align_head(align_head),
     .room(room && !drop_hold),
     .line_busy(line_busy),
@@ -298,7 +304,8 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
-    .read_carrier(read_carrier),
+    .read_tag(read_tag),
+    .read_carrier(),
     .read_source(read_source),
     .commit_issue(commit_issue),
     .commit_at_once(commit_at_once)
@@ -325,7 +332,8 @@ module mrc_top (
     .rst_n(rst_sync_n),
     .align_go(align_go),
     .align_active(align_active),
-    .read_carrier(read_carrier),
+    .align_commit(align_commit),
+    .read_tag(read_tag),
     .read_source(read_source),
     .psum_valid(psum_valid),
     .psum_tag(psum_tag),

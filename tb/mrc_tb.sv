@@ -656,7 +656,19 @@ module mrc_tb;
       return;
     end
     entry = expected[expected_pointer];
-    index = int'(entry[59:40]);
+
+    // of the REs after a write that empties the sector, those that are read come first and in order
+    if (entry[59]) begin
+      tag_mask = entry[63] ? 8'hbf : 8'hff;
+      if ((data[39:32] & tag_mask) !== (entry[39:32] & tag_mask)) begin
+        while (expected_pointer < expected_count && expected[expected_pointer][59])
+          expected_pointer = expected_pointer + 1;
+        entry = expected[expected_pointer];
+      end
+    end
+    index = int'(entry[58:40]);
+    if (entry[59] && data[31:0] == 32'd0)
+      $display("RE %0d read after a write that empties the sector, sent as %010h", index, data);
 
     // The case places a drop or disable where the reads stand without a backlog. Behind one it falls
     // earlier, so the REs read after it are neither checked nor timed up to the case's own range for it.
@@ -896,9 +908,9 @@ module mrc_tb;
               return;
             low = min_position(mask);
             if (expected_pointer < expected_count &&
-                int'(expected[expected_pointer][59:40]) < low)
+                int'(expected[expected_pointer][58:40]) < low)
               fail($sformatf("sector did not drain: RE %0d still waiting %0d cycles after event %0d, remotes at %0d",
-                             int'(expected[expected_pointer][59:40]), arg, event_pointer, low));
+                             int'(expected[expected_pointer][58:40]), arg, event_pointer, low));
             else
               $display("drain: every RE below %0d out by cycle %0d", low, cycle);
           end

@@ -12,7 +12,7 @@ esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period=${PERIOD_NS:-6.5104}
-runs=${RUNS:-"workload capacity carriers skew:reenable credit:lastdrop backpressure:symbol0 remotes:straddle,late,rejoin tags wide:rounding disabled:power,weightless config:reference,takeback reset:opener"}
+runs=${RUNS:-"workload capacity:alone carriers:empty skew:reenable credit:lastdrop backpressure:symbol0 remotes:straddle,late,rejoin tags:passed wide:rounding disabled:power,weightless config:reference,takeback reset:opener"}
 
 mkdir -p "$build"
 cd "$root"

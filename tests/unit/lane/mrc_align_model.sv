@@ -16,6 +16,7 @@ module mrc_align #(
   output                    align_active,
   output                    align_pend,
   output                    align_ready,
+  output                    align_passed,
   output [7:0]              align_head,
   input  [3:0]              remote_en,
   input  [3:0]              carrier_en,
@@ -40,6 +41,7 @@ module mrc_align #(
   assign align_active = 1'b0;
   assign align_pend = 1'b0;
   assign align_ready = 1'b0;
+  assign align_passed = 1'b0;
   assign align_head = tb_part.head;
   assign refo_valid = 1'b0;
   assign refo_carrier = 2'd0;

@@ -73,6 +73,7 @@ module tb_drop;
   wire        align_active;
   wire        align_pend;
   wire        align_ready;
+  wire        align_passed;
   wire [7:0]  align_head;
   wire        refo_valid;
   wire [1:0]  refo_carrier;
@@ -91,6 +92,7 @@ module tb_drop;
     .align_active    ({3'd0, align_active}),
     .align_pend      ({3'd0, align_pend}),
     .align_ready     ({3'b111, align_ready}),
+    .align_passed    ({3'b000, align_passed}),
     .align_head      ({24'd0, align_head}),
     .room            (pcfg_misaligned == 4'd0),
     .line_busy       (1'b0),
@@ -152,6 +154,7 @@ module tb_drop;
     .align_active      (align_active),
     .align_pend        (align_pend),
     .align_ready       (align_ready),
+    .align_passed      (align_passed),
     .align_head        (align_head),
     .refo_valid        (refo_valid),
     .refo_carrier      (refo_carrier),

@@ -89,6 +89,7 @@ module tb_lanes;
   wire        align_active;
   wire        align_pend;
   wire        align_ready;
+  wire        align_passed;
   wire [7:0]  align_head;
   wire        refo_valid;
   wire [1:0]  refo_carrier;
@@ -123,6 +124,7 @@ module tb_lanes;
     .align_active    ({3'd0, align_active}),
     .align_pend      ({3'd0, align_pend}),
     .align_ready     ({3'b111, align_ready}),
+    .align_passed    ({3'b000, align_passed}),
     .align_head      ({24'd0, align_head}),
     .room            (1'b1),
     .line_busy       (1'b0),
@@ -194,6 +196,7 @@ module tb_lanes;
     .align_active      (align_active),
     .align_pend        (align_pend),
     .align_ready       (align_ready),
+    .align_passed      (align_passed),
     .align_head        (align_head),
     .refo_valid        (refo_valid),
     .refo_carrier      (refo_carrier),

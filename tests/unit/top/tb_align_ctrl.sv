@@ -35,6 +35,7 @@ module tb_align_ctrl (
     .align_active(align_active),
     .align_pend(align_pend),
     .align_ready(align_ready),
+    .align_passed(4'd0),
     .align_head(align_head),
     .room(room),
     .line_busy(line_busy),

@@ -14,7 +14,7 @@ module tb_combine (
   localparam int RBS = 2;
 
   logic align_go = 1'b0;
-  logic [1:0] read_carrier = '0;
+  logic [7:0] read_tag = '0;
   logic [3:0] read_source = '0;
   logic [3:0] align_active = 4'hf;
   logic [4*LANES-1:0] psum_valid;
@@ -46,7 +46,8 @@ module tb_combine (
     .rst_n(rst_n),
     .align_go(align_go),
     .align_active(align_active),
-    .read_carrier(read_carrier),
+    .align_commit(1'b0),
+    .read_tag(read_tag),
     .read_source(read_source),
     .psum_valid(psum_valid),
     .psum_tag(psum_tag),
@@ -383,7 +384,7 @@ module tb_combine (
           psum_at[cycle + 7] = record;
           expect_at[cycle + 10] = outcome;
           align_go = 1'b1;
-          read_carrier = 2'(carrier);
+          read_tag = 8'(carrier);
           read_source = record.source;
           last_lane_go[lane] = cycle;
           re_count++;
