@@ -78,7 +78,8 @@ reset              rst_n                         1.90     2.20       2.8      0.
                                                                               1.31
 output, register   align_adv, align_active,      3.90     0.80       4.8      0.90 /
 at the pin         align_pend, align_ready,                                   0.71
-                   align_head, refo_*, psum_*,
+                   align_passed, align_head,
+                   refo_*, psum_*,
                    pwr_*, pcfg_joined,
                    pcfg_misaligned, pcfg_skipped
 ================== ============================= ======== ========== ======== ========

@@ -523,3 +523,36 @@ streams within the 128 elements of skew that the requirements allow. Release 2.3
      - A misplaced element at the RE of a start of symbol 0 that the partition holds marks the remote as having
        passed it.
      - case symbol0
+
+Faults of release 2.3
+---------------------
+
+Simulation of the delivered strip found a join that release 2.3's repair left open and an element sent with the
+wrong tag, both with the remote streams within the 128 elements of skew. Release 2.4 repairs both, and the runs
+record "Release 2.4 join and tag repairs" gives the cause and each test's failure on release 2.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F14
+     - A remote counted for an armed join whose element at that join's start of symbol 0 is misplaced, and whose
+       partition does not track it (an armed joiner, or a remote dropped while the join is armed), stops the
+       sector until it is disabled.
+     - high
+     - A partition raises align_passed once a local remote has delivered the RE 128 REs after the join's start
+       of symbol 0. Its remotes that keep no element have then passed it, and the top stops waiting for
+       align_ready.
+     - cases passed and alone
+   * - F15
+     - After a write that empties the sector while it reads, the RE read with align_go in cycle 2 or 3 is sent
+       with the tag of the RE before it.
+     - medium
+     - The top carries each read's tag along the read line, and an RE with no valid partial sum takes it from
+       there.
+     - case empty

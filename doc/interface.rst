@@ -82,7 +82,8 @@ its symbol. The first RE of a symbol takes its carrier from that element, and ev
 carrier that follows its predecessor's in cyclic enabled-carrier order. At the LTE rate every remote sends 0.109375
 elements per cycle for each enabled carrier, and the remote streams absorb a skew of 128 elements between remotes
 without rem_ready falling for any reason other than the two-cycle rule and the lane pacing, except during a hold of
-the combiner's reads after a drop or a disable (see Joining the sector).
+the combiner's reads after a drop or a disable, and while a join waits for a remote whose element at the join's start
+of symbol 0 is misplaced (see Joining the sector).
 
 Joining the sector
 ------------------
@@ -96,14 +97,20 @@ register, and joins at a start of symbol 0. Before that, its elements are accept
   once.
 * Once armed, each such remote discards elements up to its next element that has sos set and symbol 0. That
   element and every later one are kept.
-* A remote that has passed a start of symbol 0 and keeps no element is not waited for until it delivers the start
-  of symbol 4 that follows. A remote has passed a start of symbol 0 once it delivers it, whether it keeps it or not
+* A remote that has passed a start of symbol 0 and keeps no element is not waited for until it delivers the start of
+  symbol 4 that follows. A remote has passed a start of symbol 0 once it delivers it, whether it keeps it or not
   (before its enable, while joined, while leaving, or as an armed joiner that loses it again), and once it delivers
-  a misplaced element at the RE at which its partition holds a start of symbol 0. While a join waits, a remote can be at most 257
+  a misplaced element at the RE at which its partition holds a start of symbol 0. A remote that keeps no element
+  while a join is armed has also passed that join's start of symbol 0 once a joined or kept remote of its partition
+  has delivered the RE 128 REs after it, or, where its partition has no joined remote, a joined or kept remote of
+  any partition, since the streams are within 128 elements of each other. This covers a remote whose element there
+  is misplaced and whose partition does not track it: an armed joiner, with or without joined remotes in its
+  partition, and a remote dropped while the join is armed. The join then waits for the leading remotes to deliver
+  that RE, so their rem_ready can fall until the join is read. While a join waits, a remote can be at most 257
   elements past the start of symbol 0 that the others keep (the skew and a full buffer), which is less than four
-  symbols of at least 72 REs, so such a remote has passed that start of symbol 0 and joins at the next armed
-  join. When no remote is joined and every enabled remote is in this state, the join is armed once one of them
-  delivers its start of symbol 4, and they all keep the same start of symbol 0.
+  symbols of at least 72 REs, so such a remote has passed that start of symbol 0 and joins at the next armed join.
+  When no remote is joined and every enabled remote is in this state, the join is armed once one of them delivers
+  its start of symbol 4, and they all keep the same start of symbol 0.
 * The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote that is waited
   for holds its first kept element. The start of symbol 0 is then read with all of these remotes joined.
 * A remote dropped by the alignment check while a join is armed takes part in that join, since it is still within the
@@ -141,8 +148,10 @@ another disable                                take power back, the remote is ta
 several remotes in one write                   each partition takes all of its remotes back in one pass; a write may
                                                empty a partition or the whole sector. A write that empties the
                                                sector while it reads still reads the RE whose align_go is issued in
-                                               cycle 2 or 3, and sends it with its tag and value 0, since its RB was
-                                               opened before the disable; no later RE is read until the next join
+                                               cycle 2 or 3. No partition reads its elements, so it has value 0 and
+                                               its own tag, and it belongs to its carrier's current RB even where it
+                                               opens an RB or a symbol, so it is sent when that RB is. No later RE
+                                               is read until the next join
 a carrier's reference remote                   as any remote; the carrier's weights keep their values, and its
                                                estimates are skipped with ESTIMATE_SKIPPED set until the reference
                                                remote joins again
@@ -300,8 +309,9 @@ of that partition delivered the RE earlier, which is the case when the latest re
 delivers the RE at the same edge as another remote of it. At a join the top waits for align_ready, which is
 registered at the edge that accepts a joining remote's first kept element, so the RE at the join point takes 13
 edges when its latest remote is one of the joining remotes. In every other case the latency is at most 17 edges,
-except for REs that queue behind a backlog left by backpressure, by a remote that left the sector, or by the hold of
-the combiner's reads after a drop (see Joining the sector).
+except for REs that queue behind a backlog left by backpressure, by a remote that left the sector, by the hold of
+the combiner's reads after a drop, or by a join that waited for a remote whose element at its start of symbol 0
+was misplaced (see Joining the sector).
 
 An RE is loaded into out_data at edge 11, counting the edge that ends the cycle of its align_go as edge 1, when no
 earlier element or read response is waiting in the output. This holds with out_valid low, whatever the level of
@@ -434,6 +444,8 @@ align_adv           out   1          one credit: one more RE is held by every jo
 align_active        out   1          at least one local remote is joined
 align_pend          out   1          at least one local remote is enabled and not joined
 align_ready         out   1          every enabled local remote that is not joined holds its first kept element
+align_passed        out   1          a join is armed and a local remote has delivered the RE 128 REs after its
+                                     start of symbol 0, so every remote of the sector has delivered that start
 align_head          out   8          tag of the next RE to be read
 refo_valid          out   1          reference element of the RE read, from a local reference remote
 refo_carrier        out   2
@@ -499,7 +511,8 @@ Credits
 A partition sends one credit on align_adv for each RE that every joined local remote holds, at most one per cycle,
 in RE order. It counts the credits sent, so a jump in the least count of held elements, when a lagging remote is
 disabled for example, is sent as one credit per cycle. While a join is armed, a partition with armed remotes sends
-the credit of the next RE with sos and symbol 0 only once every armed remote holds its first kept element. A
-partition with no joined remote sends no credit; it is read only at a join. The top issues align_go when every
-partition with a joined remote has credit, the output FIFO has room, and the RE's lane is free. At the join point
-it also waits for align_ready from every partition whose align_pend is high, and sets align_join.
+the credit of the next RE with sos and symbol 0 only once every armed remote holds its first kept element or has
+passed that start of symbol 0. A partition with no joined remote sends no credit; it is read only at a join. The top
+issues align_go when every partition with a joined remote has credit, the output FIFO has room, and the RE's lane is
+free. At the join point it also waits for align_ready from every partition whose align_pend is high, unless a
+partition shows align_passed, and sets align_join.

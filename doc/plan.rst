@@ -71,8 +71,11 @@ Partition units
        over its joined remotes. It drives the join handshake and shows the tag of the next RE on align_head. A
        remote that has passed a start of symbol 0 and keeps no element, or was enabled while a join was armed, sits
        out that join and is not waited for; a remote still read for the REs it holds ahead after a drop keeps the
-       join's start of symbol 0 where its misplaced element came before it. A remote that is not joined reads as zero. The reference remote's element is held in the
-       refo register to the slot after remote 3, whichever remote it comes from.
+       join's start of symbol 0 where its misplaced element came before it. The unit keeps the armed join's start
+       of symbol 0 until it is read and raises align_passed once a local remote has delivered the RE 128 REs
+       after it, which marks every local remote that keeps no element as having passed it. A remote that is not
+       joined reads as zero. The reference remote's element is held in the refo register to the slot after
+       remote 3, whichever remote it comes from.
    * - mrc_lane (LANES copies)
      - The one lane serves carriers 0 and 1. With two lanes, lane l would serve the carriers c with c mod 2 = l. The
        lane takes one element per cycle, and the four remotes of one RE take four cycles. Each element's weight is
@@ -136,7 +139,8 @@ Top units
        lane is taken from align_head. align_go, align_join, align_arm and align_commit leave one register each
        and drive all four partitions. The unit arms a join when the first RE of symbol 7 is read, or at once
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
-       with align_pend high and then issues that RE with align_join. From release 1.2 on it issues nothing
+       with align_pend high, or for align_passed from any partition, and then issues that RE with align_join.
+       The tag of each RE read goes along the read line to mrc_combine. From release 1.2 on it issues nothing
        while any partition's pcfg_misaligned bit is high, the hold after a drop, and from release 1.3 on after
        a disable of a joined remote.
    * - mrc_ref_bcast
@@ -145,7 +149,8 @@ Top units
    * - mrc_combine
      - Contains one normalization pipeline, shared by the lanes. It adds the four partial sums of each RE in one
        cycle, in a tree that adds P0 to P1 and P2 to P3 ahead of the final add. A partial sum enters only with its
-       psum_valid. The unit sums the power partials of each RB per carrier, each carrier's packets of all partitions
+       psum_valid. The combined element takes its tag from the lowest partition with a valid partial sum, and from
+       the read line when there is none, after a write that empties the sector. The unit sums the power partials of each RB per carrier, each carrier's packets of all partitions
        gated by their carrier and summed ahead of a register, and reads the carrier's reciprocal table, one table
        per carrier with one lane. A carrier is looked up once its power has stood still for a cycle, and no table is
        looked up in two successive cycles. The entry is multiplied by OUT_SCALE into the gain two cycles ahead of
@@ -510,7 +515,7 @@ the north edge, so that each pin edge faces open rows for most of its length. A 
 columns holds the input and read data registers of the column whose pins face it. Signals from the outer columns
 reach the centre on Metal5 over the inner ones. The lanes and the estimation logic sit between the inner columns,
 which leave about 357 um of width at the one-lane outline, and the south pins are clustered at the middle of the
-south edge at a pitch of 0.48 um (x 574.56 to 695.52 um).
+south edge at a pitch of 0.48 um (x 574.32 to 696.24 um).
 
 .. figure:: pictures/mrc_part.png
    :width: 100%
