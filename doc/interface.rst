@@ -188,7 +188,8 @@ LANES = 2, counted from its first high cycle, which is cycle 3 of a disable and 
 hold is seen when no align_go was issued in the 20 cycles before that first cycle, the longest when an RE is read
 with align_go in it. With LANES = 1 a disable's bit is therefore high in cycles 3 to 29 at the shortest and 3 to 50
 at the longest, and the top issues its next align_go in cycle 31 to 52 at the earliest, in cycle 52 when the RE at
-which the disable takes effect is read with align_go in cycle 3. Holds of drops and disables close together add up. A second pass in the same partition adds about 25
+which the disable takes effect is read with align_go in cycle 3, or in cycle 47 or 48 where the disabled remote was
+the only joined remote of its partition. Holds of drops and disables close together add up. A second pass in the same partition adds about 25
 cycles, so one partition can hold the combiner for about 121 cycles when its four remotes leave one after another,
 and events in other partitions that fall just before a hold ends can extend it by about 25 cycles each, to about 420
 cycles for all 16 remotes at the worst spacing.
