@@ -38,8 +38,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {rem_ready[*]}]
 set align_inputs [get_ports {align_go align_join align_arm}]
 set_input_delay {*}$outside -max 2.1 $align_inputs
 set_input_delay {*}$outside -min 0.1 $align_inputs
-set_input_delay {*}$outside -max 4.5 [get_ports align_commit]
-set_input_delay {*}$outside -min 0.1 [get_ports align_commit]
+set_input_delay {*}$outside -max 4.5 [get_ports {align_commit align_past}]
+set_input_delay {*}$outside -min 0.1 [get_ports {align_commit align_past}]
 set align_outputs [get_ports {align_adv align_active align_pend align_ready align_passed align_head[*]}]
 set_output_delay {*}$outside -max 4.8 $align_outputs
 set_output_delay {*}$outside -min 0.0 $align_outputs

@@ -366,8 +366,8 @@ class Case:
 
     def passes(self, remote, index, bits):
         # A remote counted for the armed join whose partition does not track it delivers the join's start of
-        # symbol 0 misplaced. It has passed it, so the join goes on without it once a remote has delivered the RE
-        # 128 after it, and the remote joins at the next armed join.
+        # symbol 0 misplaced. It has passed it, so the join goes on without it once a remote of the sector has
+        # delivered the RE 129 after it, and the remote joins at the next armed join.
         assert self.stream.sos[index] and self.stream.symbol[index] == 0
         self.anomalies.append((remote, index, TAG_ERROR, bits))
         # The wait leaves a backlog of up to 130 REs, which one lane reads at 0.25 REs a cycle against the bench's
@@ -1538,18 +1538,18 @@ def alone():
 
 
 def empty():
-    # Two carriers, every remote joined. REMOTE_EN is written 0 while the combiner reads, with the data word
-    # one to four cycles later in each subframe, so that in some of them an RE is read with align_go in cycle
-    # 2 or 3 and sent with value 0. The REs read after the write carry their own tags. Every remote is
-    # enabled again 300 cycles later and joins at the next start of symbol 0.
+    # Two carriers, every remote joined. REMOTE_EN is written 0 while the combiner reads, with the data word one
+    # or two cycles after the slowest remote reaches an RE in the middle of RB 1 of symbol 6, or the first RE of
+    # RB 2, so that an RE is read with align_go in cycle 2 or 3. The REs read after the write carry their own
+    # tags. Every remote is enabled again 300 cycles later and joins at the next start of symbol 0.
     two = lambda subframe, symbol: 0x3
     case = Case('empty', subframes(5, two), 126)
     case.random_delays(0, 20)
     case.bench('latency', arg=1)
     case.setup(ALL)
     case.bench('rate', arg=RATE_LTE)
-    for subframe, offset in enumerate((1, 2, 3, 4)):
-        value_at = case.sos(subframe, 6) + 40
+    for subframe, (start, offset) in enumerate(((40, 1), (40, 2), (48, 1), (48, 2))):
+        value_at = case.sos(subframe, 6) + start
         lo, hi = value_at - 24, value_at + 40
         case.bench('latency', T_POS, value_at, ALL, arg=1)
         case.bench('write', T_CYCLES, offset, ALL, lo, hi, word0=header(1, m.ADDR_REMOTE_EN), word1=0)

@@ -11,6 +11,7 @@ module mrc_align #(
   input                     align_join,
   input                     align_arm,
   input                     align_commit,
+  input                     align_past,
   output reg                align_adv,
   output reg                align_active,
   output reg                align_pend,
@@ -153,7 +154,7 @@ module mrc_align #(
         .port_field    (rem_data[40*r+38 -: 5]),
         .mismatch      (mismatch[r]),
         .at_symbol0    (at_symbol0[r]),
-        .passed        (align_passed),
+        .passed        (past),
         .pace          (r < 2 ? pace_x : pace_y),
         .go            (go),
         .join_go       (join_go),
@@ -391,11 +392,13 @@ module mrc_align #(
     end
   end
 
-  // Streams are within 128 elements of each other, so once a tracked remote has delivered the RE 128 after the
-  // armed join's start of symbol 0, every remote of the sector has delivered that start of symbol 0. The
-  // start of symbol 0 is kept until it is read, since the credit for it clears symbol0_valid.
+  // The elements accepted from any two remotes differ by at most 128, so once a tracked remote has delivered the
+  // RE 129 after the armed join's start of symbol 0, every remote of the sector has delivered that start of
+  // symbol 0 and the one after it. The start of symbol 0 is kept until it is read, since the credit for it
+  // clears symbol0_valid. The top returns the sector's verdict on align_past.
   reg        start_valid;
   reg  [7:0] start_slot;
+  reg        past;
 
   wire [7:0] past_start = front_now - start_slot;
 
@@ -404,6 +407,7 @@ module mrc_align #(
       start_valid <= 1'b0;
       start_slot <= 8'd0;
       align_passed <= 1'b0;
+      past <= 1'b0;
     end else begin
       if (define_x && first_x) begin
         start_valid <= 1'b1;
@@ -414,7 +418,8 @@ module mrc_align #(
       end else if (!any_tracked || (go && start_slot == head_slot)) begin
         start_valid <= 1'b0;
       end
-      align_passed <= align_arm && start_valid && past_start >= 8'd129;
+      align_passed <= align_arm && start_valid && past_start >= 8'd130;
+      past <= align_past;
     end
   end
 

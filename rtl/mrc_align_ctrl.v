@@ -17,6 +17,7 @@ module mrc_align_ctrl #(
   output reg         align_join,
   output reg         align_arm,
   output reg         align_commit,
+  output reg         align_past,
   output reg  [7:0]  read_tag,
   output wire [1:0]  read_carrier,
   output reg  [3:0]  read_source,
@@ -63,9 +64,7 @@ module mrc_align_ctrl #(
   end
 
   wire credits_ready = &(has_credit | ~align_active);
-  // Once a partition has seen the RE 128 after the join's start of symbol 0, every remote of the sector has
-  // delivered that start of symbol 0, so a remote that still holds no kept element is not waited for.
-  wire joiners_ready = &(align_ready | ~align_pend) || |align_passed;
+  wire joiners_ready = &(align_ready | ~align_pend);
   wire join_point = align_arm && (any_active ? head_symbol0 : 1'b1);
   wire lane_free = !(|(head_lane & (lane_last | lane_before | lane_oldest)));
   wire ready_to_read = join_point ? joiners_ready : any_active;
@@ -87,6 +86,7 @@ module mrc_align_ctrl #(
       align_join <= 1'b0;
       align_arm <= 1'b0;
       align_commit <= 1'b0;
+      align_past <= 1'b0;
       read_tag <= 8'd0;
       read_source <= 4'd0;
       lane_last <= {LANES{1'b0}};
@@ -97,6 +97,7 @@ module mrc_align_ctrl #(
       align_join <= issue_join;
       align_arm <= any_pend && (align_arm || arm_event) && !(align_go && align_join);
       align_commit <= commit_issue;
+      align_past <= align_arm && !(align_go && align_join) && (align_past || |align_passed);
       lane_last <= issue ? head_lane : {LANES{1'b0}};
       lane_before <= lane_last;
       lane_oldest <= lane_before;

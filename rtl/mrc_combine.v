@@ -125,9 +125,15 @@ module mrc_combine #(
   reg sum_first;
   reg sum_commit;
 
+  // REs of each carrier since its RB opened, for an RE that no partition reads
+  reg [3:0] rb_position [0:CARRIERS-1];
+
+  wire [3:0] position_now = rb_position[sum_carrier];
+  wire opens_rb = line_flags[40] || position_now == 4'd12;
+
   // A partition whose last remote leaves in the cycle of align_go reads nothing and keeps its old psum, so
   // only a psum that is valid enters the sum. An RE that no partition reads, after a write that empties the
-  // sector, takes its tag and commit from the read line and stays in the carrier's current RB.
+  // sector, takes its tag and commit from the read line.
   always @* begin
     for (p = 0; p < 4; p = p + 1) begin
       sum_valid[p] = psum_valid[p*LANES + sum_lane];
@@ -136,7 +142,7 @@ module mrc_combine #(
       part_q[p] = sum_part[p] ? psum_q[31*(p*LANES + sum_lane) +: 31] : 31'd0;
     end
     sum_tag = {line_flags[41:36], sum_carrier};
-    sum_first = 1'b0;
+    sum_first = opens_rb;
     sum_commit = line_commit[6];
     for (p = 3; p >= 0; p = p - 1) begin
       if (sum_part[p]) begin
@@ -170,6 +176,16 @@ module mrc_combine #(
           assert (sum_valid[p]);
         end
       end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (c = 0; c < CARRIERS; c = c + 1) begin
+        rb_position[c] <= 4'd0;
+      end
+    end else if (sum_slot) begin
+      rb_position[sum_carrier] <= sum_first ? 4'd1 : position_now + 4'd1;
     end
   end
 

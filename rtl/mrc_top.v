@@ -36,6 +36,7 @@ module mrc_top (
   wire [3:0] align_pend;
   wire [3:0] align_ready;
   wire [3:0] align_passed;
+  wire align_past;
   wire [31:0] align_head;
   wire [7:0] read_tag;
   wire [3:0] read_source;
@@ -115,6 +116,7 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(align_past),
     .align_adv(align_adv[0]),
     .align_active(align_active[0]),
     .align_pend(align_pend[0]),
@@ -161,6 +163,7 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(align_past),
     .align_adv(align_adv[1]),
     .align_active(align_active[1]),
     .align_pend(align_pend[1]),
@@ -207,6 +210,7 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(align_past),
     .align_adv(align_adv[2]),
     .align_active(align_active[2]),
     .align_pend(align_pend[2]),
@@ -253,6 +257,7 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(align_past),
     .align_adv(align_adv[3]),
     .align_active(align_active[3]),
     .align_pend(align_pend[3]),
@@ -304,6 +309,7 @@ module mrc_top (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(align_past),
     .read_tag(read_tag),
     .read_carrier(),
     .read_source(read_source),

@@ -60,7 +60,7 @@ for {set remote 0} {$remote < 4} {incr remote} {
 # close the east end, and the clock sits in the middle.
 set south {}
 foreach name {scan_in scan_en test_mode rst_n pcfg_remote_en pcfg_carrier_en pcfg_rb_count pcfg_ref_sel
-              pcfg_weight_shift pcfg_joined pcfg_misaligned pcfg_skipped align_go align_join align_arm align_commit
+              pcfg_weight_shift pcfg_joined pcfg_misaligned pcfg_skipped align_go align_join align_arm align_commit align_past
               align_adv align_active align_pend align_ready align_passed align_head refi_valid refi_carrier refi_data clk
               refo_valid refo_carrier refo_data psum_valid psum_tag psum_first psum_commit psum_i psum_q
               pwr_valid pwr_carrier pwr_wvalid pwr_data scan_out} {

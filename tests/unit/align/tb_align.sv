@@ -44,7 +44,7 @@ module tb_align;
   mrc_align #(.LANES(LANES)) dut (
     .clk(clk), .rst_n(rst_n),
     .rem_data(rem_data), .rem_valid(rem_valid), .rem_ready(rem_ready),
-    .align_go(align_go), .align_join(align_join), .align_arm(align_arm), .align_commit(align_commit),
+    .align_go(align_go), .align_join(align_join), .align_arm(align_arm), .align_commit(align_commit), .align_past(1'b0),
     .align_adv(align_adv), .align_active(align_active), .align_pend(align_pend), .align_ready(align_ready),
     .align_head(align_head),
     .remote_en(remote_en), .carrier_en(carrier_en), .ref_sel(ref_sel),

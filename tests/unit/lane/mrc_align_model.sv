@@ -12,6 +12,7 @@ module mrc_align #(
   input                     align_join,
   input                     align_arm,
   input                     align_commit,
+  input                     align_past,
   output                    align_adv,
   output                    align_active,
   output                    align_pend,

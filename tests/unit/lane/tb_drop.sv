@@ -74,6 +74,7 @@ module tb_drop;
   wire        align_pend;
   wire        align_ready;
   wire        align_passed;
+  wire        align_past;
   wire [7:0]  align_head;
   wire        refo_valid;
   wire [1:0]  refo_carrier;
@@ -102,6 +103,7 @@ module tb_drop;
     .align_join      (align_join),
     .align_arm       (align_arm),
     .align_commit    (align_commit),
+    .align_past      (align_past),
     .read_carrier    (),
     .read_source     (),
     .commit_issue    (),
@@ -150,6 +152,7 @@ module tb_drop;
     .align_join        (align_join),
     .align_arm         (align_arm),
     .align_commit      (align_commit),
+    .align_past        (align_past),
     .align_adv         (align_adv),
     .align_active      (align_active),
     .align_pend        (align_pend),

@@ -90,6 +90,7 @@ module tb_lanes;
   wire        align_pend;
   wire        align_ready;
   wire        align_passed;
+  wire        align_past;
   wire [7:0]  align_head;
   wire        refo_valid;
   wire [1:0]  refo_carrier;
@@ -134,6 +135,7 @@ module tb_lanes;
     .align_join      (align_join),
     .align_arm       (align_arm),
     .align_commit    (align_commit),
+    .align_past      (align_past),
     .read_carrier    (read_carrier),
     .read_source     (),
     .commit_issue    (commit_issue),
@@ -192,6 +194,7 @@ module tb_lanes;
     .align_join        (align_join),
     .align_arm         (align_arm),
     .align_commit      (align_commit),
+    .align_past        (align_past),
     .align_adv         (align_adv),
     .align_active      (align_active),
     .align_pend        (align_pend),

@@ -78,6 +78,7 @@ module tb_part;
     .align_join        (1'b0),
     .align_arm         (1'b0),
     .align_commit      (align_commit),
+    .align_past        (1'b0),
     .align_adv         (align_adv),
     .align_active      (align_active),
     .align_pend        (align_pend),

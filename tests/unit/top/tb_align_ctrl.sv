@@ -45,6 +45,7 @@ module tb_align_ctrl (
     .align_join(align_join),
     .align_arm(align_arm),
     .align_commit(align_commit),
+    .align_past(),
     .read_carrier(read_carrier),
     .read_source(read_source),
     .commit_issue(commit_issue),
