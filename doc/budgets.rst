@@ -36,7 +36,7 @@ values, so the budgets take 0.50 ns per mm.
 Derivation
 ----------
 
-The south pins are clustered about the middle of the edge, 574 to 696 um
+The south pins are clustered about the middle of the edge, 574 to 697 um
 from the partition's west side. At P0 and P3 every such pin lies 1.9 to
 2.0 mm from the centre of the strip, and with 0.1 mm down into the band
 each run is 2.0 to 2.1 mm, 1.05 ns at 0.50 ns per mm. The two end
@@ -69,7 +69,8 @@ class              ports                         top      partition  budget   ma
                                                                               (ns)
 ================== ============================= ======== ========== ======== ========
 input, register at pcfg_*, align_commit,         1.45     1.16       4.5      3.05 /
-the pin            refi_valid, refi_carrier                                   0.65
+the pin            align_past, refi_valid,                                    0.65
+                   refi_carrier
 reference element  refi_data                     1.45     1.96       3.0      1.55 /
                                                                               1.35
 credit loop        align_go, align_join,         1.45     3.74       2.1      0.65 /

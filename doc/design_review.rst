@@ -529,7 +529,10 @@ Faults of release 2.3
 
 Simulation of the delivered strip found a join that release 2.3's repair left open and an element sent with the
 wrong tag, both with the remote streams within the 128 elements of skew. Release 2.4 repairs both, and the runs
-record "Release 2.4 join and tag repairs" gives the cause and each test's failure on release 2.3's RTL.
+record "Release 2.4 join and tag repairs" gives the cause and each test's failure on release 2.3's RTL. The first
+form of the repair, which added the partition output align_passed, was given with *Konin-MRC requirements*, the
+plan and *Konin-MRC interface* to a reviewer who had no part in it. It gave R1 to R3, which the repair as released
+resolves, and the notes below the table.
 
 .. list-table::
    :header-rows: 1
@@ -545,14 +548,43 @@ record "Release 2.4 join and tag repairs" gives the cause and each test's failur
        partition does not track it (an armed joiner, or a remote dropped while the join is armed), stops the
        sector until it is disabled.
      - high
-     - A partition raises align_passed once a local remote has delivered the RE 128 REs after the join's start
-       of symbol 0. Its remotes that keep no element have then passed it, and the top stops waiting for
-       align_ready.
+     - A partition raises align_passed once a local remote has delivered the RE 129 REs after the join's start
+       of symbol 0. The top returns align_past to every partition, and each marks its remotes that keep no
+       element as having passed that start of symbol 0.
      - cases passed and alone
    * - F15
      - After a write that empties the sector while it reads, the RE read with align_go in cycle 2 or 3 is sent
        with the tag of the RE before it.
      - medium
      - The top carries each read's tag along the read line, and an RE with no valid partial sum takes it from
-       there.
+       there and opens an RB where it has sos or follows the twelfth RE of its carrier's RB.
      - case empty
+   * - R1
+     - The first threshold, the RE 128 after the start of symbol 0, had no margin. A remote exactly 128 behind,
+       held by its pacing, could transfer its start of symbol 0 a few edges after the leader's element and be
+       marked first.
+     - medium
+     - The threshold is the RE 129 after the start of symbol 0, so the late remote has also delivered the element
+       after its start of symbol 0, at least two cycles earlier.
+     - reasoning (no bench case places a remote exactly 128 behind)
+   * - R2
+     - The top stopped waiting for align_ready once any partition showed align_passed, but a partition with no
+       joined remote could not see that and left its armed remote unmarked into the join.
+     - medium
+     - align_past returns the verdict to every partition, which marks its remotes, so align_ready rises and the
+       top keeps its wait.
+     - case alone
+   * - R3
+     - A partition with joined remotes took only its own remotes as evidence. Where its joined remote was the
+       slowest of the sector, the leaders waited with rem_ready low for about 580 cycles.
+     - medium
+     - The same return path: the first partition to see the RE marks the remotes of every partition.
+     - reasoning (no bench case measures the length of this wait)
+
+The reviewer also noted these points, which the documents now state or which need no change. The port table
+defined align_ready without the remotes that have passed, and did not say whether the verdict outlives a disable
+of the remote that gave it (align_past holds until the join is read or the arm falls). The RE read by no partition
+keeps the departed remotes' prefetched power in the top's accumulator for its carrier. It cannot show, because
+every remote that joins after the sector was emptied has invalid weights until the next reference symbol, and the
+first RB opened after the join restarts the accumulator. Where that RE's commit enables a carrier, it opens a
+symbol and so an RB, and is not sent.

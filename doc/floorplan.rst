@@ -36,7 +36,7 @@ Band height
 -----------
 
 The band is sized at its widest cut, which lies at the centre, between the pins of u_part1 and those of
-u_part2. Each partition has 254 pins on its south edge, clustered at the middle of the edge, and 178 of
+u_part2. Each partition has 255 pins on its south edge, clustered at the middle of the edge, and 178 of
 them lead to the top's logic at the centre: 73 of the partial sum, 30 of power, 35 of the reference
 candidate, 12 of alignment status and 28 of configuration and status. Across that cut run the buses of
 two partitions (356 wires), the broadcasts back to all four (reference 35, alignment 4, shared
@@ -120,7 +120,7 @@ Routing layers, antennas and scan
 Signals route on Metal2 to TopMetal1, the clock on Metal3 to Metal5, and TopMetal2 carries only power.
 Global routing keeps 50% of Metal2, 15% of Metal3 and TopMetal1, and 5% of Metal4 and Metal5 for the
 cells' own wiring. The low shares on the two layers along the band follow from the centre cut above, and
-those on the two upright layers from the pin clusters, where each partition's 254 south pins come down
+those on the two upright layers from the pin clusters, where each partition's 255 south pins come down
 into the band within 121 um.
 
 The partition's abstract has no antenna values. Before global routing, an sg13g2_antennanp is placed at

@@ -117,7 +117,7 @@ u_part3    3902.40        167.16         u_part2, east edge of the strip
 * Each partition stands 12.16 um below the north edge of the strip, and its south edge abuts the band.
 * The channels between partitions are 30.24 um wide, plain, and hold no cells.
 * The partition obstructs Metal1 to Metal5, and the top routes no signal over it.
-* The partition's south pins lie 574.32 to 696.24 um from its west side and face the band.
+* The partition's south pins lie 574.32 to 696.72 um from its west side and face the band.
 * The partition's north pins carry its four remote streams and line up with the strip's pins of the same remotes.
 
 Clock

@@ -101,16 +101,16 @@ register, and joins at a start of symbol 0. Before that, its elements are accept
   symbol 4 that follows. A remote has passed a start of symbol 0 once it delivers it, whether it keeps it or not
   (before its enable, while joined, while leaving, or as an armed joiner that loses it again), and once it delivers
   a misplaced element at the RE at which its partition holds a start of symbol 0. A remote that keeps no element
-  while a join is armed has also passed that join's start of symbol 0 once a joined or kept remote of its partition
-  has delivered the RE 128 REs after it, or, where its partition has no joined remote, a joined or kept remote of
-  any partition, since the streams are within 128 elements of each other. This covers a remote whose element there
-  is misplaced and whose partition does not track it: an armed joiner, with or without joined remotes in its
-  partition, and a remote dropped while the join is armed. The join then waits for the leading remotes to deliver
-  that RE, so their rem_ready can fall until the join is read. While a join waits, a remote can be at most 257
-  elements past the start of symbol 0 that the others keep (the skew and a full buffer), which is less than four
-  symbols of at least 72 REs, so such a remote has passed that start of symbol 0 and joins at the next armed join.
-  When no remote is joined and every enabled remote is in this state, the join is armed once one of them delivers
-  its start of symbol 4, and they all keep the same start of symbol 0.
+  while a join is armed has also passed that join's start of symbol 0 once a joined or kept remote of any partition
+  has delivered the RE 129 REs after it. The elements accepted from any two remotes differ by at most 128, the skew
+  that the alignment buffers absorb, so every remote has then delivered that start of symbol 0 and the element after
+  it. This covers a remote whose element there is misplaced and whose partition does not track it: an armed joiner,
+  with or without joined remotes in its partition, and a remote dropped while the join is armed. The join then waits
+  for the leading remotes to deliver that RE, so their rem_ready can fall until the join is read. While a join
+  waits, a remote can be at most 257 elements past the start of symbol 0 that the others keep (the skew and a full
+  buffer), which is less than four symbols of at least 72 REs, so such a remote has passed that start of symbol 0
+  and joins at the next armed join. When no remote is joined and every enabled remote is in this state, the join is
+  armed once one of them delivers its start of symbol 4, and they all keep the same start of symbol 0.
 * The combiner reads REs up to the next start of symbol 0 and then waits until every armed remote that is waited
   for holds its first kept element. The start of symbol 0 is then read with all of these remotes joined.
 * A remote dropped by the alignment check while a join is armed takes part in that join, since it is still within the
@@ -149,9 +149,9 @@ several remotes in one write                   each partition takes all of its r
                                                empty a partition or the whole sector. A write that empties the
                                                sector while it reads still reads the RE whose align_go is issued in
                                                cycle 2 or 3. No partition reads its elements, so it has value 0 and
-                                               its own tag, and it belongs to its carrier's current RB even where it
-                                               opens an RB or a symbol, so it is sent when that RB is. No later RE
-                                               is read until the next join
+                                               its own tag. It is sent where its RB was opened before the write, and
+                                               not where it opens an RB or a symbol. No later RE is read until the
+                                               next join
 a carrier's reference remote                   as any remote; the carrier's weights keep their values, and its
                                                estimates are skipped with ESTIMATE_SKIPPED set until the reference
                                                remote joins again
@@ -444,9 +444,13 @@ align_commit        in    1          apply the settings on pcfg_* from the RE re
 align_adv           out   1          one credit: one more RE is held by every joined local remote
 align_active        out   1          at least one local remote is joined
 align_pend          out   1          at least one local remote is enabled and not joined
+align_past          in    1          a partition has shown align_passed since the join was armed: every local
+                                     remote that is not joined and keeps no element has passed its start of
+                                     symbol 0
 align_ready         out   1          every enabled local remote that is not joined holds its first kept element
-align_passed        out   1          a join is armed and a local remote has delivered the RE 128 REs after its
-                                     start of symbol 0, so every remote of the sector has delivered that start
+                                     or sits out the armed join
+align_passed        out   1          a join is armed and a local remote has delivered the RE 129 REs after its
+                                     start of symbol 0
 align_head          out   8          tag of the next RE to be read
 refo_valid          out   1          reference element of the RE read, from a local reference remote
 refo_carrier        out   2
@@ -515,5 +519,6 @@ disabled for example, is sent as one credit per cycle. While a join is armed, a 
 the credit of the next RE with sos and symbol 0 only once every armed remote holds its first kept element or has
 passed that start of symbol 0. A partition with no joined remote sends no credit; it is read only at a join. The top
 issues align_go when every partition with a joined remote has credit, the output FIFO has room, and the RE's lane is
-free. At the join point it also waits for align_ready from every partition whose align_pend is high, unless a
-partition shows align_passed, and sets align_join.
+free. At the join point it also waits for align_ready from every partition whose align_pend is high, and sets
+align_join. It raises align_past to every partition once any partition shows align_passed, and holds it until the
+join is read or the arm falls.

@@ -72,8 +72,9 @@ Partition units
        remote that has passed a start of symbol 0 and keeps no element, or was enabled while a join was armed, sits
        out that join and is not waited for; a remote still read for the REs it holds ahead after a drop keeps the
        join's start of symbol 0 where its misplaced element came before it. The unit keeps the armed join's start
-       of symbol 0 until it is read and raises align_passed once a local remote has delivered the RE 128 REs
-       after it, which marks every local remote that keeps no element as having passed it. A remote that is not
+       of symbol 0 until it is read and raises align_passed once a local remote has delivered the RE 129 REs
+       after it. When align_past comes back from the top, every local remote that keeps no element is marked as
+       having passed that start of symbol 0. A remote that is not
        joined reads as zero. The reference remote's element is held in the refo register to the slot after
        remote 3, whichever remote it comes from.
    * - mrc_lane (LANES copies)
@@ -139,8 +140,9 @@ Top units
        lane is taken from align_head. align_go, align_join, align_arm and align_commit leave one register each
        and drive all four partitions. The unit arms a join when the first RE of symbol 7 is read, or at once
        when no remote is joined. At the next start of symbol 0 it waits for align_ready from each partition
-       with align_pend high, or for align_passed from any partition, and then issues that RE with align_join.
-       The tag of each RE read goes along the read line to mrc_combine. From release 1.2 on it issues nothing
+       with align_pend high and then issues that RE with align_join. It ORs the partitions' align_passed into
+       align_past, which it drives to all four from one register until the join is read. The tag of each RE
+       read goes along the read line to mrc_combine. From release 1.2 on it issues nothing
        while any partition's pcfg_misaligned bit is high, the hold after a drop, and from release 1.3 on after
        a disable of a joined remote.
    * - mrc_ref_bcast
@@ -150,7 +152,8 @@ Top units
      - Contains one normalization pipeline, shared by the lanes. It adds the four partial sums of each RE in one
        cycle, in a tree that adds P0 to P1 and P2 to P3 ahead of the final add. A partial sum enters only with its
        psum_valid. The combined element takes its tag from the lowest partition with a valid partial sum, and from
-       the read line when there is none, after a write that empties the sector. The unit sums the power partials of each RB per carrier, each carrier's packets of all partitions
+       the read line when there is none, after a write that empties the sector. Such an RE opens an RB where it
+       has sos or follows the twelfth RE of its carrier's RB, which the unit counts per carrier. The unit sums the power partials of each RB per carrier, each carrier's packets of all partitions
        gated by their carrier and summed ahead of a register, and reads the carrier's reciprocal table, one table
        per carrier with one lane. A carrier is looked up once its power has stood still for a cycle, and no table is
        looked up in two successive cycles. The entry is multiplied by OUT_SCALE into the gain two cycles ahead of
@@ -515,7 +518,7 @@ the north edge, so that each pin edge faces open rows for most of its length. A 
 columns holds the input and read data registers of the column whose pins face it. Signals from the outer columns
 reach the centre on Metal5 over the inner ones. The lanes and the estimation logic sit between the inner columns,
 which leave about 357 um of width at the one-lane outline, and the south pins are clustered at the middle of the
-south edge at a pitch of 0.48 um (x 574.32 to 696.24 um).
+south edge at a pitch of 0.48 um (x 574.32 to 696.72 um).
 
 .. figure:: pictures/mrc_part.png
    :width: 100%
