@@ -129,6 +129,8 @@ module mrc_align #(
   wire        go;
   reg  [7:0]  head_slot;
 
+  reg        past;
+
   wire any_joined = |limits;
   wire any_joined_state = |joined;
   wire join_go = align_go && align_join;
@@ -398,7 +400,6 @@ module mrc_align #(
   // clears symbol0_valid. The top returns the sector's verdict on align_past.
   reg        start_valid;
   reg  [7:0] start_slot;
-  reg        past;
 
   wire [7:0] past_start = front_now - start_slot;
 
