@@ -113,7 +113,7 @@ module mrc_combine #(
 
   // four-way sum
   wire sum_slot = line_slot[6];
-  wire [1:0] sum_carrier = line_carrier[13:12];
+  wire [1:0] sum_carrier = line_carrier[13:12] & CARRIER_MASK;
   wire [3:0] sum_source = line_source[27:24];
   wire [1:0] sum_lane = sum_carrier % LANES;
 
@@ -126,9 +126,17 @@ module mrc_combine #(
   reg sum_commit;
 
   // REs of each carrier since its RB opened, for an RE that no partition reads
-  reg [3:0] rb_position [0:CARRIERS-1];
+  reg [4*CARRIERS-1:0] rb_position;
+  reg [3:0] position_now;
 
-  wire [3:0] position_now = rb_position[sum_carrier];
+  always @* begin
+    position_now = 4'd0;
+    for (c = 0; c < CARRIERS; c = c + 1) begin
+      if (sum_carrier == c)
+        position_now = rb_position[4*c +: 4];
+    end
+  end
+
   wire opens_rb = line_flags[40] || position_now == 4'd12;
 
   // A partition whose last remote leaves in the cycle of align_go reads nothing and keeps its old psum, so
@@ -181,11 +189,12 @@ module mrc_combine #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rb_position <= {4*CARRIERS{1'b0}};
+    end else begin
       for (c = 0; c < CARRIERS; c = c + 1) begin
-        rb_position[c] <= 4'd0;
+        if (sum_slot && sum_carrier == c)
+          rb_position[4*c +: 4] <= sum_first ? 4'd1 : position_now + 4'd1;
       end
-    end else if (sum_slot) begin
-      rb_position[sum_carrier] <= sum_first ? 4'd1 : position_now + 4'd1;
     end
   end
 
