@@ -7,11 +7,13 @@ mrc_top, and it has one clock and one reset. These notes give what is needed to 
 block. Its ports are defined in *Konin-MRC interface*, and its sizes are derived in *Konin-MRC design
 specification*, section Floorplan. Every figure below names the run or make target that made it.
 
-Release 2.3 is the design as delivered. It repairs two join faults of release 2.2's RTL (runs record "Release 2.3
-join repairs"), as release 2.2 repaired ten of release 2.1's (runs record "Release 2.2 functional repairs"), and
-both levels are laid out again from the repaired RTL, so synthesis, placement, clock trees and routing are new. The
-interface changes only where a repair makes a stated rule true, and *Konin-MRC interface* gives the rules as
-repaired. The figures below are release 2.0's unless they name a run of release 2.1, 2.2 or 2.3, and the clock,
+Release 2.4 is the design as delivered. It repairs a join fault and the tag of an RE read by no partition in
+release 2.3's RTL (runs record "Release 2.4 join and tag repairs"), as release 2.3 repaired two join faults of
+release 2.2's, and both levels are laid out again from the repaired RTL, so synthesis, placement, clock trees and
+routing are new. The partition has two more ports, align_passed and align_past, on its south edge; the strip's ports
+and pin orders are unchanged. The interface changes only where a repair makes a stated rule true, and *Konin-MRC
+interface* gives the rules as repaired. The figures below are release 2.0's unless they name a run of release 2.1,
+2.2, 2.3 or 2.4, and the clock,
 scan and flat-timing figures of release 2.0 were not measured again on the later layouts except where a row or
 sentence names a later run. Release 2.0 is a new
 implementation of both levels, with new synthesis, floorplan, placement, clock trees and routing, of release 1.3's
@@ -94,7 +96,8 @@ clock-to-output arcs. The instance of the strip must therefore not be derated ag
 ``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
 layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). The strip's models are
 written from flat timing of both netlists with each level's parasitics. On the views of release 2.3 (run
-release23) every group of both levels lies within 0.0086 ns (runs record "Release 2.3 join repairs"). The
+release23) every group of both levels lies within 0.0086 ns (runs record "Release 2.3 join repairs"). Release 2.4
+has no views: ``make handoff`` stops at flat timing's three setup misses (run release24). The
 views of release 1.0 gave the output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
@@ -195,9 +198,9 @@ inside the block. ``make scan-part scan-top`` shifts a pattern through every cha
 
 scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
 fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
-one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.3 the worst slack from
-the port in flat timing is setup +2.995 ns (slow), at a clock gate's test enable, and hold +0.050 ns (fast), at a
-scan flip-flop's scan enable (run release23, ``make scan-enable``). At-speed capture is not a mode of the block.
+one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.4 the worst slack from
+the port in flat timing is setup +3.821 ns (slow) and hold +0.101 ns (fast), both at a scan flip-flop's scan enable
+(run release24, ``make scan-enable``). At-speed capture is not a mode of the block.
 
 Power
 -----
@@ -310,7 +313,9 @@ flat slack beside the budgeted slack of every port of all four instances. ``make
 it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation, in run release22 it did the
 same on the layouts of release 2.2 (worst setup +0.078 ns at u_part0/align_arm, worst hold +0.092 ns at
 u_part0/rem_data[118]), and in run release23 on those of release 2.3 (worst setup +0.103 ns at u_part2/psum_q[0],
-worst hold +0.104 ns at u_part1/clk). The table below is release 2.0's.
+worst hold +0.104 ns at u_part1/clk). In run release24, on the layouts of release 2.4, it wrote 13,536 figures and
+found three setup misses at the slow corner, u_part0/align_go -0.292 ns, align_join -0.265 ns and align_arm
+-0.147 ns (worst hold +0.070 ns at u_part2/rem_data[119]). The table below is release 2.0's.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
@@ -328,19 +333,24 @@ u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 Open items
 ----------
 
-The partition of release 2.3 is signed off. In a clean checkout (run release23) its sign-off gave SIGNOFF PASS with
-30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and the mutants check open, so the strip is not
-signed off. The kit's extra DRC rules pass on both levels: the strip's run takes each partition as a black box
-judged by the partition's own run of the same rules (``make signoff-extra-top``). The items below stay open.
+The partition of release 2.4 is signed off. In a clean checkout (run release24) its sign-off gave SIGNOFF PASS with
+30 checks, and the top's gave SIGNOFF FAIL with 28 checks passed, its slack check failed and its mutants check open,
+so the strip is not signed off. The items below stay open.
 
-* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release23). None of the six survivors left is in the clock gates, and they change no
+* The strip misses setup at the slow corner by 0.296 ns on 13 endpoints (release24): rem_valid at the partitions'
+  pins, align_go and align_join into u_part0, and cfg_valid to u_cfg.response_data[10]. The partition's clock tree
+  of release 2.4 has an insertion delay of 1.70 ns at the slow corner in its timing view, 0.41 ns more than release
+  2.3's, and the strip's registers come 0.56 to 0.71 ns after the partitions' on extracted wires, where the port
+  budgets keep 0.3 ns (runs record "Release 2.4 join and tag repairs", section Layout). A chip integrator must not
+  take the strip's timing views of release 2.4 as closed.
+* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release24). None of the six survivors left is in the clock gates, and they change no
   port under any specified input. signoff/pending gives each with its reason.
 * With remotes joined, a CARRIER write that disables every carrier is never committed, since no start of symbol is
   read again, so the lane's own clock gate stays open and clocks the lane (*Konin-MRC design review*, P3). A fix
-  changes function, so it is not part of release 2.3.
+  changes function, so it is not part of release 2.4.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too, as *Konin-MRC interface*, section Joining the sector, says. The RTL is not changed for
   it (runs record "Release 1.2 power ECO", section Findings).
-* The top's global route ends with 3 tracks of overflow, and its repairs leave 23 to 93 tracks to the detailed
-  router, which closes them. The band's centre is the strip's tightest cut, so logic added to the top should be
+* The top's global route of release 2.4 ends with 2 tracks of overflow and the partition's with 624, and the
+  detailed router closes them at both levels. The band's centre is the strip's tightest cut, so logic added to the top should be
   placed with it in mind (*Konin-MRC design specification*, section Floorplan).

@@ -175,9 +175,11 @@ part  release22      21,783  1270.56 sign-off     +0.151 0       0.211 / 0.017 (
 top   release22      14,964  5172.96 sign-off     +0.011 0       0.335 / 0.087 (worst) 3        0   348,878
 part  release23      21,825  1270.56 sign-off     +0.217 0       0.303 / 0.052 (worst) 82       0   451,376
 top   release23      14,922  5172.96 sign-off     +0.094 0       0.333 / 0.094 (worst) 81       0   333,405
+part  release24      22,017  1270.56 sign-off     +0.034 0       0.278 / 0.057 (worst) 624      0   453,761
+top   release24      15,054  5172.96 sign-off     -0.296 -2.538  0.302 / 0.105 (worst) 2        0   380,521
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
-The release21c, release22 and release23 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist
+The release21c, release22, release23 and release24 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist
 and the cell area. The flow's reports gave those columns in the earlier rows, and the two were not compared for the
 top.
 
@@ -395,6 +397,11 @@ Release 2.3 join repairs             bench22b, bench23, probe37, probe38,
                                      seeds23, flow23a, so23-part, so23-top,
                                      flow23b, rec23-part, rec23-top, release23,
                                      ci20, ci21
+Release 2.4 join and tag repairs     bench23b, bench24, seeds24a, seeds24b,
+                                     review24, probe41, probe42, probe43,
+                                     flow24a to flow24d, so24b-part, rec24-part,
+                                     rec24-top-a, rtlcheck, rec24-top, eco24a,
+                                     eco24b, release24, ci22
 ==================================== ==========================================
 
 Later runs

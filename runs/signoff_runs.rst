@@ -261,3 +261,15 @@ its pending row, and its run of the kit's extra rules on the strip passed, 3 of 
 made by whole runs of both levels in the working copy, the partition first (rec23-part and rec23-top), so the top's
 power counts the partition's own run (runs record "Release 2.3 join repairs").
 
+
+Release 2.4
+-----------
+
+The layouts of release 2.4 were judged in full in a clean checkout of 84a4338 beside the locked limits (run
+release24), which built the partition 03fec1767c79 and the top a9f5a27ccbed, the working copy's DEFs. release24 gave SIGNOFF PASS
+for the partition with 30 checks and SIGNOFF FAIL for the strip with 28 checks passed, its slack check failed (setup
+at the slow corner -0.296 ns on 13 endpoints) and its mutants check open on its pending row. and its run of the kit's extra rules on the strip passed, 3 of 3
+items, in 1,704 s. Its record was
+made by whole runs of both levels in the working copy, the partition first (rec24-part and rec24-top), after the last
+change of the top's RTL, since the partition's bench runs through the top (runs record "Release 2.4 join and tag
+repairs").

@@ -7,10 +7,10 @@ the uplink framer. The block is a strip between the FFT block (north) and the fr
 hardened partition (mrc_part, four remotes each) stand in a row, and the top level (mrc_top) in the band below them
 broadcasts the reference element, sums the partial sums, normalizes and decodes configuration.
 
-![The strip of release 2.3: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
+![The strip of release 2.4: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
-The picture is made by `make picture` from the top's GDS and DEF of release 2.3, built in the working copy with the
-DEF of run release23 (cc48fad87108), without the supply straps. `make picture-part` draws the partition
+The picture is made by `make picture` from the top's GDS and DEF of release 2.4, built in the working copy with the
+DEF of run release24 (a9f5a27ccbed), without the supply straps. `make picture-part` draws the partition
 (doc/pictures/mrc_part.png, release 2.0's).
 
 ## Releases
@@ -25,6 +25,7 @@ DEF of run release23 (cc48fad87108), without the supply straps. `make picture-pa
 | 2.1 | 268ff02, documents after it | scan_en timed in scan shift, the kit's extra DRC rules judged on both levels, the strip's hand-off models from flat timing, the interface's latency corrected; release 2.0's RTL, both layouts repaired in their ECO rounds | `make signoff` in a checkout of 268ff02 |
 | 2.2 | d5f7a14, documents after it | repairs of eleven faults of release 2.1's RTL at the ports, each with a test that fails on 2.1's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of d5f7a14 |
 | 2.3 | f71835c, documents after it | repairs of two join faults of release 2.2's RTL, each with a bench case that fails on 2.2's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of f71835c |
+| 2.4 | 84a4338, documents after it | repairs of a join fault and of the tag of an RE read by no partition in release 2.3's RTL, each with a bench case that fails on 2.3's RTL, two new partition ports, and a new implementation of both levels; the strip misses setup by 0.296 ns | `make signoff` in a checkout of 84a4338 |
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
 release 1.3's RTL (a5b0978). The ECO stages of those releases are kept in eco/release13/ (and their hook in
@@ -34,106 +35,107 @@ workload (runs record "Release 2.0 power recovery"). Release 2.2 repairs joins, 
 RB after an empty sector, skipped estimates, the carrier order with LANES = 2 and the RECIP tables at reset (runs
 record "Release 2.2 functional repairs"), and lays both levels out again with release 2.1's flow. Release 2.3 repairs
 two joins that stopped the sector for good (runs record "Release 2.3 join repairs") and lays both levels out again
-with release 2.2's flow, whose partition ECO round now keeps scan_en's input buffer within its fanout limit. Neither
-release needs an ECO patch of an earlier layout. Ports, outlines and pin positions are release 1.3's.
+with release 2.2's flow, whose partition ECO round now keeps scan_en's input buffer within its fanout limit. Release
+2.4 repairs a join that a remote whose partition did not track it could stop, and the tag of an RE read after a
+write that empties the sector (runs record "Release 2.4 join and tag repairs"). Its partition has two more ports,
+align_passed and align_past, and both levels are laid out again with release 2.3's flow. None of these releases
+needs an ECO patch of an earlier layout. The outlines and the strip's pins are release 1.3's.
 
 ## Targets and results
 
-Every figure is of release 2.3's layouts (partition DEF 6f94b430ccac, top cc48fad87108) from run release23,
-`make signoff` and `make handoff` in a clean checkout of f71835c beside the locked limits, unless its row names
+Every figure is of release 2.4's layouts (partition DEF 03fec1767c79, top a9f5a27ccbed) from run release24,
+`make signoff` and `make handoff` in a clean checkout of 84a4338 beside the locked limits, unless its row names
 another run. "Sign-off" is the installed `signoff` command, run in full on signoff/mrc_part.toml and
 signoff/mrc_top.toml.
 
 | target | specification | result | run |
 |---|---|---|---|
-| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.43 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
-| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 114.45 mW, against 172.85 mW in release 1.3 and 114.44 mW in release 2.2 | sign-off power; power13-top for 1.3 |
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.217 ns, hold +0.303 ns (slow), +0.103 ns (fast); top: setup +0.094 ns, hold +0.333 ns (slow), +0.094 ns (fast) | sign-off slack of each level |
-| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.782 ns, hold +0.052 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.094 ns | sign-off slack of each level |
-| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +9.123 ns, hold +0.185 ns; top +3.728 ns, +0.147 ns; flat +2.995 ns (u_part3/lane[0].u_gate.u_cell, slow), +0.050 ns (u_combine.low_i[21], fast) | `make scan-enable` |
-| flat timing across both levels | no violation in either mode | no violation | `make checks-own` |
-| partition ports | flat slack non-negative at every port | non-negative at every port of all four instances (13,472 figures), worst setup +0.103 ns (u_part2/psum_q[0]), worst hold +0.104 ns (u_part1/clk, fast; +0.118 ns at u_part3/rem_data[11]); 0.000 ns at clk, scan_en and scan_out in shift, where the lockup latches borrow | `make checks-own` |
+| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.50 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
+| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 116.86 mW, against 172.85 mW in release 1.3 and 114.45 mW in release 2.3 | sign-off power; power13-top for 1.3 |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.034 ns, hold +0.278 ns (slow), +0.105 ns (fast); top: **setup -0.296 ns, 13 endpoints miss (not met)**, hold +0.302 ns (slow), +0.105 ns (fast) | sign-off slack of each level |
+| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.538 ns, hold +0.057 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.105 ns | sign-off slack of each level |
+| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.898 ns, hold +0.200 ns; top +5.192 ns, +0.285 ns; flat +3.821 ns (u_part3/u_align.element_0[12], slow), +0.101 ns (u_combine.low_q[29], fast) | `make scan-enable` |
+| flat timing across both levels | no violation in either mode | **3 setup misses (not met)**, at u_part0/align_go, align_join and align_arm, worst -0.292 ns; no other violation | `make checks-own` |
+| partition ports | flat slack non-negative at every port | **not met** at u_part0/align_go (-0.292 ns), align_join (-0.265 ns) and align_arm (-0.147 ns), setup at the slow corner; non-negative at every other port of the 13,536 figures, the next +0.003 ns (u_part3/align_go), worst hold +0.070 ns (u_part2/rem_data[119], fast); rem_valid, which misses through the partition's view, has +0.283 ns flat | `make checks-own` |
 | latency | at most 17 cycles | 13 (13 or 14 where no other joined remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
-| partition utilization | 62% | 62.51% as synthesized with scan twins (the outline's basis); 67.0% finished | `make check-partition` |
+| partition utilization | 62% | 62.70% as synthesized with scan twins (the outline's basis); 67.2% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `make check-floorplan-top` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `make check-floorplan-top` |
 | outline | at most 7 mm2 | 6.618 mm2 | `make check-floorplan-top` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.096%, top 0.382%, 0.444% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 21,825 cells as synthesized, 28,549 finished; top 14,922 as synthesized | sign-off size, record |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.104%, top 0.374%, 0.465% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 22,017 cells as synthesized, 28,761 finished; top 15,054 as synthesized | sign-off size, record |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
-| testbench | every run passes | 12 of 12 runs, with their 22 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
-| coverage | 90% of lines and branches | partition 100% lines, 99.0% branches; top 100% lines, 99.14% branches | sign-off coverage |
+| testbench | every run passes | 12 of 12 runs, with their 25 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
+| coverage | 90% of lines and branches | partition 100% lines, 99.02% branches; top 100% lines, 99.16% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
 | DRC, LVS, antenna | clean | clean at both levels; DRC with the kit's main and extra rules at both levels (the strip's extra rules in target signoff-extra-top, each partition a black box passed by its own run); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
-| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | largest difference +0.0086 ns (mrc_part slow, refi_data[21]); 672 north and 76 south pins in the order of *Konin-MRC integration notes*, which run release20 found equal to release 1.0's | `make handoff` |
+| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | **not built**: `make handoff` stops at flat timing's three misses; the strip's PINS section equals release 2.3's, whose 672 north and 76 south pins run release20 found in release 1.0's order | `make handoff` |
 
-Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0, 2.2 and 2.3 (runs
-power13-part, power13-top, so20, release22 and release23). The strip's groups of releases 2.2 and 2.3 add the top's
-own groups to four times the partition's, and its total is sign-off's; release 2.1 was not split by group:
+Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0, 2.2, 2.3 and 2.4
+(runs power13-part, power13-top, so20, release22, release23, rec24-part and rec24-top). The strip's groups of releases 2.2 to 2.4 add
+the top's own groups to four times the partition's, and its total is sign-off's; release 2.1 was not split by group:
 
-| group | partition 1.3 | partition 2.0 | partition 2.2 | partition 2.3 | strip 1.3 | strip 2.0 | strip 2.2 | strip 2.3 |
-|---|---|---|---|---|---|---|---|---|
-| clock network | 6.521 | 4.113 | 4.163 | 3.912 | 33.201 | 20.961 | 20.948 | 19.992 |
-| registers | 18.093 | 9.271 | 9.257 | 9.237 | 84.658 | 45.989 | 46.122 | 46.023 |
-| combinational | 8.420 | 6.193 | 6.349 | 6.601 | 40.248 | 31.873 | 32.666 | 33.724 |
-| macros | 3.682 | 3.675 | 3.675 | 3.675 | 14.735 | 14.707 | 14.707 | 14.708 |
-| leakage | 0.007 | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 | 0.032 |
-| total | 36.717 | 23.253 | 23.445 | 23.425 | 172.847 | 113.533 | 114.443 | 114.449 |
+| group | partition 1.3 | partition 2.0 | partition 2.2 | partition 2.3 | partition 2.4 | strip 1.3 | strip 2.0 | strip 2.2 | strip 2.3 | strip 2.4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clock network | 6.521 | 4.113 | 4.163 | 3.912 | 4.013 | 33.201 | 20.961 | 20.948 | 19.992 | 21.167 |
+| registers | 18.093 | 9.271 | 9.257 | 9.237 | 9.366 | 84.658 | 45.989 | 46.122 | 46.023 | 46.836 |
+| combinational | 8.420 | 6.193 | 6.349 | 6.601 | 6.439 | 40.248 | 31.873 | 32.666 | 33.724 | 34.121 |
+| macros | 3.682 | 3.675 | 3.675 | 3.675 | 3.674 | 14.735 | 14.707 | 14.707 | 14.708 | 14.703 |
+| leakage | 0.007 | 0.007 | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 | 0.032 | 0.034 |
+| total | 36.717 | 23.253 | 23.445 | 23.425 | 23.500 | 172.847 | 113.533 | 114.443 | 114.449 | 116.864 |
 
 The split by unit and each gated group's saving against its estimate are in the runs record "Release 2.0 power
 recovery".
 
 ## Status
 
-Release 2.3 is commit f71835c. Its partition is signed off, and its strip is open on the top's mutation score alone.
-In a clean checkout of f71835c beside the locked limits (run release23) sign-off gave:
+Release 2.4 is commit 84a4338. Its partition is signed off, and its strip is not: it misses setup at the slow corner
+by 0.296 ns on 13 endpoints and stays open on the top's mutation score. In a clean checkout of 84a4338 beside the
+locked limits (run release24) sign-off gave:
 
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL mrc_top (not signed off): 28 passed; failed: slack; open: mutants; not applicable: frozen, rebuilt, faults
 
 The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in 28
-minutes, and the partition's sign-off run passed them too. `make signoff` took 61 minutes, and `make handoff` two
-more. Every own check passed there, each failing input failed as named, and `make handoff` passed every check
-(manifest: 67 files, every check passed). The layouts are those of the working copy (same DEFs), and their PINS
-sections equal release 2.2's. CI from a fresh clone of f71835c with an empty HOME passed 43 of 43 steps in 523 s (run
-ci20), and 43 of 43 in 737 s at 1f6ae07, after the documents (run ci21). The runs record "Release 2.3 join repairs"
-gives every 2.3 figure with its run.
+minutes, and the partition's sign-off run passed them too. `make signoff` took 67 minutes. Every own check passed
+there and each failing input failed as named, except flat timing, which finds the three setup misses into u_part0
+below; `make handoff` stops at the same flat timing, so release 2.4 has no hand-off views. The layouts are those of
+the working copy (same DEFs), and the strip's PINS section equals release 2.3's. CI from a fresh clone of 84a4338
+with an empty HOME passed 42 of 43 steps in 754 s (run ci22); the step that fails is the flow's check of the top's
+setup slack (-0.294 ns). The runs record "Release 2.4 join and tag repairs" gives every 2.4 figure with its run.
 
-Closed in release 2.3:
+Closed in release 2.4:
 
-- Two faults of release 2.2's RTL in the joins, each with a bench case that fails on release 2.2's RTL and passes
-  on release 2.3's, with the remote streams held within 128 elements of each other: a remote that had kept a start
-  of symbol 0 while joined, enabled again with another into an emptied sector, was waited for a subframe and
-  stopped the sector (case reenable); a remote dropped while a join was armed, whose misplaced element was that
-  join's start of symbol 0, stopped the sector once its held REs were read (case symbol0). A remote that has passed
-  a start of symbol 0 in any way now sits out that join. 85 further variants (run probe37) stall on release 2.2 and
-  pass on release 2.3, and the bench's seeds 1 to 200 pass in the tags, skew, reenable, symbol0 and reset runs
-  (run seeds23).
-- The same cause held a join for a subframe after a misplaced start of symbol in a partition's leading remote
-  rejected a trailing one before the sector's first join, and the rejected remote then joined with the REs of its
-  next subframe. It now joins at the next armed join with the sector's own REs; case reset checks it and fails on
-  release 2.2's RTL.
-- *Konin-MRC interface* states which remotes have passed a start of symbol 0, RB b of a drop or disable as the RB
-  of each carrier's last RE read before the hold, the RE read after a write that empties the sector (sent with value
-  0), and the cycles of a disable's hold: pcfg_misaligned high from cycle 3, not 2 as it said, and the next align_go
-  in cycle 31 to 52 with LANES = 1 (run probe38).
-- The bench's latency check expected 14 edges at the start of symbol 0 at which a remote alone in its partition
-  joins; it now expects the 13 that *Konin-MRC interface*, section Latency, gives.
-- The partition's ECO round gave scan_en's input buffer 10 loads on the new layout (sign-off's electrical check
-  failed fanout in shift); it now puts the scan_out gates behind a buffer of their own where the limit of 8 would be
-  passed.
+- A remote counted for an armed join whose element at that join's start of symbol 0 was misplaced, and whose
+  partition did not track it (an armed joiner beside joined remotes or alone in its partition, or a remote dropped
+  while the join was armed), stopped the sector until it was disabled. Once a remote of any partition has delivered
+  the RE 129 REs after the start of symbol 0, every remote has delivered that start of symbol 0, and the partitions
+  now mark the remotes that keep no element as having passed it (cases passed and alone, which stall on release
+  2.3's RTL).
+- After a write that empties the sector while it reads, the RE read with align_go in cycle 2 or 3 left with the tag
+  of the RE before it. It now takes its own tag and commit from the top's read line, and is sent with value 0 only
+  where its RB was opened before the write (case empty, which fails on release 2.3's RTL).
+- *Konin-MRC interface* gives the next align_go after a disable of the only joined remote of a partition, in cycle
+  47 or 48 where it said 52 (run probe42).
+- The first form of the repair was reviewed by a reviewer who had no part in it; its three findings (R1 to R3 of
+  *Konin-MRC design review*) are resolved in the repair as released.
 
 Open:
 
+- the strip's setup at the slow corner: -0.296 ns on 13 endpoints (rem_valid at the partitions' pins, align_go and
+  align_join into u_part0, cfg_valid to u_cfg.response_data[10]). The partition's new clock tree is 0.4 ns deeper
+  than release 2.3's, the strip's tree delays its own registers to match, and on extracted wires they come 0.56 to
+  0.71 ns after the partitions' registers, where the port budgets keep 0.3 ns. Delaying the partitions' clock pins in
+  the ECO round moved the misses to the power sums from u_part0 (runs record "Release 2.4 join and tag repairs",
+  section Layout), so flat timing of both levels is not clean either;
 - the top's mutation score: 24 of 30 against 26, and 18 of 20 in control. Sign-off does not try the survivors for
   equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending argues each of
   the six left to change no port;
 - the partition's survivors (26 of 30 caught, 19 of 20 in control, which passes) have no new test: three are argued
   equivalent by reading, one needs a misplaced start of symbol at an odd slot distance, and the control survivor was
-  not analysed (runs record "Release 2.3 join repairs", section Partition
-  survivors);
+  not analysed (runs record "Release 2.3 join repairs", section Partition survivors; release 2.4 leaves the same five);
 - with remotes joined, a CARRIER write that disables every carrier is never committed, so the lane's own gate stays
   open (P3, a change of function);
 - bench weaknesses: the REs read after a drop or disable behind a backlog are left unchecked (7 a seed on average over
@@ -145,20 +147,22 @@ Open:
   REs of each other, reported with a wrong power for the next RB against release 2.1, was not reproduced (run three22,
   release 2.2); the case generator places a drop at its element's index less the remote's lead, so after an earlier
   hold a drop can fall in the RB before the one a case means to check; the unit bench tb_part expects pwr_wvalid high
-  on every take-back, so only the case weightless checks one without; a remote whose misplaced element comes before an
-  armed join's start of symbol 0 and whose own start of symbol 0 is misplaced too (two faults in one remote within its
-  held REs) is not marked as having passed it, and was not tried;
+  on every take-back, so only the case weightless checks one without; case empty reaches an RE read in cycle 2 or 3
+  by the bench's timing after a position trigger, and its optional entries accept an RE that opens an RB whether it
+  is sent or not, so only a scratch monitor (run probe41) saw such REs not sent; no case places a remote exactly 128
+  elements behind at a join, or measures how long a join waits for a remote that has passed its start of symbol 0
+  (run probe43 did, outside the bench);
 - the older bench gaps: the worst hold of about 420 cycles after drops, an enable written again before the power is
   taken back and a disable in the first cycle after reset are derived and not run (case reenable writes the enable
   again before the power is taken back, for the whole sector only); in the carriers run, REs behind a disable's
   hold are left untimed;
-- layout margins: the top's global route now ends with 81 tracks of overflow (release 2.2: 3), and the repairs after
-  it leave 55 to 541 tracks to the detailed router, which ends clean; the strip's synthesis takes the partition's
-  view, and its cell area moved from 348,878 to 333,405 um2 with the top's RTL unchanged (runs record "Release 2.3
-  join repairs", section Layout); the flat hold from scan_en to u_combine.low_i[21] is +0.050 ns at the fast corner;
+- layout margins: the partition's global route now ends with 624 tracks of overflow (release 2.3: 82) and the top's
+  with 2 (release 2.3: 81), and the detailed router ends clean at both levels; the partition's setup slack fell from
+  +0.217 to +0.034 ns, on a lane path that the repairs did not touch; the strip's synthesis takes the partition's
+  view, so its cell area follows the view (380,521 um2 in release 2.4, 333,405 um2 in release 2.3);
 - LANES = 2 is not laid out, so the path of its repair from pcfg_carrier_en to align_head is not timed;
 - the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name no
-  run of release 2.2 or 2.3;
+  run of release 2.2, 2.3 or 2.4;
 - release 1.0 was not rebuilt for the pin-order comparison, which rests on release20's.
 
 ## Building and testing
