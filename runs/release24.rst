@@ -94,15 +94,15 @@ slowest waited on it. Release 2.4 raises align_passed at the RE 129 and returns 
 align_past, with no bypass in the top. probe43 timed the wait in R3's case, one carrier, remote 8 joined and 120 to
 127 elements behind remote 0, remote 9 of the same partition armed with sos clear at the join's start of symbol 0:
 
-==================================== ========================== ==========================
-figure (8 variants, 3 seeds each)    89f51fc                    release 2.4's alignment
-==================================== ========================== ==========================
-join read after remote 0 delivers    when the front of remote   8 cycles, in all 24 runs
-RE S0+129                            8's partition reaches it
-rem_ready[0] low before the join     36 to 198 cycles, 519 to   7 cycles
-                                     548 where remotes 10 and
-                                     11 trail remote 8 closely
-==================================== ========================== ==========================
+===================================== ============================= =============================
+figure (8 variants, 3 seeds each)     89f51fc                       release 2.4's alignment
+===================================== ============================= =============================
+join read after remote 0's RE S0+129  when the front of remote 8's  8 cycles, in all 24 runs
+                                      partition reaches it
+rem_ready[0] low before the join      36 to 198 cycles; 519 to 548  7 cycles
+                                      where remotes 10 and 11
+                                      trail remote 8 closely
+===================================== ============================= =============================
 
 Document corrections
 --------------------
@@ -112,14 +112,14 @@ start of symbol 0 from a remote of any partition, the skew as accepted elements,
 Credits, Latency, Remote streams, the port table and the table row of a write that empties the sector follow it.
 probe42 measured the next align_go after a disable of one joined remote, counted from the data word of the write:
 
-============================= ======================== ======================== ========================
-remote disabled               RE read in cycle 2       RE read in cycle 3       pcfg_misaligned high
-============================= ======================== ======================== ========================
-only joined remote of its     46 (17 runs), 47 (80)    47 (21), 48 (83)         cycles 3 to 44, 45 or 46
-partition
-sharing its partition         51 (88)                  52 (104)                 cycles 3 to 49 or 50
-============================= ======================== ======================== ========================
+============ ====================== ====================== ===========================
+remote       RE read in cycle 2     RE read in cycle 3     pcfg_misaligned high
+============ ====================== ====================== ===========================
+alone        46 (17 runs), 47 (80)  47 (21), 48 (83)       cycles 3 to 44, 45 or 46
+shared       51 (88)                52 (104)               cycles 3 to 49 or 50
+============ ====================== ====================== ===========================
 
+"Alone" is the only joined remote of its partition, "shared" a remote whose partition has other joined remotes.
 The remote (0, 5 or 13), one or two carriers and held or flowing streams made no difference. The interface now
 gives cycle 47 or 48 for the lone remote beside cycle 52.
 
