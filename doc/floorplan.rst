@@ -137,7 +137,7 @@ Clock
 
 clk enters on the west edge inside the band. The tree builder runs a buffered trunk along the band to the
 four partitions' clock pins and to the clusters of the top's registers, at most 8 loads a buffer, its cells up
-to 1200 um apart and a sg13g2_buf_16 at the root, 9 to 18 cells deep. It takes each partition's insertion delay from the max_clock_tree_path and
+to 1200 um apart and a sg13g2_buf_16 at the root, 9 to 17 cells deep. It takes each partition's insertion delay from the max_clock_tree_path and
 min_clock_tree_path arcs of its timing view and balances the top's registers against the partitions'
 registers, with a skew limit of 0.1 ns. After detailed routing the tree is evened out again on extracted
 wires. scripts/clock_arrivals.tcl

@@ -96,8 +96,8 @@ clock-to-output arcs. The instance of the strip must therefore not be derated ag
 ``make handoff`` checks that each port group's Liberty figure lies within 0.02 ns of flat timing of the same
 layouts at the slow and the fast corner (runs record "Strip Liberty with the late derate"). The strip's models are
 written from flat timing of both netlists with each level's parasitics. On the views of release 2.3 (run
-release23) every group of both levels lies within 0.0086 ns (runs record "Release 2.3 join repairs"). Release 2.4
-has no views: ``make handoff`` stops at flat timing's three setup misses (run release24). The
+release23) every group of both levels lies within 0.0086 ns (runs record "Release 2.3 join repairs"), and on those
+of release 2.4 (run release24b) within 0.0099 ns, at refi_data[16] in the partition's slow view. The
 views of release 1.0 gave the output arcs without the derate, up to 0.24 ns early at the slow corner.
 
 Partition placement
@@ -127,28 +127,32 @@ Clock
 -----
 
 clk enters on the west edge of the band. The top's tree runs along the band to the clock pin of each partition,
-at 625.44 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
+at 626.40 um from its west side on its south edge, and to the top's registers, and it delivers the clock to each
 partition pin earlier than to the top's registers, so that the registers of both levels see the clock at about the
-same time. The same pin carries the shift clock in scan. Both trees are new in release 2.0, and each gated
-register group is clocked through its gate. The figures below, in ns, are from the layouts of release 2.0 on the
+same time. The same pin carries the shift clock in scan. Each gated register group is clocked through its gate;
+inside the partition the lane's gate stands 120 um in from the clock pin and is driven by the pin's own net. The
+figures below, in ns, are from the layouts of release 2.4 (run flow24e, whose DEFs equal run release24b's) on the
 extraction of each corner, as ``make clock-arrivals`` gives them. The partition's insertion delay is that of its
 timing view at the slew of each instance's clock pin.
 
 ========================================================== ===================== =====================
 figure                                                     slow corner           fast corner
 ========================================================== ===================== =====================
-partition insertion delay, clock pin to registers (late)   1.52 to 1.53          0.64 to 0.65
-clk to the partitions' clock pins                          1.83 to 1.94          0.86 to 0.95
-clk to the top's registers (mean, least to most)           3.66 (3.58 to 3.74)   1.65 (1.55 to 1.70)
-skew across both levels, late                              0.40                  0.20
+partition insertion delay, clock pin to registers (late)   1.32 to 1.34          0.57
+clk to the partitions' clock pins                          1.67 to 1.73          0.78 to 0.82
+clk to the top's registers (mean, least to most)           3.29 (3.21 to 3.41)   1.47 (1.44 to 1.52)
+skew across both levels, late                              0.41                  0.17
 ========================================================== ===================== =====================
 
-The top's mean arrival comes later than the partitions' latest registers by 0.19 to 0.32 ns at the slow corner and
-by 0.05 to 0.15 ns at the fast corner, most at u_part2 at the slow corner. In release 1.3, on release 1.0's trees,
-the clock arrivals gave 0.07 to 0.10 ns at the slow corner. The partition's budget for its remote inputs keeps
-0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions), which u_part2's 0.32 ns exceeds by
-0.02 ns. Flat timing, which takes the arrivals of the routed trees, gives every remote input of the four instances
-a setup slack of at least +0.536 ns at the slow corner, each above its budgeted slack (section Flat timing).
+The top's mean arrival comes later than the partitions' latest registers by 0.22 to 0.30 ns at the slow corner and
+by 0.07 to 0.12 ns at the fast corner, most at u_part1 at the slow corner. The partition's budget for its remote
+inputs keeps 0.3 ns of that skew (*Konin-MRC partition port budgets*, section Exceptions). Flat timing, which takes
+the arrivals of the routed trees, gives every remote input of the four instances a setup slack of at least +0.529
+ns at the slow corner (u_part0/rem_valid[2], run flow24e; section Flat timing). In release 2.0 the top's mean came
+0.19 to 0.32 ns after the partitions' latest registers, and in release 1.3, on release 1.0's trees, 0.07 to 0.10 ns.
+The first layout of release 2.4's RTL had the lane's gate where global placement left it, a partition tree 0.41 ns
+deeper, and the top's registers 0.56 to 0.71 ns after the partitions', which failed setup (runs record "Release 2.4
+join and tag repairs", section Layout).
 
 Reset
 -----
@@ -199,8 +203,8 @@ inside the block. ``make scan-part scan-top`` shifts a pattern through every cha
 scan_en is held at 0 in func and timed as an input in shift (*Konin-MRC design specification*, section Modes). Its
 fall before a capture edge and its rise after it reach every scan enable and every clock gate's test enable within
 one shift period, with the shift budget of 5.0 ns at the strip's scan_en port. In release 2.4 the worst slack from
-the port in flat timing is setup +3.821 ns (slow) and hold +0.101 ns (fast), both at a scan flip-flop's scan enable
-(run release24, ``make scan-enable``). At-speed capture is not a mode of the block.
+the port in flat timing is setup +0.889 ns (slow, at the test enable of u_part3's u_align.u_tags.u_record_gate) and
+hold +0.127 ns (fast, at the scan enable of u_combine.low_q[40]) (run release24b, ``make scan-enable``). At-speed capture is not a mode of the block.
 
 Power
 -----
@@ -313,9 +317,10 @@ flat slack beside the budgeted slack of every port of all four instances. ``make
 it ran on the layouts of release 2.0, wrote 13,472 figures and found no violation, in run release22 it did the
 same on the layouts of release 2.2 (worst setup +0.078 ns at u_part0/align_arm, worst hold +0.092 ns at
 u_part0/rem_data[118]), and in run release23 on those of release 2.3 (worst setup +0.103 ns at u_part2/psum_q[0],
-worst hold +0.104 ns at u_part1/clk). In run release24, on the layouts of release 2.4, it wrote 13,536 figures and
-found three setup misses at the slow corner, u_part0/align_go -0.292 ns, align_join -0.265 ns and align_arm
--0.147 ns (worst hold +0.070 ns at u_part2/rem_data[119]). The table below is release 2.0's.
+worst hold +0.104 ns at u_part1/clk). In run release24b, on the layouts of release 2.4, it wrote 13,536 figures and
+found no violation (worst setup +0.093 ns at u_part0/pwr_data[15], worst hold at a port +0.109 ns at
+u_part0/rem_data[138]); the first layout of release 2.4's RTL (run release24) had three setup misses at the slow
+corner into u_part0, at align_go, align_join and align_arm. The table below is release 2.0's.
 
 ============================== ============== =========================================
 figure                         slack (ns)     where
@@ -333,17 +338,12 @@ u_part3/align_active and the worst hold +0.090 ns at u_part0/rem_data[123].
 Open items
 ----------
 
-The partition of release 2.4 is signed off. In a clean checkout (run release24) its sign-off gave SIGNOFF PASS with
-30 checks, and the top's gave SIGNOFF FAIL with 28 checks passed, its slack check failed and its mutants check open,
-so the strip is not signed off. The items below stay open.
+The partition of release 2.4 is signed off. In a clean checkout (run release24b) its sign-off gave SIGNOFF PASS with
+30 checks, and the top's gave SIGNOFF OPEN with 30 checks passed and its mutants check open, so the strip is not
+signed off on that one check. Its timing closes: setup +0.093 ns and hold +0.103 ns at sign-off, and flat timing of
+both levels finds no violation. The items below stay open.
 
-* The strip misses setup at the slow corner by 0.296 ns on 13 endpoints (release24): rem_valid at the partitions'
-  pins, align_go and align_join into u_part0, and cfg_valid to u_cfg.response_data[10]. The partition's clock tree
-  of release 2.4 has an insertion delay of 1.70 ns at the slow corner in its timing view, 0.41 ns more than release
-  2.3's, and the strip's registers come 0.56 to 0.71 ns after the partitions' on extracted wires, where the port
-  budgets keep 0.3 ns (runs record "Release 2.4 join and tag repairs", section Layout). A chip integrator must not
-  take the strip's timing views of release 2.4 as closed.
-* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release24). None of the six survivors left is in the clock gates, and they change no
+* The top's mutants check caught 24 of 30 mutants against a bar of 26 (release24b). None of the six survivors left is in the clock gates, and they change no
   port under any specified input. signoff/pending gives each with its reason.
 * With remotes joined, a CARRIER write that disables every carrier is never committed, since no start of symbol is
   read again, so the lane's own clock gate stays open and clocks the lane (*Konin-MRC design review*, P3). A fix
@@ -351,6 +351,7 @@ so the strip is not signed off. The items below stay open.
 * After a misplaced start of symbol in a partition's leading remote, RB 0 of the next symbol is combined with the
   weights of another RB too, as *Konin-MRC interface*, section Joining the sector, says. The RTL is not changed for
   it (runs record "Release 1.2 power ECO", section Findings).
-* The top's global route of release 2.4 ends with 2 tracks of overflow and the partition's with 624, and the
-  detailed router closes them at both levels. The band's centre is the strip's tightest cut, so logic added to the top should be
+* The top's global route of release 2.4 ends with 6 tracks of overflow and the partition's with 1,170, all on
+  edges with free tracks beyond the global router's adjusted capacity, and the detailed router ends clean at both
+  levels. The band's centre is the strip's tightest cut, so logic added to the top should be
   placed with it in mind (*Konin-MRC design specification*, section Floorplan).

@@ -368,7 +368,9 @@ The estimation multipliers take their operands from the gated delay line and ref
 stand still outside reference symbols without an isolation gate of their own.
 
 Each gate is placed beside its registers and drives them through the tree builder's subtree, which the builder
-balances with the free branches of the same tree. A gate's enable is computed in the cycle before the edge it
+balances with the free branches of the same tree. The one exception is the lane's gate, the gate on the clock port's
+own net with the most registers behind it: it is placed 120 um inside the core from the partition's clock pin before
+the tree is built, so that the port's net drives it directly and the tree is no deeper than the lane's subtree needs. A gate's enable is computed in the cycle before the edge it
 passes, from registers of the same unit.
 
 Reset
@@ -523,8 +525,8 @@ south edge at a pitch of 0.48 um (x 574.32 to 696.72 um).
 .. figure:: pictures/mrc_part.png
    :width: 100%
 
-   The finished partition of run setup-margin without its supply grid, drawn by ``make picture-part`` from its
-   GDS and DEF. The darker edge of each SRAM holds its pins.
+   The finished partition of release 2.4 without its supply grid, drawn by ``make picture-part`` from its
+   GDS and DEF (run release24b's DEF). The darker edge of each SRAM holds its pins.
 
 Strip
 ~~~~~

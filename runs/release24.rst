@@ -7,7 +7,7 @@ with the remote streams within the 128 elements of skew that the requirements al
 the sector while it read, the RE read with align_go in cycle 2 or 3 left with the tag of the RE before it. Each has
 a bench case that fails on release 2.3's RTL and passes on release 2.4's. The repair adds one output and one input
 to the partition, so both levels are laid out again; the strip's outline and its pin orders are release 2.3's. Every
-figure of release 2.4 below is from run release24 unless it names another run.
+figure of release 2.4 below is from run release24b unless it names another run.
 
 Runs
 ----
@@ -36,9 +36,19 @@ rtlcheck         ``signoff run signoff/mrc_top.toml --only rtl`` on the RTL of b
 flow24d          ``make final-top`` on b602ae6 (the partition unchanged from flow24c)
 rec24-top        ``signoff run --record`` of the top, whole, on flow24d, then the rest of make signoff's checks
 eco24a, eco24b   flow24d's top with a trial clock ECO, each followed by ``signoff run --only slack``
-release24        ``make signoff`` and ``make handoff`` in a clean checkout of the release commit beside the
+release24        ``make signoff`` and ``make handoff`` in a clean checkout of 84a4338 beside the locked limits
+ci22             CI from a fresh clone of 84a4338 with an empty HOME
+cts24e           the partition's tree-building step alone, from flow24d's placed partition, in scratch
+                 copies: six settings of the tree builder and nine places of the lane's clock gate
+flow24e          ``make final-part abstract-part final-top`` in a scratch clone of acaf81b with the lane's
+                 gate beside the clock pin, then ``signoff run --only slack`` of both levels,
+                 ``make flat-timing`` and ``make clock-arrivals``
+flow24f          the same build in the working copy on 8253ecd
+rec24e-part      ``signoff run --record`` of the partition, whole, on flow24f
+rec24e-top       ``signoff run --record`` of the top, whole, on flow24f, then the rest of make signoff's checks
+release24b       ``make signoff`` and ``make handoff`` in a clean checkout of the release commit beside the
                  locked limits
-ci22             CI from a fresh clone of the release commit with an empty HOME
+ci24             CI from a fresh clone of the release commit with an empty HOME
 ================ ==========================================================================================
 
 Repairs
@@ -135,46 +145,102 @@ downstream of the new RB counters had next states that differed between the two 
 were a memory indexed by a carrier register whose upper bit, loaded with 0, is free in the proof. The counters are
 now a vector written per carrier and the carrier is masked where it is read (b602ae6); rtlcheck passed.
 
-The partition's clock tree came out deeper than release 2.3's: 9 to 11 levels against 6 to 7, and a latency of 1.61
+The first layout of the repaired RTL (flow24d, signed off in run release24 at 84a4338) missed setup on the strip.
+Its partition's clock tree came out deeper than release 2.3's: 9 to 11 levels against 6 to 7, and a latency of 1.61
 to 1.75 ns against 1.30 to 1.44 ns at the tree builder, so its timing view's insertion delay at the slow corner grew
-from 1.29 to 1.70 ns. The strip's tree delays its own registers to match, and on extracted wires the top's
-registers then came 0.56 to 0.71 ns after the partitions' (``make clock-arrivals`` on flow24d: top mean 3.935 ns,
-partition registers 3.222 to 3.372 ns), against 0.2 to 0.3 ns in earlier releases. Paths from the top's clock into
-the partitions lost that lead and paths out of them gained it. rec24-top failed setup at the slow corner by 0.296 ns
-on 13 endpoints: rem_valid at the partitions' pins (the budget keeps 0.3 ns of lead), align_go and align_join into
-u_part0, and cfg_valid to u_cfg.response_data[10]. The tree's repair on extracted wires after routing tried 75 clock
-cells and took them back, as they made the skew worse.
+from 1.29 to 1.70 ns. The strip's tree balances its own registers against that, and on extracted wires they came
+0.56 to 0.71 ns after the partitions' registers (``make clock-arrivals`` on flow24d: top mean 3.935 ns, partition
+registers 3.222 to 3.372 ns), against 0.2 to 0.3 ns in earlier releases. In sign-off's paths the strip's port
+reference register took the clock at 3.93 ns against 3.01 ns in release 2.3, while the partitions' clock pins took it
+at 1.35 to 1.37 ns (early) against 1.44 to 1.51 ns. Paths from the top's registers into the partitions lost the
+lead, and every path between the levels paid the clock derates on a longer part of the tree that launch and capture
+do not share. rec24-top failed setup at the slow corner by 0.296 ns on 13 endpoints: rem_valid at the partitions'
+pins (the budget keeps 0.3 ns of lead), align_go and align_join into u_part0, and cfg_valid to
+u_cfg.response_data[10]. The tree's repair on extracted wires after routing tried 75 clock cells and took them back,
+as they made the skew worse.
 
 Two trials delayed the partitions' clock pins by buffers in the ECO round until their registers led the top's mean
 by at most 0.25 ns (eco24a, four buffers a partition) or 0.45 ns (eco24b, one or two). They moved the misses to the
 power sums from u_part0 (``u_part0/pwr_valid[0] to u_combine.power_sums[55]``): -0.474 ns on 69 endpoints and
 -0.305 ns on 27. The two directions across the band leave no lead at which both meet, and the cfg_valid path does
-not depend on it, so the trials were not kept, and release 2.4's strip is flow24d's. Closing it needs the
-partition's tree back near release 2.3's insertion delay, or a register on the power partials in the band.
+not depend on it, so the trials were not kept; their scripts were not committed.
+
+The partition's tree was then read stage by stage. Its deepest registers sit behind two gates, the lane's gate
+(lane[0].u_gate, 1,704 registers behind it) and a bank's gate inside the lane. In release 2.3 the lane's gate hung
+on the clock port's own net; in flow24d global placement had left it about 630 um from the clock pin (510 um in
+release 2.3), and the tree builder fed it through two buffers from the pin, so that the gate's output took the clock
+at 0.59 ns against 0.37 ns in release 2.3 (the slow corner, on wires estimated from placement), and balanced every
+other branch of the tree to it. cts24e ran the tree-building step alone
+from flow24d's placed partition:
+
+================================================= ================= ==================================
+cts24e variant                                    levels            latency at the tree builder (ns)
+================================================= ================= ==================================
+flow24d's settings                                9 to 11           1.61 to 1.75
+root buffer sg13g2_buf_16                         8 to 10           1.64 to 1.78
+the same, cells up to 600 or 1200 um apart        8 to 10 or 9 to   1.59 to 1.78
+                                                  10
+cells up to 200 um apart                          18 to 22          1.85 to 1.95
+cells up to 100 um apart                          21 to 28          2.12 to 2.21
+skew limit 0.2 ns                                 9 to 11           1.61 to 1.75
+lane's gate moved to (626, 60) or (626, 120) um,  7 to 10           1.26 to 1.40
+60 or 120 um in from the clock pin
+lane's gate at (600, 350) um                      10 to 13          1.48 to 1.58
+lane's gate at (626, 20), (626, 200), (560, 250), 9 to 11           1.61 to 1.75
+(700, 60) or (463, 348) um
+all eleven gates on the port's net moved to       9 to 11           1.61 to 1.75
+(626, 120) um
+================================================= ================= ==================================
+
+No setting of the tree builder helped, and the gate's place did only at some places; where the tree did not change,
+the builder kept flow24d's tree exactly. The flow now moves the clock gate on the port's net with the most registers
+behind it to 120 um inside the core from the clock pin before the tree is built (flow/mrc_part/cts_pre.tcl,
+8253ecd), where the port's net drives it directly (its output at 0.28 ns, estimated as above): 7 to 10 levels, 1.27 to 1.39 ns at the tree builder, and an
+insertion delay of 1.29 ns at the slow corner in the timing view (0.56 ns at the fast corner), as in release 2.3.
+The strip's tree then takes its registers to 3.29 ns on average at the slow corner (``make clock-arrivals`` on
+flow24e: partition registers 2.99 to 3.07 ns, 0.22 to 0.30 ns ahead of the top's mean). flow24e's sign-off slack
+passed on both levels (strip functional setup +0.093 ns, partition +0.202 ns), and flat timing passed; flow24f, in
+the working copy, gave the same DEFs (SHA-256 of the files: partition e0128a9d3b49, top 0d60aa064fb4).
+
+The tree builder hangs the gate on the port's net at only some places, so a later change of placement can lose
+this; the README lists it. The partition's global route now ends with 1,170 tracks of overflow (flow24d: 624,
+release 2.3: 82), and its detailed router ends clean.
 
 Sign-off
 --------
 
-release24, ``make signoff`` then ``make handoff`` in a clean checkout of 84a4338 beside the locked limits, built the
-working copy's DEFs (partition 03fec1767c79, top a9f5a27ccbed). The strip's PINS section equals release 2.3's
-(SHA-256 of the section, d77023844b0a); the partition's is new (95b369228536). Excerpts of its sign-off::
+release24b, ``make signoff`` then ``make handoff`` in a clean checkout of ebd338e beside the locked limits, built the
+working copy's DEFs (partition e0128a9d3b49, top 0d60aa064fb4). The strip's PINS section equals release 2.3's
+(SHA-256 of the section, d77023844b0a); the partition's is that of the first layout (95b369228536). ``make signoff``
+took 60 minutes and ``make handoff`` one. Excerpts::
 
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL mrc_top (not signed off): 29 passed; failed: slack; open: mutants; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
     mrc_part mutants all: 86.667 % (at least 85), 26 of 30 caught; control: 95 %, 19 of 20 caught
     mrc_top mutants all: 80 % (at least 85), 24 of 30 caught; control: 90 %, 18 of 20 caught
-    mrc_part setup/func/slow 0.033777 ns (u_align.element_1[3] to lane[0].u_lane.product_ii[26]), hold/shift/fast 0.056943 ns
-    mrc_top fail setup/func/slow_1p08V_125C: -0.29638 ns, rem_valid[7] to u_part1/rem_valid[3]; 13 of 4768 endpoints miss, by 2.538 ns in all
-    mrc_top hold/func/fast 0.10502 ns
-    mrc_top drc (extra rules, signoff-extra-top): PASS, 3 of 3 items passed, 1704 s
-    flat timing: FAIL, 0 input faults, 3 slack misses (u_part0/align_go -0.2920 ns, align_join -0.2652, align_arm -0.1473)
+    mrc_part setup/func/slow 0.20237 ns (u_align.stage_tag[2][0] to lane[0].u_lane.weight[1]), hold/shift/fast 0.055049 ns
+    mrc_top setup/func/slow 0.093142 ns (u_combine.sum_i_q[5] to u_combine.low_i[34]), hold/func/fast 0.10263 ns
+    mrc_top drc (extra rules, signoff-extra-top): PASS, 3 of 3 items passed, 1556 s
+    flat timing: PASS
+    scan enable timing: PASS
+    manifest: 67 files, commit ebd338e785b0, tree clean, every check passed
 
-Flat timing of both routed netlists misses only at those three ports; rem_valid, which misses through the
-partition's timing view at -0.296 ns, has +0.283 ns flat at u_part1/rem_valid[3], so the view is pessimistic there
-by about 0.58 ns. ``make handoff`` stops at the same flat timing and builds no views. Every other own check passed
-and each failing input failed as named.
-Power is 23.50 mW for the partition and 116.86 mW for the strip. The six survivors of the top's mutants are those
-of release 2.3, and signoff/pending argues each. The partition's survivors are release 2.3's five (section Partition
-survivors of the runs record "Release 2.3 join repairs"), at lines moved by the repair: survivor 16 is now at
-rtl/mrc_align.v:482 and survivor 28 at rtl/mrc_align_remote.v:145. ci22, CI from a fresh clone of 84a4338 with an empty HOME, passed 42 of 43 steps in 754 s; the failing step is
-the flow's check of the top's setup slack (``FAIL  mrc_top:setup_slack  -0.294``), which is listed open, not waived.
+Flat timing wrote 13,536 figures with no violation: worst setup +0.093 ns at u_part0/pwr_data[15] (slow), worst hold
+at a port +0.109 ns at u_part0/rem_data[138] (fast). rem_valid has +0.529 ns flat at u_part0/rem_valid[2] and
++0.288 ns through the partition's timing view at sign-off, so the view is about 0.24 ns pessimistic there (in
+release24, 0.58 ns); this was not investigated. scan_en from the strip's port reaches every scan enable with
++0.889 ns setup (slow) and +0.127 ns hold (fast) flat. IR drop is 0.184% in the partition, 0.365% in the top and
+0.449% together. The largest difference of a hand-off Liberty port group from flat timing is +0.0099 ns
+(refi_data[16] setup in mrc_part's slow view), against the limit of 0.02 ns. Every other own check passed and each
+failing input failed as named. Power is 23.54 mW for the partition and 114.67 mW for the strip. The six survivors of
+the top's mutants are those of release 2.3, and signoff/pending argues each. The partition's survivors are release
+2.3's five (section Partition survivors of the runs record "Release 2.3 join repairs"), at lines moved by the
+repair: survivor 16 is now at rtl/mrc_align.v:482 and survivor 28 at rtl/mrc_align_remote.v:145. ci24, CI from a
+fresh clone of ebd338e with an empty HOME, passed 43 of 43 steps in 545 s.
+
+The first layout, release24 at 84a4338 (partition DEF 03fec1767c79, top a9f5a27ccbed), gave SIGNOFF PASS for the
+partition (setup +0.034 ns, 23.50 mW) and SIGNOFF FAIL for the strip (29 passed; failed: slack, setup -0.296 ns at
+rem_valid[7] to u_part1/rem_valid[3], 13 of 4768 endpoints; open: mutants; 116.86 mW). Flat timing found three
+setup misses at the slow corner, u_part0/align_go -0.292 ns, align_join -0.265 ns and align_arm -0.147 ns, so
+``make handoff`` built no views, and ci22 at 84a4338 passed 42 of 43 steps, failing the flow's check of the top's
+setup slack (``FAIL  mrc_top:setup_slack  -0.294``).

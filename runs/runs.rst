@@ -177,9 +177,13 @@ part  release23      21,825  1270.56 sign-off     +0.217 0       0.303 / 0.052 (
 top   release23      14,922  5172.96 sign-off     +0.094 0       0.333 / 0.094 (worst) 81       0   333,405
 part  release24      22,017  1270.56 sign-off     +0.034 0       0.278 / 0.057 (worst) 624      0   453,761
 top   release24      15,054  5172.96 sign-off     -0.296 -2.538  0.302 / 0.105 (worst) 2        0   380,521
+part  flow24e        22,017  1270.56 sign-off     +0.202 0       0.216 / 0.055 (worst) 1170     n/r n/r
+top   flow24e        14,988  5172.96 sign-off     +0.093 0       0.338 / 0.103 (worst) 6        n/r n/r
+part  release24b     22,017  1270.56 sign-off     +0.202 0       0.216 / 0.055 (worst) 1170     0   451,245
+top   release24b     14,988  5172.96 sign-off     +0.093 0       0.338 / 0.103 (worst) 6        0   324,712
 ===== ============== ======= ======= ============ ====== ======= ===================== ======== === =========
 
-The release21c, release22, release23 and release24 rows give sign-off's figures synth_cells and cell_area_um2 for the netlist
+The release21c, release22, release23, release24 and release24b rows give sign-off's figures synth_cells and cell_area_um2 for the netlist
 and the cell area. The flow's reports gave those columns in the earlier rows, and the two were not compared for the
 top.
 
@@ -401,7 +405,9 @@ Release 2.4 join and tag repairs     bench23b, bench24, seeds24a, seeds24b,
                                      review24, probe41, probe42, probe43,
                                      flow24a to flow24d, so24b-part, rec24-part,
                                      rec24-top-a, rtlcheck, rec24-top, eco24a,
-                                     eco24b, release24, ci22
+                                     eco24b, release24, ci22, cts24e, flow24e,
+                                     flow24f, rec24e-part, rec24e-top,
+                                     release24b, ci24
 ==================================== ==========================================
 
 Later runs

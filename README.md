@@ -10,8 +10,8 @@ broadcasts the reference element, sums the partial sums, normalizes and decodes 
 ![The strip of release 2.4: four partitions with their SRAM columns above the band, the band's centre magnified below](doc/pictures/mrc_top.png)
 
 The picture is made by `make picture` from the top's GDS and DEF of release 2.4, built in the working copy with the
-DEF of run release24 (a9f5a27ccbed), without the supply straps. `make picture-part` draws the partition
-(doc/pictures/mrc_part.png, release 2.0's).
+DEF of run release24b (0d60aa064fb4), without the supply straps. `make picture-part` draws the partition
+(doc/pictures/mrc_part.png, release 2.4's, DEF e0128a9d3b49).
 
 ## Releases
 
@@ -25,7 +25,7 @@ DEF of run release24 (a9f5a27ccbed), without the supply straps. `make picture-pa
 | 2.1 | 268ff02, documents after it | scan_en timed in scan shift, the kit's extra DRC rules judged on both levels, the strip's hand-off models from flat timing, the interface's latency corrected; release 2.0's RTL, both layouts repaired in their ECO rounds | `make signoff` in a checkout of 268ff02 |
 | 2.2 | d5f7a14, documents after it | repairs of eleven faults of release 2.1's RTL at the ports, each with a test that fails on 2.1's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of d5f7a14 |
 | 2.3 | f71835c, documents after it | repairs of two join faults of release 2.2's RTL, each with a bench case that fails on 2.2's RTL, and a new implementation of both levels from the repaired RTL | `make signoff` in a checkout of f71835c |
-| 2.4 | 84a4338, documents after it | repairs of a join fault and of the tag of an RE read by no partition in release 2.3's RTL, each with a bench case that fails on 2.3's RTL, two new partition ports, and a new implementation of both levels; the strip misses setup by 0.296 ns | `make signoff` in a checkout of 84a4338 |
+| 2.4 | ebd338e, documents after it | repairs of a join fault and of the tag of an RE read by no partition in release 2.3's RTL, each with a bench case that fails on 2.3's RTL, two new partition ports, and a new implementation of both levels, the partition's lane clock gate placed at its clock pin | `make signoff` in a checkout of ebd338e |
 
 Release 2.0 folds the RTL and bench patches of releases 1.1 to 1.3 into rtl/, tb/ and model/, so rtl/ started as
 release 1.3's RTL (a5b0978). The ECO stages of those releases are kept in eco/release13/ (and their hook in
@@ -38,73 +38,83 @@ two joins that stopped the sector for good (runs record "Release 2.3 join repair
 with release 2.2's flow, whose partition ECO round now keeps scan_en's input buffer within its fanout limit. Release
 2.4 repairs a join that a remote whose partition did not track it could stop, and the tag of an RE read after a
 write that empties the sector (runs record "Release 2.4 join and tag repairs"). Its partition has two more ports,
-align_passed and align_past, and both levels are laid out again with release 2.3's flow. None of these releases
-needs an ECO patch of an earlier layout. The outlines and the strip's pins are release 1.3's.
+align_passed and align_past, and both levels are laid out again with release 2.3's flow, except that the partition's
+lane clock gate is placed beside its clock pin before the tree is built (8253ecd): at 84a4338, with the gate where
+placement left it, the partition's tree was 0.41 ns deeper and the strip missed setup by 0.296 ns (run release24).
+None of these releases needs an ECO patch of an earlier layout. The outlines and the strip's pins are release 1.3's.
 
 ## Targets and results
 
-Every figure is of release 2.4's layouts (partition DEF 03fec1767c79, top a9f5a27ccbed) from run release24,
-`make signoff` and `make handoff` in a clean checkout of 84a4338 beside the locked limits, unless its row names
+Every figure is of release 2.4's layouts (partition DEF e0128a9d3b49, top 0d60aa064fb4) from run release24b,
+`make signoff` and `make handoff` in a clean checkout of ebd338e beside the locked limits, unless its row names
 another run. "Sign-off" is the installed `signoff` command, run in full on signoff/mrc_part.toml and
 signoff/mrc_top.toml.
 
 | target | specification | result | run |
 |---|---|---|---|
-| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.50 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
-| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 116.86 mW, against 172.85 mW in release 1.3 and 114.45 mW in release 2.3 | sign-off power; power13-top for 1.3 |
-| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.034 ns, hold +0.278 ns (slow), +0.105 ns (fast); top: **setup -0.296 ns, 13 endpoints miss (not met)**, hold +0.302 ns (slow), +0.105 ns (fast) | sign-off slack of each level |
-| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.538 ns, hold +0.057 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.105 ns | sign-off slack of each level |
-| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.898 ns, hold +0.200 ns; top +5.192 ns, +0.285 ns; flat +3.821 ns (u_part3/u_align.element_0[12], slow), +0.101 ns (u_combine.low_q[29], fast) | `make scan-enable` |
-| flat timing across both levels | no violation in either mode | **3 setup misses (not met)**, at u_part0/align_go, align_join and align_arm, worst -0.292 ns; no other violation | `make checks-own` |
-| partition ports | flat slack non-negative at every port | **not met** at u_part0/align_go (-0.292 ns), align_join (-0.265 ns) and align_arm (-0.147 ns), setup at the slow corner; non-negative at every other port of the 13,536 figures, the next +0.003 ns (u_part3/align_go), worst hold +0.070 ns (u_part2/rem_data[119], fast); rem_valid, which misses through the partition's view, has +0.283 ns flat | `make checks-own` |
+| power on the workload, partition | at most 33.0 mW (10% below release 1.3) | 23.54 mW, against 36.72 mW in release 1.3 | sign-off power; power13-part for 1.3 |
+| power on the workload, strip | at most 155.5 mW (10% below release 1.3) | 114.67 mW, against 172.85 mW in release 1.3 and 114.45 mW in release 2.3 | sign-off power; power13-top for 1.3 |
+| clock, functional | 6.5104 ns (153.6 MHz), setup at slow, hold at slow and fast, 5% OCV | partition: setup +0.202 ns, hold +0.316 ns (slow), +0.102 ns (fast); top: setup +0.093 ns, hold +0.338 ns (slow), +0.103 ns (fast) | sign-off slack of each level |
+| clock, scan shift | 20 ns, scan_en timed as an input | partition: setup +8.655 ns, hold +0.055 ns (fast); top: setup 0.000 ns (the lockup latches borrow), hold +0.103 ns | sign-off slack of each level |
+| scan_en in shift | its fall before capture and its rise after it reach every scan enable within one shift period | worst to a scan enable: partition setup +8.654 ns, hold +0.149 ns; top +2.303 ns, +0.224 ns; flat +0.889 ns (u_part3/u_align.u_tags.u_record_gate, slow), +0.127 ns (u_combine.low_q[40], fast) | `make scan-enable` |
+| flat timing across both levels | no violation in either mode | no violation: worst setup +0.093 ns (u_part0/pwr_data[15], slow), worst hold +0.102 ns (u_part1/clk, fast) | `make checks-own` |
+| partition ports | flat slack non-negative at every port | non-negative at every port of the 13,536 figures: worst setup +0.093 ns (u_part0/pwr_data[15], slow), worst hold +0.109 ns (u_part0/rem_data[138], fast); rem_valid has +0.529 ns flat and +0.288 ns through the partition's view | `make checks-own` |
 | latency | at most 17 cycles | 13 (13 or 14 where no other joined remote of the latest remote's partition delivered the RE earlier) | sign-off bench; routed-netlist simulation: 13 over 3,456 REs |
 | reference arrival | same cycle at every partition | same cycles at all four partitions, 576 loads each | routed-netlist simulation |
 | throughput | at least 109.375 combined REs per carrier per 1000 cycles | 125 | sign-off bench, run capacity |
-| partition utilization | 62% | 62.70% as synthesized with scan twins (the outline's basis); 67.2% finished | `make check-partition` |
+| partition utilization | 62% | 62.70% as synthesized with scan twins (the outline's basis); 67.0% finished | `make check-partition` |
 | channels between partitions | at most 40 um | 30.24 um | `make check-floorplan-top` |
 | strip aspect | at least 4:1 | 4.04:1 (5172.96 x 1279.32 um) | `make check-floorplan-top` |
 | outline | at most 7 mm2 | 6.618 mm2 | `make check-floorplan-top` |
-| static IR drop | 3% (partition 2%, top 1%) | partition 0.104%, top 0.374%, 0.465% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
-| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 22,017 cells as synthesized, 28,761 finished; top 15,054 as synthesized | sign-off size, record |
+| static IR drop | 3% (partition 2%, top 1%) | partition 0.184%, top 0.365%, 0.449% together; no strap over the LEF's current limit | sign-off ir; `make ir-part ir-top` |
+| size | partition about 26,000 cells (ceiling 52,000), top about 20,000 | partition 22,017 cells as synthesized, 28,408 finished; top 14,988 as synthesized | sign-off size, record |
 | SRAMs | 26 | 26 placed (8 two-port 256x32, 16 of 256x48, 2 of 256x16) | layout |
 | testbench | every run passes | 12 of 12 runs, with their 25 cases, on the RTL, both netlists and random starts; the unit benches pass (86, 12,229 and 59,714 checks) | sign-off bench, gatesim; `make unit` |
 | coverage | 90% of lines and branches | partition 100% lines, 99.02% branches; top 100% lines, 99.16% branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 19 of 20; top 24 of 30 and 18 of 20 | sign-off mutants |
 | DRC, LVS, antenna | clean | clean at both levels; DRC with the kit's main and extra rules at both levels (the strip's extra rules in target signoff-extra-top, each partition a black box passed by its own run); the strict antenna check finds no marker | sign-off drc, lvs, antenna; `make antenna-strict` |
-| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | **not built**: `make handoff` stops at flat timing's three misses; the strip's PINS section equals release 2.3's, whose 672 north and 76 south pins run release20 found in release 1.0's order | `make handoff` |
+| hand-off views | timing models within 0.02 ns of flat timing; pin orders of release 1.0 | built, 67 files with every check passed; the largest difference of a Liberty port group from flat timing is +0.0099 ns (mrc_part slow, refi_data[16] setup); the strip's PINS section equals release 2.3's, whose 672 north and 76 south pins run release20 found in release 1.0's order | `make handoff` |
 
 Power by group, in mW, at sign-off's typical corner on the workload run, for releases 1.3, 2.0, 2.2, 2.3 and 2.4
-(runs power13-part, power13-top, so20, release22, release23, rec24-part and rec24-top). The strip's groups of releases 2.2 to 2.4 add
+(runs power13-part, power13-top, so20, release22, release23, rec24e-part and rec24e-top). The strip's groups of releases 2.2 to 2.4 add
 the top's own groups to four times the partition's, and its total is sign-off's; release 2.1 was not split by group:
 
 | group | partition 1.3 | partition 2.0 | partition 2.2 | partition 2.3 | partition 2.4 | strip 1.3 | strip 2.0 | strip 2.2 | strip 2.3 | strip 2.4 |
 |---|---|---|---|---|---|---|---|---|---|---|
-| clock network | 6.521 | 4.113 | 4.163 | 3.912 | 4.013 | 33.201 | 20.961 | 20.948 | 19.992 | 21.167 |
-| registers | 18.093 | 9.271 | 9.257 | 9.237 | 9.366 | 84.658 | 45.989 | 46.122 | 46.023 | 46.836 |
-| combinational | 8.420 | 6.193 | 6.349 | 6.601 | 6.439 | 40.248 | 31.873 | 32.666 | 33.724 | 34.121 |
+| clock network | 6.521 | 4.113 | 4.163 | 3.912 | 4.092 | 33.201 | 20.961 | 20.948 | 19.992 | 20.909 |
+| registers | 18.093 | 9.271 | 9.257 | 9.237 | 9.348 | 84.658 | 45.989 | 46.122 | 46.023 | 46.789 |
+| combinational | 8.420 | 6.193 | 6.349 | 6.601 | 6.415 | 40.248 | 31.873 | 32.666 | 33.724 | 32.238 |
 | macros | 3.682 | 3.675 | 3.675 | 3.675 | 3.674 | 14.735 | 14.707 | 14.707 | 14.708 | 14.703 |
-| leakage | 0.007 | 0.007 | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 | 0.032 | 0.034 |
-| total | 36.717 | 23.253 | 23.445 | 23.425 | 23.500 | 172.847 | 113.533 | 114.443 | 114.449 | 116.864 |
+| leakage | 0.007 | 0.007 | 0.007 | 0.007 | 0.007 | 0.033 | 0.033 | 0.032 | 0.032 | 0.033 |
+| total | 36.717 | 23.253 | 23.445 | 23.425 | 23.536 | 172.847 | 113.533 | 114.443 | 114.449 | 114.671 |
 
 The split by unit and each gated group's saving against its estimate are in the runs record "Release 2.0 power
 recovery".
 
 ## Status
 
-Release 2.4 is commit 84a4338. Its partition is signed off, and its strip is not: it misses setup at the slow corner
-by 0.296 ns on 13 endpoints and stays open on the top's mutation score. In a clean checkout of 84a4338 beside the
-locked limits (run release24) sign-off gave:
+Release 2.4 is commit ebd338e. Its partition is signed off; its strip passes every sign-off check except the top's
+mutation score, which stays open on its pending row. In a clean checkout of ebd338e beside the locked limits (run
+release24b) sign-off gave:
 
     SIGNOFF PASS mrc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL mrc_top (not signed off): 28 passed; failed: slack; open: mutants; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN mrc_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
-The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in 28
-minutes, and the partition's sign-off run passed them too. `make signoff` took 67 minutes. Every own check passed
-there and each failing input failed as named, except flat timing, which finds the three setup misses into u_part0
-below; `make handoff` stops at the same flat timing, so release 2.4 has no hand-off views. The layouts are those of
-the working copy (same DEFs), and the strip's PINS section equals release 2.3's. CI from a fresh clone of 84a4338
-with an empty HOME passed 42 of 43 steps in 754 s (run ci22); the step that fails is the flow's check of the top's
-setup slack (-0.294 ns). The runs record "Release 2.4 join and tag repairs" gives every 2.4 figure with its run.
+The kit's extra DRC rules on the strip (target signoff-extra-top, in the same run) gave `drc PASS, 3 of 3 items` in 26
+minutes, and the partition's sign-off run passed them too. `make signoff` took 60 minutes; every own check passed
+there and each failing input failed as named. `make handoff` then built the hand-off views with every check passed
+(67 files; the largest difference of a Liberty port group from flat timing is +0.0099 ns, refi_data[16] in
+mrc_part's slow view). The layouts are those of the working copy (same DEFs), and the strip's PINS section equals
+release 2.3's. CI from a fresh clone of ebd338e with an empty HOME passed 43 of 43 steps in 545 s (run ci24). The
+runs record "Release 2.4 join and tag repairs" gives every 2.4 figure with its run.
+
+The first layout of release 2.4's RTL, at 84a4338 (run release24), missed setup on the strip by 0.296 ns on 13
+endpoints and had three flat-timing misses into u_part0, so it built no hand-off views and CI failed the flow's
+setup check (run ci22). Global placement had left the partition's lane clock gate about 630 um from its clock pin,
+the tree builder fed it through repeaters, and the partition's tree was 0.41 ns deeper than release 2.3's; the
+strip's tree, balanced against it, put the top's registers 0.56 to 0.71 ns after the partitions'. The flow now
+places that gate 120 um in from the clock pin before the tree is built (8253ecd), and the partition's insertion
+delay is release 2.3's again (1.29 ns at the slow corner in its view).
 
 Closed in release 2.4:
 
@@ -121,15 +131,11 @@ Closed in release 2.4:
   47 or 48 where it said 52 (run probe42).
 - The first form of the repair was reviewed by a reviewer who had no part in it; its three findings (R1 to R3 of
   *Konin-MRC design review*) are resolved in the repair as released.
+- The strip's setup at the slow corner and flat timing, which the first layout of the repaired RTL missed (above),
+  close with the lane's gate at the partition's clock pin, and `make handoff` builds the hand-off views again.
 
 Open:
 
-- the strip's setup at the slow corner: -0.296 ns on 13 endpoints (rem_valid at the partitions' pins, align_go and
-  align_join into u_part0, cfg_valid to u_cfg.response_data[10]). The partition's new clock tree is 0.4 ns deeper
-  than release 2.3's, the strip's tree delays its own registers to match, and on extracted wires they come 0.56 to
-  0.71 ns after the partitions' registers, where the port budgets keep 0.3 ns. Delaying the partitions' clock pins in
-  the ECO round moved the misses to the power sums from u_part0 (runs record "Release 2.4 join and tag repairs",
-  section Layout), so flat timing of both levels is not clean either;
 - the top's mutation score: 24 of 30 against 26, and 18 of 20 in control. Sign-off does not try the survivors for
   equivalence, since the output FIFO's entry array is a cell its prover cannot model; signoff/pending argues each of
   the six left to change no port;
@@ -156,10 +162,17 @@ Open:
   taken back and a disable in the first cycle after reset are derived and not run (case reenable writes the enable
   again before the power is taken back, for the whole sector only); in the carriers run, REs behind a disable's
   hold are left untimed;
-- layout margins: the partition's global route now ends with 624 tracks of overflow (release 2.3: 82) and the top's
-  with 2 (release 2.3: 81), and the detailed router ends clean at both levels; the partition's setup slack fell from
-  +0.217 to +0.034 ns, on a lane path that the repairs did not touch; the strip's synthesis takes the partition's
-  view, so its cell area follows the view (380,521 um2 in release 2.4, 333,405 um2 in release 2.3);
+- layout margins: the partition's global route ends with 1,170 tracks over the adjusted capacity of 606 gcell
+  edges (release 2.3: 82), mostly on Metal2, whose adjustment leaves 35% of its tracks to global routing; every
+  such edge has free tracks, 0.6% of the die is above what detailed routing can fill, and the detailed router ends
+  clean at both levels (the top's global route: 6). The strip's synthesis takes the partition's view, so its cell
+  area follows the view (324,712 um2 in release 2.4, 333,405 um2 in release 2.3);
+- the partition's tree rests on the lane's gate hanging on the clock port's own net: of the nine places tried for the
+  gate, two gave release 2.3's depth back, one gave a tree in between and six left the deep tree (runs record
+  "Release 2.4 join and tag repairs", section Layout), so a change of placement can deepen the tree again; no check
+  of the flow guards it, and only the strip's setup (+0.093 ns) and flat timing would show it;
+- the partition's timing view is pessimistic at rem_valid: +0.288 ns through the view against +0.529 ns flat at
+  u_part0/rem_valid[2] (not investigated);
 - LANES = 2 is not laid out, so the path of its repair from pcfg_carrier_en to align_head is not timed;
 - the clock, scan-chain and flat-timing figures of *Konin-MRC integration notes* are release 2.0's where they name no
   run of release 2.2, 2.3 or 2.4;
