@@ -170,8 +170,7 @@ The partition's tree was then read stage by stage. Its deepest registers sit beh
 on the clock port's own net; in flow24d global placement had left it about 630 um from the clock pin (510 um in
 release 2.3), and the tree builder fed it through two buffers from the pin, so that the gate's output took the clock
 at 0.59 ns against 0.37 ns in release 2.3 (the slow corner, on wires estimated from placement), and balanced every
-other branch of the tree to it. cts24e ran the tree-building step alone
-from flow24d's placed partition:
+other branch of the tree to it. cts24e ran the tree-building step alone from flow24d's placed partition:
 
 ================================================= ================= ==================================
 cts24e variant                                    levels            latency at the tree builder (ns)
@@ -192,18 +191,19 @@ all eleven gates on the port's net moved to       9 to 11           1.61 to 1.75
 (626, 120) um
 ================================================= ================= ==================================
 
-No setting of the tree builder helped, and the gate's place did only at some places; where the tree did not change,
-the builder kept flow24d's tree exactly. The flow now moves the clock gate on the port's net with the most registers
+No setting of the tree builder helped, and moving the gate helped only at some places; where the tree did not
+change, the builder kept flow24d's tree exactly. The flow now moves the clock gate on the port's net with the most registers
 behind it to 120 um inside the core from the clock pin before the tree is built (flow/mrc_part/cts_pre.tcl,
-8253ecd), where the port's net drives it directly (its output at 0.28 ns, estimated as above): 7 to 10 levels, 1.27 to 1.39 ns at the tree builder, and an
-insertion delay of 1.29 ns at the slow corner in the timing view (0.56 ns at the fast corner), as in release 2.3.
+8253ecd), where the port's net drives it directly (its output at 0.28 ns, estimated as above): 7 to 10 levels,
+1.27 to 1.39 ns at the tree builder, and an insertion delay of 1.29 ns at the slow corner in the timing view (0.56
+ns at the fast corner), as in release 2.3.
 The strip's tree then takes its registers to 3.29 ns on average at the slow corner (``make clock-arrivals`` on
 flow24e: partition registers 2.99 to 3.07 ns, 0.22 to 0.30 ns ahead of the top's mean). flow24e's sign-off slack
 passed on both levels (strip functional setup +0.093 ns, partition +0.202 ns), and flat timing passed; flow24f, in
 the working copy, gave the same DEFs (SHA-256 of the files: partition e0128a9d3b49, top 0d60aa064fb4).
 
 The tree builder hangs the gate on the port's net at only some places, so a later change of placement can lose
-this; the README lists it. The partition's global route now ends with 1,170 tracks of overflow (flow24d: 624,
+this; no check of the flow guards it, and it is listed as open. The partition's global route now ends with 1,170 tracks of overflow (flow24d: 624,
 release 2.3: 82), and its detailed router ends clean.
 
 Sign-off
